@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+and again later from the plan and the requirements alone. Each row is a fault
+that was shown with a concrete case, the fix that the plan and the interface
+document now carry, and the testbench run (``+test=NAME``) or script that would
+fail if the fault came back. Rows 13 to 16 come from the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A beam's delay rises through 13.0 between two fetch slots. The fetch at
+       12 + 63/64 loads phase 63 while the window already follows the new
+       whole pixel, so two outputs use a delay near 13.98.
+     - serious
+     - The delay (phase plus offset) is sampled once at the fetch slot and
+       held for the round. The window takes its whole pixels from the same
+       held value.
+     - run ``sweep`` (skew rates of both signs crossing whole pixels, every
+       output compared with the model)
+   * - 2
+     - Two pixels of each beam per word, with alternating reads, give exactly
+       one pixel per cycle per beam. At a skew rate of -1/4096 pixel per cycle
+       the window runs one pixel short after a few crossings.
+     - serious
+     - Four pixels of one beam per word, beams at alternate addresses, so each
+       beam gets two pixels per cycle. The window keeps six words, with spare
+       pixels on both sides.
+     - runs ``sweep`` (many crossings) and ``segments`` (offset steps at
+       segment boundaries)
+   * - 3
+     - A stripe ends on an odd pixel, or a configuration word sits inside a
+       stripe. The packer waits for a partner that never comes, so the word is
+       never written and later taps read old data.
+     - serious
+     - The datapath counts core cycles. A cycle without a pixel word is a slot
+       of the background level.
+     - run ``gaps``
+   * - 4
+     - Word 4 lands in a pin register and the holding register and toggle
+       change one position cycle later, so the sample reaches the core at edge
+       5 to 7 and the last coefficient register loads at edge 19.
+     - serious
+     - Word 4 loads the holding register and flips the toggle on the same
+       edge. The synchronizer is budgeted at its worst case, and phase plus
+       offset is formed in the fetch slot.
+     - run ``latency`` (``FIGURE pos_to_coef_cycles_max`` over many clock
+       phase relations)
+   * - 5
+     - The accumulator ramps below zero and wraps to 1023.99 pixels, and a
+       32-bit sum of phase and offset wraps the same way, so the beam jumps
+       about 1,020 pixels.
+     - serious
+     - Signed accumulators and offsets, accumulators saturate, and the sum is
+       two bits wider and clamped to zero and the largest delay.
+     - run ``limits``
+   * - 6
+     - A position reset alone clears the toggle from 1 to 0, and the core takes
+       a sample of zeros. A core reset alone clears the synchronizer while the
+       toggle is 1, with the same result.
+     - serious
+     - The holding register has no reset. The core ignores toggle edges while
+       the position reset is seen asserted and for four edges after its own
+       reset.
+     - runs ``pos_reset`` and ``core_reset``
+   * - 7
+     - The coefficient fetch uses the single-port table in every cycle, so
+       either back-to-back writes push a fetch past 17 cycles or a write never
+       gets the port.
+     - serious
+     - Rounds of five cycles on both tables, four fetch slots and one write
+       slot. A write that arrives while its table has one pending is discarded.
+     - run ``writes`` (writes during traffic and a burst that breaks the
+       spacing rule)
+   * - 8
+     - At a delay of 1,022 or 1,023 whole pixels a read and a write address the
+       same word in one cycle. The macro has no conflict handling and its model
+       returns the old word.
+     - serious
+     - Beam A writes at odd edges and reads at even ones, beam B the other way
+       round, so a read never meets a write. The largest whole delay is 1022,
+       derived from the read rule.
+     - run ``limits`` at the largest delay and beyond, and an assertion in the
+       two-port SRAM wrapper
+   * - 9
+     - The configuration bus, clock, reset and scan need about 90 nets in the
+       middle channel, which has about 75 tracks after derates.
+     - serious
+     - Partition configuration is broadcast along the south strip. Only the
+       top's own settings, a 50-wire bus, go north through the middle channel.
+     - global route of ``bpc_top`` with no overflow in the channels
+   * - 10
+     - The 784 um coefficient table leaves a 45 um gap in an 830 um partition,
+       through which about 95 nets must pass.
+     - minor
+     - Partitions about 860 um wide, the gap kept free of cells, and
+       coefficient writes arriving from the south.
+     - global route of ``bpc_quad`` with no overflow in the gap
+   * - 11
+     - SRAM inputs need up to 0.95 ns of hold at the slow corner, so repairing
+       hold at the fast corner alone leaves them failing at the slow one.
+     - minor
+     - The SRAMs are clocked about 0.5 ns early, and hold is repaired at both
+       corners.
+     - ``signoff`` hold at both corners at each level
+   * - 12
+     - The latency table let both beams of a pair read one cycle after the
+       write and counted three look-ahead taps at TAPS 6.
+     - minor
+     - Recounted with four-pixel words and equalized beams: 17 cycles at TAPS
+       4, 18 at TAPS 6.
+     - run ``workload`` (``FIGURE pixel_latency_cycles``)
+   * - 13
+     - ``hub_out_valid`` was the input valid delayed by the latency. With a
+       programmed delay of 10 pixels the last 10 pixels of a stripe leave with
+       valid low and are dropped, and a configuration word hides a real pixel
+       10 cycles later.
+     - serious
+     - ``hub_out_valid`` is 1 in every cycle from edge 17 after a core reset,
+       and empty slots carry the background level.
+     - runs ``gaps`` and ``workload`` (valid and data compared in every cycle)
+   * - 14
+     - The accumulators integrated the position error, so a constant error of
+       one pixel ramped the delay to the end of its range. An increment from
+       the change of the error alone leaves up to 0.064 pixel behind at every
+       sample and loses a step with a dropped sample.
+     - serious
+     - A skew-free reference accumulator in the top. Each sample sets the
+       increment from the predicted delay less that accumulator's forecast
+       value, so every sample corrects what is left.
+     - runs ``position`` (the arithmetic against the model, a constant error
+       settling to a constant delay, and a dropped sample)
+   * - 15
+     - The position reset's synchronizer asserts at once and gated the sample
+       capture directly, so its edge could fall in the setup window of the
+       sample register's enable and load some bits of X but not others.
+     - serious
+     - Two core flops after the reset synchronizer drive the gate, and a third
+       flop on the toggle path makes the gate arrive first. The position
+       latency becomes 17 cycles, still within the limit.
+     - run ``pos_reset``, and the crossing structure in ``signoff`` (the
+       RTL simulation cannot show a partial load)
+   * - 16
+     - The census counted cell names only, so a ``buf_16`` placed by timing
+       repair on the shared increment would pass although the yield list
+       allows it on clock nets only.
+     - serious
+     - ``buf_16`` and ``inv_16`` are not usable in synthesis or data-path
+       repair, and the netlist census fails on any of them whose output is not
+       a clock net.
+     - the census script's own test (a ``buf_16`` on a data net fails)

@@ -1,0 +1,338 @@
+Jessamine-BPC specification
+===========================
+
+Jessamine-BPC is the beam-position corrector of a 16-beam modulator ASIC for a
+mask writer. It shifts each beam's pixel timing by a fraction of a pixel so that
+the written edge lands where the stage actually is. Pixels for all sixteen beams
+arrive from the data hub as one 128-bit word per core cycle and leave the same
+way. Stage position arrives from the interferometer receiver on its own 40 MHz
+clock. The top turns each position sample into a shared phase increment,
+sixteen accumulators integrate it into one delay per beam, and four identical
+partitions apply that delay to their four beams: a row buffer takes the whole
+pixels and a polyphase interpolator the fraction.
+
+The process is IHP SG13G2 with the yield-approved subset of its standard cells
+and the kit's own SRAMs. The core clock is 117.5 MHz (8.51 ns) at the slow
+corner (1.08 V, 125 C) with 5% OCV. Everything seen at the ports, the packet
+format, the registers and the exact cycle timing are in the Jessamine-BPC
+interface document. This document is the plan behind it: levels, clocks,
+pipelines, memories, floorplan and budgets.
+
+Levels and units
+----------------
+
+We harden one partition, ``bpc_quad``, and place it four times in the top,
+``bpc_top``. These are the two levels of the flow and of sign-off.
+
+========  ====================  ==========================================================
+Level     Unit                  Job
+========  ====================  ==========================================================
+bpc_top   packet front end      registers hub words at the pins, separates pixel words
+                                from configuration packets, broadcasts the partitions'
+                                table writes and sends the top's own settings north
+bpc_top   position capture      frames four 16-bit words into one sample on ``pos_clk``
+                                and hands it to the core through a toggle
+bpc_top   predictor             scan-axis error against the reference position, its
+                                change since the last sample, the loop that steers the
+                                reference accumulator, the shared increment, the stripe
+                                segment
+bpc_top   accumulators          sixteen beam accumulators and one skew-free reference
+                                accumulator, 32 bits each
+bpc_quad  row buffer            two 512x32 two-port SRAMs, one per beam pair, for the
+                                whole part of the delay
+bpc_quad  fetch                 five-cycle rounds on the coefficient table and the delay
+                                table, phase plus offset, clamp
+bpc_quad  window                the last words read for each beam and the tap selection
+bpc_quad  interpolators         one TAPS-tap, 64-phase polyphase filter per beam
+========  ====================  ==========================================================
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper module. The top
+instantiates the partition as ``u_quad0`` to ``u_quad3`` from west to east.
+Partition q serves beams 4q to 4q+3.
+
+TAPS sets the size. It is 4 by plan and may be 3 to 6 with one pixel per beam
+per cycle at every value. A coefficient word holds all taps of one phase, so
+the coefficient is 16 bits wide at 3 or 4 taps, 12 at 5 and 10 at 6. The
+first synthesis of each level fixed TAPS (see Size).
+
+Clocks, resets and modes
+------------------------
+
+========  ==========  ==============  ===========  ============================
+Clock     Port        Functional      Scan shift   Setup / hold uncertainty
+========  ==========  ==============  ===========  ============================
+clk       clk         8.51 ns         40 ns        0.26 / 0.05 ns
+pos_clk   pos_clk     25 ns           40 ns        0.75 / 0.05 ns
+========  ==========  ==============  ===========  ============================
+
+The modes are ``func`` and ``shift``, with one SDC per mode and level. The
+clocks keep their names in both. ``scan_en`` and ``scan_mode`` are 0 in
+``func`` and 1 in ``shift`` by case analysis.
+
+Only the position capture runs on ``pos_clk``. The edge that captures a
+sample's fourth word from the pins also loads the holding register and flips a
+toggle. The core takes the toggle through a two-flop synchronizer and a third
+flop, detects its edge, and only then loads the sample register from the
+holding register, so the 32 data bits are qualified by one synchronized
+control. The third flop is there because the position reset's gate (below)
+needs two core flops after its own synchronizer, and the gate must reach the
+edge detect no later than the toggle's clear does.
+
+Each domain has its own reset synchronizer, asynchronous in assertion and
+synchronized in release. ``pos_rst_n`` also reaches the core through a reset
+synchronizer and two more core flops, and while that signal is asserted, and
+for the first four core edges after the core's own reset, the edge detect
+follows the toggle without raising a sample. So a reset of one domain alone
+creates no false sample and leaves the other domain's state alone. In
+``scan_mode`` each synchronized reset follows its pin, so test can control it.
+
+Clock gating uses the kit's integrated clock gate with a test enable
+(``sg13g2_slgcp_1``) through a wrapper in the RTL, with ``scan_en`` on the test
+enable. Scan uses the kit's scan flip-flops. Stand-alone latches are not on the
+approved list, so there are no lockup latches, and no chain crosses from one
+clock to the other. A chain holds at most about 600 flops: five per partition,
+five for the top's ``clk`` registers and one for its ``pos_clk`` registers.
+
+Pixel pipeline and latency
+--------------------------
+
+The pixel latency at zero programmed delay must be at most 20 cycles and the
+same for every beam. Our count, in edges after the one that captures a hub word
+at the top's input register, for the pixel that waits longest (the first of a
+four-pixel word, whose newest tap is the word's last pixel):
+
+==========================================================  =========
+Step                                                        Edge
+==========================================================  =========
+top input register, partition input register                0, 1
+four pixels of beam A packed and written (beam B one later)  5 (6)
+read in the beam's slot (B at odd edges, A one earlier and   7
+held one cycle to equalize the pair)
+read data register                                          8
+word joins the beam's window                                9
+tap register (window)                                       10
+three multiply and sum stages                               11 to 13
+round and clamp                                             14
+partition output register, top output register              15, 16
+look-ahead taps of the window, ceil(TAPS/2) - 1             +1 at TAPS 4, +2 at TAPS 6
+==========================================================  =========
+
+That is 17 cycles at TAPS 4 and 18 at TAPS 6, for every beam, since both beams
+of a pair are equalized to the slower one's read slot.
+
+Each word of a row buffer holds four consecutive pixels of one beam, and the two
+beams of a pair use alternate addresses. The write port takes beam A's word at
+edge 4m+5 and beam B's at 4m+6. The read port reads beam A at even edges and
+beam B at odd edges, so a beam gets four pixels every two cycles against the one
+per cycle it uses. Beam A writes at odd edges and reads at even ones, and beam B
+the other way round, so a read and a write never use one address at one edge,
+whatever the delay. The macro has no conflict handling, and the SRAM wrapper
+asserts this in simulation.
+
+Every read fetches the word that holds the newest pixel the beam will need two
+slots ahead of its current delay, but never a word that is not yet written. The
+window keeps the last WINDOW_WORDS = floor((TAPS+8)/2) words of each beam (six
+at TAPS 4), so it holds spare pixels on both sides of the taps. A whole-delay
+step of up to two pixels between fetch slots, from a skew rate or a new offset,
+is then served without a gap. Taps beyond the window read the background level
+for a few outputs. The exact rule is in the interface document.
+
+A row buffer keeps 1,024 slots of each beam, and the largest whole delay
+follows from the read rule. A read at effective time r fetches word
+m = floor((r - 4 - W) / 4), so 4m is at least r - 7 - W. Beam A writes that
+address again at edge 4(m + 256) + 5 = 4m + 1029 and beam B one edge later,
+and the read must come first, so r may be at most 4m + 1029. That holds for
+every r when W is at most 1022. The sum of phase and offset is therefore
+clamped to 1022 + 63/64 pixels, against about 1,024 less TAPS less 3 in the
+first plan, which counted a read that could meet the write.
+
+No output depends on SRAM contents that were never written. Slots that a stripe
+has not yet filled read as the background level, and table entries that were
+not written since the last core reset read as zero, because gate simulation
+fills memories at random.
+
+Position pipeline and latency
+-----------------------------
+
+A position sample must reach every interpolator's coefficients within 17 core
+cycles. We count from the first core edge after the ``pos_clk`` edge that
+captures the sample's fourth word, and take every wait at its worst case.
+
+================================================================  ==========
+Step                                                              Core edge
+================================================================  ==========
+synchronizer with a missed setup, third flop, edge detect,        5
+sample register
+error and its change against the last sample, reference           6
+accumulator forecast (RS)
+two product stages                                                7, 8
+shared increment register (INC)                                   9
+rate per beam (INC plus skew)                                     10
+accumulator                                                       11
+fetch slot after 0 to 4 cycles, where phase plus offset is       12 to 16
+formed and the coefficient table takes the address
+coefficient register beside the interpolator                      13 to 17
+================================================================  ==========
+
+The budget is met with no cycle to spare. The offset lookup does not depend on
+the sample, so it stays off this path. The accumulator update is a one-cycle
+32-bit add with a load select, and INC reaches all sixteen rate adders from one
+register.
+
+The predictor closes a loop around the skew-free reference accumulator.
+Integrating the position error itself would ramp the delay without bound, and
+turning each change of the error into an increment for one sample interval
+(11.75 core cycles) would leave up to 0.064 pixel behind at every sample and
+lose a whole step with a dropped sample. Instead each sample sets
+
+    INC = GP * ERR + GV * DIF - LOOP_K * RS / 2^16
+
+where RS is the reference accumulator's value just before the new INC reaches
+it. REF_ACC thus settles where LOOP_K * REF_ACC / 2^16 equals the predicted
+term, and any error left by one sample is removed by the next. GV * DIF is the
+extrapolation from the sample to exposure time. The beam accumulators follow
+the reference accumulator plus their own skew, because they add the same INC.
+
+Memories
+--------
+
+==========================  =================================  =================================
+Instance (per partition)    Macro                              Use
+==========================  =================================  =================================
+row buffer, beams 0 and 1   RM_IHPSG13_2P_512x32_c2_bm_bist    port A writes packed pixels, port
+                                                               B reads for the two beams in turn
+row buffer, beams 2 and 3   RM_IHPSG13_2P_512x32_c2_bm_bist    the same
+coefficient table           RM_IHPSG13_1P_64x64_c2_bm_bist     64 phases, all taps in one word
+delay table                 RM_IHPSG13_1P_256x32_c2_bm_bist    64 stripe segments by four beams
+==========================  =================================  =================================
+
+That is 16 SRAMs in the block. Read data comes 6.6 to 6.7 ns after the clock
+for the two-port macro and about 5.2 ns for the others at the slow corner, so
+every read port is captured in a flop beside the macro's pins, with no logic in
+between. The SRAM inputs need up to 0.95 ns of hold at the slow corner and 0.4
+ns at the fast one, against about 0.4 ns of clock-to-output from a flop, so the
+SRAMs are clocked about 0.5 ns ahead of the registers around them. That helps
+both the read path and input hold, and hold is repaired at both corners. The
+``*_DLY`` pins are tied to 1 and the BIST inputs are tied off.
+
+Both single-port tables work in rounds of five cycles, four fetch slots and one
+write slot, so a write never delays a fetch and a fetch never locks out a
+write. The delay table's round runs two cycles ahead of the coefficient table's,
+so each beam's offset is ready at its fetch slot. A configuration write waits in
+its table's pending register for the write slot.
+
+Approved cells
+--------------
+
+A script builds the restricted library from the kit at build time, and every
+tool reads only that library. The yield team's list removes:
+
+* the cells with four series devices (``and4_1``, ``and4_2``, ``nand4_1``,
+  ``nor4_1``, ``nor4_2``, ``or4_1``, ``or4_2``), which the script derives from
+  the kit's netlists and checks against this list
+* tristate drivers and bus holders (``ebufn_*``, ``einvn_*``, ``sighold``)
+* stand-alone latches (``dlhq_1``, ``dlhr_1``, ``dlhrq_1``, ``dllr_1``,
+  ``dllrq_1``), while the integrated clock gates ``lgcp_1`` and ``slgcp_1``
+  stay
+* two of the three delay cells (``dlygate4sd1_1``, ``dlygate4sd2_1``)
+* ``buf_16`` and ``inv_16`` on any net but a clock net
+
+The list does not say which delay cell stays. We keep ``dlygate4sd3_1``,
+because it gives the most hold delay per area. ``buf_16`` and ``inv_16`` are
+not usable for synthesis or data-path repair, only for the clock tree, and the
+census fails on any of them whose output is not a clock net. A census script
+counts every netlist of each level and the GDS against the list.
+
+Timing
+------
+
+============  ==================================
+Interface     Budget outside the block
+============  ==================================
+hub_in_*      input delay 3.4 ns
+hub_out_*     output delay 3.8 ns
+pos_in_*      input delay 12.5 ns
+============  ==================================
+
+Setup is timed at the slow corner with 5% OCV, and hold at the slow and the
+fast corner. All ports assume a ``sg13g2_buf_2`` driver and a 20 fF load. Every
+port of ``bpc_top`` is registered right at its pin, and those registers must
+lie near the mean clock arrival, so the top's tree is balanced along both
+strips. Port budgets count from the mean clock arrival. Hold buffers stay under
+10% of cell area at each level.
+
+The partition's port budgets follow from the top's floorplan and are the
+project's own. ``phase_in`` comes from the accumulator groups just north of the
+partition and goes straight to the coefficient table's address, so it gets an
+input delay that leaves the add, the clamp and the early SRAM clock room in one
+cycle. Flat timing across both levels is a project script.
+
+Crossings and asynchronous inputs keep a bound (a maximum delay without clock
+latency, and no hold check). The toggle and the position reset cross from
+``pos_clk`` to ``clk`` through synchronizers. The 32-bit holding register is
+qualified by the toggle.
+
+Floorplan
+---------
+
+The top is a rectangle of about 2:1. The hub interface is on the south edge and
+the position bus on the north edge. The four partitions stand in a row,
+``u_quad0`` at the west and ``u_quad3`` at the east, each directly above its own
+beams' hub pins, with plain channels of at most 30 um between them. A strip
+along the south edge holds the hub port registers and the packet front end. A
+strip along the north edge holds position capture and the predictor at the
+centre, and the accumulators in four groups, each above its partition. The
+front end broadcasts the partitions' configuration bus along the south strip
+into each partition's south edge. Only the top's own settings go north, as one
+narrow bus of about 50 wires through the middle channel, which also carries
+``clk`` and ``rst_n`` south.
+
+The hub pins run in beam order from the west end, each beam's input byte beside
+its output byte, with the three control pins between beams 7 and 8. The
+position pins, ``clk`` and ``rst_n`` are at the centre of the north edge, and
+the scan pins on the short edges. The pin order is written in a file of its
+own.
+
+Inside a partition the data flow runs from south to north:
+
+1. a band for the pixel registers, the configuration inputs and the first row
+   buffer's port logic
+2. row buffer 0, its pins facing south
+3. row buffer 1, back to back with row buffer 0, its pins facing north
+4. the interpolator band, with the window and coefficient registers
+5. the coefficient table, its pins facing south
+6. a band for the phase inputs, the delay-table unit and the fetch address
+7. the delay table, its pins facing south
+
+The SRAMs are not rotated. Wires that pass the row buffers use a side channel
+of about 170 um, because the SRAMs block Metal1 to Metal4. The coefficient
+table is 784 um wide, so its row leaves the narrowest gap for the fetch
+address, the delay-table writes, clock, reset and scan. That gap is kept free of
+cells and checked at global route. Coefficient writes reach the table's pins
+from the south and do not pass it. Starting utilization in the partitions is
+52%, counted as standard-cell area over the core area less the macros'
+footprints. signoff's own utilization figure counts macros too, so the
+project's script measures this one.
+
+Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and
+TopMetal2 belongs to the chip. A partition has Metal1 rails, Metal5 straps
+across its SRAMs' Metal4 supply pins, and TopMetal1 straps that are its supply
+pins. The top's TopMetal1 straps are aligned with the partitions' straps.
+Static IR drop is at most 3% per rail in all, shared as 1.5% in the top and
+1.5% in a partition.
+
+Verification and sign-off
+-------------------------
+
+The interface document and a reference model (``model/``) came first. The
+self-checking top-level testbench is written from the interface document and
+compares every output bit in every cycle with test cases that the model
+generates. One run is a sustained workload that prints ``FIGURE
+pixels_per_cycle`` and ``FIGURE pixel_latency_cycles`` and gives the activity
+for power. Each serious finding of the design review has a run or a script that
+covers it (see the design review table).
+
+``signoff`` judges each level. Project scripts cover the rest: the restricted
+library, the cell census, a scan shift simulation through every chain, a
+four-state simulation, flat timing, utilization, channel widths, pin sides and
+order, and hold-buffer area.

@@ -1,0 +1,51 @@
+# bpc_top, the block with its four partitions: files and settings that follow the implementation
+include = "signoff/bpc_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/bpc_top/synth.v"
+odb = "build/bpc_top/final.odb"
+gds = "build/bpc_top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "bpc_quad"
+lef = "build/bpc_quad/views/bpc_quad.lef"
+gds = "build/bpc_quad/final.gds"
+lib = { slow = "build/bpc_quad/views/bpc_quad_slow_1p08V_125C.lib", typical = "build/bpc_quad/views/bpc_quad_typ_1p20V_25C.lib", fast = "build/bpc_quad/views/bpc_quad_fast_1p32V_m40C.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bpc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bpc_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after synthesis and the chains are stitched after placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted at once and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["pos_rst_n"]
+modes = ["func"]
+reason = "position reset pin, synchronized into each clock domain that it resets or gates"
