@@ -86,7 +86,7 @@ fail if the fault came back. Rows 13 to 16 come from the second review.
        returns the old word.
      - serious
      - Beam A writes at odd edges and reads at even ones, beam B the other way
-       round, so a read never meets a write. The largest whole delay is 1022,
+       round, so a read never meets a write. The largest whole delay is 1023,
        derived from the read rule.
      - run ``limits`` at the largest delay and beyond, and an assertion in the
        two-port SRAM wrapper

@@ -142,11 +142,12 @@ Each beam's delay D is a 32-bit fixed-point number of pixels with 22 fraction
 bits. W is D shifted right by 22 and the phase is bits 21:16 of D, so there are
 64 phases per pixel. D is formed at the beam's fetch slot as
 
-    D = min(max(phase + offset, 0), 1023 * 2^22 - 1)
+    D = min(max(phase + offset, 0), 2^32 - 1)
 
 with phase the beam's accumulator and offset the beam's delay-table entry for
-the current stripe segment, both signed 32-bit, added exactly in 34 bits. The
-largest delay is therefore 1022 + 63/64 pixels plus the 16 unused low bits.
+the current stripe segment, both signed 32-bit, added exactly in 34 bits. D is
+thus an unsigned 32-bit number, and the largest delay is 1023 + 63/64 pixels
+plus the 16 unused low bits.
 
 Inside a partition the fetch works in rounds of five cycles, counted as edge
 number modulo 5:
@@ -204,14 +205,16 @@ window as it stands after edge u-7: a tap is the byte (p mod 4) of a window
 word numbered floor(p/4), and the background level if no such word is held or
 that word is marked empty.
 
-While a beam's whole delay W changes by at most 2 from one fetch slot to the
-next, every tap is found in the window and the output is the exact filter of
-the input stream. A larger step, or a step that repeats before the window has
-refilled, shows as background pixels in some taps for up to four outputs.
+While a beam's whole delay W falls by at most 2 or rises by at most 1 from
+one fetch slot to the next, every tap is found in the window and the output is
+the exact filter of the input stream. A single step in an otherwise steady
+delay is served from -2 to +4 at TAPS 4 and 6, and from -2 to +3 at TAPS 3 and
+5. Beyond that, some taps read the background level until the window has
+refilled, for up to 13 outputs.
 
 Because beam A writes at odd edges and reads at even ones, and beam B the
 other way round, a read and a write never use the same address at the same
-edge. With W at most 1022, every word is read before its address is written
+edge. With W at most 1023, every word is read before its address is written
 again.
 
 Configuration packets
@@ -336,7 +339,9 @@ to 3 after a core reset. It is also on while the position reset, seen in the
 core domain, is asserted: a reset synchronizer (two ``clk`` flops that
 ``pos_rst_n`` clears at once and that release with a 1 shifted in) drives two
 more ``clk`` flops, and the gate is on whenever the second of these holds the
-reset. Both of these flops are set by a core reset. So when ``pos_rst_n``
+reset. A core reset holds all four flops in reset, the synchronizer cleared
+and the gate flops set, which also makes the gate's four edges after a core
+reset. So when ``pos_rst_n``
 falls, the gate is on from the second core edge after the fall, and when it
 rises, the gate goes off at the fourth core edge after the rise.
 
@@ -346,25 +351,31 @@ unless stated:
 =======  ==================================================================
 Edge     Step
 =======  ==================================================================
-s+1      ERR = sat16(X - POS_REF), DIF = sat16((X - POS_REF) - ERR_PREV),
-         ERR_PREV = ERR, POS_REF = POS_REF + POS_STEP,
+s+1      ERR = sat16(X - POS_REF), DIF = sat16((X - POS_REF) - ERR),
+         POS_REF = POS_REF + POS_STEP,
          RS = sat32(REF_ACC + 5 * INC)
 s+2      first product stage, with GP, GV and LOOP_K after edge s+1
 s+3      products GP * ERR, GV * DIF and LOOP_K * RS
 s+4      INC = sat32(GP * ERR + GV * DIF - ((LOOP_K * RS) >> 16))
 =======  ==================================================================
 
-X - POS_REF is the 32-bit difference read as a signed number. sat16 limits to
--32768 to 32767. ``>>`` is an arithmetic shift, and the sum in the last row is
-exact before sat32. ERR_PREV, POS_REF (unless written) and INC are 0 after a
+X - POS_REF is the 32-bit difference read as a signed number. In DIF, ERR is
+the previous sample's error (the register before this edge), and the
+subtraction is exact before sat16. sat16 limits to -32768 to 32767. ``>>`` is
+an arithmetic shift, and the sum in the last row is exact before sat32. A
+register write to POS_REF at edge s+1 replaces that edge's step. ERR, POS_REF
+(unless written) and INC are 0 after a
 core reset.
 
 RS is the value that REF_ACC will have just before the new INC reaches it, so
 each sample steers REF_ACC towards the predicted delay (GP * ERR + GV * DIF)
 * 2^16 / LOOP_K. With LOOP_K near 2^16 / 11.75 (5578) the remaining error
 shrinks about tenfold per sample, so a constant position error gives a
-constant delay, and a lost sample is made good by the next one. The beam
-accumulators follow REF_ACC plus their own skew.
+constant delay, and a lost sample is made good by the next one. The loop is
+stable while LOOP_K * N / 2^16 stays below 2, for N core cycles between
+samples, so LOOP_K = 2^16 / N removes the whole error at each sample and
+still rides out a single lost sample. The beam accumulators follow REF_ACC
+plus their own skew.
 
 The new INC is in RATE[b] from edge s+5 and in ACC[b] from edge s+6. Each
 beam's first fetch slot at or after s+7 uses it, and that slot comes by edge
@@ -422,10 +433,10 @@ Errors and limits
 =============================================  =================================
 Case                                           Outcome
 =============================================  =================================
-delay below 0 or above 1022 + 63/64            clamped to the limit
+delay below 0 or above 1023 + 63/64            clamped to the limit
 accumulator past either end                    stays at the end (saturates)
-whole-delay step above 2 per fetch slot        background in some taps, for up
-                                               to four outputs
+whole-delay fall above 2 or rise above 1 per   background in some taps, for up
+fetch slot                                     to 13 outputs
 table write while that table has a pending     discarded
 write
 position sample with a missing word or a       dropped

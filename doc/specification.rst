@@ -134,17 +134,21 @@ slots ahead of its current delay, but never a word that is not yet written. The
 window keeps the last WINDOW_WORDS = floor((TAPS+8)/2) words of each beam (six
 at TAPS 4), so it holds spare pixels on both sides of the taps. A whole-delay
 step of up to two pixels between fetch slots, from a skew rate or a new offset,
-is then served without a gap. Taps beyond the window read the background level
-for a few outputs. The exact rule is in the interface document.
+is then served without a gap: a fall of up to two or a rise of one pixel at
+every fetch slot, or a single step from -2 to +4 at TAPS 4. Taps beyond the
+window read the background level for a few outputs. The exact rule is in the
+interface document.
 
 A row buffer keeps 1,024 slots of each beam, and the largest whole delay
-follows from the read rule. A read at effective time r fetches word
-m = floor((r - 4 - W) / 4), so 4m is at least r - 7 - W. Beam A writes that
-address again at edge 4(m + 256) + 5 = 4m + 1029 and beam B one edge later,
-and the read must come first, so r may be at most 4m + 1029. That holds for
-every r when W is at most 1022. The sum of phase and offset is therefore
-clamped to 1022 + 63/64 pixels, against about 1,024 less TAPS less 3 in the
-first plan, which counted a read that could meet the write.
+follows from the read rule. A read at effective time r (always odd) fetches
+word m = floor((r - 4 - W) / 4). Beam A writes that address again at edge
+4(m + 256) + 5 = 4m + 1029 and beam B one edge later, and the read must come
+first, so r may be at most 4m + 1029. For an odd W, r - 4 - W is even and 4m
+is at least r - 6 - W, which allows W up to 1023. For an even W, 4m is at least
+r - 7 - W, which allows 1022, the largest even value below 1024. So every W up
+to 1023 is safe and 1024 is not. The sum of phase and offset is clamped to 0
+and 2^32 - 1, which is 1023 + 63/64 pixels, against about 1,024 less TAPS less
+3 in the first plan, which counted a read that could meet the write.
 
 No output depends on SRAM contents that were never written. Slots that a stripe
 has not yet filled read as the background level, and table entries that were

@@ -49,3 +49,19 @@ scheme = "reset"
 from = ["pos_rst_n"]
 modes = ["func"]
 reason = "position reset pin, synchronized into each clock domain that it resets or gates"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "pos_rst_n"]
+modes = ["shift"]
+reason = "in scan mode each synchronized reset follows its pin, so that test controls every register's reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_position_capture.position_toggle"]
+reason = "the sample toggle flips once per position sample and enters the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_position_capture.position_held"]
+reason = "the holding register changes only with the toggle, and the sample register loads it on the synchronized toggle's edge, at least three core cycles later"
