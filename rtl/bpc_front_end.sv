@@ -1,6 +1,6 @@
 // Hub input side of the top, placed in the south strip. Each hub word is registered at the
-// pins and passed one edge later to the partitions as the pixel stream. Configuration packets
-// are decoded at that same edge into the partitions' table-write bus and into the narrow
+// pins, and the pin registers drive the partitions' pixel inputs directly. Configuration
+// packets are decoded one edge later into the partitions' table-write bus and into the narrow
 // settings bus, which carries register writes and accumulator loads to the north strip.
 module bpc_front_end (
   input  logic         clk,
@@ -10,7 +10,7 @@ module bpc_front_end (
   input  logic         hub_in_cfg,
   input  logic [127:0] hub_in_data,
   output logic         pixel_valid,
-  output logic [127:0] pixel_data,
+  output logic [127:0] hub_data,
   output logic [3:0]   cfg_valid,
   output logic [9:0]   cfg_addr,
   output logic [63:0]  cfg_data,
@@ -24,31 +24,21 @@ module bpc_front_end (
   localparam logic [3:0] KIND_REGISTER_WRITE = 4'd2;
   localparam logic [3:0] KIND_ACCUMULATOR_LOAD = 4'd3;
 
-  logic         hub_valid;
-  logic         hub_cfg;
-  logic [127:0] hub_data;
+  logic hub_valid;
+  logic hub_cfg;
 
   // pin registers
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       hub_valid <= 1'b0;
       hub_cfg <= 1'b0;
+      pixel_valid <= 1'b0;
       hub_data <= '0;
     end else begin
       hub_valid <= hub_in_valid;
       hub_cfg <= hub_in_cfg;
+      pixel_valid <= hub_in_valid && !hub_in_cfg;
       hub_data <= hub_in_data;
-    end
-  end
-
-  // pixel stream
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      pixel_valid <= 1'b0;
-      pixel_data <= '0;
-    end else begin
-      pixel_valid <= hub_valid && !hub_cfg;
-      pixel_data <= hub_data;
     end
   end
 

@@ -1,7 +1,7 @@
 // Position predictor and loop registers. A sample taken at edge s is compared with POS_REF at
-// s+1, which gives ERR, DIF and the reference sum RS. The three products are formed over s+2
-// and s+3 by splitting one operand of each into bytes, and INC is registered at s+4. The
-// stripe segment is derived from POS_REF at every edge.
+// s+1, which gives ERR, DIF and the reference sum RS. Each product is held as two carry-save
+// rows at s+2 and added up at s+3, and INC is registered at s+4. The stripe segment is
+// derived from POS_REF at every edge.
 module bpc_predictor (
   input  logic        clk,
   input  logic        reset_n,
@@ -178,15 +178,22 @@ module bpc_predictor (
   // error, change and reference sum at s+1
   logic               error_clock;
   logic signed [31:0] position_error;
-  logic signed [32:0] error_change;
+  logic signed [17:0] error_change_low;
+  logic               error_small;
+  logic [15:0]        dif_next;
   logic signed [34:0] ref_acc_ahead;
   logic signed [15:0] err;
   logic signed [15:0] dif;
-  logic signed [15:0] err_prev;
   logic signed [31:0] rs;
 
   assign position_error = $signed(sample_position - pos_ref);
-  assign error_change = 33'(position_error) - 33'(err_prev);
+
+  // DIF avoids a second 32-bit carry chain. An error of 2^16 or more saturates DIF whatever
+  // the previous ERR is, and a smaller one gives the exact change in 18 bits.
+  assign error_change_low = 18'(sample_position) - 18'(pos_ref) - 18'(err);
+  assign error_small = position_error[31:16] == {16{position_error[31]}};
+  assign dif_next = error_small ? saturate_16(33'(error_change_low)) : (position_error[31] ? 16'h8000 : 16'h7FFF);
+
   assign ref_acc_ahead = 35'($signed(ref_acc)) + (35'($signed(inc)) <<< 2) + 35'($signed(inc));
 
   bpc_clock_gate u_error_gate (
@@ -196,18 +203,162 @@ module bpc_predictor (
     .gated_clk   (error_clock)
   );
 
-  // ERR_PREV takes ERR as it stood after edge s, like every other operand of this step.
+  // DIF reads ERR before this edge, the previous sample's error
   always_ff @(posedge error_clock or negedge reset_n) begin
     if (!reset_n) begin
       err <= '0;
       dif <= '0;
-      err_prev <= '0;
       rs <= '0;
     end else begin
       err <= saturate_16(33'(position_error));
-      dif <= saturate_16(error_change);
-      err_prev <= err;
-      rs <= saturate_32(35'(rs_unused_guard(ref_acc_ahead)));
+      dif <= dif_next;
+      rs <= saturate_32(ref_acc_ahead);
+    end
+  end
+
+  // carry-save products at s+2
+  logic        product_clock;
+  logic [31:0] gp_err_sum_next;
+  logic [31:0] gp_err_carry_next;
+  logic [31:0] gv_dif_sum_next;
+  logic [31:0] gv_dif_carry_next;
+  logic [47:0] loop_rs_sum_next;
+  logic [47:0] loop_rs_carry_next;
+  logic [31:0] gp_err_sum;
+  logic [31:0] gp_err_carry;
+  logic [31:0] gv_dif_sum;
+  logic [31:0] gv_dif_carry;
+  logic [47:0] loop_rs_sum;
+  logic [47:0] loop_rs_carry;
+
+  bpc_booth_rows #(
+    .MULTIPLICAND_WIDTH (16),
+    .MULTIPLIER_WIDTH   (16),
+    .PRODUCT_WIDTH      (32)
+  ) u_gp_err_rows (
+    .multiplicand (gain[15:0]),
+    .multiplier   (err),
+    .sum_row      (gp_err_sum_next),
+    .carry_row    (gp_err_carry_next)
+  );
+
+  bpc_booth_rows #(
+    .MULTIPLICAND_WIDTH (16),
+    .MULTIPLIER_WIDTH   (16),
+    .PRODUCT_WIDTH      (32)
+  ) u_gv_dif_rows (
+    .multiplicand (gain[31:16]),
+    .multiplier   (dif),
+    .sum_row      (gv_dif_sum_next),
+    .carry_row    (gv_dif_carry_next)
+  );
+
+  // LOOP_K is unsigned, so it enters as an 18-bit signed multiplier with a zero top.
+  bpc_booth_rows #(
+    .MULTIPLICAND_WIDTH (32),
+    .MULTIPLIER_WIDTH   (18),
+    .PRODUCT_WIDTH      (48)
+  ) u_loop_rs_rows (
+    .multiplicand (rs),
+    .multiplier   ({2'b00, loop_k}),
+    .sum_row      (loop_rs_sum_next),
+    .carry_row    (loop_rs_carry_next)
+  );
+
+  bpc_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (stage_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (product_clock)
+  );
+
+  always_ff @(posedge product_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      gp_err_sum <= '0;
+      gp_err_carry <= '0;
+      gv_dif_sum <= '0;
+      gv_dif_carry <= '0;
+      loop_rs_sum <= '0;
+      loop_rs_carry <= '0;
+    end else begin
+      gp_err_sum <= gp_err_sum_next;
+      gp_err_carry <= gp_err_carry_next;
+      gv_dif_sum <= gv_dif_sum_next;
+      gv_dif_carry <= gv_dif_carry_next;
+      loop_rs_sum <= loop_rs_sum_next;
+      loop_rs_carry <= loop_rs_carry_next;
+    end
+  end
+
+  // products at s+3
+  logic        sum_clock;
+  logic [31:0] gp_err;
+  logic [31:0] gv_dif;
+  logic [31:0] loop_rs_scaled;
+
+  bpc_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (stage_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      gp_err <= '0;
+      gv_dif <= '0;
+      loop_rs_scaled <= '0;
+    end else begin
+      gp_err <= gp_err_sum + gp_err_carry;
+      gv_dif <= gv_dif_sum + gv_dif_carry;
+      loop_rs_scaled <= 32'((loop_rs_sum + loop_rs_carry) >> 16);
+    end
+  end
+
+  // increment at s+4
+  logic               inc_clock;
+  logic signed [33:0] inc_sum;
+
+  assign inc_sum = 34'($signed(gp_err)) + 34'($signed(gv_dif)) - 34'($signed(loop_rs_scaled));
+
+  bpc_clock_gate u_inc_gate (
+    .clk         (clk),
+    .enable      (stage_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (inc_clock)
+  );
+
+  always_ff @(posedge inc_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      inc <= '0;
+    end else begin
+      inc <= saturate_32(35'(inc_sum));
+    end
+  end
+
+  // stripe segment
+  logic signed [31:0] stripe_offset;
+  logic signed [31:0] stripe_distance;
+  logic [5:0]         stripe_next;
+
+  assign stripe_offset = $signed(pos_ref - stripe_origin);
+  assign stripe_distance = stripe_offset >>> stripe_shift;
+
+  always_comb begin
+    if (stripe_distance[31]) begin
+      stripe_next = 6'd0;
+    end else if (stripe_distance[30:6] != '0) begin
+      stripe_next = 6'd63;
+    end else begin
+      stripe_next = stripe_distance[5:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      stripe_seg <= '0;
+    end else begin
+      stripe_seg <= stripe_next;
     end
   end
 

@@ -1,0 +1,273 @@
+// Fetch unit of the partition. The delay table and the coefficient table work
+// in rounds of five edges, four slots for the beams and one for a pending
+// configuration write, with the delay table two edges ahead. At a beam's fetch
+// slot its phase and table offset are added and clamped into the held delay,
+// and the delay's phase bits address the coefficient table in the same cycle.
+// Table entries that were not written since reset read as zero.
+module bpc_fetch #(
+  parameter int TAPS = 4,
+  parameter int COEFFICIENT_WIDTH = 16
+) (
+  input  logic                                      clk,
+  input  logic                                      rst_n,
+  input  logic                                      scan_en,
+  input  logic [127:0]                              phase_in,
+  input  logic [5:0]                                stripe_seg,
+  input  logic                                      cfg_valid,
+  input  logic [9:0]                                cfg_addr,
+  input  logic [63:0]                               cfg_data,
+  output logic [7:0]                                background,
+  output logic [3:0][9:0]                           whole_delay,
+  output logic [3:0]                                short_delay,
+  output logic [3:0][TAPS*COEFFICIENT_WIDTH-1:0]    coefficient,
+  output logic [3:0]                                coefficient_valid
+);
+
+  localparam int WORD_WIDTH = TAPS * COEFFICIENT_WIDTH;
+
+  // round position of the coming edge, one-hot
+  logic [4:0] round_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_slot <= 5'b00001;
+    end else begin
+      round_slot <= {round_slot[3:0], round_slot[4]};
+    end
+  end
+
+  // configuration decode
+  logic coefficient_request;
+  logic delay_request;
+  logic background_request;
+
+  assign coefficient_request = cfg_valid && cfg_addr[9:6] == 4'b0000;
+  assign delay_request = cfg_valid && cfg_addr[9:8] == 2'b01;
+  assign background_request = cfg_valid && cfg_addr == 10'h200;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      background <= '0;
+    end else if (background_request) begin
+      background <= cfg_data[7:0];
+    end
+  end
+
+  // pending coefficient write, performed at slot 4
+  logic                  coefficient_accept;
+  logic                  coefficient_pending;
+  logic                  coefficient_pending_clock;
+  logic [5:0]            coefficient_pending_address;
+  logic [WORD_WIDTH-1:0] coefficient_pending_data;
+
+  assign coefficient_accept = coefficient_request && (!coefficient_pending || round_slot[4]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coefficient_pending <= 1'b0;
+    end else begin
+      coefficient_pending <= coefficient_accept || (coefficient_pending && !round_slot[4]);
+    end
+  end
+
+  bpc_clock_gate u_coefficient_pending_gate (
+    .clk         (clk),
+    .enable      (coefficient_accept),
+    .test_enable (scan_en),
+    .gated_clk   (coefficient_pending_clock)
+  );
+
+  always_ff @(posedge coefficient_pending_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      coefficient_pending_address <= '0;
+      coefficient_pending_data <= '0;
+    end else begin
+      coefficient_pending_address <= cfg_addr[5:0];
+      coefficient_pending_data <= cfg_data[WORD_WIDTH-1:0];
+    end
+  end
+
+  // pending delay write, performed at slot 2
+  logic        delay_accept;
+  logic        delay_pending;
+  logic        delay_pending_clock;
+  logic [7:0]  delay_pending_address;
+  logic [31:0] delay_pending_data;
+
+  assign delay_accept = delay_request && (!delay_pending || round_slot[2]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_pending <= 1'b0;
+    end else begin
+      delay_pending <= delay_accept || (delay_pending && !round_slot[2]);
+    end
+  end
+
+  bpc_clock_gate u_delay_pending_gate (
+    .clk         (clk),
+    .enable      (delay_accept),
+    .test_enable (scan_en),
+    .gated_clk   (delay_pending_clock)
+  );
+
+  always_ff @(posedge delay_pending_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_pending_address <= '0;
+      delay_pending_data <= '0;
+    end else begin
+      delay_pending_address <= cfg_addr[7:0];
+      delay_pending_data <= cfg_data[31:0];
+    end
+  end
+
+  // written since reset
+  logic [63:0]  coefficient_written;
+  logic [255:0] delay_written;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coefficient_written <= '0;
+      delay_written <= '0;
+    end else begin
+      if (round_slot[4] && coefficient_pending) begin
+        coefficient_written[coefficient_pending_address] <= 1'b1;
+      end
+      if (round_slot[2] && delay_pending) begin
+        delay_written[delay_pending_address] <= 1'b1;
+      end
+    end
+  end
+
+  // Delay table. Beams 2, 3, 0 and 1 are read at slots 0, 1, 3 and 4, with
+  // stripe_seg straight from the top's register.
+  logic [1:0]  offset_beam;
+  logic [7:0]  delay_table_address;
+  logic [31:0] delay_table_data;
+
+  assign offset_beam = {round_slot[0] || round_slot[1], round_slot[1] || round_slot[4]};
+  assign delay_table_address = round_slot[2] ? delay_pending_address : {stripe_seg, offset_beam};
+
+  bpc_sram_1p_256x32 u_delay_table (
+    .clk        (clk),
+    .enable     (!round_slot[2] || delay_pending),
+    .write      (round_slot[2]),
+    .address    (delay_table_address),
+    .write_data (delay_pending_data),
+    .read_data  (delay_table_data)
+  );
+
+  logic [7:0]  offset_address;
+  logic [31:0] offset_word;
+  logic        offset_written;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_address <= '0;
+      offset_word <= '0;
+      offset_written <= 1'b0;
+    end else begin
+      offset_address <= delay_table_address;
+      offset_word <= delay_table_data;
+      offset_written <= delay_written[offset_address];
+    end
+  end
+
+  // phase plus offset
+  logic [31:0] phase;
+  logic [31:0] offset;
+  logic [32:0] delay_sum;
+
+  always_comb begin
+    phase = '0;
+    for (int j = 0; j < 4; j++) begin
+      phase = phase | ({32{round_slot[j]}} & phase_in[32*j +: 32]);
+    end
+  end
+
+  assign offset = offset_written ? offset_word : 32'd0;
+  assign delay_sum = {phase[31], phase} + {offset[31], offset};
+
+  // clamp to 0 and 1023 * 2^22 - 1
+  logic       delay_below;
+  logic       delay_above;
+  logic [9:0] whole;
+  logic [5:0] phase_index;
+  logic       whole_short;
+
+  assign delay_below = delay_sum[32];
+  assign delay_above = !delay_sum[32] && &delay_sum[31:22];
+  assign whole = delay_below ? 10'd0 : delay_above ? 10'd1022 : delay_sum[31:22];
+  assign phase_index = delay_below ? 6'd0 : delay_above ? 6'd63 : delay_sum[21:16];
+  assign whole_short = delay_below || (delay_sum[31:24] == 8'd0 && delay_sum[23:22] != 2'b11);
+
+  // held delay
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      whole_delay <= '0;
+      short_delay <= '1;
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        if (round_slot[j]) begin
+          whole_delay[j] <= whole;
+          short_delay[j] <= whole_short;
+        end
+      end
+    end
+  end
+
+  // Coefficient table. The phase bits of the sum address it in the fetch
+  // cycle itself, which makes this the longest path of the partition.
+  logic [5:0]  coefficient_table_address;
+  logic [63:0] coefficient_table_data;
+
+  assign coefficient_table_address = round_slot[4] ? coefficient_pending_address : phase_index;
+
+  bpc_sram_1p_64x64 u_coefficient_table (
+    .clk        (clk),
+    .enable     (!round_slot[4] || coefficient_pending),
+    .write      (round_slot[4]),
+    .address    (coefficient_table_address),
+    .write_data (64'(coefficient_pending_data)),
+    .read_data  (coefficient_table_data)
+  );
+
+  logic [5:0] coefficient_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coefficient_address <= '0;
+    end else begin
+      coefficient_address <= phase_index;
+    end
+  end
+
+  // Coefficient registers beside the table. Each beam's register takes the
+  // read data straight from the macro at the edge after its fetch slot.
+  for (genvar j = 0; j < 4; j++) begin : g_beam
+    logic                  coefficient_clock;
+    logic [WORD_WIDTH-1:0] beam_coefficient;
+    logic                  beam_valid;
+
+    bpc_clock_gate u_coefficient_gate (
+      .clk         (clk),
+      .enable      (round_slot[j+1]),
+      .test_enable (scan_en),
+      .gated_clk   (coefficient_clock)
+    );
+
+    always_ff @(posedge coefficient_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        beam_coefficient <= '0;
+        beam_valid <= 1'b0;
+      end else begin
+        beam_coefficient <= coefficient_table_data[WORD_WIDTH-1:0];
+        beam_valid <= coefficient_written[coefficient_address];
+      end
+    end
+
+    assign coefficient[j] = beam_coefficient;
+    assign coefficient_valid[j] = beam_valid;
+  end
+
+endmodule
