@@ -1,9 +1,9 @@
-// Fetch unit of the partition. The delay table and the coefficient table work
-// in rounds of five edges, four slots for the beams and one for a pending
-// configuration write, with the delay table two edges ahead. At a beam's fetch
-// slot its phase and table offset are added and clamped into the held delay,
-// and the delay's phase bits address the coefficient table in the same cycle.
-// Table entries that were not written since reset read as zero.
+// The delay table and the coefficient table work in rounds of five edges,
+// four slots for the beams and one for a pending configuration write, with the
+// delay table two edges ahead. At a beam's fetch slot its phase and table
+// offset are added and clamped into the held delay, whose phase bits address
+// the coefficient table in the same cycle. Entries not written since reset
+// read as zero.
 module bpc_fetch #(
   parameter int TAPS = 4,
   parameter int COEFFICIENT_WIDTH = 16
@@ -36,7 +36,8 @@ module bpc_fetch #(
     end
   end
 
-  // configuration decode
+  // Configuration decode. The table write is taken at the edge that samples
+  // the pins, so BACKGROUND and the pending registers are the pin registers.
   logic coefficient_request;
   logic delay_request;
   logic background_request;
@@ -173,10 +174,11 @@ module bpc_fetch #(
     end
   end
 
-  // phase plus offset
+  // Phase plus offset. Two 32-bit signed numbers add exactly in 33 bits, of
+  // which bits 32 to 16 are kept.
   logic [31:0] phase;
   logic [31:0] offset;
-  logic [32:0] delay_sum;
+  logic [16:0] delay_upper;
 
   always_comb begin
     phase = '0;
@@ -186,20 +188,19 @@ module bpc_fetch #(
   end
 
   assign offset = offset_written ? offset_word : 32'd0;
-  assign delay_sum = {phase[31], phase} + {offset[31], offset};
+  assign delay_upper = 17'(({phase[31], phase} + {offset[31], offset}) >> 16);
 
-  // clamp to 0 and 1023 * 2^22 - 1
+  // Clamp at 0. The sum cannot pass 2^32 - 2, so the delay always fits in
+  // 32 bits unsigned.
   logic       delay_below;
-  logic       delay_above;
   logic [9:0] whole;
   logic [5:0] phase_index;
   logic       whole_short;
 
-  assign delay_below = delay_sum[32];
-  assign delay_above = !delay_sum[32] && &delay_sum[31:22];
-  assign whole = delay_below ? 10'd0 : delay_above ? 10'd1022 : delay_sum[31:22];
-  assign phase_index = delay_below ? 6'd0 : delay_above ? 6'd63 : delay_sum[21:16];
-  assign whole_short = delay_below || (delay_sum[31:24] == 8'd0 && delay_sum[23:22] != 2'b11);
+  assign delay_below = delay_upper[16];
+  assign whole = delay_below ? 10'd0 : delay_upper[15:6];
+  assign phase_index = delay_below ? 6'd0 : delay_upper[5:0];
+  assign whole_short = delay_below || (delay_upper[15:8] == 8'd0 && delay_upper[7:6] != 2'b11);
 
   // held delay
   always_ff @(posedge clk or negedge rst_n) begin

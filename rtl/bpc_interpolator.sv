@@ -1,8 +1,8 @@
-// Polyphase filter of one beam. The partial products of all taps (one row per
-// pixel bit) and a constant row go through one carry-save tree, whose two
-// output rows are registered. The next stage adds them, drops the fraction and
-// clamps to a pixel. Two plain stages then bring the output register to the
-// specified pixel latency.
+// Polyphase filter of one beam. Each pixel is Booth-recoded in radix 4, and
+// the five rows of every tap go with one constant row through a single
+// carry-save tree whose two output rows are registered. The next stage adds
+// them, drops the fraction and clamps, and two plain stages then bring the
+// output register to the specified pixel latency.
 module bpc_interpolator #(
   parameter int TAPS = 4,
   parameter int COEFFICIENT_WIDTH = 16
@@ -20,12 +20,13 @@ module bpc_interpolator #(
   localparam int SUM_WIDTH = CW + 8 + $clog2(TAPS);
   localparam int FRACTION = CW - 2;
   localparam int ROUNDED_WIDTH = SUM_WIDTH - FRACTION;
-  localparam int ROWS = 8 * TAPS + 1;
+  localparam int ROWS = 5 * TAPS + 1;
 
-  // Each row's sign bit is inverted, which adds 2^(CW-1+i) for the row of
-  // pixel bit i. The constant row takes that back and adds the rounding.
+  // Each row's sign bit is inverted, which adds 2^(CW+2j) for Booth row j
+  // and 2^(CW+7) for the last row, 213 * 2^CW per tap. The constant row takes
+  // that back and adds the rounding.
   localparam logic [SUM_WIDTH-1:0] CONSTANT_ROW =
-    SUM_WIDTH'((1 << (FRACTION - 1)) - TAPS * 255 * (1 << (CW - 1)));
+    SUM_WIDTH'((1 << (FRACTION - 1)) - TAPS * 213 * (1 << CW));
 
   function automatic int rows_at(int level);
     int rows = ROWS;
@@ -51,15 +52,47 @@ module bpc_interpolator #(
 
   always_comb begin
     for (int k = 0; k < TAPS; k++) begin
-      for (int i = 0; i < 8; i++) begin
+      logic [CW-1:0] multiplicand;
+      logic [8:0]    extended;
+      logic [3:0]    negative;
+
+      multiplicand = coefficient[k*CW +: CW];
+      extended = {pixel[k], 1'b0};
+
+      // Booth rows 0 to 3 take pixel bits 2j+1, 2j and 2j-1. A negative row
+      // is inverted, and its +1 sits in a free low bit of the next row.
+      for (int j = 0; j < 4; j++) begin
+        logic [2:0]  bits;
+        logic        one;
+        logic        two;
+        logic [CW:0] row;
+
+        bits = extended[2*j +: 3];
+        one = bits[1] ^ bits[0];
+        two = bits == 3'b011 || bits == 3'b100;
+        negative[j] = bits[2];
+        row = two ? {multiplicand, 1'b0} : one ? {multiplicand[CW-1], multiplicand} : '0;
+        row = row ^ {(CW+1){negative[j]}};
+        row[CW] = !row[CW];
+        tree[5*k + j] = SUM_WIDTH'(row) << (2*j);
+        if (j > 0) begin
+          tree[5*k + j][2*j-2] = negative[j-1];
+        end
+      end
+
+      // pixel bit 7 adds the coefficient once more at weight 256
+      begin
         logic [CW-1:0] row;
-        row = coefficient[k*CW +: CW] & {CW{pixel[k][i]}};
+
+        row = multiplicand & {CW{pixel[k][7]}};
         row[CW-1] = !row[CW-1];
-        tree[8*k + i] = SUM_WIDTH'(row) << i;
+        tree[5*k + 4] = SUM_WIDTH'(row) << 8;
+        tree[5*k + 4][6] = negative[3];
       end
     end
     tree[ROWS-1] = CONSTANT_ROW;
 
+    // 3:2 compressors, level by level
     for (int level = 0; level < LEVELS; level++) begin
       int groups;
       groups = rows_at(level) / 3;
@@ -97,12 +130,10 @@ module bpc_interpolator #(
 
   // Add, round and clamp. A phase whose coefficients were never written
   // counts as all zero, which gives 0.
-  logic [SUM_WIDTH-1:0]     total;
   logic [ROUNDED_WIDTH-1:0] rounded;
   logic [7:0]               clamped;
 
-  assign total = sum_row + carry_row;
-  assign rounded = total[SUM_WIDTH-1:FRACTION];
+  assign rounded = ROUNDED_WIDTH'((sum_row + carry_row) >> FRACTION);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,21 +1,21 @@
-// Row buffer of one beam pair (A and B). The pixels of each beam are packed
-// four to a word and written to the two-port SRAM, beam A's word m at edge
-// 4m+5 and beam B's at 4m+6. The read port serves beam A at even edges and
-// beam B at odd edges with the word its whole delay calls for. Beam A's word
-// waits one more edge, so both words join their windows at the same odd edge.
+// Row buffer of one beam pair. The pixels of each beam are packed four to a
+// word and written to the two-port SRAM, beam A's word m at edge 4m+5 and beam
+// B's at 4m+6. The read port serves beam A at even edges and beam B at odd
+// edges, and beam A's word waits one more edge, so both words join their
+// windows at the same odd edge.
 module bpc_row_buffer (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            scan_en,
-  input  logic            pixel_valid,
-  input  logic [15:0]     pixel_data,
-  input  logic [7:0]      background,
-  input  logic [1:0][9:0] whole_delay,
-  input  logic [1:0]      short_delay,
-  output logic            window_load,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             pixel_valid,
+  input  logic [15:0]      pixel_data,
+  input  logic [7:0]       background,
+  input  logic [1:0][9:0]  whole_delay,
+  input  logic [1:0]       short_delay,
+  output logic             window_load,
   output logic [1:0][31:0] window_word,
-  output logic [1:0][8:0] window_number,
-  output logic [1:0]      window_empty
+  output logic [1:0][8:0]  window_number,
+  output logic [1:0]       window_empty
 );
 
   // pin registers
@@ -91,14 +91,15 @@ module bpc_row_buffer (
 
   assign write_data = write_beam_b ? packed_b : {pixel_a, packed_a};
 
-  // read address
+  // Read address. The word is (r - 4 - max(W, 3)) / 4, with r the odd
+  // effective time of the read and bit 9 of the result its sign.
   logic       read_beam_b;
   logic [9:0] read_lag;
-  logic [11:0] read_distance;
+  logic [9:0] read_word;
 
   assign read_beam_b = edge_count[0];
   assign read_lag = short_delay[read_beam_b] ? 10'd3 : whole_delay[read_beam_b];
-  assign read_distance = {edge_count[11:1], 1'b1} - {2'b00, read_lag};
+  assign read_word = 10'(({edge_count[11:1], 1'b1} - {2'b00, read_lag}) >> 2);
 
   logic [31:0] read_data;
 
@@ -108,7 +109,7 @@ module bpc_row_buffer (
     .write_address ({write_word, write_beam_b}),
     .write_data    (write_data),
     .read_enable   (1'b1),
-    .read_address  ({read_distance[9:2], read_beam_b}),
+    .read_address  ({read_word[7:0], read_beam_b}),
     .read_data     (read_data)
   );
 
@@ -121,8 +122,8 @@ module bpc_row_buffer (
       read_number <= '0;
       read_empty <= 1'b1;
     end else begin
-      read_number <= read_distance[10:2];
-      read_empty <= !settled && read_distance[11];
+      read_number <= read_word[8:0];
+      read_empty <= !settled && read_word[9];
     end
   end
 

@@ -9,17 +9,17 @@ module bpc_window #(
   parameter int WINDOW_WORDS = (TAPS + 8) / 2,
   parameter int CANDIDATES = (TAPS + 2) / 4 + 1
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
-  input  logic                  load,
-  input  logic [31:0]           word,
-  input  logic [8:0]            number,
-  input  logic                  empty,
-  input  logic [9:0]            whole_delay,
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        load,
+  input  logic [31:0]                 word,
+  input  logic [8:0]                  number,
+  input  logic                        empty,
+  input  logic [9:0]                  whole_delay,
   input  logic [CANDIDATES-1:0][10:0] lookup_time,
-  input  logic [7:0]            background,
-  output logic [TAPS-1:0][7:0]  tap_pixel
+  input  logic [7:0]                  background,
+  output logic [TAPS-1:0][7:0]        tap_pixel
 );
 
   // held words
@@ -50,21 +50,18 @@ module bpc_window #(
   // Candidate d is the word d before the one that holds the newest tap's
   // slot. Held words with one number carry the same pixels, so the hits are
   // simply ORed.
-  logic [10:0]                      newest_slot;
-  logic [CANDIDATES-1:0][31:0]      candidate_word;
-  logic [CANDIDATES-1:0]            candidate_found;
-
-  assign newest_slot = lookup_time[0] - {1'b0, whole_delay};
+  logic [CANDIDATES-1:0][31:0] candidate_word;
+  logic [CANDIDATES-1:0]       candidate_found;
 
   always_comb begin
     for (int d = 0; d < CANDIDATES; d++) begin
-      logic [10:0] slot;
+      logic [8:0] candidate_number;
 
-      slot = lookup_time[d] - {1'b0, whole_delay};
+      candidate_number = 9'((lookup_time[d] - {1'b0, whole_delay}) >> 2);
       candidate_word[d] = '0;
       candidate_found[d] = 1'b0;
       for (int i = 0; i < WINDOW_WORDS; i++) begin
-        if (!window_empty[i] && window_number[i] == slot[10:2]) begin
+        if (!window_empty[i] && window_number[i] == candidate_number) begin
           candidate_word[d] = candidate_word[d] | window_word[i];
           candidate_found[d] = 1'b1;
         end
@@ -74,19 +71,21 @@ module bpc_window #(
 
   // Tap k's slot lies 8 + s - k bytes after the start of the word two before
   // the newest tap's word, where s is the newest tap's byte.
+  logic [1:0]           newest_byte;
   logic [TAPS-1:0][7:0] tap_lookup;
+
+  assign newest_byte = lookup_time[0][1:0] - whole_delay[1:0];
 
   always_comb begin
     for (int k = 0; k < TAPS; k++) begin
       logic [3:0] position;
-      logic [1:0] word;
 
-      position = {2'b10, newest_slot[1:0]} - 4'(k);
-      word = 2'd2 - position[3:2];
-      if (candidate_found[word]) begin
-        tap_lookup[k] = candidate_word[word][8*position[1:0] +: 8];
-      end else begin
-        tap_lookup[k] = background;
+      position = {2'b10, newest_byte} - 4'(k);
+      tap_lookup[k] = background;
+      for (int d = 0; d < CANDIDATES; d++) begin
+        if (position[3:2] == 2'(2 - d) && candidate_found[d]) begin
+          tap_lookup[k] = candidate_word[d][8*position[1:0] +: 8];
+        end
       end
     end
   end
