@@ -32,7 +32,7 @@ fail if the fault came back. Rows 13 to 16 come from the second review.
        the window runs one pixel short after a few crossings.
      - serious
      - Four pixels of one beam per word, beams at alternate addresses, so each
-       beam gets two pixels per cycle. The window keeps six words, with spare
+       beam gets two pixels per cycle. The window keeps five words at TAPS 3, with spare
        pixels on both sides.
      - runs ``sweep`` (many crossings) and ``segments`` (offset steps at
        segment boundaries)
@@ -60,7 +60,7 @@ fail if the fault came back. Rows 13 to 16 come from the second review.
        about 1,020 pixels.
      - serious
      - Signed accumulators and offsets, accumulators saturate, and the sum is
-       two bits wider and clamped to zero and the largest delay.
+       one bit wider and clamped at zero; it cannot pass the largest delay.
      - run ``limits``
    * - 6
      - A position reset alone clears the toggle from 1 to 0, and the core takes

@@ -104,12 +104,12 @@ The output register at edge u holds, for every beam b,
 
 where W is the whole part of the beam's delay and c_k the tap coefficients of
 its phase, both taken from the beam's latest fetch slot F with F <= u - 7
-(see Delay and fetch rounds). k runs from 0 to TAPS-1. At TAPS 4 the tap with
-k = 1 is the pixel that lies W slots before u - 17, so a beam whose delay is
-zero and whose phase-0 coefficients are (0, 1, 0, 0) reproduces its input 17
-cycles later. In general the pixel latency L is 15 + ceil(TAPS/2) cycles (17
-at TAPS 4, 18 at TAPS 6), equal for every beam, and tap k = L - 16 is the
-pixel W slots before u - L.
+(see Delay and fetch rounds). k runs from 0 to TAPS-1. The block is built
+with TAPS 3, where the tap with k = 1 is the pixel that lies W slots before
+u - 17, so a beam whose delay is zero and whose phase-0 coefficients are
+(0, 1, 0) reproduces its input 17 cycles later. In general the pixel latency L
+is 15 + ceil(TAPS/2) cycles (17 at TAPS 3 and 4, 18 at TAPS 5 and 6), equal
+for every beam, and tap k = L - 16 is the pixel W slots before u - L.
 
 Pixels are read through the window described below. A tap whose pixel the
 window does not hold, or whose pixel belongs to a slot before edge 0, reads the
@@ -142,12 +142,12 @@ Each beam's delay D is a 32-bit fixed-point number of pixels with 22 fraction
 bits. W is D shifted right by 22 and the phase is bits 21:16 of D, so there are
 64 phases per pixel. D is formed at the beam's fetch slot as
 
-    D = min(max(phase + offset, 0), 2^32 - 1)
+    D = max(phase + offset, 0)
 
 with phase the beam's accumulator and offset the beam's delay-table entry for
-the current stripe segment, both signed 32-bit, added exactly in 34 bits. D is
-thus an unsigned 32-bit number, and the largest delay is 1023 + 63/64 pixels
-plus the 16 unused low bits.
+the current stripe segment, both signed 32-bit, added exactly. The sum is at
+most 2^32 - 2, so D is an unsigned 32-bit number, and the largest delay is
+1023 + 63/64 pixels plus the 16 unused low bits.
 
 Inside a partition the fetch works in rounds of five cycles, counted as edge
 number modulo 5:
@@ -199,7 +199,7 @@ reset and is marked empty.
 
 Each beam's window keeps its last WINDOW_WORDS words read, with their numbers
 m; the word read at effective time r joins the window at edge r+2, replacing
-the oldest. WINDOW_WORDS is floor((TAPS + 8) / 2), 6 at TAPS 4. For the output
+the oldest. WINDOW_WORDS is floor((TAPS + 8) / 2), 5 at TAPS 3. For the output
 at edge u the taps are the pixels of slots p = u - 16 - W - k, looked up in the
 window as it stands after edge u-7: a tap is the byte (p mod 4) of a window
 word numbered floor(p/4), and the background level if no such word is held or
@@ -433,7 +433,7 @@ Errors and limits
 =============================================  =================================
 Case                                           Outcome
 =============================================  =================================
-delay below 0 or above 1023 + 63/64            clamped to the limit
+delay below 0                                  clamped to 0
 accumulator past either end                    stays at the end (saturates)
 whole-delay fall above 2 or rise above 1 per   background in some taps, for up
 fetch slot                                     to 13 outputs

@@ -111,13 +111,14 @@ held one cycle to equalize the pair)
 read data register                                          8
 word joins the beam's window                                9
 tap register (window)                                       10
-three multiply and sum stages                               11 to 13
-round and clamp                                             14
+Booth carry-save tree of the beam's products               11
+final add, round and clamp                                  12
+two stages that carry the pixel south past the row buffers  13, 14
 partition output register, top output register              15, 16
-look-ahead taps of the window, ceil(TAPS/2) - 1             +1 at TAPS 4, +2 at TAPS 6
+look-ahead taps of the window, ceil(TAPS/2) - 1             +1 at TAPS 3 and 4, +2 at 5 and 6
 ==========================================================  =========
 
-That is 17 cycles at TAPS 4 and 18 at TAPS 6, for every beam, since both beams
+That is 17 cycles at TAPS 3 and 4 and 18 at TAPS 5 and 6, for every beam, since both beams
 of a pair are equalized to the slower one's read slot.
 
 Each word of a row buffer holds four consecutive pixels of one beam, and the two
@@ -131,11 +132,11 @@ asserts this in simulation.
 
 Every read fetches the word that holds the newest pixel the beam will need two
 slots ahead of its current delay, but never a word that is not yet written. The
-window keeps the last WINDOW_WORDS = floor((TAPS+8)/2) words of each beam (six
-at TAPS 4), so it holds spare pixels on both sides of the taps. A whole-delay
+window keeps the last WINDOW_WORDS = floor((TAPS+8)/2) words of each beam
+(five at TAPS 3), so it holds spare pixels on both sides of the taps. A whole-delay
 step of up to two pixels between fetch slots, from a skew rate or a new offset,
 is then served without a gap: a fall of up to two or a rise of one pixel at
-every fetch slot, or a single step from -2 to +4 at TAPS 4. Taps beyond the
+every fetch slot, or a single step from -2 to +3 at TAPS 3. Taps beyond the
 window read the background level for a few outputs. The exact rule is in the
 interface document.
 
@@ -146,9 +147,10 @@ word m = floor((r - 4 - W) / 4). Beam A writes that address again at edge
 first, so r may be at most 4m + 1029. For an odd W, r - 4 - W is even and 4m
 is at least r - 6 - W, which allows W up to 1023. For an even W, 4m is at least
 r - 7 - W, which allows 1022, the largest even value below 1024. So every W up
-to 1023 is safe and 1024 is not. The sum of phase and offset is clamped to 0
-and 2^32 - 1, which is 1023 + 63/64 pixels, against about 1,024 less TAPS less
-3 in the first plan, which counted a read that could meet the write.
+to 1023 is safe and 1024 is not. The sum of two signed 32-bit numbers never
+exceeds 2^32 - 2, so clamping it at 0 is all that is needed, and the largest
+delay is 1023 + 63/64 pixels, against about 1,024 less TAPS less 3 in the
+first plan, which counted a read that could meet the write.
 
 No output depends on SRAM contents that were never written. Slots that a stripe
 has not yet filled read as the background level, and table entries that were

@@ -10,7 +10,7 @@ MASK32 = (1 << 32) - 1
 MASK64 = (1 << 64) - 1
 BEAMS = 16
 PARTITIONS = 4
-MAX_DELAY = 1023 * (1 << 22) - 1
+MAX_DELAY = (1 << 32) - 1
 FIRST_VALID_EDGE = 17
 ROW_WORDS = 256
 
@@ -98,7 +98,7 @@ def table_edge(pending, is_write_slot, request):
 class Core:
     """Everything on clk: the top's registers and the four partitions."""
 
-    def __init__(self, taps=4, max_delay=MAX_DELAY, strict=True):
+    def __init__(self, taps=3, max_delay=MAX_DELAY, strict=True):
         check(3 <= taps <= 6, "TAPS must be 3 to 6")
         self.taps = taps
         self.cw = coefficient_width(taps)
@@ -543,7 +543,7 @@ CLK_EDGE, POS_EDGE, HUB_DRIVE, POS_DRIVE, CHECK = range(5)
 
 
 class BpcModel:
-    def __init__(self, taps=4, timing=None, max_delay=MAX_DELAY, strict=True):
+    def __init__(self, taps=3, timing=None, max_delay=MAX_DELAY, strict=True):
         self.taps = taps
         self.timing = timing or Timing()
         self.core = Core(taps, max_delay, strict)

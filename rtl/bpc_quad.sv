@@ -1,7 +1,7 @@
 // Partition serving four beams: two row buffers, the fetch unit, and per beam
 // a window and an interpolator
 module bpc_quad #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
