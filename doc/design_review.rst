@@ -146,8 +146,9 @@ fail if the fault came back. Rows 13 to 16 come from the second review.
      - Two core flops after the reset synchronizer drive the gate, and a third
        flop on the toggle path makes the gate arrive first. The position
        latency becomes 17 cycles, still within the limit.
-     - run ``pos_reset``, and the crossing structure in ``signoff`` (the
-       RTL simulation cannot show a partial load)
+     - ``scripts/check_reset_gate.py`` on the synthesized top netlist (it
+       fails on the unfixed RTL), and run ``pos_reset``; RTL simulation alone
+       cannot show a partial load
    * - 16
      - The census counted cell names only, so a ``buf_16`` placed by timing
        repair on the shared increment would pass although the yield list

@@ -1,46 +1,5 @@
 #!/usr/bin/python3
-"""Cell census of Jessamine-BPC gate-level netlists and GDS against the approved list.
-
-Usage:
-    census.py -o REPORT [options] [NETLIST.v ...] [--gds FILE [--gds-top CELL]]
-
-Netlists (structural Verilog, possibly hierarchical, over one or more files):
-  * counts instances per cell name, for each module (direct instances) and in
-    total, flattened from the top module (the one module no other instantiates,
-    or --top);
-  * fails if any leaf instance is of a cell not on the approved list, or a
-    'top_only' cell (bpc_quad) is instantiated below the top module;
-  * fails if a 'clock_only' cell (sg13g2_buf_16, sg13g2_inv_16) drives a net
-    that is not a clock net.  A clock net is a net reached from a clock input
-    port of the top module (clk and pos_clk, more with --clock-port) through
-    buffers (sg13g2_buf_*), inverters (sg13g2_inv_*) and clock gates
-    (sg13g2_lgcp_1, sg13g2_slgcp_1: CLK in, GCLK out; never through GATE/SCE),
-    and that feeds at least one pin and only these: clock pins (Liberty
-    'clock : true' or 'clock_gate_clock_pin : true'; for a black box with no
-    Liberty, a pin named like a clock port), inputs of the tree's buffers and
-    inverters, clock gates' CLK pins, and output ports named like a clock port.
-  * a line it cannot parse, a pin a library cell does not have, or an
-    undeclared net is an error, never skipped.
-  A leaf is an instance of a module not defined in the given netlists, or of a
-  kit cell (sg13g2_*, RM_IHPSG13_*) even if defined.  Pin directions and clock
-  pins come from the kit's Liberty (all kit standard cells and the approved
-  SRAMs, typical corner) and from any --liberty files.
-
-GDS (read with the klayout Python module):
-  * counts references under the top cell (--gds-top, or the layout's single
-    top cell): direct references of each cell, and leaf library cells
-    (sg13g2_*, RM_IHPSG13_*) flattened with array sizes; other cells (the
-    design hierarchy, via cells) are descended into;
-  * fails on a leaf cell not on the approved list or a top_only cell below the
-    top cell;
-  * a GDS has no nets, so: it fails if it holds more of a clock_only cell than
-    the netlists given alongside have driving clock nets (none when no netlist
-    is given).
-
-The report (text table) goes to REPORT.  Exit status: 0 pass, 1 census
-violations, 2 input or parse error.  Standard library only, except the
-klayout module for a GDS.
-"""
+"""Cell census of Jessamine-BPC netlists and GDS against the approved list"""
 
 import argparse
 import collections
@@ -50,7 +9,7 @@ import sys
 
 SCRIPT_DIR = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, SCRIPT_DIR)
-import restricted_lib  # noqa: E402  (shares the approved-list reader)
+import restricted_lib  # noqa: E402
 
 PROG = "scripts/census.py"
 DEFAULT_CLOCK_PORTS = ("clk", "pos_clk")
@@ -65,9 +24,7 @@ class NetlistError(Exception):
     """Input that cannot be read or parsed (exit 2)."""
 
 
-# --------------------------------------------------------------------------
-# Liberty: pin directions and clock pins
-# --------------------------------------------------------------------------
+# Liberty pin directions and clock pins
 LIB_SCAN_RE = re.compile(
     r'/\*.*?\*/'
     r'|(\w+)\s*\(([^(){};]*)\)\s*\{'
@@ -77,7 +34,7 @@ LIB_SCAN_RE = re.compile(
 
 
 def read_liberty_pins(path, cells):
-    """Add {cell: {'pins': {pin: [direction, is_clock]}, 'pg': set()}} from a Liberty file."""
+    # {cell: {"pins": {pin: [direction, is_clock]}, "pg": set()}}
     try:
         with open(path, encoding="utf-8", errors="replace") as f:
             text = f.read()
@@ -110,9 +67,7 @@ def read_liberty_pins(path, cells):
         raise NetlistError("%s: unbalanced braces" % path)
 
 
-# --------------------------------------------------------------------------
-# Structural Verilog
-# --------------------------------------------------------------------------
+# structural Verilog
 TOKEN_RE = re.compile(r"""
  (?P<skip>(?:\s+|//[^\n]*|/\*.*?\*/|\(\*.*?\*\))+)
 |(?P<dir>`[A-Za-z_]\w*[^\n]*)
@@ -393,7 +348,7 @@ class Parser:
 
 
 def bits_of(mod, expr):
-    """Expand an expression to a list of bits, MSB first: (name, index) or None for a constant."""
+    # (name, index) per bit, MSB first, and None for a constant bit
     kind = expr[0]
     if kind == "const":
         return [None] * expr[1]
@@ -428,9 +383,7 @@ def bits_of(mod, expr):
     return [(name, i) for i in range(hi, lo + step, step)]
 
 
-# --------------------------------------------------------------------------
-# Elaboration (flattening) and the clock-net analysis
-# --------------------------------------------------------------------------
+# flattening and clock nets
 class UnionFind:
     def __init__(self):
         self.parent = {}
@@ -534,12 +487,18 @@ class Design:
                     best = cand
         return best[1] if best else "?"
 
+    # A clock net is reached from a clock port through buffers, inverters and
+    # the CLK-to-GCLK path of clock gates, never through GATE or SCE. It must
+    # feed at least one pin, and only clock pins, clock gate CLK pins, inputs of
+    # the tree's own buffers and inverters, clock output ports and antenna
+    # diodes. A black-box pin counts as a clock pin when it is named like a
+    # clock port. Nets are keyed by their union-find root.
     def clock_analysis(self, clock_ports):
-        """Return (clock_nets, reached, loads) keyed by net root."""
         find = self.uf.find
         top = self.modules[self.top]
         loads = collections.defaultdict(list)     # root -> [(class, description)]
         tree_out = collections.defaultdict(list)  # root -> roots reached through a tree cell
+        physical = set(n for n, t in self.approved.approved.items() if "physical" in t)
         for hier, cell, _, pins in self.leaves:
             info = self.libcells.get(cell)
             is_tree = bool(BUF_RE.match(cell) or INV_RE.match(cell))
@@ -552,7 +511,9 @@ class Design:
                 direction, is_clock = info["pins"][pin] if info else ("unknown", pin in clock_ports)
                 if direction not in ("input", "unknown", "inout"):
                     continue
-                if direction == "unknown" and not is_clock:
+                if cell in physical:
+                    cls = "diode"           # an antenna diode loads no clock tree
+                elif direction == "unknown" and not is_clock:
                     cls = "other"
                 elif is_tree and direction == "input":
                     cls = "tree"
@@ -588,14 +549,13 @@ class Design:
                 continue
             reached.add(r)
             todo += tree_out.get(r, [])
-        ok = {"tree", "gate_clk", "clock_pin", "clock_port"}
-        clock_nets = set(r for r in reached if loads.get(r) and all(c in ok for c, _ in loads[r]))
+        ok = {"tree", "gate_clk", "clock_pin", "clock_port", "diode"}
+        clock_nets = set(r for r in reached if any(c != "diode" for c, _ in loads.get(r, ()))
+                         and all(c in ok for c, _ in loads[r]))
         return clock_nets, reached, loads, seeds
 
 
-# --------------------------------------------------------------------------
 # GDS
-# --------------------------------------------------------------------------
 def gds_census(path, top_name):
     try:
         import klayout.db as kdb
@@ -648,9 +608,7 @@ def gds_census(path, top_name):
     return base(top.name), direct, total
 
 
-# --------------------------------------------------------------------------
-# Report
-# --------------------------------------------------------------------------
+# report
 def status_of(name, approved):
     if name in approved.approved:
         tags = approved.approved[name]
@@ -679,6 +637,7 @@ def run(args, rep):
                % (approved_shown, len(approved.approved), len(approved.removed)))
     clock_counts = {c: [0, 0] for c in clock_only}    # total, on clock nets
     have_netlist = bool(args.netlists)
+    black_boxes = []
 
     if args.netlists:
         libcells = {}
@@ -765,14 +724,14 @@ def run(args, rep):
             elif cell in top_only and parent != top:
                 violations.append("netlist: %s is a %s in module %s; it is allowed in the top module only"
                                   % (hier, cell, parent))
-        for mname, mod in modules.items():
-            if mname in top_only and mname in used:
-                for pm in used:
-                    for c, inst, _, line in modules[pm].insts:
-                        if c == mname and pm != top:
-                            violations.append("netlist: %s:%d: %s instantiated in module %s; allowed in the top module only"
-                                              % (modules[pm].path, line, mname, pm))
+        for pm in sorted(used - {top}):       # top_only cells defined as modules
+            for c, inst, _, line in modules[pm].insts:
+                if c in top_only and design.is_module(c):
+                    violations.append("netlist: %s:%d: %s (%s) is instantiated in module %s; allowed in the top module only"
+                                      % (modules[pm].path, line, inst, c, pm))
 
+        black_boxes = sorted(set(c for _, c, _, _ in design.leaves
+                                 if c in approved.approved and "partition" in approved.approved[c]))
         # clock-only cells
         clock_nets, reached, loads, seeds = design.clock_analysis(set(clock_ports))
         if not seeds:
@@ -796,8 +755,8 @@ def run(args, rep):
                 bad = True
                 if r not in reached:
                     why = "it is not reached from a clock port through buffers, inverters or clock gates"
-                elif not loads.get(r):
-                    why = "it feeds no pin"
+                elif all(c == "diode" for c, _ in loads.get(r, ())):
+                    why = "it feeds no pin but antenna diodes"
                 else:
                     others = [d for c, d in loads[r] if c == "other"]
                     why = "it also feeds %s%s" % (", ".join(others[:3]), " and %d more" % (len(others) - 3)
@@ -854,6 +813,9 @@ def run(args, rep):
                 violations.append("GDS: %d x %s under %s, but the netlist%s %d on clock nets"
                                   % (g, c, gtop, "s have" if have_netlist else " (none given) has", allowed))
         rep += table(rows, ["cell", "in GDS", "allowed"])
+        for c in black_boxes:
+            rep.append("note: %s is a black box in the netlists, so clock-only cells inside it in the GDS"
+                       " count against the top's allowance: give its netlist too" % c)
 
     rep.append("")
     if violations:
@@ -866,8 +828,13 @@ def run(args, rep):
 
 
 def main(argv=None):
-    ap = argparse.ArgumentParser(description=__doc__.split("\n\n")[0],
-                                 formatter_class=argparse.RawDescriptionHelpFormatter, epilog=None)
+    ap = argparse.ArgumentParser(
+        description="Counts cells per module and flattened from the top, in structural Verilog netlists "
+                    "and in a GDS (which needs the klayout module), and fails on a cell not approved, a "
+                    "top_only cell below the top, or a clock_only cell that drives anything but a clock net. "
+                    "A GDS has no nets, so it may hold no more of a clock_only cell than the netlists given "
+                    "with it have on clock nets. A line that cannot be parsed, an unknown pin or an undeclared "
+                    "net is an error. Exit status 0 pass, 1 violations, 2 input or parse error.")
     ap.add_argument("netlists", nargs="*", help="gate-level Verilog netlist files")
     ap.add_argument("-o", "--report", required=True, help="text report to write")
     ap.add_argument("--gds", help="GDS file to count")

@@ -1,35 +1,5 @@
 #!/usr/bin/python3
-"""Build the yield-restricted IHP SG13G2 standard-cell views for Jessamine-BPC.
-
-Usage:
-    restricted_lib.py [--approved PATH] [--pdk-root DIR] [--check-only] OUTDIR
-
-Reads the approved list (default: lib/approved_cells.txt beside this script's
-folder) and the installed kit ($PDK_ROOT/ihp-sg13g2, $PDK_ROOT defaulting to
-/opt/pdk), then writes into OUTDIR:
-
-    sg13g2_bpc_slow_1p08V_125C.lib   restricted Liberty, one per corner
-    sg13g2_bpc_typ_1p20V_25C.lib     (cells not approved removed whole;
-    sg13g2_bpc_fast_1p32V_m40C.lib    library renamed sg13g2_bpc_<corner>)
-    sg13g2_bpc_stdcell.lef           restricted cell LEF (MACROs removed)
-    stack_report.txt                 series-stack depth of every kit cell
-    manifest.txt                     inputs, outputs, macro views, clock-only cells
-
-The technology LEF is not copied: read it from the kit as it is (its path is
-in manifest.txt).
-
-Before writing anything it derives, from the kit's transistor netlists (CDL
-and SPICE, which must agree), the longest chain of series transistors in each
-cell's pull-up and pull-down stacks, and fails unless the cells with four or
-more in series are exactly the ones the approved list removes as
-'four_series' (and none of them is approved). It also fails if a kit file is
-missing, if a cell it expects is absent, or if a kit cell is neither approved
-nor removed. On failure the outputs of an earlier run in OUTDIR are deleted,
-so that no stale restricted library survives a failed build.
-
-Standard library only; deterministic (no time stamps); runs in seconds.
-Exit status: 0 built, 1 check failed, 2 usage or input error.
-"""
+"""Yield-restricted IHP SG13G2 cell views for Jessamine-BPC"""
 
 import argparse
 import hashlib
@@ -39,7 +9,7 @@ import sys
 
 PROG = "scripts/restricted_lib.py"
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
-# The SRAMs' fast view is characterised at -55C, the cells' at -40C.
+# The SRAMs' fast view is characterised at -55 C and serves the cells' -40 C corner.
 SRAM_CORNER = {
     "slow_1p08V_125C": "slow_1p08V_125C",
     "typ_1p20V_25C": "typ_1p20V_25C",
@@ -62,7 +32,7 @@ class InputError(Exception):
 
 
 class CheckError(Exception):
-    """A failed check of the kit against the plan (exit 1)."""
+    """A failed check of the kit against the approved list (exit 1)."""
 
 
 def out_names():
@@ -78,17 +48,16 @@ def sha256_file(path):
     return h.hexdigest()
 
 
+# Paths inside the repository are shown relative to it, so that the outputs
+# do not depend on where the clone lies.
 def shown_path(path):
-    """Repository-relative where possible, so outputs don't depend on the clone."""
     ap = os.path.abspath(path)
     if ap.startswith(REPO_DIR + os.sep):
         return os.path.relpath(ap, REPO_DIR)
     return ap
 
 
-# --------------------------------------------------------------------------
-# The approved list
-# --------------------------------------------------------------------------
+# approved list
 class ApprovedList:
     def __init__(self):
         self.approved = {}   # name -> frozenset of tags
@@ -99,7 +68,6 @@ class ApprovedList:
         return sorted(n for n, t in self.approved.items() if tag in t)
 
     def std_cells(self):
-        """Approved names expected in the standard-cell kit."""
         return sorted(n for n, t in self.approved.items()
                       if not t & {"macro", "partition"})
 
@@ -108,7 +76,6 @@ class ApprovedList:
 
 
 def read_approved(path, _depth=0):
-    """Parse an approved list (see lib/approved_cells.txt for the format)."""
     if _depth > 4:
         raise InputError("approved list: @include nested too deep at %s" % path)
     if not os.path.isfile(path):
@@ -163,15 +130,13 @@ def read_approved(path, _depth=0):
     return result
 
 
-# --------------------------------------------------------------------------
-# Kit transistor netlists and series stacks
-# --------------------------------------------------------------------------
+# transistor netlists and series stacks
 MOS_RE = re.compile(r"^sg13_(lv|hv)_(nmos|pmos)$")
 DIODE_MODELS = {"dantenna", "dpantenna"}
 
 
 def read_transistor_netlist(path):
-    """Return {cell: {'ports': [...], 'mos': [(name, d, g, s, 'n'|'p')]}}."""
+    # {cell: {"ports": [...], "mos": [(name, d, g, s, "n" or "p")]}}
     cells = {}
     cur = None
     lines = []
@@ -216,13 +181,9 @@ def read_transistor_netlist(path):
 
 
 def longest_stack(cell, kind):
-    """Longest chain of series transistors of one kind from its rail.
-
-    A stack runs from the rail (VSS for NMOS, VDD for PMOS) through internal
-    nodes to the first node that is not internal.  A node is internal when it
-    is no port, drives no gate and joins only diffusions of this kind.
-    Returns (depth, [(device, gate net), ...]) for one longest chain.
-    """
+    # A stack runs from the rail through internal nodes to the first node that
+    # is not internal. A node is internal when it is no port, drives no gate and
+    # joins only diffusions of this kind.
     rail = "VSS" if kind == "n" else "VDD"
     gates = set(m[2] for m in cell["mos"])
     ports = set(cell["ports"])
@@ -259,9 +220,8 @@ def longest_stack(cell, kind):
 
 
 def longest_pass_chain(cell):
-    """Wider measure, for the report only: series devices of either kind from a
-    rail through any node that is no port and drives no gate (so through
-    transmission gates too)."""
+    # Report only. This also counts through transmission gates, since any node
+    # that is no port and drives no gate is followed.
     gates = set(m[2] for m in cell["mos"])
     ports = set(cell["ports"])
     adj = {}
@@ -285,8 +245,7 @@ def longest_pass_chain(cell):
 
 
 def derive_stacks(netlists):
-    """netlists: {label: cells}.  Returns {cell: (n_depth, n_chain, p_depth, p_chain, pass)}
-    from the first netlist, after checking that all agree."""
+    # {cell: (n_depth, n_chain, p_depth, p_chain, pass)} once every netlist agrees
     results = {}
     for label, cells in netlists.items():
         res = {}
@@ -318,7 +277,6 @@ def chain_text(chain):
 
 
 def four_series_check(stacks, alist, approved_path):
-    """The derivation check: kit's >=4-series cells == the list's four_series cells."""
     derived = sorted(n for n, r in stacks.items() if max(r[0], r[2]) >= SERIES_LIMIT)
     planned = sorted(n for n, r in alist.removed.items() if r == "four_series")
 
@@ -349,17 +307,14 @@ def four_series_check(stacks, alist, approved_path):
     return derived
 
 
-# --------------------------------------------------------------------------
 # Liberty and LEF
-# --------------------------------------------------------------------------
 LIB_TOKEN_RE = re.compile(r'/\*.*?\*/|"(?:\\.|[^"\\])*"|[{}]', re.S)
 GROUP_HEAD_RE = re.compile(r'(\w+)\s*\(\s*"?([^()"]*?)"?\s*\)\s*$')
 
 
 def liberty_groups(text, path):
-    """Return (library (name, start, end) of its name, [(cell, start, end)]) where
-    start..end spans a whole depth-1 cell group, from its line start to the
-    end of the line holding its closing brace."""
+    # Each cell span runs from the start of its head line to the end of the line
+    # that holds its closing brace.
     depth = 0
     boundary = 0           # end of the last token that may precede a group head
     lib = None
@@ -419,7 +374,7 @@ def restrict_liberty(path, corner, keep, header):
         pos = end
     parts.append(text[pos:])
     out = "".join(parts)
-    # verify the result
+    # check the result
     (_, _, _), out_cells = liberty_groups(out, "restricted " + path)
     got = set(c[0] for c in out_cells)
     if got != set(keep) & set(names):
@@ -428,7 +383,6 @@ def restrict_liberty(path, corner, keep, header):
 
 
 def lef_macros(text, path):
-    """Return (list of (name, start_line, end_line_exclusive), lines)."""
     lines = text.splitlines(keepends=True)
     macros = []
     i = 0
@@ -458,8 +412,7 @@ def lef_macros(text, path):
             i = end
         else:
             i += 1
-    if not lines or lines[-1].split() != ["END", "LIBRARY"] and not any(
-            l.split() == ["END", "LIBRARY"] for l in lines[-3:]):
+    if not any(l.split() == ["END", "LIBRARY"] for l in lines[-3:]):
         raise InputError("%s: no 'END LIBRARY' at the end" % path)
     return macros, lines
 
@@ -482,9 +435,7 @@ def restrict_lef(path, keep, header):
     return out, set(names)
 
 
-# --------------------------------------------------------------------------
-# Main
-# --------------------------------------------------------------------------
+# kit views and build
 def kit_paths(pdk_root):
     std = os.path.join(pdk_root, "ihp-sg13g2", "libs.ref", "sg13g2_stdcell")
     return {
@@ -523,13 +474,13 @@ def build(args):
     if missing:
         raise InputError("kit file(s) missing (PDK_ROOT=%s):\n  %s" % (args.pdk_root, "\n  ".join(missing)))
 
-    # 1. series stacks from the transistor netlists, and the derivation check
+    # series stacks and the four-series check
     netlists = {kp["cdl"]: read_transistor_netlist(kp["cdl"]),
                 kp["spice"]: read_transistor_netlist(kp["spice"])}
     stacks = derive_stacks(netlists)
     derived = four_series_check(stacks, alist, approved_shown)
 
-    # 2. every kit cell accounted for, every expected cell present
+    # kit cells against the list
     kit_cells = set(stacks)
     std_approved = set(alist.std_cells())
     problems = []
@@ -548,7 +499,7 @@ def build(args):
     if problems:
         raise CheckError("approved list vs kit:\n  " + "\n  ".join(problems))
 
-    # 3. restricted Liberty and LEF (in memory first)
+    # restricted Liberty and LEF, in memory first
     sha_list = hashlib.sha256(open(args.approved, "rb").read()).hexdigest()
     outputs = {}
     manifest = ["# GENERATED by %s; do not edit." % PROG,
@@ -609,8 +560,12 @@ def build(args):
 
 
 def main(argv=None):
-    ap = argparse.ArgumentParser(description=__doc__.split("\n\n")[0],
-                                 formatter_class=argparse.RawDescriptionHelpFormatter)
+    ap = argparse.ArgumentParser(
+        description="Writes the restricted Liberty of each corner, the cell LEF, a stack report and a "
+                    "manifest into OUTDIR. It first derives the four-series cells from the kit's CDL and "
+                    "SPICE netlists and fails unless they are exactly the list's four_series removals, and "
+                    "a failed run deletes the outputs of an earlier one. The technology LEF is read from the "
+                    "kit as it is. Exit status 0 built, 1 check failed, 2 usage or input error.")
     ap.add_argument("outdir", help="output folder (the flow uses build/lib)")
     ap.add_argument("--approved", default=DEFAULT_APPROVED,
                     help="approved list to read (default: %(default)s)")

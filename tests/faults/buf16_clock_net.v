@@ -1,5 +1,6 @@
 // good input for fault (b): sg13g2_buf_16 and sg13g2_inv_16 on clock nets
-// only, through the hierarchy (top -> bpc_quad) and a clock gate's GCLK.
+// only, through the hierarchy (top -> bpc_quad) and a clock gate's GCLK;
+// an antenna diode on a clock net is allowed.
 module bpc_quad (clk, en, d, q);
   input clk;
   input en;
@@ -11,6 +12,7 @@ module bpc_quad (clk, en, d, q);
   sg13g2_buf_16 cbuf (.A(gclk), .X(gclk_buf));
   sg13g2_dfrbpq_1 r0 (.CLK(gclk_buf), .D(d[0]), .RESET_B(rst_n), .Q(q[0]));
   sg13g2_dfrbpq_1 r1 (.CLK(gclk_buf), .D(d[1]), .RESET_B(rst_n), .Q(q[1]));
+  sg13g2_antennanp ant (.A(gclk_buf));
 endmodule
 
 module bpc_top (clk, pos_clk, en, d, q, p, mem_q);
