@@ -83,8 +83,7 @@
   "flow": {
     "config": "flow/bpc_top/setup.tcl",
     "sdc": [
-      "constraints/bpc_top.func.sdc",
-      "constraints/bpc_top.shift.sdc"
+      "constraints/bpc_top.func.sdc"
     ]
   },
   "goal": {

@@ -71,8 +71,7 @@
   "flow": {
     "config": "flow/bpc_quad/setup.tcl",
     "sdc": [
-      "constraints/bpc_quad.func.sdc",
-      "constraints/bpc_quad.shift.sdc"
+      "constraints/bpc_quad.func.sdc"
     ]
   },
   "goal": {

@@ -16,6 +16,56 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# port budgets of the partition, which follow from the top's floorplan
+# Pixel and configuration inputs come from the top's south strip and are
+# registered at the partition's pins, so the wire from the strip gets 4 ns.
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_2"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["pix_in_*", "cfg_*"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["pix_out_*"]
+output_ns = [0.0, 4.0]
+
+# phase_in goes through the phase plus offset sum to the coefficient table's
+# address in the same cycle, so the accumulators just north get 1.5 ns.
+[[timing.port]]
+name = ["phase_in*"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = ["stripe_seg*"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bpc_quad.func.sdc"]

@@ -23,6 +23,42 @@ lef = "build/bpc_quad/views/bpc_quad.lef"
 gds = "build/bpc_quad/final.gds"
 lib = { slow = "build/bpc_quad/views/bpc_quad_slow_1p08V_125C.lib", typical = "build/bpc_quad/views/bpc_quad_typ_1p20V_25C.lib", fast = "build/bpc_quad/views/bpc_quad_fast_1p32V_m40C.lib" }
 
+# port budgets the specification leaves to the project: scan ports, and every port in shift
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in*", "rst_n", "pos_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["hub_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["hub_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["pos_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 12.5]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bpc_top.func.sdc"]

@@ -1,0 +1,58 @@
+# bpc_quad, functional mode
+source /opt/signoff/sdc.tcl
+
+# clk
+create_clock -name clk -period 8.51 [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# mode
+# Functional use holds the scan controls at 0.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# drivers and loads of every port
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# port budgets from the mean clock arrival at the registers
+set outside [at_mean_arrival clk]
+
+# pixel and configuration inputs from the top's south strip
+# They are registered at the partition's pins, so most of the cycle is left
+# to the top's registers and the wire up to the partition.
+set south_inputs [get_ports {pix_in_valid pix_in_data[*] cfg_valid cfg_addr[*] cfg_data[*]}]
+set_input_delay {*}$outside -max 4.0 $south_inputs
+set_input_delay {*}$outside -min 0.0 $south_inputs
+
+# corrected pixels to the top's output registers in the south strip
+set south_outputs [get_ports {pix_out_valid pix_out_data[*]}]
+set_output_delay {*}$outside -max 4.0 $south_outputs
+set_output_delay {*}$outside -min 0.0 $south_outputs
+
+# phase from the accumulator groups just north of the partition
+# phase_in feeds the coefficient table's address through the add and the
+# clamp in the same cycle, so the top keeps its accumulator registers next to
+# the partition's north edge: 1.5 ns covers their clock-to-output and the wire.
+set_input_delay {*}$outside -max 1.5 [get_ports {phase_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {phase_in[*]}]
+
+# stripe segment, broadcast from the predictor to all four partitions
+set_input_delay {*}$outside -max 2.0 [get_ports {stripe_seg[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {stripe_seg[*]}]
+
+# synchronized reset from the top
+set_input_delay {*}$outside -max 1.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
+# scan data, idle in functional use but still wired to the chains
+set_input_delay {*}$outside -max 4.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 4.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

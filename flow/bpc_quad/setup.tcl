@@ -1,0 +1,55 @@
+# bpc_quad design settings
+
+set design bpc_quad
+set rtl_files [lsort [glob rtl/*.sv]]
+set rtl_parameters {}
+set sdc_func constraints/bpc_quad.func.sdc
+set sdc_shift constraints/bpc_quad.shift.sdc
+set clock_period 8.51
+
+# synthesis
+set synth_keep_modules {bpc_clock_gate* bpc_sram_*}
+set synth_dont_use {sg13g2_buf_16 sg13g2_inv_16}
+
+# macros by role: master and instance pattern
+set macro_masters {
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+set macros {
+  row_buffer_0      {RM_IHPSG13_2P_512x32_c2_bm_bist {g_pair?\[0?\].u_row_buffer.u_sram/*}}
+  row_buffer_1      {RM_IHPSG13_2P_512x32_c2_bm_bist {g_pair?\[1?\].u_row_buffer.u_sram/*}}
+  coefficient_table {RM_IHPSG13_1P_64x64_c2_bm_bist u_fetch.u_coefficient_table/*}
+  delay_table       {RM_IHPSG13_1P_256x32_c2_bm_bist u_fetch.u_delay_table/*}
+}
+
+# floorplan
+set core_width 860.16
+set core_margin {4.80 7.56}
+set south_band 70
+set back_to_back_gap 7.56
+set utilization_target 0.52
+set phase_band 70
+set macro_halo {10.08 11.34}
+set pin_edge_clearance 10
+set vertical_pin_layer Metal4
+set horizontal_pin_layer Metal3
+
+# scan
+set scan_enable_port scan_en
+
+# power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 74.88
+set strap_offset 18.72
+set sram_strap_width 1.8
+set sram_strap_pitch 15.12
+set sram_strap_offset 2.0
+
+# placement
+set repair_dont_use {sg13g2_buf_16 sg13g2_inv_16}
+set place_density 0.62
+set cell_padding 1
+set signal_layers Metal2-Metal5

@@ -1,0 +1,261 @@
+# Settings and procedures shared by the OpenROAD stages
+
+set level $::env(LEVEL)
+set build_dir build/$level
+set report_dir $build_dir/reports
+set lib_dir build/lib
+set corners {slow_1p08V_125C fast_1p32V_m40C}
+set slow_corner slow_1p08V_125C
+file mkdir $report_dir
+
+# Runs must repeat exactly, so the thread count is fixed here.
+set_thread_count 8
+
+source flow/$level/setup.tcl
+source flow/lib/views.tcl
+
+proc read_physical_views {} {
+  global lib_dir macro_masters
+  read_lef [library_view $lib_dir tech_lef]
+  read_lef $lib_dir/sg13g2_bpc_stdcell.lef
+  foreach master $macro_masters {
+    read_lef [library_view $lib_dir lef $master]
+  }
+}
+
+# The SRAMs' fast view is characterised at -55 C, and serves the cells' -40 C corner.
+proc read_timing_views {} {
+  global lib_dir macro_masters corners
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $lib_dir/sg13g2_bpc_$corner.lib
+    foreach master $macro_masters {
+      read_liberty -corner $corner [library_view $lib_dir lib_$corner $master]
+    }
+  }
+}
+
+proc set_parasitics {} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# OpenSTA only warns about a name that matches nothing, which would leave a
+# constraint silently unapplied, so every warning of read_sdc stops the run.
+proc read_constraints {sdc} {
+  tee -variable messages [list read_sdc $sdc]
+  set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $messages]
+  if {[llength $warnings]} {
+    utl::error FLW 101 "$sdc: [llength $warnings] warning(s) while reading:\n[join $warnings \n]"
+  }
+}
+
+proc check_constraints {stage} {
+  global report_dir
+  tee -variable messages {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
+  set handle [open $report_dir/${stage}_check_setup.rpt w]
+  puts -nonewline $handle $messages
+  close $handle
+  if {[string trim $messages] ne ""} {
+    utl::error FLW 102 "check_setup found problems (see $report_dir/${stage}_check_setup.rpt):\n[string range $messages 0 2000]"
+  }
+}
+
+# The cells' pins sit on a 0.48 by 0.42 um grid on Metal1 to Metal5, which
+# the kit's own track offsets miss.
+proc make_routing_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# The one instance of a master whose name matches a pattern.
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 103 "[llength $found] instances of $master match '$pattern', expected one"
+  }
+  return [lindex $found 0]
+}
+
+# The bits of a port in ascending order, or the port itself.
+proc port_bits {name} {
+  set bits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set bterm_name [$bterm getName]
+    if {$bterm_name eq $name} {
+      return [list $name]
+    }
+    if {[string first "$name\[" $bterm_name] == 0 &&
+        [regexp {\[(\d+)\]$} [string range $bterm_name [string length $name] end] -> index]} {
+      lappend bits [list $index $bterm_name]
+    }
+  }
+  if {![llength $bits]} {
+    utl::error FLW 104 "no port named $name"
+  }
+  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+}
+
+# Pins spread evenly from one coordinate to another along an edge, each on a
+# routing track of its layer.
+proc place_edge_pins {edge names from to layer_name} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set units [$block getDbUnitsPerMicron]
+  set width [expr {[$layer getWidth] / double($units)}]
+  set length [expr {max(4 * $width, ceil([$layer getArea] / $width * 100) / 100.0)}]
+  set vertical [expr {$edge in {north south}}]
+  set grid [$block findTrackGrid $layer]
+  if {$vertical} {
+    set pitch [expr {[lindex [$grid getGridPatternX 0] 2] / double($units)}]
+    set start [expr {[lindex [$grid getGridPatternX 0] 0] / double($units)}]
+  } else {
+    set pitch [expr {[lindex [$grid getGridPatternY 0] 2] / double($units)}]
+    set start [expr {[lindex [$grid getGridPatternY 0] 0] / double($units)}]
+  }
+  set count [llength $names]
+  set step [expr {$count > 1 ? ($to - $from) / double($count - 1) : 0}]
+  set index 0
+  foreach name $names {
+    set along [expr {$from + $index * $step}]
+    set along [expr {$start + round(($along - $start) / $pitch) * $pitch}]
+    set inset [expr {$length / 2}]
+    switch $edge {
+      north { set location [list $along [expr {[$die yMax] / double($units) - $inset}]] }
+      south { set location [list $along [expr {[$die yMin] / double($units) + $inset}]] }
+      west  { set location [list [expr {[$die xMin] / double($units) + $inset}] $along] }
+      east  { set location [list [expr {[$die xMax] / double($units) - $inset}] $along] }
+    }
+    set size [expr {$vertical ? [list $width $length] : [list $length $width]}]
+    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size \
+      -force_to_die_boundary -placed_status
+    incr index
+  }
+}
+
+# Every macro placed, inside the core, on the row and site grid, and clear of
+# the others.
+proc check_macro_placement {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row [lindex [$block getRows] 0]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set origin_x [$core xMin]
+  set origin_y [$core yMin]
+  set problems {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend macros $inst
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+      lappend problems "$name is not fixed in place"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend problems "$name lies outside the core"
+    }
+    if {([$box xMin] - $origin_x) % $site_width || ([$box yMin] - $origin_y) % $row_height} {
+      lappend problems "$name is off the site and row grid at ([$box xMin], [$box yMin])"
+    }
+  }
+  foreach first $macros {
+    foreach second $macros {
+      if {[$first getId] >= [$second getId]} {
+        continue
+      }
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        lappend problems "[$first getName] overlaps [$second getName]"
+      }
+    }
+  }
+  if {[llength $problems]} {
+    utl::error FLW 105 "illegal macro placement:\n[join $problems \n]"
+  }
+  utl::info FLW 106 "[llength $macros] macros placed legally"
+}
+
+# Cells on a path's data part, from its startpoint to its endpoint.
+proc path_depth {path_end} {
+  set start [get_property $path_end startpoint]
+  set pins [lreverse [[$path_end path] pins]]
+  set index [lsearch -exact $pins $start]
+  set depth 0
+  foreach pin [lrange $pins [expr {$index + 1}] end] {
+    if {[get_property $pin direction] eq "output"} {
+      incr depth
+    }
+  }
+  if {[get_property $start direction] eq "input" && ![sta::Pin_is_top_level_port $start]} {
+    incr depth -1
+  }
+  return $depth
+}
+
+# Setup at the slow corner and hold at both, with the worst paths.
+proc report_stage_timing {stage} {
+  global report_dir slow_corner corners
+  set file $report_dir/${stage}_timing.rpt
+  report_checks -path_delay max -scenes $slow_corner -group_path_count 20 \
+    -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $file
+  report_checks -path_delay min -group_path_count 5 \
+    -format full_clock_expanded -fields {fanout cap slew} -digits 3 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+
+  set summary [open $report_dir/${stage}_summary.rpt w]
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    puts $summary [format "%-18s setup WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns" $corner \
+      [expr {min(0, [sta::worst_slack_scene $scene max]) * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {min(0, [sta::worst_slack_scene $scene min]) * 1e9}]]
+  }
+  puts $summary "\nworst setup paths at $slow_corner"
+  puts $summary [format "%8s %5s  %-50s %s" slack depth startpoint endpoint]
+  foreach path_end [find_timing_paths -path_delay max -scenes $slow_corner -group_path_count 20 \
+                      -unique_paths_to_endpoint -sort_by_slack] {
+    puts $summary [format "%8.3f %5d  %-50s %s" [expr {[$path_end slack] * 1e9}] [path_depth $path_end] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+  close $summary
+  puts [exec cat $report_dir/${stage}_summary.rpt]
+}
+
+# Every supply pin of every instance on a supply net.
+proc check_supply_pins {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+          lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {[llength $open]} {
+    utl::error FLW 107 "[llength $open] supply pins on no supply net: [lrange $open 0 9]"
+  }
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb.tmp
+  file rename -force $build_dir/$stage.odb.tmp $build_dir/$stage.odb
+}
