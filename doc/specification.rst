@@ -278,6 +278,38 @@ latency, and no hold check). The toggle and the position reset cross from
 ``pos_clk`` to ``clk`` through synchronizers. The 32-bit holding register is
 qualified by the toggle.
 
+Size
+----
+
+The plan estimated 18,000 cells per partition and 13,000 for the top's own
+logic, and left TAPS at 3 to 6 to bring the partition nearest 18,000. The first
+synthesis of the partition, at TAPS 4 and with the flow's delay-oriented
+mapping, gave 34,950 cells without buffers and ties (run R1). After the
+interpolators moved to one Booth carry-save tree per beam and the window to a
+two-candidate lookup, the same recipe gave (run R2):
+
+======  ==========================  ===========================
+TAPS    cells, no buffers or ties   area, no buffers or ties
+======  ==========================  ===========================
+3       20,297                      275,859 um2
+4       26,363                      347,926 um2
+5       25,741                      340,975 um2
+6       27,657                      373,684 um2
+======  ==========================  ===========================
+
+TAPS is therefore 3, which keeps the pixel latency at 17 cycles. The top's own
+logic came to about 24,000 cells at its first synthesis, mostly the 33
+saturating 32-bit adders of the accumulators, against the estimate of 13,000.
+Both levels stay within the planned size that sign-off allows.
+
+At the floorplan the partition holds 316,468 um2 of standard cells, after the
+synthesis buffers are removed and every flop has become its scan twin. At 52%
+of the core less the four SRAMs' 401,278 um2 that needs a core of 998,181 um2.
+The core is 860.16 um wide, because the 784.48 um coefficient table needs a
+gap of about 75 um beside it, so the core is 1,160.40 um high and the
+partition 869.76 x 1,175.58 um (run R3). The side channel beside the row
+buffers is 174.67 um wide and the gap beside the coefficient table 75.68 um.
+
 Floorplan
 ---------
 

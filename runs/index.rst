@@ -1,0 +1,60 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Figures are
+at slow_1p08V_125C unless stated. Setup and hold before the clock tree are with
+ideal clocks, so hold there is not a sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - Worst setup slack / TNS (ns)
+     - Hold WNS slow / fast (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - R1
+     - working tree before 6e0d358
+     - bpc_quad, TAPS 4
+     - placement
+     - 0.555 / 0
+     - -0.689 / -0.287
+     - not routed
+     - not run
+     - 441,368 without buffers
+     - ``r1_r2_size.rst``
+   * - R2
+     - 9ede717
+     - bpc_quad, TAPS 3 to 6
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 275,859 at TAPS 3
+     - ``r1_r2_size.rst``
+   * - R3
+     - c21d878
+     - bpc_quad, TAPS 3
+     - placement
+     - 0.934 / 0
+     - -0.545 / -0.230
+     - not routed
+     - not run
+     - 316,468 at floorplan
+     - ``r3_quad_place.rst``
+   * - M1
+     - 6e0d358
+     - bpc_top RTL
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``m1_mutants.rst``
