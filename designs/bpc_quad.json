@@ -57,7 +57,8 @@
       "+test=writes",
       "+test=latency",
       "+test=core_reset",
-      "+test=pos_reset"
+      "+test=pos_reset",
+      "+test=loop_gain"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1162,8 +1162,94 @@ def case_pos_reset():
     return plan
 
 
+def booth_windows(value, digits=8):
+    """Radix-4 Booth windows of a multiplier, bits 2i+1 to 2i-1 for digit i."""
+    return [((value << 1) >> (2 * i)) & 7 for i in range(digits)]
+
+
+def loop_gains(rng):
+    # Greedy choice of LOOP_K values until every digit has seen every window.
+    # Digit 0 only has the four windows with bit 2i-1 at 0. A set bit in bits
+    # 5:0 keeps the residues of case_loop_gain within 2^8 of a multiple of 2^16.
+    wanted = {(i, w) for i in range(8) for w in range(8) if i or not w & 1}
+    gains = []
+    while wanted:
+        candidates = [rng.randrange(1, 1 << 16) | 1 << rng.randint(0, 5) for _ in range(400)]
+        best = max(candidates, key=lambda k: len(wanted & set(enumerate(booth_windows(k)))))
+        wanted -= set(enumerate(booth_windows(best)))
+        gains.append(best)
+    return gains
+
+
+def operand_for(k, residue, negative, rng):
+    """A random RS with (k * RS) mod 2^16 equal to residue and |k * RS| at most 2^32."""
+    zeros = (k & -k).bit_length() - 1
+    modulus = 1 << (16 - zeros)
+    assert residue % (1 << zeros) == 0
+    base = (residue >> zeros) * pow(k >> zeros, -1, modulus) % modulus
+    reach = (1 << 32) // k
+    if negative:
+        return base - modulus * rng.randint(1, (reach + base) // modulus)
+    return base + modulus * rng.randint(0 if base else 1, (reach - base) // modulus)
+
+
+def case_loop_gain():
+    plan = Plan("loop_gain", 1740, seed=1313)
+    rng = plan.rng
+    writer = Writer(plan)
+    zero = plan.reset(0, 4)
+    plan.pos_reset(0, 2)
+
+    # Partitions 0 and 1 fetch one below a phase boundary and partitions 2
+    # and 3 right on one, so that an INC off by one either way moves a phase.
+    targets = [20 * ONE + 16 * PHASE - 1, 20 * ONE + 26 * PHASE - 1,
+               20 * ONE + 38 * PHASE, 20 * ONE + 48 * PHASE]
+    last = writer.writes(zero, [coefficient(0xF, p, random_taps(rng)) for p in range(64)])
+    plan.put_free(zero + 1, background(0xF, 0x5A))
+    writer.writes(zero + 2, [delay_entry(1 << q, 0, j, targets[q]) for q in range(4) for j in range(4)])
+
+    # Products land just above a multiple of 2^16 and just below one, so that
+    # a product off by even a low Booth row moves INC by one. RS is odd
+    # exactly when residue >> zeros is odd, and both kinds are wanted.
+    vectors = []
+    for k in loop_gains(rng):
+        zeros = (k & -k).bit_length() - 1
+        step = 1 << zeros
+        even = 2 * step * rng.randint(1, 127 >> zeros)
+        odd = step * (2 * rng.randint(0, 127 >> zeros) + 1)
+        residues = (0, step, 2 * step, even, odd, (1 << 16) - step, (1 << 16) - 2 * step)
+        vectors += [(k, operand_for(k, residue, rng.random() < 0.5, rng)) for residue in residues]
+
+    # GP and GV stay 0, so INC is -(LOOP_K * RS) >> 16 alone
+    j = plan.pos_line_after(last + 10)
+    inc = 0
+    for k, rs in vectors:
+        j4 = plan.sample(j, rng.getrandbits(32))
+        s = plan.timing_line_after_pos(j4) + 3
+        # REF_ACC loaded at edge s
+        plan.put(s - 3, register_write(LOOP_K, k))
+        plan.put(s - 2, accumulator_load(0x10000, rs - 5 * inc))
+        inc = -((k * rs) >> 16)
+
+        # Each local beam is loaded so that its first fetch after the load
+        # lands exactly on its partition's target, plus a few whole phases.
+        shift = rng.randint(-4, 4) * PHASE
+        for local in range(4):
+            load = s + 5 + local
+            fetch = load + 2 + (zero + local - load - 2) % 5
+            mask = sum(1 << (4 * q + local) for q in range(4))
+            plan.put(load - 2, accumulator_load(mask, shift - (fetch - 1 - load) * inc))
+        j = j4 + 3
+    assert plan.timing_line_after_pos(j) + 40 < plan.cycles, j
+
+    plan.pixels(0, plan.cycles, random_source(rng))
+    plan.notes.append(("vectors", len(vectors)))
+    return plan
+
+
 CASES = [case_workload, case_tables, case_sweep, case_segments, case_limits, case_gaps,
-         case_position, case_writes, case_latency, case_core_reset, case_pos_reset]
+         case_position, case_writes, case_latency, case_core_reset, case_pos_reset,
+         case_loop_gain]
 EXPECTED_FIGURES = {
     "workload": {"pixels_per_cycle": 16.0, "pixel_latency_cycles": 17},
     "latency": {"pos_to_coef_cycles_max": 16},
