@@ -25,8 +25,10 @@ control logic, against bars of 26 and 14. What each survivor changes, as far as 
   slots only. No output changes.
 * 25 changes one Booth partial-product bit of LOOP_K * RS when digit 4 of
   LOOP_K is negative. The cases used LOOP_K = 5578, whose digit 4 is positive,
-  so this is a weakness of the cases, and a directed test of the product
-  follows.
+  so this was a weakness of the cases. The run ``loop_gain`` (commit 9656c6d)
+  drives the product through LOOP_K values that give every Booth digit every
+  window, with RS near carries into bit 16. A copy of the RTL with this one
+  mutation fails it with 12,754 mismatches, while the RTL passes.
 * 98 lets the row buffer write during the four edges before its first word,
   into the address of word 255. Those words are marked empty by the read rule
   until word 255 is written properly, so no output changes.
