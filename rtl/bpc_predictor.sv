@@ -182,6 +182,19 @@ module bpc_predictor (
   logic               error_small;
   logic [15:0]        dif_next;
   logic signed [34:0] ref_acc_ahead;
+  logic signed [34:0] inc_times_five;
+
+  // 5 * INC, one edge behind INC
+  // INC changes only at s+4 of a sample and samples come at least eleven
+  // edges apart, so at every edge s this register already holds 5 * INC. It
+  // keeps INC's wide fan-out tree off the RS sum.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      inc_times_five <= '0;
+    end else begin
+      inc_times_five <= (35'($signed(inc)) <<< 2) + 35'($signed(inc));
+    end
+  end
   logic signed [15:0] err;
   logic signed [15:0] dif;
   logic signed [31:0] rs;
@@ -194,7 +207,7 @@ module bpc_predictor (
   assign error_small = position_error[31:16] == {16{position_error[31]}};
   assign dif_next = error_small ? saturate_16(33'(error_change_low)) : (position_error[31] ? 16'h8000 : 16'h7FFF);
 
-  assign ref_acc_ahead = 35'($signed(ref_acc)) + (35'($signed(inc)) <<< 2) + 35'($signed(inc));
+  assign ref_acc_ahead = 35'($signed(ref_acc)) + inc_times_five;
 
   bpc_clock_gate u_error_gate (
     .clk         (clk),
