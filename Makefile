@@ -26,11 +26,33 @@ cases:
 	$(PYTHON) tests/make_cases.py
 
 -include flow/flow.mk
+-include flow/top.mk
 
 # continuous integration
-ci: lib lib-test
+# The function checks, the partition through placement with the flow's own
+# checks, the top through synthesis, both levels' early sign-off, the census
+# of both netlists and the reset-gate check.
+.PHONY: ci-function ci-top ci-checks census reset-gate
+
+ci: lib lib-test ci-function ci-flow ci-top ci-checks
+
+ci-function:
 	signoff run signoff/bpc_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
-	$(MAKE) ci-flow
+	signoff run signoff/bpc_quad.toml --only lock,design,bench --out build/signoff/ci_quad_function
+
+ci-flow: quad-check quad-early
+
+ci-top: top-synth
+	signoff run signoff/bpc_top.toml --early build/bpc_top/synth.v --out build/signoff/bpc_top.early_synth
+
+ci-checks: census reset-gate
+
+census: build/bpc_quad/synth.v build/bpc_top/synth.v
+	$(PYTHON) scripts/census.py -o build/bpc_quad/reports/census_synth.rpt --top bpc_quad build/bpc_quad/synth.v
+	$(PYTHON) scripts/census.py -o build/bpc_top/reports/census_synth.rpt --top bpc_top build/bpc_top/synth.v build/bpc_quad/synth.v
+
+reset-gate: build/bpc_top/synth.v
+	$(PYTHON) scripts/check_reset_gate.py build/bpc_top/synth.v
 
 signoff:
 	signoff run signoff/bpc_quad.toml --out build/signoff/bpc_quad

@@ -25,8 +25,11 @@ set_load 0.020 [all_outputs]
 set outside [at_mean_arrival clk]
 
 # pixel and configuration inputs from the top's south strip
-# They are registered at the partition's pins, so most of the cycle is left
-# to the top's registers and the wire up to the partition.
+# Half the cycle goes to the top's registers and its wire along the strip.
+# The configuration bus has no register at the partition's pins and runs to
+# the tables' pending-write registers, the delay table's north of the
+# coefficient table, so the other half covers its wire up the side channel
+# and through the gap beside the coefficient table.
 set south_inputs [get_ports {pix_in_valid pix_in_data[*] cfg_valid cfg_addr[*] cfg_data[*]}]
 set_input_delay {*}$outside -max 4.0 $south_inputs
 set_input_delay {*}$outside -min 0.0 $south_inputs
@@ -39,7 +42,8 @@ set_output_delay {*}$outside -min 0.0 $south_outputs
 # phase from the accumulator groups just north of the partition
 # phase_in feeds the coefficient table's address through the add and the
 # clamp in the same cycle, so the top keeps its accumulator registers next to
-# the partition's north edge: 1.5 ns covers their clock-to-output and the wire.
+# the partition's north edge, and 1.5 ns covers their clock-to-output and the
+# wire.
 set_input_delay {*}$outside -max 1.5 [get_ports {phase_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {phase_in[*]}]
 

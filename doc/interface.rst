@@ -71,8 +71,8 @@ scan_out       5      out  west   scan chain outputs
 the partition uses them without a register of its own: ``phase_in`` goes
 through the phase plus offset sum to the coefficient table's address, and
 ``stripe_seg`` to the delay table's address. The pixel and configuration inputs
-also come straight from top registers, and the partition registers them at its
-pins.
+also come straight from top registers. The partition registers the pixels at
+its pins and the configuration in its pending registers.
 
 Reset and cycle numbering
 -------------------------
@@ -133,7 +133,8 @@ and ``hub_out_valid`` at edge u. The top drives slot n on ``pix_in_valid``
 and ``pix_in_data`` from edge n to edge n+1, straight from its pin registers,
 with ``pix_in_valid`` 0 for a slot without pixels, and the partition registers
 them at edge n+1. The configuration bus is driven the same way from the top's
-registers, and the partition registers it at its pins.
+registers, and the partition takes it straight into ``BACKGROUND`` and the
+tables' pending registers.
 
 Delay and fetch rounds
 ----------------------

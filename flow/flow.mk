@@ -9,7 +9,7 @@ FLOW_LIB := build/lib/.done
 TIME_FORMAT := elapsed %e s, peak memory %M kB
 
 .DELETE_ON_ERROR:
-.PHONY: quad-synth quad-floorplan quad-place quad-check quad-early quad-faults ci-flow
+.PHONY: quad-synth quad-floorplan quad-place quad-check quad-congestion quad-early quad-faults ci-flow
 
 # One stage of a level: $(1) level, $(2) stage, $(3) command.
 define run_stage
@@ -46,6 +46,10 @@ quad-check: build/bpc_quad/place.odb
 	$(call run_stage,bpc_quad,check,$(OPENROAD_RUN) scripts/check_floorplan.tcl)
 	@cat build/bpc_quad/reports/check_floorplan.rpt
 
+# global route of the placed design, overflow by place
+quad-congestion: build/bpc_quad/place.odb
+	$(call run_stage,bpc_quad,congestion,$(OPENROAD_RUN) flow/lib/congestion.tcl)
+
 # constraints and taps before routing
 quad-early: build/bpc_quad/place.odb
 	signoff run signoff/bpc_quad.toml --early build/bpc_quad/place.odb --out build/signoff/bpc_quad.early
@@ -54,5 +58,5 @@ quad-early: build/bpc_quad/place.odb
 quad-faults: build/bpc_quad/place.odb
 	bash tests/faults/flow_faults.sh
 
-# continuous integration: bpc_quad through placement, with its checks
-ci-flow: quad-check
+# continuous integration: bpc_quad through placement, with its checks and a global route
+ci-flow: quad-check quad-congestion

@@ -1,5 +1,5 @@
 # Holds a level's floorplan, placement and flow settings to the floorplan and scan plan
-# Run by openroad with LEVEL set; FLOORPLAN_DB and PLACE_DB may name other databases.
+# Run by openroad with LEVEL set. FLOORPLAN_DB and PLACE_DB may name other databases.
 
 set level $::env(LEVEL)
 set build_dir build/$level
@@ -137,6 +137,48 @@ if {$covered} {
     }
   }
   result "gap free of cells" [expr {![llength $intruders]}] "[llength $intruders] cells inside [lrange $intruders 0 4]"
+}
+
+# north fence
+# The delay side of the fetch unit must stand north of the coefficient table,
+# and nothing else may.
+set fence NULL
+foreach region [$block getRegions] {
+  if {[$region getName] eq "north"} {
+    set fence $region
+  }
+}
+result "north fence present" [expr {$fence ne "NULL" && [$fence getRegionType] eq "EXCLUSIVE"}] \
+  "an exclusive region named north above the coefficient table"
+if {$fence ne "NULL"} {
+  set box [lindex [$fence getBoundaries] 0]
+  result "north fence above the coefficient table" [expr {[$box yMin] >= [$coefficient yMax]}] \
+    [format "from %.2f um, table top %.2f um" [microns [$box yMin]] [microns [$coefficient yMax]]]
+  set outside {}
+  set missing {}
+  set strangers {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set member [expr {[$inst getGroup] ne "NULL" && [[$inst getGroup] getRegion] eq $fence}]
+    if {[regexp {^u_fetch\.(offset_|delay_pending|delay_written)} $name] && !$member} {
+      lappend missing $name
+    }
+    if {![[$inst getMaster] isCore]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    set inside [expr {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] &&
+      [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]}]
+    if {$member && !$inside} {
+      lappend outside $name
+    } elseif {!$member && [overlaps $cell $box]} {
+      lappend strangers $name
+    }
+  }
+  result "delay-side registers in the north fence" [expr {![llength $missing]}] \
+    "[llength $missing] not members [lrange $missing 0 3]"
+  result "north fence members inside it" [expr {![llength $outside]}] "[llength $outside] outside [lrange $outside 0 3]"
+  result "no other cell in the north fence" [expr {![llength $strangers]}] "[llength $strangers] inside [lrange $strangers 0 3]"
 }
 
 # pin sides and order

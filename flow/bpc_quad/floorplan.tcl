@@ -102,10 +102,40 @@ set gap_bottom [expr {$coefficient_bottom - [lindex $macro_halo 1]}]
 set gap_top [expr {$coefficient_top + [lindex $macro_halo 1]}]
 create_blockage -region [list $gap_left $gap_bottom $core_right $gap_top]
 
+# north fence
+# The delay side of the fetch unit stays north of the coefficient table: the
+# offset, pending-write and written registers, the add and clamp that feed the
+# held delay, and the coefficient address. The global placer does not see the
+# table as a wall, and would spread these cells and the interpolators across it.
+# The held delay registers stay south with their loads, so that only the sum
+# crosses.
+set north_flops [get_cells {u_fetch.offset_* u_fetch.delay_pending* u_fetch.delay_written*}]
+set held_flops [get_cells {u_fetch.whole_delay* u_fetch.short_delay*}]
+set north_ends [get_pins -of_objects [concat $north_flops $held_flops] -filter "direction==input"]
+lappend north_ends {*}[get_pins -of_objects [get_cells [$delay_table getName]] -filter "direction==input"]
+lappend north_ends {*}[get_pins [$coefficient_table getName]/A_ADDR*]
+set north_names {}
+foreach flop $north_flops {
+  dict set north_names [get_full_name $flop] 1
+}
+set north [odb::dbRegion_create $block north]
+$north setRegionType EXCLUSIVE
+odb::dbBox_create $north [expr {round($core_left * $units)}] [expr {round(($coefficient_top + [lindex $macro_halo 1]) * $units)}] \
+  [expr {round($core_right * $units)}] [expr {round($core_top * $units)}]
+set north_group [odb::dbGroup_create $north north]
+foreach cell [get_fanin -to $north_ends -only_cells -flat] {
+  set master [get_property $cell ref_name]
+  if {[string match sg13g2_* $master] && (![regexp {^sg13g2_s?df} $master] || [dict exists $north_names [get_full_name $cell]])} {
+    $north_group addInst [sta::sta_to_db_inst $cell]
+  }
+}
+$north_group addInst $delay_table
+utl::info FLW 121 "[llength [$north_group getInsts]] cells in the north fence"
+
 # pins
 # The pixel bytes of each beam sit side by side, input before output, in beam
-# order from the west, under the south band; the configuration bus enters
-# under the side channel, which leads it north past the row buffers.
+# order from the west under row buffer 0. The configuration bus enters under
+# the side channel, which leads it north past the row buffers.
 set pixel_pins [concat [port_bits pix_in_valid] [port_bits pix_out_valid]]
 foreach beam {0 1 2 3} {
   foreach port {pix_in_data pix_out_data} {
@@ -120,7 +150,7 @@ place_edge_pins south $config_pins [expr {$channel_left + $pin_edge_clearance}] 
   [expr {$core_right - $pin_edge_clearance}] $vertical_pin_layer
 
 # The phase inputs enter beside the delay table, closest to the gap that
-# leads to the coefficient table's address; clock and reset take the east end.
+# leads to the coefficient table's address. Clock and reset take the east end.
 set north_pins [concat [port_bits stripe_seg] [port_bits phase_in] [port_bits rst_n] [port_bits clk]]
 place_edge_pins north $north_pins [expr {$delay_right + [lindex $macro_halo 0] + $pin_edge_clearance}] \
   [expr {$core_right - $pin_edge_clearance}] $vertical_pin_layer

@@ -27,10 +27,10 @@ set macros {
 # floorplan
 set core_width 860.16
 set core_margin {4.80 7.56}
-set south_band 70
+set south_band 90
 set back_to_back_gap 7.56
 set utilization_target 0.52
-set phase_band 70
+set phase_band 55
 set macro_halo {10.08 11.34}
 set pin_edge_clearance 10
 set vertical_pin_layer Metal4
@@ -38,6 +38,7 @@ set horizontal_pin_layer Metal3
 
 # scan
 set scan_enable_port scan_en
+set scan_control_ports {scan_en scan_mode}
 
 # power grid
 set rail_width 0.44
@@ -50,6 +51,10 @@ set sram_strap_offset 2.0
 
 # placement
 set repair_dont_use {sg13g2_buf_16 sg13g2_inv_16}
-set place_density 0.62
-set cell_padding 1
+set place_density 0.65
+set cell_padding 0
 set signal_layers Metal2-Metal5
+set walls {{row_buffer_0 row_buffer_1} {coefficient_table}}
+
+# global route
+set routing_adjustment 0.3

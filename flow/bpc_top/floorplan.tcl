@@ -367,10 +367,12 @@ set north_from [expr {$centre - $clock_index * $hub_pitch}]
 place_edge_pins north $north_pins $north_from \
   [expr {$north_from + ([llength $north_pins] - 1) * $hub_pitch}] Metal4
 
-# Scan pins face the partitions, whose own scan pins are on their west edges.
+# The scan pins stand on the short edges beside the south strip. The margins
+# beside the partitions have no rows, and legalization took the port buffers
+# of pins there up to 600 um away into a strip.
 foreach edge {west east} {
-  place_edge_pins $edge [dict get $pin_order $edge] [expr {$partition_bottom + $pin_clearance}] \
-    [expr {$partition_top - $pin_clearance}] Metal3
+  place_edge_pins $edge [dict get $pin_order $edge] [expr {$core_bottom + $pin_clearance}] \
+    [expr {$partition_bottom - $halo - $pin_clearance}] Metal3
 }
 
 utl::info FLW 310 [format "die %.2f x %.2f um, partitions %.2f x %.2f um, channels %.2f um, south strip %.2f um, north strip %.2f um, hub pin pitch %.2f um" \

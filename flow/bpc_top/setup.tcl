@@ -1,9 +1,13 @@
 # bpc_top design settings
 
 set design bpc_top
-# The partition's own RTL lies in rtl/ too. It is read as a black box and
-# linked to the partition's views, never synthesized here.
-set rtl_files [lsort [glob rtl/*.sv]]
+# The top reads its own modules alone. The partition is the black-box cell of
+# its Liberty view, so its RTL and the SRAM wrappers inside it stay out.
+set rtl_modules {
+  bpc_top bpc_front_end bpc_position_capture bpc_sample_sync bpc_sync
+  bpc_reset_sync bpc_predictor bpc_booth_rows bpc_accumulators bpc_clock_gate
+}
+set rtl_files [lmap module $rtl_modules {string cat rtl/$module.sv}]
 set rtl_parameters {}
 set sdc_func constraints/bpc_top.func.sdc
 set sdc_shift constraints/bpc_top.shift.sdc
@@ -27,6 +31,7 @@ set partition_libs {
 
 # scan
 set scan_enable_port scan_en
+set scan_control_ports {scan_en scan_mode}
 
 # power grid
 # The TopMetal1 straps repeat the partition's own width and pitch, and the

@@ -1,12 +1,14 @@
-# Views of a hardened level: abstract LEF, or Liberty at one corner
+# Views of a hardened level: abstract LEF, Liberty at one corner, or the check of both
 source flow/lib/common.tcl
 
 set view $::env(VIEW)
-set source $::env(VIEW_SOURCE)
 set view_dir $build_dir/views
+set view_corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 file mkdir $view_dir
 
-read_db $source
+read_db $::env(VIEW_SOURCE)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
 # abstract LEF
 # The supply pins are the TopMetal1 straps that pdngen made pins of, and
@@ -17,35 +19,195 @@ if {$view eq "lef"} {
   exit
 }
 
-# one corner alone
-# With several corners loaded, write_timing_model gives every view the slow
-# corner's clock-to-output, so each corner has a session of its own.
-define_corners $view
-read_liberty $lib_dir/sg13g2_bpc_$view.lib
-foreach master $macro_masters {
-  read_liberty [library_view $lib_dir lib_$view $master]
+# Liberty at one corner
+if {$view in $view_corners} {
+
+  # With several corners loaded, write_timing_model gives every view the
+  # slow corner's clock-to-output, so each corner has a session of its own.
+  define_corners $view
+  read_liberty $lib_dir/sg13g2_bpc_$view.lib
+  foreach master $macro_masters {
+    read_liberty [library_view $lib_dir lib_$view $master]
+  }
+
+  # constraints without driving cells
+  # write_timing_model would count the clock port's driving cell into every
+  # arc, so the views come from a copy of the functional SDC without
+  # set_driving_cell. The top gives the pins its own drivers.
+  set handle [open $sdc_func]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set view_sdc $view_dir/$design.$view.sdc
+  set handle [open $view_sdc w]
+  foreach line $lines {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+      puts $handle $line
+    }
+  }
+  close $handle
+  read_constraints $view_sdc
+
+  # parasitics at placement
+  set_parasitics
+  estimate_parasitics -placement
+
+  set model $view_dir/${design}_$view.lib
+  write_timing_model -library_name ${design}_$view -cell_name $design $model.tmp
+
+  # supply pins
+  # write_timing_model writes VDD and VSS as plain inputs, which a netlist
+  # would then have to drive, so they become supply pins of the library's
+  # voltages.
+  set handle [open $model.tmp]
+  set liberty [read $handle]
+  close $handle
+  regexp {nom_voltage\s*:\s*([\d.]+)} $liberty -> voltage
+  set replaced 0
+  foreach {net type level} [list VDD primary_power $voltage VSS primary_ground 0] {
+    incr replaced [regsub "pin\\(\"$net\"\\) \\{\[^\}\]*\\}" $liberty \
+      "pg_pin(\"$net\") {\n      pg_type : $type;\n      voltage_name : \"$net\";\n    }" liberty]
+    regsub {(\n  nom_process)} $liberty "\n  voltage_map($net, $level);\\1" liberty
+  }
+  if {$replaced != 2} {
+    utl::error FLW 401 "$model: found $replaced of the supply pins VDD and VSS"
+  }
+  set handle [open $model.tmp w]
+  puts -nonewline $handle $liberty
+  close $handle
+  file rename -force $model.tmp $model
+  exit
 }
 
-# constraints without driving cells
-# write_timing_model would count the clock port's driving cell into every
-# arc, so the views are written from a copy of the functional SDC without
-# set_driving_cell. The top adds its own drivers.
-set handle [open $sdc_func]
-set lines [split [read $handle] "\n"]
-close $handle
-set view_sdc $view_dir/$design.views.$view.sdc
-set handle [open $view_sdc w]
-foreach line $lines {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
-    puts $handle $line
+if {$view ne "check"} {
+  utl::error FLW 402 "unknown view '$view'"
+}
+
+# read-back check of the abstract
+set problems {}
+set report [open $view_dir/check.rpt w]
+read_lef $view_dir/$design.lef
+set master [[ord::get_db] findMaster $design]
+if {$master eq "NULL"} {
+  utl::error FLW 403 "$view_dir/$design.lef holds no macro $design"
+}
+
+# outline against the placed level
+set die [$block getDieArea]
+if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
+  lappend problems "the abstract is [$master getWidth] x [$master getHeight], the die [$die dx] x [$die dy] dbu"
+}
+
+# signal pins, each on the layer and at the place of its placed pin
+set signal_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  lappend signal_pins $name
+  set mterm [$master findMTerm $name]
+  if {$mterm eq "NULL"} {
+    lappend problems "pin $name is missing from the abstract"
+    continue
+  }
+  set placed [[lindex [$bterm getBPins] 0] getBBox]
+  set found 0
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box xMin] == [$placed xMin] && [$box yMin] == [$placed yMin] &&
+          [$box xMax] == [$placed xMax] && [$box yMax] == [$placed yMax]} {
+        set found 1
+      }
+    }
+  }
+  if {!$found} {
+    lappend problems "pin $name is not where the placed level has it"
   }
 }
-close $handle
-read_constraints $view_sdc
+set abstract_signals [lmap mterm [$master getMTerms] {
+  expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : [$mterm getName]}
+}]
+if {[llength $abstract_signals] != [llength $signal_pins]} {
+  lappend problems "the abstract has [llength $abstract_signals] signal pins, the placed level [llength $signal_pins]"
+}
+puts $report [format "%-18s %4d" "signal pins" [llength $abstract_signals]]
 
-# parasitics at placement
-set_parasitics
-estimate_parasitics -placement
+# supply pins, as the TopMetal1 straps of the placed level
+foreach {net type} {VDD POWER VSS GROUND} {
+  set mterm [$master findMTerm $net]
+  if {$mterm eq "NULL" || [$mterm getSigType] ne $type} {
+    lappend problems "supply pin $net is missing or not of use $type"
+    continue
+  }
+  set straps 0
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "TopMetal1"} {
+        incr straps
+      }
+    }
+  }
+  set placed 0
+  foreach bpin [[$block findBTerm $net] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+        incr placed
+      }
+    }
+  }
+  if {$straps == 0 || $straps != $placed} {
+    lappend problems "$net has $straps TopMetal1 shapes in the abstract and $placed on the placed level"
+  }
+  puts $report [format "%-18s %4d straps on TopMetal1" $net $straps]
+}
 
-write_timing_model -library_name ${design}_$view -cell_name $design $view_dir/${design}_$view.lib.tmp
-file rename -force $view_dir/${design}_$view.lib.tmp $view_dir/${design}_$view.lib
+# Liberty at each corner
+set clock_to_output {}
+foreach corner $view_corners {
+  set file $view_dir/${design}_$corner.lib
+  read_liberty $file
+  if {![llength [get_lib_cells -quiet ${design}_$corner/$design]]} {
+    utl::error FLW 404 "$file holds no cell $design"
+  }
+  set handle [open $file]
+  set liberty [read $handle]
+  close $handle
+  set ports [regexp -all -inline {\n\s+pin\("([^"]+)"\)} $liberty]
+  set ports [lsort [lmap {-> name} $ports {set name}]]
+  if {$ports ne [lsort $signal_pins]} {
+    lappend problems "$file: its [llength $ports] pins differ from the placed level's signal pins"
+  }
+  if {[regexp -all {pg_pin\("(VDD|VSS)"\)} $liberty] != 2} {
+    lappend problems "$file: VDD and VSS are not both supply pins"
+  }
+  set setup [regexp -all {timing_type : setup_rising;} $liberty]
+  set hold [regexp -all {timing_type : hold_rising;} $liberty]
+  set launch [regexp -all {timing_type : rising_edge;} $liberty]
+  if {!$setup || !$hold || !$launch} {
+    lappend problems "$file: $setup setup, $hold hold and $launch clock-to-output arcs"
+  }
+
+  # The first clock-to-output arc is the same pin's in every file, and its
+  # delay at the lightest load must fall from the slow corner to the fast.
+  if {![regexp {timing_type : rising_edge;\s*cell_rise\(template_\d+\) \{[^\}]*values\("([\d.]+)[,"]} $liberty -> delay]} {
+    lappend problems "$file: no clock-to-output table"
+    set delay 0
+  }
+  lappend clock_to_output $delay
+  puts $report [format "%-18s %4d setup, %4d hold, %3d clock-to-output arcs, first %.3f ns" \
+    $corner $setup $hold $launch $delay]
+}
+lassign $clock_to_output slow typical fast
+if {!($fast < $typical && $typical < $slow)} {
+  lappend problems "the first clock-to-output arc is $slow, $typical and $fast ns at slow, typical and fast"
+}
+
+foreach problem $problems {
+  puts $report "FAIL $problem"
+}
+puts $report [expr {[llength $problems] ? "views FAIL" : "views PASS"}]
+close $report
+puts [exec cat $view_dir/check.rpt]
+if {[llength $problems]} {
+  utl::error FLW 405 "[llength $problems] problems with the views of $design"
+}

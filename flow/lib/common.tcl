@@ -13,6 +13,9 @@ set_thread_count 8
 
 source flow/$level/setup.tcl
 source flow/lib/views.tcl
+if {[info exists partition]} {
+  source flow/lib/partition.tcl
+}
 
 proc read_physical_views {} {
   global lib_dir macro_masters
@@ -20,6 +23,9 @@ proc read_physical_views {} {
   read_lef $lib_dir/sg13g2_bpc_stdcell.lef
   foreach master $macro_masters {
     read_lef [library_view $lib_dir lef $master]
+  }
+  if {[info exists ::partition_lef]} {
+    read_lef $::partition_lef
   }
 }
 
@@ -31,6 +37,9 @@ proc read_timing_views {} {
     read_liberty -corner $corner $lib_dir/sg13g2_bpc_$corner.lib
     foreach master $macro_masters {
       read_liberty -corner $corner [library_view $lib_dir lib_$corner $master]
+    }
+    if {[info exists ::partition_libs]} {
+      read_liberty -corner $corner [dict get $::partition_libs $corner]
     }
   }
 }
@@ -52,6 +61,9 @@ proc read_constraints {sdc} {
 proc check_constraints {stage} {
   global report_dir
   tee -variable messages {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
+  if {[info exists ::partition]} {
+    set messages [drop_untimed_partition_outputs $messages]
+  }
   set handle [open $report_dir/${stage}_check_setup.rpt w]
   puts -nonewline $handle $messages
   close $handle
@@ -220,10 +232,10 @@ proc report_stage_timing {stage} {
   set summary [open $report_dir/${stage}_summary.rpt w]
   foreach corner $corners {
     set scene [sta::find_scene $corner]
-    puts $summary [format "%-18s setup WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns" $corner \
-      [expr {min(0, [sta::worst_slack_scene $scene max]) * 1e9}] \
+    puts $summary [format "%-18s setup worst slack %8.3f ns  TNS %10.3f ns  hold worst slack %8.3f ns" $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
       [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
-      [expr {min(0, [sta::worst_slack_scene $scene min]) * 1e9}]]
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
   }
   puts $summary "\nworst setup paths at $slow_corner"
   puts $summary [format "%8s %5s  %-50s %s" slack depth startpoint endpoint]
@@ -258,4 +270,141 @@ proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb.tmp
   file rename -force $build_dir/$stage.odb.tmp $build_dir/$stage.odb
+}
+
+# Buffers, inverters and ties that placement and repair add belong to no
+# fence, so each joins the fence that holds most of the cells it connects to.
+proc adopt_into_fences {} {
+  set block [ord::get_db_block]
+  set adopted 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![regexp {^sg13g2_(buf|inv|tie)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set votes {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set peer [$other getInst]
+          if {$peer ne $inst} {
+            dict incr votes [$peer getGroup]
+          }
+        }
+      }
+      set best NULL
+      set most 0
+      dict for {group count} $votes {
+        if {$count > $most} {
+          set best $group
+          set most $count
+        }
+      }
+      if {$best ne "NULL" && 2 * $most > [tcl::mathop::+ {*}[dict values $votes]]} {
+        $best addInst $inst
+        incr adopted
+        set changed 1
+      }
+    }
+  }
+  utl::info FLW 140 "$adopted buffers, inverters and ties joined their fences"
+}
+
+# The global router takes no long detour around a macro, and routes a net
+# straight over it instead, where the SRAMs leave no capacity below Metal5.
+# A net with a driver on one side of a wall (a row of macros, passable only
+# east of it) and loads on the other side therefore gets a buffer at the
+# mouth of the passage on the driver's side, which drives those loads. A
+# buffer whose mouth lies in a fence joins it.
+proc buffer_wall_crossings {roles} {
+  global macros macro_halo
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set buffer_width [[[ord::get_db] findMaster sg13g2_buf_4] getWidth]
+  set boxes [lmap role $roles {[find_macro {*}[dict get $macros $role]] getBBox}]
+  set right [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set bottom [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set top [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  set halo_x [expr {round([lindex $macro_halo 0] * $units)}]
+  set halo_y [expr {round([lindex $macro_halo 1] * $units)}]
+  set first_x [expr {[$core xMin] + (($right + $halo_x - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+  set below_y [expr {[$core yMin] + (($bottom - $halo_y - [$core yMin]) / $row_height - 1) * $row_height}]
+  set above_y [expr {[$core yMin] + (($top + $halo_y - [$core yMin] + $row_height - 1) / $row_height) * $row_height}]
+  set slots [dict create below 0 above 0]
+  set per_row [expr {([$core xMax] - $first_x) / ($buffer_width + $site_width)}]
+  set fences {}
+  foreach group [$block getGroups] {
+    if {[$group getRegion] ne "NULL"} {
+      lappend fences $group [lindex [[$group getRegion] getBoundaries] 0]
+    }
+  }
+  set prefix [lindex $roles 0]_crossing
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40 || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] - x y
+    if {$x >= $right} {
+      continue
+    }
+    set side [expr {$y < $bottom ? "below" : ($y > $top ? "above" : "")}]
+    if {$side eq ""} {
+      continue
+    }
+    set across {}
+    foreach load $loads {
+      lassign [$load getAvgXY] - load_x load_y
+      if {$load_x < $right && (($side eq "below" && $load_y > $top) || ($side eq "above" && $load_y < $bottom))} {
+        lappend across [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+    if {![llength $across]} {
+      continue
+    }
+    set slot [dict get $slots $side]
+    dict incr slots $side
+    set slot_x [expr {$first_x + ($slot % $per_row) * ($buffer_width + $site_width)}]
+    set step [expr {($slot / $per_row) * $row_height}]
+    set slot_y [expr {$side eq "below" ? $below_y - $step : $above_y + $step}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $across \
+      -location [list [expr {$slot_x / double($units)}] [expr {$slot_y / double($units)}]] \
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    incr count
+  }
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![string match ${prefix}_* [$inst getName]]} {
+      continue
+    }
+    lappend added $inst
+    lassign [$inst getLocation] x y
+    foreach {group box} $fences {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+      }
+    }
+  }
+  utl::info FLW 142 "$count nets cross [join $roles {, }] through buffers at the passage"
+  return $added
 }

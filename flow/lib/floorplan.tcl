@@ -72,11 +72,13 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # The SRAMs' supply pins run upright on Metal4 and the core grid never
 # reaches them, so each SRAM gets Metal5 straps across its pins.
-define_pdn_grid -macro -name sram -cells $macro_masters -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch \
-  -offset $sram_strap_offset -spacing [expr {$sram_strap_pitch / 2 - $sram_strap_width}]
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+if {[llength $macro_masters]} {
+  define_pdn_grid -macro -name sram -cells $macro_masters -grid_over_boundary
+  add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch \
+    -offset $sram_strap_offset -spacing [expr {$sram_strap_pitch / 2 - $sram_strap_width}]
+  add_pdn_connect -grid sram -layers {Metal4 Metal5}
+  add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+}
 
 pdngen
 global_connect

@@ -10,19 +10,96 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # port buffers
 buffer_ports -inputs -outputs
+adopt_into_fences
 
 # global placement
+# At the top, gpl keeps none of the buffers of its timing-driven repair. They
+# would join no group, so gpl would push them out of every region, away from
+# the nets they drive.
+set region_args {}
+if {[info exists partition]} {
+  set region_args {-keep_resize_below_overflow 0}
+}
 global_placement -timing_driven -routability_driven -density $place_density \
-  -pad_left $cell_padding -pad_right $cell_padding
+  -pad_left $cell_padding -pad_right $cell_padding {*}$region_args
+adopt_into_fences
+
+# regions of the top
+# The regions only steer global placement. Repair and clock buffers join no
+# group, and gpl and dpl would keep them out of every region as out of a
+# fence, so the regions go once the cells stand in them.
+if {[info exists partition]} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
 estimate_parasitics -placement
 
 # electrical repair
+# repair_design leaves a net alone while the SDC holds it constant. The scan
+# controls reach every flop (at the top, in all four partitions too), so their
+# case analysis is lifted for the repair and set back to the functional 0 after it.
+if {[info exists scan_control_ports]} {
+  unset_case_analysis [get_ports $scan_control_ports]
+}
 repair_design
+if {[info exists scan_control_ports]} {
+  set_case_analysis 0 [get_ports $scan_control_ports]
+}
+adopt_into_fences
+
+# wall crossings
+if {[info exists walls]} {
+  set crossings {}
+  foreach wall $walls {
+    lappend crossings {*}[buffer_wall_crossings $wall]
+  }
+  adopt_into_fences
+
+  # The crossing buffers stand fixed while the rest is placed again around
+  # them, so that each side's cells gather at their mouth.
+  foreach inst $crossings {
+    $inst setPlacementStatus FIRM
+  }
+  global_placement -incremental -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+  foreach inst $crossings {
+    $inst setPlacementStatus PLACED
+  }
+
+  # The detours lengthen the crossing nets, so their paths get one setup repair.
+  estimate_parasitics -placement
+  repair_timing -setup
+}
 estimate_parasitics -placement
+
+# timing repair of the top
+# repair_design buffers the top's broadcasts (the increment to seventeen
+# adders along the north strip, the resets) for slew and fanout alone, with
+# buffers too weak for the wire and the predictor's own loads deep in the
+# tree. repair_timing sizes and rebuffers them for the paths they carry, and
+# a second repair_design mends the few slews that its moves leave behind.
+if {[info exists partition]} {
+  repair_timing -setup
+  repair_design
+  estimate_parasitics -placement
+}
 
 # legalization
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
+
+# At the top, legalization costs the long broadcasts up to 0.2 ns after
+# repair_timing had just met them, so they are repaired once more where the
+# cells now stand.
+if {[info exists partition]} {
+  estimate_parasitics -placement
+  repair_timing -setup
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/place_violations.rpt
 estimate_parasitics -placement

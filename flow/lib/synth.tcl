@@ -14,6 +14,11 @@ foreach master $macro_masters {
   read_liberty -overwrite -setattr liberty_cell -lib [library_view $lib_dir lib_slow_1p08V_125C $master]
 }
 
+# A hardened partition is the black-box cell of its own slow view.
+if {[info exists partition]} {
+  read_liberty -overwrite -setattr liberty_cell -lib [dict get $partition_libs slow_1p08V_125C]
+}
+
 # RTL
 set slang_args [list -D SYNTHESIS --top $design --keep-hierarchy --ignore-assertions]
 foreach {name value} $rtl_parameters {

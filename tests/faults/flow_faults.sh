@@ -54,7 +54,8 @@ openroad_run() {
 }
 
 for fault in flow_sdc_unmatched:FLW-0101 flow_sdc_unconstrained:FLW-0102 \
-             flow_macro_off_grid:FLW-0105 flow_sram_supply_open:PSM-0069; do
+             flow_macro_off_grid:FLW-0105 flow_sram_supply_open:PSM-0069 \
+             flow_sram_supply_unconnected:FLW-0107; do
   name=${fault%%:*}
   if prepare "$name"; then
     expect_failure "$name" "${fault#*:}" openroad_run flow/lib/floorplan.tcl
