@@ -96,21 +96,23 @@ fail if the fault came back. Rows 13 to 16 come from the second review.
      - serious
      - Partition configuration is broadcast along the south strip. Only the
        top's own settings, a 50-wire bus, go north through the middle channel.
-     - global route of ``bpc_top`` with no overflow in the channels
+     - global route of ``bpc_top`` with no overflow in the channels (not
+       run yet)
    * - 10
      - The 784 um coefficient table leaves a 45 um gap in an 830 um partition,
        through which about 95 nets must pass.
      - minor
      - Partitions about 860 um wide, the gap kept free of cells, and
        coefficient writes arriving from the south.
-     - global route of ``bpc_quad`` with no overflow in the gap
+     - ``make quad-congestion`` in CI: global route of ``bpc_quad`` with no
+       overflow in the gap (run R4)
    * - 11
      - SRAM inputs need up to 0.95 ns of hold at the slow corner, so repairing
        hold at the fast corner alone leaves them failing at the slow one.
      - minor
      - The SRAMs are clocked about 0.5 ns early, and hold is repaired at both
        corners.
-     - ``signoff`` hold at both corners at each level
+     - ``signoff`` hold at both corners at each level (not run yet)
    * - 12
      - The latency table let both beams of a pair read one cycle after the
        write and counted three look-ahead taps at TAPS 6.

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Figures are
+Each run that decided something has a record beside this table. The layout
+pictures are drawn by ``scripts/layout_picture.py`` (``make pictures``). Figures are
 at slow_1p08V_125C unless stated. Setup and hold before the clock tree are with
 ideal clocks, so hold there is not a sign-off figure.
 
@@ -58,3 +59,23 @@ ideal clocks, so hold there is not a sign-off figure.
      - 
      - 
      - ``m1_mutants.rst``
+   * - R4
+     - a4d8d2d
+     - bpc_quad, TAPS 3
+     - global route (congestion only)
+     - 0.085 / 0
+     - -0.683 / -0.284
+     - 0
+     - not run
+     - 316,468 at floorplan
+     - ``r4_quad_routable.rst``
+   * - R5
+     - a4d8d2d
+     - bpc_top
+     - placement
+     - 0.043 / 0
+     - 0.288 / 0.088
+     - not routed
+     - not run
+     - 321,857 own logic without buffers
+     - ``r5_top_place.rst``

@@ -11,15 +11,59 @@ four copies of the partition `bpc_quad` each hold two row buffers, a
 coefficient table, a delay table and four polyphase interpolators. The block
 is built for IHP SG13G2 with a yield-restricted cell list.
 
-![bpc_quad after placement](runs/bpc_quad_place.png)
+![bpc_top after placement: four partitions, the north strip with the accumulators and predictor, TopMetal1 straps](runs/bpc_top_place.png)
 
 ## Status
 
-STATUS_PLACEHOLDER
+The design is **not signed off**. Both levels are placed and meet their
+placed timing targets; the clock trees, routing, GDS and the full `signoff`
+run are the next work. Figures below name the run that made them (see
+`runs/index.rst`); they come from commits c21d878 to a4d8d2d.
+
+Closed:
+
+- specification, interface, integration notes and the design review table
+  (`doc/`), with all twelve findings of the first review and four of the
+  second covered by a bench run or a script
+- cycle-exact reference model, twelve generated test cases, and a testbench
+  that compares every output bit in every cycle; `signoff` passes lock,
+  design, bench and mutants at the top (run M1), and lock, design and bench
+  at the partition
+- RTL at TAPS 3, chosen by the first synthesis as nearest to 18,000 cells per
+  partition (runs R1, R2)
+- the restricted library built from the kit at build time, the cell census,
+  and the reset-gate check, each shown to fail on a bad input
+- constraints by mode at both levels; `signoff --early` passes lock, sdc,
+  constrained and exceptions at both levels
+- the flow (`flow/`) through placement at both levels, with its own checks
+  for unconstrained endpoints, unmatched constraints, illegal macros and
+  unconnected supplies, and the floorplan and scan check
+
+Open:
+
+- clock trees (SRAMs clocked about 0.5 ns early), hold repair at both
+  corners, routing, antenna repair, fill, GDS and hand-off views
+- scan chain stitching and the scan shift simulation, the four-state
+  simulation, flat timing across the levels, hold-buffer share, IR drop
+- the full `signoff` run at every level, coverage, and the RTL freeze
 
 ## Targets and results
 
-RESULTS_PLACEHOLDER
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner with OCV | 8.51 ns | placed, ideal clocks: worst setup slack +0.085 ns (`bpc_quad`), +0.043 ns (`bpc_top`); not routed | R4, R5 |
+| Position clock | 25 ns | met at placement (`bpc_top`) | R5 |
+| Pixels per cycle | 16 | 16.0 | bench `workload` |
+| Pixel latency at zero delay | at most 20 cycles, equal for every beam | 17 for every beam | bench `workload` |
+| Position sample to coefficients | within 17 core cycles | 16 in simulation, 17 with a missed synchronizer cycle | bench `latency` |
+| Size | about 85,000 placed cells | 122,258 placed (4 x 23,794 + 27,082), no fill | R4, R5 |
+| Partition utilization at start | 52% | 53.0% | R3 |
+| Outline | about 2:1 | 3,623.04 x 1,810.62 um | R5 |
+| Channels between partitions | at most 30 um | 28.80 um | R5 |
+| Cells outside the approved list | zero in every netlist and the GDS | zero in both synthesized netlists; GDS not built | CI census |
+| Hold buffers | at most 10% of cell area per level | not measured (no clock tree yet) | |
+| Static IR drop | 3% per rail, 1.5% per level | not measured | |
+| Sign-off | `SIGNOFF PASS` at every level | not run in full | |
 
 ## Layout of the repository
 
