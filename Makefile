@@ -35,6 +35,7 @@ cases:
 .PHONY: ci-function ci-top ci-checks census reset-gate
 
 ci: lib lib-test ci-function ci-flow ci-top ci-checks
+	bash tests/run_bench.sh
 
 ci-function:
 	signoff run signoff/bpc_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function

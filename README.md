@@ -95,7 +95,9 @@ The test command, which CI runs from a clean checkout through `.ci/run`:
 It builds the restricted library and tests it and the census, runs `signoff`
 on the function checks (lock, design, bench, mutants), takes `bpc_quad`
 through placement with the flow's own checks, runs the floorplan and scan
-checks, and runs `signoff --early` on both levels.
+checks, runs `signoff --early` on both levels, counts both synthesized
+netlists against the approved list, checks the reset synchronizers' use, and
+ends with every bench run on the RTL outside `signoff`.
 
 Other targets: `make bench` (all bench runs on the RTL), `make cases`
 (regenerate the test cases from the model), `make quad-place`, `make
