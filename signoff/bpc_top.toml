@@ -101,3 +101,16 @@ reason = "the sample toggle flips once per position sample and enters the core t
 scheme = "qualified"
 from = ["u_position_capture.position_held"]
 reason = "the holding register changes only with the toggle, and the sample register loads it on the synchronized toggle's edge, at least three core cycles later"
+
+# the project's own checks, each planted with a fault it must catch
+[[fault]]
+name = "restricted_library_admits_and4"
+build = "cp tests/faults/approved_admits_and4.txt lib/approved_cells.txt.fault && sed -i 's|../../lib/approved_cells.txt|approved_cells.txt.orig|' lib/approved_cells.txt.fault && cp lib/approved_cells.txt lib/approved_cells.txt.orig && cp lib/approved_cells.txt.fault lib/approved_cells.txt"
+command = "python3 scripts/restricted_lib.py build/lib_fault"
+says = "four-series cell is APPROVED"
+
+[[fault]]
+name = "census_buf16_on_data_net"
+build = "cp tests/faults/buf16_data_net.v build/bpc_top/synth.v"
+command = "python3 scripts/census.py -o build/census_fault.rpt --top bpc_top build/bpc_top/synth.v"
+says = "not a clock net"
