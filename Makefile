@@ -32,7 +32,7 @@ cases:
 # The function checks, the partition through placement with the flow's own
 # checks, the top through synthesis, both levels' early sign-off, the census
 # of both netlists and the reset-gate check.
-.PHONY: ci-function ci-top ci-checks census reset-gate
+.PHONY: ci-function ci-top ci-checks census reset-gate four-state
 
 ci: lib lib-test ci-function ci-flow ci-top ci-checks
 	bash tests/run_bench.sh
@@ -54,6 +54,11 @@ census: build/bpc_quad/synth.v build/bpc_top/synth.v
 
 reset-gate: build/bpc_top/synth.v
 	$(PYTHON) scripts/check_reset_gate.py build/bpc_top/synth.v
+
+# no control output unknown after reset, in a four-state gate-level simulation
+FOUR_STATE_NETLISTS ?= build/bpc_top/synth.v build/bpc_quad/synth.v
+four-state:
+	bash scripts/four_state_sim.sh $(FOUR_STATE_NETLISTS)
 
 signoff:
 	signoff run signoff/bpc_quad.toml --out build/signoff/bpc_quad
