@@ -46,7 +46,7 @@ ci-flow: quad-check quad-early
 ci-top: top-synth
 	signoff run signoff/bpc_top.toml --early build/bpc_top/synth.v --out build/signoff/bpc_top.early_synth
 
-ci-checks: census reset-gate
+ci-checks: census reset-gate four-state
 
 census: build/bpc_quad/synth.v build/bpc_top/synth.v
 	$(PYTHON) scripts/census.py -o build/bpc_quad/reports/census_synth.rpt --top bpc_quad build/bpc_quad/synth.v
