@@ -50,10 +50,10 @@ Every SRAM, clock gate and synchronizer sits behind a wrapper module. The top
 instantiates the partition as ``u_quad0`` to ``u_quad3`` from west to east.
 Partition q serves beams 4q to 4q+3.
 
-TAPS sets the size. It is 4 by plan and may be 3 to 6 with one pixel per beam
-per cycle at every value. A coefficient word holds all taps of one phase, so
-the coefficient is 16 bits wide at 3 or 4 taps, 12 at 5 and 10 at 6. The
-first synthesis of each level fixed TAPS (see Size).
+TAPS sets the size. It was 4 by plan and may be 3 to 6 with one pixel per
+beam per cycle at every value. A coefficient word holds all taps of one phase,
+so the coefficient is 16 bits wide at 3 or 4 taps, 12 at 5 and 10 at 6. The
+first synthesis fixed TAPS at 3 (see Size).
 
 Clocks, resets and modes
 ------------------------
@@ -300,7 +300,19 @@ TAPS    cells, no buffers or ties   area, no buffers or ties
 TAPS is therefore 3, which keeps the pixel latency at 17 cycles. The top's own
 logic came to about 24,000 cells at its first synthesis, mostly the 33
 saturating 32-bit adders of the accumulators, against the estimate of 13,000.
-Both levels stay within the planned size that sign-off allows.
+Both levels stay within the planned size that sign-off allows. Placed, the
+partition holds 23,794 cells and the top's own logic 27,082, 122,258 in all
+against the plan's 85,000 (runs R4, R5).
+
+The die follows from the partition. Four partitions 869.76 um wide stand
+898.56 um apart, which leaves channels and side margins of 28.80 um and keeps
+every TopMetal1 strap of the partitions (74.88 um pitch) on the top's grid.
+That makes the die 3,623.04 um wide, and 1,810.62 um high for 2:1, with a
+south strip of 215.46 um and a north strip of 404.46 um around the partitions
+(run R5). The 259 hub pins on the south edge are then about 13.7 um apart, and
+the middle channel has about 116 vertical tracks on Metal2 and Metal4 for the
+roughly 65 nets it carries: the 51-wire settings bus, clock, reset and the
+scan pins of the partition beside it.
 
 At the floorplan the partition holds 316,468 um2 of standard cells, after the
 synthesis buffers are removed and every flop has become its scan twin. At 52%
