@@ -27,6 +27,7 @@ cases:
 
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/scan.mk
 
 # continuous integration
 # The function checks, the partition through placement with the flow's own
