@@ -18,6 +18,8 @@ commands below from the repository root.
 | GDS good | the same with `/tmp/g/good.gds` | exit 0 |
 | reset gate fault | `python3 scripts/check_reset_gate.py tests/faults/reset_gate_direct.v` | exit 1, `output stage sync1 ... reaches pin D of capture ... through logic` |
 | reset gate good | `python3 scripts/check_reset_gate.py tests/faults/reset_gate_good.v` | exit 0 |
+| four-state fault | `sed -f tests/faults/four_state_enable_reset.sed build/bpc_quad/synth.v > build/four_state/fault/bpc_quad.v`, then `bash scripts/four_state_sim.sh -o build/four_state/fault build/bpc_top/synth.v build/four_state/fault/bpc_quad.v` | exit 1, `hub_out_valid is x` at edges 1 to 16 |
+| scan shift fault | `sed -f tests/faults/scan_shift_skip_flop.sed` on the partition's stitched netlist, then `bash scripts/scan_shift_sim.sh -n NETLIST bpc_quad` | exit 1, `FAIL chain 2 (clk): expected 474 flops, pattern seen after 473` |
 
 The file `approved_admits_and4.txt` includes the committed list and overrides
 one line, so it stays in step with `lib/approved_cells.txt`.
