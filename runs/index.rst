@@ -79,3 +79,13 @@ ideal clocks, so hold there is not a sign-off figure.
      - not run
      - 321,857 own logic without buffers
      - ``r5_top_place.rst``
+   * - S1
+     - b08f1e2
+     - both levels
+     - scan stitched after placement
+     - 0.074 / 0 (quad), 0.010 / 0 (top)
+     - -0.690 (quad), 0.291 (top), slow
+     - not routed
+     - not run
+     - 
+     - ``s1_scan.rst``
