@@ -35,6 +35,8 @@ Closed:
   and the reset-gate check, each shown to fail on a bad input
 - constraints by mode at both levels; `signoff --early` passes lock, sdc,
   constrained and exceptions at both levels
+- a four-state gate-level simulation (no control output unknown after
+  reset) on the synthesized netlists, in CI
 - the flow (`flow/`) through placement at both levels, with its own checks
   for unconstrained endpoints, unmatched constraints, illegal macros and
   unconnected supplies, and the floorplan and scan check
@@ -43,8 +45,9 @@ Open:
 
 - clock trees (SRAMs clocked about 0.5 ns early), hold repair at both
   corners, routing, antenna repair, fill, GDS and hand-off views
-- scan chain stitching and the scan shift simulation, the four-state
-  simulation, flat timing across the levels, hold-buffer share, IR drop
+- scan chains are stitched and shift correctly at both levels (run S1), but
+  the clock tree and the partition's views do not use them yet; flat timing
+  across the levels, hold-buffer share and IR drop are not measured
 - the full `signoff` run at every level, coverage, and the RTL freeze
 
 ## Targets and results
@@ -76,7 +79,7 @@ Open:
 | `lib/`, `scripts/` | approved cell list, restricted-library builder, cell census, floorplan checks |
 | `constraints/` | SDC per level and mode |
 | `flow/` | Tcl flow library and per-level setup, floorplan, clock and ECO files |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `signoff/` | sign-off configurations and the locked limits (a pending list follows the first full run) |
 | `runs/` | runs table, run records, layout pictures and report excerpts |
 
 ## Tools
