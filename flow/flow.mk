@@ -9,7 +9,8 @@ FLOW_LIB := build/lib/.done
 TIME_FORMAT := elapsed %e s, peak memory %M kB
 
 .DELETE_ON_ERROR:
-.PHONY: quad-synth quad-floorplan quad-place quad-check quad-congestion quad-early quad-faults ci-flow
+.PHONY: quad-synth quad-floorplan quad-place quad-check quad-congestion quad-early quad-faults ci-flow \
+  quad-cts quad-groute quad-route
 
 # One stage of a level: $(1) level, $(2) stage, $(3) command.
 define run_stage
@@ -25,6 +26,7 @@ OPENROAD_RUN = $(OPENROAD) -no_splash -no_init -exit
 QUAD_RTL := $(wildcard rtl/*.sv)
 QUAD_SETUP := flow/bpc_quad/setup.tcl flow/lib/common.tcl flow/lib/views.tcl
 QUAD_SDC := constraints/bpc_quad.func.sdc constraints/bpc_quad.shift.sdc
+QUAD_CLOCK := flow/bpc_quad/clock.tcl flow/lib/clock_tree.tcl
 
 quad-synth: build/bpc_quad/synth.v
 quad-floorplan: build/bpc_quad/floorplan.odb
@@ -40,6 +42,28 @@ build/bpc_quad/floorplan.odb: build/bpc_quad/synth.v flow/lib/floorplan.tcl flow
 build/bpc_quad/place.odb: build/bpc_quad/floorplan.odb flow/lib/place.tcl $(QUAD_SETUP) $(QUAD_SDC)
 	$(call run_stage,bpc_quad,place,$(OPENROAD_RUN) flow/lib/place.tcl)
 	@cat build/bpc_quad/reports/place_summary.rpt
+
+quad-cts: build/bpc_quad/cts.odb
+quad-groute: build/bpc_quad/groute.odb
+quad-route: build/bpc_quad/route.odb
+
+build/bpc_quad/cts.odb: build/bpc_quad/place.odb flow/lib/cts.tcl $(QUAD_CLOCK) $(QUAD_SETUP) $(QUAD_SDC)
+	$(call run_stage,bpc_quad,cts,$(OPENROAD_RUN) flow/lib/cts.tcl)
+	@head -n 2 build/bpc_quad/reports/cts_summary.rpt
+	@head -n 2 build/bpc_quad/reports/cts_clock.rpt
+	@cat build/bpc_quad/reports/cts_hold_buffers.rpt
+
+# Global route stops before saving when it overflows or misses timing by more
+# than the level allows, so that detailed routing never starts from it.
+build/bpc_quad/groute.odb: build/bpc_quad/cts.odb flow/lib/global_route.tcl $(QUAD_CLOCK) $(QUAD_SETUP) $(QUAD_SDC)
+	$(call run_stage,bpc_quad,groute,$(OPENROAD_RUN) flow/lib/global_route.tcl)
+	@head -n 2 build/bpc_quad/reports/groute_summary.rpt
+	@cat build/bpc_quad/reports/groute_overflow.rpt build/bpc_quad/reports/groute_hold_buffers.rpt
+
+build/bpc_quad/route.odb: build/bpc_quad/groute.odb flow/lib/route.tcl $(QUAD_CLOCK) $(QUAD_SETUP) $(QUAD_SDC)
+	$(call run_stage,bpc_quad,route,$(OPENROAD_RUN) flow/lib/route.tcl)
+	@head -n 2 build/bpc_quad/reports/route_summary.rpt
+	@cat build/bpc_quad/reports/route_check.rpt
 
 # floorplan and scan targets on the placed design
 quad-check: build/bpc_quad/place.odb

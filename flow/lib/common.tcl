@@ -232,10 +232,11 @@ proc report_stage_timing {stage} {
   set summary [open $report_dir/${stage}_summary.rpt w]
   foreach corner $corners {
     set scene [sta::find_scene $corner]
-    puts $summary [format "%-18s setup worst slack %8.3f ns  TNS %10.3f ns  hold worst slack %8.3f ns" $corner \
+    puts $summary [format "%-18s setup worst slack %8.3f ns  TNS %10.3f ns  hold worst slack %8.3f ns  TNS %10.3f ns" $corner \
       [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
       [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
   }
   puts $summary "\nworst setup paths at $slow_corner"
   puts $summary [format "%8s %5s  %-50s %s" slack depth startpoint endpoint]
@@ -272,8 +273,9 @@ proc save_stage {stage} {
   file rename -force $build_dir/$stage.odb.tmp $build_dir/$stage.odb
 }
 
-# Buffers, inverters and ties that placement and repair add belong to no
-# fence, so each joins the fence that holds most of the cells it connects to.
+# Buffers, inverters, ties and hold delay cells that placement and repair add
+# belong to no fence, so each joins the fence that holds most of the cells it
+# connects to.
 proc adopt_into_fences {} {
   set block [ord::get_db_block]
   set adopted 0
@@ -281,7 +283,7 @@ proc adopt_into_fences {} {
   while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || ![regexp {^sg13g2_(buf|inv|tie)} [[$inst getMaster] getName]]} {
+      if {[$inst getGroup] ne "NULL" || ![regexp {^sg13g2_(buf|inv|tie|dlygate)} [[$inst getMaster] getName]]} {
         continue
       }
       set votes {}

@@ -1,0 +1,92 @@
+# Global route: routes, repair on their parasitics, and the check before detailed routing
+source flow/lib/common.tcl
+source flow/lib/clock_tree.tcl
+
+read_db $build_dir/cts.odb
+read_timing_views
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_parasitics
+set_dont_use $repair_dont_use
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# routes
+pin_access
+global_route -congestion_report_file $report_dir/groute_congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+report_stage_timing groute_pre_repair
+
+# repair on the routes' parasitics
+# Each repair moves cells, so the moved nets are routed again around the
+# legalization.
+repair_design
+global_route -start_incremental
+adopt_into_fences
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute_congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+adopt_into_fences
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute_congestion.rpt -allow_congestion
+
+# antennas
+# The diodes are placed now, so that detailed routing sees them.
+set congestion $report_dir/groute_congestion.rpt
+file delete $congestion
+global_route -start_incremental
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+adopt_into_fences
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+check_placement -verbose -report_file_name $report_dir/groute_violations.rpt
+global_connect
+check_supply_pins
+estimate_parasitics -global_routing
+
+# reports
+report_stage_timing groute
+report_clock_tree groute
+report_hold_buffers groute
+set overflow 0
+if {[file exists $congestion]} {
+  set handle [open $congestion]
+  foreach {-> count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+    incr overflow $count
+  }
+  close $handle
+}
+set handle [open $report_dir/groute_overflow.rpt w]
+puts $handle "global-route overflow $overflow"
+close $handle
+puts "global-route overflow $overflow"
+report_design_area
+
+# check before detailed routing
+# Detailed routing starts only from routes without overflow and from timing
+# that is met or nearly met, since repair after it is slow.
+set problems {}
+if {$overflow} {
+  lappend problems "overflow $overflow"
+}
+foreach corner $corners {
+  set scene [sta::find_scene $corner]
+  set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+  set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+  if {$setup < $route_start_setup} {
+    lappend problems [format "setup %.3f ns at %s" $setup $corner]
+  }
+  if {$hold < $route_start_hold} {
+    lappend problems [format "hold %.3f ns at %s" $hold $corner]
+  }
+}
+if {[llength $problems]} {
+  save_stage groute_rejected
+  utl::error FLW 170 "not ready for detailed routing: [join $problems {, }]"
+}
+save_stage groute
