@@ -89,3 +89,13 @@ ideal clocks, so hold there is not a sign-off figure.
      - not run
      - 
      - ``s1_scan.rst``
+   * - C1
+     - 6c116c9
+     - bpc_quad
+     - clock tree, repaired
+     - 0.138 / 0
+     - 0.078 / 0.049
+     - not routed
+     - not run
+     - 357,680 (hold buffers 0.75%)
+     - ``c1_quad_cts.rst``

@@ -43,8 +43,10 @@ Closed:
 
 Open:
 
-- clock trees (SRAMs clocked about 0.5 ns early), hold repair at both
-  corners, routing, antenna repair, fill, GDS and hand-off views
+- the partition's clock tree is built and repaired (run C1: SRAMs clocked
+  0.50 to 0.54 ns early, setup +0.138 ns, hold +0.078/+0.049 ns, hold buffers
+  0.75% of cell area); the top's tree, routing, antenna repair, fill, GDS and
+  the hand-off views from routed databases are still to do
 - scan chains are stitched and shift correctly at both levels (run S1), but
   the clock tree and the partition's views do not use them yet; flat timing
   across the levels, hold-buffer share and IR drop are not measured
@@ -64,7 +66,7 @@ Open:
 | Outline | about 2:1 | 3,623.04 x 1,810.62 um | R5 |
 | Channels between partitions | at most 30 um | 28.80 um | R5 |
 | Cells outside the approved list | zero in every netlist and the GDS | zero in both synthesized netlists; GDS not built | CI census |
-| Hold buffers | at most 10% of cell area per level | not measured (no clock tree yet) | |
+| Hold buffers | at most 10% of cell area per level | 0.75% in `bpc_quad` after its clock tree; top not measured | C1 |
 | Static IR drop | 3% per rail, 1.5% per level | not measured | |
 | Sign-off | `SIGNOFF PASS` at every level | not run in full | |
 
