@@ -25,11 +25,12 @@ delay table                 1.667 ns       2.205 ns        -0.539 ns
 ==========================  =============  ==============  ==============
 
 At the fast corner the offsets are -0.19 to -0.25 ns. The insertion delay at
-the slow corner runs from 1.89 to 2.87 ns over the 2,371 flops. The spread of
-0.97 ns comes from two gated branches that the tree builder balanced coarsely
-(beam 2's window words at about 2.78 ns and the delay table's pending
-register at about 2.60 ns against 2.15 ns for the rest); timing is met with
-it, but it is the first thing to tighten. Before the repair, the worst setup
+the slow corner runs from 1.90 to 2.26 ns over the 2,371 flops (a spread of
+0.37 ns, 0.23 ns at the fast corner). An earlier build of this stage left two
+gated branches about 0.6 ns late (beam 2's window words and the delay table's
+pending register), because the tree builder balances gated branches coarsely;
+the stage now balances them, which is what took the spread from 0.97 ns to
+0.37 ns. Before the repair, the worst setup
 path was ``cfg_data`` into the delay table's pending register (-0.075 ns).
 Parasitics are estimated from placement; the tree reads ``place.odb``, not
 yet the stitched ``scan.odb`` of S1. Global and detailed routing have not
