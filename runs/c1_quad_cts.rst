@@ -28,9 +28,8 @@ At the fast corner the offsets are -0.19 to -0.25 ns. The insertion delay at
 the slow corner runs from 1.90 to 2.26 ns over the 2,371 flops (a spread of
 0.37 ns, 0.23 ns at the fast corner). An earlier build of this stage left two
 gated branches about 0.6 ns late (beam 2's window words and the delay table's
-pending register), because the tree builder balances gated branches coarsely;
-the stage now balances them, which is what took the spread from 0.97 ns to
-0.37 ns. Before the repair, the worst setup
+pending register), since the tree builder balances gated branches coarsely,
+and had a spread of 0.97 ns; the committed stage gives the figures above. Before the repair, the worst setup
 path was ``cfg_data`` into the delay table's pending register (-0.075 ns).
 Parasitics are estimated from placement; the tree reads ``place.odb``, not
 yet the stitched ``scan.odb`` of S1. Global and detailed routing have not
