@@ -16,9 +16,10 @@ is built for IHP SG13G2 with a yield-restricted cell list.
 ## Status
 
 The design is **not signed off**. Both levels are placed and meet their
-placed timing targets; the clock trees, routing, GDS and the full `signoff`
-run are the next work. Figures below name the run that made them (see
-`runs/index.rst`); they come from commits c21d878 to a4d8d2d.
+placed timing targets, and the partition has its clock tree; routing, GDS and
+the full `signoff` run are the next work. Figures below name the run that
+made them (see `runs/index.rst`, which gives each run's commit); they come
+from commits c21d878 to 6c116c9.
 
 Closed:
 
@@ -49,7 +50,7 @@ Open:
   the hand-off views from routed databases are still to do
 - scan chains are stitched and shift correctly at both levels (run S1), but
   the clock tree and the partition's views do not use them yet; flat timing
-  across the levels, hold-buffer share and IR drop are not measured
+  across the levels, the top's hold-buffer share and IR drop are not measured
 - the full `signoff` run at every level, coverage, and the RTL freeze
 
 ## Targets and results
