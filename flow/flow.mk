@@ -47,7 +47,7 @@ quad-cts: build/bpc_quad/cts.odb
 quad-groute: build/bpc_quad/groute.odb
 quad-route: build/bpc_quad/route.odb
 
-build/bpc_quad/cts.odb: build/bpc_quad/place.odb flow/lib/cts.tcl $(QUAD_CLOCK) $(QUAD_SETUP) $(QUAD_SDC)
+build/bpc_quad/cts.odb: build/bpc_quad/scan.odb flow/lib/cts.tcl $(QUAD_CLOCK) $(QUAD_SETUP) $(QUAD_SDC)
 	$(call run_stage,bpc_quad,cts,$(OPENROAD_RUN) flow/lib/cts.tcl)
 	@head -n 2 build/bpc_quad/reports/cts_summary.rpt
 	@head -n 2 build/bpc_quad/reports/cts_clock.rpt

@@ -23,6 +23,12 @@ set tree_balance_tolerance 0.05
 # clocked this far ahead of the registers that talk to it.
 set sram_clock_advance 0.5
 
+# The SRAMs south of the row buffers and north of the coefficient table see
+# only the ends of the tree within reach, which come too late. They hang on
+# an earlier net through up to this many buffers in series.
+set sram_hang_reach 800
+set sram_hang_chain 16
+
 # buffers that hang pins on the trunk
 set hang_buffer sg13g2_buf_8
 set hang_delay 0.2

@@ -57,12 +57,17 @@ set signal_layers Metal2-Metal5
 set walls {{row_buffer_0 row_buffer_1} {coefficient_table}}
 
 # global route
-# The early look at congestion after placement uses one adjustment on every
-# layer. The route itself keeps Metal2 freer, which speeds up detailed
-# routing.
+# The early look at congestion after placement reserves 30% of every layer.
+# The route itself reserves 20%: the tree and the hold buffers add wires in
+# the side channel, the gap and the south band, which overflowed at 30% and
+# far more at 65% on Metal2.
 set routing_adjustment 0.3
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set route_setup_margin 0.05
+set route_layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2}
+# Each incremental route after a repair gives back up to 0.25 ns of setup
+# and 0.07 ns of hold, hence the margins.
+set route_setup_margin 0.2
+set route_hold_margin 0.1
+set route_repair_rounds 2
 set route_start_setup -0.05
 set route_start_hold -0.01
 set antenna_diode sg13g2_antennanp
@@ -70,7 +75,5 @@ set antenna_iterations 3
 set antenna_ratio_margin 10
 
 # detailed route
-set route_bottom_layer Metal1
-set route_top_layer Metal5
 set antenna_route_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

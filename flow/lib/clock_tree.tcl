@@ -57,6 +57,42 @@ proc clock_root_net {} {
   return [[[ord::get_db_block] findBTerm $::clock_port] getNet]
 }
 
+# Whether a wire between two points would run over a wall of macros, which
+# the global router does rather than take the passage beside it.
+proc crosses_wall {x1 y1 x2 y2} {
+  global walls macros
+  if {![info exists ::wall_spans]} {
+    set ::wall_spans {}
+    foreach wall $walls {
+      set boxes [lmap role $wall {[find_macro {*}[dict get $macros $role]] getBBox}]
+      lappend ::wall_spans [list [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] \
+        [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
+    }
+  }
+  foreach span $::wall_spans {
+    lassign $span right bottom top
+    if {max($x1, $x2) < $right && (($y1 < $bottom && $y2 > $top) || ($y2 < $bottom && $y1 > $top))} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A cell placed inside a fence joins it, or legalization would push it out.
+proc join_fence {inst} {
+  lassign [$inst getLocation] x y
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $group addInst $inst
+    }
+  }
+}
+
 # The clock gate above a clock pin, or "" on the free tree.
 proc gate_above {iterm} {
   while {[set driver [net_driver [$iterm getNet]]] ne ""} {
@@ -131,13 +167,25 @@ proc sram_neighbours {inst} {
   return [dict keys $clock_pins]
 }
 
+# How far an arrival misses its target. With buffers in series allowed, an
+# arrival early by d counts as d / 4, since the buffers can make it up.
+proc hang_miss {arrival target chain} {
+  set early [expr {$target - $arrival}]
+  return [expr {$chain && $early > 0 ? $early / 4 : abs($early)}]
+}
+
 # Drives clock pins from a new buffer that hangs on the trunk net whose
 # arrival brings the pins nearest the target (ns, late, slow corner). Each
 # attempt measures the arrival reached and corrects the estimate of the new
 # buffer's own delay. Pins that the move would bring no nearer the target
-# than the tolerance go back where they stood. Returns 1 if the pins moved.
-proc hang_clock_pins {pins target name} {
+# than the tolerance go back where they stood. With a chain, up to that many
+# buffers in series make up an arrival that is still early. Returns 1 if the
+# pins moved.
+proc hang_clock_pins {pins target name {reach ""} {chain 0}} {
   global hang_buffer hang_delay hang_tolerance hang_reach hang_attempts clock_max_fanout macro_halo
+  if {$reach eq ""} {
+    set reach $hang_reach
+  }
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -176,6 +224,7 @@ proc hang_clock_pins {pins target name} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $hang_buffer] $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  join_fence $buffer
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   foreach pin $pins {
@@ -185,7 +234,8 @@ proc hang_clock_pins {pins target name} {
   [$buffer findITerm X] connect $net
   set input [$buffer findITerm A]
 
-  # A clock gate drives too weakly to take another wire.
+  # A clock gate drives too weakly to take another wire, and no wire may run
+  # over a wall.
   set candidates {}
   foreach trunk [tree_nets $root] {
     set driver [net_driver $trunk]
@@ -195,19 +245,19 @@ proc hang_clock_pins {pins target name} {
     }
     lassign [$driver getAvgXY] - driver_x driver_y
     set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]
-    if {$distance <= $hang_reach} {
+    if {$distance <= $reach && ![crosses_wall $driver_x $driver_y $x $y]} {
       lappend candidates [list $trunk $driver $distance]
     }
   }
   if {![llength $candidates] && $before eq ""} {
-    utl::error FLW 160 "no clock net within $hang_reach um of $name"
+    utl::error FLW 160 "no clock net within $reach um of $name"
   }
 
   set local $hang_delay
   set tried {}
   set best {}
   set nearest [tcl::mathfunc::min inf {*}[lmap candidate $candidates {
-    expr {abs([clock_arrival [lindex $candidate 1]] + $local - $target)}
+    hang_miss [expr {[clock_arrival [lindex $candidate 1]] + $local}] $target $chain
   }]]
   set hopeless [expr {$before ne "" && $nearest >= abs($before - $target) - $hang_tolerance}]
   for {set attempt 0} {!$hopeless && $attempt < $hang_attempts} {incr attempt} {
@@ -217,8 +267,8 @@ proc hang_clock_pins {pins target name} {
       if {$trunk in $tried} {
         continue
       }
-      set miss [expr {abs([clock_arrival $driver] + $local - $target) + 0.0005 * $distance}]
-      lappend ranked [list $miss $trunk $driver]
+      set score [expr {[hang_miss [expr {[clock_arrival $driver] + $local}] $target $chain] + 0.0005 * $distance}]
+      lappend ranked [list $score $trunk $driver]
     }
     if {![llength $ranked]} {
       break
@@ -232,10 +282,10 @@ proc hang_clock_pins {pins target name} {
     estimate_parasitics -placement
     set reached [clock_arrival $first]
     set local [expr {$reached - [clock_arrival $driver]}]
-    if {![llength $best] || abs($reached - $target) < abs([lindex $best 1] - $target)} {
+    if {![llength $best] || [hang_miss $reached $target $chain] < [hang_miss [lindex $best 1] $target $chain]} {
       set best [list $trunk $reached]
     }
-    if {abs($reached - $target) <= $hang_tolerance} {
+    if {[hang_miss $reached $target $chain] <= $hang_tolerance} {
       break
     }
   }
@@ -255,7 +305,42 @@ proc hang_clock_pins {pins target name} {
     $input connect $trunk
     estimate_parasitics -placement
   }
-  utl::info FLW 161 [format "%s: target %.3f ns, reached %.3f ns from %s" $name $target $reached [$trunk getName]]
+
+  # buffers in series for an arrival still early
+  set links 0
+  while {$links < $chain && $reached < $target - $hang_tolerance} {
+    set link [odb::dbInst_create $block [[ord::get_db] findMaster $hang_buffer] ${name}_delay_$links]
+    $link setLocation $x $y
+    $link setPlacementStatus PLACED
+    join_fence $link
+    set link_net [odb::dbNet_create $block ${name}_delay_net_$links]
+    $link_net setSigType CLOCK
+    $input disconnect
+    $input connect $link_net
+    [$link findITerm X] connect $link_net
+    set input [$link findITerm A]
+    $input connect $trunk
+    estimate_parasitics -placement
+    set previous $reached
+    set reached [clock_arrival $first]
+    incr links
+    if {$reached > $target && $reached - $target > $target - $previous} {
+      foreach iterm [$link_net getITerms] {
+        if {[$iterm getInst] ne $link} {
+          set input $iterm
+        }
+      }
+      odb::dbInst_destroy $link
+      odb::dbNet_destroy $link_net
+      $input connect $trunk
+      estimate_parasitics -placement
+      set reached $previous
+      incr links -1
+      break
+    }
+  }
+  utl::info FLW 161 [format "%s: target %.3f ns, reached %.3f ns from %s through %d buffers" \
+    $name $target $reached [$trunk getName] [expr {$links + 1}]]
   return 1
 }
 
@@ -385,6 +470,31 @@ proc report_clock_tree {stage} {
     tee -file $file -append -quiet [list report_clock_skew $kind -scenes $corner -digits 3]
   }
   puts [exec cat $file]
+}
+
+# The shift links run from each flop's output to the next one's scan input,
+# which the functional case analysis hides, so hold is repaired and reported
+# with the scan controls free as well.
+proc repair_hold_with_scan {margin} {
+  global scan_control_ports
+  unset_case_analysis [get_ports $scan_control_ports]
+  repair_timing -hold -hold_margin $margin
+  set_case_analysis 0 [get_ports $scan_control_ports]
+}
+
+proc report_scan_hold {stage} {
+  global report_dir corners scan_control_ports
+  unset_case_analysis [get_ports $scan_control_ports]
+  set handle [open $report_dir/${stage}_summary.rpt a]
+  puts $handle "\nhold with the scan controls free"
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    puts $handle [format "%-18s hold worst slack %8.3f ns  TNS %10.3f ns" $corner \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+  }
+  close $handle
+  set_case_analysis 0 [get_ports $scan_control_ports]
 }
 
 # Cells that hold repair added, by count and by share of the cell area.

@@ -322,15 +322,16 @@ proc adopt_into_fences {} {
 # A net with a driver on one side of a wall (a row of macros, passable only
 # east of it) and loads on the other side therefore gets a buffer at the
 # mouth of the passage on the driver's side, which drives those loads. A
-# buffer whose mouth lies in a fence joins it.
-proc buffer_wall_crossings {roles} {
+# buffer whose mouth lies in a fence joins it. The clock tree's nets get the
+# same treatment after the tree is built, with a type of CLOCK.
+proc buffer_wall_crossings {roles {type SIGNAL} {cell sg13g2_buf_4}} {
   global macros macro_halo
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set buffer_width [[[ord::get_db] findMaster sg13g2_buf_4] getWidth]
+  set buffer_width [[[ord::get_db] findMaster $cell] getWidth]
   set boxes [lmap role $roles {[find_macro {*}[dict get $macros $role]] getBBox}]
   set right [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
   set bottom [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
@@ -348,10 +349,10 @@ proc buffer_wall_crossings {roles} {
       lappend fences $group [lindex [[$group getRegion] getBoundaries] 0]
     }
   }
-  set prefix [lindex $roles 0]_crossing
+  set prefix [lindex $roles 0][expr {$type eq "SIGNAL" ? "" : "_[string tolower $type]"}]_crossing
   set count 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40 || [llength [$net getBTerms]]} {
+    if {[$net getSigType] ne $type || [llength [$net getITerms]] > 40 || [llength [$net getBTerms]]} {
       continue
     }
     set driver ""
@@ -389,7 +390,7 @@ proc buffer_wall_crossings {roles} {
     set slot_x [expr {$first_x + ($slot % $per_row) * ($buffer_width + $site_width)}]
     set step [expr {($slot / $per_row) * $row_height}]
     set slot_y [expr {$side eq "below" ? $below_y - $step : $above_y + $step}]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $across \
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $across \
       -location [list [expr {$slot_x / double($units)}] [expr {$slot_y / double($units)}]] \
       -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
     incr count

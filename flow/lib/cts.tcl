@@ -2,7 +2,7 @@
 source flow/lib/common.tcl
 source flow/lib/clock_tree.tcl
 
-read_db $build_dir/place.odb
+read_db $build_dir/scan.odb
 read_timing_views
 read_constraints $sdc_func
 set_parasitics
@@ -43,15 +43,23 @@ set root_y [expr {[[$block getCoreArea] yMax] - [[[lindex [$block getRows] 0] ge
 insert_buffer -buffer_cell $cts_root_buffer -net [get_nets $clock_port] \
   -location [list [expr {$root_x / double($units)}] [expr {$root_y / double($units)}]] \
   -buffer_name clock_root_buffer -net_name clock_root
-set root_buffer [[lindex [[[$block findBTerm $clock_port] getNet] getITerms] 0] getInst]
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  if {$region ne "NULL"} {
-    set box [lindex [$region getBoundaries] 0]
-    if {$root_x >= [$box xMin] && $root_x < [$box xMax] && $root_y >= [$box yMin] && $root_y < [$box yMax]} {
-      $group addInst $root_buffer
-    }
-  }
+join_fence [[lindex [[[$block findBTerm $clock_port] getNet] getITerms] 0] getInst]
+adopt_into_fences
+detailed_placement
+
+# wall crossings
+# The H-tree runs straight over the SRAMs, where the global router finds no
+# capacity, and its buffers on the SRAMs are legalized to either side, so
+# each tree net with loads across a wall gets a buffer at the passage, as the
+# signal nets did in placement.
+foreach net [tree_nets [clock_root_net] 1] {
+  $net setSigType CLOCK
+}
+foreach wall $walls {
+  buffer_wall_crossings $wall CLOCK $hang_buffer
+}
+foreach net [tree_nets [clock_root_net] 1] {
+  $net setSigType CLOCK
 }
 adopt_into_fences
 detailed_placement
@@ -72,7 +80,7 @@ report_clock_tree cts_tree_balanced
 set index 0
 dict for {inst pins} $srams {
   set target [expr {[mean_arrival [sram_neighbours $inst]] - $sram_clock_advance}]
-  hang_clock_pins $pins $target sram_clock_feed_$index
+  hang_clock_pins $pins $target sram_clock_feed_$index $sram_hang_reach $sram_hang_chain
   incr index
 }
 remove_idle_clock_buffers
@@ -96,7 +104,7 @@ report_stage_timing cts_pre_repair
 # Hold buffers and legalization cost some setup, so setup is repaired once
 # more where the cells then stand.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_scan $hold_margin
 adopt_into_fences
 detailed_placement
 estimate_parasitics -placement
@@ -111,6 +119,7 @@ estimate_parasitics -placement
 
 # reports
 report_stage_timing cts
+report_scan_hold cts
 report_clock_tree cts
 report_hold_buffers cts
 report_design_area

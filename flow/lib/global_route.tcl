@@ -21,29 +21,28 @@ report_stage_timing groute_pre_repair
 
 # repair on the routes' parasitics
 # Each repair moves cells, so the moved nets are routed again around the
-# legalization.
+# legalization, and the second round repairs what the first round's hold
+# buffers and legalization cost.
 repair_design
 global_route -start_incremental
 adopt_into_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion.rpt -allow_congestion
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-adopt_into_fences
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/groute_congestion.rpt -allow_congestion
+set congestion $report_dir/groute_congestion.rpt
+for {set round 0} {$round < $route_repair_rounds} {incr round} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $route_setup_margin
+  repair_hold_with_scan $route_hold_margin
+  file delete $congestion
+  global_route -start_incremental
+  adopt_into_fences
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+}
 
 # antennas
 # The diodes are placed now, so that detailed routing sees them.
-set congestion $report_dir/groute_congestion.rpt
-file delete $congestion
-global_route -start_incremental
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-adopt_into_fences
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 check_placement -verbose -report_file_name $report_dir/groute_violations.rpt
 global_connect
 check_supply_pins
@@ -51,6 +50,7 @@ estimate_parasitics -global_routing
 
 # reports
 report_stage_timing groute
+report_scan_hold groute
 report_clock_tree groute
 report_hold_buffers groute
 set overflow 0
@@ -69,11 +69,13 @@ report_design_area
 
 # check before detailed routing
 # Detailed routing starts only from routes without overflow and from timing
-# that is met or nearly met, since repair after it is slow.
+# that is met or nearly met, since repair after it is slow. Hold counts the
+# shift links too.
 set problems {}
 if {$overflow} {
   lappend problems "overflow $overflow"
 }
+unset_case_analysis [get_ports $scan_control_ports]
 foreach corner $corners {
   set scene [sta::find_scene $corner]
   set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]

@@ -8,11 +8,11 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_parasitics
 set_dont_use $repair_dont_use
+set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # routes
 set drc_report $report_dir/route_drc.rpt
-set route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -output_drc $drc_report -verbose 1]
+set route_args [list -output_drc $drc_report -verbose 1]
 detailed_route {*}$route_args
 
 # antennas
@@ -55,4 +55,5 @@ save_stage route
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 report_stage_timing route
+report_scan_hold route
 report_clock_tree route
