@@ -39,12 +39,13 @@ ci: lib lib-test ci-function ci-flow ci-top ci-checks
 	bash tests/run_bench.sh
 
 ci-function:
-	signoff run signoff/bpc_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
-	signoff run signoff/bpc_quad.toml --only lock,design,bench --out build/signoff/ci_quad_function
+	signoff run signoff/bpc_top.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_function
+	signoff run signoff/bpc_quad.toml -j 4 --only lock,design,bench,coverage --out build/signoff/ci_quad_function
 
 ci-flow: quad-check quad-early
 
-ci-top: top-synth
+ci-top:
+	$(MAKE) top-synth QUAD_VIEW_SOURCE=build/bpc_quad/place.odb
 	signoff run signoff/bpc_top.toml --early build/bpc_top/synth.v --out build/signoff/bpc_top.early_synth
 
 ci-checks: census reset-gate four-state

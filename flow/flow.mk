@@ -6,11 +6,23 @@ OPENROAD ?= openroad
 export FLOW_HOME
 
 FLOW_LIB := build/lib/.done
+
+# Stages depend on stamps that change only with their sources' content, so
+# that a checkout or a touch rebuilds nothing. A new stamp is dated at the
+# epoch, so it never makes an existing result look stale.
+content = $(patsubst %,build/stamps/%.sha256,$(1))
+
+.PHONY: FORCE
+build/stamps/%.sha256: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* > $@.new
+	@if [ ! -f $@ ]; then touch -d @0 $@.new; mv $@.new $@; \
+	  elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 TIME_FORMAT := elapsed %e s, peak memory %M kB
 
 .DELETE_ON_ERROR:
 .PHONY: quad-synth quad-floorplan quad-place quad-check quad-congestion quad-early quad-faults ci-flow \
-  quad-cts quad-groute quad-route
+  quad-cts quad-groute quad-route quad-eco quad-final quad-handoff
 
 # One stage of a level: $(1) level, $(2) stage, $(3) command.
 define run_stage
@@ -23,31 +35,34 @@ endef
 OPENROAD_RUN = $(OPENROAD) -no_splash -no_init -exit
 
 # bpc_quad
-QUAD_RTL := $(wildcard rtl/*.sv)
-QUAD_SETUP := flow/bpc_quad/setup.tcl flow/lib/common.tcl flow/lib/views.tcl
-QUAD_SDC := constraints/bpc_quad.func.sdc constraints/bpc_quad.shift.sdc
-QUAD_CLOCK := flow/bpc_quad/clock.tcl flow/lib/clock_tree.tcl
+QUAD_SDC_FILES := constraints/bpc_quad.func.sdc constraints/bpc_quad.shift.sdc
+QUAD_RTL := $(call content,$(wildcard rtl/*.sv))
+QUAD_SETUP := $(call content,flow/bpc_quad/setup.tcl flow/lib/common.tcl flow/lib/views.tcl)
+QUAD_SDC := $(call content,$(QUAD_SDC_FILES))
+QUAD_CLOCK := $(call content,flow/bpc_quad/clock.tcl flow/lib/clock_tree.tcl)
 
 quad-synth: build/bpc_quad/synth.v
 quad-floorplan: build/bpc_quad/floorplan.odb
 quad-place: build/bpc_quad/place.odb
 
-build/bpc_quad/synth.v: $(QUAD_RTL) flow/lib/synth.tcl $(QUAD_SETUP) $(FLOW_LIB)
+build/bpc_quad/synth.v: $(QUAD_RTL) $(call content,flow/lib/synth.tcl) $(QUAD_SETUP) $(FLOW_LIB)
 	$(call run_stage,bpc_quad,synth,$(YOSYS) -c flow/lib/synth.tcl)
 	@cat build/bpc_quad/reports/synth_cells.rpt
 
-build/bpc_quad/floorplan.odb: build/bpc_quad/synth.v flow/lib/floorplan.tcl flow/bpc_quad/floorplan.tcl $(QUAD_SETUP) $(QUAD_SDC)
+build/bpc_quad/floorplan.odb: build/bpc_quad/synth.v $(call content,flow/lib/floorplan.tcl) $(call content,flow/bpc_quad/floorplan.tcl) $(QUAD_SETUP) $(QUAD_SDC)
 	$(call run_stage,bpc_quad,floorplan,$(OPENROAD_RUN) flow/lib/floorplan.tcl)
 
-build/bpc_quad/place.odb: build/bpc_quad/floorplan.odb flow/lib/place.tcl $(QUAD_SETUP) $(QUAD_SDC)
+build/bpc_quad/place.odb: build/bpc_quad/floorplan.odb $(call content,flow/lib/place.tcl) $(QUAD_SETUP) $(QUAD_SDC)
 	$(call run_stage,bpc_quad,place,$(OPENROAD_RUN) flow/lib/place.tcl)
 	@cat build/bpc_quad/reports/place_summary.rpt
 
 quad-cts: build/bpc_quad/cts.odb
 quad-groute: build/bpc_quad/groute.odb
 quad-route: build/bpc_quad/route.odb
+quad-eco: build/bpc_quad/eco.odb
+quad-final: build/bpc_quad/final.gds
 
-build/bpc_quad/cts.odb: build/bpc_quad/scan.odb flow/lib/cts.tcl $(QUAD_CLOCK) $(QUAD_SETUP) $(QUAD_SDC)
+build/bpc_quad/cts.odb: build/bpc_quad/scan.odb $(call content,flow/lib/cts.tcl) $(QUAD_CLOCK) $(QUAD_SETUP) $(QUAD_SDC)
 	$(call run_stage,bpc_quad,cts,$(OPENROAD_RUN) flow/lib/cts.tcl)
 	@head -n 2 build/bpc_quad/reports/cts_summary.rpt
 	@head -n 2 build/bpc_quad/reports/cts_clock.rpt
@@ -55,15 +70,46 @@ build/bpc_quad/cts.odb: build/bpc_quad/scan.odb flow/lib/cts.tcl $(QUAD_CLOCK) $
 
 # Global route stops before saving when it overflows or misses timing by more
 # than the level allows, so that detailed routing never starts from it.
-build/bpc_quad/groute.odb: build/bpc_quad/cts.odb flow/lib/global_route.tcl $(QUAD_CLOCK) $(QUAD_SETUP) $(QUAD_SDC)
+build/bpc_quad/groute.odb: build/bpc_quad/cts.odb $(call content,flow/lib/global_route.tcl) $(QUAD_CLOCK) $(QUAD_SETUP) $(QUAD_SDC)
 	$(call run_stage,bpc_quad,groute,$(OPENROAD_RUN) flow/lib/global_route.tcl)
 	@head -n 2 build/bpc_quad/reports/groute_summary.rpt
 	@cat build/bpc_quad/reports/groute_overflow.rpt build/bpc_quad/reports/groute_hold_buffers.rpt
 
-build/bpc_quad/route.odb: build/bpc_quad/groute.odb flow/lib/route.tcl $(QUAD_CLOCK) $(QUAD_SETUP) $(QUAD_SDC)
+build/bpc_quad/route.odb: build/bpc_quad/groute.odb $(call content,flow/lib/route.tcl) $(QUAD_CLOCK) $(QUAD_SETUP) $(QUAD_SDC)
 	$(call run_stage,bpc_quad,route,$(OPENROAD_RUN) flow/lib/route.tcl)
 	@head -n 2 build/bpc_quad/reports/route_summary.rpt
 	@cat build/bpc_quad/reports/route_check.rpt
+
+# The ECO starts from the routed partition and its extracted parasitics.
+build/bpc_quad/eco.odb: build/bpc_quad/route.odb $(call content,flow/lib/eco.tcl) $(QUAD_CLOCK) $(QUAD_SETUP) $(QUAD_SDC)
+	$(call run_stage,bpc_quad,eco,$(OPENROAD_RUN) flow/lib/eco.tcl)
+	@head -n 2 build/bpc_quad/reports/eco_summary.rpt
+	@cat build/bpc_quad/reports/eco_check.rpt
+
+# hand-off: database, DEF, netlists, parasitics and pin order, then the GDS
+KIT_ROOT = $(shell awk '$$1 == "kit_root" {print $$2}' build/lib/manifest.txt)
+SRAM_GDS = $(shell awk '$$1 == "macro" && $$3 == "gds" {print $$4}' build/lib/manifest.txt)
+CELL_GDS = $(KIT_ROOT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+build/bpc_quad/final.odb build/bpc_quad/final.spef: build/bpc_quad/eco.odb $(call content,flow/lib/final.tcl) $(QUAD_SETUP) $(QUAD_SDC)
+	$(call run_stage,bpc_quad,final,$(OPENROAD_RUN) flow/lib/final.tcl)
+	@head -n 2 build/bpc_quad/reports/final_summary.rpt
+
+build/bpc_quad/final.gds: build/bpc_quad/final.odb $(call content,scripts/stream_gds.py)
+	$(KLAYOUT_PYTHON) scripts/stream_gds.py build/bpc_quad/final.def $@ --top bpc_quad \
+	  $(foreach lef,$(TECH_LEF) build/lib/sg13g2_bpc_stdcell.lef $(SRAM_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS) $(SRAM_GDS),--gds $(gds))
+
+# The hand-off set of the partition, as the top and the chip take it.
+QUAD_HANDOFF := build/bpc_quad/handoff
+quad-handoff: build/bpc_quad/final.gds $(QUAD_VIEW_DIR)/check.rpt
+	rm -rf $(QUAD_HANDOFF) && mkdir -p $(QUAD_HANDOFF)
+	cp build/bpc_quad/final.gds $(QUAD_HANDOFF)/bpc_quad.gds
+	cp build/bpc_quad/final.v $(QUAD_HANDOFF)/bpc_quad.v
+	cp build/bpc_quad/final.spef $(QUAD_HANDOFF)/bpc_quad.spef
+	cp build/bpc_quad/final.pins $(QUAD_HANDOFF)/bpc_quad.pins
+	cp $(QUAD_VIEWS) $(QUAD_SDC_FILES) $(QUAD_HANDOFF)/
+	ls -l $(QUAD_HANDOFF)
 
 # floorplan and scan targets on the placed design
 quad-check: build/bpc_quad/place.odb

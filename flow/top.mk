@@ -2,8 +2,11 @@
 .PHONY: quad-views top-synth top-floorplan top-place top-early pictures
 
 # bpc_quad views
-# The views come from the placed partition until it is routed.
-QUAD_VIEW_SOURCE ?= build/bpc_quad/place.odb
+# The views come from the routed partition and its extracted parasitics.
+# CI, which stops the partition at placement, takes them from place.odb with
+# estimated parasitics instead.
+QUAD_VIEW_SOURCE ?= build/bpc_quad/final.odb
+QUAD_VIEW_SPEF = $(if $(filter %/final.odb,$(QUAD_VIEW_SOURCE)),build/bpc_quad/final.spef)
 QUAD_VIEW_DIR := build/bpc_quad/views
 QUAD_VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 QUAD_LIBS := $(foreach corner,$(QUAD_VIEW_CORNERS),$(QUAD_VIEW_DIR)/bpc_quad_$(corner).lib)
@@ -12,7 +15,7 @@ QUAD_VIEWS := $(QUAD_VIEW_DIR)/bpc_quad.lef $(QUAD_LIBS)
 # One view of bpc_quad: $(1) view, $(2) command. Logs stay beside the views.
 define run_view
 	mkdir -p $(QUAD_VIEW_DIR)/logs
-	set -o pipefail; LEVEL=bpc_quad VIEW=$(1) VIEW_SOURCE=$(QUAD_VIEW_SOURCE) \
+	set -o pipefail; LEVEL=bpc_quad VIEW=$(1) VIEW_SOURCE=$(QUAD_VIEW_SOURCE) VIEW_SPEF=$(QUAD_VIEW_SPEF) \
 	  /usr/bin/time -f '$(TIME_FORMAT)' -o $(QUAD_VIEW_DIR)/logs/$(1).time \
 	  $(2) 2>&1 | tee $(QUAD_VIEW_DIR)/logs/$(1).log >/dev/null || { tail -n 20 $(QUAD_VIEW_DIR)/logs/$(1).log; exit 1; }
 	@echo "bpc_quad views $(1): $$(tail -n 1 $(QUAD_VIEW_DIR)/logs/$(1).time)"
@@ -20,10 +23,10 @@ endef
 
 quad-views: $(QUAD_VIEW_DIR)/check.rpt
 
-$(QUAD_VIEW_DIR)/bpc_quad.lef: $(QUAD_VIEW_SOURCE) flow/lib/abstract.tcl $(QUAD_SETUP)
+$(QUAD_VIEW_DIR)/bpc_quad.lef: $(QUAD_VIEW_SOURCE) $(call content,flow/lib/abstract.tcl) $(QUAD_SETUP)
 	$(call run_view,lef,$(OPENROAD_RUN) flow/lib/abstract.tcl)
 
-$(QUAD_VIEW_DIR)/bpc_quad_%.lib: $(QUAD_VIEW_SOURCE) flow/lib/abstract.tcl $(QUAD_SETUP) $(QUAD_SDC)
+$(QUAD_VIEW_DIR)/bpc_quad_%.lib: $(QUAD_VIEW_SOURCE) $(call content,flow/lib/abstract.tcl) $(QUAD_SETUP) $(QUAD_SDC)
 	$(call run_view,$*,$(OPENROAD_RUN) flow/lib/abstract.tcl)
 
 $(QUAD_VIEW_DIR)/check.rpt: $(QUAD_VIEWS)

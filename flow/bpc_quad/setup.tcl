@@ -77,3 +77,7 @@ set antenna_ratio_margin 10
 # detailed route
 set antenna_route_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# hand-off
+# The ECO's database is the last one of the partition.
+set final_source eco

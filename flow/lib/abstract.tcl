@@ -45,11 +45,20 @@ if {$view in $view_corners} {
     }
   }
   close $handle
+  if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    set ::clock_tree_built 1
+  }
   read_constraints $view_sdc
 
-  # parasitics at placement
-  set_parasitics
-  estimate_parasitics -placement
+  # parasitics
+  # A routed partition gives its extracted parasitics, a placed one only
+  # estimates.
+  if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+  } else {
+    set_parasitics
+    estimate_parasitics -placement
+  }
 
   set model $view_dir/${design}_$view.lib
   write_timing_model -library_name ${design}_$view -cell_name $design $model.tmp

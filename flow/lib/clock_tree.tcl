@@ -12,6 +12,15 @@ proc clock_arrival {iterm {side late}} {
   return [get_property [timing_pin $iterm] $property]
 }
 
+# Arrivals after an edit of the tree. Before routing every net is estimated
+# again. On a routed design the edited nets lose their extracted parasitics
+# and are timed from pin loads alone until they are routed.
+proc retime_clock {} {
+  if {![info exists ::clock_parasitics] || $::clock_parasitics ne "extracted"} {
+    estimate_parasitics -placement
+  }
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -279,7 +288,7 @@ proc hang_clock_pins {pins target name {reach ""} {chain 0}} {
       $input disconnect
     }
     $input connect $trunk
-    estimate_parasitics -placement
+    retime_clock
     set reached [clock_arrival $first]
     set local [expr {$reached - [clock_arrival $driver]}]
     if {![llength $best] || [hang_miss $reached $target $chain] < [hang_miss [lindex $best 1] $target $chain]} {
@@ -296,14 +305,14 @@ proc hang_clock_pins {pins target name {reach ""} {chain 0}} {
     foreach pin $pins before_net $before_nets {
       $pin connect $before_net
     }
-    estimate_parasitics -placement
+    retime_clock
     utl::info FLW 164 [format "%s: target %.3f ns, kept at %.3f ns" $name $target $before]
     return 0
   }
   if {[$input getNet] ne $trunk} {
     $input disconnect
     $input connect $trunk
-    estimate_parasitics -placement
+    retime_clock
   }
 
   # buffers in series for an arrival still early
@@ -320,7 +329,7 @@ proc hang_clock_pins {pins target name {reach ""} {chain 0}} {
     [$link findITerm X] connect $link_net
     set input [$link findITerm A]
     $input connect $trunk
-    estimate_parasitics -placement
+    retime_clock
     set previous $reached
     set reached [clock_arrival $first]
     incr links
@@ -333,7 +342,7 @@ proc hang_clock_pins {pins target name {reach ""} {chain 0}} {
       odb::dbInst_destroy $link
       odb::dbNet_destroy $link_net
       $input connect $trunk
-      estimate_parasitics -placement
+      retime_clock
       set reached $previous
       incr links -1
       break
