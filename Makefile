@@ -33,9 +33,14 @@ cases:
 # The function checks, the partition through placement with the flow's own
 # checks, the top through synthesis, both levels' early sign-off, the census
 # of both netlists and the reset-gate check.
-.PHONY: ci-function ci-top ci-checks census reset-gate four-state
+.PHONY: ci-all ci-function ci-top ci-checks census reset-gate four-state
 
-ci: lib lib-test ci-function ci-flow ci-top ci-checks
+# CI stops the partition at placement, so the top reads the placed
+# partition's views.
+ci:
+	$(MAKE) ci-all QUAD_VIEW_SOURCE=build/bpc_quad/place.odb
+
+ci-all: lib lib-test ci-function ci-flow ci-top ci-checks
 	bash tests/run_bench.sh
 
 ci-function:
@@ -44,8 +49,7 @@ ci-function:
 
 ci-flow: quad-check quad-early
 
-ci-top:
-	$(MAKE) top-synth QUAD_VIEW_SOURCE=build/bpc_quad/place.odb
+ci-top: top-synth
 	signoff run signoff/bpc_top.toml --early build/bpc_top/synth.v --out build/signoff/bpc_top.early_synth
 
 ci-checks: census reset-gate four-state

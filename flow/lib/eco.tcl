@@ -79,6 +79,24 @@ foreach inst $moved {
     }
   }
 }
+# The router cannot read back its own off-grid jogs at the SRAMs' pins and
+# the block's pins (DRT-1010), so the nets on them are routed afresh as well.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set changed [$net getName] $net
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
 set rewired 0
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
