@@ -99,3 +99,13 @@ ideal clocks, so hold there is not a sign-off figure.
      - not run
      - 357,680 (hold buffers 0.75%)
      - ``c1_quad_cts.rst``
+   * - C2
+     - bf8484d, b148a99
+     - bpc_quad
+     - detailed route, extracted; ECO open
+     - 0.775 / 0
+     - -0.650 / -0.280
+     - 0 at global route
+     - router 0, antenna 0
+     - 365,977 (hold buffers 2.41%)
+     - ``c2_quad_route.rst``

@@ -33,7 +33,6 @@ set connections [dict create]
 foreach net [$block getNets] {
   dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
-global_route -start_incremental
 
 # SRAM clocks ahead
 # The tree was balanced on estimated wires, which make the long branches to
@@ -79,33 +78,21 @@ foreach inst $moved {
     }
   }
 }
-# The router cannot read back its own off-grid jogs at the SRAMs' pins and
-# the block's pins (DRT-1010), so the nets on them are routed afresh as well.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    dict set changed [$net getName] $net
-  }
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-}
+# Incremental routing failed twice here: the router cannot read back its own
+# off-grid jogs at the SRAMs' and the block's pins (DRT-1010), and with those
+# nets cleared its connectivity check stopped (DRT-0206). Every signal and
+# clock wire is therefore removed and the level is routed again from a fresh
+# global route, which costs one full detailed route.
 set rewired 0
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rewired
   }
 }
 utl::info FLW 166 "[llength $moved] cells placed or moved, [dict size $changed] nets changed, $rewired wires removed"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt -allow_congestion
+pin_access
+global_route -congestion_report_file $report_dir/eco_congestion.rpt -allow_congestion
 
 # routes
 set drc_report $report_dir/eco_drc.rpt

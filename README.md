@@ -16,10 +16,12 @@ is built for IHP SG13G2 with a yield-restricted cell list.
 ## Status
 
 The design is **not signed off**. Both levels are placed and meet their
-placed timing targets, and the partition has its clock tree; routing, GDS and
-the full `signoff` run are the next work. Figures below name the run that
-made them (see `runs/index.rst`, which gives each run's commit); they come
-from commits c21d878 to 6c116c9.
+placed timing targets; the partition is routed, and its clock tree is being
+corrected by a scripted ECO on the routed database. The top's clock tree and
+routing, both GDS files, the hand-off views from routed databases and the
+full `signoff` run are still open. Figures below name the run that made them
+(see `runs/index.rst`, which gives each run's commit); they come from commits
+c21d878 to b148a99.
 
 Closed:
 
@@ -28,8 +30,9 @@ Closed:
   second covered by a bench run or a script
 - cycle-exact reference model, twelve generated test cases, and a testbench
   that compares every output bit in every cycle; `signoff` passes lock,
-  design, bench and mutants at the top (run M1), and lock, design and bench
-  at the partition
+  design, bench, mutants and coverage at the top (mutants 28/30 and 19/20,
+  coverage 100% of lines and 99.5% of branches) and lock, design, bench and
+  coverage at the partition (100% and 100%), all in CI
 - RTL at TAPS 3, chosen by the first synthesis as nearest to 18,000 cells per
   partition (runs R1, R2)
 - the restricted library built from the kit at build time, the cell census,
@@ -38,26 +41,36 @@ Closed:
   constrained and exceptions at both levels
 - a four-state gate-level simulation (no control output unknown after
   reset) on the synthesized netlists, in CI
-- the flow (`flow/`) through placement at both levels, with its own checks
-  for unconstrained endpoints, unmatched constraints, illegal macros and
-  unconnected supplies, and the floorplan and scan check
+- scan chains stitched by placement at both levels, and a shift simulation
+  through every chain (run S1)
+- the flow (`flow/`) through placement at both levels, and for the partition
+  through clock tree, global route and detailed route, with its own checks;
+  stages are keyed on their sources' content
 
 Open:
 
-- the partition's clock tree is built and repaired (run C1: SRAMs clocked
-  0.50 to 0.54 ns early, setup +0.138 ns, hold +0.078/+0.049 ns, hold buffers
-  0.75% of cell area); the top's tree, routing, antenna repair, fill, GDS and
-  the hand-off views from routed databases are still to do
-- scan chains are stitched and shift correctly at both levels (run S1), but
-  the clock tree and the partition's views do not use them yet; flat timing
-  across the levels, the top's hold-buffer share and IR drop are not measured
-- the full `signoff` run at every level, coverage, and the RTL freeze
+- the partition (run C2): global route without overflow and with timing met
+  (setup +0.177 ns, hold +0.119/+0.069 ns); detailed route with no router or
+  antenna violations and setup +0.775 ns on extracted parasitics, but hold
+  -0.650 ns at the SRAM inputs, since the tree was balanced on estimated wires
+  and the SRAMs lost most of their planned 0.5 ns lead. The ECO that hangs the
+  SRAM clocks again and repairs hold (`make quad-eco`) did its edits, but
+  routing them failed four times (router errors DRT-1010 and DRT-0206 on
+  incremental routes); its fifth form routes the whole level again. The
+  lasting fix, balancing the tree on a clock-wire model that matches
+  extraction, has not been tried.
+- GDS streaming (`scripts/stream_gds.py`) and the hand-off stage
+  (`flow/lib/final.tcl`, `make quad-final`, `make quad-handoff`) are written
+  but have not run on a routed database yet
+- the top's clock tree, routing and GDS; flat timing, IR drop, the census of
+  the GDS and the final netlists, the hold-buffer share of the top
+- the full `signoff` run at every level, `signoff/pending`, and the RTL freeze
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.51 ns | placed, ideal clocks: worst setup slack +0.085 ns (`bpc_quad`), +0.043 ns (`bpc_top`); not routed | R4, R5 |
+| Core clock, slow corner with OCV | 8.51 ns | `bpc_quad` routed, extracted: setup +0.775 ns, hold -0.650 ns (ECO open); `bpc_top` placed with ideal clocks: +0.043 ns | C2, R5 |
 | Position clock | 25 ns | met at placement (`bpc_top`) | R5 |
 | Pixels per cycle | 16 | 16.0 | bench `workload` |
 | Pixel latency at zero delay | at most 20 cycles, equal for every beam | 17 for every beam | bench `workload` |
@@ -67,7 +80,7 @@ Open:
 | Outline | about 2:1 | 3,623.04 x 1,810.62 um | R5 |
 | Channels between partitions | at most 30 um | 28.80 um | R5 |
 | Cells outside the approved list | zero in every netlist and the GDS | zero in both synthesized netlists; GDS not built | CI census |
-| Hold buffers | at most 10% of cell area per level | 0.75% in `bpc_quad` after its clock tree; top not measured | C1 |
+| Hold buffers | at most 10% of cell area per level | 2.41% in `bpc_quad` after global route; top not measured | C2 |
 | Static IR drop | 3% per rail, 1.5% per level | not measured | |
 | Sign-off | `SIGNOFF PASS` at every level | not run in full | |
 
@@ -99,7 +112,7 @@ The test command, which CI runs from a clean checkout through `.ci/run`:
     make ci
 
 It builds the restricted library and tests it and the census, runs `signoff`
-on the function checks (lock, design, bench, mutants), takes `bpc_quad`
+on the function checks (lock, design, bench, mutants, coverage), takes `bpc_quad`
 through placement with the flow's own checks, runs the floorplan and scan
 checks, runs `signoff --early` on both levels, counts both synthesized
 netlists against the approved list, checks the reset synchronizers' use, and
