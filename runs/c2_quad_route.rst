@@ -127,13 +127,29 @@ route.
 Results
 -------
 
-RESULTS
+Slow corner is slow_1p08V_125C, fast is fast_1p32V_m40C. Global route uses
+the router's parasitics, detailed route the extraction with the platform's
+rules.
+
+==============================  ==============  ==============  ========  ============
+Stage                           setup WNS (ns)  hold WNS (ns)   overflow  hold buffers
+                                slow / fast     slow / fast
+==============================  ==============  ==============  ========  ============
+global route, after repair      0.177 / 2.477   0.119 / 0.069   0         540 (2.41%)
+detailed route, extracted       0.775 / 3.304   -0.650 / -0.280 (routed)  540 (2.41%)
+==============================  ==============  ==============  ========  ============
+
+Detailed route took 922 s at eight threads and left no router violations and
+no antenna violations after two repair rounds. Setup TNS is 0 at both
+corners; hold TNS is -22.107 ns slow and -11.366 ns fast, all of it at SRAM
+inputs.
 
 Open
 ----
 
-The lasting fix belongs in the tree stage: balancing on a clock-wire model
-that matches extraction would keep the SRAM offsets through routing, and the
-ECO would have nothing to move. It has not been tried.
-
-OPEN
+The ECO's full reroute had not finished when this record was written, so the
+partition has no final database, GDS or views from routing yet, and nothing
+from the ECO is claimed here beyond the edits listed above. The lasting fix
+belongs in the tree stage: balancing on a clock-wire model that matches
+extraction would keep the SRAM offsets through routing, and the ECO would
+have nothing to move. It has not been tried.
