@@ -137,7 +137,38 @@ Stage                           setup WNS (ns)  hold WNS (ns)   overflow  hold b
 ==============================  ==============  ==============  ========  ============
 global route, after repair      0.177 / 2.477   0.119 / 0.069   0         540 (2.41%)
 detailed route, extracted       0.775 / 3.304   -0.650 / -0.280 (routed)  540 (2.41%)
+ECO, in its own session         -0.087 / 2.307  -0.017 / -0.177 (routed)  744 (3.29%)
+hand-off stage, fresh session   1.080 / 3.211   0.093 / 0.051   (routed)  744 (3.29%)
+signoff --only timing           -1.185          0.00045         (routed)
 ==============================  ==============  ==============  ========  ============
+
+The ECO's full reroute (1,289 s) left no router violations and no antenna
+violations after two rounds. Its SRAM offsets at the slow corner came out at
+-0.50, -0.57, -0.65 and -0.87 ns (row buffer 0, row buffer 1, coefficient
+table, delay table), since the fresh routes moved the flops' arrivals too.
+The ECO session's own extraction and a fresh session that reads the saved
+database and extracts again disagree by more than 1 ns of setup; we have not
+found why, and only signoff's figure counts. ``make quad-final`` wrote the
+final database, DEF, netlists, SPEF and pin order, and
+``scripts/stream_gds.py`` wrote ``final.gds`` (388 cells). Its first run
+stopped on empty cells inside the SRAMs' own layouts, so only the cells that
+the DEF places must have a layout now.
+
+signoff's timing group on the final database (``--only timing``, recorded in
+``runs/signoff.csv``) passed parasitics, corners, exceptions, constrained
+and sdc, and failed slack, clocks and electrical:
+
+::
+
+   fail setup/func/slow_1p08V_125C: -1.1845 ns, cfg_data[21] to u_fetch.delay_pending_data[21]$_DFF_PN0_/D; 33 of 4958 endpoints miss, by 15.23 ns in all
+   fail port_skew/func/slow_1p08V_125C/clk: 0.58587 ns (at most 0.5); 7 of 2371 port registers over
+   fail slew/func/typ_1p20V_25C: 349.27 ps (at most 150), g_pair[0].u_row_buffer.returned_word[15]$_DFF_PN0_/CLK; 4 of 2371 pins over
+   fail capacitance/func/slow_1p08V_125C: 3 pins over; worst u_fetch.u_delay_table/u_macro/A_DOUT[3] 72.1 fF (at most 64)
+
+Hold passes at +0.00045 ns. The setup miss is the configuration bus, which
+has no register at the partition's pins and has 4 ns of its budget left to
+reach the delay table's pending-write register at the far end of the
+partition.
 
 Detailed route took 922 s at eight threads and left no router violations and
 no antenna violations after two repair rounds. Setup TNS is 0 at both
@@ -147,9 +178,11 @@ inputs.
 Open
 ----
 
-The ECO's full reroute had not finished when this record was written, so the
-partition has no final database, GDS or views from routing yet, and nothing
-from the ECO is claimed here beyond the edits listed above. The lasting fix
+The four misses above are rows of ``signoff/pending``. The rest of signoff
+(routing, antenna, DRC, LVS, power, IR drop and the function and structure
+groups on this layout) has not been run on this database, and the views have
+not been written from it. The configuration bus wants a register at the
+partition's pins, which is an RTL change. The lasting fix
 belongs in the tree stage: balancing on a clock-wire model that matches
 extraction would keep the SRAM offsets through routing, and the ECO would
 have nothing to move. It has not been tried.

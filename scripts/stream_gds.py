@@ -53,10 +53,15 @@ def main():
     result.dbu = layout.dbu
     result.create_cell(args.top).copy_tree(top)
 
+    # The cells that the DEF places must have layouts. Cells further down
+    # belong to the SRAMs' own layouts, which hold a few empty ones.
     problems = []
-    for cell in result.each_cell():
+    placed = result.cell(args.top)
+    for index in placed.each_child_cell():
+        cell = result.cell(index)
         if cell.is_empty():
             problems.append(f"cell {cell.name} has no layout")
+    for cell in result.each_cell():
         if cell.name != args.top and cell.parent_cells() == 0:
             problems.append(f"cell {cell.name} is placed nowhere")
     for problem in problems:
