@@ -100,12 +100,12 @@ ideal clocks, so hold there is not a sign-off figure.
      - 357,680 (hold buffers 0.75%)
      - ``c1_quad_cts.rst``
    * - C2
-     - bf8484d, b148a99
+     - bf8484d to f9da153
      - bpc_quad
-     - detailed route, extracted; ECO open
-     - 0.775 / 0
-     - -0.650 / -0.280
+     - ECO, GDS; signoff timing group
+     - -1.185 / -15.23 (signoff)
+     - 0.00045 (signoff, worst corner)
      - 0 at global route
-     - router 0, antenna 0
-     - 365,977 (hold buffers 2.41%)
+     - router 0, antenna 0; decks not run
+     - 369,191 (hold buffers 3.29%)
      - ``c2_quad_route.rst``

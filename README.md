@@ -15,13 +15,13 @@ is built for IHP SG13G2 with a yield-restricted cell list.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed and meet their
-placed timing targets; the partition is routed, and its clock tree is being
-corrected by a scripted ECO on the routed database. The top's clock tree and
-routing, both GDS files, the hand-off views from routed databases and the
-full `signoff` run are still open. Figures below name the run that made them
-(see `runs/index.rst`, which gives each run's commit); they come from commits
-c21d878 to b148a99.
+The design is **not signed off**. Both levels are placed; the partition is
+routed, corrected by a scripted ECO on its routed database, and streamed to
+GDS, and signoff's timing group has run on it, with four misses listed in
+`signoff/pending`. The top's clock tree and routing, its GDS, the partition's
+views from routing and the full `signoff` run at every level are still open.
+Figures below name the run that made them (see `runs/index.rst`, which gives
+each run's commit); they come from commits c21d878 to f9da153.
 
 Closed:
 
@@ -44,33 +44,32 @@ Closed:
 - scan chains stitched by placement at both levels, and a shift simulation
   through every chain (run S1)
 - the flow (`flow/`) through placement at both levels, and for the partition
-  through clock tree, global route and detailed route, with its own checks;
-  stages are keyed on their sources' content
+  through clock tree, global and detailed route, ECO, hand-off files and
+  GDS; stages are keyed on their sources' content
 
 Open:
 
-- the partition (run C2): global route without overflow and with timing met
-  (setup +0.177 ns, hold +0.119/+0.069 ns); detailed route with no router or
-  antenna violations and setup +0.775 ns on extracted parasitics, but hold
-  -0.650 ns at the SRAM inputs, since the tree was balanced on estimated wires
-  and the SRAMs lost most of their planned 0.5 ns lead. The ECO that hangs the
-  SRAM clocks again and repairs hold (`make quad-eco`) did its edits, but
-  routing them failed four times (router errors DRT-1010 and DRT-0206 on
-  incremental routes); its fifth form routes the whole level again. The
-  lasting fix, balancing the tree on a clock-wire model that matches
-  extraction, has not been tried.
-- GDS streaming (`scripts/stream_gds.py`) and the hand-off stage
-  (`flow/lib/final.tcl`, `make quad-final`, `make quad-handoff`) are written
-  but have not run on a routed database yet
-- the top's clock tree, routing and GDS; flat timing, IR drop, the census of
-  the GDS and the final netlists, the hold-buffer share of the top
-- the full `signoff` run at every level, `signoff/pending`, and the RTL freeze
+- the partition (run C2): after the ECO, no router or antenna violations;
+  signoff's timing group fails setup by 1.185 ns on the configuration bus
+  (33 endpoints, no register at the partition's pins), port skew (0.586 ns
+  against 0.5), clock slew at the typical corner (4 pins) and the SRAM
+  output load (3 pins); hold passes (+0.00045 ns). The SRAM clocks lead
+  their flops by 0.50 to 0.87 ns. The lasting fix, balancing the tree on a
+  clock-wire model that matches extraction, has not been tried.
+- the partition's DRC, LVS, antenna, power and IR drop through signoff, and
+  its views written from the routed database (`make quad-handoff` is written,
+  not run)
+- the top's clock tree, routing and GDS; flat timing, the census of the GDS
+  and the final netlists, the top's hold-buffer share, the utilization,
+  channel and IR feed-point scripts
+- the full `signoff` run at every level, the misses table by class, and the
+  RTL freeze
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.51 ns | `bpc_quad` routed, extracted: setup +0.775 ns, hold -0.650 ns (ECO open); `bpc_top` placed with ideal clocks: +0.043 ns | C2, R5 |
+| Core clock, slow corner with OCV | 8.51 ns | `bpc_quad` routed, signoff timing: setup -1.185 ns (configuration bus), hold +0.00045 ns; `bpc_top` placed with ideal clocks: +0.043 ns | C2, R5 |
 | Position clock | 25 ns | met at placement (`bpc_top`) | R5 |
 | Pixels per cycle | 16 | 16.0 | bench `workload` |
 | Pixel latency at zero delay | at most 20 cycles, equal for every beam | 17 for every beam | bench `workload` |
@@ -79,10 +78,10 @@ Open:
 | Partition utilization at start | 52% | 53.0% | R3 |
 | Outline | about 2:1 | 3,623.04 x 1,810.62 um | R5 |
 | Channels between partitions | at most 30 um | 28.80 um | R5 |
-| Cells outside the approved list | zero in every netlist and the GDS | zero in both synthesized netlists; GDS not built | CI census |
-| Hold buffers | at most 10% of cell area per level | 2.41% in `bpc_quad` after global route; top not measured | C2 |
+| Cells outside the approved list | zero in every netlist and the GDS | zero in both synthesized netlists; the GDS of `bpc_quad` is built but not counted yet | CI census |
+| Hold buffers | at most 10% of cell area per level | 3.29% in `bpc_quad` after its ECO; top not measured | C2 |
 | Static IR drop | 3% per rail, 1.5% per level | not measured | |
-| Sign-off | `SIGNOFF PASS` at every level | not run in full | |
+| Sign-off | `SIGNOFF PASS` at every level | not run in full; `bpc_quad` timing group fails (four rows in `signoff/pending`) | C2 |
 
 ## Layout of the repository
 
@@ -95,7 +94,7 @@ Open:
 | `lib/`, `scripts/` | approved cell list, restricted-library builder, cell census, floorplan checks |
 | `constraints/` | SDC per level and mode |
 | `flow/` | Tcl flow library and per-level setup, floorplan, clock and ECO files |
-| `signoff/` | sign-off configurations and the locked limits (a pending list follows the first full run) |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | runs table, run records, layout pictures and report excerpts |
 
 ## Tools
