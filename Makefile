@@ -52,7 +52,22 @@ ci-flow: quad-check quad-early
 ci-top: top-synth
 	signoff run signoff/bpc_top.toml --early build/bpc_top/synth.v --out build/signoff/bpc_top.early_synth
 
-ci-checks: census reset-gate four-state
+ci-checks: census reset-gate four-state layout-checks-test
+
+# the layout scripts, each on a small good input and on bad ones
+layout-checks-test:
+	bash tests/test_layout_checks.sh
+
+# hold-buffer share of each routed level, and the top's floorplan, channels
+# and feed points
+.PHONY: layout-checks layout-checks-test
+layout-checks: build/bpc_quad/final.odb build/bpc_top/final.odb
+	LEVEL=bpc_quad LAYOUT=build/bpc_quad/final.odb REPORT=build/bpc_quad/reports/hold_share.rpt \
+	  openroad -no_splash -no_init -exit scripts/hold_share.tcl
+	LEVEL=bpc_top LAYOUT=build/bpc_top/final.odb REPORT=build/bpc_top/reports/hold_share.rpt \
+	  openroad -no_splash -no_init -exit scripts/hold_share.tcl
+	$(PYTHON) scripts/check_top_layout.py build/bpc_top/final.def build/bpc_quad/views/bpc_quad.lef \
+	  signoff/bpc_top.power.toml -o build/bpc_top/reports/check_top_layout.rpt
 
 census: build/bpc_quad/synth.v build/bpc_top/synth.v
 	$(PYTHON) scripts/census.py -o build/bpc_quad/reports/census_synth.rpt --top bpc_quad build/bpc_quad/synth.v

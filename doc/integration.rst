@@ -41,7 +41,12 @@ Power
 The block's supply pins are its TopMetal1 straps (``VDD`` and ``VSS``), 2.2 um
 wide at a pitch of 74.88 um, aligned between the top and the partitions.
 TopMetal2 belongs to the chip, which feeds the block where its TopMetal2 straps
-cross the block's TopMetal1 straps. The static IR drop limit of 3% per rail is
+cross the block's TopMetal1 straps. The block's IR drop is stated for a chip
+grid of horizontal TopMetal2 straps, one per net every 149.76 um (twice the
+TopMetal1 pitch), the first ``VDD`` strap half a pitch above the block's south
+edge and each ``VSS`` strap half a pitch after a ``VDD`` strap, with a via
+stack at every crossing with a strap of the same net. A chip grid that is
+coarser than this must be checked again against the block's share. The static IR drop limit of 3% per rail is
 shared as 1.5% in the top and 1.5% in each partition, so the chip's own grid
 must hold its drop to the block's pins within the chip's share.
 

@@ -40,6 +40,7 @@ QUAD_RTL := $(call content,$(wildcard rtl/*.sv))
 QUAD_SETUP := $(call content,flow/bpc_quad/setup.tcl flow/lib/common.tcl flow/lib/views.tcl)
 QUAD_SDC := $(call content,$(QUAD_SDC_FILES))
 QUAD_CLOCK := $(call content,flow/bpc_quad/clock.tcl flow/lib/clock_tree.tcl)
+CLOCK_CHECKS := $(call content,flow/lib/clock_checks.tcl)
 
 quad-synth: build/bpc_quad/synth.v
 quad-floorplan: build/bpc_quad/floorplan.odb
@@ -70,18 +71,18 @@ build/bpc_quad/cts.odb: build/bpc_quad/scan.odb $(call content,flow/lib/cts.tcl)
 
 # Global route stops before saving when it overflows or misses timing by more
 # than the level allows, so that detailed routing never starts from it.
-build/bpc_quad/groute.odb: build/bpc_quad/cts.odb $(call content,flow/lib/global_route.tcl) $(QUAD_CLOCK) $(QUAD_SETUP) $(QUAD_SDC)
+build/bpc_quad/groute.odb: build/bpc_quad/cts.odb $(call content,flow/lib/global_route.tcl) $(QUAD_CLOCK) $(CLOCK_CHECKS) $(QUAD_SETUP) $(QUAD_SDC)
 	$(call run_stage,bpc_quad,groute,$(OPENROAD_RUN) flow/lib/global_route.tcl)
 	@head -n 2 build/bpc_quad/reports/groute_summary.rpt
 	@cat build/bpc_quad/reports/groute_overflow.rpt build/bpc_quad/reports/groute_hold_buffers.rpt
 
-build/bpc_quad/route.odb: build/bpc_quad/groute.odb $(call content,flow/lib/route.tcl) $(QUAD_CLOCK) $(QUAD_SETUP) $(QUAD_SDC)
+build/bpc_quad/route.odb: build/bpc_quad/groute.odb $(call content,flow/lib/route.tcl) $(QUAD_CLOCK) $(CLOCK_CHECKS) $(QUAD_SETUP) $(QUAD_SDC)
 	$(call run_stage,bpc_quad,route,$(OPENROAD_RUN) flow/lib/route.tcl)
 	@head -n 2 build/bpc_quad/reports/route_summary.rpt
 	@cat build/bpc_quad/reports/route_check.rpt
 
 # The ECO starts from the routed partition and its extracted parasitics.
-build/bpc_quad/eco.odb: build/bpc_quad/route.odb $(call content,flow/lib/eco.tcl) $(QUAD_CLOCK) $(QUAD_SETUP) $(QUAD_SDC)
+build/bpc_quad/eco.odb: build/bpc_quad/route.odb $(call content,flow/lib/eco.tcl) $(QUAD_CLOCK) $(CLOCK_CHECKS) $(QUAD_SETUP) $(QUAD_SDC)
 	$(call run_stage,bpc_quad,eco,$(OPENROAD_RUN) flow/lib/eco.tcl)
 	@head -n 2 build/bpc_quad/reports/eco_summary.rpt
 	@cat build/bpc_quad/reports/eco_check.rpt
@@ -91,7 +92,7 @@ KIT_ROOT = $(shell awk '$$1 == "kit_root" {print $$2}' build/lib/manifest.txt)
 SRAM_GDS = $(shell awk '$$1 == "macro" && $$3 == "gds" {print $$4}' build/lib/manifest.txt)
 CELL_GDS = $(KIT_ROOT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
-build/bpc_quad/final.odb build/bpc_quad/final.spef: build/bpc_quad/eco.odb $(call content,flow/lib/final.tcl) $(QUAD_SETUP) $(QUAD_SDC)
+build/bpc_quad/final.odb build/bpc_quad/final.spef: build/bpc_quad/eco.odb $(call content,flow/lib/final.tcl) $(QUAD_CLOCK) $(CLOCK_CHECKS) $(QUAD_SETUP) $(QUAD_SDC)
 	$(call run_stage,bpc_quad,final,$(OPENROAD_RUN) flow/lib/final.tcl)
 	@head -n 2 build/bpc_quad/reports/final_summary.rpt
 

@@ -33,25 +33,70 @@ $(QUAD_VIEW_DIR)/check.rpt: $(QUAD_VIEWS)
 	$(call run_view,check,$(OPENROAD_RUN) flow/lib/abstract.tcl)
 
 # bpc_top
-TOP_RTL := $(wildcard rtl/*.sv)
-TOP_SETUP := flow/bpc_top/setup.tcl flow/lib/common.tcl flow/lib/views.tcl flow/lib/partition.tcl
-TOP_SDC := constraints/bpc_top.func.sdc constraints/bpc_top.shift.sdc
+TOP_SDC_FILES := constraints/bpc_top.func.sdc constraints/bpc_top.shift.sdc
+TOP_RTL := $(call content,$(wildcard rtl/*.sv))
+TOP_SETUP := $(call content,flow/bpc_top/setup.tcl flow/lib/common.tcl flow/lib/views.tcl flow/lib/partition.tcl)
+TOP_SDC := $(call content,$(TOP_SDC_FILES))
+TOP_CLOCK := $(call content,flow/bpc_top/clock.tcl flow/lib/clock_tree.tcl flow/bpc_top/reports.tcl)
+
+# The partition's outline and pins (its LEF) decide the top's synthesis,
+# floorplan, placement and scan; its timing views count from the top's
+# clock tree on. So the top can be placed on the placed partition's views
+# (QUAD_VIEW_SOURCE=build/bpc_quad/place.odb) while the partition is routed,
+# and a new LEF, not new timing views, places it again.
+QUAD_LEF_STAMP := $(call content,$(QUAD_VIEW_DIR)/bpc_quad.lef)
+QUAD_LIB_STAMPS := $(call content,$(QUAD_LIBS))
+$(QUAD_LEF_STAMP) $(QUAD_LIB_STAMPS): $(QUAD_VIEW_DIR)/check.rpt
 
 top-synth: build/bpc_top/synth.v
 top-floorplan: build/bpc_top/floorplan.odb
 top-place: build/bpc_top/place.odb
 
-build/bpc_top/synth.v: $(TOP_RTL) flow/lib/synth.tcl $(TOP_SETUP) $(FLOW_LIB) $(QUAD_VIEW_DIR)/check.rpt
+build/bpc_top/synth.v: $(TOP_RTL) $(call content,flow/lib/synth.tcl) $(TOP_SETUP) $(FLOW_LIB) $(QUAD_LEF_STAMP)
 	$(call run_stage,bpc_top,synth,$(YOSYS) -c flow/lib/synth.tcl)
 	@cat build/bpc_top/reports/synth_cells.rpt
 
-build/bpc_top/floorplan.odb: build/bpc_top/synth.v flow/lib/floorplan.tcl flow/bpc_top/floorplan.tcl \
-    flow/bpc_top/pin_order.cfg $(TOP_SETUP) $(TOP_SDC) $(QUAD_VIEW_DIR)/check.rpt
+build/bpc_top/floorplan.odb: build/bpc_top/synth.v $(call content,flow/lib/floorplan.tcl flow/bpc_top/floorplan.tcl \
+    flow/bpc_top/pin_order.cfg) $(TOP_SETUP) $(TOP_SDC) $(QUAD_LEF_STAMP)
 	$(call run_stage,bpc_top,floorplan,$(OPENROAD_RUN) flow/lib/floorplan.tcl)
 
-build/bpc_top/place.odb: build/bpc_top/floorplan.odb flow/lib/place.tcl $(TOP_SETUP) $(TOP_SDC)
+build/bpc_top/place.odb: build/bpc_top/floorplan.odb $(call content,flow/lib/place.tcl) $(TOP_SETUP) $(TOP_SDC)
 	$(call run_stage,bpc_top,place,$(OPENROAD_RUN) flow/lib/place.tcl)
 	@cat build/bpc_top/reports/place_summary.rpt
+
+# clock trees, routing and hand-off of the top, on the routed partition's views
+.PHONY: top-cts top-groute top-route top-final
+top-cts: build/bpc_top/cts.odb
+top-groute: build/bpc_top/groute.odb
+top-route: build/bpc_top/route.odb
+top-final: build/bpc_top/final.gds
+
+build/bpc_top/cts.odb: build/bpc_top/scan.odb $(call content,flow/lib/top_cts.tcl) $(TOP_CLOCK) $(TOP_SETUP) $(TOP_SDC) \
+    $(QUAD_LEF_STAMP) $(QUAD_LIB_STAMPS)
+	$(call run_stage,bpc_top,cts,$(OPENROAD_RUN) flow/lib/top_cts.tcl)
+	@cat build/bpc_top/reports/cts_top_clock.rpt build/bpc_top/reports/cts_hold_buffers.rpt
+
+build/bpc_top/groute.odb: build/bpc_top/cts.odb $(call content,flow/lib/global_route.tcl) $(TOP_CLOCK) $(CLOCK_CHECKS) $(TOP_SETUP) $(TOP_SDC)
+	$(call run_stage,bpc_top,groute,$(OPENROAD_RUN) flow/lib/global_route.tcl)
+	@head -n 2 build/bpc_top/reports/groute_summary.rpt
+	@cat build/bpc_top/reports/groute_overflow.rpt build/bpc_top/reports/groute_hold_buffers.rpt
+
+build/bpc_top/route.odb: build/bpc_top/groute.odb $(call content,flow/lib/route.tcl flow/bpc_top/route_check.tcl) $(TOP_CLOCK) $(CLOCK_CHECKS) \
+    $(TOP_SETUP) $(TOP_SDC)
+	$(call run_stage,bpc_top,route,$(OPENROAD_RUN) flow/lib/route.tcl)
+	$(call run_stage,bpc_top,route_check,$(OPENROAD_RUN) flow/bpc_top/route_check.tcl)
+	@head -n 2 build/bpc_top/reports/route_summary.rpt
+	@cat build/bpc_top/reports/route_check.rpt
+
+build/bpc_top/final.odb build/bpc_top/final.spef: build/bpc_top/route.odb $(call content,flow/lib/final.tcl) $(TOP_CLOCK) $(CLOCK_CHECKS) $(TOP_SETUP) $(TOP_SDC)
+	$(call run_stage,bpc_top,final,$(OPENROAD_RUN) flow/lib/final.tcl)
+	@head -n 2 build/bpc_top/reports/final_summary.rpt
+
+# The top's GDS takes the partition's own GDS for its four instances.
+build/bpc_top/final.gds: build/bpc_top/final.odb build/bpc_quad/final.gds $(call content,scripts/stream_gds.py)
+	$(KLAYOUT_PYTHON) scripts/stream_gds.py build/bpc_top/final.def $@ --top bpc_top \
+	  $(foreach lef,$(TECH_LEF) build/lib/sg13g2_bpc_stdcell.lef $(QUAD_VIEW_DIR)/bpc_quad.lef,--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS) build/bpc_quad/final.gds,--gds $(gds))
 
 # constraints and taps before routing
 top-early: build/bpc_top/place.odb
@@ -72,3 +117,10 @@ runs/bpc_quad_place.png: build/bpc_quad/place.odb scripts/layout_picture.py $(FL
 runs/bpc_top_place.png: build/bpc_top/place.odb scripts/layout_picture.py $(QUAD_VIEW_DIR)/bpc_quad.lef
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $< $@ \
 	  $(foreach lef,$(TECH_LEF) build/lib/sg13g2_bpc_stdcell.lef $(QUAD_VIEW_DIR)/bpc_quad.lef,--lef $(lef))
+
+# Feed points of the top's supplies for sign-off's IR drop, where the chip's
+# TopMetal2 straps (as the integration notes state them) cross the top's
+# TopMetal1 straps. The file is committed with its generator.
+.PHONY: power-sources
+power-sources: build/bpc_top/final.odb
+	$(PYTHON) scripts/power_sources.py build/bpc_top/final.def signoff/bpc_top.power.toml

@@ -18,6 +18,10 @@ BUF_RE = re.compile(r"^sg13g2_buf_\d+$")
 INV_RE = re.compile(r"^sg13g2_inv_\d+$")
 CLOCK_GATES = {"sg13g2_lgcp_1": ("CLK", "GCLK"), "sg13g2_slgcp_1": ("CLK", "GCLK")}
 POWER_PINS = {"VDD", "VSS"}
+# Drawn device layers of the kit. A structure that draws on them and is no
+# kit cell would be a cell from outside the approved list under another name.
+DEVICE_LAYERS = {(1, 0): "Activ", (5, 0): "GatPoly", (6, 0): "Cont", (7, 0): "nSD",
+                 (14, 0): "pSD", (31, 0): "NWell"}
 
 
 class NetlistError(Exception):
@@ -582,10 +586,15 @@ def gds_census(path, top_name):
     base = lambda n: re.sub(r"\$\d+$", "", n)
     direct = collections.OrderedDict()   # parent name -> Counter(child -> refs)
     flat = {}
+    device_layers = [(ly.layer(kdb.LayerInfo(*key)), name) for key, name in DEVICE_LAYERS.items()]
+    devices = collections.OrderedDict()  # structure that draws devices -> layer names
 
     def visit(cell):
         if cell.cell_index() in flat:
             return flat[cell.cell_index()]
+        drawn = [name for index, name in device_layers if not cell.shapes(index).is_empty()]
+        if drawn:
+            devices[base(cell.name)] = drawn
         counts = collections.Counter()
         mine = collections.Counter()
         for inst in cell.each_inst():
@@ -605,7 +614,7 @@ def gds_census(path, top_name):
         return counts
 
     total = visit(top)
-    return base(top.name), direct, total
+    return base(top.name), direct, total, devices
 
 
 # report
@@ -775,7 +784,7 @@ def run(args, rep):
             rep.append("note: " + n)
 
     if args.gds:
-        gtop, direct, gtotal = gds_census(args.gds, args.gds_top)
+        gtop, direct, gtotal, devices = gds_census(args.gds, args.gds_top)
         rep.append("")
         rep.append("GDS: %s    top cell: %s" % (args.gds, gtop))
         if gtop in direct:
@@ -800,6 +809,14 @@ def run(args, rep):
             for c in kids:
                 if c in top_only and parent != gtop:
                     violations.append("GDS: %s is referenced from cell %s; allowed in the top cell only" % (c, parent))
+        if devices:
+            rep.append("")
+            rep.append("== GDS structures that are no kit cell but draw devices")
+            rep += table([[c, hier_total.get(c, 1 if c == gtop else 0), " ".join(layers)]
+                          for c, layers in devices.items()], ["structure", "refs", "device layers"])
+        for c, layers in devices.items():
+            violations.append("GDS: structure %s under %s draws devices (%s), but it is no approved kit cell"
+                              % (c, gtop, " ".join(layers)))
         rep.append("")
         rep.append("GDS rule for clock-only cells: a GDS has no nets, so it may hold no more of each")
         rep.append("clock-only cell than the netlists given with it have driving clock nets"

@@ -1,5 +1,5 @@
 # bpc_top, the block with its four partitions: files and settings that follow the implementation
-include = "signoff/bpc_top.limits.toml"
+include = ["signoff/bpc_top.limits.toml", "signoff/bpc_top.power.toml"]
 design = "design.json"
 patience = 4
 

@@ -45,3 +45,25 @@ set repair_dont_use {sg13g2_buf_16 sg13g2_inv_16}
 set place_density 0.6
 set cell_padding 1
 set signal_layers Metal2-Metal5
+
+# global route
+set route_layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2}
+set route_setup_margin 0.2
+set route_hold_margin 0.1
+set route_repair_rounds 2
+set route_start_setup -0.05
+set route_start_hold -0.01
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 3
+set antenna_ratio_margin 10
+
+# A gate that a partition output drives has its diode this near (um).
+set diode_gate_reach 50
+
+# detailed route
+set antenna_route_rounds 3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# hand-off
+# The routed database is the last one of the top.
+set final_source route

@@ -45,20 +45,19 @@ if {$view in $view_corners} {
     }
   }
   close $handle
-  if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
-    set ::clock_tree_built 1
-  }
-  read_constraints $view_sdc
-
   # parasitics
   # A routed partition gives its extracted parasitics, a placed one only
-  # estimates.
+  # estimates. They are loaded ahead of the constraints, whose port budgets
+  # count from the register nearest the mean clock arrival, chosen as the
+  # constraints are read.
   if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    set ::clock_tree_built 1
     read_spef $::env(VIEW_SPEF)
   } else {
     set_parasitics
     estimate_parasitics -placement
   }
+  read_constraints $view_sdc
 
   set model $view_dir/${design}_$view.lib
   write_timing_model -library_name ${design}_$view -cell_name $design $model.tmp

@@ -1,11 +1,10 @@
 # ECO on the routed level: SRAM clocks, hold and setup on extracted parasitics, incremental route
 source flow/lib/common.tcl
 source flow/lib/clock_tree.tcl
+source flow/lib/clock_checks.tcl
 
 read_db $build_dir/route.odb
 read_timing_views
-set ::clock_tree_built 1
-read_constraints $sdc_func
 set_parasitics
 set_dont_use $repair_dont_use
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -16,9 +15,15 @@ foreach {layer adjustment} $route_layer_adjustments {
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# Port budgets count from the register nearest the mean clock arrival, which
+# is chosen as the constraints are read, so they are read once the
+# parasitics are loaded.
+set ::clock_tree_built 1
+read_constraints $sdc_func
 set clock_parasitics extracted
 report_stage_timing eco_before
 report_clock_tree eco_before
+report_clock_checks eco_before
 
 # snapshot
 # Every net whose pins change or move loses its wires below, so that the
@@ -47,7 +52,18 @@ dict for {inst pins} [sram_clock_pins] {
 }
 utl::info FLW 165 "[remove_idle_clock_buffers] idle tree buffers removed"
 
+# registers far from the mean and slow clock pins
+# Sign-off holds every register (each is on a port path through the scan
+# enable) within 0.5 ns of the mean arrival, and clock pins to 150 ps of
+# slew; after the reroute of run C2 seven registers were 0.59 ns early and
+# four clock pins had 349 ps.
+utl::info FLW 167 "[mend_clock_outliers eco] clock edits for skew and slew"
+report_clock_checks eco_mended
+
 # repair
+# The full reroute below changes every wire again, so capacitance keeps a
+# margin.
+repair_design -cap_margin 20
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold_with_scan $eco_hold_margin
 adopt_into_fences
@@ -136,6 +152,8 @@ save_stage eco
 
 # timing on extracted parasitics
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+read_constraints $sdc_func
 report_stage_timing eco
 report_scan_hold eco
 report_clock_tree eco
+report_clock_checks eco

@@ -1,10 +1,10 @@
 # Hand-off of a routed level: database, DEF, netlists, parasitics and pin order
 source flow/lib/common.tcl
+source flow/lib/clock_tree.tcl
+source flow/lib/clock_checks.tcl
 
 read_db $build_dir/$final_source.odb
 read_timing_views
-set ::clock_tree_built 1
-read_constraints $sdc_func
 set_parasitics
 
 # database and DEF
@@ -19,8 +19,14 @@ write_verilog -include_pwr_gnd $build_dir/final_pg.v
 # parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# Port budgets count from the register nearest the mean clock arrival, which
+# is chosen as the constraints are read, so they are read once the
+# parasitics are loaded.
+set ::clock_tree_built 1
+read_constraints $sdc_func
 write_spef $build_dir/final.spef
 report_stage_timing final
+report_clock_checks final
 
 # pin order
 # One line per signal pin, edge by edge, in order along the edge (west to

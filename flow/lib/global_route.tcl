@@ -1,11 +1,10 @@
 # Global route: routes, repair on their parasitics, and the check before detailed routing
 source flow/lib/common.tcl
 source flow/lib/clock_tree.tcl
+source flow/lib/clock_checks.tcl
 
 read_db $build_dir/cts.odb
 read_timing_views
-set ::clock_tree_built 1
-read_constraints $sdc_func
 set_parasitics
 set_dont_use $repair_dont_use
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -17,13 +16,21 @@ foreach {layer adjustment} $route_layer_adjustments {
 pin_access
 global_route -congestion_report_file $report_dir/groute_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
+# Port budgets count from the register nearest the mean clock arrival, which
+# is chosen as the constraints are read, so they are read once the
+# parasitics are loaded.
+set ::clock_tree_built 1
+read_constraints $sdc_func
 report_stage_timing groute_pre_repair
 
 # repair on the routes' parasitics
 # Each repair moves cells, so the moved nets are routed again around the
 # legalization, and the second round repairs what the first round's hold
 # buffers and legalization cost.
-repair_design
+# Detailed routing lengthens some nets, and the SRAMs' outputs drive up to
+# their 64 fF limit, so capacitance is repaired with a margin.
+set route_cap_margin 20
+repair_design -cap_margin $route_cap_margin
 global_route -start_incremental
 adopt_into_fences
 detailed_placement
@@ -52,6 +59,7 @@ estimate_parasitics -global_routing
 report_stage_timing groute
 report_scan_hold groute
 report_clock_tree groute
+report_clock_checks groute
 report_hold_buffers groute
 set overflow 0
 if {[file exists $congestion]} {

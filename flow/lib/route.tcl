@@ -1,11 +1,10 @@
 # Detailed route: routing, antenna rounds, fill and extracted timing
 source flow/lib/common.tcl
 source flow/lib/clock_tree.tcl
+source flow/lib/clock_checks.tcl
 
 read_db $build_dir/groute.odb
 read_timing_views
-set ::clock_tree_built 1
-read_constraints $sdc_func
 set_parasitics
 set_dont_use $repair_dont_use
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -54,6 +53,12 @@ save_stage route
 # timing on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# Port budgets count from the register nearest the mean clock arrival, which
+# is chosen as the constraints are read, so they are read once the
+# parasitics are loaded.
+set ::clock_tree_built 1
+read_constraints $sdc_func
 report_stage_timing route
 report_scan_hold route
 report_clock_tree route
+report_clock_checks route

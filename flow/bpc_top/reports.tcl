@@ -1,0 +1,202 @@
+# bpc_top reports: arrivals by clock, partition and port, own cells, partition diodes
+
+# Clock pins of the flops of one clock.
+proc clock_flops {clock} {
+  set found {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock==1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Clock pins of the registers that take or give a port's data.
+proc port_register_pins {ports} {
+  set cells {}
+  foreach port [get_ports $ports] {
+    if {[get_property $port direction] eq "input"} {
+      set ends [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set ends [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $ends {
+      if {![sta::Pin_is_top_level_port $pin]} {
+        dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  }
+  set found {}
+  foreach name [dict keys $cells] {
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock==1"] {
+      lappend found [sta::sta_to_db_pin $pin]
+    }
+  }
+  return $found
+}
+
+proc spread {iterms side} {
+  set arrivals [lmap iterm $iterms {clock_arrival $iterm $side}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Insertion delay per clock, each partition pin against the top's flops that
+# talk to it, and the port registers against their clock's mean.
+proc report_top_clock {stage} {
+  global report_dir corners position_clock_port clock_port
+  set handle [open $report_dir/${stage}_top_clock.rpt w]
+  set flops [dict create $clock_port [clock_flops $clock_port] $position_clock_port [clock_flops $position_clock_port]]
+  puts $handle "insertion delay of the top's flops (ns), late at [lindex $corners 0], early at [lindex $corners 1]"
+  puts $handle [format "%-8s %5s  %7s %7s %7s  %7s %7s %7s" clock flops min mean max min mean max]
+  dict for {clock iterms} $flops {
+    puts $handle [format "%-8s %5d  %7.3f %7.3f %7.3f  %7.3f %7.3f %7.3f" $clock [llength $iterms] \
+      {*}[spread $iterms late] {*}[spread $iterms early]]
+  }
+
+  puts $handle "\npartition clock pins against the flops that feed or capture them (ns)"
+  puts $handle [format "%-9s %5s  %7s %7s %7s %7s  %7s %7s %7s %7s" partition flops \
+    pin flops offset planned pin flops offset planned]
+  set slow_advance [partition_insertion_delay [lindex $corners 0]]
+  set fast_advance [partition_insertion_delay [lindex $corners 1]]
+  dict for {inst pins} [sram_clock_pins] {
+    set pin [lindex $pins 0]
+    if {[$pin getNet] eq "NULL"} {
+      continue
+    }
+    set neighbours [sram_neighbours $inst]
+    set slow [clock_arrival $pin late]
+    set fast [clock_arrival $pin early]
+    set slow_flops [mean_arrival $neighbours late]
+    set fast_flops [mean_arrival $neighbours early]
+    puts $handle [format "%-9s %5d  %7.3f %7.3f %7.3f %7.3f  %7.3f %7.3f %7.3f %7.3f" [$inst getName] \
+      [llength $neighbours] $slow $slow_flops [expr {$slow - $slow_flops}] -$slow_advance \
+      $fast $fast_flops [expr {$fast - $fast_flops}] -$fast_advance]
+  }
+
+  puts $handle "\nport registers against their clock's mean (ns)"
+  puts $handle [format "%-10s %-8s %5s  %7s %7s %7s  %7s %7s %7s" ports clock flops \
+    "min off" "mean" "max off" "min off" "mean" "max off"]
+  foreach {ports clock} [list {hub_in_*} $clock_port {hub_out_*} $clock_port {pos_in_*} $position_clock_port] {
+    set iterms [port_register_pins $ports]
+    set line [format "%-10s %-8s %5d " $ports $clock [llength $iterms]]
+    foreach side {late early} {
+      lassign [spread $iterms $side] low - high
+      set mean [mean_arrival [dict get $flops $clock] $side]
+      append line [format " %7.3f %7.3f %7.3f " [expr {$low - $mean}] $mean [expr {$high - $mean}]]
+    }
+    puts $handle $line
+  }
+  close $handle
+  puts [exec cat $report_dir/${stage}_top_clock.rpt]
+}
+
+# The top's own cells, by kind.
+proc report_top_cells {stage} {
+  global report_dir hold_buffer_cell antenna_diode
+  set counts [dict create logic 0 flops 0 "clock buffers" 0 "hold buffers" 0 "antenna diodes" 0 ties 0 fill 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} {
+      dict incr counts fill
+    } elseif {$name eq $antenna_diode} {
+      dict incr counts "antenna diodes"
+    } elseif {$name eq $hold_buffer_cell} {
+      dict incr counts "hold buffers"
+    } elseif {[string match sg13g2_tie* $name]} {
+      dict incr counts ties
+    } elseif {[regexp {^sg13g2_s?df} $name]} {
+      dict incr counts flops
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $name] && [[[$inst findITerm [expr {[string match *inv* $name] ? "Y" : "X"}]] getNet] getSigType] eq "CLOCK"} {
+      dict incr counts "clock buffers"
+    } else {
+      dict incr counts logic
+    }
+  }
+  set handle [open $report_dir/${stage}_cells.rpt w]
+  set total 0
+  dict for {kind count} $counts {
+    puts $handle [format "%-16s %6d" $kind $count]
+    if {$kind ne "fill"} {
+      incr total $count
+    }
+  }
+  puts $handle [format "%-16s %6d" "cells, no fill" $total]
+  close $handle
+  puts [exec cat $report_dir/${stage}_cells.rpt]
+}
+
+# Every partition input pin shares its net with a diode, and every gate that
+# a partition output drives has one on its net within reach.
+proc check_partition_diodes {stage} {
+  global report_dir antenna_diode diode_gate_reach
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set pins 0
+  set gates 0
+  set farthest 0.0
+  set missing {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set diodes {}
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] eq $antenna_diode} {
+          lappend diodes $other
+        }
+      }
+      set checked {}
+      if {[$iterm isInputSignal]} {
+        lappend checked $iterm
+        incr pins
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set master [[$load getInst] getMaster]
+          if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne $antenna_diode} {
+            lappend checked $load
+            incr gates
+          }
+        }
+      }
+      foreach pin $checked {
+        lassign [$pin getAvgXY] - x y
+        set nearest inf
+        foreach diode $diodes {
+          lassign [$diode getAvgXY] - diode_x diode_y
+          set nearest [expr {min($nearest, (abs($diode_x - $x) + abs($diode_y - $y)) / double($units))}]
+        }
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        if {$nearest == inf} {
+          lappend missing "$name: no diode on [$net getName]"
+        } elseif {$pin ne $iterm && $nearest > $diode_gate_reach} {
+          lappend missing [format "%s: diode %.1f um from %s" $name $nearest [[$pin getInst] getName]]
+        } elseif {$pin eq $iterm} {
+          set farthest [expr {max($farthest, $nearest)}]
+        }
+      }
+    }
+  }
+  set handle [open $report_dir/${stage}_diodes.rpt w]
+  puts $handle [format "partition input pins %d, farthest diode %.1f um" $pins $farthest]
+  puts $handle "gates driven by partition outputs $gates, diode within $diode_gate_reach um"
+  puts $handle "missing [llength $missing]"
+  foreach line $missing {
+    puts $handle "  $line"
+  }
+  close $handle
+  puts [exec cat $report_dir/${stage}_diodes.rpt]
+  if {[llength $missing]} {
+    utl::error FLW 326 "[llength $missing] partition pins or gates without their diode, see $report_dir/${stage}_diodes.rpt"
+  }
+}
