@@ -88,7 +88,7 @@ build/bpc_top/route.odb: build/bpc_top/groute.odb $(call content,flow/lib/route.
 	@head -n 2 build/bpc_top/reports/route_summary.rpt
 	@cat build/bpc_top/reports/route_check.rpt
 
-build/bpc_top/final.odb build/bpc_top/final.spef: build/bpc_top/route.odb $(call content,flow/lib/final.tcl) $(TOP_CLOCK) $(CLOCK_CHECKS) $(TOP_SETUP) $(TOP_SDC)
+build/bpc_top/final.odb build/bpc_top/final.spef: build/bpc_top/route.odb $(call content,flow/lib/final.tcl flow/lib/parasitics.tcl) $(TOP_CLOCK) $(CLOCK_CHECKS) $(TOP_SETUP) $(TOP_SDC)
 	$(call run_stage,bpc_top,final,$(OPENROAD_RUN) flow/lib/final.tcl)
 	@head -n 2 build/bpc_top/reports/final_summary.rpt
 

@@ -58,6 +58,9 @@ utl::info FLW 165 "[remove_idle_clock_buffers] idle tree buffers removed"
 # slew; after the reroute of run C2 seven registers were 0.59 ns early and
 # four clock pins had 349 ps.
 utl::info FLW 167 "[mend_clock_outliers eco] clock edits for skew and slew"
+# Buffers whose every register moved are left without loads, which the
+# router cannot take (DRT-0222).
+utl::info FLW 168 "[remove_idle_clock_buffers] clock buffers left idle removed"
 report_clock_checks eco_mended
 
 # repair

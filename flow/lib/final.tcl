@@ -2,6 +2,12 @@
 source flow/lib/common.tcl
 source flow/lib/clock_tree.tcl
 source flow/lib/clock_checks.tcl
+source flow/lib/parasitics.tcl
+
+# A make rule may name the last database of the level.
+if {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne ""} {
+  set final_source $::env(FINAL_SOURCE)
+}
 
 read_db $build_dir/$final_source.odb
 read_timing_views
@@ -17,14 +23,14 @@ write_verilog $build_dir/final.v
 write_verilog -include_pwr_gnd $build_dir/final_pg.v
 
 # parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# final.spef holds the nominal extraction; the timing below reads it scaled
+# at each corner.
+load_extracted_parasitics $build_dir/final
 # Port budgets count from the register nearest the mean clock arrival, which
 # is chosen as the constraints are read, so they are read once the
 # parasitics are loaded.
 set ::clock_tree_built 1
 read_constraints $sdc_func
-write_spef $build_dir/final.spef
 report_stage_timing final
 report_clock_checks final
 
