@@ -33,7 +33,7 @@ cases:
 # The function checks, the partition through placement with the flow's own
 # checks, the top through synthesis, both levels' early sign-off, the census
 # of both netlists and the reset-gate check.
-.PHONY: ci-all ci-function ci-top ci-checks census reset-gate four-state
+.PHONY: ci-all ci-function ci-top ci-checks census census-final reset-gate four-state
 
 # CI stops the partition at placement, so the top reads the placed
 # partition's views.
@@ -72,6 +72,13 @@ layout-checks: build/bpc_quad/final.odb build/bpc_top/final.odb
 census: build/bpc_quad/synth.v build/bpc_top/synth.v
 	$(PYTHON) scripts/census.py -o build/bpc_quad/reports/census_synth.rpt --top bpc_quad build/bpc_quad/synth.v
 	$(PYTHON) scripts/census.py -o build/bpc_top/reports/census_synth.rpt --top bpc_top build/bpc_top/synth.v build/bpc_quad/synth.v
+
+# the final netlists and the GDS of each level
+census-final: build/bpc_quad/final.gds build/bpc_top/final.gds
+	$(KLAYOUT_PYTHON) scripts/census.py -o build/bpc_quad/reports/census_final.rpt --top bpc_quad \
+	  --gds build/bpc_quad/final.gds --gds-top bpc_quad build/bpc_quad/final.v
+	$(KLAYOUT_PYTHON) scripts/census.py -o build/bpc_top/reports/census_final.rpt --top bpc_top \
+	  --gds build/bpc_top/final.gds --gds-top bpc_top build/bpc_top/final.v build/bpc_quad/final.v
 
 reset-gate: build/bpc_top/synth.v
 	$(PYTHON) scripts/check_reset_gate.py build/bpc_top/synth.v

@@ -1,5 +1,5 @@
 # bpc_quad views and bpc_top through placement
-.PHONY: quad-views top-synth top-floorplan top-place top-early pictures
+.PHONY: quad-views top-synth top-floorplan top-place top-early pictures final-pictures
 
 # bpc_quad views
 # The views come from the routed partition and its extracted parasitics.
@@ -65,7 +65,7 @@ build/bpc_top/place.odb: build/bpc_top/floorplan.odb $(call content,flow/lib/pla
 	@cat build/bpc_top/reports/place_summary.rpt
 
 # clock trees, routing and hand-off of the top, on the routed partition's views
-.PHONY: top-cts top-groute top-route top-final
+.PHONY: top-cts top-groute top-route top-route-check top-final
 top-cts: build/bpc_top/cts.odb
 top-groute: build/bpc_top/groute.odb
 top-route: build/bpc_top/route.odb
@@ -76,17 +76,23 @@ build/bpc_top/cts.odb: build/bpc_top/scan.odb $(call content,flow/lib/top_cts.tc
 	$(call run_stage,bpc_top,cts,$(OPENROAD_RUN) flow/lib/top_cts.tcl)
 	@cat build/bpc_top/reports/cts_top_clock.rpt build/bpc_top/reports/cts_hold_buffers.rpt
 
-build/bpc_top/groute.odb: build/bpc_top/cts.odb $(call content,flow/lib/global_route.tcl) $(TOP_CLOCK) $(CLOCK_CHECKS) $(TOP_SETUP) $(TOP_SDC)
+build/bpc_top/groute.odb: build/bpc_top/cts.odb $(call content,flow/lib/global_route.tcl flow/bpc_top/diodes.tcl) $(TOP_CLOCK) \
+    $(CLOCK_CHECKS) $(TOP_SETUP) $(TOP_SDC)
 	$(call run_stage,bpc_top,groute,$(OPENROAD_RUN) flow/lib/global_route.tcl)
+	$(call run_stage,bpc_top,groute_diodes,$(OPENROAD_RUN) flow/bpc_top/diodes.tcl)
 	@head -n 2 build/bpc_top/reports/groute_summary.rpt
 	@cat build/bpc_top/reports/groute_overflow.rpt build/bpc_top/reports/groute_hold_buffers.rpt
 
-build/bpc_top/route.odb: build/bpc_top/groute.odb $(call content,flow/lib/route.tcl flow/bpc_top/route_check.tcl) $(TOP_CLOCK) $(CLOCK_CHECKS) \
+build/bpc_top/route.odb: build/bpc_top/groute.odb $(call content,flow/lib/route.tcl) $(TOP_CLOCK) $(CLOCK_CHECKS) \
     $(TOP_SETUP) $(TOP_SDC)
 	$(call run_stage,bpc_top,route,$(OPENROAD_RUN) flow/lib/route.tcl)
-	$(call run_stage,bpc_top,route_check,$(OPENROAD_RUN) flow/bpc_top/route_check.tcl)
 	@head -n 2 build/bpc_top/reports/route_summary.rpt
 	@cat build/bpc_top/reports/route_check.rpt
+
+# The routed top's own checks (clock arrivals, cells, the partitions' diodes)
+# stand apart, so that a miss keeps the routed database.
+top-route-check: build/bpc_top/route.odb
+	$(call run_stage,bpc_top,route_check,$(OPENROAD_RUN) flow/bpc_top/route_check.tcl)
 
 build/bpc_top/final.odb build/bpc_top/final.spef: build/bpc_top/route.odb $(call content,flow/lib/final.tcl flow/lib/parasitics.tcl) $(TOP_CLOCK) $(CLOCK_CHECKS) $(TOP_SETUP) $(TOP_SDC)
 	$(call run_stage,bpc_top,final,$(OPENROAD_RUN) flow/lib/final.tcl)
@@ -109,6 +115,17 @@ TECH_LEF = $(shell awk '$$1 == "tech_lef" {print $$2}' build/lib/manifest.txt)
 SRAM_LEFS = $(shell awk '$$1 == "macro" && $$3 == "lef" {print $$4}' build/lib/manifest.txt)
 
 pictures: runs/bpc_quad_place.png runs/bpc_top_place.png
+
+# pictures of the routed levels
+final-pictures: runs/bpc_quad_route.png runs/bpc_top_route.png
+
+runs/bpc_quad_route.png: build/bpc_quad/final.odb scripts/layout_picture.py $(FLOW_LIB)
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $< $@ \
+	  $(foreach lef,$(TECH_LEF) build/lib/sg13g2_bpc_stdcell.lef $(SRAM_LEFS),--lef $(lef))
+
+runs/bpc_top_route.png: build/bpc_top/final.odb scripts/layout_picture.py $(QUAD_VIEW_DIR)/bpc_quad.lef
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $< $@ \
+	  $(foreach lef,$(TECH_LEF) build/lib/sg13g2_bpc_stdcell.lef $(QUAD_VIEW_DIR)/bpc_quad.lef,--lef $(lef))
 
 runs/bpc_quad_place.png: build/bpc_quad/place.odb scripts/layout_picture.py $(FLOW_LIB)
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $< $@ \

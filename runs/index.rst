@@ -109,3 +109,13 @@ ideal clocks, so hold there is not a sign-off figure.
      - router 0, antenna 0; decks not run
      - 369,191 (hold buffers 3.29%)
      - ``c2_quad_route.rst``
+   * - C3
+     - 99007f2
+     - bpc_quad
+     - second ECO round; full sign-off
+     - -0.271 / -0.385 (signoff)
+     - +0.189 / +0.028 (signoff)
+     - 0 at global route
+     - router 0, antenna 0, DRC 0, LVS clean
+     - 371,163 (hold buffers 3.16%)
+     - ``c3_quad_eco.rst``

@@ -84,3 +84,9 @@ reason = "scan flops replace the plain ones after synthesis and the chains are s
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the partition has no test-only reset or clock path, since the top multiplexes the resets it sends"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[48]", "cfg_data[49]", "cfg_data[50]", "cfg_data[51]", "cfg_data[52]", "cfg_data[53]", "cfg_data[54]", "cfg_data[55]",
+         "cfg_data[56]", "cfg_data[57]", "cfg_data[58]", "cfg_data[59]", "cfg_data[60]", "cfg_data[61]", "cfg_data[62]", "cfg_data[63]"]
+reason = "at TAPS 3 a coefficient word is 48 bits and a delay word 32, so the partition reads cfg_data[47:0]; the bus keeps the 64 bits that the interface gives it, since the top's front end broadcasts one 64-bit payload"

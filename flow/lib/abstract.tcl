@@ -12,9 +12,37 @@ set units [$block getDbUnitsPerMicron]
 
 # abstract LEF
 # The supply pins are the TopMetal1 straps that pdngen made pins of, and
-# write_abstract_lef keeps them as they are.
+# write_abstract_lef keeps them as they are. Every layer that the partition
+# uses is blocked whole, so that the top routes no wire over it and the
+# abstract stays the same through the partition's ECOs.
 if {$view eq "lef"} {
-  write_abstract_lef $view_dir/$design.lef.tmp
+  write_abstract_lef $view_dir/$design.lef.shapes
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef.tmp
+
+  # TopMetal1 keeps its own shapes, since the top's straps of the same nets
+  # run over the partition's own.
+  set pattern {(\n\s*LAYER TopMetal1 ;\n(?:\s*RECT[^\n]*\n)+)}
+  set handle [open $view_dir/$design.lef.shapes]
+  set shapes [read $handle]
+  close $handle
+  set handle [open $view_dir/$design.lef.tmp]
+  set bloated [read $handle]
+  close $handle
+  set shapes_obs [string first "\n  OBS" $shapes]
+  set bloated_obs [string first "\n  OBS" $bloated]
+  if {$shapes_obs < 0 || $bloated_obs < 0 ||
+      ![regexp $pattern [string range $shapes $shapes_obs end] -> top_metal]} {
+    utl::error FLW 220 "the abstract has no TopMetal1 obstructions to keep"
+  }
+  set tail [string range $bloated $bloated_obs end]
+  if {[regsub $pattern $tail [string map {\\ \\\\ & \\&} $top_metal] tail] != 1} {
+    utl::error FLW 221 "the bloated abstract has no single TopMetal1 obstruction"
+  }
+  set bloated [string range $bloated 0 [expr {$bloated_obs - 1}]]$tail
+  set handle [open $view_dir/$design.lef.tmp w]
+  puts -nonewline $handle $bloated
+  close $handle
+  file delete $view_dir/$design.lef.shapes
   file rename -force $view_dir/$design.lef.tmp $view_dir/$design.lef
   exit
 }

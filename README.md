@@ -15,13 +15,18 @@ is built for IHP SG13G2 with a yield-restricted cell list.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed; the partition is
-routed, corrected by a scripted ECO on its routed database, and streamed to
-GDS, and signoff's timing group has run on it, with four misses listed in
-`signoff/pending`. The top's clock tree and routing, its GDS, the partition's
-views from routing and the full `signoff` run at every level are still open.
-Figures below name the run that made them (see `runs/index.rst`, which gives
-each run's commit); they come from commits c21d878 to f9da153.
+The design is **not signed off**. The partition `bpc_quad` is routed,
+corrected by two scripted ECO rounds on its routed database, streamed to GDS
+and taken through the full `signoff` run (run C3): DRC, LVS, antenna, IR
+drop, power and 19 further checks pass, and five misses stand in
+`signoff/pending` (setup on the configuration bus's clock gate, port skew,
+clock slew, two SRAM input slews, and the gate-level simulation from two of
+the random starts). The top `bpc_top` has been through its clock tree and a
+global route without overflow; its detailed route, GDS and `signoff` run are
+being redone on the partition's final views, and no sign-off figure of the
+top exists yet. Figures below name the run that made them (see
+`runs/index.rst`, which gives each run's commit); they come from commits
+c21d878 to 99007f2.
 
 Closed:
 
@@ -35,53 +40,64 @@ Closed:
   coverage at the partition (100% and 100%), all in CI
 - RTL at TAPS 3, chosen by the first synthesis as nearest to 18,000 cells per
   partition (runs R1, R2)
-- the restricted library built from the kit at build time, the cell census,
-  and the reset-gate check, each shown to fail on a bad input
+- the restricted library built from the kit at build time, the cell census
+  (netlists and GDS), and the reset-gate check, each shown to fail on a bad
+  input
 - constraints by mode at both levels; `signoff --early` passes lock, sdc,
   constrained and exceptions at both levels
 - a four-state gate-level simulation (no control output unknown after
   reset) on the synthesized netlists, in CI
 - scan chains stitched by placement at both levels, and a shift simulation
   through every chain (run S1)
-- the flow (`flow/`) through placement at both levels, and for the partition
-  through clock tree, global and detailed route, ECO, hand-off files and
-  GDS; stages are keyed on their sources' content
+- the flow (`flow/`) at both levels through clock tree and global route, and
+  for the partition through detailed route, two ECO rounds, hand-off files,
+  views and GDS; stages are keyed on their sources' content
+- the flow's clock checks (every register within 0.5 ns of the mean arrival,
+  clock-pin slew) and their mending in the ECO; the flow's timing after
+  routing now reads the extraction as `signoff` scales it per corner (run C3)
+- project scripts for the hold-buffer share, the top's outline, channels and
+  IR feed points (`scripts/check_top_layout.py`, feed points from
+  `scripts/power_sources.py` as the integration notes state the chip's grid),
+  each with a test in CI that fails on bad inputs
+  (`tests/test_layout_checks.sh`)
 
 Open:
 
-- the partition (run C2): after the ECO, no router or antenna violations;
-  signoff's timing group fails setup by 1.185 ns on the configuration bus
-  (33 endpoints, no register at the partition's pins), port skew (0.586 ns
-  against 0.5), clock slew at the typical corner (4 pins) and the SRAM
-  output load (3 pins); hold passes (+0.00045 ns). The SRAM clocks lead
-  their flops by 0.50 to 0.87 ns. The lasting fix, balancing the tree on a
-  clock-wire model that matches extraction, has not been tried.
-- the partition's DRC, LVS, antenna, power and IR drop through signoff, and
-  its views written from the routed database (`make quad-handoff` is written,
-  not run)
-- the top's clock tree, routing and GDS; flat timing, the census of the GDS
-  and the final netlists, the top's hold-buffer share, the utilization,
-  channel and IR feed-point scripts
-- the full `signoff` run at every level, the misses table by class, and the
-  RTL freeze
+- `bpc_quad` (run C3): setup -0.271 ns at the pending-write clock gate of the
+  delay table, whose enable comes straight from the configuration pins (an
+  RTL register on the configuration bus at the partition's pins is the fix
+  under study); port skew 0.627 ns against 0.5 and clock slew 222 ps against
+  150 at typical, which the first ECO round mended on its own extraction
+  only; two SRAM address slews
+- gate-level simulation from random starts: the top's registers behind clock
+  gates keep their random start when the core reset has no falling edge in a
+  two-state simulator (cause in run C3); the fix is an RTL change of the top
+- `bpc_top`: detailed route, GDS, full `signoff`, flat timing across the
+  hierarchy (`scripts/flat_timing.sh`, written, not yet run on sign-off's
+  outputs), the census of its GDS, its hold-buffer share and the top layout
+  check on its final DEF
+- `make quad-handoff` is written, not run; the misses table by class is in
+  `runs/misses.rst`; the RTL freeze is not declared, since the runs call for
+  the two RTL changes above
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.51 ns | `bpc_quad` routed, signoff timing: setup -1.185 ns (configuration bus), hold +0.00045 ns; `bpc_top` placed with ideal clocks: +0.043 ns | C2, R5 |
+| Core clock, slow corner with OCV | 8.51 ns | `bpc_quad` routed, signoff: setup -0.271 ns (TNS -0.385 ns, 3 endpoints), hold +0.028 ns (fast); `bpc_top` at global route (flow's estimate): setup +0.076 ns, hold +0.100 ns | C3 |
 | Position clock | 25 ns | met at placement (`bpc_top`) | R5 |
 | Pixels per cycle | 16 | 16.0 | bench `workload` |
 | Pixel latency at zero delay | at most 20 cycles, equal for every beam | 17 for every beam | bench `workload` |
 | Position sample to coefficients | within 17 core cycles | 16 in simulation, 17 with a missed synchronizer cycle | bench `latency` |
-| Size | about 85,000 placed cells | 122,258 placed (4 x 23,794 + 27,082), no fill | R4, R5 |
+| Size | about 85,000 placed cells | 122,258 placed (4 x 23,794 + 27,082), no fill; `bpc_quad` routed: 25,521 placed | R4, R5, C3 |
 | Partition utilization at start | 52% | 53.0% | R3 |
-| Outline | about 2:1 | 3,623.04 x 1,810.62 um | R5 |
+| Outline | about 2:1 | top 3,623.04 x 1,810.62 um; partition 869.76 x 1,175.58 um | R5, C3 |
 | Channels between partitions | at most 30 um | 28.80 um | R5 |
-| Cells outside the approved list | zero in every netlist and the GDS | zero in both synthesized netlists; the GDS of `bpc_quad` is built but not counted yet | CI census |
-| Hold buffers | at most 10% of cell area per level | 3.29% in `bpc_quad` after its ECO; top not measured | C2 |
-| Static IR drop | 3% per rail, 1.5% per level | not measured | |
-| Sign-off | `SIGNOFF PASS` at every level | not run in full; `bpc_quad` timing group fails (four rows in `signoff/pending`) | C2 |
+| Cells outside the approved list | zero in every netlist and the GDS | zero in both synthesized netlists, and in the final netlist and GDS of `bpc_quad`; top GDS not built yet | CI census, C3 |
+| Hold buffers | at most 10% of cell area per level | 3.16% in `bpc_quad` (scripts/hold_share.tcl on its final database); top 3.39% at global route (flow report) | C3 |
+| Static IR drop | 3% per rail, 1.5% per level | `bpc_quad` 0.17% (1.86 mV), fed over its TopMetal1 pins; top not measured | C3 |
+| Power, slow corner | | `bpc_quad` 34.46 mW in the workload | C3 |
+| Sign-off | `SIGNOFF PASS` at every level | `bpc_quad` SIGNOFF FAIL (gatesim, electrical, and three pending); top not run | C3 |
 
 ## Layout of the repository
 
