@@ -27,11 +27,18 @@ set clock_parasitics extracted
 report_stage_timing eco_repair_before
 report_clock_checks eco_repair_before
 
+# registers far from the mean and slow clock pins
+# The first round mended them on its own extraction, which read the tree
+# 0.8 ns faster than this one.
+utl::info FLW 192 "[mend_clock_outliers eco_repair] clock edits for skew and slew"
+utl::info FLW 193 "[remove_idle_clock_buffers] clock buffers left idle removed"
+report_clock_checks eco_repair_mended
+
 # repair
 # The full reroute changes every wire again, so the limits and setup keep a
-# margin.
+# margin. A 10% slew margin left two SRAM address pins 22% over in C3.
 remove_fillers
-repair_design -cap_margin 20 -slew_margin 10
+repair_design -cap_margin 20 -slew_margin 30
 repair_timing -setup -setup_margin 0.1
 repair_hold_with_scan $eco_hold_margin
 adopt_into_fences
