@@ -146,3 +146,36 @@ that were never written, and every beam reads 00. The RTL alone fails the
 same 24 runs under Verilator's random start. The partition's own registers
 reset in every run. Opening the clock gates while the core reset is asserted
 is the candidate fix, an RTL change of the top not made in this run.
+
+Second round with the clock mending (C3b)
+-----------------------------------------
+
+The second round then ran again with the mending of the first before its
+repair (16 clock edits, 19 idle buffers removed) and a slew margin of 30%
+(``make quad-eco-repair``, 3,480 s in all). The full sign-off run on its
+final database (excerpt now in ``c3_signoff_bpc_quad.txt``) passed the clock
+checks and the structure check, and left three checks open:
+
+==========================================  =================  ====================
+Sign-off                                    C3                 C3b
+==========================================  =================  ====================
+setup slow (ns), endpoints, TNS             -0.271, 3, -0.385  -0.665, 8, -1.632
+hold slow / typ / fast (ns)                 +0.189 / +0.088    +0.136 / +0.078
+                                            / +0.028           / +0.026
+port skew (ns, at most 0.5)                 0.627              0.395
+clock-pin slew at typical (ps, at most 150) 222                87
+slew misses                                 2 SRAM address     5 pins, worst 2.887
+                                            pins               ns against 2.507
+DRC, LVS, antenna, routing                  clean              clean
+IR drop                                     0.17%              0.18% (1.89 mV)
+power (mW)                                  34.46              34.45
+hold buffers (``scripts/hold_share.tcl``)   3.16%              3.11%
+census of final netlist and GDS             PASS               PASS
+==========================================  =================  ====================
+
+Before its reroute the round had met setup to -0.297 ns (the clock gate);
+the reroute lengthened the coefficient table's address nets and gave back
+0.4 ns there, with a 2.9 ns slew on one of them. The repair margin does not
+cover what a full reroute moves. The mutants check passes with survivors 33
+(the coefficient table's enable stuck at 1) and 93 (row buffer 1's write
+enable never reset), which still need better tests.

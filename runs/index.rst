@@ -119,3 +119,23 @@ ideal clocks, so hold there is not a sign-off figure.
      - router 0, antenna 0, DRC 0, LVS clean
      - 371,163 (hold buffers 3.16%)
      - ``c3_quad_eco.rst``
+   * - C3b
+     - ff70350
+     - bpc_quad
+     - second ECO round with clock mending; full sign-off
+     - -0.665 / -1.632 (signoff)
+     - +0.136 / +0.026 (signoff)
+     - 0 at global route
+     - router 0, antenna 0, DRC 0, LVS clean
+     - 371,154 (hold buffers 3.11%)
+     - ``c3_quad_eco.rst``
+   * - T1
+     - c6a28d5
+     - bpc_top
+     - clock tree; global route stopped by its check
+     - +0.166 / 0 (global route)
+     - -0.575 / -0.488 (global route)
+     - 0
+     - not routed
+     - 429,744 (hold buffers 3.36%)
+     - ``t1_top_tree.rst``

@@ -17,16 +17,17 @@ is built for IHP SG13G2 with a yield-restricted cell list.
 
 The design is **not signed off**. The partition `bpc_quad` is routed,
 corrected by two scripted ECO rounds on its routed database, streamed to GDS
-and taken through the full `signoff` run (run C3): DRC, LVS, antenna, IR
-drop, power and 19 further checks pass, and five misses stand in
-`signoff/pending` (setup on the configuration bus's clock gate, port skew,
-clock slew, two SRAM input slews, and the gate-level simulation from two of
-the random starts). The top `bpc_top` has been through its clock tree and a
-global route without overflow; its detailed route, GDS and `signoff` run are
-being redone on the partition's final views, and no sign-off figure of the
-top exists yet. Figures below name the run that made them (see
+and taken through the full `signoff` run (run C3b): DRC, LVS, antenna, IR
+drop, power, the clock checks and 18 further checks pass, and three misses
+stand in `signoff/pending` (setup at the coefficient table's address and at
+the configuration bus's clock gate, five slews, and the gate-level
+simulation from two of the random starts). The top `bpc_top` has been through its clock tree and a
+global route without overflow, whose check stopped it before detailed
+routing on three hold misses of -0.575 ns at its `hub_out_data` registers
+(run T1); its detailed route, GDS and `signoff` run are open, and no
+sign-off figure of the top exists yet. Figures below name the run that made them (see
 `runs/index.rst`, which gives each run's commit); they come from commits
-c21d878 to 99007f2.
+c21d878 to ff70350.
 
 Closed:
 
@@ -63,16 +64,20 @@ Closed:
 
 Open:
 
-- `bpc_quad` (run C3): setup -0.271 ns at the pending-write clock gate of the
-  delay table, whose enable comes straight from the configuration pins (an
-  RTL register on the configuration bus at the partition's pins is the fix
-  under study); port skew 0.627 ns against 0.5 and clock slew 222 ps against
-  150 at typical, which the first ECO round mended on its own extraction
-  only; two SRAM address slews
+- `bpc_quad` (run C3b): setup -0.665 ns at the coefficient table's address
+  after the ECO's full reroute (8 endpoints, TNS -1.632 ns), and about
+  -0.3 ns at the delay table's pending-write clock gate, whose enable comes
+  straight from the configuration pins (an RTL register on the configuration
+  bus at the partition's pins is the fix under study); five slews, worst
+  2.887 ns against 2.507 on a rerouted address net; mutant survivors 33 and
+  93 need better tests
 - gate-level simulation from random starts: the top's registers behind clock
   gates keep their random start when the core reset has no falling edge in a
   two-state simulator (cause in run C3); the fix is an RTL change of the top
-- `bpc_top`: detailed route, GDS, full `signoff`, flat timing across the
+- `bpc_top` (run T1): hold at three `hub_out_data` registers after global
+  route (-0.575 ns), since the partitions' clock pins are fed ahead by the
+  partition's latest clock path (2.37 ns) rather than its registers' mean;
+  then detailed route, GDS, full `signoff`, flat timing across the
   hierarchy (`scripts/flat_timing.sh`, written, not yet run on sign-off's
   outputs), the census of its GDS, its hold-buffer share and the top layout
   check on its final DEF
@@ -84,7 +89,7 @@ Open:
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.51 ns | `bpc_quad` routed, signoff: setup -0.271 ns (TNS -0.385 ns, 3 endpoints), hold +0.028 ns (fast); `bpc_top` at global route (flow's estimate): setup +0.076 ns, hold +0.100 ns | C3 |
+| Core clock, slow corner with OCV | 8.51 ns | `bpc_quad` routed, signoff: setup -0.665 ns (TNS -1.632 ns, 8 endpoints), hold +0.026 ns (fast); `bpc_top` at global route (flow's estimate): setup +0.166 ns, hold -0.575 ns (3 endpoints) | C3b, T1 |
 | Position clock | 25 ns | met at placement (`bpc_top`) | R5 |
 | Pixels per cycle | 16 | 16.0 | bench `workload` |
 | Pixel latency at zero delay | at most 20 cycles, equal for every beam | 17 for every beam | bench `workload` |
@@ -94,10 +99,10 @@ Open:
 | Outline | about 2:1 | top 3,623.04 x 1,810.62 um; partition 869.76 x 1,175.58 um | R5, C3 |
 | Channels between partitions | at most 30 um | 28.80 um | R5 |
 | Cells outside the approved list | zero in every netlist and the GDS | zero in both synthesized netlists, and in the final netlist and GDS of `bpc_quad`; top GDS not built yet | CI census, C3 |
-| Hold buffers | at most 10% of cell area per level | 3.16% in `bpc_quad` (scripts/hold_share.tcl on its final database); top 3.39% at global route (flow report) | C3 |
-| Static IR drop | 3% per rail, 1.5% per level | `bpc_quad` 0.17% (1.86 mV), fed over its TopMetal1 pins; top not measured | C3 |
-| Power, slow corner | | `bpc_quad` 34.46 mW in the workload | C3 |
-| Sign-off | `SIGNOFF PASS` at every level | `bpc_quad` SIGNOFF FAIL (gatesim, electrical, and three pending); top not run | C3 |
+| Hold buffers | at most 10% of cell area per level | 3.11% in `bpc_quad` (scripts/hold_share.tcl on its final database); top 3.36% at global route (flow report) | C3, T1 |
+| Static IR drop | 3% per rail, 1.5% per level | `bpc_quad` 0.18% (1.89 mV), fed over its TopMetal1 pins; top not measured | C3b |
+| Power, slow corner | | `bpc_quad` 34.45 mW in the workload | C3b |
+| Sign-off | `SIGNOFF PASS` at every level | `bpc_quad` open on three pending rows (slack, electrical, gatesim); its last run printed SIGNOFF FAIL only for two clock rows that no longer failed, since removed; top not run | C3b |
 
 ## Layout of the repository
 
