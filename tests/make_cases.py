@@ -127,6 +127,19 @@ class Plan:
             self.rst_n[k] = 0
         return start + length + 2
 
+    def start(self):
+        """Resets that open every case; returns the line of edge 0."""
+        # Simulation can start every flop at random, the reset synchronizers
+        # too, and a flop behind a closed clock gate is only reset by a falling
+        # edge of its reset. So we assert each reset, release it for the two
+        # edges that raise its synchronizer's output, and assert it again. The
+        # first assertion clears the synchronizer, so that no clock edge finds
+        # the logic out of reset with its random start.
+        self.pos_reset(0, 1)
+        self.pos_reset(3, 2)
+        self.reset(0, 2)
+        return self.reset(4, 4)
+
     def put(self, line, word):
         taken = self.words[line]
         assert taken is None or taken[0] != "cfg", f"{self.name}: line {line} taken"
@@ -379,8 +392,7 @@ def case_workload():
     plan = Plan("workload", 6000, seed=101)
     rng = plan.rng
     writer = Writer(plan)
-    zero = plan.reset(0, 4)
-    plan.pos_reset(0, 2)
+    zero = plan.start()
 
     # phase 0 first, so that the marked pixel meets the identity at zero delay
     writer.write(zero, coefficient(0xF, 0, lagrange(0)))
@@ -451,8 +463,7 @@ def case_tables():
     plan = Plan("tables", 3600, seed=202)
     rng = plan.rng
     writer = Writer(plan)
-    zero = plan.reset(0, 4)
-    plan.pos_reset(0, 2)
+    zero = plan.start()
 
     # every beam runs through all 64 phases, one to three phases per fetch slot
     line = zero
@@ -508,8 +519,7 @@ def case_sweep():
     plan = Plan("sweep", 11000, seed=303)
     rng = plan.rng
     writer = Writer(plan)
-    zero = plan.reset(0, 4)
-    plan.pos_reset(0, 2)
+    zero = plan.start()
 
     # two partitions with smooth interpolation, two with arbitrary words per phase
     words = []
@@ -553,8 +563,7 @@ def case_segments():
     plan = Plan("segments", 5200, seed=404)
     rng = plan.rng
     writer = Writer(plan)
-    zero = plan.reset(0, 4)
-    plan.pos_reset(0, 2)
+    zero = plan.start()
 
     writer.writes(zero, [coefficient(0xF, p, lagrange(p)) for p in range(64)])
 
@@ -620,8 +629,7 @@ def case_limits():
     plan = Plan("limits", 4600, seed=505)
     rng = plan.rng
     writer = Writer(plan)
-    zero = plan.reset(0, 4)
-    plan.pos_reset(0, 2)
+    zero = plan.start()
 
     arbitrary = {p: random_taps(rng) for p in range(64)}
     writer.writes(zero, [coefficient(0xF, p, arbitrary[p]) for p in range(64)])
@@ -717,8 +725,7 @@ def case_gaps():
     plan = Plan("gaps", 4200, seed=606)
     rng = plan.rng
     writer = Writer(plan)
-    zero = plan.reset(0, 4)
-    plan.pos_reset(0, 2)
+    zero = plan.start()
 
     standard_tables(plan, writer, zero)
     writer.writes(zero + 1, [delay_entry(1 << (b // 4), 0, b % 4, rng.randint(3 * ONE, 25 * ONE))
@@ -768,8 +775,7 @@ def case_position():
     plan = Plan("position", 6000, seed=707)
     rng = plan.rng
     writer = Writer(plan)
-    zero = plan.reset(0, 4)
-    plan.pos_reset(0, 2)
+    zero = plan.start()
 
     standard_tables(plan, writer, zero, smooth=0x1, arbitrary=0xE)
     writer.writes(zero + 1, [delay_entry(0xF, 0, j, 200 * ONE + j * 3 * PHASE) for j in range(4)])
@@ -880,8 +886,7 @@ def case_writes():
     plan = Plan("writes", 3500, seed=808)
     rng = plan.rng
     writer = Writer(plan)
-    zero = plan.reset(0, 4)
-    plan.pos_reset(0, 2)
+    zero = plan.start()
 
     standard_tables(plan, writer, zero, smooth=0x5, arbitrary=0xA)
     offsets = [rng.randint(10 * ONE, 40 * ONE) for _ in range(4)]
@@ -955,8 +960,7 @@ def case_latency():
     plan = Plan("latency", 5200, seed=909)
     rng = plan.rng
     writer = Writer(plan)
-    zero = plan.reset(0, 4)
-    plan.pos_reset(0, 2)
+    zero = plan.start()
 
     # every pixel and the background at 64, so the output is 64 + phase
     plan.put(zero, background(0xF, 64))
@@ -1008,8 +1012,7 @@ def case_core_reset():
     plan = Plan("core_reset", 4600, seed=1111)
     rng = plan.rng
     writer = Writer(plan)
-    zero = plan.reset(0, 4)
-    plan.pos_reset(0, 2)
+    zero = plan.start()
     reference = 0x30000
     phases = list(range(0, 12)) + list(range(52, 64))
     coefficients = {0: identity()}
@@ -1079,8 +1082,7 @@ def case_pos_reset():
     plan = Plan("pos_reset", 4400, seed=1212)
     rng = plan.rng
     writer = Writer(plan)
-    zero = plan.reset(0, 4)
-    plan.pos_reset(0, 2)
+    zero = plan.start()
     reference = 0x50000
     line = loop_setup(plan, writer, zero, reference)
     plan.put_free(line, register_write(POS_STEP, 5))
@@ -1197,8 +1199,7 @@ def case_loop_gain():
     plan = Plan("loop_gain", 1740, seed=1313)
     rng = plan.rng
     writer = Writer(plan)
-    zero = plan.reset(0, 4)
-    plan.pos_reset(0, 2)
+    zero = plan.start()
 
     # Partitions 0 and 1 fetch one below a phase boundary and partitions 2
     # and 3 right on one, so that an INC off by one either way moves a phase.
