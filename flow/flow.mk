@@ -22,7 +22,7 @@ TIME_FORMAT := elapsed %e s, peak memory %M kB
 
 .DELETE_ON_ERROR:
 .PHONY: quad-synth quad-floorplan quad-place quad-check quad-congestion quad-early quad-faults ci-flow \
-  quad-cts quad-groute quad-route quad-eco quad-eco-repair quad-final quad-handoff
+  quad-cts quad-groute quad-route quad-eco quad-eco-repair quad-eco-setup quad-final quad-handoff
 
 # One stage of a level: $(1) level, $(2) stage, $(3) command.
 define run_stage
@@ -101,9 +101,17 @@ build/bpc_quad/eco_repair.odb: build/bpc_quad/eco.odb $(call content,flow/lib/ec
 	@head -n 2 build/bpc_quad/reports/eco_repair_summary.rpt
 	@cat build/bpc_quad/reports/eco_repair_check.rpt
 
-build/bpc_quad/final.odb build/bpc_quad/final.spef: build/bpc_quad/eco_repair.odb $(call content,flow/lib/final.tcl \
+# The third round repairs setup and slew on the second round's reroute, with
+# a margin for what its own reroute costs.
+quad-eco-setup: build/bpc_quad/eco_setup.odb
+build/bpc_quad/eco_setup.odb: build/bpc_quad/eco_repair.odb $(call content,flow/lib/eco_setup.tcl flow/lib/reroute.tcl \
     flow/lib/parasitics.tcl) $(QUAD_CLOCK) $(CLOCK_CHECKS) $(QUAD_SETUP) $(QUAD_SDC)
-	$(call run_stage,bpc_quad,final,env FINAL_SOURCE=eco_repair $(OPENROAD_RUN) flow/lib/final.tcl)
+	$(call run_stage,bpc_quad,eco_setup,$(OPENROAD_RUN) flow/lib/eco_setup.tcl)
+	@cat build/bpc_quad/reports/eco_setup_check.rpt
+
+build/bpc_quad/final.odb build/bpc_quad/final.spef: build/bpc_quad/eco_setup.odb $(call content,flow/lib/final.tcl \
+    flow/lib/parasitics.tcl) $(QUAD_CLOCK) $(CLOCK_CHECKS) $(QUAD_SETUP) $(QUAD_SDC)
+	$(call run_stage,bpc_quad,final,env FINAL_SOURCE=eco_setup $(OPENROAD_RUN) flow/lib/final.tcl)
 	@head -n 2 build/bpc_quad/reports/final_summary.rpt
 
 build/bpc_quad/final.gds: build/bpc_quad/final.odb $(call content,scripts/stream_gds.py)

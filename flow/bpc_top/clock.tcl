@@ -14,12 +14,15 @@ set cts_buffer_distance 150
 set clock_max_fanout 8
 
 # clock wire model
-# The platform's clock wire (2.5 ohm and 0.145 fF per um) makes the routed
-# partition's tree 0.8 ns slower than its extraction does. Metal4's
-# resistance with a quarter of the capacitance comes within 0.18 ns, and the
-# top's long trunks would otherwise be balanced on a delay they never have.
-set clock_wire_resistance 0.63e-3
-set clock_wire_capacitance 0.036e-3
+# The platform's clock wire (2.49 ohm and 0.145 fF per um). On the partition
+# it gave a mean register arrival of 2.23 ns after the tree, against 2.24 ns
+# on the extraction as sign-off scales it (run C3b). An earlier model with a
+# quarter of that capacitance had been fitted to an in-session extraction
+# that read the tree 0.8 ns fast; on it the top's registers came out 3.52 ns
+# after the tree and 4.20 ns at global route, while the partitions' clock
+# pins, fed by short chains of large buffers, stayed where they were (run T1).
+set clock_wire_resistance 2.48603e-3
+set clock_wire_capacitance 1.44812e-4
 
 # trunks
 # The north strip's registers hang on the root, the south strip's on a wire
@@ -34,17 +37,22 @@ set feed_step 450
 set tree_balance_tolerance 0.05
 
 # partition clock pins
-# A partition's flops are clocked its own insertion delay after its clk pin.
-# The view gives that delay as the clk pin's max_clock_tree_path arc, and
-# each pin is clocked that much ahead of the top's flops that talk to the
-# partition. The shared tree report reads the advance under the SRAMs' name.
+# A partition's registers are clocked its mean insertion delay after its clk
+# pin, and its port budgets take its port registers as clocked with that
+# mean register. Each pin is clocked that much ahead of the top's flops that
+# talk to the partition. The view carries the mean as a comment, written
+# beside the timing model from the corner's scaled extraction, since the
+# model's clock arcs give only the earliest sink (an SRAM, clocked early)
+# and the latest. The shared tree report reads the advance under the SRAMs'
+# name.
 proc partition_insertion_delay {corner} {
   set handle [open [dict get $::partition_libs $corner]]
   set liberty [read $handle]
   close $handle
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)} $liberty -> delay]} {
-    utl::error FLW 320 "[dict get $::partition_libs $corner] gives its clk pin no max_clock_tree_path arc"
+  if {![regexp {/\* mean_register_clock_arrival : ([\d.]+) ns over (\d+) registers \*/} $liberty -> delay count]} {
+    utl::error FLW 320 "[dict get $::partition_libs $corner] gives no mean register clock arrival"
   }
+  puts "partition insertion delay at $corner: $delay ns, the mean of $count registers"
   return $delay
 }
 set partition_advance [partition_insertion_delay $slow_corner]

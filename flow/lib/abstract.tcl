@@ -57,6 +57,9 @@ if {$view in $view_corners} {
   foreach master $macro_masters {
     read_liberty [library_view $lib_dir lib_$view $master]
   }
+  if {[info exists partition_libs]} {
+    read_liberty [dict get $partition_libs $view]
+  }
 
   # constraints without driving cells
   # write_timing_model would count the clock port's driving cell into every
@@ -78,14 +81,45 @@ if {$view in $view_corners} {
   # estimates. They are loaded ahead of the constraints, whose port budgets
   # count from the register nearest the mean clock arrival, chosen as the
   # constraints are read.
+  # The final stage writes a copy of the extraction per corner, scaled as
+  # sign-off scales it (flow/lib/parasitics.tcl); the view reads the
+  # corner's copy where there is one, and the nominal extraction otherwise.
   if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
     set ::clock_tree_built 1
-    read_spef $::env(VIEW_SPEF)
+    set spef [file rootname $::env(VIEW_SPEF)].$view.spef
+    if {![file exists $spef]} {
+      set spef $::env(VIEW_SPEF)
+    }
+    puts "view parasitics: $spef"
+    read_spef $spef
   } else {
     set_parasitics
     estimate_parasitics -placement
   }
   read_constraints $view_sdc
+
+  # mean clock arrival of the level's registers
+  # The top feeds each partition's clock pin this far ahead of its own
+  # registers, which the partition's port budgets take as clocked with the
+  # partition's mean register. The Liberty model gives only the earliest
+  # and the latest clock sink (min and max_clock_tree_path), so the mean
+  # goes into the view as a comment. Late arrival at the slow and typical
+  # corners, early at the fast one, as the clock checks take them.
+  set side [expr {[string match fast_* $view] ? "arrival_min_rise" : "arrival_max_rise"}]
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock==1"] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set time [get_property $pin $side]
+    if {$time ne "" && $time ne "INF" && $time ne "-INF"} {
+      lappend arrivals $time
+    }
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 404 "no register clock arrival at $view"
+  }
+  set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
   set model $view_dir/${design}_$view.lib
   write_timing_model -library_name ${design}_$view -cell_name $design $model.tmp
@@ -106,6 +140,10 @@ if {$view in $view_corners} {
   }
   if {$replaced != 2} {
     utl::error FLW 401 "$model: found $replaced of the supply pins VDD and VSS"
+  }
+  if {[regsub {(\n\s*nom_process)} $liberty [format "\n  /* mean_register_clock_arrival : %.4f ns over %d registers */\\1" \
+        $mean_arrival [llength $arrivals]] liberty] != 1} {
+    utl::error FLW 405 "$model: no nom_process line to put the mean clock arrival before"
   }
   set handle [open $model.tmp w]
   puts -nonewline $handle $liberty
