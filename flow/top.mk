@@ -141,3 +141,42 @@ runs/bpc_top_place.png: build/bpc_top/place.odb scripts/layout_picture.py $(QUAD
 .PHONY: power-sources
 power-sources: build/bpc_top/final.odb
 	$(PYTHON) scripts/power_sources.py build/bpc_top/final.def signoff/bpc_top.power.toml
+
+# bpc_top views and hand-off
+# The same script as the partition's views, on the routed top, one session
+# a corner. The partitions stand in the top's views as their own Liberty.
+TOP_VIEW_DIR := build/bpc_top/views
+TOP_LIBS := $(foreach corner,$(QUAD_VIEW_CORNERS),$(TOP_VIEW_DIR)/bpc_top_$(corner).lib)
+TOP_VIEWS := $(TOP_VIEW_DIR)/bpc_top.lef $(TOP_LIBS)
+
+define run_top_view
+	mkdir -p $(TOP_VIEW_DIR)/logs
+	set -o pipefail; LEVEL=bpc_top VIEW=$(1) VIEW_SOURCE=build/bpc_top/final.odb VIEW_SPEF=build/bpc_top/final.spef \
+	  /usr/bin/time -f '$(TIME_FORMAT)' -o $(TOP_VIEW_DIR)/logs/$(1).time \
+	  $(OPENROAD_RUN) flow/lib/abstract.tcl 2>&1 | tee $(TOP_VIEW_DIR)/logs/$(1).log >/dev/null \
+	  || { tail -n 20 $(TOP_VIEW_DIR)/logs/$(1).log; exit 1; }
+	@echo "bpc_top views $(1): $$(tail -n 1 $(TOP_VIEW_DIR)/logs/$(1).time)"
+endef
+
+.PHONY: top-views top-handoff
+top-views: $(TOP_VIEW_DIR)/check.rpt
+
+$(TOP_VIEW_DIR)/bpc_top.lef: build/bpc_top/final.odb $(call content,flow/lib/abstract.tcl) $(TOP_SETUP)
+	$(call run_top_view,lef)
+
+$(TOP_VIEW_DIR)/bpc_top_%.lib: build/bpc_top/final.odb build/bpc_top/final.spef $(call content,flow/lib/abstract.tcl) \
+    $(TOP_SETUP) $(TOP_SDC) $(QUAD_LIB_STAMPS)
+	$(call run_top_view,$*)
+
+$(TOP_VIEW_DIR)/check.rpt: $(TOP_VIEWS)
+	$(call run_top_view,check)
+
+TOP_HANDOFF := build/bpc_top/handoff
+top-handoff: build/bpc_top/final.gds $(TOP_VIEW_DIR)/check.rpt
+	rm -rf $(TOP_HANDOFF) && mkdir -p $(TOP_HANDOFF)
+	cp build/bpc_top/final.gds $(TOP_HANDOFF)/bpc_top.gds
+	cp build/bpc_top/final.v $(TOP_HANDOFF)/bpc_top.v
+	cp build/bpc_top/final.spef $(TOP_HANDOFF)/bpc_top.spef
+	cp build/bpc_top/final.pins $(TOP_HANDOFF)/bpc_top.pins
+	cp $(TOP_VIEWS) $(TOP_SDC_FILES) $(TOP_HANDOFF)/
+	ls -l $(TOP_HANDOFF)

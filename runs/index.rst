@@ -139,3 +139,13 @@ ideal clocks, so hold there is not a sign-off figure.
      - not routed
      - 429,744 (hold buffers 3.36%)
      - ``t1_top_tree.rst``
+   * - C4
+     - 0ab9a35
+     - bpc_quad
+     - third ECO round (setup, slew); full sign-off
+     - -0.333 / -0.762 (signoff)
+     - +0.081 / +0.014 (signoff)
+     - 0 at global route
+     - router 0, antenna 0, DRC 0, LVS clean
+     - 372,491 (hold buffers 3.12%)
+     - ``c4_quad_eco_setup.rst``

@@ -3,7 +3,8 @@
 # under the limit and one over it, and on a missing netlist. The top's layout check (scripts/check_top_layout.py) and the feed-point
 # generator (scripts/power_sources.py) on a small hand-written layout: the
 # good one passes, and a wide channel, a feed point off its strap, a layout
-# without straps and a missing partition each fail.
+# without straps and a missing partition each fail. Flat timing
+# (scripts/flat_timing.sh) fails on runs without netlists or parasitics.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 fixture=tests/faults/top_layout
@@ -32,6 +33,9 @@ grep -v "TopMetal1" $fixture/top.def > "$work/bare.def"
 expect fail no_straps python3 scripts/power_sources.py "$work/bare.def" "$work/bare.toml"
 grep -v "u_quad3" $fixture/top.def > "$work/three.def"
 expect fail missing_partition python3 scripts/check_top_layout.py "$work/three.def" $fixture/bpc_quad.lef "$work/power.toml" -o "$work/three.rpt"
+mkdir -p "$work/empty_top" "$work/empty_partition"
+expect fail flat_timing_empty bash scripts/flat_timing.sh --out "$work/flat" --corner slow_1p08V_125C \
+  "$work/empty_top" "$work/empty_partition"
 hold_share() {
   LEVEL=bpc_quad NETLIST=$1 REPORT="$work/hold.rpt" openroad -no_splash -no_init -exit scripts/hold_share.tcl
 }

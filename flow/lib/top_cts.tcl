@@ -160,23 +160,71 @@ set south_feed [add_clock_buffer clock_south_feed $trunk_buffer $channel_x $nort
 set south_tap [add_clock_buffer clock_south_tap $trunk_buffer $channel_x $south_row_y \
   [[$south_feed findITerm X] getNet]]
 set taps [list $north_tap $south_feed]
+set south_sinks {}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
   if {![$iterm isInputSignal] || $inst in $taps} {
     continue
   }
   lassign [$iterm getAvgXY] - x y
-  set tap [expr {$y > $band_top ? $north_tap : $south_tap}]
   $iterm disconnect
-  $iterm connect [[$tap findITerm X] getNet]
+  if {$y > $band_top} {
+    $iterm connect [[$north_tap findITerm X] getNet]
+  } else {
+    lappend south_sinks [list $x $iterm]
+  }
 }
+
+# south strip segments
+# The south strip is a row of registers as long as the die and a few rows
+# high. Under a single tap the tree builder put sinks up to 1.5 mm apart on
+# one leaf buffer (0.28 pF, 0.36 ns of clock slew at the slow corner), so
+# the strip is cut into segments one feed step long. A chain of buffers runs
+# both ways from the channel's tap through the segments' centres, and each
+# segment has a tap of its own, below which the builder makes its tree.
+set step [expr {round($feed_step * $units)}]
+set core_left [[$block getCoreArea] xMin]
+set core_right [[$block getCoreArea] xMax]
+set segments [dict create]
+foreach entry $south_sinks {
+  lassign $entry x iterm
+  dict lappend segments [expr {($x - $core_left) / $step}] $iterm
+}
+set channel_segment [expr {($channel_x - $core_left) / $step}]
+set segment_taps {}
+foreach direction {1 -1} {
+  set previous $south_tap
+  set indices [lsort -integer [dict keys $segments]]
+  if {$direction < 0} {
+    set indices [lreverse $indices]
+  }
+  foreach index $indices {
+    if {($direction > 0 && $index < $channel_segment) || ($direction < 0 && $index >= $channel_segment)} {
+      continue
+    }
+    set centre [expr {min($core_right - $step / 8, $core_left + $index * $step + $step / 2)}]
+    if {$index != $channel_segment} {
+      set previous [add_clock_buffer clock_south_chain_$index $trunk_buffer $centre $south_row_y \
+        [[$previous findITerm X] getNet]]
+    }
+    set tap [add_clock_buffer clock_south_segment_$index $trunk_buffer $centre $south_row_y \
+      [[$previous findITerm X] getNet]]
+    foreach iterm [dict get $segments $index] {
+      $iterm connect [[$tap findITerm X] getNet]
+    }
+    lappend segment_taps $tap
+  }
+}
+utl::info FLW 326 "[llength $south_sinks] south strip sinks on [llength $segment_taps] segment taps"
 
 # trees
 # With its nets named, the builder makes a tree below each of them alone, so
 # the gates' outputs are named too. It splits the names at spaces, and a Tcl
 # list would brace the escaped ones.
-set tree_roots [list [[[$north_tap findITerm X] getNet] getName] [[[$south_tap findITerm X] getNet] getName] \
-  $position_clock_port]
+set tree_roots [list [[[$north_tap findITerm X] getNet] getName] $position_clock_port]
+foreach tap $segment_taps {
+  lappend tree_roots [[[$tap findITerm X] getNet] getName]
+}
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst]} {
     lappend tree_roots [[[$inst findITerm GCLK] getNet] getName]
