@@ -386,3 +386,18 @@ covers it (see the design review table).
 library, the cell census, a scan shift simulation through every chain, a
 four-state simulation, flat timing, utilization, channel widths, pin sides and
 order, and hold-buffer area.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 89dca3f, the last change to
+``rtl/``, once the first full pass had been through both levels. The gate-level
+runs that failed from random starts in that pass were traced to the
+testbench, whose reset now gives every asynchronous reset a falling edge. A
+register on the configuration bus at the partition's pins would give the
+delay table's pending-write clock gate its setup (-0.22 ns at sign-off in
+run C4), at one more cycle of configuration latency. It was not made, and
+the miss stands with the partition's other setup misses. A later RTL change needs a reason from a report, a review or
+a failing test, and it is recorded with the run that gave it. Coverage of
+both levels (at least 90% of lines and of branches) runs in CI from the
+freeze on.

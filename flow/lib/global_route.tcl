@@ -47,6 +47,42 @@ for {set round 0} {$round < $route_repair_rounds} {incr round} {
   global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 }
 
+# hold left by repair
+# Repair can leave a few endpoints (RSZ-0064). At the top these were port
+# registers that take a partition's output straight from its pin, which the
+# repair never buffered. Each such endpoint with a setup slack of a
+# nanosecond or more gets a delay cell beside its pin.
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set mended 0
+unset_case_analysis [get_ports $scan_control_ports]
+for {set round 0} {$round < 3} {incr round} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {[get_property $pin is_port] || [get_property $pin slack_max] < 1.0} {
+      continue
+    }
+    lappend pins $pin
+  }
+  if {![llength $pins]} {
+    break
+  }
+  global_route -start_incremental
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell $hold_buffer_cell -load_pins [list $pin] \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+    incr mended
+  }
+  adopt_into_fences
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+  estimate_parasitics -global_routing
+}
+set_case_analysis 0 [get_ports $scan_control_ports]
+utl::info FLW 172 "$mended hold endpoints given a delay cell"
+
 # antennas
 # The diodes are placed now, so that detailed routing sees them.
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
