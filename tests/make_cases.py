@@ -1164,6 +1164,88 @@ def case_pos_reset():
     return plan
 
 
+def case_restart():
+    plan = Plan("restart", 3750, seed=1414)
+    rng = plan.rng
+    writer = Writer(plan)
+    zero = plan.start()
+    reference = 0x60000
+    coefficients = {}
+    wholes = [0, 2, 3, 4, 60, 255, 256, 511, 700, 900, 1000, 1019, 1020, 1022, 1023, 1023]
+
+    def x_of(j):
+        return reference + rng.randint(-30, 30)
+
+    captures = 0
+    edge0 = [zero]
+
+    def stream(j, stop):
+        nonlocal captures
+        captures += sample_stream(plan, j, stop, x_of, gap=(2, 6))
+        return stop
+
+    def offsets():
+        shuffled = rng.sample(wholes, BEAMS)
+        return [w * ONE + rng.randrange(ONE) for w in shuffled]
+
+    def delay_writes(line, segment, values):
+        return writer.writes(line, [delay_entry(1 << (b // 4), segment, b % 4, values[b])
+                                    for b in range(BEAMS)])
+
+    def segment_one(line):
+        line = plan.put_free(line, register_write(STRIPE_ORIGIN, reference - 0x10000)) + 1
+        return plan.put_free(line, register_write(STRIPE_SHIFT, 16))
+
+    def reset_after_write(j, target, length):
+        """A core reset right after the delay table performs a write, with the toggle at 1."""
+        nonlocal captures
+        j = stream(j, plan.pos_line_after(target) - 20)
+        if captures % 2 == 0:
+            j = plan.sample(j, x_of(j)) + 1
+            captures += 1
+        ready = max(target, plan.timing_line_after_pos(j) + 8)
+        slot = ready + (2 - (ready - edge0[0])) % 5
+        plan.put(slot - 3, delay_entry(0xF, 0, rng.randrange(4), rng.randint(0, 1023 * ONE)))
+        edge0[0] = plan.reset(slot + 1, length)
+        writer.last.clear()
+        return plan.pos_line_after(edge0[0] + 12)
+
+    # first stripe, both segments written
+    loop_setup(plan, writer, zero, reference, coefficients=coefficients)
+    plan.put_free(zero + 1, background(0xF, 0x5A))
+    delay_writes(zero + 3, 0, offsets())
+    delay_writes(zero + 4, 1, offsets())
+    segment_one(zero + 700)
+    j = stream(plan.pos_line_after(zero + 350), plan.pos_line_after(zero + 900))
+
+    # The tables and row buffers now hold the first stripe. After the reset,
+    # segment 0 stays unwritten for 300 cycles and segment 1 for good, and the
+    # large delays then read slots that only the first stripe wrote.
+    j = reset_after_write(j, zero + 1350, 2)
+    second = edge0[0]
+    loop_setup(plan, writer, second + 2, reference, coefficients=dict(coefficients))
+    delay_writes(second + 300, 0, offsets())
+    plan.put_free(second + 500, background(0xF, 0x33))
+    segment_one(second + 760)
+    j = stream(j, plan.pos_line_after(second + 950))
+
+    # The second stripe is cut off before its word 255 is written, so that
+    # word's two addresses still hold the first stripe when the third stripe
+    # starts. It then runs past edge 1028, after which no read can fall
+    # before edge 0.
+    j = reset_after_write(j, second + 1010, 1)
+    third = edge0[0]
+    assert third - second < 1030, third - second
+    loop_setup(plan, writer, third + 2, reference, coefficients=dict(coefficients))
+    delay_writes(third + 1, 0, offsets())
+    stream(j, len(plan.pos) - 2)
+    assert plan.cycles - third > 1250, plan.cycles - third
+
+    plan.pixels(0, plan.cycles, random_source(rng))
+    plan.notes.append(("edge0_lines", (zero, second, third)))
+    return plan
+
+
 def booth_windows(value, digits=8):
     """Radix-4 Booth windows of a multiplier, bits 2i+1 to 2i-1 for digit i."""
     return [((value << 1) >> (2 * i)) & 7 for i in range(digits)]
@@ -1250,7 +1332,7 @@ def case_loop_gain():
 
 CASES = [case_workload, case_tables, case_sweep, case_segments, case_limits, case_gaps,
          case_position, case_writes, case_latency, case_core_reset, case_pos_reset,
-         case_loop_gain]
+         case_loop_gain, case_restart]
 EXPECTED_FIGURES = {
     "workload": {"pixels_per_cycle": 16.0, "pixel_latency_cycles": 17},
     "latency": {"pos_to_coef_cycles_max": 16},
