@@ -121,7 +121,7 @@ build/bpc_quad/final.gds: build/bpc_quad/final.odb $(call content,scripts/stream
 
 # The hand-off set of the partition, as the top and the chip take it.
 QUAD_HANDOFF := build/bpc_quad/handoff
-quad-handoff: build/bpc_quad/final.gds $(QUAD_VIEW_DIR)/check.rpt
+quad-handoff: build/bpc_quad/final.gds build/bpc_quad/views/check.rpt
 	rm -rf $(QUAD_HANDOFF) && mkdir -p $(QUAD_HANDOFF)
 	cp build/bpc_quad/final.gds $(QUAD_HANDOFF)/bpc_quad.gds
 	cp build/bpc_quad/final.v $(QUAD_HANDOFF)/bpc_quad.v

@@ -94,6 +94,16 @@ build/bpc_top/route.odb: build/bpc_top/groute.odb $(call content,flow/lib/route.
 top-route-check: build/bpc_top/route.odb
 	$(call run_stage,bpc_top,route_check,$(OPENROAD_RUN) flow/bpc_top/route_check.tcl)
 
+# The ECO round repairs on the routed top's scaled extraction and routes the
+# changed nets again. It is not yet in the hand-off chain.
+.PHONY: top-eco
+top-eco: build/bpc_top/eco.odb
+build/bpc_top/eco.odb: build/bpc_top/route.odb $(call content,flow/bpc_top/eco.tcl flow/lib/reroute.tcl \
+    flow/lib/parasitics.tcl) $(TOP_CLOCK) $(CLOCK_CHECKS) $(TOP_SETUP) $(TOP_SDC)
+	$(call run_stage,bpc_top,eco,$(OPENROAD_RUN) flow/bpc_top/eco.tcl)
+	@head -n 2 build/bpc_top/reports/eco_summary.rpt
+	@cat build/bpc_top/reports/eco_check.rpt
+
 build/bpc_top/final.odb build/bpc_top/final.spef: build/bpc_top/route.odb $(call content,flow/lib/final.tcl flow/lib/parasitics.tcl) $(TOP_CLOCK) $(CLOCK_CHECKS) $(TOP_SETUP) $(TOP_SDC)
 	$(call run_stage,bpc_top,final,$(OPENROAD_RUN) flow/lib/final.tcl)
 	@head -n 2 build/bpc_top/reports/final_summary.rpt

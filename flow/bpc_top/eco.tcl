@@ -1,0 +1,146 @@
+# ECO round on the routed top: setup, slew and clock fixes on sign-off's parasitics
+#
+# The routed top read setup +0.129 ns at global route and -0.249 ns on its
+# extraction as sign-off scales it, on the shared increment from the
+# predictor to the accumulators' rate registers (run T2). Its first sign-off
+# run also found clock-pin slew on the front end's settings registers, a
+# clock buffer over the fanout limit, capacitance at input buffers and the
+# position reset's hold in the shift mode. A first round read -2.58 ns after
+# its full reroute: repair had put buf_1 fanout buffers on the increment's
+# nets, which the new routes made long. Routing only the changed nets stopped
+# at the router's own off-grid jogs in the kept wires (DRT-1010). So the
+# level is routed again whole, and repair here uses no buffer below buf_4.
+# The partition's clock mending is left out, since it takes one mean over
+# every register and the top has a second clock.
+source flow/lib/common.tcl
+source flow/lib/clock_tree.tcl
+source flow/lib/clock_checks.tcl
+source flow/lib/parasitics.tcl
+source flow/lib/reroute.tcl
+source flow/bpc_top/reports.tcl
+
+read_db $build_dir/route.odb
+read_timing_views
+set_parasitics
+set_dont_use $repair_dont_use
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+load_extracted_parasitics $build_dir/eco_before
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set clock_parasitics extracted
+report_stage_timing eco_before
+report_clock_checks eco_before
+
+# clock-pin slew
+# Each clock buffer that drives a register clock pin over the limit at the
+# slow corner goes one size up.
+set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set drivers [dict create]
+foreach iterm [concat {*}[dict values [register_clock_pins]]] {
+  set slew [get_property [timing_pin $iterm] slew_max]
+  if {$slew ne "" && $slew ne "INF" && $slew > $clock_slew_limit} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "" && [dict exists $larger [[[$driver getInst] getMaster] getName]]} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+}
+dict for {name inst} $drivers {
+  set master [[$inst getMaster] getName]
+  $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+  utl::info FLW 185 "$name: $master to [dict get $larger $master] for the clock slew"
+}
+
+# clock fanout
+# The tree builder left a gate's first buffer with 16 loads against the
+# library's limit of 8. The loads beyond the limit go to a second buffer of
+# the same size on the same input, placed at their centre.
+set block [ord::get_db_block]
+set split 0
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] ||
+      ![regexp {^(clkbuf|clock_)} [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= $clock_max_fanout} {
+    continue
+  }
+  set moved [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $loads]
+  set moved [lrange $moved $clock_max_fanout end]
+  set x 0
+  set y 0
+  foreach iterm $moved {
+    lassign [$iterm getAvgXY] - load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set inst [$driver getInst]
+  set sibling [odb::dbInst_create $block [$inst getMaster] clock_fanout_$split]
+  $sibling setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $sibling setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clock_fanout_${split}_net]
+  $output setSigType CLOCK
+  [$sibling findITerm A] connect [[$inst findITerm A] getNet]
+  [$sibling findITerm X] connect $output
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  utl::info FLW 186 "[$net getName]: [llength $moved] of [llength $loads] loads moved to clock_fanout_$split"
+  incr split
+}
+
+# position reset in the shift mode
+# With scan_mode set, the tester drives pos_rst_n against pos_clk, and it
+# reaches the core clock's synchronizer resets and the sample gate's first
+# register, which are clocked about 2.3 ns later. The functional mode cuts
+# these paths. Three delay cells ahead of each such pin give the hold and
+# removal margin (sign-off read -1.70 ns at the slow corner in run T2).
+set index 0
+foreach name {u_sample_sync.u_position_reset_sync.stages\[0\]$_DFF_PN0_/RESET_B
+  u_sample_sync.u_position_reset_sync.stages\[1\]$_DFF_PN0_/RESET_B
+  u_sample_sync.gate_released\[0\]$_DFF_PN0_/D} {
+  set pin [get_pins $name]
+  if {![llength $pin]} {
+    utl::error FLW 187 "no pin $name for the position reset's delay"
+  }
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  for {set cell 0} {$cell < 3} {incr cell} {
+    insert_buffer -buffer_cell $hold_buffer_cell -load_pins [list $pin] \
+      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name position_reset_delay_${index}_$cell -net_name position_reset_delay_net_${index}_$cell
+  }
+  incr index
+}
+retime_clock
+
+# repair
+remove_fillers
+set_dont_use [concat $repair_dont_use sg13g2_buf_1 sg13g2_buf_2]
+repair_design -cap_margin 20 -slew_margin 30
+repair_timing -setup -setup_margin 0.3
+repair_hold_with_scan $hold_margin
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/eco_violations.rpt
+report_hold_buffers eco
+report_stage_timing eco_placed
+
+reroute_level eco
+report_design_area
+
+# The database is written before extraction, which drops the router's patches.
+save_stage eco
+
+load_extracted_parasitics $build_dir/eco_after
+read_constraints $sdc_func
+report_stage_timing eco
+report_scan_hold eco
+report_clock_tree eco
+report_top_clock eco
+report_clock_checks eco
