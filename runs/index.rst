@@ -149,3 +149,13 @@ ideal clocks, so hold there is not a sign-off figure.
      - router 0, antenna 0, DRC 0, LVS clean
      - 372,491 (hold buffers 3.12%)
      - ``c4_quad_eco_setup.rst``
+   * - T2
+     - f318106
+     - bpc_top
+     - clock tree by the partitions' mean, south strip in segments; route, GDS, full sign-off
+     - -0.046 / -0.279 (signoff)
+     - +0.245 / +0.048 (signoff)
+     - 0 at global route
+     - router 0, antenna 1, DRC 0, LVS clean
+     - 437,130 (hold buffers 2.33%)
+     - ``t2_top_route.rst``

@@ -15,32 +15,32 @@ is built for IHP SG13G2 with a yield-restricted cell list.
 
 ## Status
 
-The design is **not signed off**. The partition `bpc_quad` is routed,
-corrected by two scripted ECO rounds on its routed database, streamed to GDS
-and taken through the full `signoff` run (run C3b): DRC, LVS, antenna, IR
-drop, power, the clock checks and 18 further checks pass, and three misses
-stand in `signoff/pending` (setup at the coefficient table's address and at
-the configuration bus's clock gate, five slews, and the gate-level
-simulation from two of the random starts). The top `bpc_top` has been through its clock tree and a
-global route without overflow, whose check stopped it before detailed
-routing on three hold misses of -0.575 ns at its `hub_out_data` registers
-(run T1); its detailed route, GDS and `signoff` run are open, and no
-sign-off figure of the top exists yet. Figures below name the run that made them (see
-`runs/index.rst`, which gives each run's commit); they come from commits
-c21d878 to ff70350.
+The design is **not signed off**. Both levels are routed, streamed to GDS and
+taken through the full `signoff` run. The partition `bpc_quad` (run C4,
+after three scripted ECO rounds on its routed database) passes 26 checks,
+DRC, LVS, antenna, IR drop, the clock checks and the gate-level runs among
+them, and stays open on setup at its coefficient table's address and on
+slews. The top `bpc_top` with its four partitions (run T2) passes DRC, LVS,
+IR drop, port skew, the gate-level runs, mutants and coverage, and misses
+setup by 0.046 ns, the position reset's hold in the shift mode, clock-pin slew on
+three registers, capacitance, slew and fanout on some nets, and one antenna.
+Figures below name the run that made them (see `runs/index.rst`, which gives
+each run's commit); they come from commits 0ab9a35 to f318106. The RTL is
+frozen at 89dca3f (see the specification, section RTL freeze).
 
 Closed:
 
 - specification, interface, integration notes and the design review table
   (`doc/`), with all twelve findings of the first review and four of the
   second covered by a bench run or a script
-- cycle-exact reference model, twelve generated test cases, and a testbench
-  that compares every output bit in every cycle; `signoff` passes lock,
-  design, bench, mutants and coverage at the top (mutants 28/30 and 19/20,
-  coverage 100% of lines and 99.5% of branches) and lock, design, bench and
-  coverage at the partition (100% and 100%), all in CI
+- cycle-exact reference model, thirteen generated test cases, and a testbench
+  that compares every output bit in every cycle; every case opens with a
+  reset sequence that gives each asynchronous reset a falling edge, so the
+  gate-level runs pass from every random start; `signoff` passes lock,
+  design, bench, mutants and coverage at both levels (coverage 100% of lines
+  and 99.5% of branches at the top, 100% and 100% in the partition), in CI
 - RTL at TAPS 3, chosen by the first synthesis as nearest to 18,000 cells per
-  partition (runs R1, R2)
+  partition (runs R1, R2); RTL freeze declared at 89dca3f
 - the restricted library built from the kit at build time, the cell census
   (netlists and GDS), and the reset-gate check, each shown to fail on a bad
   input
@@ -50,59 +50,60 @@ Closed:
   reset) on the synthesized netlists, in CI
 - scan chains stitched by placement at both levels, and a shift simulation
   through every chain (run S1)
-- the flow (`flow/`) at both levels through clock tree and global route, and
-  for the partition through detailed route, two ECO rounds, hand-off files,
-  views and GDS; stages are keyed on their sources' content
-- the flow's clock checks (every register within 0.5 ns of the mean arrival,
-  clock-pin slew) and their mending in the ECO; the flow's timing after
-  routing now reads the extraction as `signoff` scales it per corner (run C3)
+- the flow (`flow/`) at both levels from synthesis to GDS, keyed on its
+  sources' content: the partition through three ECO rounds, the top's own
+  trees (partition pins fed ahead by the partitions' mean register arrival,
+  the south strip in segments), hand-off sets from `make quad-handoff` and
+  `make top-handoff` (GDS, LEF, Liberty per corner each in its own session,
+  netlist, SPEF, SDC, pin order)
 - project scripts for the hold-buffer share, the top's outline, channels and
-  IR feed points (`scripts/check_top_layout.py`, feed points from
-  `scripts/power_sources.py` as the integration notes state the chip's grid),
-  each with a test in CI that fails on bad inputs
-  (`tests/test_layout_checks.sh`)
+  IR feed points, flat timing across the hierarchy, each with a test in CI
+  that fails on bad inputs (`tests/test_layout_checks.sh`)
 
-Open:
+Open (rows in `signoff/pending`, misses by class in `runs/misses.rst`):
 
-- `bpc_quad` (run C3b): setup -0.665 ns at the coefficient table's address
-  after the ECO's full reroute (8 endpoints, TNS -1.632 ns), and about
-  -0.3 ns at the delay table's pending-write clock gate, whose enable comes
-  straight from the configuration pins (an RTL register on the configuration
-  bus at the partition's pins is the fix under study); five slews, worst
-  2.887 ns against 2.507 on a rerouted address net; mutant survivors 33 and
-  93 need better tests
-- gate-level simulation from random starts: the top's registers behind clock
-  gates keep their random start when the core reset has no falling edge in a
-  two-state simulator (cause in run C3); the fix is an RTL change of the top
-- `bpc_top` (run T1): hold at three `hub_out_data` registers after global
-  route (-0.575 ns), since the partitions' clock pins are fed ahead by the
-  partition's latest clock path (2.37 ns) rather than its registers' mean;
-  then detailed route, GDS, full `signoff`, flat timing across the
-  hierarchy (`scripts/flat_timing.sh`, written, not yet run on sign-off's
-  outputs), the census of its GDS, its hold-buffer share and the top layout
-  check on its final DEF
-- `make quad-handoff` is written, not run; the misses table by class is in
-  `runs/misses.rst`; the RTL freeze is not declared, since the runs call for
-  the two RTL changes above
+- `bpc_quad` (run C4): setup -0.333 ns at the slow corner on the coefficient
+  table's address from `phase_in` and at the delay table's pending-write
+  clock gate (4 endpoints, TNS -0.762 ns); three ECO rounds missed it, since
+  each full reroute lengthens the address nets again and incremental
+  routing stops at the router's off-grid jogs; slews on 25 pins (worst
+  2.986 ns against 2.507) and 3 SRAM pins at the typical corner
+- `bpc_top` (run T2): setup -0.046 ns (9 endpoints) on the predictor's shared
+  increment; shift-mode removal -1.703 ns and hold -1.556 ns from `pos_rst_n`
+  to core-clock registers; clock-pin slew 187.6 ps against 150 at the
+  typical corner; slew, capacitance and one clock fanout of 16; one antenna
+  net at ratio 405. An ECO round for these is written (`make top-eco`) and
+  is not yet in the hand-off chain: its first version read -2.58 ns after a
+  full reroute, its incremental version stopped in the router (DRT-1010)
+- five mutant survivors (33 and 93 in the partition, 13, 17 and 98 at the
+  top), each traced to no change at any output in functional use and listed
+  in `runs/misses.rst`
+- flat timing across the hierarchy (`scripts/flat_timing.sh` on both
+  levels' sign-off outputs) fails: setup -0.355 ns inside each partition (its
+  own coefficient-table miss), recovery -0.002 ns from the top's reset
+  synchronizer into one partition, and hold -0.011 ns at the fast corner on
+  a partition path that its own run reads at +0.014 ns (run T2)
+- the stricter antenna deck for the partitions' pins has not been run
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.51 ns | `bpc_quad` routed, signoff: setup -0.665 ns (TNS -1.632 ns, 8 endpoints), hold +0.026 ns (fast); `bpc_top` at global route (flow's estimate): setup +0.166 ns, hold -0.575 ns (3 endpoints) | C3b, T1 |
-| Position clock | 25 ns | met at placement (`bpc_top`) | R5 |
+| Core clock, slow corner with OCV | 8.51 ns | `bpc_quad` signoff: setup -0.333 ns (TNS -0.762 ns, 4 endpoints), typ +1.603, fast +2.563; hold +0.081 / +0.067 / +0.014 ns slow/typ/fast. `bpc_top` signoff: setup -0.046 ns (TNS -0.279 ns, 9 endpoints), typ +3.041, fast +3.669; hold +0.245 / +0.130 / +0.048 ns | C4, T2 |
+| Position clock | 25 ns | met (`bpc_top` signoff, func) | T2 |
+| Shift mode | 40 ns | `bpc_quad` setup +27.22 ns, hold +0.014 ns; `bpc_top` removal -1.703 ns and hold -1.556 ns at `pos_rst_n` | C4, T2 |
 | Pixels per cycle | 16 | 16.0 | bench `workload` |
 | Pixel latency at zero delay | at most 20 cycles, equal for every beam | 17 for every beam | bench `workload` |
 | Position sample to coefficients | within 17 core cycles | 16 in simulation, 17 with a missed synchronizer cycle | bench `latency` |
-| Size | about 85,000 placed cells | 122,258 placed (4 x 23,794 + 27,082), no fill; `bpc_quad` routed: 25,521 placed | R4, R5, C3 |
+| Size | about 85,000 placed cells | 132,743 placed without fill (4 x 25,635 + 30,203); synthesized 22,208 per partition | C4, T2 |
 | Partition utilization at start | 52% | 53.0% | R3 |
 | Outline | about 2:1 | top 3,623.04 x 1,810.62 um; partition 869.76 x 1,175.58 um | R5, C3 |
 | Channels between partitions | at most 30 um | 28.80 um | R5 |
-| Cells outside the approved list | zero in every netlist and the GDS | zero in both synthesized netlists, and in the final netlist and GDS of `bpc_quad`; top GDS not built yet | CI census, C3 |
-| Hold buffers | at most 10% of cell area per level | 3.11% in `bpc_quad` (scripts/hold_share.tcl on its final database); top 3.36% at global route (flow report) | C3, T1 |
-| Static IR drop | 3% per rail, 1.5% per level | `bpc_quad` 0.18% (1.89 mV), fed over its TopMetal1 pins; top not measured | C3b |
-| Power, slow corner | | `bpc_quad` 34.45 mW in the workload | C3b |
-| Sign-off | `SIGNOFF PASS` at every level | `bpc_quad` open on three pending rows (slack, electrical, gatesim); its last run printed SIGNOFF FAIL only for two clock rows that no longer failed, since removed; top not run | C3b |
+| Cells outside the approved list | zero in every netlist and the GDS | zero in both synthesized netlists, and in the final netlists and GDS of both levels | CI census, C4, T2 |
+| Hold buffers | at most 10% of cell area per level | `bpc_quad` 3.14% (scripts/hold_share.tcl on its final database); top 2.33% (flow report) | C4, T2 |
+| Static IR drop | 3% per rail, 1.5% per level | `bpc_quad` 0.159% VDD, 0.167% VSS; `bpc_top` 0.113% VDD, 0.088% VSS at the chip grid's 564 and 576 feed points | C4, T2 |
+| Power, slow corner | | `bpc_quad` 34.58 mW in the workload; `bpc_top` 155.6 mW with its four partitions | C4, T2 |
+| Sign-off | `SIGNOFF PASS` at every level | `bpc_quad` SIGNOFF OPEN (slack, electrical); `bpc_top` SIGNOFF FAIL (antenna, slack, clocks, electrical, record; levels open), every failed row now in `signoff/pending` | C4, T2 |
 
 ## Layout of the repository
 
@@ -140,4 +141,7 @@ ends with every bench run on the RTL outside `signoff`.
 
 Other targets: `make bench` (all bench runs on the RTL), `make cases`
 (regenerate the test cases from the model), `make quad-place`, `make
-top-place`, and `make signoff` (every level, every check; hours).
+top-place`, `make quad-handoff` and `make top-handoff` (each level to GDS and
+its hand-off set), `make layout-checks` and `make census-final` (the project's
+checks on the routed levels), `make power-sources` (the top's feed points
+from its final DEF), and `make signoff` (every level, every check; hours).
