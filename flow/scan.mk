@@ -22,7 +22,7 @@ build/bpc_quad/scan.odb: build/bpc_quad/place.odb $(call content,$(SCAN_SCRIPT))
 	$(call scan_stage,bpc_quad,scan_shift,env SCAN_CHECK=shift $(OPENROAD_RUN) $(SCAN_SCRIPT))
 	@cat build/bpc_quad/reports/scan_chains.rpt build/bpc_quad/reports/scan_shift_links.rpt
 
-build/bpc_top/scan.odb: build/bpc_top/place.odb $(call content,$(SCAN_SCRIPT)) $(TOP_SETUP) $(TOP_SDC)
+build/bpc_top/scan.odb: build/bpc_top/place.odb $(call content,$(SCAN_SCRIPT)) $(TOP_SETUP) $(TOP_SDC) $(QUAD_VIEW_STAMPS)
 	$(call scan_stage,bpc_top,scan,$(OPENROAD_RUN) $(SCAN_SCRIPT))
 	$(call scan_stage,bpc_top,scan_shift,env SCAN_CHECK=shift $(OPENROAD_RUN) $(SCAN_SCRIPT))
 	@cat build/bpc_top/reports/scan_chains.rpt build/bpc_top/reports/scan_shift_links.rpt

@@ -39,28 +39,29 @@ TOP_SETUP := $(call content,flow/bpc_top/setup.tcl flow/lib/common.tcl flow/lib/
 TOP_SDC := $(call content,$(TOP_SDC_FILES))
 TOP_CLOCK := $(call content,flow/bpc_top/clock.tcl flow/lib/clock_tree.tcl flow/bpc_top/reports.tcl)
 
-# The partition's outline and pins (its LEF) decide the top's synthesis,
-# floorplan, placement and scan; its timing views count from the top's
-# clock tree on. So the top can be placed on the placed partition's views
-# (QUAD_VIEW_SOURCE=build/bpc_quad/place.odb) while the partition is routed,
-# and a new LEF, not new timing views, places it again.
+# The partition's LEF and timing views both decide the top from synthesis
+# on, since placement, its repairs and scan are timing-driven through the
+# partition's arcs. A top placed on the placed partition's views
+# (QUAD_VIEW_SOURCE=build/bpc_quad/place.odb, as in CI) is placed again on
+# the routed partition's.
 QUAD_LEF_STAMP := $(call content,$(QUAD_VIEW_DIR)/bpc_quad.lef)
 QUAD_LIB_STAMPS := $(call content,$(QUAD_LIBS))
+QUAD_VIEW_STAMPS := $(QUAD_LEF_STAMP) $(QUAD_LIB_STAMPS)
 $(QUAD_LEF_STAMP) $(QUAD_LIB_STAMPS): $(QUAD_VIEW_DIR)/check.rpt
 
 top-synth: build/bpc_top/synth.v
 top-floorplan: build/bpc_top/floorplan.odb
 top-place: build/bpc_top/place.odb
 
-build/bpc_top/synth.v: $(TOP_RTL) $(call content,flow/lib/synth.tcl) $(TOP_SETUP) $(FLOW_LIB) $(QUAD_LEF_STAMP)
+build/bpc_top/synth.v: $(TOP_RTL) $(call content,flow/lib/synth.tcl) $(TOP_SETUP) $(FLOW_LIB) $(QUAD_VIEW_STAMPS)
 	$(call run_stage,bpc_top,synth,$(YOSYS) -c flow/lib/synth.tcl)
 	@cat build/bpc_top/reports/synth_cells.rpt
 
 build/bpc_top/floorplan.odb: build/bpc_top/synth.v $(call content,flow/lib/floorplan.tcl flow/bpc_top/floorplan.tcl \
-    flow/bpc_top/pin_order.cfg) $(TOP_SETUP) $(TOP_SDC) $(QUAD_LEF_STAMP)
+    flow/bpc_top/pin_order.cfg) $(TOP_SETUP) $(TOP_SDC) $(QUAD_VIEW_STAMPS)
 	$(call run_stage,bpc_top,floorplan,$(OPENROAD_RUN) flow/lib/floorplan.tcl)
 
-build/bpc_top/place.odb: build/bpc_top/floorplan.odb $(call content,flow/lib/place.tcl) $(TOP_SETUP) $(TOP_SDC)
+build/bpc_top/place.odb: build/bpc_top/floorplan.odb $(call content,flow/lib/place.tcl) $(TOP_SETUP) $(TOP_SDC) $(QUAD_VIEW_STAMPS)
 	$(call run_stage,bpc_top,place,$(OPENROAD_RUN) flow/lib/place.tcl)
 	@cat build/bpc_top/reports/place_summary.rpt
 
@@ -95,7 +96,7 @@ top-route-check: build/bpc_top/route.odb
 	$(call run_stage,bpc_top,route_check,$(OPENROAD_RUN) flow/bpc_top/route_check.tcl)
 
 # The ECO round repairs on the routed top's scaled extraction and routes the
-# changed nets again. It is not yet in the hand-off chain.
+# top again.
 .PHONY: top-eco
 top-eco: build/bpc_top/eco.odb
 build/bpc_top/eco.odb: build/bpc_top/route.odb $(call content,flow/bpc_top/eco.tcl flow/lib/reroute.tcl \
@@ -104,8 +105,8 @@ build/bpc_top/eco.odb: build/bpc_top/route.odb $(call content,flow/bpc_top/eco.t
 	@head -n 2 build/bpc_top/reports/eco_summary.rpt
 	@cat build/bpc_top/reports/eco_check.rpt
 
-build/bpc_top/final.odb build/bpc_top/final.spef: build/bpc_top/route.odb $(call content,flow/lib/final.tcl flow/lib/parasitics.tcl) $(TOP_CLOCK) $(CLOCK_CHECKS) $(TOP_SETUP) $(TOP_SDC)
-	$(call run_stage,bpc_top,final,$(OPENROAD_RUN) flow/lib/final.tcl)
+build/bpc_top/final.odb build/bpc_top/final.spef: build/bpc_top/eco.odb $(call content,flow/lib/final.tcl flow/lib/parasitics.tcl) $(TOP_CLOCK) $(CLOCK_CHECKS) $(TOP_SETUP) $(TOP_SDC)
+	$(call run_stage,bpc_top,final,env FINAL_SOURCE=eco $(OPENROAD_RUN) flow/lib/final.tcl)
 	@head -n 2 build/bpc_top/reports/final_summary.rpt
 
 # The top's GDS takes the partition's own GDS for its four instances.

@@ -159,3 +159,13 @@ ideal clocks, so hold there is not a sign-off figure.
      - router 0, antenna 1, DRC 0, LVS clean
      - 437,130 (hold buffers 2.33%)
      - ``t2_top_route.rst``
+   * - T3
+     - 7dddc55 with the hand-off chain from the ECO round
+     - bpc_top
+     - ECO round on the routed top (clock slew, fanout, shift-mode reset delay, repair without small buffers), full reroute; sign-off stopped in DRC
+     - -0.118 / -1.001 (signoff, partial)
+     - +0.133 / +0.047 (flow)
+     - 0 at global route
+     - router 0, antenna 1, DRC not finished, LVS clean
+     - 30,927 cells (hold buffers 2.39%)
+     - ``t3_top_eco.rst``

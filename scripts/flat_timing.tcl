@@ -180,10 +180,6 @@ if {$clocks eq "propagated"} {
   }
 }
 set_operating_conditions -analysis_type on_chip_variation
-
-# 5% on-chip variation on cells and nets, early and late, as at each level
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
