@@ -58,6 +58,12 @@ ci-checks: census reset-gate four-state layout-checks-test
 layout-checks-test:
 	bash tests/test_layout_checks.sh
 
+# antenna ratios of the top's GDS, partitions included, with only a diode on
+# a gate's own net counting (over half an hour on one core)
+.PHONY: strict-antenna
+strict-antenna: build/bpc_top/final.gds
+	bash scripts/strict_antenna.sh build/bpc_top/final.gds bpc_top build/layout_checks/strict_antenna
+
 # hold-buffer share of each routed level, and the top's floorplan, channels
 # and feed points
 .PHONY: layout-checks layout-checks-test

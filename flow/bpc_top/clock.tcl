@@ -13,6 +13,10 @@ set cts_cluster_diameter 50
 set cts_buffer_distance 150
 set clock_max_fanout 8
 
+# A leaf's sinks lie within this span of each other, and its buffer within
+# it of their centre.
+set clock_leaf_span 200
+
 # clock wire model
 # The platform's clock wire (2.49 ohm and 0.145 fF per um). On the partition
 # it gave a mean register arrival of 2.23 ns after the tree, against 2.24 ns

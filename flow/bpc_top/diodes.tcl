@@ -1,8 +1,9 @@
-# bpc_top after global route: a diode beside every gate that a partition output drives
+# bpc_top after global route: a diode beside every gate that a partition output drives, and on every partition input
 #
 # The tree stage put the diodes beside the gates of that time; global
 # route's hold repair then put buffers between the partitions' outputs and
-# those gates, up to 280 um from the diodes.
+# those gates, up to 280 um from the diodes, and between a diode and the
+# partition input that it guarded.
 source flow/lib/common.tcl
 source flow/bpc_top/reports.tcl
 
@@ -21,9 +22,10 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
     set diodes {}
@@ -31,6 +33,24 @@ foreach inst [$block getInsts] {
       if {[[[$other getInst] getMaster] getName] eq $antenna_diode} {
         lappend diodes $other
       }
+    }
+
+    # an input without a diode gets one outside the partition's edge beside it
+    if {[$iterm isInputSignal]} {
+      if {![llength $diodes]} {
+        lassign [$iterm getAvgXY] - x y
+        set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+        set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 2 * $row_height : [$box yMax] + $row_height}]
+        set diode [odb::dbInst_create $block $diode_master partition_input_diode_$added]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr added
+      }
+      continue
+    }
+    if {![$iterm isOutputSignal]} {
+      continue
     }
     foreach load [$net getITerms] {
       set master [[$load getInst] getMaster]
@@ -56,7 +76,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 330 "$added diodes added beside gates that partition outputs drive"
+utl::info FLW 330 "$added diodes added beside gates that partition outputs drive and on partition inputs"
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/groute_violations.rpt
 global_connect

@@ -1,17 +1,16 @@
-# ECO round on the routed top: setup, slew and clock fixes on sign-off's parasitics
+# ECO round on the routed top: setup, slew, clock, reset and port fixes on sign-off's parasitics
 #
 # The routed top read setup +0.129 ns at global route and -0.249 ns on its
 # extraction as sign-off scales it, on the shared increment from the
 # predictor to the accumulators' rate registers (run T2). Its first sign-off
 # run also found clock-pin slew on the front end's settings registers, a
-# clock buffer over the fanout limit, capacitance at input buffers and the
-# position reset's hold in the shift mode. A first round read -2.58 ns after
-# its full reroute: repair had put buf_1 fanout buffers on the increment's
-# nets, which the new routes made long. Routing only the changed nets stopped
-# at the router's own off-grid jogs in the kept wires (DRT-1010). So the
-# level is routed again whole, and repair here uses no buffer below buf_4.
-# The partition's clock mending is left out, since it takes one mean over
-# every register and the top has a second clock.
+# clock buffer over the fanout limit, capacitance at input buffers, the
+# position reset's hold in the shift mode and three unbuffered scan inputs.
+# Routing only the changed nets stopped at the router's own off-grid jogs in
+# the kept wires (DRT-1010), so the level is routed again whole, and repair
+# uses no buffer below buf_4. The partition's clock mending is left out,
+# since it takes one mean over every register and the top has a second
+# clock.
 source flow/lib/common.tcl
 source flow/lib/clock_tree.tcl
 source flow/lib/clock_checks.tcl
@@ -27,6 +26,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
 load_extracted_parasitics $build_dir/eco_before
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -96,35 +96,91 @@ foreach net [$block getNets] {
   incr split
 }
 
-# position reset in the shift mode
+# resets in the shift mode
 # With scan_mode set, the tester drives pos_rst_n against pos_clk, and it
 # reaches the core clock's synchronizer resets and the sample gate's first
 # register, which are clocked about 2.3 ns later. The functional mode cuts
-# these paths. Three delay cells ahead of each such pin give the hold and
-# removal margin (sign-off read -1.70 ns at the slow corner in run T2).
+# these paths. Sign-off read -1.70 ns at the slow corner with no delay (run
+# T2), and -0.076 ns at the fast corner with three delay cells, which give
+# about 0.3 ns each there against 0.7 ns at the slow corner (run T3). So
+# each such pin gets five. The core reset's own synchronizer, right beside
+# the rst_n pin, read -0.025 ns of removal at the slow corner in T3, and
+# each of its stages gets one.
 set index 0
-foreach name {u_sample_sync.u_position_reset_sync.stages\[0\]$_DFF_PN0_/RESET_B
-  u_sample_sync.u_position_reset_sync.stages\[1\]$_DFF_PN0_/RESET_B
-  u_sample_sync.gate_released\[0\]$_DFF_PN0_/D} {
+set reset_delays [list \
+  {u_sample_sync.u_position_reset_sync.stages\[0\]$_DFF_PN0_/RESET_B} 5 \
+  {u_sample_sync.u_position_reset_sync.stages\[1\]$_DFF_PN0_/RESET_B} 5 \
+  {u_sample_sync.gate_released\[0\]$_DFF_PN0_/D} 5 \
+  {u_reset_sync.stages\[0\]$_DFF_PN0_/RESET_B} 1 \
+  {u_reset_sync.stages\[1\]$_DFF_PN0_/RESET_B} 1]
+foreach {name count} $reset_delays {
   set pin [get_pins $name]
   if {![llength $pin]} {
-    utl::error FLW 187 "no pin $name for the position reset's delay"
+    utl::error FLW 187 "no pin $name for the reset's delay"
   }
   lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-  for {set cell 0} {$cell < 3} {incr cell} {
+  for {set cell 0} {$cell < $count} {incr cell} {
     insert_buffer -buffer_cell $hold_buffer_cell -load_pins [list $pin] \
       -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
-      -buffer_name position_reset_delay_${index}_$cell -net_name position_reset_delay_net_${index}_$cell
+      -buffer_name reset_delay_${index}_$cell -net_name reset_delay_net_${index}_$cell
   }
   incr index
 }
 retime_clock
 
+# scan input buffers
+# The top's own chains are stitched after its ports are buffered, so their
+# first scan flops took scan_in straight from the pin (scan_in[21:23] in
+# runs T2 and T3). Each such input gets a buffer beside its pin.
+set scan_port_buffer sg13g2_buf_4
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set index 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      incr unbuffered
+    }
+  }
+  if {!$unbuffered} {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  insert_buffer -buffer_cell $scan_port_buffer -net [get_nets [$net getName]] \
+    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+    -buffer_name scan_port_buffer_$index -net_name scan_port_buffer_net_$index
+  utl::info FLW 188 "[$bterm getName]: buffer added ahead of $unbuffered loads"
+  incr index
+}
+
 # repair
+# The margins cover what T3 lost from repair to sign-off: the increment came
+# from +0.326 ns to -0.118 ns, and a buffer that repair saw under 240 fF
+# ended at 309 fF.
+set eco_setup_margin 0.45
 remove_fillers
+
+# Repair sees the extraction on the nets it leaves alone and estimates on
+# the nets it makes or changes. With the extraction alone, its new nets had
+# no wire at all (EST-0027): T3's first version put buf_1 on nets that
+# routed at 320 fF, and its third met the increment before the reroute that
+# then took 0.66 ns from it. So every net is estimated and the extraction
+# read again over the estimate, after the edits above, which stop with
+# EST-0104 in that state.
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/eco_before.$corner.spef
+}
 set_dont_use [concat $repair_dont_use sg13g2_buf_1 sg13g2_buf_2]
-repair_design -cap_margin 20 -slew_margin 30
-repair_timing -setup -setup_margin 0.3
+repair_design -cap_margin 30 -slew_margin 30
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold_with_scan $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/eco_violations.rpt

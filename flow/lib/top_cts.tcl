@@ -239,6 +239,99 @@ set_propagated_clock [all_clocks]
 foreach net [tree_nets $root_net 1] {
   $net setSigType CLOCK
 }
+
+# long leaves
+# The front end's gated clocks reach registers spread along the south strip,
+# and the tree builder gave some of their leaf buffers a few sinks over more
+# than a millimetre, or left a buffer hundreds of microns from its sinks, so
+# that their clock pins missed the slew limit (run T3, 179 ps at the typical
+# corner against 150). The sinks of each leaf are cut, along their longer
+# extent, into runs no longer than the leaf span. The leaf's buffer moves to
+# the first run's centre where it stands further off than the span, and each
+# further run gets a buffer of the same size at its centre, on the same input.
+set leaf_span [expr {round($clock_leaf_span * $units)}]
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [is_clock_gate $inst] || [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set sinks {}
+      break
+    }
+    lappend sinks $iterm
+  }
+  if {[llength $sinks]} {
+    lappend leaf_nets [list $driver $sinks]
+  }
+}
+set moved_leaves 0
+set added_leaves 0
+foreach leaf $leaf_nets {
+  lassign $leaf driver sinks
+  set points [lmap iterm $sinks {lrange [$iterm getAvgXY] 1 2}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set order [lsort -integer -indices [lmap point $points {lindex $point $axis}]]
+  set runs {}
+  set run {}
+  set start {}
+  foreach index $order {
+    set position [lindex $points $index $axis]
+    if {[llength $run] && $position - $start > $leaf_span} {
+      lappend runs $run
+      set run {}
+    }
+    if {![llength $run]} {
+      set start $position
+    }
+    lappend run [lindex $sinks $index]
+  }
+  lappend runs $run
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  set number 0
+  foreach run $runs {
+    set x 0
+    set y 0
+    foreach iterm $run {
+      lassign [$iterm getAvgXY] - sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set x [expr {$x / [llength $run]}]
+    set y [expr {$y / [llength $run]}]
+    if {$number == 0} {
+      lassign [$inst getLocation] driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > $leaf_span} {
+        $inst setLocation $x $y
+        incr moved_leaves
+      }
+    } else {
+      set sibling [add_clock_buffer [$inst getName]_run_$number [[$inst getMaster] getName] $x $y $input]
+      set output [[$sibling findITerm X] getNet]
+      foreach iterm $run {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr added_leaves
+    }
+    incr number
+  }
+}
+utl::info FLW 327 "[llength $leaf_nets] leaf nets: $moved_leaves buffers moved to their sinks, $added_leaves buffers added for runs longer than [expr {$leaf_span / $units}] um"
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree cts_tree
