@@ -169,3 +169,13 @@ ideal clocks, so hold there is not a sign-off figure.
      - router 0, antenna 1, DRC not finished, LVS clean
      - 30,927 cells (hold buffers 2.39%)
      - ``t3_top_eco.rst``
+   * - T4
+     - d2671ce and its successor (the ECO's scan-control repair)
+     - bpc_top, with C4 rebuilt
+     - both levels rebuilt; long clock leaves cut, partition-input diodes, ECO repair on estimates for its own nets; full sign-off, recorded
+     - +0.256 / 0 (signoff)
+     - +0.080 / +0.025 (signoff)
+     - 0 at global route
+     - router 0, antenna 0, DRC pass, LVS clean
+     - 444,169 (hold buffers 2.45%)
+     - ``t4_top_rebuild.rst``

@@ -179,7 +179,14 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/eco_before.$corner.spef
 }
 set_dont_use [concat $repair_dont_use sg13g2_buf_1 sg13g2_buf_2]
+
+# repair_design leaves a net alone while the SDC holds it constant, so the
+# scan controls are freed for it, as at placement. Held at 0, the scan
+# enable's nets came out of the reroute with 9 pins at 2.586 ns against
+# 2.507 ns (run T4a).
+unset_case_analysis [get_ports $scan_control_ports]
 repair_design -cap_margin 30 -slew_margin 30
+set_case_analysis 0 [get_ports $scan_control_ports]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold_with_scan $hold_margin
 detailed_placement

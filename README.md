@@ -20,18 +20,14 @@ taken through the full `signoff` run. The partition `bpc_quad` (run C4,
 after three scripted ECO rounds on its routed database) passes 26 checks,
 DRC, LVS, antenna, IR drop, the clock checks and the gate-level runs among
 them, and stays open on setup at its coefficient table's address and on
-slews. The top `bpc_top` with its four partitions went through a full
-sign-off run as T2 (DRC 0, LVS clean, IR drop and port skew passed) and
-then through a scripted ECO round on its routed database (run T3), which
-the hand-off chain now includes. The sign-off run on T3 was stopped by a
-machine restart during DRC, so its DRC is not known and no run of the top
-is recorded in `runs/signoff.csv` yet. The checks it had finished pass
-LVS, IR drop, slew and fanout, and miss setup by 0.118 ns, the resets'
-removal in the shift mode by up to 0.076 ns, clock-pin slew on the
-settings registers, one capacitance, three scan port buffers and one
-antenna. Figures below name the run that made them (see `runs/index.rst`,
-which gives each run's commit); they come from commits 0ab9a35 to 7dddc55.
-The RTL is frozen at 89dca3f (see the specification, section RTL freeze).
+slews. The top `bpc_top` with its four partitions (run T4, both levels
+rebuilt from the checkout, with a scripted ECO round on the routed top)
+ends SIGNOFF OPEN with 30 checks passed, setup, hold, removal, clocks,
+electrical, antenna, DRC, LVS and IR drop among them, and only `levels`
+open, since the partition's own run is OPEN. Both levels' runs are
+recorded in `runs/signoff.csv`. Figures below name the run that made them
+(see `runs/index.rst`, which gives each run's commit); they come from
+commits 0ab9a35 to the commit that adds run T4. The RTL is frozen at 89dca3f (see the specification, section RTL freeze).
 
 Closed:
 
@@ -61,7 +57,7 @@ Closed:
   the south strip in segments), hand-off sets from `make quad-handoff` and
   `make top-handoff` (GDS, LEF, Liberty per corner each in its own session,
   netlist, SPEF, SDC, pin order)
-- project scripts for the hold-buffer share, the top's outline, channels and
+- project scripts for the hold-buffer share, the strict antenna reading, the top's outline, channels and
   IR feed points, flat timing across the hierarchy, each with a test in CI
   that fails on bad inputs (`tests/test_layout_checks.sh`)
 
@@ -73,16 +69,9 @@ Open (rows in `signoff/pending`, misses by class in `runs/misses.rst`):
   each full reroute lengthens the address nets again and incremental
   routing stops at the router's off-grid jogs; slews on 25 pins (worst
   2.986 ns against 2.507) and 3 SRAM pins at the typical corner
-- `bpc_top` (run T3, sign-off stopped before DRC ended): setup -0.118 ns
-  (18 endpoints) on the predictor's shared increment, which read -0.046 ns
-  before the ECO round's full reroute (T2); shift-mode removal -0.076 ns
-  from `pos_rst_n` and -0.025 ns from `rst_n` at their synchronizers;
-  clock-pin slew 179.4 ps against 150 at the typical corner; one pin at
-  309 fF against 300; `scan_in[21:23]` without port buffers; one antenna
-  net at ratio 250; no recorded run
-- the top's placement, repairs and scan read the partition's timing views,
-  which its make rules did not count until after T3, so a clean build now
-  places the top on the routed partition's views and may differ from T3
+- `bpc_top` (run T4): nothing fails in its own sign-off run; the strict
+  antenna check (`scripts/strict_antenna.sh`) reads one top-level cell at
+  222.9 against the 220 that may stand
 - five mutant survivors (33 and 93 in the partition, 13, 17 and 98 at the
   top), each traced to no change at any output in functional use and listed
   in `runs/misses.rst`
@@ -90,30 +79,28 @@ Open (rows in `signoff/pending`, misses by class in `runs/misses.rst`):
   levels' sign-off outputs) fails: setup -0.355 ns inside each partition (its
   own coefficient-table miss), recovery -0.002 ns from the top's reset
   synchronizer into one partition, and hold -0.011 ns at the fast corner on
-  a partition path that its own run reads at +0.014 ns (run T2); on T3 the
-  top's increment reads -0.338 ns there against -0.118 ns in sign-off, a
-  gap not yet traced
-- the stricter antenna deck for the partitions' pins has not been run
+  a partition path that its own run reads at +0.014 ns (run T2); it has
+  not been run on T4
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.51 ns | `bpc_quad` signoff: setup -0.333 ns (TNS -0.762 ns, 4 endpoints), typ +1.603, fast +2.563; hold +0.081 / +0.067 / +0.014 ns slow/typ/fast. `bpc_top` signoff: setup -0.046 ns (TNS -0.279 ns, 9 endpoints), typ +3.041, fast +3.669; hold +0.245 / +0.130 / +0.048 ns (T2); after the ECO round setup -0.118 ns (TNS -1.001 ns, 18 endpoints) (T3, run stopped before DRC) | C4, T2, T3 |
-| Position clock | 25 ns | met (`bpc_top` signoff, func) | T2 |
-| Shift mode | 40 ns | `bpc_quad` setup +27.22 ns, hold +0.014 ns; `bpc_top` removal -1.703 ns and hold -1.556 ns at `pos_rst_n` (T2); removal -0.076 ns at the fast corner and hold -0.001 ns after the ECO round's delay cells (T3) | C4, T2, T3 |
+| Core clock, slow corner with OCV | 8.51 ns | `bpc_quad` signoff: setup -0.333 ns (TNS -0.762 ns, 4 endpoints), typ +1.603, fast +2.563; hold +0.081 / +0.067 / +0.014 ns slow/typ/fast. `bpc_top` signoff: setup +0.256 ns, typ +3.202, fast +3.793; hold +0.080 / +0.044 / +0.025 ns | C4, T4 |
+| Position clock | 25 ns | met (`bpc_top` signoff, func) | T4 |
+| Shift mode | 40 ns | `bpc_quad` setup +27.22 ns, hold +0.014 ns; `bpc_top` setup +7.676 ns, hold +0.025 ns, removal +0.159 ns | C4, T4 |
 | Pixels per cycle | 16 | 16.0 | bench `workload` |
 | Pixel latency at zero delay | at most 20 cycles, equal for every beam | 17 for every beam | bench `workload` |
 | Position sample to coefficients | within 17 core cycles | 16 in simulation, 17 with a missed synchronizer cycle | bench `latency` |
-| Size | about 85,000 placed cells | 133,467 placed without fill (4 x 25,635 + 30,927 after the top's ECO round); synthesized 22,208 per partition | C4, T3 |
+| Size | about 85,000 placed cells | 133,362 placed without fill (4 x 25,635 + 30,822); synthesized 22,208 per partition | C4, T4 |
 | Partition utilization at start | 52% | 53.0% | R3 |
 | Outline | about 2:1 | top 3,623.04 x 1,810.62 um; partition 869.76 x 1,175.58 um | R5, C3 |
 | Channels between partitions | at most 30 um | 28.80 um | R5 |
-| Cells outside the approved list | zero in every netlist and the GDS | zero in both synthesized netlists, and in the final netlists and GDS of both levels | CI census, C4, T2 |
-| Hold buffers | at most 10% of cell area per level | `bpc_quad` 3.14% (scripts/hold_share.tcl on its final database); top 2.33% (flow report, T2), 2.39% after the ECO round (T3) | C4, T2, T3 |
-| Static IR drop | 3% per rail, 1.5% per level | `bpc_quad` 0.159% VDD, 0.167% VSS; `bpc_top` 0.113% VDD, 0.088% VSS at the chip grid's 564 and 576 feed points | C4, T2 |
-| Power, slow corner | | `bpc_quad` 34.58 mW in the workload; `bpc_top` 155.6 mW with its four partitions | C4, T2 |
-| Sign-off | `SIGNOFF PASS` at every level | `bpc_quad` SIGNOFF OPEN (slack, electrical); `bpc_top` SIGNOFF FAIL (antenna, slack, clocks, electrical, record; levels open) on T2; the run on T3 did not finish, and every miss it had shown is in `signoff/pending` | C4, T2, T3 |
+| Cells outside the approved list | zero in every netlist and the GDS | zero in both synthesized netlists, and in the final netlists and GDS of both levels | CI census, C4, T4 |
+| Hold buffers | at most 10% of cell area per level | `bpc_quad` 3.14%, `bpc_top` 2.45% (scripts/hold_share.tcl on each final database) | C4, T4 |
+| Static IR drop | 3% per rail, 1.5% per level | `bpc_quad` 0.159% VDD, 0.167% VSS; `bpc_top` 0.113% VDD, 0.088% VSS at the chip grid's 564 and 576 feed points (T2; `ir` passes on T4) | C4, T2, T4 |
+| Power, slow corner | | `bpc_quad` 34.58 mW in the workload; `bpc_top` 155.5 mW with its four partitions | C4, T4 |
+| Sign-off | `SIGNOFF PASS` at every level | `bpc_quad` SIGNOFF OPEN (slack, electrical); `bpc_top` SIGNOFF OPEN (levels, from the partition's run), both recorded | C4, T4 |
 
 ## Layout of the repository
 
