@@ -30,8 +30,8 @@ the top's is T4, in which nothing of the top's own fails.
      - T4
    * - flat timing (project check)
      - both levels
-     - setup -0.355 ns inside each partition, recovery -0.094 ns into ``u_quad1``, hold -0.011 ns at the fast corner (on T3 and C4; not run on T4)
-     - T3, C4
+     - setup -0.355 ns inside each partition, recovery -0.154 ns from the top's reset synchronizer into ``u_quad1``, hold -0.011 ns at the fast corner inside each partition
+     - T4, C4
    * - hold, clocks, physical (DRC, LVS, IR), function at gate level
      - both levels
      - none

@@ -96,4 +96,7 @@ The reroute now costs the increment 0.19 ns in the flow (T4a) against
 sign-off on the same path, as in T2 and T3. The strict antenna check
 (``scripts/strict_antenna.sh``, about 35 minutes) finds one top-level cell
 below ``u_quad2`` at 222.9 on Metal4 in both T4a and T4, just over the
-220 that may stand, and is pending. Flat timing was not run on T4.
+220 that may stand, and is pending. Flat timing on T4 and C4 reads setup
+-0.355 ns inside each partition, recovery -0.154 ns from the top's reset
+synchronizer into ``u_quad1`` and hold -0.011 ns at the fast corner inside
+each partition; the top's own paths do not appear among its worst.

@@ -76,11 +76,10 @@ Open (rows in `signoff/pending`, misses by class in `runs/misses.rst`):
   top), each traced to no change at any output in functional use and listed
   in `runs/misses.rst`
 - flat timing across the hierarchy (`scripts/flat_timing.sh` on both
-  levels' sign-off outputs) fails: setup -0.355 ns inside each partition (its
-  own coefficient-table miss), recovery -0.002 ns from the top's reset
-  synchronizer into one partition, and hold -0.011 ns at the fast corner on
-  a partition path that its own run reads at +0.014 ns (run T2); it has
-  not been run on T4
+  levels' sign-off outputs, T4 and C4) fails: setup -0.355 ns inside each
+  partition (its own coefficient-table miss), recovery -0.154 ns from the
+  top's reset synchronizer into `u_quad1`, and hold -0.011 ns at the fast
+  corner on a partition path that its own run reads at +0.014 ns
 
 ## Targets and results
 
