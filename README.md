@@ -97,7 +97,7 @@ Open (rows in `signoff/pending`, misses by class in `runs/misses.rst`):
 | Channels between partitions | at most 30 um | 28.80 um | R5 |
 | Cells outside the approved list | zero in every netlist and the GDS | zero in both synthesized netlists, and in the final netlists and GDS of both levels | CI census, C4, T4 |
 | Hold buffers | at most 10% of cell area per level | `bpc_quad` 3.14%, `bpc_top` 2.45% (scripts/hold_share.tcl on each final database) | C4, T4 |
-| Static IR drop | 3% per rail, 1.5% per level | `bpc_quad` 0.159% VDD, 0.167% VSS; `bpc_top` 0.113% VDD, 0.088% VSS at the chip grid's 564 and 576 feed points (T2; `ir` passes on T4) | C4, T2, T4 |
+| Static IR drop | 3% per rail, 1.5% per level | `bpc_quad` 0.159% VDD, 0.167% VSS; `bpc_top` 0.103% VDD, 0.111% VSS at the chip grid's 564 and 576 feed points | C4, T4 |
 | Power, slow corner | | `bpc_quad` 34.58 mW in the workload; `bpc_top` 155.5 mW with its four partitions | C4, T4 |
 | Sign-off | `SIGNOFF PASS` at every level | `bpc_quad` SIGNOFF OPEN (slack, electrical); `bpc_top` SIGNOFF OPEN (levels, from the partition's run), both recorded | C4, T4 |
 
