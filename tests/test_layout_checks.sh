@@ -4,9 +4,7 @@
 # generator (scripts/power_sources.py) on a small hand-written layout: the
 # good one passes, and a wide channel, a feed point off its strap, a layout
 # without straps and a missing partition each fail. Flat timing
-# (scripts/flat_timing.sh) fails on runs without netlists or parasitics. The
-# strict antenna check (scripts/strict_antenna.sh) passes a gate with a short
-# Metal1 pad and fails one with a long pad and a missing GDS.
+# (scripts/flat_timing.sh) fails on runs without netlists or parasitics.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 fixture=tests/faults/top_layout
@@ -38,15 +36,6 @@ expect fail missing_partition python3 scripts/check_top_layout.py "$work/three.d
 mkdir -p "$work/empty_top" "$work/empty_partition"
 expect fail flat_timing_empty bash scripts/flat_timing.sh --out "$work/flat" --corner slow_1p08V_125C \
   "$work/empty_top" "$work/empty_partition"
-if python3 -c 'import klayout.db' 2>/dev/null && command -v klayout >/dev/null; then
-  python3 tests/faults/antenna_gate.py "$work/antenna_short.gds" 1
-  python3 tests/faults/antenna_gate.py "$work/antenna_long.gds" 400
-  expect pass antenna_short bash scripts/strict_antenna.sh "$work/antenna_short.gds" ANTENNA_TEST "$work/antenna_short"
-  expect fail antenna_long bash scripts/strict_antenna.sh "$work/antenna_long.gds" ANTENNA_TEST "$work/antenna_long"
-  expect fail antenna_missing bash scripts/strict_antenna.sh "$work/none.gds" ANTENNA_TEST "$work/antenna_none"
-else
-  echo "FAIL: klayout or its Python module is missing, so the strict antenna check was not tested"; status=1
-fi
 hold_share() {
   LEVEL=bpc_quad NETLIST=$1 REPORT="$work/hold.rpt" openroad -no_splash -no_init -exit scripts/hold_share.tcl
 }

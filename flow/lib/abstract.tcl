@@ -10,6 +10,100 @@ read_db $::env(VIEW_SOURCE)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# Antenna areas of every pin in a LEF file, by macro, pin and kind (GATE or
+# DIFF). A pin given on several layers keeps its largest area.
+proc lef_antenna_areas {file} {
+  set areas {}
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    regexp {^\s*MACRO\s+(\S+)} $line -> macro
+    regexp {^\s*PIN\s+(\S+)} $line -> pin
+    if {[regexp {^\s*ANTENNAMODEL\s+(\S+)} $line -> model] && $model ne "OXIDE1"} {
+      utl::error FLW 223 "$file: antenna model $model of $macro/$pin is not the kit's OXIDE1"
+    }
+    if {[regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([0-9.eE+-]+)} $line -> kind value]} {
+      set key [list $macro $pin $kind]
+      if {![dict exists $areas $key] || $value > [dict get $areas $key]} {
+        dict set areas $key $value
+      }
+    }
+  }
+  close $handle
+  return $areas
+}
+
+# Gate and diffusion area behind each signal pin of the level: the gate
+# area of the cell and SRAM inputs on the pin's net, and the diffusion of
+# its drivers and antenna diodes. A diode counts only where the net stays
+# on the pin's layer and below, since the top's wire meets the pin on that
+# layer and a diode that only a higher metal joins is not yet connected.
+proc pin_antenna_areas {block cell_areas} {
+  set wire_opcodes [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+    $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+    set net [$bterm getNet]
+    set gate 0.0
+    set drivers 0.0
+    set diodes 0.0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set key [list [$master getName] [[$iterm getMTerm] getName]]
+      if {[$iterm getIoType] eq "INPUT" && [dict exists $cell_areas [list {*}$key GATE]]} {
+        set gate [expr {$gate + [dict get $cell_areas [list {*}$key GATE]]}]
+      }
+      if {[dict exists $cell_areas [list {*}$key DIFF]]} {
+        set diff [dict get $cell_areas [list {*}$key DIFF]]
+        if {[$master getType] eq "CORE_ANTENNACELL"} {
+          set diodes [expr {$diodes + $diff}]
+        } else {
+          set drivers [expr {$drivers + $diff}]
+        }
+      }
+    }
+
+    # highest routing layer of the net
+    set highest 0
+    if {[$net getWire] ne "NULL"} {
+      set decoder [odb::dbWireDecoder]
+      $decoder begin [$net getWire]
+      while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        set reached NULL
+        if {$opcode in $wire_opcodes} {
+          set reached [$decoder getLayer]
+        } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+          set reached [[$decoder getTechVia] getTopLayer]
+        } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+          set reached [[$decoder getVia] getTopLayer]
+        }
+        if {$reached ne "NULL" && [$reached getRoutingLevel] > $highest} {
+          set highest [$reached getRoutingLevel]
+        }
+      }
+    }
+    if {$highest > [$layer getRoutingLevel]} {
+      set diodes 0.0
+    }
+    dict set pins [$bterm getName] [list [$bterm getIoType] [$layer getName] $gate [expr {$drivers + $diodes}]]
+  }
+  return $pins
+}
+
+# The cells' and SRAMs' own LEF text gives their pins' antenna areas, since
+# odb's getters for them fill a C++ vector that Tcl cannot pass.
+set cell_antenna_areas [lef_antenna_areas $lib_dir/sg13g2_bpc_stdcell.lef]
+foreach master $macro_masters {
+  set cell_antenna_areas [dict merge $cell_antenna_areas \
+    [lef_antenna_areas [library_view $lib_dir lef $master]]]
+}
+if {[info exists partition_lef]} {
+  set cell_antenna_areas [dict merge $cell_antenna_areas [lef_antenna_areas $partition_lef]]
+}
+
 # abstract LEF
 # The supply pins are the TopMetal1 straps that pdngen made pins of, and
 # write_abstract_lef keeps them as they are. Every layer that the partition
@@ -39,6 +133,32 @@ if {$view eq "lef"} {
     utl::error FLW 221 "the bloated abstract has no single TopMetal1 obstruction"
   }
   set bloated [string range $bloated 0 [expr {$bloated_obs - 1}]]$tail
+
+  # pin antenna areas
+  # Without them the top's antenna check and repair see no gate behind an
+  # input and no driver behind an output. The areas go on the pin's own
+  # layer, as the SRAMs give theirs.
+  set pin_areas [pin_antenna_areas $block $cell_antenna_areas]
+  set lines {}
+  set annotated 0
+  foreach line [split $bloated "\n"] {
+    lappend lines $line
+    regexp {^  PIN (\S+)$} $line -> pin
+    if {[regexp {^    USE SIGNAL ;$} $line] && [dict exists $pin_areas $pin]} {
+      lassign [dict get $pin_areas $pin] direction layer gate diff
+      if {$direction eq "OUTPUT" || $diff > 0} {
+        lappend lines [format "    ANTENNADIFFAREA %.5f LAYER %s ;" $diff $layer]
+      }
+      if {$direction ne "OUTPUT" || $gate > 0} {
+        lappend lines "    ANTENNAMODEL OXIDE1 ;" [format "      ANTENNAGATEAREA %.5f LAYER %s ;" $gate $layer]
+      }
+      incr annotated
+    }
+  }
+  if {$annotated != [dict size $pin_areas]} {
+    utl::error FLW 222 "antenna areas went on $annotated of the [dict size $pin_areas] signal pins"
+  }
+  set bloated [join $lines "\n"]
   set handle [open $view_dir/$design.lef.tmp w]
   puts -nonewline $handle $bloated
   close $handle
@@ -205,6 +325,32 @@ if {[llength $abstract_signals] != [llength $signal_pins]} {
   lappend problems "the abstract has [llength $abstract_signals] signal pins, the placed level [llength $signal_pins]"
 }
 puts $report [format "%-18s %4d" "signal pins" [llength $abstract_signals]]
+
+# antenna areas, as the placed level gives them
+set written [lef_antenna_areas $view_dir/$design.lef]
+set gate_pins 0
+set diff_pins 0
+dict for {pin entry} [pin_antenna_areas $block $cell_antenna_areas] {
+  lassign $entry direction layer gate diff
+  foreach {kind wanted needed} [list GATE $gate [expr {$direction ne "OUTPUT"}] DIFF $diff [expr {$direction eq "OUTPUT"}]] {
+    set key [list $design $pin $kind]
+    if {![dict exists $written $key]} {
+      if {$needed || $wanted > 0} {
+        lappend problems "pin $pin has no ANTENNA${kind}AREA"
+      }
+      continue
+    }
+    if {abs([dict get $written $key] - $wanted) > 1e-4} {
+      lappend problems "pin $pin has ANTENNA${kind}AREA [dict get $written $key], the placed level [format %.5f $wanted]"
+    }
+    incr [expr {$kind eq "GATE" ? "gate_pins" : "diff_pins"}]
+  }
+  set mterm [$master findMTerm $pin]
+  if {$direction ne "OUTPUT" && $mterm ne "NULL" && ![$mterm hasDefaultAntennaModel]} {
+    lappend problems "read_lef gave pin $pin no gate area"
+  }
+}
+puts $report [format "%-18s %4d pins with gate area, %4d with diffusion area" antenna $gate_pins $diff_pins]
 
 # supply pins, as the TopMetal1 straps of the placed level
 foreach {net type} {VDD POWER VSS GROUND} {

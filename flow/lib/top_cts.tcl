@@ -445,10 +445,10 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
 # antenna diodes at the partitions
-# The abstract gives the partitions' pins no antenna values, so no check
-# sees the gates behind its inputs or the drivers behind its outputs. Each
-# input pin gets a diode in the row nearest it, and so does each gate that a
-# partition output drives.
+# Each input pin gets a diode in the row nearest it, and so does each gate
+# that a partition output drives. The abstract's antenna areas let the
+# router's check see these nets, but a diode that it adds after detailed
+# routing costs another route at the top.
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set spots {}
 foreach inst $partitions {
