@@ -22,7 +22,7 @@ TIME_FORMAT := elapsed %e s, peak memory %M kB
 
 .DELETE_ON_ERROR:
 .PHONY: quad-synth quad-floorplan quad-place quad-check quad-congestion quad-early quad-faults ci-flow \
-  quad-cts quad-groute quad-route quad-eco quad-eco-repair quad-eco-setup quad-final quad-handoff
+  quad-cts quad-groute quad-route quad-eco quad-final quad-handoff
 
 # One stage of a level: $(1) level, $(2) stage, $(3) command.
 define run_stage
@@ -81,9 +81,19 @@ build/bpc_quad/route.odb: build/bpc_quad/groute.odb $(call content,flow/lib/rout
 	@head -n 2 build/bpc_quad/reports/route_summary.rpt
 	@cat build/bpc_quad/reports/route_check.rpt
 
-# The ECO starts from the routed partition and its extracted parasitics.
-build/bpc_quad/eco.odb: build/bpc_quad/route.odb $(call content,flow/lib/eco.tcl) $(QUAD_CLOCK) $(CLOCK_CHECKS) $(QUAD_SETUP) $(QUAD_SDC)
-	$(call run_stage,bpc_quad,eco,$(OPENROAD_RUN) flow/lib/eco.tcl)
+# The ECO starts from the routed partition and the extraction that a session
+# of its own writes, since extraction rewrites the wires that the ECO's
+# router reads back.
+build/bpc_quad/eco.odb: build/bpc_quad/route.odb $(call content,flow/bpc_quad/eco.tcl flow/lib/extract.tcl flow/lib/reroute.tcl \
+    flow/lib/parasitics.tcl) $(QUAD_CLOCK) $(CLOCK_CHECKS) $(QUAD_SETUP) $(QUAD_SDC)
+	$(call run_stage,bpc_quad,eco_round1_extract,env EXTRACT_SOURCE=route EXTRACT_BASE=eco_round1_before \
+	  $(OPENROAD_RUN) flow/lib/extract.tcl)
+	$(call run_stage,bpc_quad,eco_round1,env ECO_ROUND=1 $(OPENROAD_RUN) flow/bpc_quad/eco.tcl)
+	@head -n 2 build/bpc_quad/reports/eco_round1_summary.rpt
+	@cat build/bpc_quad/reports/eco_round1_check.rpt
+	$(call run_stage,bpc_quad,eco_extract,env EXTRACT_SOURCE=eco_round1 EXTRACT_BASE=eco_before \
+	  $(OPENROAD_RUN) flow/lib/extract.tcl)
+	$(call run_stage,bpc_quad,eco,env ECO_ROUND=2 $(OPENROAD_RUN) flow/bpc_quad/eco.tcl)
 	@head -n 2 build/bpc_quad/reports/eco_summary.rpt
 	@cat build/bpc_quad/reports/eco_check.rpt
 
@@ -92,43 +102,15 @@ KIT_ROOT = $(shell awk '$$1 == "kit_root" {print $$2}' build/lib/manifest.txt)
 SRAM_GDS = $(shell awk '$$1 == "macro" && $$3 == "gds" {print $$4}' build/lib/manifest.txt)
 CELL_GDS = $(KIT_ROOT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
-# The second ECO round repairs on the extraction as sign-off scales it at each
-# corner, and routes the level again.
-quad-eco-repair: build/bpc_quad/eco_repair.odb
-build/bpc_quad/eco_repair.odb: build/bpc_quad/eco.odb $(call content,flow/lib/eco_repair.tcl flow/lib/reroute.tcl \
+build/bpc_quad/final.odb build/bpc_quad/final.spef &: build/bpc_quad/eco.odb $(call content,flow/lib/final.tcl \
     flow/lib/parasitics.tcl) $(QUAD_CLOCK) $(CLOCK_CHECKS) $(QUAD_SETUP) $(QUAD_SDC)
-	$(call run_stage,bpc_quad,eco_repair,$(OPENROAD_RUN) flow/lib/eco_repair.tcl)
-	@head -n 2 build/bpc_quad/reports/eco_repair_summary.rpt
-	@cat build/bpc_quad/reports/eco_repair_check.rpt
-
-# The third round repairs setup and slew on the second round's reroute, with
-# a margin for what its own reroute costs.
-quad-eco-setup: build/bpc_quad/eco_setup.odb
-build/bpc_quad/eco_setup.odb: build/bpc_quad/eco_repair.odb $(call content,flow/lib/eco_setup.tcl flow/lib/reroute.tcl \
-    flow/lib/parasitics.tcl) $(QUAD_CLOCK) $(CLOCK_CHECKS) $(QUAD_SETUP) $(QUAD_SDC)
-	$(call run_stage,bpc_quad,eco_setup,$(OPENROAD_RUN) flow/lib/eco_setup.tcl)
-	@cat build/bpc_quad/reports/eco_setup_check.rpt
-
-build/bpc_quad/final.odb build/bpc_quad/final.spef: build/bpc_quad/eco_setup.odb $(call content,flow/lib/final.tcl \
-    flow/lib/parasitics.tcl) $(QUAD_CLOCK) $(CLOCK_CHECKS) $(QUAD_SETUP) $(QUAD_SDC)
-	$(call run_stage,bpc_quad,final,env FINAL_SOURCE=eco_setup $(OPENROAD_RUN) flow/lib/final.tcl)
+	$(call run_stage,bpc_quad,final,env FINAL_SOURCE=eco $(OPENROAD_RUN) flow/lib/final.tcl)
 	@head -n 2 build/bpc_quad/reports/final_summary.rpt
 
 build/bpc_quad/final.gds: build/bpc_quad/final.odb $(call content,scripts/stream_gds.py)
 	$(KLAYOUT_PYTHON) scripts/stream_gds.py build/bpc_quad/final.def $@ --top bpc_quad \
 	  $(foreach lef,$(TECH_LEF) build/lib/sg13g2_bpc_stdcell.lef $(SRAM_LEFS),--lef $(lef)) \
 	  $(foreach gds,$(CELL_GDS) $(SRAM_GDS),--gds $(gds))
-
-# The hand-off set of the partition, as the top and the chip take it.
-QUAD_HANDOFF := build/bpc_quad/handoff
-quad-handoff: build/bpc_quad/final.gds build/bpc_quad/views/check.rpt
-	rm -rf $(QUAD_HANDOFF) && mkdir -p $(QUAD_HANDOFF)
-	cp build/bpc_quad/final.gds $(QUAD_HANDOFF)/bpc_quad.gds
-	cp build/bpc_quad/final.v $(QUAD_HANDOFF)/bpc_quad.v
-	cp build/bpc_quad/final.spef $(QUAD_HANDOFF)/bpc_quad.spef
-	cp build/bpc_quad/final.pins $(QUAD_HANDOFF)/bpc_quad.pins
-	cp $(QUAD_VIEWS) $(QUAD_SDC_FILES) $(QUAD_HANDOFF)/
-	ls -l $(QUAD_HANDOFF)
 
 # floorplan and scan targets on the placed design
 quad-check: build/bpc_quad/place.odb

@@ -6,11 +6,13 @@
 # run also found clock-pin slew on the front end's settings registers, a
 # clock buffer over the fanout limit, capacitance at input buffers, the
 # position reset's hold in the shift mode and three unbuffered scan inputs.
-# Routing only the changed nets stopped at the router's own off-grid jogs in
-# the kept wires (DRT-1010), so the level is routed again whole, and repair
-# uses no buffer below buf_4. The partition's clock mending is left out,
-# since it takes one mean over every register and the top has a second
-# clock.
+# Runs T3 and T4 routed the whole top again after the edits, because routing
+# only the changed nets stopped at DRT-1010. That came from extracting in the
+# same session, which rewrites the routed wires, so the extraction is now
+# written by a session of its own (make rule) and only the changed nets are
+# routed again. Repair uses no buffer below buf_4. The partition's clock
+# mending is left out, since it takes one mean over every register and the
+# top has a second clock.
 source flow/lib/common.tcl
 source flow/lib/clock_tree.tcl
 source flow/lib/clock_checks.tcl
@@ -27,12 +29,17 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-load_extracted_parasitics $build_dir/eco_before
+read_extracted_parasitics $build_dir/eco_before
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set clock_parasitics extracted
 report_stage_timing eco_before
 report_clock_checks eco_before
+
+# snapshot
+remove_fillers
+set snapshot [layout_snapshot]
+global_route -start_incremental
 
 # clock-pin slew
 # Each clock buffer that drives a register clock pin over the limit at the
@@ -161,11 +168,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # repair
-# The margins cover what T3 lost from repair to sign-off: the increment came
-# from +0.326 ns to -0.118 ns, and a buffer that repair saw under 240 fF
-# ended at 309 fF.
-set eco_setup_margin 0.45
-remove_fillers
+# T3 and T4, which routed the whole top again, lost up to 0.44 ns from
+# repair to sign-off on the increment. Only the repaired nets are routed
+# again now, so the setup margin covers what the estimates miss on them.
+set eco_setup_margin 0.3
 
 # Repair sees the extraction on the nets it leaves alone and estimates on
 # the nets it makes or changes. With the extraction alone, its new nets had
@@ -189,12 +195,11 @@ repair_design -cap_margin 30 -slew_margin 30
 set_case_analysis 0 [get_ports $scan_control_ports]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold_with_scan $hold_margin
-detailed_placement
-check_placement -verbose -report_file_name $report_dir/eco_violations.rpt
+place_changed_cells $snapshot $report_dir/eco_violations.rpt
 report_hold_buffers eco
 report_stage_timing eco_placed
 
-reroute_level eco
+route_changed_nets eco $snapshot
 report_design_area
 
 # The database is written before extraction, which drops the router's patches.

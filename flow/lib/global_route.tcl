@@ -83,10 +83,36 @@ for {set round 0} {$round < 3} {incr round} {
 set_case_analysis 0 [get_ports $scan_control_ports]
 utl::info FLW 172 "$mended hold endpoints given a delay cell"
 
+# overflow left by the incremental routes
+# Incremental routing after the repairs only reroutes the moved nets, and in
+# run C5 it pushed one configuration net over the coefficient table, where
+# no vertical track is free (6 gcells). A full route of every net is run
+# again where the incremental ones left overflow.
+proc congestion_overflow {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set overflow 0
+  set handle [open $file]
+  foreach {-> count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+    incr overflow $count
+  }
+  close $handle
+  return $overflow
+}
+if {[congestion_overflow $congestion]} {
+  utl::info FLW 173 "[congestion_overflow $congestion] gcells of overflow after the repairs, every net routed again"
+  global_route -congestion_report_file $congestion -allow_congestion
+  estimate_parasitics -global_routing
+}
+
 # antennas
-# The diodes are placed now, so that detailed routing sees them.
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+# The diodes are placed now, so that detailed routing sees them. Their
+# routes may overflow, which the check below reports.
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -allow_congestion
 check_placement -verbose -report_file_name $report_dir/groute_violations.rpt
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 global_connect
 check_supply_pins
 estimate_parasitics -global_routing
@@ -97,14 +123,7 @@ report_scan_hold groute
 report_clock_tree groute
 report_clock_checks groute
 report_hold_buffers groute
-set overflow 0
-if {[file exists $congestion]} {
-  set handle [open $congestion]
-  foreach {-> count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
-    incr overflow $count
-  }
-  close $handle
-}
+set overflow [congestion_overflow $congestion]
 set handle [open $report_dir/groute_overflow.rpt w]
 puts $handle "global-route overflow $overflow"
 close $handle

@@ -8,7 +8,10 @@
 # +1.080 ns of setup where sign-off read -1.188 ns (run C3).
 set capacitance_scale {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88}
 
-proc load_extracted_parasitics {base} {
+# Extraction rewrites the database's wires, which the detailed router then
+# cannot read back (DRT-1010 on non-orthogonal jogs at the SRAMs' pins), so
+# a session that routes again takes its parasitics from another session.
+proc write_extracted_parasitics {base} {
   global corners capacitance_scale
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
@@ -21,10 +24,23 @@ proc load_extracted_parasitics {base} {
   }
   foreach corner $corners {
     set scale [dict get $capacitance_scale $corner]
-    set copy $base.$corner.spef
-    set handle [open $copy w]
+    set handle [open $base.$corner.spef w]
     puts -nonewline $handle [regsub {\n\*C_UNIT 1 PF} $text "\n*C_UNIT $scale PF"]
     close $handle
-    read_spef -corner $corner $copy
   }
+}
+
+proc read_extracted_parasitics {base} {
+  global corners
+  foreach corner $corners {
+    if {![file readable $base.$corner.spef]} {
+      utl::error FLW 194 "$base.$corner.spef is missing"
+    }
+    read_spef -corner $corner $base.$corner.spef
+  }
+}
+
+proc load_extracted_parasitics {base} {
+  write_extracted_parasitics $base
+  read_extracted_parasitics $base
 }

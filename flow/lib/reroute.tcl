@@ -1,28 +1,94 @@
-# Routes a level again from a fresh global route after an ECO's edits:
-# every signal and clock wire removed, global and detailed route, antenna
-# rounds, fill and the check report STAGE_check.rpt.
+# Routing an ECO's changes on a routed level: only the nets that the edits
+# touch lose their wires, and the router connects them again.
 #
-# Incremental routing failed on the partition (DRT-1010 on the router's own
-# off-grid jogs at the SRAMs' and the block's pins, then DRT-0206), so the
-# whole level is routed again, which costs one full detailed route.
-proc reroute_level {stage} {
+# The session must not have extracted parasitics before this, since
+# extraction rewrites the routed wires into jogs that the detailed router
+# cannot read back (DRT-1010). Its parasitics come from a SPEF that another
+# session wrote.
+
+# Cell places, masters and net pins before the edits.
+proc layout_snapshot {} {
+  set block [ord::get_db_block]
+  set snapshot [dict create locations {} masters {} connections {}]
+  foreach inst [$block getInsts] {
+    dict set snapshot locations [$inst getName] [$inst getLocation]
+    dict set snapshot masters [$inst getName] [[$inst getMaster] getName]
+  }
+  foreach net [$block getNets] {
+    dict set snapshot connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+  return $snapshot
+}
+
+# Legalizes the cells that the edits added or resized, with every other cell
+# held where it stands.
+proc place_changed_cells {snapshot violations_report} {
+  set masters [dict get $snapshot masters]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+        [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[llength [[ord::get_db_block] getRegions]]} {
+    adopt_into_fences
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose -report_file_name $violations_report
+}
+
+# Routes the nets whose pins changed or whose cells moved or changed size,
+# inside a global_route -start_incremental that the caller opened before the
+# edits, then the antenna rounds, fill and the check report STAGE_check.rpt.
+proc route_changed_nets {stage snapshot} {
   global report_dir antenna_diode antenna_route_rounds fill_cells
   set block [ord::get_db_block]
-  set rewired 0
+  set locations [dict get $snapshot locations]
+  set masters [dict get $snapshot masters]
+  set connections [dict get $snapshot connections]
+
+  set changed [dict create]
   foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $connections $name] ||
+        [dict get $connections $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+      dict set changed $name $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation] &&
+        [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  set rewired 0
+  dict for {name net} $changed {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr rewired
     }
   }
-  utl::info FLW 191 "$rewired wires removed"
-  pin_access
-  global_route -congestion_report_file $report_dir/${stage}_congestion.rpt -allow_congestion
+  utl::info FLW 166 "[dict size $changed] nets changed, $rewired wires removed"
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${stage}_congestion.rpt
 
   set drc_report $report_dir/${stage}_drc.rpt
   set route_args [list -output_drc $drc_report -verbose 1]
   detailed_route {*}$route_args
 
+  # A diode changes the placement around it, so each round routes again.
   set round 0
   while {[check_antennas -report_file $report_dir/${stage}_antennas.rpt] && $round < $antenna_route_rounds} {
     repair_antennas $antenna_diode -iterations 1
@@ -47,6 +113,7 @@ proc reroute_level {stage} {
   set handle [open $report_dir/${stage}_check.rpt w]
   puts $handle "detailed-route violations $drc"
   puts $handle "antenna violations $antennas (after $round repair rounds)"
+  puts $handle "nets routed again [dict size $changed]"
   close $handle
   puts [exec cat $report_dir/${stage}_check.rpt]
 }

@@ -1,0 +1,96 @@
+# bpc_quad ECO on the routed partition: SRAM clocks, limits, setup and hold on scaled extraction, routed in place
+#
+# Runs C3 to C4 repaired the routed partition and then routed it again
+# whole, which lengthened the coefficient table's address nets each time and
+# gave back the setup and slew that repair had won. The whole reroute was
+# there because incremental routing stopped at DRT-1010, and that came from
+# extracting in the same session: extraction rewrites the routed wires into
+# jogs that the router cannot read back. So each round reads the extraction
+# that a session of its own wrote (make rule), and routes only the nets that
+# its repairs touch.
+#
+# The first round (ECO_ROUND 1, from route.odb) hangs the SRAM clocks again,
+# mends the tree and repairs. Its new nets are timed on estimates, which on
+# a trial on run C4's routed partition read setup +0.080 ns and hold +0.080
+# ns where the routed result read -0.198 ns and -0.095 ns. The second round
+# (ECO_ROUND 2) repairs again on the first round's extraction, where only
+# its own few nets are estimated.
+source flow/lib/common.tcl
+source flow/lib/clock_tree.tcl
+source flow/lib/clock_checks.tcl
+source flow/lib/parasitics.tcl
+source flow/lib/reroute.tcl
+
+set round $::env(ECO_ROUND)
+set source [dict get {1 route 2 eco_round1} $round]
+set stage [dict get {1 eco_round1 2 eco} $round]
+read_db $build_dir/$source.odb
+read_timing_views
+set_parasitics
+set_dont_use $repair_dont_use
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+read_extracted_parasitics $build_dir/${stage}_before
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set clock_parasitics extracted
+report_stage_timing ${stage}_before
+report_clock_tree ${stage}_before
+report_clock_checks ${stage}_before
+
+# snapshot
+remove_fillers
+set snapshot [layout_snapshot]
+global_route -start_incremental
+
+# SRAM clocks
+# The tree was balanced on estimated wires, and the extracted arrivals move
+# each SRAM off its planned offset, so each is hung again.
+if {$round == 1} {
+  set index 0
+  dict for {inst pins} [sram_clock_pins] {
+    set target [expr {[mean_arrival [sram_neighbours $inst]] - [sram_advance $inst]}]
+    hang_clock_pins $pins $target sram_clock_eco_$index $sram_hang_reach $sram_hang_chain
+    incr index
+  }
+  utl::info FLW 165 "[remove_idle_clock_buffers] idle tree buffers removed"
+  utl::info FLW 167 "[mend_clock_outliers eco] clock edits for skew and slew"
+  utl::info FLW 168 "[remove_idle_clock_buffers] clock buffers left idle removed"
+  report_clock_checks ${stage}_mended
+}
+
+# repair
+# New and changed nets are estimated, and the extraction is read again over
+# the estimate for the rest, so that repair sees a wire on every net.
+# A slew margin of 20% holds the SRAM inputs' slow-corner limit of 0.595 ns
+# to 0.476 ns, their limit at the typical corner, where C4 had three pins
+# over. Setup keeps a margin for what the estimates miss on the nets routed
+# again. The hold margin covers the 25 ps that flat timing read worse inside
+# the partition than its own run (T4 and C4), and 55 ps for routing.
+set eco_setup_margin [dict get {1 0.15 2 0.05} $round]
+set eco_hold_margin 0.08
+estimate_parasitics -placement
+read_extracted_parasitics $build_dir/${stage}_before
+unset_case_analysis [get_ports $scan_control_ports]
+repair_design -cap_margin 20 -slew_margin 20
+set_case_analysis 0 [get_ports $scan_control_ports]
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_hold_with_scan $eco_hold_margin
+
+place_changed_cells $snapshot $report_dir/${stage}_violations.rpt
+report_hold_buffers $stage
+report_stage_timing ${stage}_placed
+
+route_changed_nets $stage $snapshot
+report_design_area
+save_stage $stage
+
+# timing on the new extraction
+load_extracted_parasitics $build_dir/${stage}_after
+read_constraints $sdc_func
+report_stage_timing $stage
+report_scan_hold $stage
+report_clock_tree $stage
+report_clock_checks $stage
