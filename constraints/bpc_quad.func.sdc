@@ -24,15 +24,26 @@ set_load 0.020 [all_outputs]
 # port budgets from the mean clock arrival at the registers
 set outside [at_mean_arrival clk]
 
+# The budgets below are what the top's floorplan leaves the partition. The
+# top's side was measured in the flat timing of runs T4 and C4, from the
+# partition's mean register arrival to its pins: the latest arrival at the
+# slow corner and the earliest at the fast one, over the four partitions.
+#
+#   port group      latest   budget   earliest   budget
+#   phase_in        1.39     1.5      -0.06      -0.1
+#   stripe_seg      1.94     2.5      +0.05       0.0
+#   rst_n           1.80     2.5      +0.25       0.2
+#   pix_in_*        1.32     4.0      -0.12      -0.2
+#   cfg_*           2.45     4.0      -0.15      -0.2
+#   pix_out_*       2.95     4.0
+
 # pixel and configuration inputs from the top's south strip
-# Half the cycle goes to the top's registers and its wire along the strip.
-# The configuration bus has no register at the partition's pins and runs to
-# the tables' pending-write registers, the delay table's north of the
-# coefficient table, so the other half covers its wire up the side channel
-# and through the gap beside the coefficient table.
+# The pixels are registered at the pins. The configuration bus runs up the
+# side channel and through the gap beside the coefficient table to the
+# tables' pending-write registers, whose load enables decode it.
 set south_inputs [get_ports {pix_in_valid pix_in_data[*] cfg_valid cfg_addr[*] cfg_data[*]}]
 set_input_delay {*}$outside -max 4.0 $south_inputs
-set_input_delay {*}$outside -min 0.0 $south_inputs
+set_input_delay {*}$outside -min -0.2 $south_inputs
 
 # corrected pixels to the top's output registers in the south strip
 set south_outputs [get_ports {pix_out_valid pix_out_data[*]}]
@@ -42,18 +53,17 @@ set_output_delay {*}$outside -min 0.0 $south_outputs
 # phase from the accumulator groups just north of the partition
 # phase_in feeds the coefficient table's address through the add and the
 # clamp in the same cycle, so the top keeps its accumulator registers next to
-# the partition's north edge, and 1.5 ns covers their clock-to-output and the
-# wire.
+# the partition's north edge.
 set_input_delay {*}$outside -max 1.5 [get_ports {phase_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {phase_in[*]}]
+set_input_delay {*}$outside -min -0.1 [get_ports {phase_in[*]}]
 
 # stripe segment, broadcast from the predictor to all four partitions
-set_input_delay {*}$outside -max 2.0 [get_ports {stripe_seg[*]}]
+set_input_delay {*}$outside -max 2.5 [get_ports {stripe_seg[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {stripe_seg[*]}]
 
-# synchronized reset from the top
-set_input_delay {*}$outside -max 1.0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+# synchronized reset from the top's north strip
+set_input_delay {*}$outside -max 2.5 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.2 [get_ports rst_n]
 
 # scan data, idle in functional use but still wired to the chains
 set_input_delay {*}$outside -max 4.0 [get_ports {scan_in[*]}]

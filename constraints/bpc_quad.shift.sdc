@@ -35,13 +35,13 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # functional inputs and outputs, with the budgets of functional use
 set south_inputs [get_ports {pix_in_valid pix_in_data[*] cfg_valid cfg_addr[*] cfg_data[*]}]
 set_input_delay {*}$outside -max 4.0 $south_inputs
-set_input_delay {*}$outside -min 0.0 $south_inputs
+set_input_delay {*}$outside -min -0.2 $south_inputs
 set south_outputs [get_ports {pix_out_valid pix_out_data[*]}]
 set_output_delay {*}$outside -max 4.0 $south_outputs
 set_output_delay {*}$outside -min 0.0 $south_outputs
 set_input_delay {*}$outside -max 1.5 [get_ports {phase_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {phase_in[*]}]
-set_input_delay {*}$outside -max 2.0 [get_ports {stripe_seg[*]}]
+set_input_delay {*}$outside -min -0.1 [get_ports {phase_in[*]}]
+set_input_delay {*}$outside -max 2.5 [get_ports {stripe_seg[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {stripe_seg[*]}]
-set_input_delay {*}$outside -max 1.0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+set_input_delay {*}$outside -max 2.5 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.2 [get_ports rst_n]

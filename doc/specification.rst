@@ -88,7 +88,10 @@ creates no false sample and leaves the other domain's state alone. In
 
 Clock gating uses the kit's integrated clock gate with a test enable
 (``sg13g2_slgcp_1``) through a wrapper in the RTL, with ``scan_en`` on the test
-enable. Scan uses the kit's scan flip-flops. Stand-alone latches are not on the
+enable. A gate's clock pin sits ahead of its registers by the depth of the
+branch below it (about 1.3 ns in the partition), so a gate is used only where
+its enable comes from a register nearby. The tables' pending-write registers
+take the decode of the configuration pins as a load enable instead. Scan uses the kit's scan flip-flops. Stand-alone latches are not on the
 approved list, so there are no lockup latches, and no chain crosses from one
 clock to the other. A chain holds at most about 600 flops: five per partition,
 five for the top's ``clk`` registers and one for its ``pos_clk`` registers.
@@ -217,8 +220,21 @@ for the two-port macro and about 5.2 ns for the others at the slow corner, so
 every read port is captured in a flop beside the macro's pins, with no logic in
 between. The SRAM inputs need up to 0.95 ns of hold at the slow corner and 0.4
 ns at the fast one, against about 0.4 ns of clock-to-output from a flop, so the
-SRAMs are clocked about 0.5 ns ahead of the registers around them. That helps
-both the read path and input hold, and hold is repaired at both corners. The
+row buffers and the delay table are clocked about 0.5 ns ahead of the
+registers around them. That helps both the read path and input hold, and hold
+is repaired at both corners.
+
+The coefficient table is clocked about 0.5 ns after its registers instead.
+Its address comes from ``phase_in`` through the phase plus offset sum, the
+clamp and the slot multiplexer in the fetch cycle, which is the longest path
+of the partition. Its read data, 5.4 ns after the clock at the slow corner,
+reached the coefficient registers with 2.1 ns to spare while the table sat
+0.74 ns ahead of its 285 neighbouring flops (run C4). Moving it to 0.5 ns
+after them gives the address path about 1.24 ns and leaves the read path
+about 0.8 ns. The table's data inputs then need about 1.5 ns of hold at the
+slow corner, which hold repair gives the short paths from the pending-write
+registers as two delay cells a bit. The address needs none, because its
+shortest path runs through the phase plus offset sum. The
 ``*_DLY`` pins are tied to 1 and the BIST inputs are tied off.
 
 Both single-port tables work in rounds of five cycles, four fetch slots and one
@@ -268,10 +284,31 @@ strips. Port budgets count from the mean clock arrival. Hold buffers stay under
 10% of cell area at each level.
 
 The partition's port budgets follow from the top's floorplan and are the
-project's own. ``phase_in`` comes from the accumulator groups just north of the
-partition and goes straight to the coefficient table's address, so it gets an
-input delay that leaves the add, the clamp and the early SRAM clock room in one
-cycle. Flat timing across both levels is a project script.
+project's own. They count from the mean clock arrival at the partition's
+registers. The top's side of each was measured in the flat timing of runs T4
+and C4, as the latest arrival at the partition's pins at the slow corner and
+the earliest at the fast one, over the four partitions:
+
+==============  ===============  ==========  ================  ==========
+Ports           latest, slow     max budget  earliest, fast    min budget
+==============  ===============  ==========  ================  ==========
+phase_in        1.39 ns          1.5 ns      -0.06 ns          -0.1 ns
+stripe_seg      1.94 ns          2.5 ns      +0.05 ns          0.0 ns
+rst_n           1.80 ns          2.5 ns      +0.25 ns          0.2 ns
+pix_in_*        1.32 ns          4.0 ns      -0.12 ns          -0.2 ns
+cfg_*           2.45 ns          4.0 ns      -0.15 ns          -0.2 ns
+pix_out_*       2.95 ns          4.0 ns
+==============  ===============  ==========  ================  ==========
+
+``phase_in`` comes from the accumulator groups just north of the partition and
+goes straight to the coefficient table's address, so its budget is the
+tightest. ``rst_n`` had 1.0 ns, which no wire from the north strip's
+synchronizer meets (flat timing of T4 read recovery -0.154 ns into
+``u_quad1``), and the partition had put a delay cell on its pin to meet a
+removal budget of zero, whose delay grew from 0.76 ns to 0.99 ns with the
+top's slower edge. The minimum budgets are negative where the top's strip
+registers are clocked ahead of the partition's mean. Flat timing across both
+levels is a project script, and it checks both sides of every boundary.
 
 Crossings and asynchronous inputs keep a bound (a maximum delay without clock
 latency, and no hold check). The toggle and the position reset cross from
@@ -390,14 +427,17 @@ order, and hold-buffer area.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit 89dca3f, the last change to
-``rtl/``, once the first full pass had been through both levels. The gate-level
-runs that failed from random starts in that pass were traced to the
-testbench, whose reset now gives every asynchronous reset a falling edge. A
-register on the configuration bus at the partition's pins would give the
-delay table's pending-write clock gate its setup (-0.22 ns at sign-off in
-run C4), at one more cycle of configuration latency. It was not made, and
-the miss stands with the partition's other setup misses. A later RTL change needs a reason from a report, a review or
-a failing test, and it is recorded with the run that gave it. Coverage of
-both levels (at least 90% of lines and of branches) runs in CI from the
-freeze on.
+The RTL was frozen at commit 89dca3f, once the first full pass had been
+through both levels. The gate-level runs that failed from random starts in
+that pass were traced to the testbench, whose reset now gives every
+asynchronous reset a falling edge.
+
+One change has been made since. The delay table's pending-write clock gate
+missed setup by 0.22 ns at sign-off in run C4, because its clock pin stood
+1.3 ns ahead of its registers while its enable decoded the configuration
+pins. The two pending-write registers now take that decode as a load enable,
+with no clock gate, which changes no cycle of the interface
+(``rtl/bpc_fetch.sv``, run C5). A later RTL change needs a reason from a
+report, a review or a failing test, and it is recorded with the run that gave
+it. Coverage of both levels (at least 90% of lines and of branches) runs in
+CI from the freeze on.

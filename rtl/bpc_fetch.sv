@@ -57,7 +57,6 @@ module bpc_fetch #(
   // pending coefficient write, performed at slot 4
   logic                  coefficient_accept;
   logic                  coefficient_pending;
-  logic                  coefficient_pending_clock;
   logic [5:0]            coefficient_pending_address;
   logic [WORD_WIDTH-1:0] coefficient_pending_data;
 
@@ -71,18 +70,14 @@ module bpc_fetch #(
     end
   end
 
-  bpc_clock_gate u_coefficient_pending_gate (
-    .clk         (clk),
-    .enable      (coefficient_accept),
-    .test_enable (scan_en),
-    .gated_clk   (coefficient_pending_clock)
-  );
-
-  always_ff @(posedge coefficient_pending_clock or negedge rst_n) begin
+  // The accept decode of the pins drives these registers' load enables, not a
+  // clock gate: a gate's clock pin stands well ahead of its registers and
+  // would leave the decode too little of the cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coefficient_pending_address <= '0;
       coefficient_pending_data <= '0;
-    end else begin
+    end else if (coefficient_accept) begin
       coefficient_pending_address <= cfg_addr[5:0];
       coefficient_pending_data <= cfg_data[WORD_WIDTH-1:0];
     end
@@ -91,7 +86,6 @@ module bpc_fetch #(
   // pending delay write, performed at slot 2
   logic        delay_accept;
   logic        delay_pending;
-  logic        delay_pending_clock;
   logic [7:0]  delay_pending_address;
   logic [31:0] delay_pending_data;
 
@@ -105,18 +99,11 @@ module bpc_fetch #(
     end
   end
 
-  bpc_clock_gate u_delay_pending_gate (
-    .clk         (clk),
-    .enable      (delay_accept),
-    .test_enable (scan_en),
-    .gated_clk   (delay_pending_clock)
-  );
-
-  always_ff @(posedge delay_pending_clock or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_pending_address <= '0;
       delay_pending_data <= '0;
-    end else begin
+    end else if (delay_accept) begin
       delay_pending_address <= cfg_addr[7:0];
       delay_pending_data <= cfg_data[31:0];
     end

@@ -16,9 +16,8 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# port budgets of the partition, which follow from the top's floorplan
-# Pixel and configuration inputs come from the top's south strip and are
-# registered at the partition's pins, so the wire from the strip gets 4 ns.
+# port budgets of the partition, from the top's side measured in the flat
+# timing of runs T4 and C4 (see constraints/bpc_quad.func.sdc)
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_2"
@@ -26,25 +25,23 @@ load_ff = 20.0
 
 [[timing.port]]
 name = ["pix_in_*", "cfg_*"]
-input_ns = [0.0, 4.0]
+input_ns = [-0.2, 4.0]
 
 [[timing.port]]
 name = ["pix_out_*"]
 output_ns = [0.0, 4.0]
 
-# phase_in goes through the phase plus offset sum to the coefficient table's
-# address in the same cycle, so the accumulators just north get 1.5 ns.
 [[timing.port]]
 name = ["phase_in*"]
-input_ns = [0.0, 1.5]
+input_ns = [-0.1, 1.5]
 
 [[timing.port]]
 name = ["stripe_seg*"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.0, 1.0]
+input_ns = [0.2, 2.5]
 
 [[timing.port]]
 name = ["scan_in*"]

@@ -152,6 +152,17 @@ proc sram_clock_pins {} {
   return $found
 }
 
+# How far an SRAM is clocked ahead of its flops: its own entry in
+# sram_clock_advances, else sram_clock_advance. A negative value clocks it
+# after them.
+proc sram_advance {inst} {
+  global sram_clock_advance
+  if {[info exists ::sram_clock_advances] && [dict exists $::sram_clock_advances [$inst getName]]} {
+    return [dict get $::sram_clock_advances [$inst getName]]
+  }
+  return $sram_clock_advance
+}
+
 proc sram_neighbours {inst} {
   set cell [get_cells [$inst getName]]
   set inputs [get_pins -of_objects $cell -filter "direction==input"]
@@ -455,9 +466,9 @@ proc report_clock_tree {stage} {
       [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
   }
 
-  puts $handle "\nSRAM clock against the flops that feed or capture it (ns, planned -$sram_clock_advance at $slow_corner)"
-  puts $handle [format "%-45s %-6s %5s  %8s %8s %8s  %8s %8s %8s" SRAM pin flops \
-    "slow" "flops" offset "fast" "flops" offset]
+  puts $handle "\nSRAM clock against the flops that feed or capture it (ns at $slow_corner, planned offset per SRAM)"
+  puts $handle [format "%-45s %-6s %5s  %8s %8s %8s %8s  %8s %8s %8s" SRAM pin flops \
+    "slow" "flops" offset planned "fast" "flops" offset]
   dict for {inst pins} [sram_clock_pins] {
     set neighbours [sram_neighbours $inst]
     foreach pin $pins {
@@ -468,9 +479,9 @@ proc report_clock_tree {stage} {
       set fast [clock_arrival $pin early]
       set slow_flops [mean_arrival $neighbours late]
       set fast_flops [mean_arrival $neighbours early]
-      puts $handle [format "%-45s %-6s %5d  %8.3f %8.3f %8.3f  %8.3f %8.3f %8.3f" [$inst getName] \
+      puts $handle [format "%-45s %-6s %5d  %8.3f %8.3f %8.3f %8.3f  %8.3f %8.3f %8.3f" [$inst getName] \
         [[$pin getMTerm] getName] [llength $neighbours] $slow $slow_flops [expr {$slow - $slow_flops}] \
-        $fast $fast_flops [expr {$fast - $fast_flops}]]
+        [expr {-[sram_advance $inst]}] $fast $fast_flops [expr {$fast - $fast_flops}]]
     }
   }
   puts $handle ""

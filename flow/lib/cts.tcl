@@ -79,7 +79,7 @@ report_clock_tree cts_tree_balanced
 # SRAM clocks ahead
 set index 0
 dict for {inst pins} $srams {
-  set target [expr {[mean_arrival [sram_neighbours $inst]] - $sram_clock_advance}]
+  set target [expr {[mean_arrival [sram_neighbours $inst]] - [sram_advance $inst]}]
   hang_clock_pins $pins $target sram_clock_feed_$index $sram_hang_reach $sram_hang_chain
   incr index
 }
