@@ -49,42 +49,54 @@ ci-function:
 
 ci-flow: quad-check quad-early
 
-ci-top: top-synth
+ci-top: top-synth top-check
 	signoff run signoff/bpc_top.toml --early build/bpc_top/synth.v --out build/signoff/bpc_top.early_synth
 
-ci-checks: census reset-gate four-state layout-checks-test
+ci-checks: census reset-gate four-state layout-checks-test views-check-test top-check-test
 
 # the layout scripts, each on a small good input and on bad ones
 layout-checks-test:
 	bash tests/test_layout_checks.sh
 
-# antenna ratios of the top's GDS, partitions included, with only a diode on
-# a gate's own net counting (over half an hour on one core)
-.PHONY: strict-antenna
-strict-antenna: build/bpc_top/final.gds
-	bash scripts/strict_antenna.sh build/bpc_top/final.gds bpc_top build/layout_checks/strict_antenna
+# the hand-off views check, on a small good set and on bad ones
+.PHONY: views-check-test
+views-check-test:
+	bash tests/test_views_check.sh
 
 # hold-buffer share of each routed level, and the top's floorplan, channels
 # and feed points
 .PHONY: layout-checks layout-checks-test
+hold_share = LEVEL=$(1) LAYOUT=build/$(1)/final.odb REPORT=build/$(1)/reports/hold_share.rpt \
+  openroad -no_splash -no_init -exit scripts/hold_share.tcl
+TOP_LAYOUT_CHECK = $(PYTHON) scripts/check_top_layout.py build/bpc_top/final.def build/bpc_quad/views/bpc_quad.lef \
+  signoff/bpc_top.power.toml -o build/bpc_top/reports/check_top_layout.rpt
+
 layout-checks: build/bpc_quad/final.odb build/bpc_top/final.odb
-	LEVEL=bpc_quad LAYOUT=build/bpc_quad/final.odb REPORT=build/bpc_quad/reports/hold_share.rpt \
-	  openroad -no_splash -no_init -exit scripts/hold_share.tcl
-	LEVEL=bpc_top LAYOUT=build/bpc_top/final.odb REPORT=build/bpc_top/reports/hold_share.rpt \
-	  openroad -no_splash -no_init -exit scripts/hold_share.tcl
-	$(PYTHON) scripts/check_top_layout.py build/bpc_top/final.def build/bpc_quad/views/bpc_quad.lef \
-	  signoff/bpc_top.power.toml -o build/bpc_top/reports/check_top_layout.rpt
+	$(call hold_share,bpc_quad)
+	$(call hold_share,bpc_top)
+	$(TOP_LAYOUT_CHECK)
 
 census: build/bpc_quad/synth.v build/bpc_top/synth.v
 	$(PYTHON) scripts/census.py -o build/bpc_quad/reports/census_synth.rpt --top bpc_quad build/bpc_quad/synth.v
 	$(PYTHON) scripts/census.py -o build/bpc_top/reports/census_synth.rpt --top bpc_top build/bpc_top/synth.v build/bpc_quad/synth.v
 
 # the final netlists and the GDS of each level
-census-final: build/bpc_quad/final.gds build/bpc_top/final.gds
-	$(KLAYOUT_PYTHON) scripts/census.py -o build/bpc_quad/reports/census_final.rpt --top bpc_quad \
-	  --gds build/bpc_quad/final.gds --gds-top bpc_quad build/bpc_quad/final.v
-	$(KLAYOUT_PYTHON) scripts/census.py -o build/bpc_top/reports/census_final.rpt --top bpc_top \
-	  --gds build/bpc_top/final.gds --gds-top bpc_top build/bpc_top/final.v build/bpc_quad/final.v
+# The netlists with supply pins are counted on their own, since the GDS
+# census goes with the plain netlists.
+CENSUS_QUAD_FINAL = $(KLAYOUT_PYTHON) scripts/census.py -o build/bpc_quad/reports/census_final.rpt --top bpc_quad \
+  --gds build/bpc_quad/final.gds --gds-top bpc_quad build/bpc_quad/final.v
+CENSUS_QUAD_POWER = $(PYTHON) scripts/census.py -o build/bpc_quad/reports/census_final_pg.rpt --top bpc_quad \
+  build/bpc_quad/final_pg.v
+CENSUS_TOP_FINAL = $(KLAYOUT_PYTHON) scripts/census.py -o build/bpc_top/reports/census_final.rpt --top bpc_top \
+  --gds build/bpc_top/final.gds --gds-top bpc_top build/bpc_top/final.v build/bpc_quad/final.v
+CENSUS_TOP_POWER = $(PYTHON) scripts/census.py -o build/bpc_top/reports/census_final_pg.rpt --top bpc_top \
+  build/bpc_top/final_pg.v build/bpc_quad/final_pg.v
+
+census-final: build/bpc_quad/final.gds build/bpc_top/final.gds build/bpc_quad/final_pg.v build/bpc_top/final_pg.v
+	$(CENSUS_QUAD_FINAL)
+	$(CENSUS_QUAD_POWER)
+	$(CENSUS_TOP_FINAL)
+	$(CENSUS_TOP_POWER)
 
 reset-gate: build/bpc_top/synth.v
 	$(PYTHON) scripts/check_reset_gate.py build/bpc_top/synth.v
@@ -94,9 +106,58 @@ FOUR_STATE_NETLISTS ?= build/bpc_top/synth.v build/bpc_quad/synth.v
 four-state:
 	bash scripts/four_state_sim.sh $(FOUR_STATE_NETLISTS)
 
-signoff:
-	signoff run signoff/bpc_quad.toml --out build/signoff/bpc_quad
-	signoff run signoff/bpc_top.toml --out build/signoff/bpc_top
+# sign-off
+# Both levels are built to GDS with the partition's views, then every step
+# below runs, even after one fails. Each step's verdict and log go to
+# build/signoff/summary.txt, and the target fails if any step did.
+SIGNOFF_INPUTS := $(FLOW_LIB) build/bpc_quad/synth.v build/bpc_quad/final.odb build/bpc_quad/final.gds \
+  $(QUAD_VIEW_DIR)/check.rpt build/bpc_top/synth.v build/bpc_top/final.odb build/bpc_top/final.gds \
+  $(foreach level,bpc_quad bpc_top,build/$(level)/final.v build/$(level)/final_pg.v build/$(level)/final.def) \
+  build/bpc_quad/floorplan.odb build/bpc_quad/place.odb
+SIGNOFF_LOGS := build/signoff/logs
+SIGNOFF_SUMMARY := build/signoff/summary.txt
+
+# signoff exits 0 on OPEN, so its last line must read SIGNOFF PASS.
+signoff_run = set -o pipefail; signoff run signoff/$(1).toml -j 8 --record --out build/signoff/$(1) 2>&1 \
+  | awk '{print} END {exit $$0 != "SIGNOFF PASS"}'
+
+FOUR_STATE_FINAL = bash scripts/four_state_sim.sh -o build/signoff/four_state build/bpc_top/final.v build/bpc_quad/final.v
+FLAT_TIMING = bash scripts/flat_timing.sh --out build/signoff/flat_timing build/signoff/bpc_top build/signoff/bpc_quad
+
+# The floorplan check reads floorplan.odb for utilization and place.odb for
+# the rest. It cannot take final.odb, where it stops on the routed wires and
+# would count the fillers in the north fence as strangers.
+FLOORPLAN_QUAD = LEVEL=bpc_quad openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
+
+# One step: $(1) name, $(2) command.
+define signoff_step
+	@if ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict $(1) $(SIGNOFF_LOGS)/$(1).log" | tee -a $(SIGNOFF_SUMMARY)
+
+endef
+
+signoff: $(SIGNOFF_INPUTS)
+	@[ "$(QUAD_VIEW_SOURCE)" = build/bpc_quad/final.odb ] || \
+	  { echo "sign-off: the partition's views come from $(QUAD_VIEW_SOURCE), not build/bpc_quad/final.odb"; exit 1; }
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "# verdict, step and log of each sign-off step, written by make signoff" > $(SIGNOFF_SUMMARY)
+	$(call signoff_step,signoff_bpc_quad,$(call signoff_run,bpc_quad))
+	$(call signoff_step,signoff_bpc_top,$(call signoff_run,bpc_top))
+	$(call signoff_step,scan_shift_bpc_quad,$(SCAN_SHIFT_QUAD))
+	$(call signoff_step,scan_shift_bpc_top,$(SCAN_SHIFT_TOP))
+	$(call signoff_step,four_state,$(FOUR_STATE_FINAL))
+	$(call signoff_step,flat_timing,$(FLAT_TIMING))
+	$(call signoff_step,census_bpc_quad,$(CENSUS_QUAD_FINAL))
+	$(call signoff_step,census_bpc_quad_power,$(CENSUS_QUAD_POWER))
+	$(call signoff_step,census_bpc_top,$(CENSUS_TOP_FINAL))
+	$(call signoff_step,census_bpc_top_power,$(CENSUS_TOP_POWER))
+	$(call signoff_step,hold_share_bpc_quad,$(call hold_share,bpc_quad))
+	$(call signoff_step,hold_share_bpc_top,$(call hold_share,bpc_top))
+	$(call signoff_step,top_layout,$(TOP_LAYOUT_CHECK))
+	$(call signoff_step,floorplan_bpc_quad,$(FLOORPLAN_QUAD))
+	@failed=$$(grep -c '^FAIL ' $(SIGNOFF_SUMMARY)); \
+	  echo "sign-off: $$failed of $$(grep -vc '^#' $(SIGNOFF_SUMMARY)) steps failed, see $(SIGNOFF_SUMMARY)"; \
+	  [ "$$failed" -eq 0 ]
 
 clean:
 	rm -rf build/*

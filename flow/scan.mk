@@ -33,3 +33,14 @@ quad-scan-sim: build/bpc_quad/scan.odb
 
 top-scan-sim: build/bpc_top/scan.odb build/bpc_quad/scan.odb
 	bash scripts/scan_shift_sim.sh bpc_top
+
+# The same on the final netlists, with the chain lengths of the scan stage,
+# which clock trees and ECO rounds keep: they add buffers but never restitch.
+.PHONY: final-scan-sim
+SCAN_SHIFT_QUAD = bash scripts/scan_shift_sim.sh -o build/signoff/scan_shift -n build/bpc_quad/final.v bpc_quad
+SCAN_SHIFT_TOP = bash scripts/scan_shift_sim.sh -o build/signoff/scan_shift -n build/bpc_top/final.v \
+  -q build/bpc_quad/final.v bpc_top
+
+final-scan-sim: build/bpc_quad/final.v build/bpc_top/final.v
+	$(SCAN_SHIFT_QUAD)
+	$(SCAN_SHIFT_TOP)

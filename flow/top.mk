@@ -95,17 +95,18 @@ build/bpc_top/route.odb: build/bpc_top/groute.odb $(call content,flow/lib/route.
 top-route-check: build/bpc_top/route.odb
 	$(call run_stage,bpc_top,route_check,$(OPENROAD_RUN) flow/bpc_top/route_check.tcl)
 
-# The ECO round repairs on the routed top's scaled extraction and routes the
-# top again.
+# The ECO round repairs on the routed top's scaled extraction, which a
+# session of its own writes, and routes the changed nets.
 .PHONY: top-eco
 top-eco: build/bpc_top/eco.odb
 build/bpc_top/eco.odb: build/bpc_top/route.odb $(call content,flow/bpc_top/eco.tcl flow/lib/reroute.tcl \
-    flow/lib/parasitics.tcl) $(TOP_CLOCK) $(CLOCK_CHECKS) $(TOP_SETUP) $(TOP_SDC)
+    flow/lib/parasitics.tcl flow/lib/extract.tcl) $(TOP_CLOCK) $(CLOCK_CHECKS) $(TOP_SETUP) $(TOP_SDC)
+	$(call run_stage,bpc_top,eco_extract,env EXTRACT_SOURCE=route EXTRACT_BASE=eco_before $(OPENROAD_RUN) flow/lib/extract.tcl)
 	$(call run_stage,bpc_top,eco,$(OPENROAD_RUN) flow/bpc_top/eco.tcl)
 	@head -n 2 build/bpc_top/reports/eco_summary.rpt
 	@cat build/bpc_top/reports/eco_check.rpt
 
-build/bpc_top/final.odb build/bpc_top/final.spef: build/bpc_top/eco.odb $(call content,flow/lib/final.tcl flow/lib/parasitics.tcl) $(TOP_CLOCK) $(CLOCK_CHECKS) $(TOP_SETUP) $(TOP_SDC)
+build/bpc_top/final.odb build/bpc_top/final.spef &: build/bpc_top/eco.odb $(call content,flow/lib/final.tcl flow/lib/parasitics.tcl) $(TOP_CLOCK) $(CLOCK_CHECKS) $(TOP_SETUP) $(TOP_SDC)
 	$(call run_stage,bpc_top,final,env FINAL_SOURCE=eco $(OPENROAD_RUN) flow/lib/final.tcl)
 	@head -n 2 build/bpc_top/reports/final_summary.rpt
 
@@ -114,6 +115,15 @@ build/bpc_top/final.gds: build/bpc_top/final.odb build/bpc_quad/final.gds $(call
 	$(KLAYOUT_PYTHON) scripts/stream_gds.py build/bpc_top/final.def $@ --top bpc_top \
 	  $(foreach lef,$(TECH_LEF) build/lib/sg13g2_bpc_stdcell.lef $(QUAD_VIEW_DIR)/bpc_quad.lef,--lef $(lef)) \
 	  $(foreach gds,$(CELL_GDS) build/bpc_quad/final.gds,--gds $(gds))
+
+# the top's floorplan against the plan, before placement
+.PHONY: top-check top-check-test
+top-check: build/bpc_top/floorplan.odb
+	$(call run_stage,bpc_top,check,$(OPENROAD_RUN) scripts/check_top_floorplan.tcl)
+	@cat build/bpc_top/reports/check_top_floorplan.rpt
+
+top-check-test: build/bpc_top/floorplan.odb
+	bash tests/test_top_floorplan_check.sh
 
 # constraints and taps before routing
 top-early: build/bpc_top/place.odb
@@ -169,7 +179,7 @@ define run_top_view
 	@echo "bpc_top views $(1): $$(tail -n 1 $(TOP_VIEW_DIR)/logs/$(1).time)"
 endef
 
-.PHONY: top-views top-handoff
+.PHONY: top-views
 top-views: $(TOP_VIEW_DIR)/check.rpt
 
 $(TOP_VIEW_DIR)/bpc_top.lef: build/bpc_top/final.odb $(call content,flow/lib/abstract.tcl) $(TOP_SETUP)
@@ -182,12 +192,67 @@ $(TOP_VIEW_DIR)/bpc_top_%.lib: build/bpc_top/final.odb build/bpc_top/final.spef 
 $(TOP_VIEW_DIR)/check.rpt: $(TOP_VIEWS)
 	$(call run_top_view,check)
 
-TOP_HANDOFF := build/bpc_top/handoff
-top-handoff: build/bpc_top/final.gds $(TOP_VIEW_DIR)/check.rpt
-	rm -rf $(TOP_HANDOFF) && mkdir -p $(TOP_HANDOFF)
-	cp build/bpc_top/final.gds $(TOP_HANDOFF)/bpc_top.gds
-	cp build/bpc_top/final.v $(TOP_HANDOFF)/bpc_top.v
-	cp build/bpc_top/final.spef $(TOP_HANDOFF)/bpc_top.spef
-	cp build/bpc_top/final.pins $(TOP_HANDOFF)/bpc_top.pins
-	cp $(TOP_VIEWS) $(TOP_SDC_FILES) $(TOP_HANDOFF)/
-	ls -l $(TOP_HANDOFF)
+# hand-off set of each level
+.PHONY: handoff quad-handoff top-handoff
+HANDOFF_DIR := build/handoff
+SPEF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+# The final stage writes these after its database, in the same session.
+# final.spef is left out of the hand-off's prerequisites: it shares the
+# final rule with final.odb without being grouped, so asking for both can
+# run the stage twice under -j.
+FINAL_FILES := final.v final_pg.v final.def final.pins $(foreach corner,$(SPEF_CORNERS),final.$(corner).spef)
+$(addprefix build/bpc_quad/,$(FINAL_FILES)): build/bpc_quad/final.odb ;
+$(addprefix build/bpc_top/,$(FINAL_FILES)): build/bpc_top/final.odb ;
+
+# One level's files: $(1) level. The nominal extraction (final.spef) is the
+# typical corner's, since the flow scales it by 1.0 there.
+define handoff_files
+	rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
+	cp build/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp build/$(1)/views/$(1).lef $(foreach corner,$(QUAD_VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib) \
+	  $(HANDOFF_DIR)/$(1)/
+	cp build/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp build/$(1)/final_pg.v $(HANDOFF_DIR)/$(1)/$(1)_pg.v
+	$(foreach corner,$(SPEF_CORNERS),cp build/$(1)/final.$(corner).spef $(HANDOFF_DIR)/$(1)/$(1).$(corner).spef;) \
+	  cp build/$(1)/final.spef $(HANDOFF_DIR)/$(1)/$(1).typ_1p20V_25C.spef
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
+	cp build/$(1)/final.pins $(HANDOFF_DIR)/$(1)/$(1).pins
+endef
+
+# One level's checks and manifest: $(1) level, $(2) netlists of the
+# partition that the census links, $(3) more options of the views check.
+define handoff_checks
+$(PYTHON) scripts/check_views.py --top $(1) --pins $(HANDOFF_DIR)/$(1)/$(1).pins \
+  --lef $(HANDOFF_DIR)/$(1)/$(1).lef --netlist $(HANDOFF_DIR)/$(1)/$(1).v \
+  --power-netlist $(HANDOFF_DIR)/$(1)/$(1)_pg.v \
+  $(foreach corner,$(QUAD_VIEW_CORNERS),--liberty $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib) $(3) \
+  -o $(HANDOFF_DIR)/$(1)/$(1).views.rpt || status=1; \
+$(KLAYOUT_PYTHON) scripts/census.py -o $(HANDOFF_DIR)/$(1)/$(1).census.rpt --top $(1) \
+  --gds $(HANDOFF_DIR)/$(1)/$(1).gds --gds-top $(1) $(HANDOFF_DIR)/$(1)/$(1).v $(2) || status=1; \
+$(KLAYOUT_PYTHON) scripts/census.py -o $(HANDOFF_DIR)/$(1)/$(1)_pg.census.rpt --top $(1) \
+  $(HANDOFF_DIR)/$(1)/$(1)_pg.v $(patsubst %.v,%_pg.v,$(2)) || status=1; \
+$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR)/$(1) --level $(1) || status=1;
+endef
+
+# quad-handoff and top-handoff copy a level's files. The checks and the
+# manifests of both levels follow in handoff, each running even when one
+# before it fails, so that both sets are complete either way.
+handoff: quad-handoff top-handoff
+	status=0; \
+	  $(call handoff_checks,bpc_quad,,) \
+	  $(call handoff_checks,bpc_top,$(HANDOFF_DIR)/bpc_quad/bpc_quad.v,--pin-order $(HANDOFF_DIR)/bpc_top/bpc_top.pin_order.cfg) \
+	  exit $$status
+
+# The partition's views must come from its routed database here, never from
+# the placed one that CI uses.
+quad-handoff: build/bpc_quad/final.gds $(addprefix build/bpc_quad/,$(FINAL_FILES)) $(QUAD_VIEW_DIR)/check.rpt \
+    $(QUAD_SDC_FILES)
+	@[ "$(QUAD_VIEW_SOURCE)" = build/bpc_quad/final.odb ] || \
+	  { echo "hand-off: the partition's views come from $(QUAD_VIEW_SOURCE), not build/bpc_quad/final.odb"; exit 1; }
+	$(call handoff_files,bpc_quad)
+
+top-handoff: build/bpc_top/final.gds $(addprefix build/bpc_top/,$(FINAL_FILES)) $(TOP_VIEW_DIR)/check.rpt \
+    $(TOP_SDC_FILES) flow/bpc_top/pin_order.cfg
+	$(call handoff_files,bpc_top)
+	cp flow/bpc_top/pin_order.cfg $(HANDOFF_DIR)/bpc_top/bpc_top.pin_order.cfg

@@ -473,7 +473,9 @@ class Design:
                 pins = {}
                 for pin, expr in conns.items():
                     if info is not None and pin not in info["pins"]:
-                        if pin in info["pg"] or pin in POWER_PINS:
+                        # The kit's SRAM LEFs end their supply pin names in
+                        # '!', which their Liberty leaves off.
+                        if pin.rstrip("!") in info["pg"] or pin in POWER_PINS:
                             continue
                         raise NetlistError("%s:%d: cell %s has no pin %s (instance %s)"
                                            % (mod.path, line, cell, pin, inst))
