@@ -129,7 +129,7 @@ top-check-test: build/bpc_top/floorplan.odb
 top-early: build/bpc_top/place.odb
 	signoff run signoff/bpc_top.toml --early build/bpc_top/place.odb --out build/signoff/bpc_top.early
 
-# layout pictures of the placed levels
+# layout pictures of the placed levels, cells coloured by unit
 # The script needs a Python with KLayout's module, which $PYTHON_EXE names here.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TECH_LEF = $(shell awk '$$1 == "tech_lef" {print $$2}' build/lib/manifest.txt)
@@ -144,17 +144,17 @@ runs/bpc_quad_route.png: build/bpc_quad/final.odb scripts/layout_picture.py $(FL
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $< $@ \
 	  $(foreach lef,$(TECH_LEF) build/lib/sg13g2_bpc_stdcell.lef $(SRAM_LEFS),--lef $(lef))
 
-runs/bpc_top_route.png: build/bpc_top/final.odb scripts/layout_picture.py $(QUAD_VIEW_DIR)/bpc_quad.lef
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py $< $@ \
-	  $(foreach lef,$(TECH_LEF) build/lib/sg13g2_bpc_stdcell.lef $(QUAD_VIEW_DIR)/bpc_quad.lef,--lef $(lef))
+runs/bpc_top_route.png: build/bpc_top/final.odb scripts/layout_picture.py $(QUAD_VIEW_DIR)/bpc_quad.lef $(QUAD_VIEW_SOURCE)
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $< $@ --inside $(QUAD_VIEW_SOURCE) \
+	  $(foreach lef,$(TECH_LEF) build/lib/sg13g2_bpc_stdcell.lef $(QUAD_VIEW_DIR)/bpc_quad.lef $(SRAM_LEFS),--lef $(lef))
 
 runs/bpc_quad_place.png: build/bpc_quad/place.odb scripts/layout_picture.py $(FLOW_LIB)
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $< $@ \
 	  $(foreach lef,$(TECH_LEF) build/lib/sg13g2_bpc_stdcell.lef $(SRAM_LEFS),--lef $(lef))
 
-runs/bpc_top_place.png: build/bpc_top/place.odb scripts/layout_picture.py $(QUAD_VIEW_DIR)/bpc_quad.lef
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py $< $@ \
-	  $(foreach lef,$(TECH_LEF) build/lib/sg13g2_bpc_stdcell.lef $(QUAD_VIEW_DIR)/bpc_quad.lef,--lef $(lef))
+runs/bpc_top_place.png: build/bpc_top/place.odb scripts/layout_picture.py $(QUAD_VIEW_DIR)/bpc_quad.lef $(QUAD_VIEW_SOURCE)
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $< $@ --inside $(QUAD_VIEW_SOURCE) \
+	  $(foreach lef,$(TECH_LEF) build/lib/sg13g2_bpc_stdcell.lef $(QUAD_VIEW_DIR)/bpc_quad.lef $(SRAM_LEFS),--lef $(lef))
 
 # Feed points of the top's supplies for sign-off's IR drop, where the chip's
 # TopMetal2 straps (as the integration notes state them) cross the top's
