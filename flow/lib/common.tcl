@@ -286,6 +286,17 @@ proc adopt_into_fences {} {
       if {[$inst getGroup] ne "NULL" || ![regexp {^sg13g2_(buf|inv|tie|dlygate)} [[$inst getMaster] getName]]} {
         continue
       }
+      # Port buffers stay beside their pins, outside any fence.
+      set on_port 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]]} {
+          set on_port 1
+        }
+      }
+      if {$on_port} {
+        continue
+      }
       set votes {}
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

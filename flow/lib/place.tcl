@@ -12,6 +12,53 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 buffer_ports -inputs -outputs
 adopt_into_fences
 
+# In the partition the port buffers stay beside their pins during global
+# placement. Left free, gpl drew the configuration inputs' buffers to the
+# delay table's pending registers north of the coefficient table, so each
+# such net crossed the table's row twice, from its south pin up to the buffer
+# and back down to the coefficient table's pending registers, and the gap
+# beside the table overflowed at global route (run C5, 235 nets across the
+# row against 193 in C4).
+set port_buffers {}
+if {[info exists walls]} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend port_buffers $inst
+
+    # A buffer whose pin lies in a fence joins it, or legalization would
+    # push it out of the fence, past the coefficient table.
+    foreach group [$block getGroups] {
+      set region [$group getRegion]
+      if {$region eq "NULL"} {
+        continue
+      }
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x + $width <= [$box xMax] && $y >= [$box yMin] && $y + $height <= [$box yMax]} {
+          $group addInst $inst
+        }
+      }
+    }
+  }
+  utl::info FLW 174 "[llength $port_buffers] port buffers held beside their pins"
+}
+
 # global placement
 # At the top, gpl keeps none of the buffers of its timing-driven repair. They
 # would join no group, so gpl would push them out of every region, away from
@@ -22,6 +69,9 @@ if {[info exists partition]} {
 }
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left $cell_padding -pad_right $cell_padding {*}$region_args
+foreach inst $port_buffers {
+  $inst setPlacementStatus PLACED
+}
 adopt_into_fences
 
 # regions of the top
@@ -62,11 +112,11 @@ if {[info exists walls]} {
 
   # The crossing buffers stand fixed while the rest is placed again around
   # them, so that each side's cells gather at their mouth.
-  foreach inst $crossings {
+  foreach inst [concat $crossings $port_buffers] {
     $inst setPlacementStatus FIRM
   }
   global_placement -incremental -density $place_density -pad_left $cell_padding -pad_right $cell_padding
-  foreach inst $crossings {
+  foreach inst [concat $crossings $port_buffers] {
     $inst setPlacementStatus PLACED
   }
 
