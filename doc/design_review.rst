@@ -6,6 +6,11 @@ and again later from the plan and the requirements alone. Each row is a fault
 that was shown with a concrete case, the fix that the plan and the interface
 document now carry, and the testbench run (``+test=NAME``) or script that would
 fail if the fault came back. Rows 13 to 16 come from the second review.
+Rows 17 to 20 come from a third review, of the changes that followed the
+first full pass (the coefficient table clocked after its registers, the
+pending-write registers without a clock gate, and the partition's port
+budgets derived from flat timing), made from the requirements and the
+changed specification alone.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +165,37 @@ fail if the fault came back. Rows 13 to 16 come from the second review.
        repair, and the netlist census fails on any of them whose output is not
        a clock net.
      - the census script's own test (a ``buf_16`` on a data net fails)
+   * - 17
+     - With an ``rst_n`` budget of 2.5 ns, C4's partition would miss recovery
+       into ``u_fetch.round_slot[0]`` by about 0.8 ns: its pin carried a
+       0.76 ns delay cell for the old removal budget of zero, and a
+       ``sg13g2_buf_1`` drove 203 fF at a 1.27 ns slew.
+     - serious
+     - The minimum budget of 0.2 ns removes the delay cell's reason, the
+       port buffer stands at the pin, and the partition's repair rebuilds the
+       reset's fanout for the 2.5 ns budget. A trial of the new ECO on C4's
+       routed partition read the path at +0.308 ns.
+     - the partition's sign-off slack (recovery in the asynchronous group)
+       and flat timing's recovery into every partition
+   * - 18
+     - The minimum budgets come from the fast corner's earliest arrivals.
+       Scaled to the slow corner, the top's strip registers could lead by
+       about 0.31 ns on ``pix_in_*`` and 0.39 ns on ``cfg_*``, past the
+       -0.2 ns budget that the partition's own slow-corner hold assumes.
+     - minor
+     - Not changed in the budget. Hold at the boundary is judged where both
+       sides are present.
+     - flat timing, which checks hold at the slow and the fast corner
+   * - 19
+     - The specification gave the coefficient table's move as 1 ns and the
+       read path's remaining margin as 1.1 ns. In C4 the table sat 0.74 ns
+       ahead of its flops, so the move is 1.24 ns and about 0.8 ns is left.
+     - minor
+     - The figures in the specification, section Memories, are corrected.
+     - the partition's sign-off setup at the slow corner
+   * - 20
+     - The specification's RTL freeze section still named 89dca3f as the last
+       change to the RTL after the pending-write registers changed.
+     - minor
+     - The section now records the change and the report behind it.
+     - none needed (a document fault)

@@ -1,70 +1,667 @@
-Integration notes
-=================
+Jessamine-BPC integration notes
+===============================
 
-These notes are for the team that places ``bpc_top`` in the modulator chip.
-The ports, packets, registers and timing are in the interface document, and
-the plan behind them in the specification.
+Jessamine-BPC is the beam-position corrector of the 16-beam modulator ASIC.
+The chip receives it as one hard block, ``bpc_top``, built in IHP SG13G2 with
+the yield-approved subset of the kit's standard cells. A strip along the south
+edge holds the hub port registers and the packet front end. A strip along the
+north edge holds position capture, the predictor and the sixteen beam
+accumulators. Between the strips stand four copies of the hardened partition
+``bpc_quad`` (``u_quad0`` to ``u_quad3`` from west to east), each serving four
+beams with four of the kit's SRAMs. The ports, packets, registers and cycle
+timing are given in the Jessamine-BPC interface document, and the reasons
+behind them in the specification.
 
-Hand-off views
+These notes cover what the chip needs in order to place, supply, clock, reset,
+test and time the block. Measured figures come from the last complete runs,
+C4 for ``bpc_quad`` and T4 for ``bpc_top``. T4 rebuilt the partition, and its
+sign-off run of the partition matched the figures recorded for C4. Every
+measured figure is in a table that names its run, and the runs table gives
+each run's commit. Settings and budgets are design values and name no run.
+
+Outline and pins
+----------------
+
+The block is a rectangle with its origin at the south-west corner. The
+partitions stand in one row with channels of 28.80 um between them and beside
+them. Each partition stands a whole number of strap pitches east of the one
+before, so that the top's supply straps line up with the partitions' own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Outline of ``bpc_top``
+     - 3,623.04 x 1,810.62 um
+     - T4
+   * - Outline of ``bpc_quad``
+     - 869.76 x 1,175.58 um
+     - C4
+   * - Partition origins in the top
+     - x = 28.80, 927.36, 1,825.92 and 2,724.48 um, all at y = 223.02 um, unrotated
+     - T4
+   * - Signal pins
+     - 335 (259 south, 22 north, 28 west, 26 east)
+     - T4
+   * - Pin shape
+     - 0.2 x 0.8 um on the die edge
+     - T4
+
+The pins are on Metal4 along the south and north edges and on Metal3 along
+the west and east edges. The order along each edge is fixed by
+``flow/bpc_top/pin_order.cfg``, which ``flow/bpc_top/make_pin_order.py``
+writes and the floorplan reads. The routed position of every pin (edge, layer
+and centre) is in ``build/bpc_top/final.pins``, which the hand-off set carries
+as ``bpc_top.pins``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+     - Position (run T4)
+   * - south, west to east
+     - For each beam b from 0 to 15: ``hub_in_data[8b]`` to ``hub_in_data[8b+7]``,
+       then ``hub_out_data[8b]`` to ``hub_out_data[8b+7]``. ``hub_in_valid``,
+       ``hub_in_cfg`` and ``hub_out_valid`` sit between beams 7 and 8.
+     - x = 38.88 to 3,584.16 um, about 13.74 um apart
+   * - north, west to east
+     - ``pos_in_data[0]`` to ``pos_in_data[15]``, ``pos_in_first``,
+       ``pos_in_valid``, ``pos_rst_n``, ``pos_clk``, ``clk``, ``rst_n``
+     - x = 1,536.48 to 1,825.44 um, with ``clk`` at the centre (1,811.52 um)
+   * - west, south to north
+     - ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``scan_in[25]``
+     - y = 17.64 to 201.60 um
+   * - east, south to north
+     - ``scan_out[0]`` to ``scan_out[25]``
+     - y = 17.64 to 201.60 um
+
+The hub pins spread evenly under the four partitions, so each partition
+stands above its own beams' pins and the frozen hub layout meets them in its
+own order.
+
+Supply straps and the chip grid
+-------------------------------
+
+The block uses Metal1 to Metal5 for its signals and its own grid, and its
+supply pins are vertical TopMetal1 straps of ``VDD`` and ``VSS``. TopMetal2
+belongs to the chip. The top's straps continue the partitions' straps, with
+the same width and pitch and with each ``VDD`` strap half a pitch east of a
+``VSS`` strap. Positions and counts below are those of the abstracts of runs
+T4 and C4, with x counted from each level's west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strap
+     - ``bpc_top``
+     - ``bpc_quad``
+   * - Layer, width
+     - TopMetal1, 2.2 um
+     - TopMetal1, 2.2 um
+   * - Pitch of one net
+     - 74.88 um
+     - 74.88 um
+   * - First ``VSS`` centre
+     - x = 52.32 um
+     - x = 23.52 um (18.72 um from its core)
+   * - First ``VDD`` centre
+     - x = 89.76 um
+     - x = 60.96 um
+   * - Straps
+     - 48 ``VSS``, 47 ``VDD``
+     - 12 ``VSS``, 11 ``VDD``
+
+Over the partitions the straps are the partitions' own pins. They are drawn in
+the top's GDS but are not pins of the top's abstract. The top's abstract (run
+T4) gives as supply pins the strap pieces in the two strips (y of about 7 to
+227 um and 1,395 to 1,804 um) and three ``VDD`` straps in the channels at
+x = 913.44, 1,812.00 and 2,710.56 um, which run the full height.
+
+The block's IR drop was computed for the following chip grid, and the chip's
+grid must match it or the drop must be computed again:
+
+* horizontal TopMetal2 straps, one per net every 149.76 um (twice the
+  TopMetal1 pitch)
+* the first ``VDD`` strap at y = 74.88 um, half a pitch above the block's
+  south edge, and each ``VSS`` strap half a pitch above a ``VDD`` strap (the
+  first at y = 149.76 um)
+* a via stack at every crossing of a TopMetal2 strap with a TopMetal1 strap of
+  the same net, over the partitions as well as over the strips
+
+``scripts/power_sources.py`` finds these crossings in the top's final DEF
+(``make power-sources``, with ``--pitch`` for another pitch) and writes them
+as feed points into the top's sign-off power settings, whose header states
+the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - TopMetal2 straps
+     - Feed points
+     - Of which on the top's abstract pins
+     - Run
+   * - ``VDD``
+     - 12
+     - 564 (12 x 47)
+     - 256
+     - T4
+   * - ``VSS``
+     - 12
+     - 576 (12 x 48)
+     - 192
+     - T4
+
+More than half of the feed points lie over the partitions, where a chip flow
+that reads only the top's abstract will place no via. Those vias must be added
+from the partitions' straps in the GDS, or the drop must be computed again
+with only the crossings at the top's pins.
+
+IR drop
+-------
+
+The block's static IR drop may be at most 3% per rail, shared as 1.5% in the
+top and 1.5% in a partition. Both analyses take their feed points as ideal
+supplies, so the chip's own drop up to the feed points is not in these
+figures. The top is fed at the chip grid's crossings above, and a partition
+over its own TopMetal1 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Fed at
+     - ``VDD``
+     - ``VSS``
+     - Share
+     - Run
+   * - ``bpc_top``
+     - 564 and 576 feed points
+     - 0.103% (1.11 mV)
+     - 0.111% (1.19 mV)
+     - 1.5%
+     - T4
+   * - ``bpc_quad``
+     - its 11 and 12 TopMetal1 pins
+     - 0.159% (1.72 mV)
+     - 0.167% (1.80 mV)
+     - 1.5%
+     - C4
+   * - both levels, summed
+     -
+     - 0.262%
+     - 0.278%
+     - 3%
+     - T4, C4
+
+For the chip's supply budget, the workload bench at the slow corner gives
+155.5 mW for the block (run T4), in which each partition counts with the
+34.58 mW of its own run (C4). This is an estimate, because the activity comes
+from a simulation without cell delays, so glitch power is left out.
+
+Clocks
+------
+
+``clk`` and ``pos_clk`` are asynchronous to each other, and the chip may run
+them with any phase relation. The position sample's toggle and holding
+register are the only paths from ``pos_clk`` to ``clk``, and ``pos_rst_n``
+also enters the ``clk`` domain through a synchronizer of its own (see the
+specification, section Clocks, resets and modes). Both SDCs bound the two
+paths at 8.51 ns without clock latency and leave them without a hold check.
+Setup is timed at the slow corner with 5% OCV, and hold at the slow and the
+fast corner.
+
+=========  ==========================  ==================  ==========================
+Clock      Functional                  Scan shift          Setup / hold uncertainty
+=========  ==========================  ==================  ==========================
+clk        117.5 MHz (8.51 ns)         25 MHz (40 ns)      0.26 / 0.05 ns
+pos_clk    40 MHz (25 ns)              25 MHz (40 ns)      0.75 / 0.05 ns
+=========  ==========================  ==================  ==========================
+
+The port budgets count from the mean clock arrival. The SDC's
+``at_mean_arrival`` takes the mean over the top's own registers of a clock,
+midway between early and late arrival, and sets every port delay against the
+clock pin of the register nearest that mean (``-reference_pin``). Every port
+is registered at its pin, and sign-off holds each port register within 0.5 ns
+of the mean for ``clk`` and 0.75 ns for ``pos_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival (sign-off)
+     - Worst port register off the mean (sign-off)
+     - Earliest to latest register (flow)
+     - Run
+   * - clk
+     - slow
+     - 3.316 ns
+     - 0.412 ns, over 269 port registers
+     - 3.045 to 3.755 ns, 2,625 registers
+     - T4
+   * - clk
+     - typical
+     - 2.076 ns
+     - 0.237 ns
+     -
+     - T4
+   * - clk
+     - fast
+     - 1.400 ns
+     - 0.141 ns
+     - 1.143 to 1.379 ns
+     - T4
+   * - pos_clk
+     - slow
+     - 1.105 ns
+     - 0.041 ns, over 36 port registers
+     - 1.128 to 1.200 ns, 69 registers
+     - T4
+   * - pos_clk
+     - typical
+     - 0.690 ns
+     - 0.030 ns
+     -
+     - T4
+   * - pos_clk
+     - fast
+     - 0.450 ns
+     - 0.012 ns
+     - 0.408 to 0.422 ns
+     - T4
+
+The flow's figures are taken after the top's ECO round on its scaled
+extraction, late arrival at the slow corner and early at the fast one. Scan
+shift uses the same trees.
+
+Inside the top, each partition's ``clk`` pin is fed ahead of the top's
+registers by the partition's own mean register arrival, which its Liberty
+view carries as a comment. Sign-off of the partition (run C4) puts that mean
+at 2.137 ns slow, 1.362 ns typical and 0.925 ns fast.
+
+Port budgets
+------------
+
+Each budget is the share of the cycle that lies outside the block, counted
+from the mean clock arrival above. Every port has a ``sg13g2_buf_2`` driver
+and a 20 fF load in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, max
+     - Outside, min
+     - Mode
+   * - ``hub_in_*``
+     - clk
+     - 3.4 ns (input)
+     - 0.0 ns
+     - func and shift
+   * - ``hub_out_*``
+     - clk
+     - 3.8 ns (output)
+     - 0.0 ns
+     - func and shift
+   * - ``pos_in_*``
+     - pos_clk
+     - 12.5 ns (input)
+     - 0.0 ns
+     - func and shift
+   * - ``scan_in[0:24]``, ``scan_out[0:24]``
+     - clk
+     - 2.0 ns
+     - 0.0 ns
+     - func
+   * - ``scan_in[25]``, ``scan_out[25]``
+     - pos_clk
+     - 2.0 ns
+     - 0.0 ns
+     - func
+   * - ``scan_in[0:24]``, ``rst_n``, ``scan_out[0:24]``
+     - clk
+     - 10.0 ns
+     - 0.0 ns
+     - shift
+   * - ``scan_in[25]``, ``pos_rst_n``, ``scan_out[25]``
+     - pos_clk
+     - 10.0 ns
+     - 0.0 ns
+     - shift
+   * - ``rst_n``, ``pos_rst_n``
+     - none
+     - 8.51 ns maximum delay, without clock latency
+     - no hold check
+     - func
+
+For example, at the slow corner ``clk`` reaches the mean register 3.316 ns
+after the block's ``clk`` pin (run T4). A ``hub_in_*`` bit launched by the
+chip at a ``clk`` edge must therefore reach its pin within 3.316 + 3.4 =
+6.716 ns of that edge at the block's ``clk`` pin, and must not change before
+3.316 ns after it. Uncertainty and OCV come on top of this.
+
+The partition's own port budgets lie inside the top and are given in the
+specification, section Timing. T4's sign-off of the top met every budget and
+every internal path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst slack
+     - Run
+   * - setup, func, slow / typical / fast
+     - +0.256 ns (``u_predictor.inc[27]`` to a rate register) / +3.202 ns / +3.793 ns
+     - T4
+   * - hold, func, slow / typical / fast
+     - +0.080 ns / +0.044 ns / +0.025 ns
+     - T4
+   * - shift
+     - setup +7.676 ns, hold +0.025 ns, removal +0.159 ns at the fast corner
+     - T4
+
+The top's sign-off times each partition by its Liberty view, so these figures
+are estimates wherever a path enters or leaves a partition.
+
+Resets
+------
+
+Both resets are low active and may come from any source, asynchronous to
+either clock. Each asserts its registers at once and is released through a
+two-flop synchronizer, so its clock must run for the release to take effect.
+A reset of one domain alone leaves the other domain's state alone. What each
+reset clears is listed in the interface document, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Reaches
+     - Release
+   * - ``rst_n``
+     - every ``clk`` register of the top, and each partition's ``rst_n`` pin
+       from the top's synchronizer
+     - The core leaves reset at the second rising ``clk`` edge after ``rst_n``
+       rises. We number core edges from the third, edge 0, which is the first
+       at which a core register can change. Hub words sampled before edge 0
+       are ignored, and ``hub_out_valid`` is 0 up to edge 16 and 1 from edge
+       17 on.
+   * - ``pos_rst_n``
+     - the position capture on ``pos_clk``, and through a second synchronizer
+       and two more ``clk`` flops the core's sample gate
+     - The first position word accepted is the one sampled at the third
+       ``pos_clk`` edge after ``pos_rst_n`` rises. The sample gate turns on at
+       the second core edge after the fall and off at the fourth core edge
+       after the rise, so the reset makes no false sample.
+
+With ``scan_mode`` at 1, each synchronized reset follows its pin, so the
+tester controls every register's reset directly. The shift SDC therefore times
+``rst_n`` and ``pos_rst_n`` as tester inputs against their clocks, hold
+included, while the functional SDC bounds only their assertion.
+
+Scan
+----
+
+Scan uses the kit's scan flip-flops, stitched by placement into chains that
+each stay in one clock domain. There are no lockup latches, since stand-alone
+latches are not on the approved list. Chain n runs from ``scan_in[n]`` on the
+west edge to ``scan_out[n]`` on the east edge, whose last flop drives the pin
+through a ``sg13g2_buf_2`` of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Registers
+     - Clock
+     - Flops per chain
+     - Run
+   * - 5q to 5q+4 (0 to 19)
+     - partition ``u_quadq``, its chains 0 to 4
+     - clk
+     - 475, 474, 474, 474, 474
+     - C4
+   * - 20 to 24
+     - the top's own
+     - clk
+     - 525
+     - T4
+   * - 25
+     - the top's own
+     - pos_clk
+     - 69
+     - T4
+
+That is 12,178 scan flops (4 x 2,371 + 2,694). A load takes 525 shift cycles,
+21.0 us at 25 MHz.
+
+Shift runs both clocks at 25 MHz with ``scan_en`` and ``scan_mode`` at 1.
+``scan_en`` selects every flop's scan input and opens every clock gate through
+its test enable (``sg13g2_slgcp_1``). ``scan_mode`` makes the synchronized
+resets follow their pins. In functional use both must be held at 0, which the
+functional SDC assumes by case analysis. A shift simulation passed through
+all 26 chains with the partitions linked in (run S1, on the placed netlists).
+
+Approved cells
 --------------
 
-For each level (``bpc_quad`` and ``bpc_top``) the build writes the GDS, the
-gate-level netlist, the SDC of each mode (``func`` and ``shift``), an abstract
-LEF, a Liberty view per corner (slow_1p08V_125C, typ_1p20V_25C,
-fast_1p32V_m40C), SPEF per corner, the pin order, and a cell census of each
-netlist and of the GDS against the approved list. The top's views hold the four
-partitions. Each Liberty view is written in an OpenROAD session of its own and
-from an SDC without a driving cell, because a session with several corners
-loaded gives the fast view the slow clock-to-output, which would hide hold
-misses in the chip.
+Every tool reads only the restricted library that ``scripts/restricted_lib.py``
+builds from the kit, which holds 67 cells of the list. The yield team's list
+removes 21 cells:
 
-Pins and edges
+* cells with four series devices (``and4_1``, ``and4_2``, ``nand4_1``,
+  ``nor4_1``, ``nor4_2``, ``or4_1``, ``or4_2``), which the script derives from
+  the kit's netlists and checks against the list
+* tristate drivers and the bus holder (``ebufn_2``, ``ebufn_4``, ``ebufn_8``,
+  ``einvn_2``, ``einvn_4``, ``einvn_8``, ``sighold``)
+* stand-alone latches (``dlhq_1``, ``dlhr_1``, ``dlhrq_1``, ``dllr_1``,
+  ``dllrq_1``), while the integrated clock gates ``lgcp_1`` and ``slgcp_1``
+  stay
+* two of the three delay cells (``dlygate4sd1_1``, ``dlygate4sd2_1``)
+
+The list keeps one delay cell without naming it. We keep
+``sg13g2_dlygate4sd3_1``, because it gives the most hold delay per area, and
+hold repair uses only that cell. ``sg13g2_buf_16`` and ``sg13g2_inv_16`` stay
+for clock nets only. The census (``scripts/census.py``) counts every netlist
+of a level and its GDS against the list. It fails on a removed cell, on a
+``buf_16`` or ``inv_16`` whose output is not a clock net, and on a GDS that
+holds more of either than its netlists have on clock nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Leaf instances, fill included
+     - Outside the list
+     - ``buf_16`` on clock nets
+     - ``inv_16``
+     - ``dlygate4sd3_1``
+     - Result
+     - Run
+   * - ``bpc_quad``, final netlist and GDS
+     - 47,691
+     - 0
+     - 86 of 86
+     - 0
+     - 708
+     - PASS
+     - C4
+   * - ``bpc_top`` with its partitions, final netlists and GDS
+     - 362,424
+     - 0
+     - 716 of 716 (372 in the top's own netlist)
+     - 0
+     - 652 in the top's own netlist
+     - PASS
+     - T4
+
+SRAM models
+-----------
+
+Each partition holds two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (row buffers),
+one ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (coefficient table) and one
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` (delay table), 16 SRAMs in the block.
+Every view comes from the kit, as the restricted library's manifest lists it,
+and is the same for all three macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Used for
+     - Kit file
+   * - Liberty
+     - slow_1p08V_125C
+     - ``*_slow_1p08V_125C.lib``
+   * - Liberty
+     - typ_1p20V_25C
+     - ``*_typ_1p20V_25C.lib``
+   * - Liberty
+     - fast_1p32V_m40C
+     - ``*_fast_1p32V_m55C.lib``, characterised at -55 C
+   * - LEF
+     - placement, routing, antenna areas of the SRAM pins
+     - the kit's abstract
+   * - GDS
+     - streamed into the partition's GDS
+     - the kit's layout
+   * - Verilog
+     - simulation
+     - the kit's model
+
+No SRAM view is typical-only, and each macro has a Liberty view of its own at
+all three corners. Two kinds of figure rest on a stand-in model and are
+estimates. Fast-corner figures that involve an SRAM pin rest on -55 C data
+for a -40 C corner, and so does every fast Liberty view of both levels. The
+top's figures for paths that enter or leave a partition rest on the
+partition's Liberty view, an abstract model, because sign-off does not time
+the top flat.
+
+Not checked
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Reason
+     - Runs
+   * - DRC and LVS inside the kit's SRAMs
+     - They are black boxes to the decks.
+     - C4
+   * - DRC and LVS inside ``bpc_quad`` at the top
+     - The partition is a black box to the top's decks, and its own run checks
+       it.
+     - T4, C4
+   * - Metal density
+     - Sign-off's DRC did not check density.
+     - C4, T4
+   * - Glitch power
+     - Activity comes from a simulation without cell delays.
+     - C4, T4
+   * - Dynamic IR drop
+     - The analysis is static, with ideal supplies at the feed points.
+     - C4, T4
+   * - Equivalence and the RTL comparison in scan mode
+     - Both compare only with ``scan_en`` = ``scan_mode`` = 0, and leave every
+       ``scan_out`` uncompared. The shift path was simulated only in run S1,
+       on the placed netlists.
+     - C4, T4
+   * - Capture timing
+     - Capture (``scan_en`` 0, ``scan_mode`` 1) has no SDC of its own. Only
+       the func and shift modes are timed.
+     - C4, T4
+   * - Crossings in shift, and ``rst_n`` in shift
+     - Sign-off searches shift only for its chains, and takes the reset
+       bypass in scan mode as listed, without checking it. Gray coding, pulse
+       widths and the data's stability are left to the bench.
+     - T4
+   * - Antenna on the partitions' inputs at the top
+     - The partition's abstract of C4 has no ``ANTENNAGATEAREA``, and neither
+       has the top's of T4.
+     - T4
+   * - The top timed flat
+     - Sign-off times each partition by its Liberty view. A project script
+       times both levels flat (see Open items).
+     - T4
+   * - Some ``LEF58_ENCLOSURE`` rules in the router's own check
+     - The router's checker skips them. The KLayout DRC deck ran at both
+       levels and passed.
+     - C4, T4
+   * - RC corners
+     - The kit's extraction rules are nominal only, so the slow and fast
+       parasitics are the nominal ones with capacitance scaled by 1.12 and 0.88.
+     - C4, T4
+   * - Census of the netlists with power pins
+     - Not run on C4 and T4. ``make handoff`` counts them.
+     - C4, T4
+
+Hand-off files
 --------------
 
-The hub pins lie on the south edge in beam order from the west end, each
-beam's input byte beside its output byte, so that the frozen hub layout meets
-them in its own order. The three control pins (``hub_in_valid``,
-``hub_in_cfg``, ``hub_out_valid``) sit between beams 7 and 8. The position
-pins, ``clk``, ``rst_n``, ``pos_clk`` and ``pos_rst_n`` are at the centre of
-the north edge, ``scan_en``, ``scan_mode`` and ``scan_in`` on the west edge and
-``scan_out`` on the east edge. The order is in ``flow/bpc_top/pin_order.cfg``,
-which ``flow/bpc_top/make_pin_order.py`` writes.
+``make handoff`` writes one folder per level, ``build/handoff/bpc_quad`` and
+``build/handoff/bpc_top``. It copies each level's files, then checks the views
+against the pins, counts the netlists and the GDS and writes the manifest for
+both levels, running every step even after one fails. The partition's views
+must come from its routed database, and the target stops otherwise.
 
-Every port is registered at its pin. The budgets outside the block are 3.4 ns
-for ``hub_in_*``, 3.8 ns for ``hub_out_*`` and 12.5 ns for ``pos_in_*``,
-counted from the mean clock arrival at the port registers, with a
-``sg13g2_buf_2`` driver and a 20 fF load on every port.
+.. list-table::
+   :header-rows: 1
 
-Power
------
+   * - File (``<level>`` is ``bpc_quad`` or ``bpc_top``)
+     - Contents
+   * - ``<level>.gds``
+     - layout, with the partitions' layout inside the top's
+   * - ``<level>.lef``
+     - abstract with the outline, the signal pins with antenna gate and
+       diffusion areas on every one, the TopMetal1 supply pins and the
+       obstructions
+   * - ``<level>_slow_1p08V_125C.lib``, ``<level>_typ_1p20V_25C.lib``,
+       ``<level>_fast_1p32V_m40C.lib``
+     - timing model per corner, each written in an OpenROAD session of its
+       own, with the mean register clock arrival as a comment
+   * - ``<level>.v``
+     - netlist without power pins
+   * - ``<level>_pg.v``
+     - netlist with power pins
+   * - ``<level>.slow_1p08V_125C.spef``, ``<level>.typ_1p20V_25C.spef``,
+       ``<level>.fast_1p32V_m40C.spef``
+     - parasitics per corner (typical is the nominal extraction)
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - constraints of the two modes
+   * - ``<level>.pins``
+     - every pin's edge, layer and centre
+   * - ``bpc_top.pin_order.cfg``
+     - the pin order, top only
+   * - ``<level>.views.rpt``
+     - the LEF, both netlists and the Liberty views held to the pins, and for
+       the top to the pin order
+   * - ``<level>.census.rpt``, ``<level>_pg.census.rpt``
+     - census of the netlist with the GDS, and of the netlist with power pins
+   * - ``MANIFEST.txt``
+     - the sha256 and size of every file, the commit, and every path in which
+       the checkout differed from it
 
-The block's supply pins are its TopMetal1 straps (``VDD`` and ``VSS``), 2.2 um
-wide at a pitch of 74.88 um, aligned between the top and the partitions.
-TopMetal2 belongs to the chip, which feeds the block where its TopMetal2 straps
-cross the block's TopMetal1 straps. The block's IR drop is stated for a chip
-grid of horizontal TopMetal2 straps, one per net every 149.76 um (twice the
-TopMetal1 pitch), the first ``VDD`` strap half a pitch above the block's south
-edge and each ``VSS`` strap half a pitch after a ``VDD`` strap, with a via
-stack at every crossing with a strap of the same net. A chip grid that is
-coarser than this must be checked again against the block's share. The static IR drop limit of 3% per rail is
-shared as 1.5% in the top and 1.5% in each partition, so the chip's own grid
-must hold its drop to the block's pins within the chip's share.
+Each Liberty view has a session of its own because, with several corners
+loaded, the fast view gets the slow corner's clock-to-output, which would hide
+hold misses in the chip. The views come from the functional SDC without its
+driving cells, so the chip's timing adds its own drivers. Note that both SDCs
+source ``sdc.tcl`` of the sign-off installation for ``at_mean_arrival``. That
+file is not in the set, so a chip flow without it must set the reference pin
+of each port delay itself.
 
-Cells
------
+Open items
+----------
 
-Every netlist uses only the yield-approved cells. ``sg13g2_buf_16`` and
-``sg13g2_inv_16`` appear on clock nets only. Of the three delay cells the list
-keeps one without saying which; we keep ``sg13g2_dlygate4sd3_1``, because it
-gives the most hold delay per area, and hold repair uses only that one.
+Sign-off reads OPEN at both levels (runs C4 and T4), and the top is open only
+because the partition's run is. The open rows are in ``signoff/pending``
+under these keys:
 
-Bring-up
---------
-
-After a core reset every table entry reads as zero and every register is 0, so
-software loads the coefficient table (64 words per partition, which a
-partition mask can broadcast), the delay table, ``BACKGROUND``, the skew rates,
-the position reference and step, the gains and LOOP_K, then loads the
-accumulators. Writes to one table of one partition must be at least five
-cycles apart. ``hub_out_valid`` rises 17 cycles after the first accepted slot
-and stays high. The pixel latency at zero delay is 17 cycles for every beam.
+* ``bpc_quad:slack:setup/func/slow_1p08V_125C``
+* ``bpc_quad:electrical:slew/*``
+* ``flat_timing``

@@ -104,22 +104,22 @@ same for every beam. Our count, in edges after the one that captures a hub word
 at the top's input register, for the pixel that waits longest (the first of a
 four-pixel word, whose newest tap is the word's last pixel):
 
-==========================================================  =========
-Step                                                        Edge
-==========================================================  =========
-top input register, partition input register                0, 1
-four pixels of beam A packed and written (beam B one later)  5 (6)
-read in the beam's slot (B at odd edges, A one earlier and   7
+==============================================================  =========
+Step                                                            Edge
+==============================================================  =========
+top input register, partition input register                    0, 1
+four pixels of beam A packed and written (beam B one later)     5 (6)
+read in the beam's slot (B at odd edges, A one earlier and      7
 held one cycle to equalize the pair)
-read data register                                          8
-word joins the beam's window                                9
-tap register (window)                                       10
-Booth carry-save tree of the beam's products               11
-final add, round and clamp                                  12
-two stages that carry the pixel south past the row buffers  13, 14
-partition output register, top output register              15, 16
-look-ahead taps of the window, ceil(TAPS/2) - 1             +1 at TAPS 3 and 4, +2 at 5 and 6
-==========================================================  =========
+read data register                                              8
+word joins the beam's window                                    9
+tap register (window)                                           10
+Booth carry-save tree of the beam's products                    11
+final add, round and clamp                                      12
+two stages that carry the pixel south past the row buffers      13, 14
+partition output register, top output register                  15, 16
+look-ahead taps of the window, ceil(TAPS/2) - 1                 +1 at TAPS 3 and 4, +2 at 5 and 6
+==============================================================  =========
 
 That is 17 cycles at TAPS 3 and 4 and 18 at TAPS 5 and 6, for every beam, since both beams
 of a pair are equalized to the slower one's read slot.
@@ -167,21 +167,21 @@ A position sample must reach every interpolator's coefficients within 17 core
 cycles. We count from the first core edge after the ``pos_clk`` edge that
 captures the sample's fourth word, and take every wait at its worst case.
 
-================================================================  ==========
-Step                                                              Core edge
-================================================================  ==========
-synchronizer with a missed setup, third flop, edge detect,        5
+====================================================================  ==========
+Step                                                                  Core edge
+====================================================================  ==========
+synchronizer with a missed setup, third flop, edge detect,            5
 sample register
-error and its change against the last sample, reference           6
+error and its change against the last sample, reference               6
 accumulator forecast (RS)
-two product stages                                                7, 8
-shared increment register (INC)                                   9
-rate per beam (INC plus skew)                                     10
-accumulator                                                       11
-fetch slot after 0 to 4 cycles, where phase plus offset is       12 to 16
+two product stages                                                    7, 8
+shared increment register (INC)                                       9
+rate per beam (INC plus skew)                                         10
+accumulator                                                           11
+fetch slot after 0 to 4 cycles, where phase plus offset is            12 to 16
 formed and the coefficient table takes the address
-coefficient register beside the interpolator                      13 to 17
-================================================================  ==========
+coefficient register beside the interpolator                          13 to 17
+====================================================================  ==========
 
 The budget is met with no cycle to spare. The offset lookup does not depend on
 the sample, so it stays off this path. The accumulator update is a one-cycle
