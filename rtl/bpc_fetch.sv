@@ -189,17 +189,27 @@ module bpc_fetch #(
   assign phase_index = delay_below ? 6'd0 : delay_upper[5:0];
   assign whole_short = delay_below || (delay_upper[15:8] == 8'd0 && delay_upper[7:6] != 2'b11);
 
-  // held delay
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      whole_delay <= '0;
-      short_delay <= '1;
-    end else begin
-      for (int j = 0; j < 4; j++) begin
-        if (round_slot[j]) begin
-          whole_delay[j] <= whole;
-          short_delay[j] <= whole_short;
-        end
+  // Held delay, one gated clock per beam. The clamped sum then reaches the
+  // four beams' registers south of the coefficient table as one shared bus,
+  // where load enables had each register's output cross back north to its
+  // own multiplexer.
+  for (genvar j = 0; j < 4; j++) begin : g_held
+    logic held_clock;
+
+    bpc_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (round_slot[j]),
+      .test_enable (scan_en),
+      .gated_clk   (held_clock)
+    );
+
+    always_ff @(posedge held_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        whole_delay[j] <= '0;
+        short_delay[j] <= 1'b1;
+      end else begin
+        whole_delay[j] <= whole;
+        short_delay[j] <= whole_short;
       end
     end
   end
