@@ -432,12 +432,21 @@ through both levels. The gate-level runs that failed from random starts in
 that pass were traced to the testbench, whose reset now gives every
 asynchronous reset a falling edge.
 
-One change has been made since. The delay table's pending-write clock gate
-missed setup by 0.22 ns at sign-off in run C4, because its clock pin stood
-1.3 ns ahead of its registers while its enable decoded the configuration
-pins. The two pending-write registers now take that decode as a load enable,
-with no clock gate, which changes no cycle of the interface
-(``rtl/bpc_fetch.sv``, run C5). A later RTL change needs a reason from a
+Two changes have been made since, both in ``rtl/bpc_fetch.sv`` and neither
+changing any cycle of the interface:
+
+* The delay table's pending-write clock gate missed setup by 0.22 ns at
+  sign-off in run C4, because its clock pin stood 1.3 ns ahead of its
+  registers while its enable decoded the configuration pins. The two
+  pending-write registers now take that decode as a load enable, with no
+  clock gate.
+* The held delay registers stand south of the coefficient table with the
+  windows that read them, while the sum and clamp that feed them stand north
+  of it. With load enables, each register's output crossed back north to its
+  own multiplexer, and in run C5's first placements 225 nets crossed the
+  table's row, so the gap beside the table overflowed. Each beam's held
+  registers now take a gated clock (enable ``round_slot``, a register beside
+  them) and one shared bus from the clamp, and 139 nets cross. A later RTL change needs a reason from a
 report, a review or a failing test, and it is recorded with the run that gave
 it. Coverage of both levels (at least 90% of lines and of branches) runs in
 CI from the freeze on.
