@@ -23,6 +23,7 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 report_stage_timing groute_pre_repair
 
+
 # repair on the routes' parasitics
 # Each repair moves cells, so the moved nets are routed again around the
 # legalization, and the second round repairs what the first round's hold
@@ -116,6 +117,54 @@ global_route -end_incremental -congestion_report_file $congestion -allow_congest
 global_connect
 check_supply_pins
 estimate_parasitics -global_routing
+
+# hold cells at input pins on failing setup paths
+# Hold repair here put a 1.1 ns delay cell right at phase_in[47], for a short
+# path to the late coefficient table, and every long path from that pin
+# through the phase plus offset sum paid for it (run C5, -0.549 ns). Such a
+# cell goes again, the pin's net and its port buffer's net are kept from
+# repair, and hold is repaired once more, nearer the short path's end.
+set block [ord::get_db_block]
+set pin_hold_cells {}
+set pin_hold_nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $hold_buffer_cell} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/X] slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < 0} {
+      lappend pin_hold_cells [$inst getName]
+      lappend pin_hold_nets [$bterm getName]
+    }
+  }
+}
+if {[llength $pin_hold_cells]} {
+  utl::info FLW 175 "hold cells at input pins on failing setup paths: $pin_hold_cells"
+  global_route -start_incremental
+  remove_buffers {*}$pin_hold_cells
+  foreach name $pin_hold_nets {
+    set net [$block findNet $name]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set output [[$iterm getInst] findITerm X]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        [$output getNet] setDoNotTouch 1
+      }
+    }
+  }
+  estimate_parasitics -global_routing
+  repair_hold_with_scan $route_hold_margin
+  repair_timing -setup -setup_margin $route_setup_margin
+  adopt_into_fences
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+  estimate_parasitics -global_routing
+}
 
 # reports
 report_stage_timing groute
