@@ -2,18 +2,18 @@ name,figure,value
 bpc_quad,bench_pixel_latency_cycles,17
 bpc_quad,bench_pixels_per_cycle,16
 bpc_quad,bench_pos_to_coef_cycles_max,16
-bpc_quad,cell_area_um2,372491
+bpc_quad,cell_area_um2,367394
 bpc_quad,core_area_um2,998181
 bpc_quad,die_area_um2,1.02247e+06
 bpc_quad,excepted_endpoints,0
 bpc_quad,exceptions,2
-bpc_quad,hold_slack_ns,0.01381
+bpc_quad,hold_slack_ns,0.100118
 bpc_quad,period_ns,8.51
-bpc_quad,power_mw,34.5817
-bpc_quad,setup_slack_ns,-0.333062
-bpc_quad,synth_cells,22208
-bpc_quad,timed_endpoints,14734
-bpc_quad,wire_length_um,1.42176e+06
+bpc_quad,power_mw,34.5552
+bpc_quad,setup_slack_ns,0.137955
+bpc_quad,synth_cells,21681
+bpc_quad,timed_endpoints,14738
+bpc_quad,wire_length_um,1.34866e+06
 bpc_top,bench_pixel_latency_cycles,17
 bpc_top,bench_pixels_per_cycle,16
 bpc_top,bench_pos_to_coef_cycles_max,16
