@@ -13,9 +13,10 @@ timing are given in the Jessamine-BPC interface document, and the reasons
 behind them in the specification.
 
 These notes cover what the chip needs in order to place, supply, clock, reset,
-test and time the block. Measured figures come from the last complete runs,
-C4 for ``bpc_quad`` and T4 for ``bpc_top``. T4 rebuilt the partition, and its
-sign-off run of the partition matched the figures recorded for C4. Every
+test and time the block. Measured figures here come from runs C4 for ``bpc_quad``
+and T4 for ``bpc_top``. Runs C5 and T5 have since signed off both levels; their
+figures are in the README's table of targets and in ``runs/signoff.csv``, and
+have not yet been carried into these notes. Every
 measured figure is in a table that names its run, and the runs table gives
 each run's commit. Settings and budgets are design values and name no run.
 

@@ -179,3 +179,23 @@ ideal clocks, so hold there is not a sign-off figure.
      - router 0, antenna 0, DRC pass, LVS clean
      - 444,169 (hold buffers 2.45%)
      - ``t4_top_rebuild.rst``
+   * - C5
+     - 22a68fe to 4b3fff3
+     - bpc_quad
+     - coefficient table clocked after its flops, pending writes on load enables, held delays on gated clocks, port buffers at their pins, derived port budgets, two ECO rounds routed in place; full sign-off, SIGNOFF PASS
+     - +0.138 / 0 (signoff)
+     - +0.290 / +0.102 (signoff)
+     - 0 at global route
+     - router 0, antenna 0, DRC pass, LVS clean
+     - 367,390 (hold buffers 3.32%)
+     - ``c5_t5_closure.rst``
+   * - T5
+     - 4b3fff3
+     - bpc_top, on C5
+     - rebuilt on C5's views (LEF with antenna areas), ECO round routed in place; full sign-off, SIGNOFF PASS; flat timing -0.101 ns inside the partitions
+     - +0.417 / 0 (signoff)
+     - +0.255 / +0.081 (signoff)
+     - 0 at global route
+     - router 0, antenna 0, DRC pass, LVS clean
+     - 445,210 (hold buffers 2.92%)
+     - ``c5_t5_closure.rst``

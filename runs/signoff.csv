@@ -17,16 +17,16 @@ bpc_quad,wire_length_um,1.34866e+06
 bpc_top,bench_pixel_latency_cycles,17
 bpc_top,bench_pixels_per_cycle,16
 bpc_top,bench_pos_to_coef_cycles_max,16
-bpc_top,cell_area_um2,444169
+bpc_top,cell_area_um2,445208
 bpc_top,core_area_um2,6.40175e+06
 bpc_top,die_area_um2,6.55995e+06
 bpc_top,excepted_endpoints,150
 bpc_top,exceptions,12
-bpc_top,hold_slack_ns,0.024977
+bpc_top,hold_slack_ns,0.050873
 bpc_top,max_delays_ns,8.51
 bpc_top,period_ns,8.51
-bpc_top,power_mw,155.489
-bpc_top,setup_slack_ns,0.256216
+bpc_top,power_mw,155.384
+bpc_top,setup_slack_ns,0.416482
 bpc_top,synth_cells,25599
 bpc_top,timed_endpoints,18327
-bpc_top,wire_length_um,2.37931e+06
+bpc_top,wire_length_um,2.39329e+06
