@@ -91,9 +91,14 @@ build/bpc_quad/eco.odb: build/bpc_quad/route.odb $(call content,flow/bpc_quad/ec
 	$(call run_stage,bpc_quad,eco_round1,env ECO_ROUND=1 $(OPENROAD_RUN) flow/bpc_quad/eco.tcl)
 	@head -n 2 build/bpc_quad/reports/eco_round1_summary.rpt
 	@cat build/bpc_quad/reports/eco_round1_check.rpt
-	$(call run_stage,bpc_quad,eco_extract,env EXTRACT_SOURCE=eco_round1 EXTRACT_BASE=eco_before \
+	$(call run_stage,bpc_quad,eco_round2_extract,env EXTRACT_SOURCE=eco_round1 EXTRACT_BASE=eco_round2_before \
 	  $(OPENROAD_RUN) flow/lib/extract.tcl)
-	$(call run_stage,bpc_quad,eco,env ECO_ROUND=2 $(OPENROAD_RUN) flow/bpc_quad/eco.tcl)
+	$(call run_stage,bpc_quad,eco_round2,env ECO_ROUND=2 $(OPENROAD_RUN) flow/bpc_quad/eco.tcl)
+	@head -n 2 build/bpc_quad/reports/eco_round2_summary.rpt
+	@cat build/bpc_quad/reports/eco_round2_check.rpt
+	$(call run_stage,bpc_quad,eco_extract,env EXTRACT_SOURCE=eco_round2 EXTRACT_BASE=eco_before \
+	  $(OPENROAD_RUN) flow/lib/extract.tcl)
+	$(call run_stage,bpc_quad,eco,env ECO_ROUND=3 $(OPENROAD_RUN) flow/bpc_quad/eco.tcl)
 	@head -n 2 build/bpc_quad/reports/eco_summary.rpt
 	@cat build/bpc_quad/reports/eco_check.rpt
 

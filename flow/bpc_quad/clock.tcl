@@ -51,8 +51,3 @@ set setup_margin 0.1
 set hold_margin 0.05
 set hold_buffer_cell sg13g2_dlygate4sd3_1
 set hold_area_limit 0.10
-
-# ECO on the routed partition
-# The extracted parasitics are those of sign-off, so the margins are small.
-set eco_setup_margin 0.05
-set eco_hold_margin 0.05

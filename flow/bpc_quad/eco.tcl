@@ -15,6 +15,15 @@
 # ns where the routed result read -0.198 ns and -0.095 ns. The second round
 # (ECO_ROUND 2) repairs again on the first round's extraction, where only
 # its own few nets are estimated.
+#
+# At run C5 the second round read the worst path, u_timebase.lookup_time[1]
+# to g_beam[1].u_window.tap_pixel[13], at +0.113 ns on estimates and at
+# -0.101 ns once its six nets were routed again: an sg13g2_xnor2_1 drove
+# 122 fF at 1.587 ns of slew, and flat timing across both levels read the
+# same -0.101 ns. The third round (ECO_ROUND 3) repairs setup on the second
+# round's extraction by sizing alone, which adds no net whose wire the
+# estimate could miss, with a margin of 0.15 ns for the nets that the
+# resized cells' pins make the router lay again.
 source flow/lib/common.tcl
 source flow/lib/clock_tree.tcl
 source flow/lib/clock_checks.tcl
@@ -22,8 +31,8 @@ source flow/lib/parasitics.tcl
 source flow/lib/reroute.tcl
 
 set round $::env(ECO_ROUND)
-set source [dict get {1 route 2 eco_round1} $round]
-set stage [dict get {1 eco_round1 2 eco} $round]
+set source [dict get {1 route 2 eco_round1 3 eco_round2} $round]
+set stage [dict get {1 eco_round1 2 eco_round2 3 eco} $round]
 read_db $build_dir/$source.odb
 read_timing_views
 set_parasitics
@@ -69,14 +78,18 @@ if {$round == 1} {
 # over. Setup keeps a margin for what the estimates miss on the nets routed
 # again. The hold margin covers the 25 ps that flat timing read worse inside
 # the partition than its own run (T4 and C4), and 55 ps for routing.
-set eco_setup_margin [dict get {1 0.15 2 0.05} $round]
+set eco_setup_margin [dict get {1 0.15 2 0.05 3 0.15} $round]
 set eco_hold_margin 0.08
 estimate_parasitics -placement
 read_extracted_parasitics $build_dir/${stage}_before
 unset_case_analysis [get_ports $scan_control_ports]
 repair_design -cap_margin 20 -slew_margin 20
 set_case_analysis 0 [get_ports $scan_control_ports]
-repair_timing -setup -setup_margin $eco_setup_margin
+if {$round < 3} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+} else {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning
+}
 repair_hold_with_scan $eco_hold_margin
 
 place_changed_cells $snapshot $report_dir/${stage}_violations.rpt
