@@ -11,9 +11,12 @@ mkdir -p "$out"
 
 # Warnings stay in the build log rather than stop the build, because the kit
 # models carry specify blocks and timing checks that Verilator ignores.
+# tb/bpc_internal_checks.sv binds assertions on internal signals into the RTL.
+# It is built here only, not listed in design.json, because signoff rejects a
+# bench that reaches inside the design and simulates its mutants without names.
 verilator --binary --timing -DFUNCTIONAL -j 4 --timescale 1ps/1ps -Wno-fatal \
   --top-module bpc_tb --Mdir "$out/obj" -o ../bpc_tb \
-  tb/bpc_tb.sv rtl/*.sv \
+  tb/bpc_tb.sv tb/bpc_internal_checks.sv rtl/*.sv \
   -y "$sram" "$sram"/*_core_behavioral_bm_bist*.v \
   -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" \
   > "$out/build.log" 2>&1
@@ -40,7 +43,7 @@ for stim in tests/cases/*.stim; do
   fi
   printf '%-12s %-11s %6.2f s  %s\n' "$name" "$verdict" "$seconds" \
     "$(grep '^FIGURE' "$out/$name.log" | tr '\n' ' ')"
-  grep -E '^(MISMATCH|ERROR)' "$out/$name.log" | head -n 5
+  grep -E '^(MISMATCH|ERROR|\[[0-9]+\] %Error)' "$out/$name.log" | head -n 5
 done
 if [ $((passed + failed)) -eq 0 ]; then
   echo "no cases in tests/cases"
