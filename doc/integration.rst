@@ -13,12 +13,11 @@ timing are given in the Jessamine-BPC interface document, and the reasons
 behind them in the specification.
 
 These notes cover what the chip needs in order to place, supply, clock, reset,
-test and time the block. Measured figures here come from runs C4 for ``bpc_quad``
-and T4 for ``bpc_top``. Runs C5 and T5 have since signed off both levels; their
-figures are in the README's table of targets and in ``runs/signoff.csv``, and
-have not yet been carried into these notes. Every
-measured figure is in a table that names its run, and the runs table gives
-each run's commit. Settings and budgets are design values and name no run.
+test and time the block. The measured figures come from the release build of
+commit 5bd7072, which ``make signoff`` and ``make handoff`` made from a clean
+checkout: run C6 for ``bpc_quad`` and run T6 for ``bpc_top``. Every measured
+figure names the run that made it, in its table or beside it. Settings and
+budgets are design values and name no run.
 
 Outline and pins
 ----------------
@@ -36,19 +35,19 @@ before, so that the top's supply straps line up with the partitions' own.
      - Run
    * - Outline of ``bpc_top``
      - 3,623.04 x 1,810.62 um
-     - T4
+     - T6
    * - Outline of ``bpc_quad``
      - 869.76 x 1,175.58 um
-     - C4
+     - C6
    * - Partition origins in the top
      - x = 28.80, 927.36, 1,825.92 and 2,724.48 um, all at y = 223.02 um, unrotated
-     - T4
+     - T6
    * - Signal pins
      - 335 (259 south, 22 north, 28 west, 26 east)
-     - T4
+     - T6
    * - Pin shape
      - 0.2 x 0.8 um on the die edge
-     - T4
+     - T6
 
 The pins are on Metal4 along the south and north edges and on Metal3 along
 the west and east edges. The order along each edge is fixed by
@@ -62,7 +61,7 @@ as ``bpc_top.pins``.
 
    * - Edge
      - Pins, in order
-     - Position (run T4)
+     - Position (run T6)
    * - south, west to east
      - For each beam b from 0 to 15: ``hub_in_data[8b]`` to ``hub_in_data[8b+7]``,
        then ``hub_out_data[8b]`` to ``hub_out_data[8b+7]``. ``hub_in_valid``,
@@ -91,7 +90,7 @@ supply pins are vertical TopMetal1 straps of ``VDD`` and ``VSS``. TopMetal2
 belongs to the chip. The top's straps continue the partitions' straps, with
 the same width and pitch and with each ``VDD`` strap half a pitch east of a
 ``VSS`` strap. Positions and counts below are those of the abstracts of runs
-T4 and C4, with x counted from each level's west edge.
+T6 and C6, with x counted from each level's west edge.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +116,7 @@ T4 and C4, with x counted from each level's west edge.
 
 Over the partitions the straps are the partitions' own pins. They are drawn in
 the top's GDS but are not pins of the top's abstract. The top's abstract (run
-T4) gives as supply pins the strap pieces in the two strips (y of about 7 to
+T6) gives as supply pins the strap pieces in the two strips (y of about 7 to
 227 um and 1,395 to 1,804 um) and three ``VDD`` straps in the channels at
 x = 913.44, 1,812.00 and 2,710.56 um, which run the full height.
 
@@ -149,12 +148,12 @@ the grid.
      - 12
      - 564 (12 x 47)
      - 256
-     - T4
+     - T6
    * - ``VSS``
      - 12
      - 576 (12 x 48)
      - 192
-     - T4
+     - T6
 
 More than half of the feed points lie over the partitions, where a chip flow
 that reads only the top's abstract will place no via. Those vias must be added
@@ -181,26 +180,26 @@ over its own TopMetal1 pins.
      - Run
    * - ``bpc_top``
      - 564 and 576 feed points
-     - 0.103% (1.11 mV)
-     - 0.111% (1.19 mV)
+     - 0.100% (1.08 mV)
+     - 0.094% (1.01 mV)
      - 1.5%
-     - T4
+     - T6
    * - ``bpc_quad``
      - its 11 and 12 TopMetal1 pins
-     - 0.159% (1.72 mV)
-     - 0.167% (1.80 mV)
+     - 0.201% (2.17 mV)
+     - 0.195% (2.11 mV)
      - 1.5%
-     - C4
+     - C6
    * - both levels, summed
      -
-     - 0.262%
-     - 0.278%
+     - 0.301%
+     - 0.289%
      - 3%
-     - T4, C4
+     - T6, C6
 
 For the chip's supply budget, the workload bench at the slow corner gives
-155.5 mW for the block (run T4), in which each partition counts with the
-34.58 mW of its own run (C4). This is an estimate, because the activity comes
+155.5 mW for the block (run T6), in which each partition counts with the
+34.55 mW of its own run (C6). This is an estimate, because the activity comes
 from a simulation without cell delays, so glitch power is left out.
 
 Clocks
@@ -236,44 +235,44 @@ of the mean for ``clk`` and 0.75 ns for ``pos_clk``.
      - Corner
      - Mean arrival (sign-off)
      - Worst port register off the mean (sign-off)
-     - Earliest to latest register (flow)
+     - Insertion delay, earliest to latest register (flow)
      - Run
    * - clk
      - slow
-     - 3.316 ns
-     - 0.412 ns, over 269 port registers
-     - 3.045 to 3.755 ns, 2,625 registers
-     - T4
+     - 3.359 ns
+     - 0.387 ns, over 269 port registers
+     - 3.098 to 3.759 ns, 2,625 registers
+     - T6
    * - clk
      - typical
-     - 2.076 ns
-     - 0.237 ns
+     - 2.104 ns
+     - 0.203 ns
      -
-     - T4
+     - T6
    * - clk
      - fast
-     - 1.400 ns
-     - 0.141 ns
-     - 1.143 to 1.379 ns
-     - T4
+     - 1.419 ns
+     - 0.104 ns
+     - 1.173 to 1.389 ns
+     - T6
    * - pos_clk
      - slow
-     - 1.105 ns
-     - 0.041 ns, over 36 port registers
-     - 1.128 to 1.200 ns, 69 registers
-     - T4
+     - 0.993 ns
+     - 0.022 ns, over 36 port registers
+     - 1.029 to 1.082 ns, 69 registers
+     - T6
    * - pos_clk
      - typical
-     - 0.690 ns
-     - 0.030 ns
+     - 0.628 ns
+     - 0.017 ns
      -
-     - T4
+     - T6
    * - pos_clk
      - fast
-     - 0.450 ns
-     - 0.012 ns
-     - 0.408 to 0.422 ns
-     - T4
+     - 0.414 ns
+     - 0.007 ns
+     - 0.374 to 0.388 ns
+     - T6
 
 The flow's figures are taken after the top's ECO round on its scaled
 extraction, late arrival at the slow corner and early at the fast one. Scan
@@ -281,8 +280,34 @@ shift uses the same trees.
 
 Inside the top, each partition's ``clk`` pin is fed ahead of the top's
 registers by the partition's own mean register arrival, which its Liberty
-view carries as a comment. Sign-off of the partition (run C4) puts that mean
-at 2.137 ns slow, 1.362 ns typical and 0.925 ns fast.
+view carries as a comment. The comment takes late arrival at the slow and
+typical corners and early arrival at the fast one, while the partition's
+sign-off measures the mean midway between the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition's mean register arrival
+     - Slow
+     - Typical
+     - Fast
+     - Run
+   * - Liberty view's comment
+     - 2.301 ns
+     - 1.461 ns
+     - 0.875 ns
+     - C6
+   * - sign-off of ``bpc_quad``
+     - 2.255 ns
+     - 1.428 ns
+     - 0.967 ns
+     - C6
+   * - partition pins ahead of the top's neighbouring flops, after the top's
+       ECO round
+     - 2.125 to 2.366 ns
+     -
+     - 0.801 to 0.883 ns
+     - T6
 
 Port budgets
 ------------
@@ -340,15 +365,16 @@ and a 20 fF load in both modes.
      - no hold check
      - func
 
-For example, at the slow corner ``clk`` reaches the mean register 3.316 ns
-after the block's ``clk`` pin (run T4). A ``hub_in_*`` bit launched by the
-chip at a ``clk`` edge must therefore reach its pin within 3.316 + 3.4 =
-6.716 ns of that edge at the block's ``clk`` pin, and must not change before
-3.316 ns after it. Uncertainty and OCV come on top of this.
+For example, at the slow corner ``clk`` reaches the mean register 3.359 ns
+after the block's ``clk`` pin (run T6). A ``hub_in_*`` bit launched by the
+chip at a ``clk`` edge must therefore reach its pin within 3.359 + 3.4 =
+6.759 ns of that edge at the block's ``clk`` pin, and must not change before
+3.359 ns after it. Uncertainty and OCV come on top of this.
 
 The partition's own port budgets lie inside the top and are given in the
-specification, section Timing. T4's sign-off of the top met every budget and
-every internal path:
+specification, section Timing. Sign-off met every budget and every internal
+path at both levels, and the project's flat timing, which reads both levels'
+netlists and parasitics together, met every path across the hierarchy:
 
 .. list-table::
    :header-rows: 1
@@ -356,18 +382,29 @@ every internal path:
    * - Check
      - Worst slack
      - Run
-   * - setup, func, slow / typical / fast
-     - +0.256 ns (``u_predictor.inc[27]`` to a rate register) / +3.202 ns / +3.793 ns
-     - T4
-   * - hold, func, slow / typical / fast
-     - +0.080 ns / +0.044 ns / +0.025 ns
-     - T4
-   * - shift
-     - setup +7.676 ns, hold +0.025 ns, removal +0.159 ns at the fast corner
-     - T4
+   * - ``bpc_top`` setup, func, slow / typical / fast
+     - +0.308 ns (``u_predictor.inc[26]`` to a rate register) / +3.180 ns / +3.768 ns
+     - T6
+   * - ``bpc_top`` hold, func, slow / typical / fast
+     - +0.107 ns / +0.082 ns / +0.065 ns (``hub_out_data[15]``)
+     - T6
+   * - ``bpc_top`` recovery and removal, func
+     - recovery +0.764 ns slow, removal +0.382 ns fast
+     - T6
+   * - ``bpc_top`` shift
+     - setup +7.569 ns slow, hold +0.065 ns and removal +0.109 ns fast
+     - T6
+   * - ``bpc_quad`` setup / hold, func, slow / typical / fast
+     - +0.237 / +1.890 / +2.777 ns, hold +0.290 / +0.174 / +0.100 ns
+     - C6
+   * - flat, both levels, slow / fast
+     - setup +0.106 / +3.730 ns, hold +0.111 / +0.042 ns, recovery into the
+       partitions +0.207 ns slow
+     - T6 on C6
 
-The top's sign-off times each partition by its Liberty view, so these figures
-are estimates wherever a path enters or leaves a partition.
+The top's sign-off times each partition by its Liberty view, so its figures
+are estimates wherever a path enters or leaves a partition. Flat timing
+covers those paths with the partitions' own netlists and extraction.
 
 Resets
 ------
@@ -388,10 +425,10 @@ reset clears is listed in the interface document, section Resets.
      - every ``clk`` register of the top, and each partition's ``rst_n`` pin
        from the top's synchronizer
      - The core leaves reset at the second rising ``clk`` edge after ``rst_n``
-       rises. We number core edges from the third, edge 0, which is the first
-       at which a core register can change. Hub words sampled before edge 0
-       are ignored, and ``hub_out_valid`` is 0 up to edge 16 and 1 from edge
-       17 on.
+       rises. Core edges are numbered from the third, edge 0, which is the
+       first at which a core register can change. Hub words sampled before
+       edge 0 are ignored, and ``hub_out_valid`` is 0 up to edge 16 and 1 from
+       edge 17 on.
    * - ``pos_rst_n``
      - the position capture on ``pos_clk``, and through a second synchronizer
        and two more ``clk`` flops the core's sample gate
@@ -412,7 +449,9 @@ Scan uses the kit's scan flip-flops, stitched by placement into chains that
 each stay in one clock domain. There are no lockup latches, since stand-alone
 latches are not on the approved list. Chain n runs from ``scan_in[n]`` on the
 west edge to ``scan_out[n]`` on the east edge, whose last flop drives the pin
-through a ``sg13g2_buf_2`` of its own.
+through a ``sg13g2_buf_2`` of its own. The lengths below are those of the
+chain reports (``build/bpc_quad/reports/scan_chains.rpt`` and
+``build/bpc_top/reports/scan_chains.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -426,17 +465,17 @@ through a ``sg13g2_buf_2`` of its own.
      - partition ``u_quadq``, its chains 0 to 4
      - clk
      - 475, 474, 474, 474, 474
-     - C4
+     - C6
    * - 20 to 24
      - the top's own
      - clk
      - 525
-     - T4
+     - T6
    * - 25
      - the top's own
      - pos_clk
      - 69
-     - T4
+     - T6
 
 That is 12,178 scan flops (4 x 2,371 + 2,694). A load takes 525 shift cycles,
 21.0 us at 25 MHz.
@@ -445,8 +484,9 @@ Shift runs both clocks at 25 MHz with ``scan_en`` and ``scan_mode`` at 1.
 ``scan_en`` selects every flop's scan input and opens every clock gate through
 its test enable (``sg13g2_slgcp_1``). ``scan_mode`` makes the synchronized
 resets follow their pins. In functional use both must be held at 0, which the
-functional SDC assumes by case analysis. A shift simulation passed through
-all 26 chains with the partitions linked in (run S1, on the placed netlists).
+functional SDC assumes by case analysis. The shift simulation of the final
+netlists passed through the partition's 5 chains on their own (run C6) and
+through all 26 chains of the top with the partitions linked in (run T6).
 
 Approved cells
 --------------
@@ -465,13 +505,16 @@ removes 21 cells:
   stay
 * two of the three delay cells (``dlygate4sd1_1``, ``dlygate4sd2_1``)
 
-The list keeps one delay cell without naming it. We keep
+The list keeps one delay cell without naming it. The design keeps
 ``sg13g2_dlygate4sd3_1``, because it gives the most hold delay per area, and
-hold repair uses only that cell. ``sg13g2_buf_16`` and ``sg13g2_inv_16`` stay
-for clock nets only. The census (``scripts/census.py``) counts every netlist
-of a level and its GDS against the list. It fails on a removed cell, on a
-``buf_16`` or ``inv_16`` whose output is not a clock net, and on a GDS that
-holds more of either than its netlists have on clock nets.
+hold repair is set to use only that cell. The partition's final netlist also
+holds two buffers (``sg13g2_buf_1`` and ``sg13g2_buf_4``) under hold cells'
+names, and the hold-buffer share counts them with the delay cells.
+``sg13g2_buf_16`` and ``sg13g2_inv_16`` stay for clock nets only. The census
+(``scripts/census.py``) counts every netlist of a level and its GDS against
+the list. It fails on a removed cell, on a ``buf_16`` or ``inv_16`` whose
+output is not a clock net, and on a GDS that holds more of either than its
+netlists have on clock nets.
 
 .. list-table::
    :header-rows: 1
@@ -484,22 +527,23 @@ holds more of either than its netlists have on clock nets.
      - ``dlygate4sd3_1``
      - Result
      - Run
-   * - ``bpc_quad``, final netlist and GDS
-     - 47,691
+   * - ``bpc_quad``, final netlists with and without power pins, and GDS
+     - 47,139
      - 0
-     - 86 of 86
+     - 91 of 91
      - 0
-     - 708
+     - 744
      - PASS
-     - C4
-   * - ``bpc_top`` with its partitions, final netlists and GDS
-     - 362,424
+     - C6
+   * - ``bpc_top`` with its partitions, final netlists with and without
+       power pins, and GDS
+     - 359,842
      - 0
-     - 716 of 716 (372 in the top's own netlist)
+     - 732 of 732 (368 in the top's own netlist)
      - 0
-     - 652 in the top's own netlist
+     - 710 in the top's own netlist
      - PASS
-     - T4
+     - T6
 
 SRAM models
 -----------
@@ -539,12 +583,15 @@ No SRAM view is typical-only, and each macro has a Liberty view of its own at
 all three corners. Two kinds of figure rest on a stand-in model and are
 estimates. Fast-corner figures that involve an SRAM pin rest on -55 C data
 for a -40 C corner, and so does every fast Liberty view of both levels. The
-top's figures for paths that enter or leave a partition rest on the
-partition's Liberty view, an abstract model, because sign-off does not time
-the top flat.
+top's sign-off figures for paths that enter or leave a partition rest on the
+partition's Liberty view, an abstract model. Flat timing times those paths
+on the partitions' netlists, but it still reads the SRAMs' own Liberty views.
 
 Not checked
 -----------
+
+The reasons below come from the notes that sign-off and the project's checks
+printed in runs C6 and T6, and from the two modes that the SDCs define.
 
 .. list-table::
    :header-rows: 1
@@ -553,54 +600,48 @@ Not checked
      - Reason
      - Runs
    * - DRC and LVS inside the kit's SRAMs
-     - They are black boxes to the decks.
-     - C4
+     - They are black boxes to both decks.
+     - C6
    * - DRC and LVS inside ``bpc_quad`` at the top
-     - The partition is a black box to the top's decks, and its own run checks
-       it.
-     - T4, C4
+     - The partition is a black box to the top's decks. Its own run checks
+       it, and the top's sign-off reads that run's PASS.
+     - T6, C6
    * - Metal density
      - Sign-off's DRC did not check density.
-     - C4, T4
+     - C6, T6
    * - Glitch power
      - Activity comes from a simulation without cell delays.
-     - C4, T4
-   * - Dynamic IR drop
+     - C6, T6
+   * - Dynamic IR drop, and the chip's drop up to the feed points
      - The analysis is static, with ideal supplies at the feed points.
-     - C4, T4
+     - C6, T6
    * - Equivalence and the RTL comparison in scan mode
      - Both compare only with ``scan_en`` = ``scan_mode`` = 0, and leave every
-       ``scan_out`` uncompared. The shift path was simulated only in run S1,
-       on the placed netlists.
-     - C4, T4
+       ``scan_out`` uncompared. The four-state simulation does not check
+       ``scan_out`` either. The shift path is covered only by the shift
+       simulation of the final netlists.
+     - C6, T6
    * - Capture timing
      - Capture (``scan_en`` 0, ``scan_mode`` 1) has no SDC of its own. Only
        the func and shift modes are timed.
-     - C4, T4
-   * - Crossings in shift, and ``rst_n`` in shift
+     - C6, T6
+   * - Crossings in shift, and the reset bypass in shift
      - Sign-off searches shift only for its chains, and takes the reset
        bypass in scan mode as listed, without checking it. Gray coding, pulse
        widths and the data's stability are left to the bench.
-     - T4
-   * - Antenna on the partitions' inputs at the top
-     - The partition's abstract of C4 has no ``ANTENNAGATEAREA``, and neither
-       has the top's of T4.
-     - T4
-   * - The top timed flat
-     - Sign-off times each partition by its Liberty view. A project script
-       times both levels flat (see Open items).
-     - T4
+     - T6
+   * - The top timed flat by sign-off
+     - Sign-off times each partition by its Liberty view. The project's flat
+       timing covers the hierarchy instead (see Port budgets).
+     - T6
    * - Some ``LEF58_ENCLOSURE`` rules in the router's own check
-     - The router's checker skips them. The KLayout DRC deck ran at both
-       levels and passed.
-     - C4, T4
+     - The router's checker skips them. The KLayout DRC deck (862 rules) ran
+       at both levels and passed.
+     - C6, T6
    * - RC corners
      - The kit's extraction rules are nominal only, so the slow and fast
        parasitics are the nominal ones with capacitance scaled by 1.12 and 0.88.
-     - C4, T4
-   * - Census of the netlists with power pins
-     - Not run on C4 and T4. ``make handoff`` counts them.
-     - C4, T4
+     - C6, T6
 
 Hand-off files
 --------------
@@ -648,21 +689,54 @@ must come from its routed database, and the target stops otherwise.
      - the sha256 and size of every file, the commit, and every path in which
        the checkout differed from it
 
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Files besides the manifest
+     - Views check
+     - Census, plain and power netlists
+     - Run
+   * - ``bpc_quad``
+     - 16
+     - 8 of 8 passed
+     - PASS, PASS
+     - C6
+   * - ``bpc_top``
+     - 17
+     - 9 of 9 passed
+     - PASS, PASS
+     - T6
+
+Both manifests give commit 5bd7072 and one path that differs from it,
+``runs/signoff.csv``, which sign-off's ``--record`` option rewrote during the
+run. No source file differed.
+
 Each Liberty view has a session of its own because, with several corners
 loaded, the fast view gets the slow corner's clock-to-output, which would hide
 hold misses in the chip. The views come from the functional SDC without its
-driving cells, so the chip's timing adds its own drivers. Note that both SDCs
-source ``sdc.tcl`` of the sign-off installation for ``at_mean_arrival``. That
-file is not in the set, so a chip flow without it must set the reference pin
-of each port delay itself.
+driving cells, so the chip's timing adds its own drivers. In the partition's
+views the comment is the mean over its 2,371 ``clk`` registers. In the top's
+views it is taken over all 2,694 registers of both clocks (3.395 ns slow in
+run T6), so the port budgets must be counted from the sign-off means in the
+Clocks table, not from that comment. Note that both SDCs source ``sdc.tcl``
+of the sign-off installation for ``at_mean_arrival``. That file is not in the
+set, so a chip flow without it must set the reference pin of each port delay
+itself.
 
-Open items
-----------
+Status
+------
 
-Sign-off reads OPEN at both levels (runs C4 and T4), and the top is open only
-because the partition's run is. The open rows are in ``signoff/pending``
-under these keys:
+Sign-off reads SIGNOFF PASS at both levels, with 29 checks for ``bpc_quad``
+(run C6) and 31 for ``bpc_top`` with its partitions (run T6). Every project
+check that ``make signoff`` ran on C6 and T6 passed: the shift simulation, the
+four-state simulation (1,201 checks), flat timing, the census of every netlist
+and GDS, the hold-buffer share (3.32% in ``bpc_quad``, 2.65% in ``bpc_top``),
+the top's outline, channels and feed points, and the partition's floorplan
+check.
 
-* ``bpc_quad:slack:setup/func/slow_1p08V_125C``
-* ``bpc_quad:electrical:slew/*``
-* ``flat_timing``
+Note that ``build/signoff/summary.txt`` of the release build marks the two
+sign-off steps FAIL, and ``make signoff`` exited with an error for that reason
+alone. The step compared signoff's whole last line with the bare verdict,
+while signoff prints the level and its count of checks after it. The verdict
+lines in ``build/signoff/logs`` read SIGNOFF PASS for both levels.
