@@ -117,9 +117,10 @@ SIGNOFF_INPUTS := $(FLOW_LIB) build/bpc_quad/synth.v build/bpc_quad/final.odb bu
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 
-# signoff exits 0 on OPEN, so its last line must read SIGNOFF PASS.
+# signoff exits 0 on OPEN, so its last line must begin with SIGNOFF PASS and
+# the level's name.
 signoff_run = set -o pipefail; signoff run signoff/$(1).toml -j 8 --record --out build/signoff/$(1) 2>&1 \
-  | awk '{print} END {exit $$0 != "SIGNOFF PASS"}'
+  | awk '{print; last = $$0} END {exit last !~ /^SIGNOFF PASS $(1):/}'
 
 FOUR_STATE_FINAL = bash scripts/four_state_sim.sh -o build/signoff/four_state build/bpc_top/final.v build/bpc_quad/final.v
 FLAT_TIMING = bash scripts/flat_timing.sh --out build/signoff/flat_timing build/signoff/bpc_top build/signoff/bpc_quad
