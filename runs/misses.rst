@@ -45,6 +45,13 @@ change that reaches no output in functional use, and each was applied by
 hand to a scratch copy of the RTL and run through every case, which all
 passed (in earlier runs). They stay listed, since no proof settled them.
 
+Run M2 (``m2_mutants.rst``) gave the project's bench internal checks bound
+into the RTL (``tb/bpc_internal_checks.sv``), which fail on each of the four
+hand-applied mutants and pass on the RTL, in ``make bench`` and in CI. They
+cannot count in signoff, whose design check rejects a bench that reaches
+inside the design and whose mutant runs simulate a flattened netlist, so the
+four remain survivors there.
+
 ======  ==========================================================  ==============================================================
 Number  Mutant                                                      Why no output changes
 ======  ==========================================================  ==============================================================
