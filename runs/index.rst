@@ -199,3 +199,33 @@ ideal clocks, so hold there is not a sign-off figure.
      - router 0, antenna 0, DRC pass, LVS clean
      - 445,210 (hold buffers 2.92%)
      - ``c5_t5_closure.rst``
+   * - C6
+     - 5bd7072
+     - bpc_quad
+     - release build from a clean checkout (``make signoff``); third ECO round sizes the flat-timing path; full sign-off, SIGNOFF PASS
+     - +0.237 / 0 (signoff)
+     - +0.290 / +0.100 (signoff)
+     - 0 at global route
+     - router 0, antenna 0, DRC pass, LVS clean
+     - 367,398 (hold buffers 3.32%)
+     - ``c6_t6_release.rst``
+   * - T6
+     - 5bd7072
+     - bpc_top, on C6
+     - release build from a clean checkout, on C6's views; full sign-off, SIGNOFF PASS; flat timing passes (setup +0.106 ns, hold +0.042 ns fast)
+     - +0.308 / 0 (signoff)
+     - +0.107 / +0.065 (signoff)
+     - 0 at global route
+     - router 0, antenna 0, DRC pass, LVS clean
+     - 446,457 (hold buffers 2.65%)
+     - ``c6_t6_release.rst``
+   * - M2
+     - 7cd598c
+     - both levels' RTL
+     - internal checks in the project's bench for the four mutant survivors; signoff mutants on 5bd7072
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``m2_mutants.rst``

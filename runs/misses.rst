@@ -2,9 +2,10 @@ Misses by class
 ===============
 
 Every miss of the latest sign-off run of each level and of the project's own
-checks, by class. The rows of ``signoff/pending`` give the figures in full.
-The partition's run is C5 and the top's is T5. Both levels' own sign-off
-runs pass, and so do the project's checks except flat timing.
+checks, by class. The latest runs are C6 (``bpc_quad``) and T6 (``bpc_top``),
+the release build from a clean checkout of commit 5bd7072. Both levels give
+``SIGNOFF PASS`` and every project check passes, so ``signoff/pending`` is
+empty.
 
 .. list-table::
    :header-rows: 1
@@ -13,33 +14,33 @@ runs pass, and so do the project's checks except flat timing.
      - Level, mode
      - Miss
      - Run
-   * - flat timing (project check)
-     - both levels, func, slow corner
-     - setup -0.101 ns inside each partition (TNS -0.403 ns, one path per
-       copy), ``u_timebase.lookup_time[1]`` to
-       ``g_beam[1].u_window.tap_pixel[13]`` through an ``sg13g2_xnor2_1``
-       driving 122 fF at a 1.587 ns slew, which the partition's own sign-off
-       reads at +0.138 ns with its port model of the clock; the partition's
-       second ECO round had read it at +0.113 ns before routing its six nets
-       and -0.101 ns after
-     - T5, C5
    * - setup, hold, recovery, slew, capacitance, clocks, DRC, LVS, antenna, IR, function at gate level
      - both levels
      - none
-     - C5, T5
+     - C6, T6
+   * - flat timing, scan shift, four-state, census, hold share, layout and floorplan (project checks)
+     - both levels
+     - none
+     - C6, T6
+   * - ``make signoff`` exit status
+     - both levels
+     - 2 in the release build, from the step rule that read signoff 1.6d's
+       ``SIGNOFF PASS bpc_quad: 29 passed; ...`` as a failure; the rule is
+       corrected (``c6_t6_release.rst``)
+     - C6, T6
 
-Closed since C4 and T4: the partition's setup (-0.333 ns) and slew misses,
-flat timing's recovery (-0.154 ns) and hold (-0.011 ns) misses, the top's
-``levels`` check (open while the partition was OPEN), and the project's own
-strict antenna reading, which was removed with the script because sign-off
-is the antenna check. The partition's LEF now carries antenna areas, and the
-top's sign-off checks the nets into the partitions with them.
+Closed since C5 and T5: flat timing's setup miss of -0.101 ns inside each
+partition, now +0.106 ns across both levels after the partition's third ECO
+round. Closed since C4 and T4: the partition's setup (-0.333 ns) and slew
+misses, flat timing's recovery (-0.154 ns) and hold (-0.011 ns) misses, the
+top's ``levels`` check, and the project's own strict antenna reading, which
+was removed with the script because sign-off is the antenna check.
 
 Mutant survivors
 ----------------
 
-Signoff's mutant runs pass their thresholds at both levels. In C5 and T5
-four survivors stand (93 in the partition, 13, 17 and 98 at the top);
+Signoff's mutant runs pass their thresholds at both levels. In C5, T5, C6
+and T6 four survivors stand (93 in the partition, 13, 17 and 98 at the top);
 survivor 33 of C4 no longer survives. Each was traced through the RTL to a
 change that reaches no output in functional use, and each was applied by
 hand to a scratch copy of the RTL and run through every case, which all

@@ -15,22 +15,27 @@ is built for IHP SG13G2 with a yield-restricted cell list.
 
 ## Status
 
-Both levels sign off: the full `signoff` run gives **SIGNOFF PASS** for
-`bpc_quad` (run C5, 29 checks) and for `bpc_top` with its four partitions
-(run T5, 31 checks, `levels` included), both recorded in `runs/signoff.csv`.
-The project's own checks on the final databases pass (scan shift through
-every chain, four-state simulation, census of every netlist and GDS,
-hold-buffer share, utilization, channels, feed points) except **flat timing
-across the hierarchy**, which reads setup -0.101 ns at the slow corner on one
-path inside each partition. The design is therefore **not yet signed off as
-a whole**, and that row stays in `signoff/pending`. `make signoff` has not
-yet been run from a clean checkout (see `runs/c5_t5_closure.rst`).
+The design is signed off. One `make signoff` from a clean checkout of commit
+5bd7072 (runs C6 and T6, `runs/c6_t6_release.rst`) built both levels to GDS
+and gave **SIGNOFF PASS** for `bpc_quad` (29 checks) and for `bpc_top` with
+its four partitions (31 checks, `levels` included). Every project check on
+the final databases passed: scan shift through every chain, four-state
+simulation, flat timing across the hierarchy, census of every netlist and GDS,
+hold-buffer share, the top's layout and the partition's floorplan.
+`signoff/pending` is empty. That commit is release 1.0
+(`doc/release_notes.rst`), and `make handoff` built its hand-off sets.
+
+The run's own exit status was 2, because the rule of `make signoff` that
+reads each level's verdict wanted a last line of bare `SIGNOFF PASS`, where
+signoff 1.6d prints the level's name and counts after it. Both logs read
+`SIGNOFF PASS`. The rule is corrected in d7c7fa9 and was checked on that
+run's logs.
 
 Closed:
 
-- specification, interface, integration notes and the design review table
-  (`doc/`), with every serious finding of three reviews covered by a bench
-  run, a script or a sign-off check
+- specification, interface, integration notes, release notes and the design
+  review table (`doc/`), with every serious finding of three reviews covered
+  by a bench run, a script or a sign-off check
 - cycle-exact reference model and a self-checking testbench that compares
   every output bit in every cycle; `signoff` passes bench, mutants and
   coverage at both levels, in CI
@@ -39,51 +44,49 @@ Closed:
 - the restricted library, the census, the reset-gate check, the floorplan
   checks of both levels, the views check and the layout checks, each with a
   test that fails on bad inputs, in CI
-- both levels from synthesis to GDS (`make top-final`), with the partition's
-  ECO (`flow/bpc_quad/eco.tcl`) and the top's (`flow/bpc_top/eco.tcl`)
-  routing only the nets they change; `make signoff` runs the command at both
-  levels and every project check, and `make handoff` writes and checks the
-  hand-off sets (neither yet run from a clean checkout)
-- layout pictures coloured by unit (`runs/*.png`)
+- both levels from synthesis to GDS, with the partition's three ECO rounds
+  (`flow/bpc_quad/eco.tcl`) and the top's (`flow/bpc_top/eco.tcl`) routing
+  only the nets they change; `make signoff` and `make handoff` run from a
+  clean checkout
+- layout pictures coloured by unit (`runs/*.png`, the routed ones from C6
+  and T6)
 
-Open (rows in `signoff/pending`, misses by class in `runs/misses.rst`):
+Open:
 
-- flat timing: setup -0.101 ns (TNS -0.403 ns) inside each partition, from
-  `u_timebase.lookup_time[1]` to `g_beam[1].u_window.tap_pixel[13]`, which
-  the partition's own sign-off reads at +0.138 ns (runs T5, C5)
-- `make signoff` from a clean checkout, `make handoff` and release 1.0
-- four mutant survivors, each traced to no change at any output in
-  functional use
+- four mutant survivors in signoff (93, 13, 17 and 98), each traced to no
+  change at any output in functional use; the project's bench catches each
+  with an internal check (run M2), which signoff cannot count
+  (`runs/misses.rst`)
 
 ## Targets and results
 
-Figures come from runs C5 (`bpc_quad`) and T5 (`bpc_top`) at commit 4b3fff3
-and the commits before it that `runs/index.rst` names; each names its run.
+Figures come from runs C6 (`bpc_quad`) and T6 (`bpc_top`), the clean-checkout
+build of commit 5bd7072; each names its run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.51 ns | `bpc_quad` setup +0.138 ns slow, +1.890 typ, +2.777 fast; hold +0.290 / +0.174 / +0.102 ns. `bpc_top` setup +0.416 / +2.739 / +3.526 ns; hold +0.255 / +0.136 / +0.081 ns (signoff, TNS 0). Flat across both levels: setup -0.101 ns slow (TNS -0.403), +3.485 fast; hold +0.147 / +0.053 ns | C5, T5 |
-| Position clock | 25 ns | met (`bpc_top` signoff, func) | T5 |
-| Shift mode | 40 ns | `bpc_quad` setup +27.29 ns, hold +0.102 ns; `bpc_top` setup +7.707 ns, hold +0.081 ns | C5, T5 |
+| Core clock, slow corner with OCV | 8.51 ns | `bpc_quad` setup +0.237 ns slow, +1.890 typ, +2.777 fast; hold +0.290 / +0.174 / +0.100 ns. `bpc_top` setup +0.308 / +3.180 / +3.768 ns; hold +0.107 / +0.082 / +0.065 ns (signoff, TNS 0). Flat across both levels: setup +0.106 ns slow, +3.730 fast; hold +0.111 / +0.042 ns; recovery into the partitions +0.207 ns | C6, T6 |
+| Position clock | 25 ns | met (`bpc_top` signoff, func) | T6 |
+| Shift mode | 40 ns | `bpc_quad` setup +27.29 ns, hold +0.100 ns; `bpc_top` setup +7.569 ns, hold +0.065 ns | C6, T6 |
 | Pixels per cycle | 16 | 16 | signoff bench, `workload` |
 | Pixel latency at zero delay | at most 20 cycles, equal for every beam | 17 for every beam | signoff bench, `workload` |
 | Position sample to coefficients | within 17 core cycles | 16 in simulation, 17 with a missed synchronizer cycle | bench `latency` |
-| Size | about 85,000 placed cells | synthesized 21,681 per partition and 25,599 at the top (ceiling 26,000) | C5, T5 |
-| Partition utilization at start | 52% | 52.8% | C5 floorplan check |
-| Outline | about 2:1 | top 3,623.04 x 1,810.62 um (2.001:1, 6,559,900 um2 of 6,600,000); partition 869.76 x 1,175.58 um (1,022,470 um2 of 1,030,000) | C5, T5 |
-| Channels between partitions | at most 30 um | 28.80 um | T5 layout check |
-| Cells outside the approved list | zero in every netlist and the GDS | zero in both levels' final netlists, with and without supplies, and in both GDS | C5, T5 census |
-| Hold buffers | at most 10% of cell area per level | `bpc_quad` 3.32%, `bpc_top` 2.92% | C5, T5 |
-| Static IR drop | 3% per rail, 1.5% per level | `bpc_quad` 0.201% VDD, 0.195% VSS; `bpc_top` 0.086% VDD, 0.093% VSS at the chip grid's 564 and 576 feed points | C5, T5 |
-| Slew, capacitance, DRC, LVS, antenna | none over, clean | none over; DRC pass (862 rules), LVS clean, antenna 0 at both levels | C5, T5 |
-| Power, slow corner | | `bpc_quad` 34.56 mW in the workload; `bpc_top` 155.4 mW with its partitions | C5, T5 |
-| Sign-off | `SIGNOFF PASS` at every level and the project's checks | `SIGNOFF PASS` at both levels; flat timing fails | C5, T5 |
+| Size | about 85,000 placed cells | synthesized 21,681 per partition and 25,599 at the top (ceiling 26,000) | C6, T6 |
+| Partition utilization at start | 52% | 52.8% | C6 floorplan check |
+| Outline | about 2:1 | top 3,623.04 x 1,810.62 um (2.001:1, 6,559,949 um2 of 6,600,000); partition 869.76 x 1,175.58 um (1,022,472 um2 of 1,030,000) | C6, T6 |
+| Channels between partitions | at most 30 um | 28.80 um | T6 layout check |
+| Cells outside the approved list | zero in every netlist and the GDS | zero in both levels' final netlists, with and without supplies, and in both GDS | C6, T6 census |
+| Hold buffers | at most 10% of cell area per level | `bpc_quad` 3.32%, `bpc_top` 2.65% | C6, T6 |
+| Static IR drop | 3% per rail, 1.5% per level | `bpc_quad` 0.201% VDD, 0.195% VSS; `bpc_top` 0.100% VDD, 0.094% VSS at the chip grid's 564 and 576 feed points | C6, T6 |
+| Slew, capacitance, DRC, LVS, antenna | none over, clean | none over; DRC pass (862 rules), LVS clean, antenna 0 at both levels | C6, T6 |
+| Power, slow corner | | `bpc_quad` 34.55 mW in the workload; `bpc_top` 155.5 mW with its partitions | C6, T6 |
+| Sign-off | `SIGNOFF PASS` at every level and the project's checks | `SIGNOFF PASS` at both levels; every project check passes | C6, T6 |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface (ports, packets, registers, timing), design review table, integration notes |
+| `doc/` | specification, interface (ports, packets, registers, timing), design review table, integration notes, release notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | cycle-exact reference model |
 | `tb/`, `tests/` | testbench, generated test cases, test scripts, deliberate faults |
@@ -120,4 +123,5 @@ levels' hand-off sets with a checksum manifest), `make layout-checks` and
 `make census-final` (the project's checks on the routed levels), `make
 power-sources` (the top's feed points from its final DEF), and `make signoff`
 (both levels from the checkout to GDS, `signoff` at both and every project
-check, with each step's verdict in `build/signoff/summary.txt`; hours).
+check, with each step's verdict in `build/signoff/summary.txt`; about 3 h 45 min
+on 15 cores).
