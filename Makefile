@@ -124,6 +124,8 @@ signoff_run = set -o pipefail; signoff run signoff/$(1).toml -j 8 --record --out
 
 FOUR_STATE_FINAL = bash scripts/four_state_sim.sh -o build/signoff/four_state build/bpc_top/final.v build/bpc_quad/final.v
 FLAT_TIMING = bash scripts/flat_timing.sh --out build/signoff/flat_timing build/signoff/bpc_top build/signoff/bpc_quad
+FLAT_TIMING_SHIFT = bash scripts/flat_timing.sh --sdc constraints/bpc_top.shift.sdc --out build/signoff/flat_timing_shift \
+  build/signoff/bpc_top build/signoff/bpc_quad
 
 # The floorplan check reads floorplan.odb for utilization and place.odb for
 # the rest. It cannot take final.odb, where it stops on the routed wires and
@@ -148,6 +150,7 @@ signoff: $(SIGNOFF_INPUTS)
 	$(call signoff_step,scan_shift_bpc_top,$(SCAN_SHIFT_TOP))
 	$(call signoff_step,four_state,$(FOUR_STATE_FINAL))
 	$(call signoff_step,flat_timing,$(FLAT_TIMING))
+	$(call signoff_step,flat_timing_shift,$(FLAT_TIMING_SHIFT))
 	$(call signoff_step,census_bpc_quad,$(CENSUS_QUAD_FINAL))
 	$(call signoff_step,census_bpc_quad_power,$(CENSUS_QUAD_POWER))
 	$(call signoff_step,census_bpc_top,$(CENSUS_TOP_FINAL))

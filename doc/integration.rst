@@ -397,9 +397,12 @@ netlists and parasitics together, met every path across the hierarchy:
    * - ``bpc_quad`` setup / hold, func, slow / typical / fast
      - +0.237 / +1.890 / +2.777 ns, hold +0.290 / +0.174 / +0.100 ns
      - C6
-   * - flat, both levels, slow / fast
+   * - flat, both levels, func, slow / fast
      - setup +0.106 / +3.730 ns, hold +0.111 / +0.042 ns, recovery into the
        partitions +0.207 ns slow
+     - T6 on C6
+   * - flat, both levels, shift, slow / fast
+     - setup +7.566 / +8.155 ns, hold +0.111 / +0.042 ns
      - T6 on C6
 
 The top's sign-off times each partition by its Liberty view, so its figures

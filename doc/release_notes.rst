@@ -26,7 +26,9 @@ bpc_top     SIGNOFF PASS, 31    setup +0.308 ns, hold +0.065 ns fast, IR drop 0.
 The project's checks on the final databases all pass: scan shift through the
 5 chains of the partition and the 26 of the top, the four-state simulation
 (1,201 checks), flat timing across both levels (setup +0.106 ns, hold +0.042
-ns at the fast corner, recovery into the partitions +0.207 ns), the census of
+ns at the fast corner, recovery into the partitions +0.207 ns, and in shift
+mode setup +7.566 ns and hold +0.042 ns, run by hand on the build's sign-off
+outputs, since ``make signoff`` then timed the functional mode only), the census of
 both levels' netlists with and without supplies and of both GDS, the
 hold-buffer share, the top's layout and feed points, and the partition's
 floorplan. Each figure of the README's table of targets was compared with

@@ -79,6 +79,8 @@ scan shift               5 of 5 chains in the partition, 26 of 26 at the top
 four-state simulation    1,201 checks passed, none failed
 flat timing              setup +0.106 / +3.730 ns, hold +0.111 / +0.042 ns (slow /
                          fast); recovery into the partitions +0.207 ns
+flat timing, shift       setup +7.566 / +8.155 ns, hold +0.111 / +0.042 ns (slow /
+                         fast), run by hand after the build (see below)
 census                   both levels' final netlists, with and without supplies,
                          and both GDS: no cell outside the approved list
 hold-buffer share        3.32% and 2.65%, against 10%
@@ -110,6 +112,11 @@ What failed or was not checked
   the words and the level's name (commit d7c7fa9). It was run on this build's
   logs, where it passes each level's own log and fails the other's. Every
   other step passed.
+* ``make signoff`` ran flat timing in the functional mode only. The same
+  script with the shift constraints (``scripts/flat_timing.sh --sdc
+  constraints/bpc_top.shift.sdc``) was run by hand on this build's sign-off
+  outputs and passed at both corners, and it is now a step of ``make
+  signoff`` (``flat_timing_shift``).
 * The quad's sign-off log and report were overwritten when the sign-off
   steps were run again on the same build with the corrected rule, so its
   excerpt was taken from the console output of this run.

@@ -67,7 +67,7 @@ build of commit 5bd7072; each names its run.
 |---|---|---|---|
 | Core clock, slow corner with OCV | 8.51 ns | `bpc_quad` setup +0.237 ns slow, +1.890 typ, +2.777 fast; hold +0.290 / +0.174 / +0.100 ns. `bpc_top` setup +0.308 / +3.180 / +3.768 ns; hold +0.107 / +0.082 / +0.065 ns (signoff, TNS 0). Flat across both levels: setup +0.106 ns slow, +3.730 fast; hold +0.111 / +0.042 ns; recovery into the partitions +0.207 ns | C6, T6 |
 | Position clock | 25 ns | met (`bpc_top` signoff, func) | T6 |
-| Shift mode | 40 ns | `bpc_quad` setup +27.29 ns, hold +0.100 ns; `bpc_top` setup +7.569 ns, hold +0.065 ns | C6, T6 |
+| Shift mode | 40 ns | `bpc_quad` setup +27.29 ns, hold +0.100 ns; `bpc_top` setup +7.569 ns, hold +0.065 ns; flat across both levels setup +7.566 ns, hold +0.042 ns | C6, T6 |
 | Pixels per cycle | 16 | 16 | signoff bench, `workload` |
 | Pixel latency at zero delay | at most 20 cycles, equal for every beam | 17 for every beam | signoff bench, `workload` |
 | Position sample to coefficients | within 17 core cycles | 16 in simulation, 17 with a missed synchronizer cycle | bench `latency` |
