@@ -743,5 +743,6 @@ sign-off steps FAIL, and ``make signoff`` exited with an error for that reason
 alone. The step compared signoff's whole last line with the bare verdict,
 while signoff prints the level and its count of checks after it. The verdict
 lines in ``build/signoff/logs`` read SIGNOFF PASS for both levels, and the
-rule now matches the verdict followed by the level's name. Release 1.0 is the
+rule now matches the verdict followed by the level's name. Run again on the
+same build with that rule, every step passed. Release 1.0 is the
 commit of this build (see the release notes).

@@ -71,7 +71,8 @@ Known limits
 * ``make signoff`` ended with status 2 in this run. Its rule for a level's
   verdict wanted the last line to be exactly ``SIGNOFF PASS``, and signoff
   1.6d adds the level's name and counts. Both logs read ``SIGNOFF PASS``. The
-  rule is corrected after the release (d7c7fa9).
+  rule is corrected after the release (d7c7fa9), and with it ``make signoff``
+  on the same build passed all 14 steps and exited 0.
 * The hand-off manifests record the tree as changed in one file,
   ``runs/signoff.csv``, which ``signoff --record`` rewrites during the run.
 * Four mutants survive in signoff's mutant check (93 in the partition, 13,

@@ -128,3 +128,9 @@ What failed or was not checked
   count.
 * Signoff leaves out DRC and LVS inside the kit's SRAMs and the density
   rules, and sign-off power has no glitch power, as its notes say.
+
+After the build, the sign-off steps were run again on the same build folder with the
+corrected rule (``make signoff`` at commit 28063f5, which rebuilt nothing since
+no input of the build had changed). All 14 steps passed, the target exited
+with status 0 after 3,350 s, both levels again read ``SIGNOFF PASS`` with the
+same figures, and ``runs/signoff.csv`` came out unchanged.

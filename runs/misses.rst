@@ -26,7 +26,8 @@ empty.
      - both levels
      - 2 in the release build, from the step rule that read signoff 1.6d's
        ``SIGNOFF PASS bpc_quad: 29 passed; ...`` as a failure; the rule is
-       corrected (``c6_t6_release.rst``)
+       corrected, and on the same build every step passed with status 0
+       (``c6_t6_release.rst``)
      - C6, T6
 
 Closed since C5 and T5: flat timing's setup miss of -0.101 ns inside each

@@ -28,8 +28,9 @@ hold-buffer share, the top's layout and the partition's floorplan.
 The run's own exit status was 2, because the rule of `make signoff` that
 reads each level's verdict wanted a last line of bare `SIGNOFF PASS`, where
 signoff 1.6d prints the level's name and counts after it. Both logs read
-`SIGNOFF PASS`. The rule is corrected in d7c7fa9 and was checked on that
-run's logs.
+`SIGNOFF PASS`. The rule is corrected in d7c7fa9. With it, `make signoff`
+run again on that build (commit 28063f5, nothing rebuilt) passed all 14
+steps and exited 0.
 
 Closed:
 
