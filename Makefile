@@ -47,10 +47,11 @@ ci-function:
 	signoff run signoff/bpc_top.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_function
 	signoff run signoff/bpc_quad.toml -j 4 --only lock,design,bench,coverage --out build/signoff/ci_quad_function
 
-ci-flow: quad-check quad-early
+ci-flow: quad-check quad-early quad-early-125
 
 ci-top: top-synth top-check
 	signoff run signoff/bpc_top.toml --early build/bpc_top/synth.v --out build/signoff/bpc_top.early_synth
+	signoff run signoff/bpc_top_125.toml --early build/bpc_top/synth.v --out build/signoff/bpc_top_125.early_synth
 
 ci-checks: census reset-gate four-state layout-checks-test views-check-test top-check-test
 
@@ -108,7 +109,9 @@ four-state:
 
 # sign-off
 # Both levels are built to GDS with the partition's views, then every step
-# below runs, even after one fails. Each step's verdict and log go to
+# below runs, even after one fails. One database per level serves both speed
+# grades, 117.5 MHz (bpc_quad, bpc_top) and 125 MHz (bpc_quad_125,
+# bpc_top_125). Each step's verdict and log go to
 # build/signoff/summary.txt, and the target fails if any step did.
 SIGNOFF_INPUTS := $(FLOW_LIB) build/bpc_quad/synth.v build/bpc_quad/final.odb build/bpc_quad/final.gds \
   $(QUAD_VIEW_DIR)/check.rpt build/bpc_top/synth.v build/bpc_top/final.odb build/bpc_top/final.gds \
@@ -123,9 +126,15 @@ signoff_run = set -o pipefail; signoff run signoff/$(1).toml -j 8 --record --out
   | awk '{print; last = $$0} END {exit last !~ /^SIGNOFF PASS $(1):/}'
 
 FOUR_STATE_FINAL = bash scripts/four_state_sim.sh -o build/signoff/four_state build/bpc_top/final.v build/bpc_quad/final.v
-FLAT_TIMING = bash scripts/flat_timing.sh --out build/signoff/flat_timing build/signoff/bpc_top build/signoff/bpc_quad
-FLAT_TIMING_SHIFT = bash scripts/flat_timing.sh --sdc constraints/bpc_top.shift.sdc --out build/signoff/flat_timing_shift \
-  build/signoff/bpc_top build/signoff/bpc_quad
+
+# Flat timing of one grade in one mode: $(1) core period, $(2) output
+# folder, $(3) signoff's folders of the grade, $(4) more options.
+flat_timing = CORE_PERIOD=$(1) bash scripts/flat_timing.sh $(4) --out build/signoff/$(2) \
+  build/signoff/bpc_top$(3) build/signoff/bpc_quad$(3)
+FLAT_TIMING = $(call flat_timing,8.51,flat_timing,,)
+FLAT_TIMING_SHIFT = $(call flat_timing,8.51,flat_timing_shift,,--sdc constraints/bpc_top.shift.sdc)
+FLAT_TIMING_125 = $(call flat_timing,8.0,flat_timing_125,_125,)
+FLAT_TIMING_SHIFT_125 = $(call flat_timing,8.0,flat_timing_shift_125,_125,--sdc constraints/bpc_top.shift.sdc)
 
 # The floorplan check reads floorplan.odb for utilization and place.odb for
 # the rest. It cannot take final.odb, where it stops on the routed wires and
@@ -146,11 +155,15 @@ signoff: $(SIGNOFF_INPUTS)
 	@echo "# verdict, step and log of each sign-off step, written by make signoff" > $(SIGNOFF_SUMMARY)
 	$(call signoff_step,signoff_bpc_quad,$(call signoff_run,bpc_quad))
 	$(call signoff_step,signoff_bpc_top,$(call signoff_run,bpc_top))
+	$(call signoff_step,signoff_bpc_quad_125,$(call signoff_run,bpc_quad_125))
+	$(call signoff_step,signoff_bpc_top_125,$(call signoff_run,bpc_top_125))
 	$(call signoff_step,scan_shift_bpc_quad,$(SCAN_SHIFT_QUAD))
 	$(call signoff_step,scan_shift_bpc_top,$(SCAN_SHIFT_TOP))
 	$(call signoff_step,four_state,$(FOUR_STATE_FINAL))
 	$(call signoff_step,flat_timing,$(FLAT_TIMING))
 	$(call signoff_step,flat_timing_shift,$(FLAT_TIMING_SHIFT))
+	$(call signoff_step,flat_timing_125,$(FLAT_TIMING_125))
+	$(call signoff_step,flat_timing_shift_125,$(FLAT_TIMING_SHIFT_125))
 	$(call signoff_step,census_bpc_quad,$(CENSUS_QUAD_FINAL))
 	$(call signoff_step,census_bpc_quad_power,$(CENSUS_QUAD_POWER))
 	$(call signoff_step,census_bpc_top,$(CENSUS_TOP_FINAL))

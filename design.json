@@ -8,6 +8,7 @@
     "rtl/bpc_timebase.sv",
     "rtl/bpc_row_buffer.sv",
     "rtl/bpc_window.sv",
+    "rtl/bpc_phase_slot.sv",
     "rtl/bpc_fetch.sv",
     "rtl/bpc_interpolator.sv",
     "rtl/bpc_quad.sv",

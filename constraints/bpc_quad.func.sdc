@@ -2,7 +2,13 @@
 source /opt/signoff/sdc.tcl
 
 # clk
-create_clock -name clk -period 8.51 [get_ports clk]
+# The core period is 8.51 ns at 117.5 MHz and 8.0 ns at 125 MHz, which
+# CORE_PERIOD selects. Both grades share every budget below.
+set core_period 8.51
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -24,26 +30,32 @@ set_load 0.020 [all_outputs]
 # port budgets from the mean clock arrival at the registers
 set outside [at_mean_arrival clk]
 
-# The budgets below are what the top's floorplan leaves the partition. The
-# top's side was measured in the flat timing of runs T4 and C4, from the
-# partition's mean register arrival to its pins: the latest arrival at the
-# slow corner and the earliest at the fast one, over the four partitions.
+# The budgets below are what the top's floorplan leaves the partition, the
+# same at both grades. The top's side was measured in the flat timing of
+# runs T4 and C4, from the partition's mean register arrival to its pins:
+# the latest arrival at the slow corner and the earliest at the fast one,
+# over the four partitions. The configuration inputs keep 0.55 ns over the
+# top's side, so that the 8.0 ns grade leaves the tables' pending-write
+# registers the rest of the cycle.
 #
 #   port group      latest   budget   earliest   budget
 #   phase_in        1.39     1.5      -0.06      -0.1
 #   stripe_seg      1.94     2.5      +0.05       0.0
 #   rst_n           1.80     2.5      +0.25       0.2
 #   pix_in_*        1.32     4.0      -0.12      -0.2
-#   cfg_*           2.45     4.0      -0.15      -0.2
+#   cfg_*           2.45     3.0      -0.15      -0.2
 #   pix_out_*       2.95     4.0
 
 # pixel and configuration inputs from the top's south strip
 # The pixels are registered at the pins. The configuration bus runs up the
 # side channel and through the gap beside the coefficient table to the
 # tables' pending-write registers, whose load enables decode it.
-set south_inputs [get_ports {pix_in_valid pix_in_data[*] cfg_valid cfg_addr[*] cfg_data[*]}]
-set_input_delay {*}$outside -max 4.0 $south_inputs
-set_input_delay {*}$outside -min -0.2 $south_inputs
+set pixel_inputs [get_ports {pix_in_valid pix_in_data[*]}]
+set_input_delay {*}$outside -max 4.0 $pixel_inputs
+set_input_delay {*}$outside -min -0.2 $pixel_inputs
+set configuration_inputs [get_ports {cfg_valid cfg_addr[*] cfg_data[*]}]
+set_input_delay {*}$outside -max 3.0 $configuration_inputs
+set_input_delay {*}$outside -min -0.2 $configuration_inputs
 
 # corrected pixels to the top's output registers in the south strip
 set south_outputs [get_ports {pix_out_valid pix_out_data[*]}]

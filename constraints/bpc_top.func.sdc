@@ -1,7 +1,13 @@
 # bpc_top functional mode
 
 # clocks
-create_clock -name clk -period 8.51 [get_ports clk]
+# The core period is 8.51 ns at 117.5 MHz and 8.0 ns at 125 MHz, which
+# CORE_PERIOD selects.
+set core_period 8.51
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -57,7 +63,7 @@ set_output_delay {*}$position_arrival -min 0.0 [get_ports {scan_out[25]}]
 # which take care of the release, so there is no hold check. One clk period
 # bounds the assertion, and for pos_rst_n it also turns the sample gate on
 # before the cleared toggle can reach the edge detect.
-set crossing_bound 8.51
+set crossing_bound $core_period
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n pos_rst_n}]
 set_false_path -hold -from [get_ports {rst_n pos_rst_n}]
 

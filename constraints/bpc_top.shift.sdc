@@ -57,6 +57,9 @@ set_output_delay {*}$position_arrival -min 0.0 [get_ports {scan_out[25]}]
 # The same paths are bounded as in the functional mode, with the functional
 # bound, because shifting alone never takes them once the chains are stitched.
 set crossing_bound 8.51
+if {[info exists ::env(CORE_PERIOD)]} {
+  set crossing_bound $::env(CORE_PERIOD)
+}
 
 # The toggle enters its two-flop synchronizer. Within one clk period it is
 # seen at most one edge late, which the position latency budget allows for.

@@ -10,7 +10,7 @@ Rows 17 to 20 come from a third review, of the changes that followed the
 first full pass (the coefficient table clocked after its registers, the
 pending-write registers without a clock gate, and the partition's port
 budgets derived from flat timing), made from the requirements and the
-changed specification alone.
+changed specification alone. Row 21 is the RTL change for the 125 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +101,8 @@ changed specification alone.
      - serious
      - Partition configuration is broadcast along the south strip. Only the
        top's own settings, a 50-wire bus, go north through the middle channel.
-     - global route of ``bpc_top`` with no overflow in the channels (not
-       run yet)
+     - global route of ``bpc_top`` with no overflow in the channels
+       (overflow 0 in runs T2, T3, T4, T5 and T6)
    * - 10
      - The 784 um coefficient table leaves a 45 um gap in an 830 um partition,
        through which about 95 nets must pass.
@@ -117,7 +117,9 @@ changed specification alone.
      - minor
      - The SRAMs are clocked about 0.5 ns early, and hold is repaired at both
        corners.
-     - ``signoff`` hold at both corners at each level (not run yet)
+     - ``signoff`` hold at both corners at each level, which passes in runs
+       C5 (+0.290 ns slow, +0.102 ns fast), T5 (+0.255 / +0.081 ns), C6
+       (+0.290 / +0.100 ns) and T6 (+0.107 / +0.065 ns)
    * - 12
      - The latency table let both beams of a pair read one cycle after the
        write and counted three look-ahead taps at TAPS 6.
@@ -199,3 +201,14 @@ changed specification alone.
      - minor
      - The section now records the change and the report behind it.
      - none needed (a document fault)
+   * - 21
+     - At 8.0 ns the phase multiplexer's selects came from the round register
+       south of the coefficient table and reached the multiplexer 2.4 ns after
+       the clock, later than ``phase_in``. Flat timing of the 1.0 layout at
+       8.0 ns missed by 0.290 ns from ``round_slot[0]`` to the held delay
+       (run G1).
+     - serious at 125 MHz
+     - A copy of the four beam slots in the phase band drives the selects
+       (the specification, section RTL freeze). No cycle changes.
+     - flat timing at 8.0 ns, step ``flat_timing_125`` of ``make signoff``,
+       and the locked bench on the changed RTL

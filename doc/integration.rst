@@ -210,14 +210,21 @@ them with any phase relation. The position sample's toggle and holding
 register are the only paths from ``pos_clk`` to ``clk``, and ``pos_rst_n``
 also enters the ``clk`` domain through a synchronizer of its own (see the
 specification, section Clocks, resets and modes). Both SDCs bound the two
-paths at 8.51 ns without clock latency and leave them without a hold check.
-Setup is timed at the slow corner with 5% OCV, and hold at the slow and the
-fast corner.
+paths at one core period without clock latency and leave them without a hold
+check. Setup is timed at the slow corner with 5% OCV, and hold at the slow and
+the fast corner.
+
+The block has two speed grades on the same layout, 117.5 MHz and 125 MHz.
+Only ``clk``'s functional period differs. The committed SDCs read it from the
+environment variable ``CORE_PERIOD`` and use 8.51 ns when it is not set. The
+hand-off set carries an SDC of each grade, in which the period is written
+out (below).
 
 =========  ==========================  ==================  ==========================
 Clock      Functional                  Scan shift          Setup / hold uncertainty
 =========  ==========================  ==================  ==========================
-clk        117.5 MHz (8.51 ns)         25 MHz (40 ns)      0.26 / 0.05 ns
+clk        117.5 MHz (8.51 ns), or     25 MHz (40 ns)      0.26 / 0.05 ns
+           125 MHz (8.0 ns)
 pos_clk    40 MHz (25 ns)              25 MHz (40 ns)      0.75 / 0.05 ns
 =========  ==========================  ==================  ==========================
 
@@ -361,7 +368,7 @@ and a 20 fF load in both modes.
      - shift
    * - ``rst_n``, ``pos_rst_n``
      - none
-     - 8.51 ns maximum delay, without clock latency
+     - one core period (8.51 or 8.0 ns) maximum delay, without clock latency
      - no hold check
      - func
 
@@ -678,7 +685,10 @@ must come from its routed database, and the target stops otherwise.
        ``<level>.fast_1p32V_m40C.spef``
      - parasitics per corner (typical is the nominal extraction)
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - constraints of the two modes
+     - constraints of the two modes at 117.5 MHz, as committed
+   * - ``<level>.func_125.sdc``, ``bpc_top.shift_125.sdc``
+     - the same at 125 MHz, with the core period written in as 8.0 ns. The
+       partition's shift SDC holds no core period, so it serves both grades
    * - ``<level>.pins``
      - every pin's edge, layer and centre
    * - ``bpc_top.pin_order.cfg``

@@ -17,7 +17,7 @@ Ports of bpc_top
 =================  =====  ===  ========  ===============================================
 Port               Width  Dir  Clock     Use
 =================  =====  ===  ========  ===============================================
-clk                1      in             core clock, 117.5 MHz
+clk                1      in             core clock, 117.5 MHz, or 125 MHz in the faster grade
 rst_n              1      in             core reset, low active
 hub_in_valid       1      in   clk       a hub word is present
 hub_in_cfg         1      in   clk       the word is a configuration packet
@@ -375,8 +375,9 @@ shrinks about tenfold per sample, so a constant position error gives a
 constant delay, and a lost sample is made good by the next one. The loop is
 stable while LOOP_K * N / 2^16 stays below 2, for N core cycles between
 samples, so LOOP_K = 2^16 / N removes the whole error at each sample and
-still rides out a single lost sample. The beam accumulators follow REF_ACC
-plus their own skew.
+still rides out a single lost sample. At 125 MHz a sample comes every 12.5
+core cycles, so LOOP_K is then near 2^16 / 12.5 (5243). The beam
+accumulators follow REF_ACC plus their own skew.
 
 The new INC is in RATE[b] from edge s+5 and in ACC[b] from edge s+6. Each
 beam's first fetch slot at or after s+7 uses it, and that slot comes by edge

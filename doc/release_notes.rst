@@ -4,10 +4,10 @@ Jessamine-BPC release notes
 Release 1.0
 -----------
 
-Release 1.0 of ``bpc_top`` is commit 5bd7072 (tag ``v1.0``). Its build is
-runs C6 (``bpc_quad``) and T6 (``bpc_top``): one ``make signoff`` on a clean
-checkout of that commit with an empty ``build/``, which took 3 h 43 min on 15
-cores, followed by ``make handoff`` in the same folder. The run record is
+Release 1.0 of ``bpc_top`` is commit 5bd7072. Its build is runs C6
+(``bpc_quad``) and T6 (``bpc_top``): one ``make signoff`` on a clean checkout
+of that commit with an empty ``build/``, which took 3 h 43 min on 15 cores,
+followed by ``make handoff`` in the same folder. The run record is
 ``runs/c6_t6_release.rst``. Later commits change documents, records, the
 project's bench and the rule by which ``make signoff`` reads a verdict, and
 none of the files that the build reads.

@@ -62,12 +62,23 @@ Clocks, resets and modes
 Clock     Port        Functional      Scan shift   Setup / hold uncertainty
 ========  ==========  ==============  ===========  ============================
 clk       clk         8.51 ns         40 ns        0.26 / 0.05 ns
+                      (8.0 ns at
+                      125 MHz)
 pos_clk   pos_clk     25 ns           40 ns        0.75 / 0.05 ns
 ========  ==========  ==============  ===========  ============================
 
 The modes are ``func`` and ``shift``, with one SDC per mode and level. The
 clocks keep their names in both. ``scan_en`` and ``scan_mode`` are 0 in
 ``func`` and 1 in ``shift`` by case analysis.
+
+The block has two speed grades, 117.5 MHz and 125 MHz, and one layout per
+level serves both. Only the core clock's functional period differs between
+them. The SDCs take it from ``CORE_PERIOD`` (8.51 ns when it is not set), and
+the crossing bounds of the top follow it. The flow builds each level for
+8.0 ns, and sign-off judges the same GDS twice, as ``bpc_quad`` and
+``bpc_top`` at 8.51 ns and as ``bpc_quad_125`` and ``bpc_top_125`` at 8.0 ns.
+Every cycle of the interface is the same at both grades. At 125 MHz a
+position sample arrives every 12.5 core cycles instead of 11.75.
 
 Only the position capture runs on ``pos_clk``. The edge that captures a
 sample's fourth word from the pins also loads the holding register and flips a
@@ -284,10 +295,11 @@ strips. Port budgets count from the mean clock arrival. Hold buffers stay under
 10% of cell area at each level.
 
 The partition's port budgets follow from the top's floorplan and are the
-project's own. They count from the mean clock arrival at the partition's
-registers. The top's side of each was measured in the flat timing of runs T4
-and C4, as the latest arrival at the partition's pins at the slow corner and
-the earliest at the fast one, over the four partitions:
+project's own, the same at both speed grades. They count from the mean clock
+arrival at the partition's registers. The top's side of each was measured in
+the flat timing of runs T4 and C4, as the latest arrival at the partition's
+pins at the slow corner and the earliest at the fast one, over the four
+partitions:
 
 ==============  ===============  ==========  ================  ==========
 Ports           latest, slow     max budget  earliest, fast    min budget
@@ -296,13 +308,16 @@ phase_in        1.39 ns          1.5 ns      -0.06 ns          -0.1 ns
 stripe_seg      1.94 ns          2.5 ns      +0.05 ns          0.0 ns
 rst_n           1.80 ns          2.5 ns      +0.25 ns          0.2 ns
 pix_in_*        1.32 ns          4.0 ns      -0.12 ns          -0.2 ns
-cfg_*           2.45 ns          4.0 ns      -0.15 ns          -0.2 ns
+cfg_*           2.45 ns          3.0 ns      -0.15 ns          -0.2 ns
 pix_out_*       2.95 ns          4.0 ns
 ==============  ===============  ==========  ================  ==========
 
 ``phase_in`` comes from the accumulator groups just north of the partition and
 goes straight to the coefficient table's address, so its budget is the
-tightest. ``rst_n`` had 1.0 ns, which no wire from the north strip's
+tightest. The configuration inputs had 4.0 ns until the 125 MHz grade. At
+8.0 ns the tables' pending-write registers then missed by up to 0.273 ns
+(``cfg_data[8]`` to ``u_fetch.coefficient_pending_data[8]``, run G1), so the
+budget came down to 3.0 ns, which leaves 0.55 ns over the top's side. ``rst_n`` had 1.0 ns, which no wire from the north strip's
 synchronizer meets (flat timing of T4 read recovery -0.154 ns into
 ``u_quad1``), and the partition had put a delay cell on its pin to meet a
 removal budget of zero, whose delay grew from 0.76 ns to 0.99 ns with the
@@ -434,7 +449,7 @@ through both levels. The gate-level runs that failed from random starts in
 that pass were traced to the testbench, whose reset now gives every
 asynchronous reset a falling edge.
 
-Two changes have been made since, both in ``rtl/bpc_fetch.sv`` and neither
+Three changes have been made since, all in the coefficient fetch and none
 changing any cycle of the interface:
 
 * The delay table's pending-write clock gate missed setup by 0.22 ns at
@@ -448,7 +463,18 @@ changing any cycle of the interface:
   own multiplexer, and in run C5's first placements 225 nets crossed the
   table's row, so the gap beside the table overflowed. Each beam's held
   registers now take a gated clock (enable ``round_slot``, a register beside
-  them) and one shared bus from the clamp, and 139 nets cross. A later RTL change needs a reason from a
-report, a review or a failing test, and it is recorded with the run that gave
-it. Coverage of both levels (at least 90% of lines and of branches) runs in
+  them) and one shared bus from the clamp, and 139 nets cross.
+* For the 125 MHz grade, the phase multiplexer takes its beam selects from a
+  copy of the round's four beam slots (``u_fetch.u_phase_slot``), which is
+  placed in the phase band. The round register stands south of the
+  coefficient table, beside the gates and tables that it also drives, and
+  its selects crossed the table's row and a buffer tree of 128 loads to
+  reach the multiplexer 2.4 ns after the clock, later than ``phase_in``. In
+  the flat timing of the 1.0 layout at 8.0 ns that path missed by 0.290 ns
+  (``u_quad0/u_fetch.round_slot[0]`` to ``u_fetch.whole_delay[35]``, run
+  G1). The copy is a module of its own, kept through synthesis, so that it
+  is not merged back into the round register.
+
+A later RTL change needs a reason from a report, a review or a failing test,
+and it is recorded with the run that gave it. Coverage of both levels (at least 90% of lines and of branches) runs in
 CI from the freeze on.

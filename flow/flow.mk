@@ -21,7 +21,7 @@ build/stamps/%.sha256: FORCE
 TIME_FORMAT := elapsed %e s, peak memory %M kB
 
 .DELETE_ON_ERROR:
-.PHONY: quad-synth quad-floorplan quad-place quad-check quad-congestion quad-early quad-faults ci-flow \
+.PHONY: quad-synth quad-floorplan quad-place quad-check quad-congestion quad-early quad-early-125 quad-faults ci-flow \
   quad-cts quad-groute quad-route quad-eco quad-final quad-handoff
 
 # One stage of a level: $(1) level, $(2) stage, $(3) command.
@@ -129,6 +129,9 @@ quad-congestion: build/bpc_quad/place.odb
 # constraints and taps before routing
 quad-early: build/bpc_quad/place.odb
 	signoff run signoff/bpc_quad.toml --early build/bpc_quad/place.odb --out build/signoff/bpc_quad.early
+
+quad-early-125: build/bpc_quad/place.odb
+	signoff run signoff/bpc_quad_125.toml --early build/bpc_quad/place.odb --out build/signoff/bpc_quad_125.early
 
 # each deliberate fault must stop the flow
 quad-faults: build/bpc_quad/place.odb

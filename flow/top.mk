@@ -205,6 +205,16 @@ FINAL_FILES := final.v final_pg.v final.def final.pins $(foreach corner,$(SPEF_C
 $(addprefix build/bpc_quad/,$(FINAL_FILES)): build/bpc_quad/final.odb ;
 $(addprefix build/bpc_top/,$(FINAL_FILES)): build/bpc_top/final.odb ;
 
+# The 125 MHz grade's SDC of a level and mode: $(1) level, $(2) mode, $(3)
+# the variable that holds the core period. The committed SDC takes it from
+# CORE_PERIOD, 8.51 ns by default, and the copy has 8.0 ns written in.
+define grade_sdc
+sed -e 's/^set $(3) 8.51$$/set $(3) 8.0/' \
+	  -e '1s/^# \(.*\)$$/# \1, 125 MHz grade (core period 8.0 ns), written by make handoff/' \
+	  constraints/$(1).$(2).sdc > $(HANDOFF_DIR)/$(1)/$(1).$(2)_125.sdc
+	grep -q '^set $(3) 8.0$$' $(HANDOFF_DIR)/$(1)/$(1).$(2)_125.sdc
+endef
+
 # One level's files: $(1) level. The nominal extraction (final.spef) is the
 # typical corner's, since the flow scales it by 1.0 there.
 define handoff_files
@@ -217,6 +227,7 @@ define handoff_files
 	$(foreach corner,$(SPEF_CORNERS),cp build/$(1)/final.$(corner).spef $(HANDOFF_DIR)/$(1)/$(1).$(corner).spef;) \
 	  cp build/$(1)/final.spef $(HANDOFF_DIR)/$(1)/$(1).typ_1p20V_25C.spef
 	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
+	$(call grade_sdc,$(1),func,core_period)
 	cp build/$(1)/final.pins $(HANDOFF_DIR)/$(1)/$(1).pins
 endef
 
@@ -256,3 +267,4 @@ top-handoff: build/bpc_top/final.gds $(addprefix build/bpc_top/,$(FINAL_FILES)) 
     $(TOP_SDC_FILES) flow/bpc_top/pin_order.cfg
 	$(call handoff_files,bpc_top)
 	cp flow/bpc_top/pin_order.cfg $(HANDOFF_DIR)/bpc_top/bpc_top.pin_order.cfg
+	$(call grade_sdc,bpc_top,shift,crossing_bound)

@@ -167,10 +167,22 @@ module bpc_fetch #(
   logic [31:0] offset;
   logic [16:0] delay_upper;
 
+  // The phase multiplexer takes its selects from a copy of the beam slots in
+  // the phase band. From the round register they crossed the coefficient
+  // table's row and arrived after phase_in.
+  logic [3:0] phase_slot;
+
+  bpc_phase_slot u_phase_slot (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .next_slot ({round_slot[2:0], round_slot[4]}),
+    .slot      (phase_slot)
+  );
+
   always_comb begin
     phase = '0;
     for (int j = 0; j < 4; j++) begin
-      phase = phase | ({32{round_slot[j]}} & phase_in[32*j +: 32]);
+      phase = phase | ({32{phase_slot[j]}} & phase_in[32*j +: 32]);
     end
   end
 

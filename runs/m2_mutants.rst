@@ -37,11 +37,11 @@ reason is given under Signoff below.
 Checks on the mutants
 ---------------------
 
-Each mutant went into its own copy of ``rtl/`` under
-``/var/cache/bpc/helper_mutants``, limited to the instance that signoff names
-by comparing ``%m``. Every copy was run twice, once with the committed
-``tests/run_bench.sh`` and once with the previous one, which builds the bench
-without the checks. Both ran Verilator at ``-j 2``.
+Each mutant went into its own scratch copy of ``rtl/``, applied by hand and
+limited to the instance that signoff names by comparing ``%m``. Every copy
+was run twice, once with the committed ``tests/run_bench.sh`` and once with
+the previous one, which builds the bench without the checks. Both ran
+Verilator at ``-j 2``.
 
 =======  ====================================  ============  ==========================  ====================================================
 Mutant   Instance                              Bench alone   With the checks             First message
@@ -74,16 +74,17 @@ flattened, with assertions dropped and no internal names kept, so a bind or a
 hierarchical reference has nothing to attach to there.
 
 The mutant check was run at both levels on commit 5bd7072, whose bench in
-``design.json`` is the one committed here::
+``design.json`` is the one committed here, with ``--out`` set to a scratch
+folder outside the repository::
 
-   signoff run signoff/bpc_top.toml -j 2 --only lock,design,bench,mutants --out /var/cache/bpc/helper_mutants/top
+   signoff run signoff/bpc_top.toml -j 2 --only lock,design,bench,mutants
    PASS  mutants      2 of 2 items passed, 492 s
            note: all: set aside by rule, without proof, and redrawn: 12, 14, 26. ...
            note: survivor 13 (all): rtl/bpc_sync.sv:11: u_sample_sync.u_toggle_sync.data_out is never reset
            note: survivor 17 (all): rtl/bpc_sram_1p_256x32.sv:15: u_quad2.u_fetch.u_delay_table.write stuck at 0 in '!write', in the logic of u_quad2.u_fetch.u_delay_table.read_data
            note: survivor 98 (control): rtl/bpc_row_buffer.sv:83: 'settled || !edge_count[11]' stuck at 1, in the logic of u_quad3.g_pair[0].u_row_buffer.write_enable
 
-   signoff run signoff/bpc_quad.toml -j 2 --only lock,design,bench,mutants --out /var/cache/bpc/helper_mutants/quad
+   signoff run signoff/bpc_quad.toml -j 2 --only lock,design,bench,mutants
    PASS  mutants      2 of 2 items passed, 123 s
            note: all: set aside by rule, without proof, and redrawn: 6. ...
            note: control: set aside by rule, without proof, and redrawn: 106. ...

@@ -1,67 +1,5 @@
-# bpc_quad, the hardened partition: files and settings that follow the implementation
-include = "signoff/bpc_quad.limits.toml"
-design = "designs/bpc_quad.json"
-
-[files]
-synth = "build/bpc_quad/synth.v"
-odb = "build/bpc_quad/final.odb"
-gds = "build/bpc_quad/final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# port budgets of the partition, from the top's side measured in the flat
-# timing of runs T4 and C4 (see constraints/bpc_quad.func.sdc)
-[[timing.port]]
-name = ["*"]
-driver = "sg13g2_buf_2"
-load_ff = 20.0
-
-[[timing.port]]
-name = ["pix_in_*", "cfg_*"]
-input_ns = [-0.2, 4.0]
-
-[[timing.port]]
-name = ["pix_out_*"]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["phase_in*"]
-input_ns = [-0.1, 1.5]
-
-[[timing.port]]
-name = ["stripe_seg*"]
-input_ns = [0.0, 2.5]
-
-[[timing.port]]
-name = ["rst_n"]
-input_ns = [0.2, 2.5]
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["shift"]
-output_ns = [0.0, 10.0]
+# bpc_quad at 117.5 MHz
+include = ["signoff/bpc_quad.limits.toml", "signoff/bpc_quad.implementation.toml"]
 
 [[mode]]
 name = "func"
@@ -70,20 +8,3 @@ sdc = ["constraints/bpc_quad.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/bpc_quad.shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace the plain ones after synthesis and the chains are stitched after placement"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the partition has no test-only reset or clock path, since the top multiplexes the resets it sends"
-
-[[allow]]
-what = "unread_input"
-names = ["cfg_data[48]", "cfg_data[49]", "cfg_data[50]", "cfg_data[51]", "cfg_data[52]", "cfg_data[53]", "cfg_data[54]", "cfg_data[55]",
-         "cfg_data[56]", "cfg_data[57]", "cfg_data[58]", "cfg_data[59]", "cfg_data[60]", "cfg_data[61]", "cfg_data[62]", "cfg_data[63]"]
-reason = "at TAPS 3 a coefficient word is 48 bits and a delay word 32, so the partition reads cfg_data[47:0]; the bus keeps the 64 bits that the interface gives it, since the top's front end broadcasts one 64-bit payload"

@@ -1,29 +1,4 @@
-# bpc_quad ECO on the routed partition: SRAM clocks, limits, setup and hold on scaled extraction, routed in place
-#
-# Runs C3 to C4 repaired the routed partition and then routed it again
-# whole, which lengthened the coefficient table's address nets each time and
-# gave back the setup and slew that repair had won. The whole reroute was
-# there because incremental routing stopped at DRT-1010, and that came from
-# extracting in the same session: extraction rewrites the routed wires into
-# jogs that the router cannot read back. So each round reads the extraction
-# that a session of its own wrote (make rule), and routes only the nets that
-# its repairs touch.
-#
-# The first round (ECO_ROUND 1, from route.odb) hangs the SRAM clocks again,
-# mends the tree and repairs. Its new nets are timed on estimates, which on
-# a trial on run C4's routed partition read setup +0.080 ns and hold +0.080
-# ns where the routed result read -0.198 ns and -0.095 ns. The second round
-# (ECO_ROUND 2) repairs again on the first round's extraction, where only
-# its own few nets are estimated.
-#
-# At run C5 the second round read the worst path, u_timebase.lookup_time[1]
-# to g_beam[1].u_window.tap_pixel[13], at +0.113 ns on estimates and at
-# -0.101 ns once its six nets were routed again: an sg13g2_xnor2_1 drove
-# 122 fF at 1.587 ns of slew, and flat timing across both levels read the
-# same -0.101 ns. The third round (ECO_ROUND 3) repairs setup on the second
-# round's extraction by sizing alone, which adds no net whose wire the
-# estimate could miss, with a margin of 0.15 ns for the nets that the
-# resized cells' pins make the router lay again.
+# bpc_quad ECO round on the routed partition
 source flow/lib/common.tcl
 source flow/lib/clock_tree.tcl
 source flow/lib/clock_checks.tcl
@@ -31,6 +6,8 @@ source flow/lib/parasitics.tcl
 source flow/lib/reroute.tcl
 
 set round $::env(ECO_ROUND)
+# Rounds 2 and 3 start from the previous round's extraction, because the
+# first round's new nets are timed on estimates that read optimistic.
 set source [dict get {1 route 2 eco_round1 3 eco_round2} $round]
 set stage [dict get {1 eco_round1 2 eco_round2 3 eco} $round]
 read_db $build_dir/$source.odb
@@ -41,6 +18,9 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The extraction is written in a separate session (a make rule), because
+# extracting here rewrites the routed wires into jogs that the router rejects
+# when it routes the changed nets (DRT-1010).
 read_extracted_parasitics $build_dir/${stage}_before
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -88,6 +68,9 @@ set_case_analysis 0 [get_ports $scan_control_ports]
 if {$round < 3} {
   repair_timing -setup -setup_margin $eco_setup_margin
 } else {
+  # The third round sizes gates alone and adds no net whose wire the estimate
+  # could miss. Its margin covers the nets that the resized cells' pins make
+  # the router lay again.
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning
 }
 repair_hold_with_scan $eco_hold_margin

@@ -5,10 +5,16 @@ set rtl_files [lsort [glob rtl/*.sv]]
 set rtl_parameters {}
 set sdc_func constraints/bpc_quad.func.sdc
 set sdc_shift constraints/bpc_quad.shift.sdc
-set clock_period 8.51
+# The database serves both speed grades, so it is built for the faster one.
+# The constraints follow CORE_PERIOD, which a sign-off step may set to
+# either grade.
+set clock_period 8.0
+if {![info exists ::env(CORE_PERIOD)]} {
+  set ::env(CORE_PERIOD) $clock_period
+}
 
 # synthesis
-set synth_keep_modules {bpc_clock_gate* bpc_sram_*}
+set synth_keep_modules {bpc_clock_gate* bpc_sram_* bpc_phase_slot*}
 set synth_dont_use {sg13g2_buf_16 sg13g2_inv_16}
 
 # macros by role: master and instance pattern

@@ -11,7 +11,13 @@ set rtl_files [lmap module $rtl_modules {string cat rtl/$module.sv}]
 set rtl_parameters {}
 set sdc_func constraints/bpc_top.func.sdc
 set sdc_shift constraints/bpc_top.shift.sdc
-set clock_period 8.51
+# The database serves both speed grades, so it is built for the faster one.
+# The constraints follow CORE_PERIOD, which a sign-off step may set to
+# either grade.
+set clock_period 8.0
+if {![info exists ::env(CORE_PERIOD)]} {
+  set ::env(CORE_PERIOD) $clock_period
+}
 
 # synthesis
 set synth_keep_modules {bpc_clock_gate*}

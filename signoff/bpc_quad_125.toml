@@ -1,0 +1,12 @@
+# bpc_quad at 125 MHz
+include = ["signoff/bpc_quad_125.limits.toml", "signoff/bpc_quad.implementation.toml"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bpc_quad.func.sdc"]
+vars = { CORE_PERIOD = "8.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bpc_quad.shift.sdc"]
+vars = { CORE_PERIOD = "8.0" }

@@ -15,7 +15,18 @@ is built for IHP SG13G2 with a yield-restricted cell list.
 
 ## Status
 
-The design is signed off. One `make signoff` from a clean checkout of commit
+Release 1.0 is signed off at 117.5 MHz, and the 125 MHz grade (8.0 ns) is in
+progress on the same layout. Timed at 8.0 ns, the 1.0 layout missed setup by
+up to 0.404 ns in flat timing (run G1, `runs/g1_grade_timing.rst`). The
+commits after 93d9733 build both levels for 8.0 ns, with one RTL change (a
+copy of the fetch's beam slots beside the phase multiplexer) and a 3.0 ns
+budget on the partition's configuration inputs, and `make signoff` judges
+every level at both grades (`bpc_quad_125` and `bpc_top_125` besides
+`bpc_quad` and `bpc_top`) and runs flat timing at 8.51 and 8.0 ns. No full
+build of these commits has been signed off yet, so the figures below are
+still those of release 1.0.
+
+Release 1.0: one `make signoff` from a clean checkout of commit
 5bd7072 (runs C6 and T6, `runs/c6_t6_release.rst`) built both levels to GDS
 and gave **SIGNOFF PASS** for `bpc_quad` (29 checks) and for `bpc_top` with
 its four partitions (31 checks, `levels` included). Every project check on
@@ -72,7 +83,7 @@ build of commit 5bd7072; each names its run.
 | Pixels per cycle | 16 | 16 | signoff bench, `workload` |
 | Pixel latency at zero delay | at most 20 cycles, equal for every beam | 17 for every beam | signoff bench, `workload` |
 | Position sample to coefficients | within 17 core cycles | 16 in simulation, 17 with a missed synchronizer cycle | bench `latency` |
-| Size | about 85,000 placed cells | synthesized 21,681 per partition and 25,599 at the top (ceiling 26,000) | C6, T6 |
+| Size | about 85,000 placed cells | 24,846 per partition and 30,862 at the top, 130,246 in all (signoff's `placed_cells`, which counts the placed cells of a level's layout without fill, decap and tap cells, and at the top leaves out the cells inside the partitions). Why the plan's size was corrected is given in the specification, section Size | C6, T6 |
 | Partition utilization at start | 52% | 52.8% | C6 floorplan check |
 | Outline | about 2:1 | top 3,623.04 x 1,810.62 um (2.001:1, 6,559,949 um2 of 6,600,000); partition 869.76 x 1,175.58 um (1,022,472 um2 of 1,030,000) | C6, T6 |
 | Channels between partitions | at most 30 um | 28.80 um | T6 layout check |
