@@ -229,3 +229,23 @@ ideal clocks, so hold there is not a sign-off figure.
      - 
      - 
      - ``m2_mutants.rst``
+   * - G1
+     - 93d9733 (the build of 5bd7072)
+     - both levels and flat, at 8.0 ns
+     - release 1.0's layouts timed at the 125 MHz grade, no flow run; ten classes of failing paths
+     - -0.273 / -2.132 (``bpc_quad_125``), -0.202 / -3.553 (``bpc_top_125``), flat -0.404 / -43.252
+     - +0.100 fast (``bpc_quad_125``), +0.065 fast (``bpc_top_125``), flat +0.042 fast
+     - 
+     - 
+     - 
+     - ``g1_grade_timing.rst``
+   * - G2
+     - working tree of 9d42112
+     - bpc_top at 8.0 ns, on C6's views
+     - global route; the shared increment at +0.202 ns without an RTL change
+     - -0.040 / -0.095
+     - +0.274 / +0.100
+     - 0
+     - not routed
+     - 432,990 (hold buffers 2.62%)
+     - ``c7_t7_grade.rst``

@@ -65,13 +65,17 @@ read_extracted_parasitics $build_dir/${stage}_before
 unset_case_analysis [get_ports $scan_control_ports]
 repair_design -cap_margin 20 -slew_margin 20
 set_case_analysis 0 [get_ports $scan_control_ports]
-if {$round < 3} {
+if {$round == 1} {
   repair_timing -setup -setup_margin $eco_setup_margin
+} elseif {$round == 2} {
+  # Removing a buffer from a net that the first round routed again stopped
+  # the incremental router with GRT-0703 (C7), so this round keeps them.
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 } else {
   # The third round sizes gates alone and adds no net whose wire the estimate
   # could miss. Its margin covers the nets that the resized cells' pins make
   # the router lay again.
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
 repair_hold_with_scan $eco_hold_margin
 
