@@ -26,10 +26,12 @@ set sram_clock_advance 0.5
 # The coefficient table is clocked after its flops instead. Its address comes
 # from phase_in through the phase plus offset sum and the clamp in the fetch
 # cycle, which missed by 0.333 ns with the table 0.5 ns ahead, while its read
-# data reached the coefficient registers with 2.14 ns to spare (run C4). Its
-# inputs then need about 1.5 ns of hold at the slow corner, which repair
-# gives the pending-write registers' short paths.
-set sram_clock_advances {u_fetch.u_coefficient_table/u_macro -0.5}
+# data reached the coefficient registers with 2.14 ns to spare (run C4). At
+# 8.0 ns the address still missed by 0.038 ns with the table 0.5 ns late
+# (run C7), so it is 0.7 ns late. Its inputs then need about 1.7 ns of hold
+# at the slow corner, which repair gives the pending-write registers' short
+# paths.
+set sram_clock_advances {u_fetch.u_coefficient_table/u_macro -0.7}
 
 # The SRAMs south of the row buffers and north of the coefficient table see
 # only the ends of the tree within reach, which come too late. They hang on

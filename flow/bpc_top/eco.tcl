@@ -135,38 +135,6 @@ foreach {name count} $reset_delays {
 }
 retime_clock
 
-# scan input buffers
-# The top's own chains are stitched after its ports are buffered, so their
-# first scan flops took scan_in straight from the pin (scan_in[21:23] in
-# runs T2 and T3). Each such input gets a buffer beside its pin.
-set scan_port_buffer sg13g2_buf_4
-set units [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set index 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || ![string match scan_in* [$bterm getName]]} {
-    continue
-  }
-  set net [$bterm getNet]
-  set unbuffered 0
-  foreach iterm [$net getITerms] {
-    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      incr unbuffered
-    }
-  }
-  if {!$unbuffered} {
-    continue
-  }
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
-  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
-  insert_buffer -buffer_cell $scan_port_buffer -net [get_nets [$net getName]] \
-    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
-    -buffer_name scan_port_buffer_$index -net_name scan_port_buffer_net_$index
-  utl::info FLW 188 "[$bterm getName]: buffer added ahead of $unbuffered loads"
-  incr index
-}
-
 # repair
 # T3 and T4, which routed the whole top again, lost up to 0.44 ns from
 # repair to sign-off on the increment. Only the repaired nets are routed

@@ -272,14 +272,24 @@ dict for {clock ports} $chain_ports($level) {
 # stitching
 # Each scan input leaves its own Q for the Q of the flop before it. The tie
 # cell on scan_out goes, and a buffer beside the last flop drives the port,
-# so that the port's wire does not load a functional net.
+# so that the port's wire does not load a functional net. A buffer beside
+# the scan_in pin feeds the first flop, because placement buffered the ports
+# before the chains existed, and a scan input without a hold buffer would
+# otherwise reach its flop bare.
 set buffer_master [[ord::get_db] findMaster $scan_out_buffer]
 foreach entry $chains {
   lassign $entry port clock chain
-  set scan_in_net [[$block findBTerm "scan_in\[$port\]"] getNet]
+  set scan_in_bterm [$block findBTerm "scan_in\[$port\]"]
+  set scan_in_net [$scan_in_bterm getNet]
   set scan_out_net [[$block findBTerm "scan_out\[$port\]"] getNet]
 
-  set previous $scan_in_net
+  set input_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$port"]
+  lassign [bterm_center $scan_in_bterm] x y
+  $input_buffer setLocation $x $y
+  $input_buffer setPlacementStatus PLACED
+  set previous [odb::dbNet_create $block "scan_in_buffered_$port"]
+  [$input_buffer findITerm A] connect $scan_in_net
+  [$input_buffer findITerm X] connect $previous
   foreach inst $chain {
     set scan_input [$inst findITerm SCD]
     $scan_input disconnect
@@ -321,7 +331,7 @@ foreach entry $chains {
   lassign $entry port clock -
   set net [[$block findBTerm "scan_out\[$port\]"] getNet]
   set walked {}
-  set scan_in_net [[$block findBTerm "scan_in\[$port\]"] getNet]
+  set scan_in_net [[[$block findInst "scan_in_buffer_$port"] findITerm X] getNet]
   set driver [[$net getFirstOutput] getInst]
   set net [[$driver findITerm A] getNet]
   while {$net ne $scan_in_net} {

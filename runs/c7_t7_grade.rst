@@ -1,0 +1,106 @@
+Runs C7 and T7: the 125 MHz grade by class
+===========================================
+
+Run G1 timed release 1.0's layouts at 8.0 ns and sorted the failing paths
+into classes (``g1_grade_timing.rst``). C7 rebuilds the partition and T7 the
+top for 8.0 ns on the changes below, and sign-off judges the same layouts at
+both grades. G2 is a look ahead at the top: placed, clocked and globally
+routed for 8.0 ns on C6's partition views, before C7 existed.
+
+The build for 8.0 ns
+--------------------
+
+Most classes of G1 had one cause in common. The 1.0 layouts were built for
+8.51 ns, and every repair had stopped once 8.51 ns was met, so fan-out trees
+and gates stood at the smallest size that met it. The flow now builds both
+levels for 8.0 ns (``clock_period`` in each level's settings, which also sets
+``CORE_PERIOD`` for the SDCs that the flow reads). Sign-off then reads the
+SDCs at 8.51 ns or at 8.0 ns, as the configuration's ``vars`` say.
+
+CLASS_RESULTS
+
+Phase multiplexer selects (G1: -0.290 ns flat)
+----------------------------------------------
+
+The phase multiplexer took its four beam selects from ``u_fetch.round_slot``,
+a register south of the coefficient table beside the gates and tables that
+it also drives. Its output crossed the table's row, fanned out to 128
+multiplexer inputs through four buffers, and reached the multiplexer 2.4 ns
+after the clock, about 0.5 ns after ``phase_in``::
+
+   u_quad0/u_fetch.round_slot[0]$_DFF_PN1_/Q (sg13g2_sdfrbpq_2)        0.700    4.124
+   u_quad0/coefficient_table_crossing_06462/X (sg13g2_buf_4)           0.432    4.556
+   ...
+   u_quad0/_19223_/Y (sg13g2_a22oi_1)                                  0.370    5.867
+   ...
+   u_quad0/u_fetch.whole_delay[35]$_DFF_PN0_/D                                 10.717
+                                                                      -0.290   slack (VIOLATED)
+
+A copy of the four beam slots (``rtl/bpc_phase_slot.sv``) now drives the
+selects from the phase band. It loads the same next value as the round
+register's four beam bits, so no cycle changes, and the locked bench passes
+13 of 13 on the changed RTL. The copy is a module of its own, kept through
+synthesis (``synth_keep_modules``).
+
+The first synthesis merged the copy back into the round register, because
+the keep pattern ``bpc_phase_slot`` did not match the module's name after
+``read_slang``, ``bpc_phase_slot$bpc_quad.u_fetch.u_phase_slot``. That
+placement still started at ``round_slot[2]`` and read -0.069 ns before
+repair. With the pattern ``bpc_phase_slot*`` the copy stands in the phase
+band, and the placement read -0.030 ns (from ``u_timebase.lookup_time[3]``
+to ``g_beam[1].u_window.tap_pixel[7]``), with the selects' path at -0.009 ns.
+
+Configuration inputs (G1: -0.273 ns in the partition)
+-----------------------------------------------------
+
+The partition's ``cfg_*`` budget was 4.0 ns, against a top's side of 2.45 ns
+(runs T4 and C4). At 8.0 ns that left the decode and load enables of the
+tables' pending-write registers too little of the cycle
+(``cfg_data[8]`` to ``u_fetch.coefficient_pending_data[8]``, -0.273 ns). The
+budget is now 3.0 ns at both grades, in the SDC and in the sign-off
+configuration, which leaves 0.55 ns over the top's side. Flat timing checks
+the top's side against it.
+
+Partition ECO (C7)
+------------------
+
+At 8.0 ns the partition's first ECO round ended at -0.157 ns after routing
+322 nets, and the second round's ``repair_timing`` stopped at its first move
+on the worst end (``g_beam[1].u_window.tap_pixel[12]``)::
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco.tcl, 92 GRT-0703
+
+The move was a buffer removal on a net that the first round had routed
+again, inside the incremental global route that lets the round route only
+what it changes. Rounds 2 and 3 now run ``repair_timing
+-skip_buffer_removal``. On the same database the second round then repaired
+the 12 failing ends to +0.066 ns (2 gates sized, 1 buffer, 5 pin swaps) and
+routed them. The first clean-checkout run of 9d42112 was stopped before it
+reached this point, and the clean run below is of 6ece9ca.
+
+The top on C6's views (G2)
+--------------------------
+
+G2 placed, clocked and globally routed the top for 8.0 ns on C6's partition
+views, to see whether the shared increment needed an RTL change. It did not:
+
+===========  ================  ==================================================
+Stage        setup WNS / TNS   worst path
+===========  ================  ==================================================
+placement    -0.004 / -0.004   ``u_quad0/scan_out[4]`` to ``scan_out[4]``
+tree         -0.329 / -0.329   the same
+global rte   -0.040 / -0.095   ``u_front_end.settings_value[27]`` to
+                               ``g_group[3].g_beam[0].beam_acc[27]``
+===========  ================  ==================================================
+
+At global route the increment's worst path to the rate adders read
++0.202 ns, against -0.404 ns in G1, with no overflow and hold buffers at
+2.62% of cell area. ``scan_out[4]`` runs from ``u_quad0`` on the west to
+its pin on the east edge, 3.6 mm, timed in the functional mode against the
+project's own 2.0 ns budget.
+
+The clean-checkout run
+----------------------
+
+RUN_RESULTS
