@@ -18,46 +18,56 @@ adopt_into_fences
 # such net crossed the table's row twice, from its south pin up to the buffer
 # and back down to the coefficient table's pending registers, and the gap
 # beside the table overflowed at global route (run C5, 235 nets across the
-# row against 193 in C4).
+# row against 193 in C4). At the top the same holds for the buffers between
+# a port and a partition's pin. gpl drew u_quad0's scan_out[4] buffer to the
+# partition, 3.6 mm from its pin on the east edge, and repair never buffers
+# a port's own net, so that wire stayed at a 6.5 ns slew (run T7).
 set port_buffers {}
-if {[info exists walls]} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] != 1} {
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![info exists walls]} {
+    set inner [[$inst findITerm [expr {[$bterm getIoType] eq "INPUT" ? "X" : "A"}]] getNet]
+    set partition_pins [lmap iterm [$inner getITerms] {
+      expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}
+    }]
+    if {![llength $partition_pins]} {
       continue
     }
-    set inst [[lindex [$net getITerms] 0] getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
-    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    lappend port_buffers $inst
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend port_buffers $inst
 
-    # A buffer whose pin lies in a fence joins it, or legalization would
-    # push it out of the fence, past the coefficient table.
-    foreach group [$block getGroups] {
-      set region [$group getRegion]
-      if {$region eq "NULL"} {
-        continue
-      }
-      foreach box [$region getBoundaries] {
-        if {$x >= [$box xMin] && $x + $width <= [$box xMax] && $y >= [$box yMin] && $y + $height <= [$box yMax]} {
-          $group addInst $inst
-        }
+  # A buffer whose pin lies in a fence joins it, or legalization would
+  # push it out of the fence, past the coefficient table.
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x + $width <= [$box xMax] && $y >= [$box yMin] && $y + $height <= [$box yMax]} {
+        $group addInst $inst
       }
     }
   }
-  utl::info FLW 174 "[llength $port_buffers] port buffers held beside their pins"
 }
+utl::info FLW 174 "[llength $port_buffers] port buffers held beside their pins"
 
 # global placement
 # At the top, gpl keeps none of the buffers of its timing-driven repair. They
