@@ -2,10 +2,12 @@ Runs C7 and T7: the 125 MHz grade by class
 ===========================================
 
 Run G1 timed release 1.0's layouts at 8.0 ns and sorted the failing paths
-into classes (``g1_grade_timing.rst``). C7 rebuilds the partition and T7 the
-top for 8.0 ns on the changes below, and sign-off judges the same layouts at
-both grades. G2 is a look ahead at the top: placed, clocked and globally
-routed for 8.0 ns on C6's partition views, before C7 existed.
+into classes (``g1_grade_timing.rst``). C7 and T7 are one ``make signoff``
+from a clean checkout of 6ece9ca, which builds both levels for 8.0 ns on the
+changes below. It built the partition to GDS and stopped at the top's check
+before detailed routing, after 4,796 s. G2 and T7b look ahead at the top on
+other partition views, and C7b tries the next partition fix on C7's routed
+database. None of these layouts is signed off.
 
 The build for 8.0 ns
 --------------------
@@ -17,7 +19,27 @@ levels for 8.0 ns (``clock_period`` in each level's settings, which also sets
 ``CORE_PERIOD`` for the SDCs that the flow reads). Sign-off then reads the
 SDCs at 8.51 ns or at 8.0 ns, as the configuration's ``vars`` say.
 
-CLASS_RESULTS
+Where each class of G1 stands (slow corner, ns):
+
+==========================================  ==========  =================================
+Class                                       G1          after
+==========================================  ==========  =================================
+shared increment to the rate adders         -0.404      +0.202 at global route (G2),
+                                                        +0.210 (T7b)
+window lookup to ``tap_pixel``              -0.353      met in C7's sign-off timing
+held delay and table address (selects)      -0.290      met in C7's sign-off timing
+``phase_in`` to the held delay              -0.133      met in C7's sign-off timing
+reset into the fetch's registers            -0.303      met in C7's sign-off timing
+                                                        (partition side), flat not run
+configuration pins to pending writes        -0.273      met in C7's sign-off timing
+predictor (``ref_acc``, ``loop_k``)         -0.135      not among G2's or T7b's failing
+                                                        paths at global route
+==========================================  ==========  =================================
+
+C7's partition, timed by signoff alone (``--only timing``) on its final
+layout: setup +0.638 ns at 8.51 ns and +0.128 ns at 8.0 ns, hold +0.092 ns at
+the fast corner, TNS 0 in both. Flat timing was not run, because the top was
+not routed.
 
 Phase multiplexer selects (G1: -0.290 ns flat)
 ----------------------------------------------
@@ -103,4 +125,45 @@ project's own 2.0 ns budget.
 The clean-checkout run
 ----------------------
 
-RUN_RESULTS
+``make signoff`` on a clean checkout of 6ece9ca with an empty ``build/``
+(15 cores) built the partition through its three ECO rounds and its views,
+then placed, clocked and globally routed the top, whose check stopped the
+run after 4,796 s::
+
+   [ERROR FLW-0170] not ready for detailed routing: setup -0.349 ns at slow_1p08V_125C
+
+No sign-off step ran, so ``runs/signoff.csv`` has no row of this run. The
+three faults it showed, and their fixes:
+
+* **Top port buffer away from its pin (T7).** The only failing path ran from
+  ``u_quad0/scan_out[4]`` to the top's ``scan_out[4]`` on the east edge. gpl
+  had placed the port's buffer (``output354``, ``sg13g2_buf_8``) at the west
+  edge beside ``u_quad0``, and it drove 0.908 pF of wire to the pin, 3.45 ns
+  at a 6.5 ns slew. No repair buffers a port's own net, and in T6 the same
+  buffer stood at the pin. Repairing with the scan controls free at global
+  route changed nothing (-0.349 ns again). Since 1992ccd each top port buffer
+  whose other side is a partition pin is held at its own pin during global
+  placement, as the partition already does for all its port buffers. On C7's
+  views the top then read +0.210 ns at global route, hold +0.281 / +0.098 ns,
+  no overflow, hold buffers 2.83% (T7b).
+* **Scan input without a buffer (C7).** signoff's electrical check failed at
+  both grades on ``scan_in[1]``, which reached its first flop bare.
+  Placement buffers the ports before the chains exist, and in C6 every scan
+  input happened to carry a hold buffer. Since 62ecd76 the stitching puts a
+  buffer beside every scan input's pin, which also makes the top ECO's own
+  scan-input buffers unnecessary, so they went.
+* **Slew on the coefficient table's address (C7).** The third ECO round
+  sized the address path from ``phase_in[112]`` to ``A_ADDR[1]`` (-0.038 ns
+  in the flow), and after routing ``u_fetch.u_coefficient_table/wire7481/A``
+  stood at 2.901 ns against 2.507 ns, at both grades. The table's read path
+  had room, so since 62ecd76 it is clocked 0.7 ns after its flops instead of
+  0.5 ns. C7b ran the three ECO rounds again on C7's routed database with
+  that clock. The flow ended at -0.007 ns (``lookup_time[1]`` to
+  ``tap_pixel[12]``), and signoff's timing at 8.0 ns read setup +0.137 ns,
+  hold +0.092 ns and no slew over. Its clock check failed on one pin,
+  ``g_beam[2].u_interpolator.result[7]/CLK`` at 150.2 ps against 150 ps at
+  the typical corner, which C7 passed. That is still open.
+
+The next ``make signoff`` from a clean checkout of the current commit is
+the run that can close the grade. Until it has run, the items above stand in
+``signoff/pending``.

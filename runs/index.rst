@@ -249,3 +249,43 @@ ideal clocks, so hold there is not a sign-off figure.
      - not routed
      - 432,990 (hold buffers 2.62%)
      - ``c7_t7_grade.rst``
+   * - C7
+     - 6ece9ca
+     - bpc_quad at 8.0 ns
+     - clean-checkout ``make signoff``, partition to GDS and views; signoff timing alone (no full run); electrical fails at both grades
+     - +0.638 / 0 at 8.51 ns, +0.128 / 0 at 8.0 ns (signoff timing)
+     - +0.092 fast (signoff timing)
+     - 0 at global route
+     - router 0, antenna 0; DRC not run
+     - 368,920 after the ECO (hold buffers 2.87%)
+     - ``c7_t7_grade.rst``
+   * - T7
+     - 6ece9ca
+     - bpc_top at 8.0 ns, on C7
+     - stopped at the check before detailed routing (``make signoff`` exit 2 after 4,796 s)
+     - -0.349 / -0.349 at global route
+     - +0.269 / +0.099
+     - 0
+     - not routed
+     - 433,330 (hold buffers 2.79%)
+     - ``c7_t7_grade.rst``
+   * - C7b
+     - 62ecd76 (working tree)
+     - bpc_quad ECO rounds on C7's routed database, table clocked 0.7 ns late
+     - final; signoff timing at 8.0 ns alone; one clock pin at 150.2 ps
+     - +0.137 / 0 at 8.0 ns (signoff timing)
+     - +0.092 fast (signoff timing)
+     - 
+     - 
+     - 
+     - ``c7_t7_grade.rst``
+   * - T7b
+     - 1992ccd (working tree)
+     - bpc_top at 8.0 ns, on C7's views, port buffers held at their pins
+     - global route
+     - +0.210 / 0
+     - +0.281 / +0.098
+     - 0
+     - not routed
+     - 433,170 (hold buffers 2.83%)
+     - ``c7_t7_grade.rst``

@@ -2,10 +2,31 @@ Misses by class
 ===============
 
 Every miss of the latest sign-off run of each level and of the project's own
-checks, by class. The latest runs are C6 (``bpc_quad``) and T6 (``bpc_top``),
-the release build from a clean checkout of commit 5bd7072. Both levels give
-``SIGNOFF PASS`` and every project check passes, so ``signoff/pending`` is
-empty.
+checks, by class. The latest full sign-off runs are C6 (``bpc_quad``) and T6
+(``bpc_top``), the release build from a clean checkout of commit 5bd7072, at
+117.5 MHz. Both levels give ``SIGNOFF PASS`` and every project check passes.
+
+The latest ``make signoff``, on a clean checkout of 6ece9ca for both speed
+grades, stopped at the top's global route (runs C7 and T7,
+``c7_t7_grade.rst``), so its sign-off steps did not run. What it and the
+timing-only sign-off of C7's partition left open stands in
+``signoff/pending``:
+
+==========================  ==================================================  ==========
+Item                        Miss                                                Run
+==========================  ==================================================  ==========
+``bpc_quad`` electrical     slew 2.901 ns (limit 2.507) at the coefficient      C7
+                            table's address, ``scan_in[1]`` without a buffer
+``bpc_quad_125`` electrical the same                                            C7
+``bpc_top``,                not run: the top stopped at global route, setup     T7
+``bpc_top_125``             -0.349 ns on ``scan_out[4]``
+flat timing, both grades    not run on a layout built for 8.0 ns; release       G1
+                            1.0's layout at 8.0 ns reads -0.404 ns
+clock-pin slew              150.2 ps against 150 ps at the typical corner on    C7b
+                            one pin, after the fix for the address slew
+==========================  ==================================================  ==========
+
+The table below is release 1.0's.
 
 .. list-table::
    :header-rows: 1

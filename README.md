@@ -15,16 +15,28 @@ is built for IHP SG13G2 with a yield-restricted cell list.
 
 ## Status
 
-Release 1.0 is signed off at 117.5 MHz, and the 125 MHz grade (8.0 ns) is in
-progress on the same layout. Timed at 8.0 ns, the 1.0 layout missed setup by
-up to 0.404 ns in flat timing (run G1, `runs/g1_grade_timing.rst`). The
-commits after 93d9733 build both levels for 8.0 ns, with one RTL change (a
-copy of the fetch's beam slots beside the phase multiplexer) and a 3.0 ns
-budget on the partition's configuration inputs, and `make signoff` judges
-every level at both grades (`bpc_quad_125` and `bpc_top_125` besides
-`bpc_quad` and `bpc_top`) and runs flat timing at 8.51 and 8.0 ns. No full
-build of these commits has been signed off yet, so the figures below are
-still those of release 1.0.
+Release 1.0 (commit 5bd7072) is signed off at 117.5 MHz. The commits after
+93d9733 work on a 125 MHz grade (8.0 ns) on the same layout, and **no build
+of them is signed off yet, at either grade**. The figures in the table below
+are still release 1.0's.
+
+- Timed at 8.0 ns, the 1.0 layout missed setup by up to 0.404 ns in flat
+  timing, in ten classes of paths (run G1, `runs/g1_grade_timing.rst`).
+- The flow now builds both levels for 8.0 ns, the phase multiplexer takes
+  its selects from a copy of the beam slots in the phase band (the one RTL
+  change, with no cycle changed), and the partition's configuration inputs
+  have a 3.0 ns budget. `make signoff` judges each level at both grades
+  (`bpc_quad_125` and `bpc_top_125` beside `bpc_quad` and `bpc_top`) and runs
+  flat timing at 8.51 and 8.0 ns.
+- One `make signoff` from a clean checkout of 6ece9ca (runs C7 and T7,
+  `runs/c7_t7_grade.rst`) built the partition, whose timing passes at both
+  grades (setup +0.638 ns at 8.51 ns, +0.128 ns at 8.0 ns, hold +0.092 ns),
+  but signoff's electrical check failed on one slew and one unbuffered scan
+  input. The top then stopped at its check before detailed routing (setup
+  -0.349 ns on a port buffer placed 3.6 mm from its pin).
+- Commits 62ecd76 and 1992ccd fix those three faults. They have been tried on
+  C7's database (C7b) and on the top at global route (T7b), not yet in a full
+  build. What is open stands in `signoff/pending`.
 
 Release 1.0: one `make signoff` from a clean checkout of commit
 5bd7072 (runs C6 and T6, `runs/c6_t6_release.rst`) built both levels to GDS
@@ -32,8 +44,8 @@ and gave **SIGNOFF PASS** for `bpc_quad` (29 checks) and for `bpc_top` with
 its four partitions (31 checks, `levels` included). Every project check on
 the final databases passed: scan shift through every chain, four-state
 simulation, flat timing across the hierarchy, census of every netlist and GDS,
-hold-buffer share, the top's layout and the partition's floorplan.
-`signoff/pending` is empty. That commit is release 1.0
+hold-buffer share, the top's layout and the partition's floorplan, and
+`signoff/pending` was empty. That commit is release 1.0
 (`doc/release_notes.rst`), and `make handoff` built its hand-off sets.
 
 The run's own exit status was 2, because the rule of `make signoff` that
@@ -65,6 +77,9 @@ Closed:
 
 Open:
 
+- the 125 MHz grade, and the sign-off of the current commits at 117.5 MHz,
+  until a full `make signoff` from a clean checkout passes (`signoff/pending`,
+  `runs/c7_t7_grade.rst`)
 - four mutant survivors in signoff (93, 13, 17 and 98), each traced to no
   change at any output in functional use; the project's bench catches each
   with an internal check (run M2), which signoff cannot count
@@ -73,11 +88,14 @@ Open:
 ## Targets and results
 
 Figures come from runs C6 (`bpc_quad`) and T6 (`bpc_top`), the clean-checkout
-build of commit 5bd7072; each names its run.
+build of commit 5bd7072 (release 1.0, at 117.5 MHz); each names its run. The
+125 MHz row gives what has been measured so far, on other builds, as its run
+column says.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner with OCV | 8.51 ns | `bpc_quad` setup +0.237 ns slow, +1.890 typ, +2.777 fast; hold +0.290 / +0.174 / +0.100 ns. `bpc_top` setup +0.308 / +3.180 / +3.768 ns; hold +0.107 / +0.082 / +0.065 ns (signoff, TNS 0). Flat across both levels: setup +0.106 ns slow, +3.730 fast; hold +0.111 / +0.042 ns; recovery into the partitions +0.207 ns | C6, T6 |
+| Core clock, 125 MHz grade | 8.0 ns | not signed off. Release 1.0's layout: flat setup -0.404 ns (G1). C7's partition, signoff timing alone: setup +0.128 ns, hold +0.092 ns fast, TNS 0, electrical check failing (one slew, one scan input). Top at global route on C7's views: +0.210 ns (T7b) | G1, C7, T7b |
 | Position clock | 25 ns | met (`bpc_top` signoff, func) | T6 |
 | Shift mode | 40 ns | `bpc_quad` setup +27.29 ns, hold +0.100 ns; `bpc_top` setup +7.569 ns, hold +0.065 ns; flat across both levels setup +7.566 ns, hold +0.042 ns | C6, T6 |
 | Pixels per cycle | 16 | 16 | signoff bench, `workload` |
@@ -124,7 +142,7 @@ The test command, which CI runs from a clean checkout through `.ci/run`:
 It builds the restricted library and tests it and the census, runs `signoff`
 on the function checks (lock, design, bench, mutants, coverage), takes `bpc_quad`
 through placement with the flow's own checks, runs the floorplan and scan
-checks, the top's synthesis and floorplan check, runs `signoff --early` on both levels, counts both synthesized
+checks, the top's synthesis and floorplan check, runs `signoff --early` on both levels at both grades, counts both synthesized
 netlists against the approved list, checks the reset synchronizers' use, and
 ends with every bench run on the RTL outside `signoff`.
 
@@ -134,6 +152,7 @@ top-place`, `make top-final` (both levels to GDS), `make handoff` (both
 levels' hand-off sets with a checksum manifest), `make layout-checks` and
 `make census-final` (the project's checks on the routed levels), `make
 power-sources` (the top's feed points from its final DEF), and `make signoff`
-(both levels from the checkout to GDS, `signoff` at both and every project
-check, with each step's verdict in `build/signoff/summary.txt`; about 3 h 45 min
-on 15 cores).
+(both levels from the checkout to GDS, `signoff` at both levels and both
+grades and every project check, with each step's verdict in
+`build/signoff/summary.txt`; release 1.0's run took about 3 h 45 min on 15
+cores with one grade).
