@@ -164,6 +164,44 @@ three faults it showed, and their fixes:
   ``g_beam[2].u_interpolator.result[7]/CLK`` at 150.2 ps against 150 ps at
   the typical corner, which C7 passed. That is still open.
 
-The next ``make signoff`` from a clean checkout of the current commit is
-the run that can close the grade. Until it has run, the items above stand in
-``signoff/pending``.
+After the fixes
+---------------
+
+Two runs tried the fixes further, and each found the next fault.
+
+**T7b routed.** The top of T7b (on C7's views, port buffers at their pins)
+was routed and given its ECO round. The shared increment, +0.210 ns at
+global route, came back after routing::
+
+   eco_before   slow_1p08V_125C    setup worst slack   -0.266 ns  TNS     -2.823 ns
+   eco          slow_1p08V_125C    setup worst slack   -0.225 ns  TNS     -1.682 ns
+     -0.224    23  u_predictor.inc[18]$_DFF_PN0_/Q   u_accumulators.g_group[2].g_beam[0].rate[20]$_DFF_PN0_/D
+
+Hold was +0.158 / +0.052 ns, antenna 0 and hold buffers 2.89% after the ECO.
+Building for 8.0 ns sized the increment's fan-out tree, but the routed wire
+from the predictor at the centre of the north strip to group 2's sixteen
+rate adders still takes most of the cycle. That is the first attempt at this
+class. The next is at its cause: a copy of the increment register at each
+accumulator group, loaded from the predictor's sum, so that the long wire
+lies in the cycle before, which ends in four registers instead of sixteen
+adders. It moves a register that the specification places in the predictor,
+so it needs the review that an architecture change gets before its RTL is
+written.
+
+**Partition of 1992ccd (C8).** A working build of the partition with all
+the fixes (working tree of 1992ccd, not a clean checkout) read -0.030 ns at
+placement, +0.120 ns after the tree and +0.130 ns at global route (no
+overflow). Its first ECO round then stopped in legalization::
+
+   [WARNING DPL-0008] Region placement check failed (1).
+    coefficient_table_crossing_616672
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The buffer stood at the core's east edge (861.12, 876.96), beside the
+coefficient table, after a largest move of 256 um. Why the round moved it
+out of its region was not found in this session.
+
+What is open, then: the top's increment at 8.0 ns, the partition ECO's
+legalization on the new netlist, the one clock pin of C7b, and a full
+``make signoff`` from a clean checkout of a commit that has all of it. The
+items stand in ``signoff/pending``.

@@ -289,3 +289,23 @@ ideal clocks, so hold there is not a sign-off figure.
      - not routed
      - 433,170 (hold buffers 2.83%)
      - ``c7_t7_grade.rst``
+   * - T7b, routed
+     - 1992ccd (working tree)
+     - bpc_top at 8.0 ns, on C7's views
+     - routed and one ECO round; the shared increment misses again
+     - -0.225 / -1.682
+     - +0.158 / +0.052
+     - 0 at global route
+     - router 0, antenna 0 after the ECO
+     - 435,583 (hold buffers 2.89%)
+     - ``c7_t7_grade.rst``
+   * - C8 (working build)
+     - 1992ccd (working tree)
+     - bpc_quad at 8.0 ns with every fix
+     - stopped in the first ECO round (DPL-0033)
+     - +0.130 / 0 at global route
+     - +0.229 at global route
+     - 0
+     - router 0, antenna 0 after routing
+     - 
+     - ``c7_t7_grade.rst``

@@ -12,19 +12,23 @@ grades, stopped at the top's global route (runs C7 and T7,
 timing-only sign-off of C7's partition left open stands in
 ``signoff/pending``:
 
-==========================  ==================================================  ==========
-Item                        Miss                                                Run
-==========================  ==================================================  ==========
-``bpc_quad`` electrical     slew 2.901 ns (limit 2.507) at the coefficient      C7
-                            table's address, ``scan_in[1]`` without a buffer
-``bpc_quad_125`` electrical the same                                            C7
-``bpc_top``,                not run: the top stopped at global route, setup     T7
-``bpc_top_125``             -0.349 ns on ``scan_out[4]``
-flat timing, both grades    not run on a layout built for 8.0 ns; release       G1
-                            1.0's layout at 8.0 ns reads -0.404 ns
-clock-pin slew              150.2 ps against 150 ps at the typical corner on    C7b
-                            one pin, after the fix for the address slew
-==========================  ==================================================  ==========
+=============================  ==================================================  ==========
+Item                           Miss                                                Run
+=============================  ==================================================  ==========
+``bpc_quad`` electrical        slew 2.901 ns (limit 2.507) at the coefficient      C7
+                               table's address, ``scan_in[1]`` without a buffer
+``bpc_quad_125`` electrical    the same                                            C7
+``bpc_top``,                   not run: the top stopped at global route, setup     T7
+``bpc_top_125``                -0.349 ns on ``scan_out[4]``
+flat timing, both grades       not run on a layout built for 8.0 ns; release       G1
+                               1.0's layout at 8.0 ns reads -0.404 ns
+clock-pin slew                 150.2 ps against 150 ps at the typical corner on    C7b
+                               one pin, after the fix for the address slew
+shared increment, 8.0 ns       -0.225 ns routed, from ``u_predictor.inc[18]`` to   T7b
+                               ``g_group[2].g_beam[0].rate[20]``
+partition ECO                  round 1 stops at DPL-0033 on a crossing buffer      C8
+                               outside its region
+=============================  ==================================================  ==========
 
 The table below is release 1.0's.
 

@@ -34,9 +34,14 @@ are still release 1.0's.
   but signoff's electrical check failed on one slew and one unbuffered scan
   input. The top then stopped at its check before detailed routing (setup
   -0.349 ns on a port buffer placed 3.6 mm from its pin).
-- Commits 62ecd76 and 1992ccd fix those three faults. They have been tried on
-  C7's database (C7b) and on the top at global route (T7b), not yet in a full
-  build. What is open stands in `signoff/pending`.
+- Commits 62ecd76 and 1992ccd fix those three faults, tried on C7's
+  database (C7b) and on the top (T7b). Two faults remain. Routed, T7b's
+  shared increment misses 8.0 ns by 0.225 ns (it read +0.210 ns at global
+  route), so the next attempt copies the increment register to each
+  accumulator group, an architecture change that needs its review first.
+  And a working build of the partition with every fix stopped in its first
+  ECO round on a legalization check (C8). What is open stands in
+  `signoff/pending`.
 
 Release 1.0: one `make signoff` from a clean checkout of commit
 5bd7072 (runs C6 and T6, `runs/c6_t6_release.rst`) built both levels to GDS
@@ -95,7 +100,7 @@ column says.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner with OCV | 8.51 ns | `bpc_quad` setup +0.237 ns slow, +1.890 typ, +2.777 fast; hold +0.290 / +0.174 / +0.100 ns. `bpc_top` setup +0.308 / +3.180 / +3.768 ns; hold +0.107 / +0.082 / +0.065 ns (signoff, TNS 0). Flat across both levels: setup +0.106 ns slow, +3.730 fast; hold +0.111 / +0.042 ns; recovery into the partitions +0.207 ns | C6, T6 |
-| Core clock, 125 MHz grade | 8.0 ns | not signed off. Release 1.0's layout: flat setup -0.404 ns (G1). C7's partition, signoff timing alone: setup +0.128 ns, hold +0.092 ns fast, TNS 0, electrical check failing (one slew, one scan input). Top at global route on C7's views: +0.210 ns (T7b) | G1, C7, T7b |
+| Core clock, 125 MHz grade | 8.0 ns | not signed off. Release 1.0's layout: flat setup -0.404 ns (G1). C7's partition, signoff timing alone: setup +0.128 ns, hold +0.092 ns fast, TNS 0, electrical check failing (one slew, one scan input). Top on C7's views: +0.210 ns at global route, -0.225 ns routed after its ECO, on the shared increment (T7b) | G1, C7, T7b |
 | Position clock | 25 ns | met (`bpc_top` signoff, func) | T6 |
 | Shift mode | 40 ns | `bpc_quad` setup +27.29 ns, hold +0.100 ns; `bpc_top` setup +7.569 ns, hold +0.065 ns; flat across both levels setup +7.566 ns, hold +0.042 ns | C6, T6 |
 | Pixels per cycle | 16 | 16 | signoff bench, `workload` |
