@@ -197,11 +197,31 @@ overflow). Its first ECO round then stopped in legalization::
     coefficient_table_crossing_616672
    [ERROR DPL-0033] detailed placement checks failed.
 
-The buffer stood at the core's east edge (861.12, 876.96), beside the
-coefficient table, after a largest move of 256 um. Why the round moved it
-out of its region was not found in this session.
+The buffer (``coefficient_table_crossing_616672``) stood outside the north
+fence and in no group, and the round's edits gave its nets a majority in the
+fence, so the adoption step put it into the fence while it was held in place.
+Held cells now keep their group through the round (``flow/lib/reroute.tcl``).
+With that, C8's three rounds ran: -0.572 ns after round 1 (``phase_in[49]``
+to the table's ``A_ADDR[3]``), -0.335 ns after round 2, and +0.048 ns in the
+flow after round 3. signoff's timing alone on C8's final layout:
 
-What is open, then: the top's increment at 8.0 ns, the partition ECO's
-legalization on the new netlist, the one clock pin of C7b, and a full
+=============  ==============  ==============  ===========================================
+Grade          setup           hold, fast      other checks of the timing group
+=============  ==============  ==============  ===========================================
+117.5 MHz      +0.672 ns       +0.092 ns       slew: 6 pins over, worst 3.113 ns at
+                                               ``u_fetch.u_coefficient_table/wire7422/A``
+125 MHz        +0.162 ns       +0.092 ns       the same slew; clock pins: 10 over 150 ps
+                                               at the typical corner, worst 161.6 ps
+=============  ==============  ==============  ===========================================
+
+The clock-pin slew fails at 117.5 MHz too. Every scan input now has its
+buffer. The address slew is the same fault as C7's. The late table clock
+(+0.7 ns) did not cure it once the rounds ran on a different netlist, so
+that was the first attempt at it. Its cause is the round's sizing on a path
+whose routing is laid again after the estimate.
+
+What is open, then: the top's increment at 8.0 ns, the slew on the
+coefficient table's address after the ECO rounds, the clock-pin slew, and a
+full
 ``make signoff`` from a clean checkout of a commit that has all of it. The
 items stand in ``signoff/pending``.

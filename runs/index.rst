@@ -302,9 +302,9 @@ ideal clocks, so hold there is not a sign-off figure.
    * - C8 (working build)
      - 1992ccd (working tree)
      - bpc_quad at 8.0 ns with every fix
-     - stopped in the first ECO round (DPL-0033)
-     - +0.130 / 0 at global route
-     - +0.229 at global route
+     - final, after the fix for DPL-0033 in the first ECO round; signoff timing alone, slew and clock-pin slew fail
+     - +0.672 / 0 at 8.51 ns, +0.162 / 0 at 8.0 ns (signoff timing)
+     - +0.092 fast (signoff timing)
      - 0
      - router 0, antenna 0 after routing
      - 

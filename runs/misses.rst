@@ -22,12 +22,12 @@ Item                           Miss                                             
 ``bpc_top_125``                -0.349 ns on ``scan_out[4]``
 flat timing, both grades       not run on a layout built for 8.0 ns; release       G1
                                1.0's layout at 8.0 ns reads -0.404 ns
-clock-pin slew                 150.2 ps against 150 ps at the typical corner on    C7b
-                               one pin, after the fix for the address slew
+clock-pin slew                 161.6 ps against 150 ps at the typical corner on    C8
+                               10 pins (150.2 ps on one pin in C7b)
 shared increment, 8.0 ns       -0.225 ns routed, from ``u_predictor.inc[18]`` to   T7b
                                ``g_group[2].g_beam[0].rate[20]``
-partition ECO                  round 1 stops at DPL-0033 on a crossing buffer      C8
-                               outside its region
+address slew after the ECO     3.113 ns against 2.507 ns on 6 pins (2.901 ns in    C8
+                               C7)
 =============================  ==================================================  ==========
 
 The table below is release 1.0's.

@@ -25,16 +25,27 @@ proc layout_snapshot {} {
 proc place_changed_cells {snapshot violations_report} {
   set masters [dict get $snapshot masters]
   set locked {}
+  set held_groups [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
         [dict get $masters $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+      dict set held_groups $name [$inst getGroup]
     }
   }
+  # A held cell stays out of the fences, even where the edits give its nets
+  # a majority inside one. Adopted where it stands, outside the region, it
+  # failed legalization's region check (C8, DPL-0033).
   if {[llength [[ord::get_db_block] getRegions]]} {
     adopt_into_fences
+    foreach inst $locked {
+      set group [$inst getGroup]
+      if {$group ne "NULL" && [dict get $held_groups [$inst getName]] eq "NULL"} {
+        $group removeInst $inst
+      }
+    }
   }
   detailed_placement
   foreach inst $locked {

@@ -39,9 +39,11 @@ are still release 1.0's.
   shared increment misses 8.0 ns by 0.225 ns (it read +0.210 ns at global
   route), so the next attempt copies the increment register to each
   accumulator group, an architecture change that needs its review first.
-  And a working build of the partition with every fix stopped in its first
-  ECO round on a legalization check (C8). What is open stands in
-  `signoff/pending`.
+  A working build of the partition with every fix (C8) passes signoff's
+  timing at both grades (setup +0.672 ns at 8.51 ns, +0.162 ns at 8.0 ns,
+  hold +0.092 ns), but its ECO rounds leave a slew over the limit on the
+  coefficient table's address again, and 10 clock pins over 150 ps at the
+  typical corner. What is open stands in `signoff/pending`.
 
 Release 1.0: one `make signoff` from a clean checkout of commit
 5bd7072 (runs C6 and T6, `runs/c6_t6_release.rst`) built both levels to GDS
