@@ -45,7 +45,17 @@ if {$round == 1} {
     incr index
   }
   utl::info FLW 165 "[remove_idle_clock_buffers] idle tree buffers removed"
-  utl::info FLW 167 "[mend_clock_outliers eco] clock edits for skew and slew"
+}
+
+# clock skew and slew
+# The second round mends again on the first round's extraction, because the
+# estimate of a new clock wire misses the router's detours and the antenna
+# diodes on it (C8: a crossing buffer's clock net read 0.149 ns estimated and
+# 0.210 ns routed, with twelve diodes).
+if {$round <= 2} {
+  # The buffers' names must not repeat the first round's.
+  set prefix [expr {$round == 1 ? "eco" : "eco_round$round"}]
+  utl::info FLW 167 "[mend_clock_outliers $prefix] clock edits for skew and slew"
   utl::info FLW 168 "[remove_idle_clock_buffers] clock buffers left idle removed"
   report_clock_checks ${stage}_mended
 }
@@ -78,6 +88,7 @@ if {$round == 1} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
 repair_hold_with_scan $eco_hold_margin
+utl::info FLW 169 "[pull_new_cells_off_walls $snapshot] new cells moved to their driver's side of a wall"
 
 place_changed_cells $snapshot $report_dir/${stage}_violations.rpt
 report_hold_buffers $stage

@@ -1,18 +1,4 @@
-# ECO round on the routed top: setup, slew, clock, reset and port fixes on sign-off's parasitics
-#
-# The routed top read setup +0.129 ns at global route and -0.249 ns on its
-# extraction as sign-off scales it, on the shared increment from the
-# predictor to the accumulators' rate registers (run T2). Its first sign-off
-# run also found clock-pin slew on the front end's settings registers, a
-# clock buffer over the fanout limit, capacitance at input buffers, the
-# position reset's hold in the shift mode and three unbuffered scan inputs.
-# Runs T3 and T4 routed the whole top again after the edits, because routing
-# only the changed nets stopped at DRT-1010. That came from extracting in the
-# same session, which rewrites the routed wires, so the extraction is now
-# written by a session of its own (make rule) and only the changed nets are
-# routed again. Repair uses no buffer below buf_4. The partition's clock
-# mending is left out, since it takes one mean over every register and the
-# top has a second clock.
+# ECO round on the routed top
 source flow/lib/common.tcl
 source flow/lib/clock_tree.tcl
 source flow/lib/clock_checks.tcl
@@ -34,6 +20,8 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set clock_parasitics extracted
 report_stage_timing eco_before
+# The partition's clock mending is not used here, because it takes one mean
+# over every register and the top has a second clock.
 report_clock_checks eco_before
 
 # snapshot

@@ -52,9 +52,18 @@ set place_density 0.6
 set cell_padding 1
 set signal_layers Metal2-Metal5
 
+# Each bit of the increment gets one buffer for its loads above each
+# partition, beyond the reach of its register (um). Database names keep the
+# backslash before a bracket.
+set broadcast_registers {^u_predictor\.inc\\?\[\d+\\?\]}
+set broadcast_reach 300
+set broadcast_buffer sg13g2_buf_8
+
 # global route
 set route_layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2}
-set route_setup_margin 0.2
+# From global route to the routed extraction the increment lost 0.435 ns in
+# T7b and 0.384 ns in T8a, so repair at global route keeps 0.5 ns on it.
+set route_setup_margin 0.5
 set route_hold_margin 0.1
 set route_repair_rounds 2
 set route_start_setup -0.05

@@ -141,7 +141,8 @@ proc mend_clock_outliers {stage {margin 0.1}} {
   retime_clock
 
   # A pin still over the limit sits at the end of a long wire, which a larger
-  # driver does not mend: it hangs on a buffer of its own beside it.
+  # driver does not mend: it hangs on a buffer of its own beside it, even at
+  # a later arrival, as long as that stays inside the skew margin.
   set pending [dict create]
   foreach iterm [concat {*}[dict values [register_clock_pins]]] {
     set slew [get_property [timing_pin $iterm] slew_max]
@@ -151,7 +152,7 @@ proc mend_clock_outliers {stage {margin 0.1}} {
   }
   set index 0
   dict for {net iterms} $pending {
-    incr edits [hang_clock_pins $iterms $mean ${stage}_slew_$index "" 8]
+    incr edits [hang_clock_pins $iterms $mean ${stage}_slew_$index "" 8 [expr {$port_skew_limit - $margin}]]
     utl::info FLW 184 [format "%s: %d registers hung beside their pins for the clock slew, now %.3f ns" $net \
       [llength $iterms] [mean_arrival $iterms]]
     incr index

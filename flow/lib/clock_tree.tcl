@@ -199,9 +199,10 @@ proc hang_miss {arrival target chain} {
 # attempt measures the arrival reached and corrects the estimate of the new
 # buffer's own delay. Pins that the move would bring no nearer the target
 # than the tolerance go back where they stood. With a chain, up to that many
-# buffers in series make up an arrival that is still early. Returns 1 if the
-# pins moved.
-proc hang_clock_pins {pins target name {reach ""} {chain 0}} {
+# buffers in series make up an arrival that is still early. With a limit,
+# the pins move for their slew, and go back only if they would land further
+# than the limit from the target. Returns 1 if the pins moved.
+proc hang_clock_pins {pins target name {reach ""} {chain 0} {limit ""}} {
   global hang_buffer hang_delay hang_tolerance hang_reach hang_attempts clock_max_fanout macro_halo
   if {$reach eq ""} {
     set reach $hang_reach
@@ -279,7 +280,7 @@ proc hang_clock_pins {pins target name {reach ""} {chain 0}} {
   set nearest [tcl::mathfunc::min inf {*}[lmap candidate $candidates {
     hang_miss [expr {[clock_arrival [lindex $candidate 1]] + $local}] $target $chain
   }]]
-  set hopeless [expr {$before ne "" && $nearest >= abs($before - $target) - $hang_tolerance}]
+  set hopeless [expr {$limit eq "" && $before ne "" && $nearest >= abs($before - $target) - $hang_tolerance}]
   for {set attempt 0} {!$hopeless && $attempt < $hang_attempts} {incr attempt} {
     set ranked {}
     foreach candidate $candidates {
@@ -310,7 +311,14 @@ proc hang_clock_pins {pins target name {reach ""} {chain 0}} {
     }
   }
   lassign $best trunk reached
-  if {$hopeless || ($before ne "" && abs($before - $target) <= abs($reached - $target) + $hang_tolerance)} {
+  if {$hopeless || ![llength $best]} {
+    set worse 1
+  } elseif {$limit ne ""} {
+    set worse [expr {abs($reached - $target) > $limit}]
+  } else {
+    set worse [expr {$before ne "" && abs($before - $target) <= abs($reached - $target) + $hang_tolerance}]
+  }
+  if {$worse} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
     foreach pin $pins before_net $before_nets {

@@ -97,6 +97,57 @@ if {[info exists partition]} {
     odb::dbRegion_destroy $region
   }
 }
+
+# broadcast buffers
+# repair_design builds each broadcast bit's fan-out tree by load count, with
+# no regard to where the loads lie. At the top it put five levels of buffers
+# between the increment's register and the rate adders of one accumulator
+# group, 2.56 ns of the path that missed 8.0 ns by 0.225 ns (run T7b). The
+# loads above each partition, beyond a reach of the register, get one buffer
+# at their centre instead, so that the bit runs as a trunk to one buffer per
+# group. Synthesis leaves the adders' gates without hierarchical names, so
+# the loads are grouped by place.
+if {[info exists broadcast_registers]} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set spans [lmap name $partition_instances {
+    set box [[$block findInst $name] getBBox]
+    list $name [$box xMin] [$box xMax]
+  }]
+  set reach [expr {$broadcast_reach * $units}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp $broadcast_registers [$inst getName]]} {
+      continue
+    }
+    lassign [[$inst findITerm Q] getAvgXY] - driver_x driver_y
+    set net [[$inst findITerm Q] getNet]
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] - x y
+      if {![$iterm isInputSignal] || abs($x - $driver_x) + abs($y - $driver_y) < $reach} {
+        continue
+      }
+      foreach span $spans {
+        lassign $span name left right
+        if {$x >= $left && $x < $right} {
+          dict lappend groups $name $iterm
+        }
+      }
+    }
+    dict for {group iterms} $groups {
+      set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+      set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+      set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $units}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $units}]
+      insert_buffer -buffer_cell $broadcast_buffer -net [get_nets [$net getName]] \
+        -load_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+        -location [list $x $y] -buffer_name broadcast_$count -net_name broadcast_net_$count
+      incr count
+    }
+  }
+  utl::info FLW 175 "$count broadcast buffers, one per group of loads"
+}
 estimate_parasitics -placement
 
 # electrical repair

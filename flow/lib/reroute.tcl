@@ -20,6 +20,86 @@ proc layout_snapshot {} {
   return $snapshot
 }
 
+# Moves each cell that the edits added across a wall of macros from its
+# driver to its driver's side, beside the driver and in the driver's fence.
+# Repair places a buffer on the straight line from driver to load, which
+# may lie across the wall, and the router then takes the passage there and
+# back (C8: a wire buffer on the coefficient table's address, 0.211 pF on an
+# o21ai_1 and a slew of 3.1 ns). Moved to the driver's side alone, such a
+# buffer was legalized back below the wall, because the rows there belong
+# to the north fence, which it had not joined (C9). Returns the number moved.
+proc pull_new_cells_off_walls {snapshot} {
+  global walls macro_halo
+  if {![info exists walls]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set halo_y [expr {round([lindex $macro_halo 1] * $units)}]
+  set masters [dict get $snapshot masters]
+  crosses_wall 0 0 0 0
+  set moved 0
+  set new_cells [lsearch -all -inline -not -exact [lmap inst [$block getInsts] {
+    expr {[dict exists $masters [$inst getName]] ? "" : $inst}
+  }] ""]
+  # A chain of new buffers follows its first one, pass by pass.
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved_in_pass [pull_cells_to_drivers $new_cells $halo_y]
+    incr moved $moved_in_pass
+    if {!$moved_in_pass} {
+      break
+    }
+  }
+  return $moved
+}
+
+proc pull_cells_to_drivers {cells halo_y} {
+  set moved 0
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    set height [[$inst getMaster] getHeight]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [set driver [net_driver $net]] eq ""} {
+        continue
+      }
+      lassign [$driver getAvgXY] - driver_x driver_y
+
+      # A cell that stands in its driver's fence joins it, or legalization
+      # pushes it out, past the wall below the fence (C9).
+      set group [[$driver getInst] getGroup]
+      if {$group ne "NULL" && [$inst getGroup] eq "NULL" && [$group getRegion] ne "NULL"} {
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+        }
+      }
+
+      foreach span $::wall_spans {
+        lassign $span right bottom top
+        if {max($x, $driver_x) >= $right} {
+          continue
+        }
+        if {$driver_y > $top && $y < $top} {
+          set y [expr {$top + $halo_y}]
+        } elseif {$driver_y < $bottom && $y + $height > $bottom} {
+          set y [expr {$bottom - $halo_y - $height}]
+        } else {
+          continue
+        }
+        set x $driver_x
+        $inst setLocation $x $y
+        set group [[$driver getInst] getGroup]
+        if {$group ne "NULL" && [$inst getGroup] eq "NULL"} {
+          $group addInst $inst
+        }
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
 # Legalizes the cells that the edits added or resized, with every other cell
 # held where it stands.
 proc place_changed_cells {snapshot violations_report} {
