@@ -27,7 +27,9 @@ proc layout_snapshot {} {
 # back (C8: a wire buffer on the coefficient table's address, 0.211 pF on an
 # o21ai_1 and a slew of 3.1 ns). Moved to the driver's side alone, such a
 # buffer was legalized back below the wall, because the rows there belong
-# to the north fence, which it had not joined (C9). Returns the number moved.
+# to the north fence, which it had not joined (C9). A buffer that repair put
+# in the halo above the wall went the same way (C9d). Returns the number
+# moved.
 proc pull_new_cells_off_walls {snapshot} {
   global walls macro_halo
   if {![info exists walls]} {
@@ -80,9 +82,10 @@ proc pull_cells_to_drivers {cells halo_y} {
         if {max($x, $driver_x) >= $right} {
           continue
         }
-        if {$driver_y > $top && $y < $top} {
+        # The halo counts as the wall, since no row is there.
+        if {$driver_y > $top && $y < $top + $halo_y} {
           set y [expr {$top + $halo_y}]
-        } elseif {$driver_y < $bottom && $y + $height > $bottom} {
+        } elseif {$driver_y < $bottom && $y + $height > $bottom - $halo_y} {
           set y [expr {$bottom - $halo_y - $height}]
         } else {
           continue
