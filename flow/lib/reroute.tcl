@@ -29,7 +29,7 @@ proc layout_snapshot {} {
 # buffer was legalized back below the wall, because the rows there belong
 # to the north fence, which it had not joined (C9). A buffer that repair put
 # in the halo above the wall went the same way (C9d). Returns the number
-# moved.
+# moved across a wall.
 proc pull_new_cells_off_walls {snapshot} {
   global walls macro_halo
   if {![info exists walls]} {
@@ -52,6 +52,32 @@ proc pull_new_cells_off_walls {snapshot} {
       break
     }
   }
+
+  # A new cell inside the core that stands in a fence joins it, or
+  # legalization pushes it out of the fence, past the wall below (C9e: a
+  # hold buffer on a phase input's net, put at its pin above the north fence,
+  # went below the coefficient table and added 1.6 ns to the input's paths).
+  set core [$block getCoreArea]
+  foreach inst $new_cells {
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    foreach group [$block getGroups] {
+      if {[$group getRegion] eq "NULL"} {
+        continue
+      }
+      set box [lindex [[$group getRegion] getBoundaries] 0]
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
   return $moved
 }
 
@@ -66,16 +92,6 @@ proc pull_cells_to_drivers {cells halo_y} {
         continue
       }
       lassign [$driver getAvgXY] - driver_x driver_y
-
-      # A cell that stands in its driver's fence joins it, or legalization
-      # pushes it out, past the wall below the fence (C9).
-      set group [[$driver getInst] getGroup]
-      if {$group ne "NULL" && [$inst getGroup] eq "NULL" && [$group getRegion] ne "NULL"} {
-        set box [lindex [[$group getRegion] getBoundaries] 0]
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-          $group addInst $inst
-        }
-      }
 
       foreach span $::wall_spans {
         lassign $span right bottom top
