@@ -761,4 +761,4 @@ The 125 MHz grade is not signed off. The figures in these notes are release
 1.0's at 117.5 MHz, and no hand-off set of the later commits has been built,
 so its 125 MHz SDCs (``<level>.func_125.sdc``, ``bpc_top.shift_125.sdc``)
 have not yet been delivered. What stands open is listed in the README and in
-``runs/c7_t7_grade.rst``.
+``runs/c9_t8_closure.rst``.

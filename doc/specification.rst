@@ -391,6 +391,14 @@ into each partition's south edge. Only the top's own settings go north, as one
 narrow bus of about 50 wires through the middle channel, which also carries
 ``clk`` and ``rst_n`` south.
 
+The shared increment runs from the predictor at the centre of the north strip
+to the rate adders of all four groups, up to about 1.7 mm away. Each of its 32
+bits drives one buffer at the centre of each group's loads, so that the bit
+runs as a trunk to four buffers rather than as a fan-out tree built by load
+count. On the top's longest increment path this took the part from the
+register to the adders from 2.56 ns to 1.46 ns at the slow corner (runs T7b
+and T8a).
+
 The hub pins run in beam order from the west end, each beam's input byte beside
 its output byte, with the three control pins between beams 7 and 8. The
 position pins, ``clk`` and ``rst_n`` are at the centre of the north edge, and

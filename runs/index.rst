@@ -309,3 +309,43 @@ ideal clocks, so hold there is not a sign-off figure.
      - router 0, antenna 0 after routing
      - 
      - ``c7_t7_grade.rst``
+   * - C9a to C9e (working builds)
+     - working tree between 1c0a378 and 555eab4
+     - bpc_quad at 8.0 ns, ECO rounds again on C8's routed database, one fix at a time
+     - final; signoff slack, electrical and clocks alone on C9a and C9c. C9c: clocks pass, slew fails on 2 pins (2.998 ns). C9e: -1.489 ns in the flow after its third round
+     - C9a +0.198 / 0, C9c +0.191 / 0 at 8.0 ns; C9a +0.708 / 0 at 8.51 ns (signoff slack)
+     - +0.092 fast (signoff slack)
+     - 0
+     - router 0, antenna 0 after each round
+     - 369,635 for C9c (hold buffers 2.96%)
+     - ``c9_t8_closure.rst``
+   * - T8a
+     - working tree before 2ac8a5c (repair margin 0.2 ns)
+     - bpc_top at 8.0 ns on C8's views, one buffer per group on each increment bit
+     - final after one ECO round
+     - +0.292 / 0 (flow, slow corner)
+     - +0.097 / +0.045
+     - 0
+     - router 0, antenna 0 after the ECO
+     - 437,236 (hold buffers 2.72%)
+     - ``c9_t8_closure.rst``
+   * - T8b
+     - working tree before 2ac8a5c
+     - as T8a, with a repair margin of 0.5 ns at global route
+     - final after one ECO round; signoff slack, electrical and clocks alone pass at both grades
+     - +0.447 / 0 at 8.0 ns, +0.957 / 0 at 8.51 ns (signoff slack)
+     - +0.052 fast (signoff slack)
+     - 0
+     - router 0, antenna 0 after the ECO
+     - 437,078 (hold buffers 2.72%)
+     - ``c9_t8_closure.rst``
+   * - C9f (working build)
+     - working tree of 555eab4
+     - bpc_quad at 8.0 ns, ECO rounds on C8's routed database with every fix
+     - final; signoff slack, electrical and clocks alone pass at both grades
+     - +0.205 / 0 at 8.0 ns, +0.715 / 0 at 8.51 ns (signoff slack)
+     - +0.092 fast (signoff slack)
+     - 0
+     - router 0, antenna 0 after each round
+     - 369,675 (hold buffers 2.98%)
+     - ``c9_t8_closure.rst``

@@ -6,29 +6,30 @@ checks, by class. The latest full sign-off runs are C6 (``bpc_quad``) and T6
 (``bpc_top``), the release build from a clean checkout of commit 5bd7072, at
 117.5 MHz. Both levels give ``SIGNOFF PASS`` and every project check passes.
 
-The latest ``make signoff``, on a clean checkout of 6ece9ca for both speed
-grades, stopped at the top's global route (runs C7 and T7,
-``c7_t7_grade.rst``), so its sign-off steps did not run. What it and the
-timing-only sign-off of C7's partition left open stands in
-``signoff/pending``:
+The latest finished ``make signoff``, on a clean checkout of 6ece9ca for
+both speed grades, stopped at the top's global route (runs C7 and T7,
+``c7_t7_grade.rst``), so its sign-off steps did not run. The misses found
+since, and where each stands on the working builds C9f and T8b
+(``c9_t8_closure.rst``), which were judged by signoff's slack, electrical and
+clock checks alone:
 
-=============================  ==================================================  ==========
-Item                           Miss                                                Run
-=============================  ==================================================  ==========
-``bpc_quad`` electrical        slew 2.901 ns (limit 2.507) at the coefficient      C7
+=============================  ==================================================  ==========  =======================
+Item                           Miss                                                Run         Working builds
+=============================  ==================================================  ==========  =======================
+``bpc_quad`` electrical        slew 2.901 ns (limit 2.507) at the coefficient      C7          passes (C9f)
                                table's address, ``scan_in[1]`` without a buffer
-``bpc_quad_125`` electrical    the same                                            C7
-``bpc_top``,                   not run: the top stopped at global route, setup     T7
-``bpc_top_125``                -0.349 ns on ``scan_out[4]``
-flat timing, both grades       not run on a layout built for 8.0 ns; release       G1
-                               1.0's layout at 8.0 ns reads -0.404 ns
-clock-pin slew                 161.6 ps against 150 ps at the typical corner on    C8
+``bpc_quad_125`` electrical    the same                                            C7          passes (C9f)
+``bpc_top``,                   not run: the top stopped at global route, setup     T7          slack, electrical,
+``bpc_top_125``                -0.349 ns on ``scan_out[4]``                                    clocks pass (T8b)
+clock-pin slew                 161.6 ps against 150 ps at the typical corner on    C8          passes (C9f)
                                10 pins (150.2 ps on one pin in C7b)
-shared increment, 8.0 ns       -0.225 ns routed, from ``u_predictor.inc[18]`` to   T7b
+shared increment, 8.0 ns       -0.225 ns routed, from ``u_predictor.inc[18]`` to   T7b         +0.447 ns (T8b)
                                ``g_group[2].g_beam[0].rate[20]``
-address slew after the ECO     3.113 ns against 2.507 ns on 6 pins (2.901 ns in    C8
+address slew after the ECO     3.113 ns against 2.507 ns on 6 pins (2.901 ns in    C8          passes (C9f)
                                C7)
-=============================  ==================================================  ==========
+flat timing, both grades       not run on a layout built for 8.0 ns; release       G1          not run
+                               1.0's layout at 8.0 ns reads -0.404 ns
+=============================  ==================================================  ==========  =======================
 
 The table below is release 1.0's.
 

@@ -18,7 +18,7 @@ is built for IHP SG13G2 with a yield-restricted cell list.
 Release 1.0 (commit 5bd7072) is signed off at 117.5 MHz. The commits after
 93d9733 work on a 125 MHz grade (8.0 ns) on the same layout, and **no build
 of them is signed off yet, at either grade**. The figures in the table below
-are still release 1.0's.
+are still release 1.0's, apart from the 125 MHz row.
 
 - Timed at 8.0 ns, the 1.0 layout missed setup by up to 0.404 ns in flat
   timing, in ten classes of paths (run G1, `runs/g1_grade_timing.rst`).
@@ -28,22 +28,20 @@ are still release 1.0's.
   have a 3.0 ns budget. `make signoff` judges each level at both grades
   (`bpc_quad_125` and `bpc_top_125` beside `bpc_quad` and `bpc_top`) and runs
   flat timing at 8.51 and 8.0 ns.
-- One `make signoff` from a clean checkout of 6ece9ca (runs C7 and T7,
-  `runs/c7_t7_grade.rst`) built the partition, whose timing passes at both
-  grades (setup +0.638 ns at 8.51 ns, +0.128 ns at 8.0 ns, hold +0.092 ns),
-  but signoff's electrical check failed on one slew and one unbuffered scan
-  input. The top then stopped at its check before detailed routing (setup
-  -0.349 ns on a port buffer placed 3.6 mm from its pin).
-- Commits 62ecd76 and 1992ccd fix those three faults, tried on C7's
-  database (C7b) and on the top (T7b). Two faults remain. Routed, T7b's
-  shared increment misses 8.0 ns by 0.225 ns (it read +0.210 ns at global
-  route), so the next attempt copies the increment register to each
-  accumulator group, an architecture change that needs its review first.
-  A working build of the partition with every fix (C8) passes signoff's
-  timing at both grades (setup +0.672 ns at 8.51 ns, +0.162 ns at 8.0 ns,
-  hold +0.092 ns), but its ECO rounds leave a slew over the limit on the
-  coefficient table's address again, and 10 clock pins over 150 ps at the
-  typical corner. What is open stands in `signoff/pending`.
+- A clean-checkout `make signoff` of 6ece9ca (runs C7 and T7,
+  `runs/c7_t7_grade.rst`) built the partition and stopped at the top's check
+  before detailed routing. The faults it and the working builds after it
+  found are fixed in the flow (`runs/c7_t7_grade.rst`,
+  `runs/c9_t8_closure.rst`): port buffers held at their pins, ECO cells kept
+  in their fence and on their driver's side of the coefficient table, clock
+  slew mended again on the first ECO round's extraction, and the shared
+  increment run as a trunk to one buffer per accumulator group.
+- On working builds with those fixes, signoff's slack, electrical and clock
+  checks pass at both grades: the partition C9f (setup +0.205 ns at 8.0 ns,
+  +0.715 ns at 8.51 ns, hold +0.092 ns) and the top T8b on C8's partition
+  views (setup +0.447 ns at 8.0 ns, +0.957 ns at 8.51 ns, hold +0.052 ns).
+  The other checks and flat timing were not run on them. A clean-checkout
+  `make signoff` of 555eab4 is the sign-off run for both grades.
 
 Release 1.0: one `make signoff` from a clean checkout of commit
 5bd7072 (runs C6 and T6, `runs/c6_t6_release.rst`) built both levels to GDS
@@ -86,7 +84,7 @@ Open:
 
 - the 125 MHz grade, and the sign-off of the current commits at 117.5 MHz,
   until a full `make signoff` from a clean checkout passes (`signoff/pending`,
-  `runs/c7_t7_grade.rst`)
+  `runs/c9_t8_closure.rst`)
 - four mutant survivors in signoff (93, 13, 17 and 98), each traced to no
   change at any output in functional use; the project's bench catches each
   with an internal check (run M2), which signoff cannot count
@@ -102,7 +100,7 @@ column says.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner with OCV | 8.51 ns | `bpc_quad` setup +0.237 ns slow, +1.890 typ, +2.777 fast; hold +0.290 / +0.174 / +0.100 ns. `bpc_top` setup +0.308 / +3.180 / +3.768 ns; hold +0.107 / +0.082 / +0.065 ns (signoff, TNS 0). Flat across both levels: setup +0.106 ns slow, +3.730 fast; hold +0.111 / +0.042 ns; recovery into the partitions +0.207 ns | C6, T6 |
-| Core clock, 125 MHz grade | 8.0 ns | not signed off. Release 1.0's layout: flat setup -0.404 ns (G1). C7's partition, signoff timing alone: setup +0.128 ns, hold +0.092 ns fast, TNS 0, electrical check failing (one slew, one scan input). Top on C7's views: +0.210 ns at global route, -0.225 ns routed after its ECO, on the shared increment (T7b) | G1, C7, T7b |
+| Core clock, 125 MHz grade | 8.0 ns | not signed off. Release 1.0's layout: flat setup -0.404 ns (G1). Working builds, signoff's slack, electrical and clock checks alone: partition setup +0.205 ns, hold +0.092 ns fast (C9f); top on C8's views setup +0.447 ns, hold +0.052 ns fast (T8b) | G1, C9f, T8b |
 | Position clock | 25 ns | met (`bpc_top` signoff, func) | T6 |
 | Shift mode | 40 ns | `bpc_quad` setup +27.29 ns, hold +0.100 ns; `bpc_top` setup +7.569 ns, hold +0.065 ns; flat across both levels setup +7.566 ns, hold +0.042 ns | C6, T6 |
 | Pixels per cycle | 16 | 16 | signoff bench, `workload` |
