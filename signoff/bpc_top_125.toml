@@ -10,3 +10,7 @@ vars = { CORE_PERIOD = "8.0" }
 name = "shift"
 sdc = ["constraints/bpc_top.shift.sdc"]
 vars = { CORE_PERIOD = "8.0" }
+
+# The power and IR drop of this grade come from the workload made for 8.0 ns.
+[power]
+workload = "test=workload_125 +period_ns=8.0"

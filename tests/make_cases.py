@@ -388,8 +388,8 @@ def sample_stream(plan, start, stop, x_of, gap=(1, 3), word_gaps=False):
         count += 1
 
 
-def case_workload():
-    plan = Plan("workload", 6000, seed=101)
+def case_workload(name="workload", timing=None, loop_k=5578):
+    plan = Plan(name, 6000, seed=101, timing=timing)
     rng = plan.rng
     writer = Writer(plan)
     zero = plan.start()
@@ -414,7 +414,7 @@ def case_workload():
 
     registers = [register_write(SKEW + b, rng.choice((-1, 1)) * rng.randint(ONE >> 12, ONE >> 9))
                  for b in range(BEAMS)]
-    registers += [register_write(GAIN, gain(3000, 1500)), register_write(LOOP_K, 5578),
+    registers += [register_write(GAIN, gain(3000, 1500)), register_write(LOOP_K, loop_k),
                   register_write(STRIPE_ORIGIN, 0x40000 - 300), register_write(STRIPE_SHIFT, 10),
                   register_write(POS_REF, 0x40000), register_write(POS_STEP, 16),
                   accumulator_load(0x1FFFF, rng.randint(0, ONE))]
@@ -450,6 +450,12 @@ def case_workload():
     plan.measured = range(1000, plan.cycles)
     plan.notes.append(("samples_sent", samples))
     return plan
+
+
+# The workload at the 125 MHz grade, for its power. A sample arrives every
+# 12.5 core cycles there, and LOOP_K follows (interface, loop gain).
+def case_workload_125():
+    return case_workload("workload_125", Timing(period=8000, first_edge=8000, check_at=4600), loop_k=5243)
 
 
 def random_taps(rng, taps=TAPS):
@@ -1332,9 +1338,10 @@ def case_loop_gain():
 
 CASES = [case_workload, case_tables, case_sweep, case_segments, case_limits, case_gaps,
          case_position, case_writes, case_latency, case_core_reset, case_pos_reset,
-         case_loop_gain, case_restart]
+         case_loop_gain, case_restart, case_workload_125]
 EXPECTED_FIGURES = {
     "workload": {"pixels_per_cycle": 16.0, "pixel_latency_cycles": 17},
+    "workload_125": {"pixels_per_cycle": 16.0, "pixel_latency_cycles": 17},
     "latency": {"pos_to_coef_cycles_max": 16},
 }
 

@@ -32,8 +32,11 @@ passed=0
 failed=0
 for stim in tests/cases/*.stim; do
   name=$(basename "$stim" .stim)
+  # each case runs at the core period it was made for
+  period_ps=$(grep -m 1 -o 'timing period_ps [0-9]*' "$stim" | awk '{print $3}')
+  period_ns=$(echo "scale=3; ${period_ps:-0} / 1000" | bc)
   start=$(date +%s.%N)
-  "$out/bpc_tb" +test="$name" +period_ns=8.51 +verilator+quiet > "$out/$name.log" 2>&1
+  "$out/bpc_tb" +test="$name" +period_ns="$period_ns" +verilator+quiet > "$out/$name.log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(tail -n 1 "$out/$name.log")
   if [ "$verdict" = "BENCH PASS" ]; then
