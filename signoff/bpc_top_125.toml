@@ -13,4 +13,4 @@ vars = { CORE_PERIOD = "8.0" }
 
 # The power and IR drop of this grade come from the workload made for 8.0 ns.
 [power]
-workload = "test=workload_125 +period_ns=8.0"
+workload = "+test=workload_125 +period_ns=8.0"
