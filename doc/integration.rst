@@ -740,25 +740,10 @@ itself.
 Status
 ------
 
-Sign-off reads SIGNOFF PASS at both levels, with 29 checks for ``bpc_quad``
-(run C6) and 31 for ``bpc_top`` with its partitions (run T6). Every project
-check that ``make signoff`` ran on C6 and T6 passed: the shift simulation, the
-four-state simulation (1,201 checks), flat timing, the census of every netlist
-and GDS, the hold-buffer share (3.32% in ``bpc_quad``, 2.65% in ``bpc_top``),
-the top's outline, channels and feed points, and the partition's floorplan
-check.
-
-Note that ``build/signoff/summary.txt`` of the release build marks the two
-sign-off steps FAIL, and ``make signoff`` exited with an error for that reason
-alone. The step compared signoff's whole last line with the bare verdict,
-while signoff prints the level and its count of checks after it. The verdict
-lines in ``build/signoff/logs`` read SIGNOFF PASS for both levels, and the
-rule now matches the verdict followed by the level's name. Run again on the
-same build with that rule, every step passed. Release 1.0 is the
-commit of this build (see the release notes).
-
-The 125 MHz grade is not signed off. The figures in these notes are release
-1.0's at 117.5 MHz, and no hand-off set of the later commits has been built,
-so its 125 MHz SDCs (``<level>.func_125.sdc``, ``bpc_top.shift_125.sdc``)
-have not yet been delivered. What stands open is listed in the README and in
-``runs/c9_t8_closure.rst``.
+Release 1.1 is signed off at both grades (runs C10 and T9, one ``make
+signoff`` from a clean checkout). ``bpc_quad`` and ``bpc_top`` give SIGNOFF
+PASS at 117.5 MHz, with 29 and 31 checks, and ``bpc_quad_125`` and
+``bpc_top_125`` the same at 125 MHz. All 19 steps of ``make signoff`` passed and it exited 0. Flat timing across both levels reads setup +0.530 ns at 8.51 ns and +0.020 ns at 8.0 ns, hold +0.057 ns at the fast corner. The figures are in the release
+notes and ``runs/c10_t9_release.rst``. The hand-off set carries the SDCs of
+both grades (``<level>.func.sdc`` and ``<level>.func_125.sdc``, and the
+shift mode's ``bpc_top.shift.sdc`` and ``bpc_top.shift_125.sdc``).

@@ -1,6 +1,93 @@
 Jessamine-BPC release notes
 ===========================
 
+Release 1.1
+-----------
+
+Release 1.1 of ``bpc_top`` is commit cdfa00e. It adds a 125 MHz speed grade
+(8.0 ns) to the 117.5 MHz grade of release 1.0, on one layout per level. Its
+build is runs C10 (``bpc_quad``) and T9 (``bpc_top``): one ``make signoff``
+on a clean checkout with an empty ``build/``, which took 3 h 14 min (11,653 s) on 15
+cores (``runs/c10_t9_release.rst``). The checkout was 555eab4 at the start
+and cdfa00e from the sign-off steps on. The commits between change the 8.0
+ns workload case, the bench script, the 125 MHz configurations and records,
+and no file that the flow reads. Later commits change documents and records
+only.
+
+All four sign-off configurations pass:
+
+================  ==================  ===============================================
+Configuration     Verdict             Main figures (slow corner unless stated)
+================  ==================  ===============================================
+bpc_quad          SIGNOFF PASS, 29    setup +0.715 ns, hold +0.092 ns fast, IR drop
+                                      0.287%, 35.17 mW, die 1,022,472 um2
+bpc_top           SIGNOFF PASS, 31    setup +0.969 ns, hold +0.079 ns fast, IR drop
+                                      0.109%, 157.9 mW, die 6,559,949 um2
+bpc_quad_125      SIGNOFF PASS, 29    setup +0.205 ns, hold +0.092 ns fast, IR drop
+                                      0.305%, 37.34 mW
+bpc_top_125       SIGNOFF PASS, 31    setup +0.459 ns, hold +0.079 ns fast, IR drop
+                                      0.116%, 167.6 mW
+================  ==================  ===============================================
+
+Hold buffers are 2.98% of the partition's cell area and 3.05% of the top's.
+All 19 steps of ``make signoff`` passed and it exited 0. The project's checks
+on the final databases: scan shift through the 5 chains of the partition
+and the 26 of the top, the four-state simulation (1,201 checks), flat timing
+across both levels in both modes at both periods, the census of both levels'
+netlists with and without supplies and of both GDS, the hold-buffer share
+(3.00% in the partition by the project's count, 3.05% at the top), the top's
+layout and feed points, and the partition's floorplan (52.9% at the start).
+
+==================  ===================  ===================  ==================
+Flat timing         setup, slow (ns)     hold, fast (ns)      shift setup, slow
+==================  ===================  ===================  ==================
+8.51 ns (1.0)       +0.530 (+0.106)      +0.057 (+0.042)      +7.695 ns
+8.0 ns              +0.020               +0.057               +7.185 ns
+==================  ===================  ===================  ==================
+
+The 117.5 MHz grade's flat margins are wider than release 1.0's, as the
+parentheses show. ``signoff/pending`` is empty.
+
+What changed since 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Constraints of both grades. The SDCs read the core period from
+  ``CORE_PERIOD`` (8.51 ns when unset), and the crossing bounds follow it.
+  ``make handoff`` writes ``LEVEL.func_125.sdc`` and ``bpc_top.shift_125.sdc``
+  beside the 117.5 MHz files. The partition's configuration inputs have a
+  3.0 ns budget instead of 4.0 ns.
+* One RTL change, with no cycle changed: the phase multiplexer takes its
+  selects from a copy of the round's beam slots (specification, section RTL
+  freeze).
+* The flow builds both levels for 8.0 ns. Port buffers that face a pin stay
+  beside it, scan inputs are buffered at their pins, the coefficient table
+  is clocked 0.7 ns after its registers, the partition's ECO rounds keep new
+  cells in their fence and on their driver's side of the coefficient table
+  and mend clock slew on the first round's extraction, and each bit of the
+  shared increment runs as a trunk to one buffer per accumulator group
+  (``runs/c7_t7_grade.rst``, ``runs/c9_t8_closure.rst``).
+* The bench has a workload case made for 8.0 ns, which gives the 125 MHz
+  grade its power.
+
+What is still open
+~~~~~~~~~~~~~~~~~~
+
+* Flat timing at 8.0 ns leaves +0.020 ns of setup, the thinnest margin of the
+  release, on a path that neither level's own sign-off sees whole.
+* Three mutants survive in signoff: 93 in the partition, 14 and 98 at the
+  top. 93 and 98 are traced as in 1.0 (``runs/m2_mutants.rst``). 14, the
+  toggle synchronizer's output flop never reset, is new in this draw and is
+  not traced yet (``runs/misses.rst``).
+* The partition's second ECO round is sensitive to where its new cells are
+  legalized. Its rules now keep them in their fence and on their driver's
+  side of the coefficient table (``runs/c9_t8_closure.rst``), but a change
+  upstream that fills the north fence could bring the case back.
+* ``make handoff`` was run on this build after the sign-off; its manifests
+  are ``runs/c10_handoff_manifest.txt`` and ``runs/t9_handoff_manifest.txt``.
+* Signoff does not check DRC and LVS inside the kit's SRAMs or the density
+  rules, and its power figure leaves out glitch power.
+
+
 Release 1.0
 -----------
 

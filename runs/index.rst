@@ -349,3 +349,23 @@ ideal clocks, so hold there is not a sign-off figure.
      - router 0, antenna 0 after each round
      - 369,675 (hold buffers 2.98%)
      - ``c9_t8_closure.rst``
+   * - C10 (release 1.1)
+     - clean checkout of 555eab4, sign-off steps at cdfa00e
+     - bpc_quad, both grades
+     - sign-off: SIGNOFF PASS for bpc_quad and bpc_quad_125, every project check passes
+     - +0.715 / 0 at 8.51 ns, +0.205 / 0 at 8.0 ns (signoff)
+     - +0.182 / +0.092 (signoff)
+     - 0
+     - DRC pass, LVS clean, antenna 0
+     - 370,007 (hold buffers 2.98%)
+     - ``c10_t9_release.rst``
+   * - T9 (release 1.1)
+     - clean checkout of 555eab4, sign-off steps at cdfa00e
+     - bpc_top, both grades
+     - sign-off: SIGNOFF PASS for bpc_top and bpc_top_125; flat +0.530 ns at 8.51 ns, +0.020 ns at 8.0 ns
+     - +0.969 / 0 at 8.51 ns, +0.459 / 0 at 8.0 ns (signoff)
+     - +0.274 / +0.079 (signoff)
+     - 0
+     - DRC pass, LVS clean, antenna 0
+     - 446,531 (hold buffers 3.05%)
+     - ``c10_t9_release.rst``

@@ -2,36 +2,30 @@ Misses by class
 ===============
 
 Every miss of the latest sign-off run of each level and of the project's own
-checks, by class. The latest full sign-off runs are C6 (``bpc_quad``) and T6
-(``bpc_top``), the release build from a clean checkout of commit 5bd7072, at
-117.5 MHz. Both levels give ``SIGNOFF PASS`` and every project check passes.
+checks, by class. The latest full sign-off runs are C10 (``bpc_quad``) and
+T9 (``bpc_top``), the release 1.1 build from a clean checkout
+(``c10_t9_release.rst``), at both grades. All four configurations give
+``SIGNOFF PASS``, every project check passes, and ``signoff/pending`` is
+empty. The misses that the grade's earlier runs found, and the run that
+closed each:
 
-The latest finished ``make signoff``, on a clean checkout of 6ece9ca for
-both speed grades, stopped at the top's global route (runs C7 and T7,
-``c7_t7_grade.rst``), so its sign-off steps did not run. The misses found
-since, and where each stands on the working builds C9f and T8b
-(``c9_t8_closure.rst``), which were judged by signoff's slack, electrical and
-clock checks alone:
-
-=============================  ==================================================  ==========  =======================
-Item                           Miss                                                Run         Working builds
-=============================  ==================================================  ==========  =======================
-``bpc_quad`` electrical        slew 2.901 ns (limit 2.507) at the coefficient      C7          passes (C9f)
+=============================  ==================================================  ==========  ==========
+Item                           Miss                                                Found in    Closed in
+=============================  ==================================================  ==========  ==========
+``bpc_quad`` electrical        slew 2.901 ns (limit 2.507) at the coefficient      C7          C10
                                table's address, ``scan_in[1]`` without a buffer
-``bpc_quad_125`` electrical    the same                                            C7          passes (C9f)
-``bpc_top``,                   not run: the top stopped at global route, setup     T7          slack, electrical,
-``bpc_top_125``                -0.349 ns on ``scan_out[4]``                                    clocks pass (T8b)
-clock-pin slew                 161.6 ps against 150 ps at the typical corner on    C8          passes (C9f)
-                               10 pins (150.2 ps on one pin in C7b)
-shared increment, 8.0 ns       -0.225 ns routed, from ``u_predictor.inc[18]`` to   T7b         +0.447 ns (T8b)
+``bpc_top``, ``bpc_top_125``   the top stopped at global route, setup -0.349 ns    T7          T9
+                               on ``scan_out[4]``
+clock-pin slew                 161.6 ps against 150 ps at the typical corner on    C8          C10
+                               10 pins
+shared increment, 8.0 ns       -0.225 ns routed, from ``u_predictor.inc[18]`` to   T7b         T9
                                ``g_group[2].g_beam[0].rate[20]``
-address slew after the ECO     3.113 ns against 2.507 ns on 6 pins (2.901 ns in    C8          passes (C9f)
-                               C7)
-flat timing, both grades       not run on a layout built for 8.0 ns; release       G1          not run
-                               1.0's layout at 8.0 ns reads -0.404 ns
-=============================  ==================================================  ==========  =======================
+address slew after the ECO     3.113 ns against 2.507 ns on 6 pins                 C8          C10
+power at 8.0 ns                the workload ran at 8.51 ns (preview of C10)        C10         C10
+flat timing, 8.0 ns            -0.404 ns on release 1.0's layout                   G1          C10, T9
+=============================  ==================================================  ==========  ==========
 
-The table below is release 1.0's.
+The table below is release 1.0's, whose classes read the same in C10 and T9.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +59,14 @@ was removed with the script because sign-off is the antenna check.
 
 Mutant survivors
 ----------------
+
+In C10 and T9 signoff's mutant runs pass their thresholds (partition 30 of
+30 and 19 of 20 caught, top 29 of 30 and 19 of 20), and three survive: 93 in
+the partition, and 14 and 98 at the top. Number 14 is new: the toggle
+synchronizer's output flop (``u_sample_sync.u_toggle_sync.data_out``) never
+reset, the neighbour of 13's second flop. It has not been traced or applied
+by hand yet, and the internal checks of M2 were not run against it, so it
+stands as a listed miss. 13 and 17 were not among the survivors of this draw.
 
 Signoff's mutant runs pass their thresholds at both levels. In C5, T5, C6
 and T6 four survivors stand (93 in the partition, 13, 17 and 98 at the top);
