@@ -369,3 +369,13 @@ ideal clocks, so hold there is not a sign-off figure.
      - DRC pass, LVS clean, antenna 0
      - 446,531 (hold buffers 3.05%)
      - ``c10_t9_release.rst``
+   * - F1
+     - working tree of 5613927 (flat timing with the table of worst paths)
+     - bpc_top with four bpc_quad, release 1.1 sign-off (runs C10 and T9), both grades
+     - flat timing, func and shift; the top's side of ``rst_n``, ``stripe_seg`` and ``phase_in`` over its budget
+     - +0.530 / 0 at 8.51 ns, +0.020 / 0 at 8.0 ns (flat)
+     - +0.142 / +0.057 (flat)
+     - 
+     - 
+     - 
+     - ``f1_flat_paths.rst``

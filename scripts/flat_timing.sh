@@ -58,7 +58,7 @@ spef_for_sta() {
 status=0
 for corner in "${corners[@]}"; do
   report=$out/$corner.rpt
-  rm -f "$report" "$out/${corner}_paths.rpt"
+  rm -f "$report" "$out/${corner}_paths.rpt" "$out/${corner}_worst.rpt"
   if ! spef_for_sta "$top_run/parasitics/$corner.spef" "$out/top_$corner.spef" ||
      ! spef_for_sta "$partition_run/parasitics/$corner.spef" "$out/partition_$corner.spef"; then
     echo "flat timing $corner: FAIL (missing parasitics)" | tee "$report"
@@ -71,7 +71,7 @@ for corner in "${corners[@]}"; do
     timeout 1800 sta -no_splash -exit scripts/flat_timing.tcl > "$out/$corner.log" 2>&1
   code=$?
   rm -f "$out/top_$corner.spef" "$out/partition_$corner.spef"
-  if [ $code = 0 ] && grep -q "^PASS: " "$report" 2>/dev/null; then
+  if [ $code = 0 ] && grep -q "^PASS: " "$report" 2>/dev/null && [ -s "$out/${corner}_worst.rpt" ]; then
     echo "flat timing $corner: PASS"
   else
     echo "flat timing $corner: FAIL (exit $code, see $out/$corner.log)"

@@ -65,9 +65,11 @@ foreach file [list $top_netlist $partition_netlist $top_spef $partition_spef $sd
 
 # libraries of the corner
 set libraries [list $lib_dir/sg13g2_bpc_$corner.lib]
+set sram_masters {}
 foreach line [manifest_entries $lib_dir] {
   if {[lindex $line 0] eq "macro" && [lindex $line 2] eq "lib_$corner"} {
     lappend libraries [lindex $line 3]
+    lappend sram_masters [lindex $line 1]
   }
 }
 foreach library $libraries {
@@ -165,9 +167,22 @@ proc ::sta::all_registers {args} {
   }
   return $own
 }
+
+# OpenSTA has no query for a clock's uncertainty, which the outputs' side of
+# the boundary needs, so the values are kept as the SDC sets them.
+set clock_uncertainty [dict create]
+rename ::sta::set_clock_uncertainty_clk ::sta::set_clock_uncertainty_clk_flat
+proc ::sta::set_clock_uncertainty_clk {clock side uncertainty} {
+  foreach check [dict get {max setup min hold min_max {setup hold}} $side] {
+    dict set ::clock_uncertainty [sta::get_name $clock] $check [expr {$uncertainty * 1e9}]
+  }
+  ::sta::set_clock_uncertainty_clk_flat $clock $side $uncertainty
+}
 set sdc_log [captured [list read_sdc $sdc]]
 rename ::sta::all_registers {}
 rename ::sta::all_registers_flat ::sta::all_registers
+rename ::sta::set_clock_uncertainty_clk {}
+rename ::sta::set_clock_uncertainty_clk_flat ::sta::set_clock_uncertainty_clk
 set sdc_warnings [regexp -all -inline -line {^Warning.*$} $sdc_log]
 if {[llength $sdc_warnings]} {
   stop "$sdc: [llength $sdc_warnings] warnings while reading\n[join [lrange $sdc_warnings 0 9] \n]"
@@ -198,6 +213,393 @@ set paths [captured {report_checks -path_delay max -group_path_count 5 -format f
 append paths [captured {report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 3}]
 set handle [open [file rootname $report_file]_paths.rpt w]
 puts $handle $paths
+close $handle
+
+# worst paths and the partition boundary
+# A partition's port budgets count from the mean clock arrival at its own
+# registers, each midway between early and late arrival and the SRAMs left
+# out, as at_mean_arrival takes it in the partition's sign-off. The top's side
+# is measured from the same mean here, from the top's own clk pin.
+set worst_count 10
+set worst_file [file rootname $report_file]_worst.rpt
+if {[info commands ::clock_arrival::latencies] eq ""} {
+  stop "$sdc does not source /opt/signoff/sdc.tcl, so the partitions' mean clock arrival is unknown"
+}
+set register_times [dict create]
+dict for {clock pins} [::clock_arrival::latencies $sram_masters] {
+  dict for {pin corners} $pins {
+    set level [partition_of [get_full_name $pin]]
+    if {$level ne ""} {
+      dict lappend register_times [list $level $clock] [expr {[lindex [dict values $corners] 0] * 1e9}]
+    }
+  }
+}
+set partition_clock [dict create]
+set partition_mean [dict create]
+set partition_registers [dict create]
+foreach instance $partition_instances {
+  set clocked [dict filter $register_times script {key times} {expr {[lindex $key 0] eq $instance}}]
+  if {[dict size $clocked] != 1} {
+    stop "the registers of $instance are not clocked by exactly one clock"
+  }
+  lassign [dict keys $clocked] key
+  set times [dict get $clocked $key]
+  dict set partition_clock $instance [lindex $key 1]
+  dict set partition_mean $instance [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict set partition_registers $instance [llength $times]
+}
+
+# Elmore delay of each partition port's own wire, from its driver (the pin for
+# an input, the port cell for an output) to each connection, in ns. It comes
+# off an input's arrival and onto an output's, so that both sides are taken at
+# the partition pin itself. Some port cells stand well inside the partition
+# (the hold buffers of stripe_seg, for example).
+proc port_wire_delays {spef} {
+  set handle [open $spef]
+  set names [dict create]
+  set scale [dict create C 1e-12 R 1.0]
+  set section header
+  set delays [dict create]
+  while {[gets $handle line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    set first [lindex $words 0]
+    if {$first eq ""} {
+      continue
+    }
+    switch -- $first {
+      *C_UNIT - *R_UNIT {
+        set factor [dict get {FF 1e-15 PF 1e-12 NF 1e-9 OHM 1.0 KOHM 1e3} [string toupper [lindex $words 2]]]
+        dict set scale [string index $first 1] [expr {[lindex $words 1] * $factor}]
+        continue
+      }
+      *NAME_MAP {
+        set section names
+        continue
+      }
+      *PORTS {
+        set section ports
+        continue
+      }
+      *D_NET {
+        set section net
+        set part ""
+        set connections {}
+        set grounded [dict create]
+        set coupled {}
+        set resistors {}
+        continue
+      }
+      *CONN - *CAP - *RES {
+        set part $first
+        if {$section eq "net" && $first ne "*CONN" && "*P" ni $connections} {
+          set section skip
+        }
+        continue
+      }
+      *END {
+        if {$section eq "net"} {
+          set found [elmore_delays $connections $grounded $coupled $resistors $scale]
+          foreach {kind node direction} $connections {
+            if {$kind eq "*P"} {
+              dict set delays $node $found
+            }
+          }
+        }
+        set section between
+        continue
+      }
+    }
+    switch -- $section {
+      names {
+        dict set names $first [lindex $words 1]
+      }
+      net {
+        set nodes [lmap word [lrange $words 0 end-1] {
+          if {[regexp {^(\*\d+)(:.*)?$} $word -> key suffix] && [dict exists $names $key]} {
+            set word [dict get $names $key]$suffix
+          }
+          string map {\\ ""} $word
+        }]
+        switch -- $part {
+          *CONN {
+            lappend connections [lindex $nodes 0] [lindex $nodes 1] [lindex $words 2]
+          }
+          *CAP {
+            if {[llength $words] == 3} {
+              dict set grounded [lindex $nodes 1] [expr {[lindex $words 2] + ([dict exists $grounded [lindex $nodes 1]] ? [dict get $grounded [lindex $nodes 1]] : 0.0)}]
+            } else {
+              lappend coupled [lindex $nodes 1] [lindex $nodes 2] [lindex $words 3]
+            }
+          }
+          *RES {
+            lappend resistors [lindex $nodes 1] [lindex $nodes 2] [lindex $words 3]
+          }
+        }
+      }
+    }
+  }
+  close $handle
+  return $delays
+}
+
+proc elmore_delays {connections grounded coupled resistors scale} {
+  set neighbours [dict create]
+  foreach {from to resistance} $resistors {
+    dict lappend neighbours $from $to $resistance
+    dict lappend neighbours $to $from $resistance
+  }
+  # A coupling capacitor counts as grounded on this net's side.
+  foreach {first second capacitance} $coupled {
+    set node [expr {[dict exists $neighbours $first] ? $first : $second}]
+    dict set grounded $node [expr {$capacitance + ([dict exists $grounded $node] ? [dict get $grounded $node] : 0.0)}]
+  }
+  set root ""
+  foreach {kind node direction} $connections {
+    if {($kind eq "*P" && $direction eq "I") || ($kind eq "*I" && $direction eq "O")} {
+      set root $node
+    }
+  }
+  if {$root eq ""} {
+    return {}
+  }
+  set parent [dict create $root ""]
+  set order [list $root]
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set node [lindex $order $index]
+    if {![dict exists $neighbours $node]} {
+      continue
+    }
+    foreach {next resistance} [dict get $neighbours $node] {
+      if {![dict exists $parent $next]} {
+        dict set parent $next [list $node $resistance]
+        lappend order $next
+      }
+    }
+  }
+  set below [dict create]
+  foreach node $order {
+    dict set below $node [expr {[dict exists $grounded $node] ? [dict get $grounded $node] : 0.0}]
+  }
+  foreach node [lreverse [lrange $order 1 end]] {
+    set up [lindex [dict get $parent $node] 0]
+    dict set below $up [expr {[dict get $below $up] + [dict get $below $node]}]
+  }
+  set delay [dict create $root 0.0]
+  foreach node [lrange $order 1 end] {
+    lassign [dict get $parent $node] up resistance
+    dict set delay $node [expr {[dict get $delay $up] + $resistance * [dict get $scale R] * [dict get $below $node] * [dict get $scale C] * 1e9}]
+  }
+  set found [dict create]
+  foreach {kind node direction} $connections {
+    if {[dict exists $delay $node]} {
+      dict set found $node [dict get $delay $node]
+    }
+  }
+  return $found
+}
+
+set wire_delays [port_wire_delays $partition_spef]
+
+# partition pins and the cells that stand at them
+# Inside the partition each pin's net reaches one buffer or delay cell and
+# perhaps antenna diodes, which have no arcs. Ports that reach no cell are
+# counted as open.
+set port_groups {phase_in phase_in* stripe_seg stripe_seg* rst_n rst_n pix_in_* pix_in_* cfg_* cfg_* pix_out_* pix_out_* scan_in scan_in* scan_out scan_out*}
+set port_cells [dict create]
+set port_at [dict create]
+set open [dict create]
+foreach instance $partition_instances {
+  foreach port [get_pins $instance/*] {
+    set name [get_full_name $port]
+    set group ""
+    foreach {label pattern} $port_groups {
+      if {[string match $instance/$pattern $name]} {
+        set group $label
+        break
+      }
+    }
+    set direction [get_property $port direction]
+    set cells {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+      if {[get_property $pin direction] ne $direction} {
+        continue
+      }
+      set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+      set forward [$edges has_next]
+      $edges finish
+      if {$direction eq "output" || $forward} {
+        lappend cells $pin
+        dict set port_at [get_full_name $pin] $name
+      }
+    }
+    if {[llength $cells]} {
+      dict set port_cells $name [list $instance $direction $group $cells]
+    } elseif {$group ne ""} {
+      dict incr open $group
+    }
+  }
+}
+
+# The partition pin at a cell's pin, its partition and the wire between them.
+proc boundary {pin} {
+  set name [get_full_name $pin]
+  if {![dict exists $::port_at $name]} {
+    stop "$name stands at no partition pin"
+  }
+  set port [dict get $::port_at $name]
+  lassign [dict get $::port_cells $port] instance direction
+  set local [string range $port [string length $instance/] end]
+  set key $local
+  if {$direction eq "input"} {
+    set key [string map {\\ ""} [regsub {/([^/]+)$} [string range $name [string length $instance/] end] {:\1}]]
+  }
+  if {![dict exists $::wire_delays $local $key]} {
+    stop "$::partition_spef has no wire from $local to $key"
+  }
+  return [list $port $instance $direction [dict get $::wire_delays $local $key]]
+}
+
+# Both sides in the budgets' terms, the top's side first. Setup slack is the
+# partition's side less the top's, hold slack the top's less the partition's.
+proc boundary_sides {side direction instance wire arrival required} {
+  set mean [dict get $::partition_mean $instance]
+  if {$direction eq "input"} {
+    return [list [expr {$arrival - $wire - $mean}] [expr {$required - $wire - $mean}]]
+  }
+  set clock [dict get $::partition_clock $instance]
+  set check [expr {$side eq "max" ? "setup" : "hold"}]
+  set uncertainty [expr {[dict exists $::clock_uncertainty $clock $check] ? [dict get $::clock_uncertainty $clock $check] : 0.0}]
+  if {$side eq "max"} {
+    set edge [expr {[[sta::find_clock $clock] period] * 1e9 - $uncertainty + $mean}]
+  } else {
+    set edge [expr {$mean + $uncertainty}]
+  }
+  return [list [expr {$edge - $required - $wire}] [expr {$edge - $arrival - $wire}]]
+}
+
+set worst [list "Worst flat paths of $design at $corner, generated by scripts/flat_timing.tcl" \
+  "netlists: $top_netlist $partition_netlist" \
+  "constraints: $sdc, clocks $clocks" \
+  "" \
+  "Both sides of a partition pin count from the mean clock arrival at that partition's registers (ns)." \
+  "input, top: arrival at the pin - mean; partition: required time at the pin - mean" \
+  "output, setup, top: period - uncertainty + mean - required time at the pin; partition: the same with the arrival" \
+  "output, hold, top: mean + uncertainty - required time at the pin; partition: the same with the arrival" \
+  "" \
+  [format "%-10s %-8s %9s %12s" partition clock registers "mean arrival"]]
+foreach instance $partition_instances {
+  lappend worst [format "%-10s %-8s %9d %9.3f ns" $instance [dict get $partition_clock $instance] \
+    [dict get $partition_registers $instance] [dict get $partition_mean $instance]]
+}
+
+# worst endpoints
+foreach {side title} {max "setup and recovery" min "hold and removal"} {
+  set kept {}
+  set endpoints {}
+  set ends [find_timing_paths -path_delay $side -group_path_count $worst_count -endpoint_path_count 1 -sort_by_slack]
+  foreach end [lsort -real -index 0 [lmap end $ends {list [$end slack] $end}]] {
+    set endpoint [get_full_name [get_property [lindex $end 1] endpoint]]
+    if {$endpoint ni $endpoints && [llength $kept] < $worst_count} {
+      lappend endpoints $endpoint
+      lappend kept [lindex $end 1]
+    }
+  }
+  if {![llength $kept]} {
+    stop "no $side path to list in $worst_file"
+  }
+  lappend worst "" "$title, [llength $kept] worst endpoints" \
+    [format "%8s  %-9s %-13s %s" slack check group "startpoint -> endpoint"]
+  foreach end $kept {
+    if {[$end is_path_delay]} {
+      set group "path delay"
+    } elseif {[$end is_gated_clock]} {
+      set group "gated clock"
+    } elseif {[$end check_role] in {recovery removal}} {
+      set group asynchronous
+    } else {
+      set group [sta::get_name [$end target_clk]]
+    }
+    set slack [expr {[$end slack] * 1e9}]
+    lappend worst [format "%8.3f  %-9s %-13s %s -> %s" $slack [$end check_role] $group \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    set points [get_property $end points]
+    foreach before [lrange $points 0 end-1] after [lrange $points 1 end] {
+      set from_level [partition_of [get_full_name [get_property $before pin]]]
+      set to_level [partition_of [get_full_name [get_property $after pin]]]
+      if {$from_level eq $to_level} {
+        continue
+      }
+      set crossings {}
+      if {$from_level ne ""} {
+        lappend crossings $before
+      }
+      if {$to_level ne ""} {
+        lappend crossings $after
+      }
+      foreach point $crossings {
+        lassign [boundary [get_property $point pin]] port instance direction wire
+        set arrival [get_property $point arrival]
+        set required [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
+        lassign [boundary_sides $side $direction $instance $wire $arrival $required] top partition
+        lappend worst [format "%8s  %-30s %-6s top %7.3f  partition %7.3f" "" $port $direction $top $partition]
+      }
+    }
+  }
+}
+
+# top's side at every partition pin
+set latest [dict create]
+set earliest [dict create]
+set least_slack [dict create]
+set timed [dict create]
+dict for {name found} $port_cells {
+  lassign $found instance direction group cells
+  if {$group eq ""} {
+    continue
+  }
+  dict incr timed $group
+  foreach pin $cells {
+    set wire [lindex [boundary $pin] 3]
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_${side}_$edge]
+        set slack [get_property $pin slack_${side}_$edge]
+        if {![string is double -strict $arrival] || ![string is double -strict $slack] || abs($arrival) > 1e6 || abs($slack) > 1e6} {
+          continue
+        }
+        set required [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
+        set top [lindex [boundary_sides $side $direction $instance $wire $arrival $required] 0]
+        if {![dict exists $least_slack $group $side] || $slack < [dict get $least_slack $group $side]} {
+          dict set least_slack $group $side $slack
+        }
+        if {$side eq "max" && (![dict exists $latest $group] || $top > [lindex [dict get $latest $group] 0])} {
+          dict set latest $group [list $top $name]
+        }
+        if {$side eq "min" && (![dict exists $earliest $group] || $top < [lindex [dict get $earliest $group] 0])} {
+          dict set earliest $group [list $top $name]
+        }
+      }
+    }
+  }
+}
+lappend worst "" "top's side at the partition pins, over [join $partition_instances {, }], with the worst slack through them" \
+  [format "%-10s %5s %5s %8s  %-24s %7s %9s  %-24s %7s" group pins open latest at slack earliest at slack]
+foreach {label pattern} $port_groups {
+  if {![dict exists $timed $label]} {
+    continue
+  }
+  set row [format "%-10s %5d %5d" $label [dict get $timed $label] [expr {[dict exists $open $label] ? [dict get $open $label] : 0}]]
+  foreach found [list $latest $earliest] side {max min} {
+    if {[dict exists $found $label]} {
+      append row [format " %8.3f  %-24s %7.3f" {*}[dict get $found $label] [dict get $least_slack $label $side]]
+    } else {
+      append row [format " %8s  %-24s %7s" untimed "" ""]
+    }
+  }
+  lappend worst [string trimright $row]
+}
+set handle [open $worst_file w]
+puts $handle [join $worst \n]
 close $handle
 if {[llength $negative]} {
   stop "negative [join $negative { and }] slack at $corner"
