@@ -11,12 +11,13 @@ mkdir -p "$out"
 
 # Warnings stay in the build log rather than stop the build, because the kit
 # models carry specify blocks and timing checks that Verilator ignores.
-# tb/bpc_internal_checks.sv binds assertions on internal signals into the RTL.
-# It is built here only, not listed in design.json, because signoff rejects a
-# bench that reaches inside the design and simulates its mutants without names.
+# tb/bpc_internal_checks.sv and tb/bpc_reset_checks.sv bind assertions on
+# internal signals into the RTL. They are built here only, not listed in
+# design.json, because signoff rejects a bench that reaches inside the design
+# and simulates its mutants without names.
 verilator --binary --timing -DFUNCTIONAL -j 4 --timescale 1ps/1ps -Wno-fatal \
   --top-module bpc_tb --Mdir "$out/obj" -o ../bpc_tb \
-  tb/bpc_tb.sv tb/bpc_internal_checks.sv rtl/*.sv \
+  tb/bpc_tb.sv tb/bpc_internal_checks.sv tb/bpc_reset_checks.sv rtl/*.sv \
   -y "$sram" "$sram"/*_core_behavioral_bm_bist*.v \
   -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" \
   > "$out/build.log" 2>&1
