@@ -1,17 +1,21 @@
 #!/usr/bin/env bash
 # Shift simulation of the stitched scan chains in Icarus Verilog
-# Usage: scripts/scan_shift_sim.sh [-o DIR] [-n NETLIST] [-q QUAD_NETLIST] bpc_quad|bpc_top
+# Usage: scripts/scan_shift_sim.sh [-o DIR] [-n NETLIST] [-q QUAD_NETLIST] [-r CHAINS] [-Q QUAD_CHAINS] bpc_quad|bpc_top
 set -u
 cd "$(dirname "$0")/.."
 
 out=build/scan_scratch/sim
 netlist=""
 quad_netlist=""
-while getopts "o:n:q:" option; do
+report=""
+quad_report=build/bpc_quad/reports/scan_chains.rpt
+while getopts "o:n:q:r:Q:" option; do
   case $option in
     o) out=$OPTARG ;;
     n) netlist=$OPTARG ;;
     q) quad_netlist=$OPTARG ;;
+    r) report=$OPTARG ;;
+    Q) quad_report=$OPTARG ;;
     *) echo "0 passed, 1 failed"; exit 1 ;;
   esac
 done
@@ -74,8 +78,7 @@ done
 chain_rows() {
   awk '$1 ~ /^[0-9]+$/ && $3 ~ /^[0-9]+$/ {print $1, $2, $3}' "$1"
 }
-report=build/$level/reports/scan_chains.rpt
-quad_report=build/bpc_quad/reports/scan_chains.rpt
+[ -n "$report" ] || report=build/$level/reports/scan_chains.rpt
 [ -s "$report" ] || fail "missing $report"
 {
   if [ "$level" = bpc_top ]; then
