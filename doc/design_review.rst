@@ -11,6 +11,11 @@ first full pass (the coefficient table clocked after its registers, the
 pending-write registers without a clock gate, and the partition's port
 budgets derived from flat timing), made from the requirements and the
 changed specification alone. Row 21 is the RTL change for the 125 MHz grade.
+Rows 22 to 30 cover the functional ECO of release 1.2, ``BEAM_OFF`` (the
+specification, section Functional ECO beam_off). Rows 22 to 25 were found in
+the ECO's plan before it was written, and rows 26 to 30 by a fresh review
+from the requirements, the changed specification and the ECO's plan and
+scripts.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +217,87 @@ changed specification alone. Row 21 is the RTL change for the 125 MHz grade.
        (the specification, section RTL freeze). No cycle changes.
      - flat timing at 8.0 ns, step ``flat_timing_125`` of ``make signoff``,
        and the locked bench on the changed RTL
+   * - 22
+     - The top's layout does not change, so its ``[frozen]`` start would be
+       its own final database. signoff's frozen check cannot compare a
+       layout with itself, and both top ECO configurations would fail.
+     - serious
+     - The top is frozen against 1.1's final DEF, while its database stays
+       1.1's.
+     - ``frozen`` of ``bpc_top_beam_off`` and ``bpc_top_125_beam_off``, with
+       0 cells added, moved or removed as goals
+   * - 23
+     - A thirteenth bench run for the new case fails the design check, which
+       allows twelve.
+     - serious
+     - The bench copy keeps twelve runs. The ``loop_gain`` run plays its locked
+       case and then, after a further reset, the case ``beam_off``
+       (``+then``).
+     - ``design``, ``bench`` and ``gatesim`` of the four ECO configurations
+   * - 24
+     - The new flops hung on the nearest leaf give it nine sinks, over the
+       fanout limit of eight that binds clock nets, and a leaf below a gate
+       that passes only some edges of the fetch round loses writes at the
+       other edges.
+     - serious
+     - One new leaf buffer for the four flops, hung on an ungated net with
+       room, at the output registers' arrival. ``eco.tcl`` stops (FLW 618 to
+       620) on too many sinks, a gate above, or an arrival off by more than
+       0.05 ns.
+     - ``electrical`` and ``clocks`` of the ECO configurations, and the
+       ``beam_off`` case, which writes ``BEAM_OFF`` at every edge of the
+       fetch round (66 odd and 63 even edges)
+   * - 25
+     - Repair after the only routing step leaves its hold buffers unrouted,
+       which fails ``routing`` and LVS.
+     - serious
+     - The repair runs in a step of its own on the edit's extraction, and the
+       repaired nets are routed and extracted again.
+     - ``routing`` and ``lvs`` of ``bpc_quad_beam_off``
+   * - 26
+     - The decode tapped ``cfg_addr[8]`` on the net nearest it, which also
+       feeds the delay table's pending registers. Its load rose from 0.258 to
+       0.287 pF, and the path to ``u_fetch.delay_pending_data[2]`` fell from
+       +0.099 to -0.012 ns at 8.0 ns in the flow's timing (run E1). Repair
+       holds every net of 1.1, so it could not win this back.
+     - serious at 125 MHz
+     - Each tap is a ``sg13g2_buf_1`` beside the tapped net's driver, so the
+       net gains one input pin and a short stub. The worst setup slack of the
+       ECO'd partition in the flow's timing is then +0.057 ns against 1.1's
+       +0.053 ns (run E2).
+     - the ECO's ``repair_placed_summary.rpt`` against
+       ``edit_before_summary.rpt``, and ``slack`` of ``bpc_quad_125_beam_off``
+   * - 27
+     - CI ran neither the patched RTL nor the patched bench, so a landing that
+       broke a patch or the new case would pass CI.
+     - medium
+     - CI makes the patched copy and runs ``lock``, ``design``, ``bench``,
+       ``coverage`` (and ``mutants`` at the top) of the ECO configurations,
+       and the early check of the patched partition's netlist.
+     - the CI log of each landing (target ``ci-beam-off``)
+   * - 28
+     - The integration notes gave 1.0's chain lengths (475 and 474) and
+       12,178 scan flops, and did not say which chain the ECO lengthens, so
+       a test program built from them would load chain 0 of every partition
+       four bits short.
+     - medium
+     - The scan table of the integration notes gives 1.1's and 1.2's chain
+       lengths from the chain reports, and names chain 0 as the one that
+       takes the four flops.
+     - ``scan_shift_bpc_quad_beam_off`` and ``scan_shift_bpc_top_beam_off``
+       in ``make signoff``, which read the ECO's chain report
+   * - 29
+     - The plan named a budget patch that did not exist yet, and the make
+       rules found the patches by wildcard, so a missing patch was skipped
+       without an error.
+     - minor
+     - The patches are listed by name, so a missing one stops make.
+     - ``make beam-off-root``
+   * - 30
+     - The floorplan check of the ECO'd partition reads 1.1's floorplan and
+       placement databases, so its scan checks never see the four new flops.
+     - minor
+     - The run record says what the step covers. The flops' master, clock
+       and chain are checked by ``eco.tcl`` (FLW 617 to 622) and by the shift
+       simulation of the ECO'd netlists.
+     - ``scan_shift_bpc_quad_beam_off``

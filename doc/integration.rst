@@ -461,7 +461,8 @@ latches are not on the approved list. Chain n runs from ``scan_in[n]`` on the
 west edge to ``scan_out[n]`` on the east edge, whose last flop drives the pin
 through a ``sg13g2_buf_2`` of its own. The lengths below are those of the
 chain reports (``build/bpc_quad/reports/scan_chains.rpt`` and
-``build/bpc_top/reports/scan_chains.rpt``).
+``build/bpc_top/reports/scan_chains.rpt``, and for release 1.2 the ECO's
+``build/beam_off/root/build/bpc_quad/reports/scan_chains.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -469,26 +470,34 @@ chain reports (``build/bpc_quad/reports/scan_chains.rpt`` and
    * - Chains
      - Registers
      - Clock
-     - Flops per chain
+     - Flops per chain, 1.1
+     - Flops per chain, 1.2
      - Run
    * - 5q to 5q+4 (0 to 19)
      - partition ``u_quadq``, its chains 0 to 4
      - clk
-     - 475, 474, 474, 474, 474
-     - C6
+     - 475, 475, 475, 475, 475
+     - 479, 475, 475, 475, 475
+     - C10, E5
    * - 20 to 24
      - the top's own
      - clk
      - 525
-     - T6
+     - 525
+     - T9
    * - 25
      - the top's own
      - pos_clk
      - 69
-     - T6
+     - 69
+     - T9
 
-That is 12,178 scan flops (4 x 2,371 + 2,694). A load takes 525 shift cycles,
-21.0 us at 25 MHz.
+That is 12,194 scan flops in release 1.1 (4 x 2,375 + 2,694) and 12,210 in
+release 1.2, whose ECO puts the four ``BEAM_OFF`` flops of each partition at
+the head of its chain 0, ahead of ``g_pair[0].u_row_buffer.returned_empty``.
+Top chains 0, 5, 10 and 15 therefore grow from 475 to 479 flops. A load
+still takes 525 shift cycles, 21.0 us at 25 MHz. Release 1.0 had 475 and
+474 flops in the partition's chains (run C6).
 
 Shift runs both clocks at 25 MHz with ``scan_en`` and ``scan_mode`` at 1.
 ``scan_en`` selects every flop's scan input and opens every clock gate through
@@ -736,6 +745,28 @@ Clocks table, not from that comment. Note that both SDCs source ``sdc.tcl``
 of the sign-off installation for ``at_mean_arrival``. That file is not in the
 set, so a chip flow without it must set the reference pin of each port delay
 itself.
+
+Release 1.2 and the beam_off ECO
+--------------------------------
+
+Release 1.2 adds the register ``BEAM_OFF`` to each partition (interface
+document, section Table writes) as a functional ECO on release 1.1's
+layouts. For the chip the block keeps its outline, pins, pin order, supply
+straps, clock and reset. The top's own layout does not change, and its GDS
+holds the new partition. The changes that the chip sees are the new table
+address 0x201, the four flops at the head of each partition's scan chain 0
+(section Scan), the views, and the partition's port budgets of ``phase_in``,
+``stripe_seg`` and ``rst_n``, which the ECO corrects to the top's measured
+side (specification, section Timing).
+
+``make handoff`` writes the ECO'd levels' set beside 1.1's, in
+``build/handoff/beam_off/bpc_quad`` and ``build/handoff/beam_off/bpc_top``,
+with the same files, checks and manifests as above. Its SDCs are the patched
+copies of ``build/beam_off/root/constraints``.
+
+The layouts hold no spare cells. A later change after masks would need new
+base layers, as this ECO does, which adds 39 cells to each partition
+(run E5), besides its antenna diodes.
 
 Status
 ------

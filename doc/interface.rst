@@ -98,7 +98,8 @@ Slot n of beam b carries the pixel x_b[n]:
 * otherwise the background level (``BACKGROUND`` of the beam's partition after
   edge n+1).
 
-The output register at edge u holds, for every beam b,
+The output register at edge u holds, for every beam b that is not switched
+off (see ``BEAM_OFF`` under Table writes),
 
     y_b[u] = clamp(round(sum over k of c_k * x_b[u - 16 - W - k]))
 
@@ -254,11 +255,31 @@ cfg_addr      Table                    Entries       Data
 0x000-0x03F   coefficient table        64 phases     all TAPS taps, 64 bits
 0x100-0x1FF   delay table              4 x 64        offset, bits 31:0
 0x200         BACKGROUND               1             level, bits 7:0
+0x201         BEAM_OFF                 1             bit j for local beam j,
+                                                     bits 3:0
 other         none                                   ignored
 ============  =======================  ============  ==========================
 
 The delay table entry for segment s and local beam j is 4*s + j. BACKGROUND
-is written at edge c+2 and is 0 after reset.
+and BEAM_OFF are written at edge c+2 and are 0 after reset. The decode
+compares all ten address bits, so 0x201 is the only address of BEAM_OFF.
+
+BEAM_OFF was added in release 1.2. It lets the mask writer switch a single
+beam off, for example a beam whose acousto-optic channel has failed, while
+the others write on. While bit j of partition q is 1, the partition's output
+register for local beam j holds 0, the value that it holds before the stream
+starts. For a write sampled at edge c:
+
+* ``pix_out_data`` byte j is 0 from edge c+3 on, and ``hub_out_data`` byte
+  4q+j from edge c+4 on, while the bit stays 1;
+* ``pix_out_valid`` and ``hub_out_valid`` do not change;
+* the beam's row buffer writes, fetch, window and filter pipeline run on, so
+  once a later write clears the bit, the beam's output from edge c+4 of that
+  write is exactly the output that it would have had without the switch-off.
+
+For example, a packet with kind 1, partition mask 0b0100 and data 0x9 at
+``cfg_addr`` 0x201 switches off beams 8 and 11 (local beams 0 and 3 of
+``u_quad2``).
 
 Each table has one pending write. A write for a table is accepted at edge c+2
 if that table has no pending write after edge c+1, or if its pending write is
@@ -405,7 +426,8 @@ Resets
 A core reset (``rst_n``) alone:
 
 * clears every core register: the top's registers, accumulators and
-  predictor, the partitions' ``BACKGROUND``, pending writes and pipelines;
+  predictor, the partitions' ``BACKGROUND`` and ``BEAM_OFF``, pending writes
+  and pipelines;
 * forgets the table contents, since every entry then reads as 0 until it is
   written again, and forgets the row buffers' contents, since words from before
   the reset read as background;

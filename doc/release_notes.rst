@@ -1,6 +1,38 @@
 Jessamine-BPC release notes
 ===========================
 
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 adds ``BEAM_OFF``, a 4-bit register of each partition at table
+address 0x201 that switches single beams off (interface document, section
+Table writes). It is a functional ECO on release 1.1's signed-off layouts
+(specification, section Functional ECO beam_off). It is not signed off yet:
+its clean-checkout ``make signoff`` from one commit has not run. The working
+build of the ECO (run E5, ``runs/e1_e5_beam_off.rst``) gives SIGNOFF PASS for
+``bpc_quad_beam_off`` and ``bpc_quad_125_beam_off``.
+
+What changes since 1.1:
+
+* ``eco/beam_off/`` holds the RTL, model, bench and budget patches, the
+  partition's edit script, the endpoint comparison and the make rules. 1.1's
+  RTL, constraints and scripts are unchanged.
+* The partition gains 39 cells and moves, removes or resizes none of 1.1's
+  but six cells of the ``stripe_seg`` input cone, which are sized up in
+  place. The top's layout is 1.1's, and its GDS holds the new partition.
+* Each partition's scan chain 0 grows from 475 to 479 flops.
+* The ECO'd partition's maximum budgets of ``phase_in``, ``stripe_seg`` and
+  ``rst_n`` are 1.55, 3.25 and 2.85 ns, the top's side that run F1 measured
+  on 1.1's layouts.
+* ``make signoff`` signs off 1.1 and the ECO, each at both grades, in two
+  lanes side by side, and ``make handoff`` writes the ECO'd levels' sets in
+  ``build/handoff/beam_off``.
+* The bench build binds checks of every synchronizer's asynchronous clear
+  (run M3), which fail on mutant 14.
+
+Still open: the clean-checkout run, the top's ECO configurations and the
+ECO's project checks in that run, and the release records.
+
 Release 1.1
 -----------
 

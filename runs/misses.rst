@@ -62,11 +62,19 @@ Mutant survivors
 
 In C10 and T9 signoff's mutant runs pass their thresholds (partition 30 of
 30 and 19 of 20 caught, top 29 of 30 and 19 of 20), and three survive: 93 in
-the partition, and 14 and 98 at the top. Number 14 is new: the toggle
+the partition, and 14 and 98 at the top. Number 14, the toggle
 synchronizer's output flop (``u_sample_sync.u_toggle_sync.data_out``) never
-reset, the neighbour of 13's second flop. It has not been traced or applied
-by hand yet, and the internal checks of M2 were not run against it, so it
-stands as a listed miss. 13 and 17 were not among the survivors of this draw.
+reset, is the mutation that C5 and T5 drew as survivor 13, under a new
+number. Run M3 (``m3_mutant14.rst``) traced it and applied it by hand. The
+internal checks of M2 already fail on it in the cases ``core_reset`` and
+``restart``, and M3 adds ``tb/bpc_reset_checks.sv``, which checks every
+synchronizer's asynchronous clear 1 ps after its reset falls and fails on
+the mutant in the same two cases. Signoff cannot count either check, so 14
+stays a survivor there. 17 was not among the survivors of this draw.
+
+The ECO configurations of release 1.2 draw their mutants from the patched
+RTL. In the working run of ``bpc_quad_beam_off`` (E2) the partition's
+survivor was 93 again.
 
 Signoff's mutant runs pass their thresholds at both levels. In C5, T5, C6
 and T6 four survivors stand (93 in the partition, 13, 17 and 98 at the top);
@@ -87,7 +95,7 @@ Number  Mutant                                                      Why no outpu
 ======  ==========================================================  ==============================================================
 33      coefficient table's enable stuck at 1 (partition, C4)       an idle write slot writes the pending address and data again, which the table already holds, or entry 0 after a reset, which reads as unwritten until written
 93      row buffer 1's write enable never reset (partition)         one extra write of background pixels to word 0 at the first edge after a reset, which is written again at edge 5 before any read
-13      toggle synchronizer's second flop never reset (top)         it differs only between the core reset falling and the next edge, while its load is held in reset
+13, 14  toggle synchronizer's second flop never reset (top)         it differs only between the core reset falling and the next edge, while its load is held in reset
 17      delay table's read enable stuck at 1 (top)                  the read data in a write slot is replaced before any beam's delay loads
 98      row buffer write enable without its start-up term (top)     two extra writes of background pixels to word -1, which is never read before it is written again
 ======  ==========================================================  ==============================================================

@@ -29,6 +29,36 @@ bpc_quad_125,setup_slack_ns,0.205445
 bpc_quad_125,synth_cells,21951
 bpc_quad_125,timed_endpoints,14762
 bpc_quad_125,wire_length_um,1.37641e+06
+bpc_quad_125_beam_off,bench_pixel_latency_cycles,17
+bpc_quad_125_beam_off,bench_pixels_per_cycle,16
+bpc_quad_125_beam_off,bench_pos_to_coef_cycles_max,16
+bpc_quad_125_beam_off,cell_area_um2,370657
+bpc_quad_125_beam_off,core_area_um2,998181
+bpc_quad_125_beam_off,die_area_um2,1.02247e+06
+bpc_quad_125_beam_off,excepted_endpoints,0
+bpc_quad_125_beam_off,exceptions,2
+bpc_quad_125_beam_off,hold_slack_ns,0.091804
+bpc_quad_125_beam_off,period_ns,8
+bpc_quad_125_beam_off,power_mw,37.3788
+bpc_quad_125_beam_off,setup_slack_ns,0.162173
+bpc_quad_125_beam_off,synth_cells,22635
+bpc_quad_125_beam_off,timed_endpoints,14786
+bpc_quad_125_beam_off,wire_length_um,1.38083e+06
+bpc_quad_beam_off,bench_pixel_latency_cycles,17
+bpc_quad_beam_off,bench_pixels_per_cycle,16
+bpc_quad_beam_off,bench_pos_to_coef_cycles_max,16
+bpc_quad_beam_off,cell_area_um2,370657
+bpc_quad_beam_off,core_area_um2,998181
+bpc_quad_beam_off,die_area_um2,1.02247e+06
+bpc_quad_beam_off,excepted_endpoints,0
+bpc_quad_beam_off,exceptions,2
+bpc_quad_beam_off,hold_slack_ns,0.091804
+bpc_quad_beam_off,period_ns,8.51
+bpc_quad_beam_off,power_mw,35.2105
+bpc_quad_beam_off,setup_slack_ns,0.672173
+bpc_quad_beam_off,synth_cells,22635
+bpc_quad_beam_off,timed_endpoints,14786
+bpc_quad_beam_off,wire_length_um,1.38083e+06
 bpc_top,bench_pixel_latency_cycles,17
 bpc_top,bench_pixels_per_cycle,16
 bpc_top,bench_pos_to_coef_cycles_max,16
@@ -61,3 +91,35 @@ bpc_top_125,setup_slack_ns,0.445149
 bpc_top_125,synth_cells,25599
 bpc_top_125,timed_endpoints,18327
 bpc_top_125,wire_length_um,2.35653e+06
+bpc_top_125_beam_off,bench_pixel_latency_cycles,17
+bpc_top_125_beam_off,bench_pixels_per_cycle,16
+bpc_top_125_beam_off,bench_pos_to_coef_cycles_max,16
+bpc_top_125_beam_off,cell_area_um2,446531
+bpc_top_125_beam_off,core_area_um2,6.40175e+06
+bpc_top_125_beam_off,die_area_um2,6.55995e+06
+bpc_top_125_beam_off,excepted_endpoints,150
+bpc_top_125_beam_off,exceptions,12
+bpc_top_125_beam_off,hold_slack_ns,0.078848
+bpc_top_125_beam_off,max_delays_ns,8
+bpc_top_125_beam_off,period_ns,8
+bpc_top_125_beam_off,power_mw,167.74
+bpc_top_125_beam_off,setup_slack_ns,0.445149
+bpc_top_125_beam_off,synth_cells,25599
+bpc_top_125_beam_off,timed_endpoints,18327
+bpc_top_125_beam_off,wire_length_um,2.35653e+06
+bpc_top_beam_off,bench_pixel_latency_cycles,17
+bpc_top_beam_off,bench_pixels_per_cycle,16
+bpc_top_beam_off,bench_pos_to_coef_cycles_max,16
+bpc_top_beam_off,cell_area_um2,446531
+bpc_top_beam_off,core_area_um2,6.40175e+06
+bpc_top_beam_off,die_area_um2,6.55995e+06
+bpc_top_beam_off,excepted_endpoints,150
+bpc_top_beam_off,exceptions,12
+bpc_top_beam_off,hold_slack_ns,0.078848
+bpc_top_beam_off,max_delays_ns,8.51
+bpc_top_beam_off,period_ns,8.51
+bpc_top_beam_off,power_mw,166.769
+bpc_top_beam_off,setup_slack_ns,0.95515
+bpc_top_beam_off,synth_cells,25599
+bpc_top_beam_off,timed_endpoints,18327
+bpc_top_beam_off,wire_length_um,2.35653e+06

@@ -15,6 +15,19 @@ is built for IHP SG13G2 with a yield-restricted cell list.
 
 ## Status
 
+Release 1.2 is in progress. It adds `BEAM_OFF`, a per-beam switch-off
+register in each partition (doc/interface.rst, Table writes), as a
+functional ECO on release 1.1's signed-off layouts (`eco/beam_off/`,
+specification section Functional ECO beam_off). make rebuilds 1.1's
+databases unchanged, applies the patches to a copy of the sources in
+`build/beam_off/root`, edits the partition by script and merges the top's
+GDS with it again; `make signoff` signs off 1.1 and the ECO at both grades
+in two lanes side by side. In the working build of the ECO (run E5,
+`runs/e1_e5_beam_off.rst`) `bpc_quad_beam_off` and `bpc_quad_125_beam_off`
+give SIGNOFF PASS with 39 cells added and none moved or removed. The
+release's clean-checkout `make signoff` from one commit has not run yet,
+so 1.2 is not signed off.
+
 Release 1.1 (commit cdfa00e) is signed off at both speed grades, 117.5 MHz (8.51
 ns) and 125 MHz (8.0 ns), on one layout per level. One `make signoff` from a
 clean checkout with an empty `build/` (runs C10 and T9,
@@ -54,13 +67,22 @@ Closed:
 
 Open:
 
+- release 1.2: one clean-checkout `make signoff` of the ECO from one commit,
+  its records, and the top's ECO configurations and the ECO's project
+  checks in that run
+- the flat timing of release 1.1 (run F1, `runs/f1_flat_paths.rst`) found
+  the top's side of `rst_n`, `stripe_seg` and `phase_in` past the budgets
+  that the partition was signed off against; the ECO'd partition takes
+  corrected budgets, 1.1's files stay as they were
+- the layouts hold no spare cells, so a change after masks needs new base
+  layers, as this ECO does
 - flat timing at 8.0 ns passes with +0.020 ns of setup, the release's
   thinnest margin (`runs/c10_t9_release.rst`)
 - mutant survivors in signoff: 93, 14 and 98 in C10 and T9 (93, 13, 17 and
-  98 in 1.0). 93, 13, 17 and 98 were traced to no change at any output in
-  functional use and are caught by the project's internal checks (run M2),
-  which signoff cannot count; 14 (the toggle synchronizer's output flop
-  never reset) is new and not traced yet (`runs/misses.rst`)
+  98 in 1.0). Each was traced to no change at any output in functional use
+  and is caught by the project's internal checks (runs M2 and M3), which
+  signoff cannot count; 14 is 1.0's 13 under a new number
+  (`runs/misses.rst`)
 
 ## Targets and results
 
@@ -119,16 +141,21 @@ It builds the restricted library and tests it and the census, runs `signoff`
 on the function checks (lock, design, bench, mutants, coverage), takes `bpc_quad`
 through placement with the flow's own checks, runs the floorplan and scan
 checks, the top's synthesis and floorplan check, runs `signoff --early` on both levels at both grades, counts both synthesized
-netlists against the approved list, checks the reset synchronizers' use, and
-ends with every bench run on the RTL outside `signoff`.
+netlists against the approved list, checks the reset synchronizers' use,
+makes the ECO's patched copy and runs `signoff`'s function checks and the
+partition's early check on it, and ends with every bench run on the RTL
+outside `signoff`.
 
 Other targets: `make bench` (all bench runs on the RTL), `make cases`
 (regenerate the test cases from the model), `make quad-place`, `make
 top-place`, `make top-final` (both levels to GDS), `make handoff` (both
-levels' hand-off sets with a checksum manifest), `make layout-checks` and
+levels' hand-off sets with a checksum manifest, and the ECO'd levels' sets in
+`build/handoff/beam_off`), `make beam-off` (the ECO's levels from 1.1's
+databases), `make layout-checks` and
 `make census-final` (the project's checks on the routed levels), `make
 power-sources` (the top's feed points from its final DEF), and `make signoff`
-(both levels from the checkout to GDS, `signoff` at both levels and both
-grades and every project check, with each step's verdict in
+(both levels from the checkout to GDS and the ECO's levels from them,
+`signoff` at both levels and both grades for 1.1 and the ECO, and every
+project check, with each step's verdict in
 `build/signoff/summary.txt`; release 1.1's run took 3 h 14 min on 15
 cores).
