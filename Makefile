@@ -254,6 +254,10 @@ $(SIGNOFF_LOGS)/lane_base.txt: $(SIGNOFF_INPUTS) FORCE
 	@mv $@.new $@
 
 # the beam_off ECO's levels
+# Both grades' partition runs judge one GDS and RTL, and a top's levels
+# check takes the latest passing run, so each top runs right after its own
+# grade's partition (in run E5 the 117.5 MHz top, run last, took the 125 MHz
+# partition's power).
 $(SIGNOFF_LOGS)/lane_beam_off.txt: $(SIGNOFF_BEAM_OFF_INPUTS) FORCE
 	@rm -f $@.new
 	$(call signoff_step,signoff_bpc_quad_beam_off,$(call signoff_run,bpc_quad_beam_off))

@@ -10,7 +10,10 @@ Table writes). It is a functional ECO on release 1.1's signed-off layouts
 (specification, section Functional ECO beam_off). It is not signed off yet:
 its clean-checkout ``make signoff`` from one commit has not run. The working
 build of the ECO (run E5, ``runs/e1_e5_beam_off.rst``) gives SIGNOFF PASS for
-``bpc_quad_beam_off`` and ``bpc_quad_125_beam_off``.
+``bpc_quad_beam_off``, ``bpc_top_beam_off``, ``bpc_quad_125_beam_off`` and
+``bpc_top_125_beam_off``, and every project check of the ECO passes. Flat
+setup after the ECO is +0.566 ns at 8.51 ns and +0.056 ns at 8.0 ns, hold
++0.057 ns, none thinner than 1.1's.
 
 What changes since 1.1:
 
@@ -30,8 +33,10 @@ What changes since 1.1:
 * The bench build binds checks of every synchronizer's asynchronous clear
   (run M3), which fail on mutant 14.
 
-Still open: the clean-checkout run, the top's ECO configurations and the
-ECO's project checks in that run, and the release records.
+Still open: the clean-checkout run from one commit and the release
+records. The top's power at 8.51 ns in E5 (166.8 mW) took the 8.0 ns
+partition run's power; ``make signoff`` orders the runs so that each top
+follows its own grade's partition.
 
 Release 1.1
 -----------

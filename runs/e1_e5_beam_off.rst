@@ -127,8 +127,55 @@ hold                                                (+0.195)     the last ``BEAM
                                                     (+0.269)     nets
 ==================================================  ===========  ===========================
 
-The top's own layout does not change. Its sign-off and the flat timing
-across both levels after the ECO are in the release record of 1.2.
+Sign-off of E5
+--------------
+
+All four ECO configurations give SIGNOFF PASS in the working build: the
+partitions with 30 checks (levels not applicable), the tops with 32. Worst
+slack by corner (setup or recovery, whichever is lower; hold):
+
+========================  ================================  ==============================
+Configuration             setup, slow / typ / fast (ns)     hold, slow / typ / fast (ns)
+========================  ================================  ==============================
+bpc_quad_beam_off         +0.672 / +2.415 / +3.051          +0.180 / +0.138 / +0.092
+bpc_quad_125_beam_off     +0.162 / +1.905 / +2.541          +0.180 / +0.138 / +0.092
+bpc_top_beam_off          +0.955 / +2.829 / +3.543          +0.274 / +0.156 / +0.079
+bpc_top_125_beam_off      +0.445 / +2.319 / +3.033          +0.274 / +0.156 / +0.079
+========================  ================================  ==============================
+
+The partition's worst path is now the reset's recovery into
+``u_fetch.offset_address[6]``, with ``rst_n`` at its corrected 2.85 ns
+budget. IR drop: partition 0.288% / 0.172% (VDD / VSS) at 8.51 ns and
+0.306% / 0.183% at 8.0 ns, top 0.096% / 0.109% and 0.103% / 0.116%. Power:
+partition 35.21 and 37.38 mW, top 167.7 mW at 8.0 ns. The top's figure at
+8.51 ns, 166.8 mW, is not a true one: its run came last and its levels
+check took the 8.0 ns partition run, the latest that passed on the same
+GDS and RTL, so it counted that run's power. ``make signoff`` runs each top
+right after its own grade's partition, as 1.1's order did.
+
+Every project check of the ECO's lane passed on E5: scan shift through the
+partition's 5 chains (chain 0 of 479 flops) and the top's 26, four-state
+simulation of the ECO'd netlists and of the patched RTL's synthesized
+netlists, census of both ECO'd netlists with and without supplies and of
+both GDS, hold share (2.98%), the top's layout check with the new view,
+the partition's floorplan check, and the endpoint comparison.
+
+Flat timing across both levels, before (run F1, release 1.1) and after:
+
+==================  ========================  ========================
+Flat timing         1.1 (F1)                  after the ECO (E5)
+==================  ========================  ========================
+8.51 ns, setup      +0.530 ns                 +0.566 ns
+8.0 ns, setup       +0.020 ns                 +0.056 ns
+hold, slow / fast   +0.142 / +0.057 ns        +0.140 / +0.057 ns
+shift, 8.51 / 8.0   +7.695 / +7.185 ns        +7.695 / +7.185 ns
+==================  ========================  ========================
+
+The worst flat path at 8.0 ns is still the reset's recovery from
+``u_reset_sync.stages[1]`` through ``u_quad3/rst_n``, now into
+``u_fetch.offset_address[6]`` (+0.056 ns, top's side 2.849 ns, partition's
+side 2.904 ns). Its 36 ps gain over F1 was not traced. The window lookup inside each partition
+follows at +0.057 ns. No flat margin is thinner than 1.1's.
 
 What failed on the way
 ----------------------
@@ -147,6 +194,9 @@ What failed on the way
   because a new content stamp is dated at the epoch. The patches are now
   listed by name, so a missing one stops make; in a working build the copy
   is made again by removing ``build/beam_off/root/.done``.
+
+The ECO'd partition after routing is ``bpc_quad_beam_off_route.png`` (made
+with ``scripts/layout_picture.py``, which colours no ECO cell of its own).
 
 Not checked here: the floorplan check of the ECO'd partition reads 1.1's
 floorplan and placement, which the ECO leaves as they are, so its scan and

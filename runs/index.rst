@@ -375,7 +375,67 @@ ideal clocks, so hold there is not a sign-off figure.
      - flat timing, func and shift; the top's side of ``rst_n``, ``stripe_seg`` and ``phase_in`` over its budget
      - +0.530 / 0 at 8.51 ns, +0.020 / 0 at 8.0 ns (flat)
      - +0.142 / +0.057 (flat)
-     - 
-     - 
-     - 
+     - n/a
+     - n/a
+     - n/a
      - ``f1_flat_paths.rst``
+   * - M3
+     - working tree of 5613927
+     - bpc_top RTL with mutant 14 applied by hand
+     - bench with the internal and the new reset checks: 14 of 14 cases pass on the RTL, ``core_reset`` and ``restart`` fail on the mutant
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``m3_mutant14.rst``
+   * - E1
+     - working tree of ab469a3 (taps on the nets)
+     - bpc_quad ECO beam_off
+     - stopped after the flow's timing: ``cfg_addr[8]`` to ``u_fetch.delay_pending_data[2]`` from +0.099 to -0.012 ns at 8.0 ns
+     - -0.012 / -0.012 at 8.0 ns (flow)
+     - +0.142 / +0.081 (flow)
+     - 0
+     - 0 (router)
+     - n/a
+     - ``e1_e5_beam_off.rst``
+   * - E2
+     - working tree of ab469a3 (tap buffers, 1.1's budgets)
+     - bpc_quad ECO beam_off
+     - sign-off preview of ``bpc_quad_beam_off``: every check passed but ``record``
+     - +0.770 / 0 at 8.51 ns (signoff)
+     - n/a / +0.092 (signoff)
+     - 0
+     - DRC pass, LVS clean
+     - 370,650
+     - ``e1_e5_beam_off.rst``
+   * - E3
+     - working tree of ab469a3 (corrected budgets)
+     - bpc_quad ECO beam_off
+     - ``slack`` of ``bpc_quad_125_beam_off`` failed: ``stripe_seg[4]`` to ``u_fetch.offset_address[6]``, 5 endpoints
+     - -0.347 / -1.241 at 8.0 ns (signoff)
+     - n/a / +0.092 (signoff)
+     - 0
+     - 0 (router)
+     - n/a
+     - ``e1_e5_beam_off.rst``
+   * - E4
+     - working tree of ab469a3 (``stripe_seg`` cone sized in place)
+     - bpc_quad ECO beam_off
+     - stopped after the flow's timing: ``stripe_seg[5]``'s buffer had no room
+     - -0.330 / -0.330 at 8.0 ns (flow)
+     - +0.140 / +0.081 (flow)
+     - 0
+     - 0 (router)
+     - n/a
+     - ``e1_e5_beam_off.rst``
+   * - E5
+     - working tree of 7278105
+     - bpc_quad ECO beam_off and bpc_top on it, both grades
+     - sign-off: SIGNOFF PASS for all four ECO configurations; 39 cells added, 0 moved; flat +0.566 ns at 8.51 ns, +0.056 ns at 8.0 ns
+     - +0.672 / 0 at 8.51 ns, +0.162 / 0 at 8.0 ns (partition, signoff)
+     - +0.180 / +0.092 (partition, signoff)
+     - 0
+     - DRC pass, LVS clean, antenna 0
+     - 370,660
+     - ``e1_e5_beam_off.rst``

@@ -24,9 +24,12 @@ databases unchanged, applies the patches to a copy of the sources in
 GDS with it again; `make signoff` signs off 1.1 and the ECO at both grades
 in two lanes side by side. In the working build of the ECO (run E5,
 `runs/e1_e5_beam_off.rst`) `bpc_quad_beam_off` and `bpc_quad_125_beam_off`
-give SIGNOFF PASS with 39 cells added and none moved or removed. The
-release's clean-checkout `make signoff` from one commit has not run yet,
-so 1.2 is not signed off.
+`bpc_top_beam_off` and `bpc_top_125_beam_off` give SIGNOFF PASS, the
+partition with 39 cells added and none moved or removed, the top with none
+added, and every project check of the ECO passes. Flat timing after the ECO
+reads setup +0.566 ns at 8.51 ns and +0.056 ns at 8.0 ns, hold +0.057 ns
+(1.1: +0.530, +0.020 and +0.057 ns). The release's clean-checkout `make
+signoff` from one commit has not run yet, so 1.2 is not signed off.
 
 Release 1.1 (commit cdfa00e) is signed off at both speed grades, 117.5 MHz (8.51
 ns) and 125 MHz (8.0 ns), on one layout per level. One `make signoff` from a
@@ -67,9 +70,8 @@ Closed:
 
 Open:
 
-- release 1.2: one clean-checkout `make signoff` of the ECO from one commit,
-  its records, and the top's ECO configurations and the ECO's project
-  checks in that run
+- release 1.2: one clean-checkout `make signoff` of 1.1 and the ECO from
+  one commit, and its records
 - the flat timing of release 1.1 (run F1, `runs/f1_flat_paths.rst`) found
   the top's side of `rst_n`, `stripe_seg` and `phase_in` past the budgets
   that the partition was signed off against; the ECO'd partition takes
