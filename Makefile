@@ -216,11 +216,15 @@ signoff:
 	  for lane in base beam_off; do \
 	    cat $(SIGNOFF_LOGS)/lane_$$lane.txt 2>/dev/null || echo "FAIL lane_$$lane (its inputs did not build)"; \
 	  done; } > $(SIGNOFF_SUMMARY)
-	$(call signoff_step_final,record_rows,for name in $(SIGNOFF_CONFIGURATIONS); do \
-	  grep -q "^$$name," runs/signoff.csv || { echo "no rows of $$name in runs/signoff.csv"; exit 1; }; done)
+	$(call signoff_step_final,record_rows,$(RECORD_ROWS))
 	@failed=$$(grep -c '^FAIL ' $(SIGNOFF_SUMMARY)); \
 	  echo "sign-off: $$failed of $$(grep -vc '^#' $(SIGNOFF_SUMMARY)) steps failed, see $(SIGNOFF_SUMMARY)"; \
 	  [ "$$failed" -eq 0 ]
+
+# The pattern's comma would split a call's arguments, so the command is a
+# variable of its own.
+RECORD_ROWS = for name in $(SIGNOFF_CONFIGURATIONS); do \
+  grep -q "^$$name," runs/signoff.csv || { echo "no rows of $$name in runs/signoff.csv"; exit 1; }; done
 
 define signoff_step_final
 	@if ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
