@@ -174,8 +174,33 @@ shift, 8.51 / 8.0   +7.695 / +7.185 ns        +7.695 / +7.185 ns
 The worst flat path at 8.0 ns is still the reset's recovery from
 ``u_reset_sync.stages[1]`` through ``u_quad3/rst_n``, now into
 ``u_fetch.offset_address[6]`` (+0.056 ns, top's side 2.849 ns, partition's
-side 2.904 ns). Its 36 ps gain over F1 was not traced. The window lookup inside each partition
-follows at +0.057 ns. No flat margin is thinner than 1.1's.
+side 2.904 ns). The window lookup inside each partition follows at
++0.057 ns. No flat margin is thinner than 1.1's.
+
+The 36 ps gain comes from a rerouted neighbour, not from the change.
+``scripts/flat_endpoints.sh`` reported both endpoints in a flat session at
+8.0 ns (slow corner) on 1.1's and on E5's layouts
+(``e5_flat_endpoints.txt``). F1's worst endpoint,
+``u_fetch.offset_word[14]``, takes the reset through ``place5571``, a
+``buf_2`` that drives five reset pins on ``net5571``. The ECO did not change
+that net, but the detailed router moved its wires beside the new nets, and
+its load fell from 0.262 to 0.242 pF:
+
+==============================================  ========  ========
+Reset path into ``offset_word[14]`` (ns)        1.1       E5
+==============================================  ========  ========
+``coefficient_table_crossing_1146725`` delay    0.412     0.425
+``place5571`` delay                             0.759     0.703
+slew at ``RESET_B``                             0.849     0.794
+library recovery time                           0.497     0.480
+slack                                           +0.020    +0.066
+==============================================  ========  ========
+
+The crossing buffer's own net kept its wires but its load rose from 0.274
+to 0.291 pF by coupling to the new ones, which costs ``offset_address[6]``
+15 ps (+0.071 to +0.056 ns). A later reroute near ``net5571`` can take the
+gain back, so the reset's recovery into ``u_quad3`` stays the thinnest flat
+path at 8.0 ns whichever of its endpoints leads.
 
 What failed on the way
 ----------------------
