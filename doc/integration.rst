@@ -478,7 +478,7 @@ chain reports (``build/bpc_quad/reports/scan_chains.rpt`` and
      - clk
      - 475, 475, 475, 475, 475
      - 479, 475, 475, 475, 475
-     - C10, E5
+     - C10, E6
    * - 20 to 24
      - the top's own
      - clk
@@ -766,15 +766,22 @@ copies of ``build/beam_off/root/constraints``.
 
 The layouts hold no spare cells. A later change after masks would need new
 base layers, as this ECO does, which adds 39 cells to each partition
-(run E5), besides its antenna diodes.
+(run E6), besides its antenna diodes.
 
 Status
 ------
 
-Release 1.1 is signed off at both grades (runs C10 and T9, one ``make
-signoff`` from a clean checkout). ``bpc_quad`` and ``bpc_top`` give SIGNOFF
-PASS at 117.5 MHz, with 29 and 31 checks, and ``bpc_quad_125`` and
-``bpc_top_125`` the same at 125 MHz. All 19 steps of ``make signoff`` passed and it exited 0. Flat timing across both levels reads setup +0.530 ns at 8.51 ns and +0.020 ns at 8.0 ns, hold +0.057 ns at the fast corner. The figures are in the release
-notes and ``runs/c10_t9_release.rst``. The hand-off set carries the SDCs of
-both grades (``<level>.func.sdc`` and ``<level>.func_125.sdc``, and the
-shift mode's ``bpc_top.shift.sdc`` and ``bpc_top.shift_125.sdc``).
+Release 1.2 is signed off at both grades (runs C11, T10 and E6, one ``make
+signoff`` from a clean checkout of 691a5c4). The ECO's four configurations,
+``bpc_quad_beam_off`` and ``bpc_top_beam_off`` at 117.5 MHz and
+``bpc_quad_125_beam_off`` and ``bpc_top_125_beam_off`` at 125 MHz, give
+SIGNOFF PASS with 30 checks at the partition and 32 at the top, and
+release 1.1's four configurations pass again on the rebuilt layouts. All
+40 steps of ``make signoff`` passed and it exited 0. Flat timing
+across both ECO'd levels reads setup +0.566 ns at 8.51 ns and +0.056 ns at
+8.0 ns, hold +0.057 ns at the fast corner. The figures are in the release
+notes and ``runs/c11_t10_e6_release.rst``. The hand-off sets of both
+releases carry the SDCs of both grades (``<level>.func.sdc`` and
+``<level>.func_125.sdc``, and the shift mode's ``bpc_top.shift.sdc`` and
+``bpc_top.shift_125.sdc``). Release 1.2's set is
+``build/handoff/beam_off``, and its manifests are in ``runs/``.

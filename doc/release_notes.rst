@@ -1,21 +1,57 @@
 Jessamine-BPC release notes
 ===========================
 
-Release 1.2 (in progress)
--------------------------
+Release 1.2
+-----------
 
-Release 1.2 adds ``BEAM_OFF``, a 4-bit register of each partition at table
-address 0x201 that switches single beams off (interface document, section
-Table writes). It is a functional ECO on release 1.1's signed-off layouts
-(specification, section Functional ECO beam_off). It is not signed off yet:
-its clean-checkout ``make signoff`` from one commit has not run. The working
-build of the ECO (run E5, ``runs/e1_e5_beam_off.rst``) gives SIGNOFF PASS for
-``bpc_quad_beam_off``, ``bpc_top_beam_off``, ``bpc_quad_125_beam_off`` and
-``bpc_top_125_beam_off``, and every project check of the ECO passes. Flat
-setup after the ECO is +0.566 ns at 8.51 ns and +0.056 ns at 8.0 ns, hold
-+0.057 ns, none thinner than 1.1's.
+Release 1.2 of ``bpc_top`` is built and signed off from commit 691a5c4. It adds ``BEAM_OFF``, a
+4-bit register of each partition at table address 0x201 that switches
+single beams off (interface document, section Table writes), as a
+functional ECO on release 1.1's signed-off layouts (specification, section
+Functional ECO beam_off). Its build is runs C11 (``bpc_quad``), T10
+(``bpc_top``) and E6 (the ECO on both): one ``make signoff`` from a clean
+checkout of 691a5c4 with an empty ``build/``, which took 4 h 16 min
+(15,346 s) on 15 cores, passed all 40 steps and exited 0
+(``runs/c11_t10_e6_release.rst``). The commits after 691a5c4 change
+records, documents and a diagnostic script (``scripts/flat_endpoints.sh``)
+that the build does not read.
 
-What changes since 1.1:
+All eight sign-off configurations pass. Release 1.1's four read as in C10
+and T9, since the run rebuilt its layouts exactly. The ECO's four:
+
+=====================  ==================  ===============================================
+Configuration          Verdict             Main figures (slow corner unless stated)
+=====================  ==================  ===============================================
+bpc_quad_beam_off      SIGNOFF PASS, 30    setup +0.672 ns, hold +0.092 ns fast, IR drop
+                                           0.288%, 35.21 mW
+bpc_top_beam_off       SIGNOFF PASS, 32    setup +0.955 ns, hold +0.079 ns fast, IR drop
+                                           0.109%, 158.1 mW
+bpc_quad_125_beam_off  SIGNOFF PASS, 30    setup +0.162 ns, hold +0.092 ns fast, IR drop
+                                           0.306%, 37.38 mW
+bpc_top_125_beam_off   SIGNOFF PASS, 32    setup +0.445 ns, hold +0.079 ns fast, IR drop
+                                           0.116%, 167.7 mW
+=====================  ==================  ===============================================
+
+The ECO adds 39 cells to each partition (antenna diodes not counted),
+resizes six in place and moves or removes none. The top's layout gains,
+loses and moves nothing. Hold buffers are 3.00% of the ECO'd partition's
+cell area by the project's count. Every project check of both lanes passed: scan shift, four-state
+simulation, flat timing, census, hold share, the top's layout, the
+partition's floorplan and the ECO's endpoint comparison.
+
+==================  ===================  ===================  ==================
+Flat timing         setup, slow (ns)     hold, fast (ns)      shift setup, slow
+==================  ===================  ===================  ==================
+8.51 ns (1.1)       +0.566 (+0.530)      +0.057 (+0.057)      +7.695 ns
+8.0 ns (1.1)        +0.056 (+0.020)      +0.057 (+0.057)      +7.185 ns
+==================  ===================  ===================  ==================
+
+No flat margin is thinner than 1.1's. The worst flat path at 8.0 ns is
+still the reset's recovery into ``u_quad3``, now into
+``u_fetch.offset_address[6]``. ``signoff/pending`` is empty.
+
+What changed since 1.1
+~~~~~~~~~~~~~~~~~~~~~~
 
 * ``eco/beam_off/`` holds the RTL, model, bench and budget patches, the
   partition's edit script, the endpoint comparison and the make rules. 1.1's
@@ -33,10 +69,19 @@ What changes since 1.1:
 * The bench build binds checks of every synchronizer's asynchronous clear
   (run M3), which fail on mutant 14.
 
-Still open: the clean-checkout run from one commit and the release
-records. The top's power at 8.51 ns in E5 (166.8 mW) took the 8.0 ns
-partition run's power; ``make signoff`` orders the runs so that each top
-follows its own grade's partition.
+What is still open
+~~~~~~~~~~~~~~~~~~
+
+* Flat timing at 8.0 ns leaves +0.056 ns of setup. The 36 ps gained over
+  1.1 come from a neighbouring reset net that the ECO's router moved
+  (``runs/e1_e5_beam_off.rst``), and a later reroute can take them back.
+* Release 1.1's partition was signed off against port budgets kinder than
+  its top (run F1). Only the ECO'd partition carries the corrected ones.
+* The layouts hold no spare cells, so a later change needs base layers.
+* Mutant survivors in signoff, each traced and caught by the project's own
+  checks, which signoff cannot count (``runs/misses.rst``).
+* signoff checks neither DRC and LVS inside the kit's SRAMs nor the density
+  rules, and its power leaves out glitch power.
 
 Release 1.1
 -----------

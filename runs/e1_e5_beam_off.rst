@@ -157,7 +157,7 @@ Every project check of the ECO's lane passed on E5: scan shift through the
 partition's 5 chains (chain 0 of 479 flops) and the top's 26, four-state
 simulation of the ECO'd netlists and of the patched RTL's synthesized
 netlists, census of both ECO'd netlists with and without supplies and of
-both GDS, hold share (2.98%), the top's layout check with the new view,
+both GDS, hold share (3.00% by the project's count), the top's layout check with the new view,
 the partition's floorplan check, and the endpoint comparison.
 
 Flat timing across both levels, before (run F1, release 1.1) and after:

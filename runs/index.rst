@@ -439,3 +439,33 @@ ideal clocks, so hold there is not a sign-off figure.
      - DRC pass, LVS clean, antenna 0
      - 370,660
      - ``e1_e5_beam_off.rst``
+   * - C11 (release 1.2)
+     - clean checkout of 691a5c4
+     - bpc_quad, both grades (release 1.1's layout, rebuilt)
+     - sign-off: SIGNOFF PASS for bpc_quad and bpc_quad_125, every project check passes; equal to C10
+     - +0.715 / 0 at 8.51 ns, +0.205 / 0 at 8.0 ns (signoff)
+     - +0.182 / +0.092 (signoff)
+     - 0
+     - DRC pass, LVS clean, antenna 0
+     - 370,007 (hold buffers 2.98%)
+     - ``c11_t10_e6_release.rst``
+   * - T10 (release 1.2)
+     - clean checkout of 691a5c4
+     - bpc_top, both grades (release 1.1's layout, rebuilt)
+     - sign-off: SIGNOFF PASS for bpc_top and bpc_top_125; flat +0.530 ns at 8.51 ns, +0.020 ns at 8.0 ns; equal to T9
+     - +0.969 / 0 at 8.51 ns, +0.459 / 0 at 8.0 ns (signoff)
+     - +0.274 / +0.079 (signoff)
+     - 0
+     - DRC pass, LVS clean, antenna 0
+     - 446,531 (hold buffers 3.05%)
+     - ``c11_t10_e6_release.rst``
+   * - E6 (release 1.2)
+     - clean checkout of 691a5c4
+     - bpc_quad ECO beam_off and bpc_top on it, both grades
+     - sign-off: SIGNOFF PASS for all four ECO configurations, every project check passes; 39 cells added, 0 moved; flat +0.566 ns at 8.51 ns, +0.056 ns at 8.0 ns
+     - +0.672 / 0 at 8.51 ns, +0.162 / 0 at 8.0 ns (partition, signoff, recovery)
+     - +0.180 / +0.092 (partition, signoff)
+     - 0
+     - DRC pass, LVS clean, antenna 0
+     - 370,657
+     - ``c11_t10_e6_release.rst``

@@ -2,10 +2,11 @@ Misses by class
 ===============
 
 Every miss of the latest sign-off run of each level and of the project's own
-checks, by class. The latest full sign-off runs are C10 (``bpc_quad``) and
-T9 (``bpc_top``), the release 1.1 build from a clean checkout
-(``c10_t9_release.rst``), at both grades. All four configurations give
-``SIGNOFF PASS``, every project check passes, and ``signoff/pending`` is
+checks, by class. The latest full sign-off runs are C11 (``bpc_quad``), T10
+(``bpc_top``) and E6 (the beam_off ECO on both), the release 1.2 build from
+a clean checkout (``c11_t10_e6_release.rst``), at both grades. All eight
+configurations give ``SIGNOFF PASS``, all 40 steps of ``make signoff``
+pass, and ``signoff/pending`` is
 empty. The misses that the grade's earlier runs found, and the run that
 closed each:
 
@@ -23,6 +24,9 @@ shared increment, 8.0 ns       -0.225 ns routed, from ``u_predictor.inc[18]`` to
 address slew after the ECO     3.113 ns against 2.507 ns on 6 pins                 C8          C10
 power at 8.0 ns                the workload ran at 8.51 ns (preview of C10)        C10         C10
 flat timing, 8.0 ns            -0.404 ns on release 1.0's layout                   G1          C10, T9
+ECO partition at 8.0 ns        -0.347 ns from ``stripe_seg[4]`` with the           E3          E5
+                               corrected budget
+ECO top's power, 8.51 ns       166.8 mW, the 8.0 ns partition run's figure          E5          E6
 =============================  ==================================================  ==========  ==========
 
 The table below is release 1.0's, whose classes read the same in C10 and T9.
@@ -73,8 +77,11 @@ the mutant in the same two cases. Signoff cannot count either check, so 14
 stays a survivor there. 17 was not among the survivors of this draw.
 
 The ECO configurations of release 1.2 draw their mutants from the patched
-RTL. In the working run of ``bpc_quad_beam_off`` (E2) the partition's
-survivor was 93 again.
+RTL. In E6 the partition's survivor is 93 again (30 of 30 and 19 of 20
+caught), and the top's are 14, 18 and 98 (28 of 30 and 19 of 20). 18, the
+delay table's read enable (``u_fetch.u_delay_table.write`` stuck at 0 in
+``!write``), is the mutation that 1.0's draw numbered 17, covered by M2's
+internal check. C11 and T10 draw 93, 14 and 98, as C10 and T9 did.
 
 Signoff's mutant runs pass their thresholds at both levels. In C5, T5, C6
 and T6 four survivors stand (93 in the partition, 13, 17 and 98 at the top);

@@ -118,7 +118,7 @@ bpc_top_beam_off,exceptions,12
 bpc_top_beam_off,hold_slack_ns,0.078848
 bpc_top_beam_off,max_delays_ns,8.51
 bpc_top_beam_off,period_ns,8.51
-bpc_top_beam_off,power_mw,166.769
+bpc_top_beam_off,power_mw,158.095
 bpc_top_beam_off,setup_slack_ns,0.95515
 bpc_top_beam_off,synth_cells,25599
 bpc_top_beam_off,timed_endpoints,18327

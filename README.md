@@ -15,102 +15,98 @@ is built for IHP SG13G2 with a yield-restricted cell list.
 
 ## Status
 
-Release 1.2 is in progress. It adds `BEAM_OFF`, a per-beam switch-off
-register in each partition (doc/interface.rst, Table writes), as a
+Release 1.2 is signed off at both speed grades, 117.5 MHz (8.51 ns) and
+125 MHz (8.0 ns). It adds `BEAM_OFF`, a register in each partition that
+switches single beams off (doc/interface.rst, Table writes), as a
 functional ECO on release 1.1's signed-off layouts (`eco/beam_off/`,
 specification section Functional ECO beam_off). make rebuilds 1.1's
 databases unchanged, applies the patches to a copy of the sources in
 `build/beam_off/root`, edits the partition by script and merges the top's
-GDS with it again; `make signoff` signs off 1.1 and the ECO at both grades
-in two lanes side by side. In the working build of the ECO (run E5,
-`runs/e1_e5_beam_off.rst`) `bpc_quad_beam_off` and `bpc_quad_125_beam_off`
-`bpc_top_beam_off` and `bpc_top_125_beam_off` give SIGNOFF PASS, the
-partition with 39 cells added and none moved or removed, the top with none
-added, and every project check of the ECO passes. Flat timing after the ECO
-reads setup +0.566 ns at 8.51 ns and +0.056 ns at 8.0 ns, hold +0.057 ns
-(1.1: +0.530, +0.020 and +0.057 ns). The release's clean-checkout `make
-signoff` from one commit has not run yet, so 1.2 is not signed off.
+GDS with it again. One `make signoff` from a clean checkout of 691a5c4 with
+an empty `build/` (runs C11, T10 and E6, `runs/c11_t10_e6_release.rst`)
+gave **SIGNOFF PASS** for all eight configurations: release 1.1's
+`bpc_quad`, `bpc_top`, `bpc_quad_125` and `bpc_top_125`, and the ECO's
+`bpc_quad_beam_off`, `bpc_top_beam_off`, `bpc_quad_125_beam_off` and
+`bpc_top_125_beam_off`. Every project check passed (40 steps, exit
+status 0, 4 h 16 min on 15 cores). The ECO adds 39 cells to the partition
+and moves or removes none, and the top's own layout is unchanged. Later
+commits change records, documents and a diagnostic script that the build
+does not read.
 
-Release 1.1 (commit cdfa00e) is signed off at both speed grades, 117.5 MHz (8.51
-ns) and 125 MHz (8.0 ns), on one layout per level. One `make signoff` from a
-clean checkout with an empty `build/` (runs C10 and T9,
-`runs/c10_t9_release.rst`) built both levels to GDS and gave **SIGNOFF PASS**
-for `bpc_quad`, `bpc_top`, `bpc_quad_125` and `bpc_top_125`, and every project check passed (19 of 19 steps, exit status 0, 3 h 14 min on 15 cores). The
-run started on 555eab4 and was moved forward to cdfa00e before its sign-off
-steps, a move that changes no file the build reads (the record says why).
-Release 1.0 (5bd7072) was signed off at 117.5 MHz alone.
-
-What changed for the grade, class by class, is in `runs/c7_t7_grade.rst` and
-`runs/c9_t8_closure.rst`: the flow builds both levels for 8.0 ns, the phase
-multiplexer takes its selects from a copy of the beam slots (the one RTL
-change, with no cycle changed), the partition's configuration inputs have a
-3.0 ns budget, port buffers stay at their pins, the partition's ECO keeps new
-cells in their fence and on their driver's side of the coefficient table and
-mends clock slew on the first round's extraction, and the shared increment
-runs as a trunk to one buffer per accumulator group.
+Release 1.1 (commit cdfa00e, runs C10 and T9, `runs/c10_t9_release.rst`)
+added the 125 MHz grade, and release 1.0 (5bd7072) was signed off at
+117.5 MHz alone. Runs C11 and T10 rebuilt 1.1's layouts exactly, so its
+figures stand.
 
 Closed:
 
 - specification, interface, integration notes, release notes and the design
-  review table (`doc/`), with every serious finding of three reviews covered
+  review table (`doc/`), with every serious finding of four reviews covered
   by a bench run, a script or a sign-off check
 - cycle-exact reference model and a self-checking testbench that compares
   every output bit in every cycle; `signoff` passes bench, mutants and
-  coverage at both levels, in CI
+  coverage at both levels, in CI, on 1.1's RTL and on the ECO's patched RTL
 - RTL at TAPS 3; frozen at 89dca3f, with three changes since for reports of
-  runs C4, C5 and G1 (specification, section RTL freeze)
+  runs C4, C5 and G1 (specification, section RTL freeze), and the ECO's
+  patch on a copy
 - the restricted library, the census, the reset-gate check, the floorplan
-  checks of both levels, the views check and the layout checks, each with a
-  test that fails on bad inputs, in CI
+  checks of both levels, the views check, the layout checks and the ECO's
+  endpoint comparison, each with a test that fails on bad inputs, in CI
 - both levels from synthesis to GDS, with the partition's three ECO rounds
   (`flow/bpc_quad/eco.tcl`) and the top's (`flow/bpc_top/eco.tcl`) routing
-  only the nets they change; `make signoff` and `make handoff` run from a
+  only the nets they change, and the beam_off ECO on the routed partition
+  (`eco/beam_off/eco.tcl`); `make signoff` and `make handoff` run from a
   clean checkout
-- layout pictures coloured by unit (`runs/*.png`, from C10 and T9)
+- the worst flat paths at both grades, before and after the ECO, with the
+  top's side of each partition pin against its budget (runs F1 and E5)
+- layout pictures coloured by unit (`runs/*.png`)
 
 Open:
 
-- release 1.2: one clean-checkout `make signoff` of 1.1 and the ECO from
-  one commit, and its records
 - the flat timing of release 1.1 (run F1, `runs/f1_flat_paths.rst`) found
   the top's side of `rst_n`, `stripe_seg` and `phase_in` past the budgets
-  that the partition was signed off against; the ECO'd partition takes
-  corrected budgets, 1.1's files stay as they were
+  that the partition was signed off against. The ECO'd partition takes
+  corrected budgets, and 1.1's files stay as they were
+- flat timing at 8.0 ns passes with +0.056 ns of setup after the ECO
+  (+0.020 ns in 1.1), on the reset's recovery into `u_quad3`. The ECO's
+  gain there comes from a neighbouring net that its router moved, not from
+  the change (`runs/e1_e5_beam_off.rst`)
 - the layouts hold no spare cells, so a change after masks needs new base
   layers, as this ECO does
-- flat timing at 8.0 ns passes with +0.020 ns of setup, the release's
-  thinnest margin (`runs/c10_t9_release.rst`)
-- mutant survivors in signoff: 93, 14 and 98 in C10 and T9 (93, 13, 17 and
-  98 in 1.0). Each was traced to no change at any output in functional use
-  and is caught by the project's internal checks (runs M2 and M3), which
-  signoff cannot count; 14 is 1.0's 13 under a new number
-  (`runs/misses.rst`)
+- mutant survivors in signoff: 93 in the partition, 14 and 98 at the top in
+  1.1's draw, and 93 in the partition and 14, 18 and 98 at the top in the ECO's, where 18 is the delay table's read enable that 1.0's draw numbered 17 in the ECO's. Each was traced to no change at
+  any output in functional use and is caught by the project's internal
+  checks (runs M2 and M3), which signoff cannot count (`runs/misses.rst`)
+- signoff checks neither DRC and LVS inside the kit's SRAMs nor the density
+  rules, and its power leaves out glitch power
 
 ## Targets and results
 
-Figures come from runs C10 (`bpc_quad`) and T9 (`bpc_top`), the clean-checkout
-build of release 1.1, judged at both grades on the same layouts; each names
-its run. Release 1.0's figures are in `runs/c6_t6_release.rst`.
+Figures are release 1.2's, from the clean-checkout build of runs C11, T10
+and E6. The ECO'd levels' figures come from E6 and those of the layouts
+that the ECO leaves as they are from C11 and T10, which equal release 1.1's
+(C10, T9). Release 1.1's own figures are in the release notes.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, 117.5 MHz, slow corner with OCV | 8.51 ns | `bpc_quad` setup +0.715 ns slow, +2.416 typ, +3.052 fast; hold +0.182 / +0.138 / +0.092 ns. `bpc_top` setup +0.969 / +2.829 / +3.543 ns; hold +0.274 / +0.156 / +0.079 ns (signoff, TNS 0). Flat across both levels: setup +0.530 ns slow, +3.504 fast; hold +0.142 / +0.057 ns (1.0: +0.106 and +0.042 ns) | C10, T9 |
-| Core clock, 125 MHz grade | 8.0 ns | `bpc_quad_125` setup +0.205 ns slow, +1.906 typ, +2.542 fast; hold +0.092 ns fast. `bpc_top_125` setup +0.459 / +2.319 / +3.033 ns; hold +0.079 ns fast (signoff, TNS 0). Flat across both levels: setup +0.020 ns slow, +2.994 fast; hold +0.142 / +0.057 ns | C10, T9 |
-| Position clock | 25 ns | met (`bpc_top` and `bpc_top_125` signoff, func) | T9 |
-| Shift mode | 40 ns | `bpc_quad` setup +27.60 ns, hold +0.092 ns; `bpc_top` setup +7.698 ns, hold +0.079 ns; flat setup +7.695 ns (+7.185 ns with the 8.0 ns SDC), hold +0.057 ns | C10, T9 |
+| Core clock, 117.5 MHz, slow corner with OCV | 8.51 ns | `bpc_quad_beam_off` setup +0.672 ns slow, +2.414 typ, +3.051 fast; hold +0.180 / +0.138 / +0.092 ns. `bpc_top_beam_off` setup +0.955 / +2.828 / +3.543 ns; hold +0.274 / +0.156 / +0.079 ns (signoff, TNS 0). Flat across both levels: setup +0.566 ns slow; hold +0.140 / +0.057 ns | E6 |
+| Core clock, 125 MHz grade | 8.0 ns | `bpc_quad_125_beam_off` setup +0.162 ns slow, +1.904 typ, +2.541 fast; hold +0.092 ns fast. `bpc_top_125_beam_off` setup +0.445 / +2.319 / +3.033 ns; hold +0.079 ns fast (signoff, TNS 0). Flat across both levels: setup +0.056 ns slow; hold +0.140 / +0.057 ns | E6 |
+| Position clock | 25 ns | met (`bpc_top_beam_off` and `bpc_top_125_beam_off` signoff, func) | E6 |
+| Shift mode | 40 ns | `bpc_quad_beam_off` setup +27.48 ns, hold +0.092 ns; `bpc_top_beam_off` setup +7.698 ns, hold +0.079 ns; flat setup +7.695 ns (+7.185 ns with the 8.0 ns SDC), hold +0.057 ns | E6 |
 | Pixels per cycle | 16 | 16 at both grades | signoff bench, `workload`, `workload_125` |
 | Pixel latency at zero delay | at most 20 cycles, equal for every beam | 17 for every beam | signoff bench, `workload` |
 | Position sample to coefficients | within 17 core cycles | 16 in simulation, 17 with a missed synchronizer cycle | bench `latency` |
-| Size | about 85,000 placed cells | 25,112 per partition and 30,579 at the top, 131,027 in all (signoff's `placed_cells`, which counts the placed cells of a level's layout without fill, decap and tap cells, and at the top leaves out the cells inside the partitions). Why the plan's size was corrected is given in the specification, section Size | C10, T9 |
-| Partition utilization at start | 52% | 52.9% | C10 floorplan check |
-| Outline | about 2:1 | top 3,623.04 x 1,810.62 um (2.001:1, 6,559,949 um2 of 6,600,000); partition 869.76 x 1,175.58 um (1,022,472 um2 of 1,030,000) | C10, T9 |
-| Channels between partitions | at most 30 um | 28.80 um | T9 layout check |
-| Cells outside the approved list | zero in every netlist and the GDS | zero in both levels' final netlists, with and without supplies, and in both GDS | C10, T9 census |
-| Hold buffers | at most 10% of cell area per level | `bpc_quad` 3.00%, `bpc_top` 3.05% | C10, T9 |
-| Static IR drop | 3% per rail, 1.5% per level | `bpc_quad` 0.287% VDD, 0.172% VSS at 117.5 MHz and 0.305% / 0.183% at 125 MHz; `bpc_top` 0.096% / 0.109% and 0.103% / 0.116% | C10, T9 |
-| Slew, capacitance, DRC, LVS, antenna | none over, clean | none over; DRC pass (862 rules), LVS clean, antenna 0 at both levels | C10, T9 |
-| Power, slow corner | | `bpc_quad` 35.17 mW at 8.51 ns and 37.34 mW at 8.0 ns in the workload; `bpc_top` 157.9 mW and 167.6 mW with its partitions | C10, T9 |
-| Sign-off | `SIGNOFF PASS` at every level and the project's checks | `SIGNOFF PASS` for `bpc_quad`, `bpc_top`, `bpc_quad_125` and `bpc_top_125`; every project check passes | C10, T9 |
+| Size | about 85,000 placed cells | 25,159 per partition and 30,579 at the top, 131,215 in all (signoff's `placed_cells`, which counts the placed cells of a level's layout without fill, decap and tap cells, and at the top leaves out the cells inside the partitions). Why the plan's size was corrected is given in the specification, section Size | E6 |
+| Partition utilization at start | 52% | 52.9% | C11 floorplan check |
+| Outline | about 2:1 | top 3,623.04 x 1,810.62 um (2.001:1, 6,559,949 um2 of 6,600,000); partition 869.76 x 1,175.58 um (1,022,472 um2 of 1,030,000) | C11, T10 |
+| Channels between partitions | at most 30 um | 28.80 um | E6 layout check |
+| Cells outside the approved list | zero in every netlist and the GDS | zero in both ECO'd levels' final netlists, with and without supplies, and in both GDS | E6 census |
+| Hold buffers | at most 10% of cell area per level | `bpc_quad_beam_off` 3.00%, `bpc_top` 3.05% | E6, T10 |
+| Static IR drop | 3% per rail, 1.5% per level | `bpc_quad_beam_off` 0.288% VDD, 0.172% VSS at 117.5 MHz and 0.306% / 0.183% at 125 MHz; `bpc_top_beam_off` 0.096% / 0.109% and 0.103% / 0.116% | E6 |
+| Slew, capacitance, DRC, LVS, antenna | none over, clean | none over; DRC pass, LVS clean, antenna 0 at both levels | E6 |
+| Power, slow corner | | `bpc_quad_beam_off` 35.21 mW at 8.51 ns and 37.38 mW at 8.0 ns in the workload; `bpc_top_beam_off` 158.1 mW and 167.7 mW with its partitions | E6 |
+| ECO, frozen layouts | no start cell moved or removed; cells added at most 60 in the partition, 0 at the top | partition 39 added, 0 removed, 0 moved, 6 resized in place, 201 nets rerouted; top 0 in every figure | E6 `frozen` |
+| Sign-off | `SIGNOFF PASS` at every level and the project's checks | `SIGNOFF PASS` for all eight configurations; every project check passes | C11, T10, E6 |
 
 ## Layout of the repository
 
@@ -159,5 +155,5 @@ power-sources` (the top's feed points from its final DEF), and `make signoff`
 (both levels from the checkout to GDS and the ECO's levels from them,
 `signoff` at both levels and both grades for 1.1 and the ECO, and every
 project check, with each step's verdict in
-`build/signoff/summary.txt`; release 1.1's run took 3 h 14 min on 15
+`build/signoff/summary.txt`; release 1.2's run took 4 h 16 min on 15
 cores).
