@@ -3,8 +3,8 @@ Runs C11, T10 and E6: the clean-checkout sign-off of release 1.2
 
 C11 (``bpc_quad``), T10 (``bpc_top``) and E6 (the beam_off ECO on both) are
 one ``make signoff`` from a clean checkout of commit 691a5c4 with an empty
-``build/``, on 15 cores. It started at 02:40 UTC and ran on that commit
-from start to end, with no commit moved in between. It ended at 06:55 UTC
+``build/``, on 15 cores. It started at 02:40 UTC, and the checkout stayed
+on that commit from start to end. It ended at 06:55 UTC
 and exited 0 after 15,346 s (4 h 16 min), and all 40 of its steps passed
 (``c11_t10_e6_signoff.txt``).
 
@@ -20,11 +20,12 @@ The flow
 
 Flow stages took 8,526 s for release 1.1's levels (partition 5,243 s,
 partition views 44 s, top 3,240 s) and 1,065 s for the ECO's partition
-stages. That is 24% more than C10 and T9's 6,852 s on the same commit's
-flow, while every stage's log reads as C10 and T9's line for line, run
-times aside. The final DEFs and netlists of both levels equal those of C10
-and T9 byte for byte, and the ECO'd partition's DEF equals the working
-build's (E5). Only the GDS files differ, in their time stamps. So C11 and
+stages. That is 24% more than C10 and T9's 6,852 s with the same flow
+files, while every stage's log reads as C10 and T9's line for line, run
+times and temporary file names aside. The final DEFs and netlists of both
+levels equal those of C10 and T9 byte for byte, and the ECO'd partition's DEF equals the working
+build's (E5). The GDS files of all four differ only in their library and
+structure time stamps, record for record. So C11 and
 T10 are release 1.1's layouts, and E6 is E5's.
 
 The sign-off runs began at about 05:00 UTC, once the top's final database
@@ -53,7 +54,7 @@ bpc_top_125_beam_off      +0.445 / +2.318 / +3.033          +0.274 / +0.156 / +0
 ========================  ================================  ==============================
 
 The top's +0.955 ns at 8.51 ns is the reset's recovery into
-``u_sample_sync.u_position_reset_sync``, its setup alone is +0.969 ns, the
+``u_sample_sync.u_position_reset_sync``. Its setup alone is +0.969 ns, the
 figure that C10 and T9's record gives. Setup is TNS 0 everywhere.
 
 ======================================  ==============================  ==============================
