@@ -28,7 +28,6 @@ cases:
 -include flow/flow.mk
 -include flow/top.mk
 -include flow/scan.mk
--include eco/beam_off/beam_off.mk
 
 # continuous integration
 # The function checks, the partition through placement with the flow's own
@@ -41,7 +40,7 @@ cases:
 ci:
 	$(MAKE) ci-all QUAD_VIEW_SOURCE=build/bpc_quad/place.odb
 
-ci-all: lib lib-test ci-function ci-flow ci-top ci-checks ci-beam-off
+ci-all: lib lib-test ci-function ci-flow ci-top ci-checks
 	bash tests/run_bench.sh
 
 ci-function:
@@ -50,27 +49,11 @@ ci-function:
 
 ci-flow: quad-check quad-early quad-early-125
 
-# The beam_off ECO's patched copy, its bench on the patched RTL, and the
-# early check of the patched partition's netlist.
-.PHONY: ci-beam-off
-ci-beam-off: $(ECO_QUAD)/synth.v
-	signoff run signoff/bpc_top_beam_off.toml -j 4 --only lock,design,bench,mutants,coverage \
-	  --out build/signoff/ci_top_beam_off_function
-	signoff run signoff/bpc_quad_beam_off.toml -j 4 --only lock,design,bench,coverage \
-	  --out build/signoff/ci_quad_beam_off_function
-	signoff run signoff/bpc_quad_beam_off.toml --early $(ECO_QUAD)/synth.v --out build/signoff/bpc_quad_beam_off.early
-	signoff run signoff/bpc_quad_125_beam_off.toml --early $(ECO_QUAD)/synth.v --out build/signoff/bpc_quad_125_beam_off.early
-
 ci-top: top-synth top-check
 	signoff run signoff/bpc_top.toml --early build/bpc_top/synth.v --out build/signoff/bpc_top.early_synth
 	signoff run signoff/bpc_top_125.toml --early build/bpc_top/synth.v --out build/signoff/bpc_top_125.early_synth
 
-ci-checks: census reset-gate four-state layout-checks-test views-check-test top-check-test slack-change-test
-
-# the ECO's slack comparison, on a good and a bad pair of slack lists
-.PHONY: slack-change-test
-slack-change-test:
-	bash tests/test_slack_change.sh
+ci-checks: census reset-gate four-state layout-checks-test views-check-test top-check-test
 
 # the layout scripts, each on a small good input and on bad ones
 layout-checks-test:
@@ -128,22 +111,15 @@ four-state:
 # Both levels are built to GDS with the partition's views, then every step
 # below runs, even after one fails. One database per level serves both speed
 # grades, 117.5 MHz (bpc_quad, bpc_top) and 125 MHz (bpc_quad_125,
-# bpc_top_125). The beam_off ECO's levels are built from release 1.1's and
-# signed off beside them. The two lanes, release 1.1 and the ECO, run side by
-# side, so the ECO's flow and sign-off overlap 1.1's. Each step's verdict and
-# log go to build/signoff/summary.txt, and the target fails if any step did.
+# bpc_top_125). Each step's verdict and log go to build/signoff/summary.txt,
+# and the target fails if any step did.
 SIGNOFF_INPUTS := $(FLOW_LIB) build/bpc_quad/synth.v build/bpc_quad/final.odb build/bpc_quad/final.gds \
   $(QUAD_VIEW_DIR)/check.rpt build/bpc_top/synth.v build/bpc_top/final.odb build/bpc_top/final.gds \
   $(foreach level,bpc_quad bpc_top,build/$(level)/final.v build/$(level)/final_pg.v build/$(level)/final.def) \
   build/bpc_quad/floorplan.odb build/bpc_quad/place.odb
-SIGNOFF_BEAM_OFF_INPUTS := $(ECO_QUAD)/synth.v $(ECO_QUAD)/final.gds $(ECO_QUAD)/views/check.rpt \
-  $(ECO_QUAD)/reports/start_slacks.txt $(ECO_QUAD)/reports/final_slacks.txt \
-  $(addprefix $(ECO_QUAD)/,$(ECO_QUAD_FINAL_FILES)) $(addprefix $(ECO_TOP)/,$(ECO_TOP_FILES)) $(ECO_TOP)/final.gds \
-  $(ECO_QUAD)/floorplan.odb $(ECO_QUAD)/place.odb
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_SUMMARY := build/signoff/summary.txt
-SIGNOFF_CONFIGURATIONS := bpc_quad bpc_top bpc_quad_125 bpc_top_125 \
-  bpc_quad_beam_off bpc_top_beam_off bpc_quad_125_beam_off bpc_top_125_beam_off
+SIGNOFF_CONFIGURATIONS := bpc_quad bpc_top bpc_quad_125 bpc_top_125
 
 # signoff exits 0 on OPEN, so its last line must begin with SIGNOFF PASS and
 # the level's name.
@@ -151,9 +127,6 @@ signoff_run = set -o pipefail; signoff run signoff/$(1).toml -j 8 --record --out
   | awk '{print; last = $$0} END {exit last !~ /^SIGNOFF PASS $(1):/}'
 
 FOUR_STATE_FINAL = bash scripts/four_state_sim.sh -o build/signoff/four_state build/bpc_top/final.v build/bpc_quad/final.v
-FOUR_STATE_BEAM_OFF = bash scripts/four_state_sim.sh -o build/signoff/four_state_beam_off $(ECO_TOP)/final.v $(ECO_QUAD)/final.v
-FOUR_STATE_BEAM_OFF_SYNTH = bash scripts/four_state_sim.sh -o build/signoff/four_state_beam_off_synth \
-  $(ECO_TOP)/synth.v $(ECO_QUAD)/synth.v
 
 # Flat timing of one grade in one mode: $(1) core period, $(2) output
 # folder, $(3) signoff's folders of the grade, $(4) more options.
@@ -163,59 +136,29 @@ FLAT_TIMING = $(call flat_timing,8.51,flat_timing,,)
 FLAT_TIMING_SHIFT = $(call flat_timing,8.51,flat_timing_shift,,--sdc constraints/bpc_top.shift.sdc)
 FLAT_TIMING_125 = $(call flat_timing,8.0,flat_timing_125,_125,)
 FLAT_TIMING_SHIFT_125 = $(call flat_timing,8.0,flat_timing_shift_125,_125,--sdc constraints/bpc_top.shift.sdc)
-FLAT_TIMING_BEAM_OFF = $(call flat_timing,8.51,flat_timing_beam_off,_beam_off,)
-FLAT_TIMING_SHIFT_BEAM_OFF = $(call flat_timing,8.51,flat_timing_shift_beam_off,_beam_off,--sdc constraints/bpc_top.shift.sdc)
-FLAT_TIMING_125_BEAM_OFF = $(call flat_timing,8.0,flat_timing_125_beam_off,_125_beam_off,)
-FLAT_TIMING_SHIFT_125_BEAM_OFF = $(call flat_timing,8.0,flat_timing_shift_125_beam_off,_125_beam_off,\
-  --sdc constraints/bpc_top.shift.sdc)
 
 # The floorplan check reads floorplan.odb for utilization and place.odb for
 # the rest. It cannot take final.odb, where it stops on the routed wires and
 # would count the fillers in the north fence as strangers.
 FLOORPLAN_QUAD = LEVEL=bpc_quad openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
 
-# The ECO'd partition's checks run in the patched copy, whose floorplan and
-# placement are 1.1's, since the ECO changes neither.
-FLOORPLAN_QUAD_BEAM_OFF = cd $(ECO_ROOT) && LEVEL=bpc_quad openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
-SCAN_SHIFT_QUAD_BEAM_OFF = bash scripts/scan_shift_sim.sh -o build/signoff/scan_shift_beam_off -n $(ECO_QUAD)/final.v \
-  -r $(ECO_QUAD)/reports/scan_chains.rpt bpc_quad
-SCAN_SHIFT_TOP_BEAM_OFF = bash scripts/scan_shift_sim.sh -o build/signoff/scan_shift_beam_off -n $(ECO_TOP)/final.v \
-  -q $(ECO_QUAD)/final.v -Q $(ECO_QUAD)/reports/scan_chains.rpt bpc_top
-CENSUS_QUAD_BEAM_OFF = $(KLAYOUT_PYTHON) scripts/census.py -o $(ECO_QUAD)/reports/census_final.rpt --top bpc_quad \
-  --gds $(ECO_QUAD)/final.gds --gds-top bpc_quad $(ECO_QUAD)/final.v
-CENSUS_QUAD_POWER_BEAM_OFF = $(PYTHON) scripts/census.py -o $(ECO_QUAD)/reports/census_final_pg.rpt --top bpc_quad \
-  $(ECO_QUAD)/final_pg.v
-CENSUS_TOP_BEAM_OFF = $(KLAYOUT_PYTHON) scripts/census.py -o $(ECO_QUAD)/reports/census_top_final.rpt --top bpc_top \
-  --gds $(ECO_TOP)/final.gds --gds-top bpc_top $(ECO_TOP)/final.v $(ECO_QUAD)/final.v
-CENSUS_TOP_POWER_BEAM_OFF = $(PYTHON) scripts/census.py -o $(ECO_QUAD)/reports/census_top_final_pg.rpt --top bpc_top \
-  $(ECO_TOP)/final_pg.v $(ECO_QUAD)/final_pg.v
-HOLD_SHARE_QUAD_BEAM_OFF = LEVEL=bpc_quad LAYOUT=$(ECO_QUAD)/final.odb REPORT=$(ECO_QUAD)/reports/hold_share.rpt \
-  openroad -no_splash -no_init -exit scripts/hold_share.tcl
-SLACK_CHANGE_BEAM_OFF = $(PYTHON) eco/beam_off/compare_slacks.py $(ECO_QUAD)/reports/start_slacks.txt \
-  $(ECO_QUAD)/reports/final_slacks.txt -o $(ECO_QUAD)/reports/slack_change.rpt
-TOP_LAYOUT_CHECK_BEAM_OFF = $(PYTHON) scripts/check_top_layout.py $(ECO_TOP)/final.def $(ECO_QUAD)/views/bpc_quad.lef \
-  signoff/bpc_top.power.toml -o $(ECO_QUAD)/reports/check_top_layout.rpt
-
-# One step of a lane: $(1) name, $(2) command. The lane's summary is the
-# target's own file.
+# One step: $(1) name, $(2) command.
 define signoff_step
 	@if ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict $(1) $(SIGNOFF_LOGS)/$(1).log" | tee -a $@.new
 
 endef
 
-# Runs of signoff write their figures into runs/signoff.csv one at a time
-# within a lane, and the last step checks that every configuration has its
-# rows there.
+# Runs of signoff write their figures into runs/signoff.csv one at a time,
+# and the last step checks that every configuration has its rows there.
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_LOGS)/lane_*.txt
-	-$(MAKE) -k -j 2 $(SIGNOFF_LOGS)/lane_base.txt $(SIGNOFF_LOGS)/lane_beam_off.txt
+	@rm -f $(SIGNOFF_LOGS)/steps.txt
+	-$(MAKE) -k $(SIGNOFF_LOGS)/steps.txt
 	@{ echo "# verdict, step and log of each sign-off step, written by make signoff"; \
-	  for lane in base beam_off; do \
-	    cat $(SIGNOFF_LOGS)/lane_$$lane.txt 2>/dev/null || echo "FAIL lane_$$lane (its inputs did not build)"; \
-	  done; } > $(SIGNOFF_SUMMARY)
+	  cat $(SIGNOFF_LOGS)/steps.txt 2>/dev/null || echo "FAIL steps (their inputs did not build)"; \
+	  } > $(SIGNOFF_SUMMARY)
 	$(call signoff_step_final,record_rows,$(RECORD_ROWS))
 	@failed=$$(grep -c '^FAIL ' $(SIGNOFF_SUMMARY)); \
 	  echo "sign-off: $$failed of $$(grep -vc '^#' $(SIGNOFF_SUMMARY)) steps failed, see $(SIGNOFF_SUMMARY)"; \
@@ -231,8 +174,10 @@ define signoff_step_final
 	  echo "$$verdict $(1) $(SIGNOFF_LOGS)/$(1).log" | tee -a $(SIGNOFF_SUMMARY)
 endef
 
-# release 1.1's levels
-$(SIGNOFF_LOGS)/lane_base.txt: $(SIGNOFF_INPUTS) FORCE
+# Both grades' runs of a level judge one GDS, and a top's levels check takes
+# the latest passing partition run, so each top runs right after its own
+# grade's partition.
+$(SIGNOFF_LOGS)/steps.txt: $(SIGNOFF_INPUTS) FORCE
 	@[ "$(QUAD_VIEW_SOURCE)" = build/bpc_quad/final.odb ] || \
 	  { echo "sign-off: the partition's views come from $(QUAD_VIEW_SOURCE), not build/bpc_quad/final.odb"; exit 1; }
 	@rm -f $@.new
@@ -255,35 +200,6 @@ $(SIGNOFF_LOGS)/lane_base.txt: $(SIGNOFF_INPUTS) FORCE
 	$(call signoff_step,hold_share_bpc_top,$(call hold_share,bpc_top))
 	$(call signoff_step,top_layout,$(TOP_LAYOUT_CHECK))
 	$(call signoff_step,floorplan_bpc_quad,$(FLOORPLAN_QUAD))
-	@mv $@.new $@
-
-# the beam_off ECO's levels
-# Both grades' partition runs judge one GDS and RTL, and a top's levels
-# check takes the latest passing run, so each top runs right after its own
-# grade's partition (in run E5 the 117.5 MHz top, run last, took the 125 MHz
-# partition's power).
-$(SIGNOFF_LOGS)/lane_beam_off.txt: $(SIGNOFF_BEAM_OFF_INPUTS) FORCE
-	@rm -f $@.new
-	$(call signoff_step,signoff_bpc_quad_beam_off,$(call signoff_run,bpc_quad_beam_off))
-	$(call signoff_step,signoff_bpc_top_beam_off,$(call signoff_run,bpc_top_beam_off))
-	$(call signoff_step,signoff_bpc_quad_125_beam_off,$(call signoff_run,bpc_quad_125_beam_off))
-	$(call signoff_step,signoff_bpc_top_125_beam_off,$(call signoff_run,bpc_top_125_beam_off))
-	$(call signoff_step,scan_shift_bpc_quad_beam_off,$(SCAN_SHIFT_QUAD_BEAM_OFF))
-	$(call signoff_step,scan_shift_bpc_top_beam_off,$(SCAN_SHIFT_TOP_BEAM_OFF))
-	$(call signoff_step,four_state_beam_off,$(FOUR_STATE_BEAM_OFF))
-	$(call signoff_step,four_state_beam_off_synth,$(FOUR_STATE_BEAM_OFF_SYNTH))
-	$(call signoff_step,flat_timing_beam_off,$(FLAT_TIMING_BEAM_OFF))
-	$(call signoff_step,flat_timing_shift_beam_off,$(FLAT_TIMING_SHIFT_BEAM_OFF))
-	$(call signoff_step,flat_timing_125_beam_off,$(FLAT_TIMING_125_BEAM_OFF))
-	$(call signoff_step,flat_timing_shift_125_beam_off,$(FLAT_TIMING_SHIFT_125_BEAM_OFF))
-	$(call signoff_step,census_bpc_quad_beam_off,$(CENSUS_QUAD_BEAM_OFF))
-	$(call signoff_step,census_bpc_quad_power_beam_off,$(CENSUS_QUAD_POWER_BEAM_OFF))
-	$(call signoff_step,census_bpc_top_beam_off,$(CENSUS_TOP_BEAM_OFF))
-	$(call signoff_step,census_bpc_top_power_beam_off,$(CENSUS_TOP_POWER_BEAM_OFF))
-	$(call signoff_step,hold_share_bpc_quad_beam_off,$(HOLD_SHARE_QUAD_BEAM_OFF))
-	$(call signoff_step,top_layout_beam_off,$(TOP_LAYOUT_CHECK_BEAM_OFF))
-	$(call signoff_step,floorplan_bpc_quad_beam_off,$(FLOORPLAN_QUAD_BEAM_OFF))
-	$(call signoff_step,slack_change_bpc_quad_beam_off,$(SLACK_CHANGE_BEAM_OFF))
 	@mv $@.new $@
 
 clean:

@@ -39,9 +39,9 @@ set_input_delay {*}$outside -min -0.2 $south_inputs
 set south_outputs [get_ports {pix_out_valid pix_out_data[*]}]
 set_output_delay {*}$outside -max 4.0 $south_outputs
 set_output_delay {*}$outside -min 0.0 $south_outputs
-set_input_delay {*}$outside -max 1.5 [get_ports {phase_in[*]}]
+set_input_delay {*}$outside -max 1.55 [get_ports {phase_in[*]}]
 set_input_delay {*}$outside -min -0.1 [get_ports {phase_in[*]}]
-set_input_delay {*}$outside -max 2.5 [get_ports {stripe_seg[*]}]
+set_input_delay {*}$outside -max 3.25 [get_ports {stripe_seg[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {stripe_seg[*]}]
-set_input_delay {*}$outside -max 2.5 [get_ports rst_n]
+set_input_delay {*}$outside -max 2.85 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.2 [get_ports rst_n]

@@ -59,7 +59,7 @@
       "+test=latency",
       "+test=core_reset",
       "+test=pos_reset",
-      "+test=loop_gain"
+      "+test=loop_gain +then=tests/cases/beam_off"
     ]
   },
   "spec": "doc/specification.rst",

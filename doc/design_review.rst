@@ -12,10 +12,12 @@ pending-write registers without a clock gate, and the partition's port
 budgets derived from flat timing), made from the requirements and the
 changed specification alone. Row 21 is the RTL change for the 125 MHz grade.
 Rows 22 to 30 cover the functional ECO of release 1.2, ``BEAM_OFF`` (the
-specification, section Functional ECO beam_off). Rows 22 to 25 were found in
+specification, section BEAM_OFF). Rows 22 to 25 were found in
 the ECO's plan before it was written, and rows 26 to 30 by a fresh review
 from the requirements, the changed specification and the ECO's plan and
-scripts.
+scripts. Rows 31 to 35 were found in the plan of revision B (release 2.0)
+before it was written. Of these, only row 35 is covered so far. Rows 31 to
+34 name the check that will cover them once revision B's layouts are built.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +276,8 @@ scripts.
      - CI makes the patched copy and runs ``lock``, ``design``, ``bench``,
        ``coverage`` (and ``mutants`` at the top) of the ECO configurations,
        and the early check of the patched partition's netlist.
-     - the CI log of each landing (target ``ci-beam-off``)
+     - the CI log of each landing of release 1.2 (target ``ci-beam-off``,
+       which left main with revision B, where row 35's CI covers the bench)
    * - 28
      - The integration notes gave 1.0's chain lengths (475 and 474) and
        12,178 scan flops, and did not say which chain the ECO lengthens, so
@@ -292,7 +295,8 @@ scripts.
        without an error.
      - minor
      - The patches are listed by name, so a missing one stops make.
-     - ``make beam-off-root``
+     - ``make beam-off-root`` at commit 691a5c4 (the rule left main with
+       revision B)
    * - 30
      - The floorplan check of the ECO'd partition reads 1.1's floorplan and
        placement databases, so its scan checks never see the four new flops.
@@ -301,3 +305,62 @@ scripts.
        and chain are checked by ``eco.tcl`` (FLW 617 to 622) and by the shift
        simulation of the ECO'd netlists.
      - ``scan_shift_bpc_quad_beam_off``
+   * - 31
+     - The partition's floorplan script sizes the core to 52% of the
+       synthesized area. ``BEAM_OFF``, the spares and a new synthesis add
+       three rows, and the partition reaches 1,032,336 um2, past its goal of
+       1,030,000 um2. Held at 1.2's outline, utilization is about 53.2%.
+     - serious
+     - The floorplan takes 1.2's outline as given. Utilization is stated
+       with the spares counted and without them, inside the check's band of
+       52 +- 2%. If a synthesis leaves the band, the partition grows by whole
+       rows within its goal and the top follows.
+     - the partition's floorplan check and ``goals`` (die area) at both
+       grades (not yet run on revision B)
+   * - 32
+     - Spares placed before the scan stage stop it, since a spare flop with
+       a tied clock has no clock root (FLW-151), and its untimed scan input
+       would fail the shift session. Spare buffers put in at the floorplan
+       are stripped by its buffer removal, and a group in the north band
+       outside the fence fails the floorplan check.
+     - serious
+     - Scan stitching, shift timing and chain counts leave ``spare_*`` out.
+       Spares go in after the buffer removal, with ``dont_touch`` on gates
+       and buffers only, and a group in a fence is a member of it.
+     - CI's flow through placement with the scan stage, the floorplan check
+       and the scan shift simulation on the final netlists (not yet run on
+       revision B)
+   * - 33
+     - A spare mix counted from E5's flops, gates, taps and clock leaf misses
+       the 2 reset and scan-enable buffers, 3 hold buffers and 8 antenna
+       diodes that E5 also needed, and its taps had to stand beside their
+       drivers at the configuration pins. A metal-only repeat from evenly
+       spread groups fails ``base_layers`` or setup.
+     - serious
+     - The mix is sized from E5's whole cell list, with ``dlygate4sd3_1``
+       and ``antennanp`` spares, and a share of the groups stands beside the
+       configuration pins.
+     - a script that counts each level's spares by kind and place against
+       the plan, seen to fail on a bad layout, and the integration notes'
+       spare list (not yet written)
+   * - 34
+     - F1's corrected minimum budgets are fast-corner figures. The top's
+       strip registers lead by about 0.39 ns and 0.31 ns at the slow corner,
+       the partition applies one minimum at both corners, and slow-corner
+       hold at the pin registers would fail flat by up to 0.4 ns.
+     - serious
+     - A minimum budget is never raised above the earlier of the slow and
+       fast corners' earliest arrivals.
+     - flat hold at both corners at both grades, with each pin's earliest
+       top's side in the boundary table (not yet run on revision B)
+   * - 35
+     - The relocked bench holds the ``beam_off`` case, so a sign-off run of
+       1.0, 1.1 or 1.2 from its own commit fails ``lock``, and main fails
+       ``lock`` until revision B's bench lands.
+     - minor
+     - The bench lands first, with the RTL, model and case generator.
+       Releases 1.x are rebuilt from their commits and were signed off
+       against the bench of their time, as the README and release notes say.
+     - CI on the landing that folds ``BEAM_OFF`` into the sources
+       (``lock``, ``design``, ``bench``, ``mutants`` and ``coverage`` of both
+       levels in ``make ci``)

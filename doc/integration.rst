@@ -462,7 +462,8 @@ west edge to ``scan_out[n]`` on the east edge, whose last flop drives the pin
 through a ``sg13g2_buf_2`` of its own. The lengths below are those of the
 chain reports (``build/bpc_quad/reports/scan_chains.rpt`` and
 ``build/bpc_top/reports/scan_chains.rpt``, and for release 1.2 the ECO's
-``build/beam_off/root/build/bpc_quad/reports/scan_chains.rpt``).
+``build/beam_off/root/build/bpc_quad/reports/scan_chains.rpt`` of commit
+691a5c4).
 
 .. list-table::
    :header-rows: 1
@@ -759,10 +760,12 @@ address 0x201, the four flops at the head of each partition's scan chain 0
 ``stripe_seg`` and ``rst_n``, which the ECO corrects to the top's measured
 side (specification, section Timing).
 
-``make handoff`` writes the ECO'd levels' set beside 1.1's, in
-``build/handoff/beam_off/bpc_quad`` and ``build/handoff/beam_off/bpc_top``,
-with the same files, checks and manifests as above. Its SDCs are the patched
-copies of ``build/beam_off/root/constraints``.
+``make handoff`` of commit 691a5c4 writes the ECO'd levels' set beside
+1.1's, in ``build/handoff/beam_off/bpc_quad`` and
+``build/handoff/beam_off/bpc_top``, with the same files, checks and
+manifests as above. Its SDCs are the patched copies of
+``build/beam_off/root/constraints``. On main, ``make handoff`` writes
+revision B's set, in which ``BEAM_OFF`` is part of the base layers.
 
 The layouts hold no spare cells. A later change after masks would need new
 base layers, as this ECO does, which adds 39 cells to each partition
@@ -771,8 +774,9 @@ base layers, as this ECO does, which adds 39 cells to each partition
 Status
 ------
 
-Release 1.2 is signed off at both grades (runs C11, T10 and E6, one ``make
-signoff`` from a clean checkout of 691a5c4). The ECO's four configurations,
+Revision B (release 2.0) is being built on main and is not signed off. The
+latest signed-off release is 1.2, at both grades (runs C11, T10 and E6, one
+``make signoff`` from a clean checkout of 691a5c4). The ECO's four configurations,
 ``bpc_quad_beam_off`` and ``bpc_top_beam_off`` at 117.5 MHz and
 ``bpc_quad_125_beam_off`` and ``bpc_top_125_beam_off`` at 125 MHz, give
 SIGNOFF PASS with 30 checks at the partition and 32 at the top, and

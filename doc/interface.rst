@@ -264,8 +264,7 @@ The delay table entry for segment s and local beam j is 4*s + j. BACKGROUND
 and BEAM_OFF are written at edge c+2 and are 0 after reset. The decode
 compares all ten address bits, so 0x201 is the only address of BEAM_OFF.
 
-BEAM_OFF was added in release 1.2. It lets the mask writer switch a single
-beam off, for example a beam whose acousto-optic channel has failed, while
+BEAM_OFF lets the mask writer switch a single beam off, for example a beam whose acousto-optic channel has failed, while
 the others write on. While bit j of partition q is 1, the partition's output
 register for local beam j holds 0, the value that it holds before the stream
 starts. For a write sampled at edge c:
@@ -280,6 +279,10 @@ starts. For a write sampled at edge c:
 For example, a packet with kind 1, partition mask 0b0100 and data 0x9 at
 ``cfg_addr`` 0x201 switches off beams 8 and 11 (local beams 0 and 3 of
 ``u_quad2``).
+
+BEAM_OFF was added in release 1.2 as a functional ECO on the layouts of
+release 1.1, and it is part of the base layers from release 2.0 (revision B)
+on. Its behaviour is the same in both.
 
 Each table has one pending write. A write for a table is accepted at edge c+2
 if that table has no pending write after edge c+1, or if its pending write is

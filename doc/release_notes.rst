@@ -1,14 +1,25 @@
 Jessamine-BPC release notes
 ===========================
 
+Revision B (release 2.0), not yet released
+------------------------------------------
+
+Main holds revision B as it is built. ``BEAM_OFF`` is now part of the RTL,
+the model, the test-case generator and the testbench, which plays the
+``beam_off`` case after ``loop_gain`` in one run, so the bench keeps twelve
+runs. The ECO's patches, make rules and its four ``bpc_*_beam_off``
+configurations have left main. Releases 1.0 to 1.2 are rebuilt from their
+own commits and were signed off against the bench of their time, which has
+no ``beam_off`` case.
+
 Release 1.2
 -----------
 
 Release 1.2 of ``bpc_top`` is built and signed off from commit 691a5c4. It adds ``BEAM_OFF``, a
 4-bit register of each partition at table address 0x201 that switches
 single beams off (interface document, section Table writes), as a
-functional ECO on release 1.1's signed-off layouts (specification, section
-Functional ECO beam_off). Its build is runs C11 (``bpc_quad``), T10
+functional ECO on release 1.1's signed-off layouts (specification of that
+commit, section Functional ECO beam_off). Its build is runs C11 (``bpc_quad``), T10
 (``bpc_top``) and E6 (the ECO on both): one ``make signoff`` from a clean
 checkout of 691a5c4 with an empty ``build/``, which took 4 h 16 min
 (15,346 s) on 15 cores, passed all 40 steps and exited 0

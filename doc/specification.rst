@@ -468,8 +468,8 @@ through both levels. The gate-level runs that failed from random starts in
 that pass were traced to the testbench, whose reset now gives every
 asynchronous reset a falling edge.
 
-Three changes have been made since, all in the coefficient fetch and none
-changing any cycle of the interface:
+Three changes were made for release 1.0, all in the coefficient fetch and
+none changing any cycle of the interface:
 
 * The delay table's pending-write clock gate missed setup by 0.22 ns at
   sign-off in run C4, because its clock pin stood 1.3 ns ahead of its
@@ -494,103 +494,30 @@ changing any cycle of the interface:
   G1). The copy is a module of its own, kept through synthesis, so that it
   is not merged back into the round register.
 
+Revision B adds the ``BEAM_OFF`` register (section BEAM_OFF), the functional
+change of release 1.2, whose reason is the customer's request for a
+per-beam switch-off after the hub's layout was frozen.
+
 A later RTL change needs a reason from a report, a review or a failing test,
 and it is recorded with the run that gave it. Coverage of both levels (at least 90% of lines and of branches) runs in
 CI from the freeze on.
 
-Functional ECO beam_off
------------------------
+BEAM_OFF
+--------
 
-Release 1.2 adds a per-beam switch-off, the register ``BEAM_OFF`` of each
-partition (see the interface document). It came after release 1.1 was signed
-off, and the hub is frozen, so it goes into this block as a functional ECO on
-the signed-off layouts. The RTL, constraints and scripts of release 1.1 stay
-as they are, so that make rebuilds 1.1's databases, which are the ECO's
-start. Every change of the ECO lives in ``eco/beam_off/``:
+Each partition has a 4-bit register ``BEAM_OFF`` at table address 0x201 (see
+the interface document), beside ``BACKGROUND`` in the fetch unit. Its bit j
+gates the select of local beam j's output register, which then holds 0. The
+decode compares all ten address bits, because the ``tables`` case writes
+0x2FF and 0x3FF with bits 3:0 set.
 
-* ``rtl.patch`` adds the register to ``bpc_fetch`` beside ``BACKGROUND`` and
-  one input to each interpolator, whose output register then takes
-  ``output_enable && !beam_off``;
-* ``bench.patch`` adds the register to the model, a test case
-  ``beam_off`` that the patched model generates, and a bench that plays two
-  cases in one run;
-* ``budget.patch`` corrects the partition's port budgets (see below);
-* ``eco.tcl`` edits the partition's database;
-* ``beam_off.mk`` applies the patches to a copy of the sources in
-  ``build/beam_off/root`` and runs the frozen flow scripts there, on the
-  patched RTL and constraints.
-
-The top does not change. Its front end already passes every table address to
-the partitions, so its layout stays 1.1's. Its GDS is merged again with the
-new partition, and it is timed on the new partition's views.
-
-In the partition the ECO adds, by name:
-
-==============================  ====================================  =====
-Cells                           Function                              Count
-==============================  ====================================  =====
-``beam_off_decode*``            ``cfg_valid`` and address 0x201       6
-``beam_off_tap_*``              taps of the configuration inputs      15
-``u_fetch.beam_off[j]...``      the register, scan flops as in 1.1    4
-``beam_off_load_j``             load multiplexer of bit j             4
-``beam_off_gate_j``             ``output_enable`` and not bit j       4
-``beam_off_reset_buffer``,      core reset and scan enable of the     2
-``beam_off_scan_enable_...``    four flops
-``beam_off_clock``              their clock leaf                      1
-==============================  ====================================  =====
-
-The registers carry the names that synthesis gives the patched RTL, so that
-equivalence matches them. Each output register's D input comes from an
-inverter and a NAND2 whose other input carries ``output_enable`` through
-buffers. The ECO moves that input of beam j's eight NAND2 cells to a new net,
-driven by a NOR2B of ``output_enable`` and bit j, so the output registers
-and their cones stay as they are.
-
-The four flops stand together by the configuration data pins, on one new
-leaf buffer. A leaf drives at most eight sinks, because the Liberty fanout
-limit also binds clock nets, and some leaves lie below clock gates that pass
-only some edges of the fetch rounds, where a flop would lose writes at the
-other edges. So the leaf hangs on an ungated net of the tree whose arrival
-brings it within the tree's tolerance (0.05 ns) of the output registers'
-mean, and the script checks the sink counts and that no gate is above it.
-The flops join the scan chain whose link lies nearest, which grows by four.
-
-The decode and the load multiplexers take the configuration inputs through
-a ``sg13g2_buf_1`` tap beside the driver of each tapped net, 15 in all. The
-configuration nets carry the partition's longest input paths, to the tables'
-pending registers, and a tap without a buffer cost one of them 0.11 ns (run
-E1, design review row 26).
-
-New cells go into free sites near their loads. Every other cell is locked
-while the new ones are legalized, so no cell of 1.1 moves. Only the nets
-that the edits touch lose their wires and are routed again. The new paths are
-then repaired on an extraction made in a session of its own, with every
-other cell and net held. The configuration inputs' minimum budget of -0.2 ns
-calls for hold buffers on the paths into the new flops. The repaired nets
-are routed and extracted again, and each corner's views are written in a
-session of their own.
-
-The corrected ``stripe_seg`` budget (section Timing) is 0.75 ns tighter than
-1.1's, and at 8.0 ns five delay-table address paths then missed by up to
-0.347 ns (run E3). Each ``stripe_seg`` pin's hold buffer is a ``buf_1`` that
-drives the 0.2 pF wire into the partition. So the repair step also releases
-the cells of the segment's input cone: they are sized up where they have
-room to grow in place, a cell without room keeps its size, and new buffers
-on its net make up the rest. No cell moves.
-
-Each level has ECO sign-off configurations at both grades
-(``bpc_quad_beam_off``, ``bpc_top_beam_off``, ``bpc_quad_125_beam_off`` and
-``bpc_top_125_beam_off``). They include the locked limits of their level and
-grade unchanged, name the patched RTL and bench, take the patched RTL's
-netlist for equivalence, and add the ECO's own targets: no start cell moved
-or removed at either level, at most 60 cells added in the partition (the 36
-above, and hold and repair buffers), and none at the top. signoff does not
-count the antenna diodes that routing adds. The
-partition's ``[frozen]`` start is 1.1's final database, and it keeps ports,
-pins, pin order, outline and placement. The top's start is 1.1's final DEF,
-since signoff's frozen check cannot compare a layout with itself. It keeps
-netlist, placement, base layers, pins, pin order, outline and clock tree, and
-every routing layer and via, so no wire of the top may change.
-
-The layouts hold no spare cells. A later change after masks would therefore
-need new base layers, as this ECO does.
+The register came after release 1.1 was signed off. Release 1.2 added it as
+a functional ECO on 1.1's layouts, with its RTL, model and bench changes held
+as patches and 39 cells added by name to the routed partition (run records
+E1 to E6). Revision B (release 2.0) takes the same change into the RTL, the
+model, the test-case generator and the testbench, so that it behaves cycle
+for cycle as release 1.2. The bench keeps twelve runs, and the run of
+``loop_gain`` plays the case ``beam_off`` after a further reset. Releases 1.0
+to 1.2 are rebuilt from their own commits. They were signed off against the
+bench of their time, which has no ``beam_off`` case, and a sign-off run of
+one of them on the present bench fails ``lock``.

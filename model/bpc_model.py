@@ -78,6 +78,7 @@ class Partition:
         self.coef = [0] * 64
         self.delay = [0] * 256
         self.background = 0
+        self.beam_off = 0
         self.coef_pending = None
         self.delay_pending = None
         self.offset = [0] * 4
@@ -233,6 +234,8 @@ class Core:
                     delay_request = (addr - 0x100, signed(value, 32))
                 elif addr == 0x200:
                     part.background = value & 0xFF
+                elif addr == 0x201:
+                    part.beam_off = value & 15
             for request, pending, slot in ((coef_request, part.coef_pending, 4),
                                            (delay_request, part.delay_pending, 2)):
                 if request is not None:
@@ -353,6 +356,11 @@ class Core:
         self.words[e] = pins
         self.words.pop(e - 3, None)
 
+        # BEAM_OFF after this edge clears the partition's output register at
+        # the next edge, which the top shows at edge e+2
+        if e + 2 in self.pipeline:
+            self.pipeline[e + 2] &= ~self.beams_off()
+
         # outputs: the filter sees the window as it stands after edge u-7
         self.pipeline[e + 7] = self.filter_outputs(e + 7)
         if e >= FIRST_VALID_EDGE:
@@ -360,6 +368,14 @@ class Core:
             self.out_data = self.pipeline.pop(e)
         else:
             self.pipeline.pop(e, None)
+
+    def beams_off(self):
+        mask = 0
+        for part in self.partitions:
+            for j in range(4):
+                if (part.beam_off >> j) & 1:
+                    mask |= 0xFF << (8 * (4 * part.index + j))
+        return mask
 
     # row buffers and windows
 

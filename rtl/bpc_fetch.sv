@@ -17,6 +17,7 @@ module bpc_fetch #(
   input  logic [9:0]                                cfg_addr,
   input  logic [63:0]                               cfg_data,
   output logic [7:0]                                background,
+  output logic [3:0]                                beam_off,
   output logic [3:0][9:0]                           whole_delay,
   output logic [3:0]                                short_delay,
   output logic [3:0][TAPS*COEFFICIENT_WIDTH-1:0]    coefficient,
@@ -37,20 +38,31 @@ module bpc_fetch #(
   end
 
   // Configuration decode. The table write is taken at the edge that samples
-  // the pins, so BACKGROUND and the pending registers are the pin registers.
+  // the pins, so BACKGROUND, BEAM_OFF and the pending registers are the pin
+  // registers.
   logic coefficient_request;
   logic delay_request;
   logic background_request;
+  logic beam_off_request;
 
   assign coefficient_request = cfg_valid && cfg_addr[9:6] == 4'b0000;
   assign delay_request = cfg_valid && cfg_addr[9:8] == 2'b01;
   assign background_request = cfg_valid && cfg_addr == 10'h200;
+  assign beam_off_request = cfg_valid && cfg_addr == 10'h201;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       background <= '0;
     end else if (background_request) begin
       background <= cfg_data[7:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beam_off <= '0;
+    end else if (beam_off_request) begin
+      beam_off <= cfg_data[3:0];
     end
   end
 

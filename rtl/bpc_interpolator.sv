@@ -13,6 +13,7 @@ module bpc_interpolator #(
   input  logic [TAPS*COEFFICIENT_WIDTH-1:0]   coefficient,
   input  logic                                coefficient_valid,
   input  logic                                output_enable,
+  input  logic                                beam_off,
   output logic [7:0]                          result
 );
 
@@ -158,7 +159,7 @@ module bpc_interpolator #(
     end else begin
       delayed[0] <= clamped;
       delayed[1] <= delayed[0];
-      result <= output_enable ? delayed[1] : 8'd0;
+      result <= output_enable && !beam_off ? delayed[1] : 8'd0;
     end
   end
 

@@ -29,6 +29,7 @@ module bpc_quad #(
 
   // fetch
   logic [7:0]                  background;
+  logic [3:0]                  beam_off;
   logic [3:0][9:0]             whole_delay;
   logic [3:0]                  short_delay;
   logic [3:0][WORD_WIDTH-1:0]  coefficient;
@@ -47,6 +48,7 @@ module bpc_quad #(
     .cfg_addr          (cfg_addr),
     .cfg_data          (cfg_data),
     .background        (background),
+    .beam_off          (beam_off),
     .whole_delay       (whole_delay),
     .short_delay       (short_delay),
     .coefficient       (coefficient),
@@ -121,6 +123,7 @@ module bpc_quad #(
       .coefficient       (coefficient[beam]),
       .coefficient_valid (coefficient_valid[beam]),
       .output_enable     (output_enable),
+      .beam_off          (beam_off[beam]),
       .result            (pix_out_data[8*beam +: 8])
     );
   end

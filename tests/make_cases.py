@@ -39,6 +39,10 @@ def background(mask, level):
     return table_write(mask, 0x200, level)
 
 
+def beam_off(mask, bits, high=0):
+    return table_write(mask, 0x201, (high << 4) | (bits & 15))
+
+
 def delay_entry(mask, segment, local, offset):
     return table_write(mask, 0x100 + 4 * segment + local, offset & MASK32)
 
@@ -1336,9 +1340,144 @@ def case_loop_gain():
     return plan
 
 
+def case_beam_off():
+    plan = Plan("beam_off", 3000, seed=1515)
+    rng = plan.rng
+    writer = Writer(plan)
+    zero = plan.start()
+    for start in range(400, plan.cycles - 60, 347):
+        plan.idle(start, start + rng.randint(1, 6))
+
+    def switch(line, mask, bits):
+        """A BEAM_OFF write at the first free line from `line`, with noise above bit 3."""
+        return plan.put_free(line, beam_off(mask, bits, rng.getrandbits(60)))
+
+    def ignored(line):
+        plan.put(line, beam_off(0xF, 0xF, rng.getrandbits(60)))
+
+    def setup(line):
+        """Tables, then delays and skews. Until the delays arrive every beam is at phase 0."""
+        last = standard_tables(plan, writer, line)
+        offsets = [rng.randint(3 * ONE, 25 * ONE) for _ in range(BEAMS)]
+        last = writer.writes(last + 1, [delay_entry(1 << (b // 4), 0, b % 4, offsets[b])
+                                        for b in range(BEAMS)])
+        line = last + 1
+        for b in range(BEAMS):
+            line = plan.put_free(line, register_write(SKEW + b, rng.randint(-ONE >> 8, ONE >> 8))) + 1
+        return line, offsets
+
+    def round_of_beams(start, longest):
+        """Every beam off and on again, each write for one partition."""
+        spans = []
+        for b in rng.sample(range(BEAMS), BEAMS):
+            start += rng.randint(2, 45)
+            spans.append((start, start + rng.randint(1, longest), b))
+        line = 0
+        for t, q in sorted({(t, b // 4) for s, e, b in spans for t in (s, e)}):
+            bits = sum(1 << (b % 4) for s, e, b in spans if b // 4 == q and s <= t < e)
+            line = switch(max(t, line + 1), 1 << q, bits)
+        return line
+
+    def mixed(line, count):
+        """Writes for several partitions, all, and none, then every beam on."""
+        for _ in range(count):
+            line += rng.choice((1, 2, 3, 5, 8, 13, 21, 30))
+            mask = rng.choice((0x3, 0x5, 0x6, 0x9, 0xA, 0xC, 0x7, 0xB, 0xD, 0xE, 0xF, 0xF, 0x0))
+            line = switch(line, mask, rng.randrange(16))
+        return switch(line + 10, 0xF, 0)
+
+    # written in edge 0's slot, while words in reset and at edges -2 and -1 are ignored
+    ignored(5)
+    ignored(zero - 2)
+    ignored(zero - 1)
+    switch(zero, 0x6, 0b1010)
+    line, offsets = setup(zero + 1)
+    switch(zero + 70, 0x2, 0b0000)
+    switch(zero + 95, 0x4, 0b1000)
+    switch(zero + 140, 0x4, 0b0000)
+
+    line = round_of_beams(line + 40, 90)
+
+    # one-edge and two-edge pulses, back-to-back writes to one partition
+    for _ in range(6):
+        line += rng.randint(8, 20)
+        q = rng.randrange(4)
+        bits = rng.randrange(1, 16)
+        line = switch(line, 1 << q, bits)
+        if rng.random() < 0.5:
+            line = switch(line + 1, 1 << q, bits ^ rng.randrange(1, 16))
+        line = switch(line + rng.randint(1, 2), 1 << q, 0)
+
+    line = mixed(line, 24)
+
+    # Other addresses, with data bits 3:0 all 1 while every beam is on and all
+    # 0 while every beam is off. Every single-bit neighbour of 0x201 is among
+    # them. Then packets of other kinds, an idle slot and a pixel slot that
+    # carry a BEAM_OFF write.
+    def neighbours(line, low):
+        for addr in (0x200, 0x203, 0x205, 0x209, 0x211, 0x221, 0x241, 0x281, 0x301,
+                     0x202, 0x2FF, 0x3FF, 0x3F1):
+            data = (rng.getrandbits(64) & ~15) | low
+            if addr == 0x200:
+                data = rng.randrange(16) << 4 | low
+            line = plan.put_free(line + rng.randint(2, 9), table_write(0xF, addr, data)) + 1
+        tap_word = (random_taps(rng) & ~15) | low
+        line = writer.write(line + 3, coefficient(0xF, 1, tap_word)) + 1
+        for q in range(4):
+            b = 4 * q + 1
+            line = writer.write(line + 2, delay_entry(1 << q, 0, 1, (offsets[b] & ~15) | low)) + 1
+        line = plan.put_free(line + 2, table_write(0, 0x201, rng.getrandbits(60) << 4 | low)) + 1
+        for kind in (0, 4, 9, 15):
+            word = (kind << 124) | (beam_off(0xF, low, rng.getrandbits(60)) & ((1 << 124) - 1))
+            line = plan.put_free(line + 2, word) + 1
+        plan.words[line + 3] = ("idle", 1, beam_off(0xF, low, rng.getrandbits(60)))
+        plan.words[line + 5] = ("px", beam_off(0xF, low, rng.getrandbits(60)))
+        return line + 8
+
+    line = neighbours(line + 20, 0xF)
+    line = switch(line + 20, 0xF, 0xF)
+    line = neighbours(line + 20, 0x0)
+    line = switch(line + 20, 0xF, 0)
+
+    # a position reset, which leaves BEAM_OFF alone, then a core reset with
+    # beams off in three partitions, and the tables again
+    line = switch(line + 30, 0xB, 0b0111)
+    line = switch(line + 7, 0x8, 0b1101)
+    plan.pos_reset(plan.pos_line_after(line + 5), 2)
+    line = switch(line + 40, 0x4, 0b0010)
+    reset_line = line + 29
+    second = plan.reset(reset_line, 3)
+    ignored(reset_line + 1)
+    ignored(second - 2)
+    ignored(second - 1)
+    switch(second, 0x4, 0b0101)
+    writer.last.clear()
+    line, offsets = setup(second + 1)
+    switch(second + 60, 0x4, 0b0100)
+    switch(second + 110, 0x4, 0b0000)
+
+    line = round_of_beams(line + 30, 60)
+    line = mixed(line + 20, 16)
+    assert line < plan.cycles - 100, line
+
+    plan.pixels(0, plan.cycles, random_source(rng))
+
+    # edge numbers of the BEAM_OFF writes that partitions take
+    taken = []
+    for k, word in enumerate(plan.words):
+        if word and word[0] == "cfg" and word[1] >> 124 == 1 and (word[1] >> 96) & 0x3FF == 0x201 \
+                and (word[1] >> 120) & 15 and zero <= k and not reset_line <= k < second:
+            taken.append(k - (second if k >= second else zero))
+    plan.notes.append(("beam_off_writes", len(taken)))
+    plan.notes.append(("odd_even", (sum(c % 2 for c in taken), sum(1 - c % 2 for c in taken))))
+    plan.notes.append(("mod5", [sum(c % 5 == m for c in taken) for m in range(5)]))
+    plan.notes.append(("edge0_lines", (zero, second)))
+    return plan
+
+
 CASES = [case_workload, case_tables, case_sweep, case_segments, case_limits, case_gaps,
          case_position, case_writes, case_latency, case_core_reset, case_pos_reset,
-         case_loop_gain, case_restart, case_workload_125]
+         case_loop_gain, case_restart, case_workload_125, case_beam_off]
 EXPECTED_FIGURES = {
     "workload": {"pixels_per_cycle": 16.0, "pixel_latency_cycles": 17},
     "workload_125": {"pixels_per_cycle": 16.0, "pixel_latency_cycles": 17},

@@ -15,77 +15,76 @@ is built for IHP SG13G2 with a yield-restricted cell list.
 
 ## Status
 
-Release 1.2 is signed off at both speed grades, 117.5 MHz (8.51 ns) and
-125 MHz (8.0 ns). It adds `BEAM_OFF`, a register in each partition that
-switches single beams off (doc/interface.rst, Table writes), as a
-functional ECO on release 1.1's signed-off layouts (`eco/beam_off/`,
-specification section Functional ECO beam_off). make rebuilds 1.1's
-databases unchanged, applies the patches to a copy of the sources in
-`build/beam_off/root`, edits the partition by script and merges the top's
-GDS with it again. One `make signoff` from a clean checkout of 691a5c4 with
-an empty `build/` (runs C11, T10 and E6, `runs/c11_t10_e6_release.rst`)
-gave **SIGNOFF PASS** for all eight configurations: release 1.1's
-`bpc_quad`, `bpc_top`, `bpc_quad_125` and `bpc_top_125`, and the ECO's
-`bpc_quad_beam_off`, `bpc_top_beam_off`, `bpc_quad_125_beam_off` and
-`bpc_top_125_beam_off`. Every project check passed (40 steps, exit
-status 0, 4 h 16 min on 15 cores). The ECO adds 39 cells to the partition
-and moves or removes none, and the top's own layout is unchanged. Later
-commits change records, documents and a diagnostic script that the build
-does not read.
+Revision B (release 2.0) is under way on main and has not been signed off.
+It takes `BEAM_OFF`, a register in each partition that switches single
+beams off (doc/interface.rst, Table writes), into the RTL, model, test cases
+and testbench, where release 1.2 carried it as a functional ECO on release
+1.1's layouts. It will add spare cells at both levels and restore the
+margins across the partition boundary. `make signoff` on main signs off
+revision B alone, with `bpc_quad`, `bpc_top`, `bpc_quad_125` and
+`bpc_top_125`.
 
-Release 1.1 (commit cdfa00e, runs C10 and T9, `runs/c10_t9_release.rst`)
-added the 125 MHz grade, and release 1.0 (5bd7072) was signed off at
-117.5 MHz alone. Runs C11 and T10 rebuilt 1.1's layouts exactly, so its
-figures stand.
+The latest signed-off release is 1.2, built from commit 691a5c4 (runs C11,
+T10 and E6, `runs/c11_t10_e6_release.rst`): one `make signoff` from a clean
+checkout of that commit gave **SIGNOFF PASS** for 1.1's four configurations
+and the ECO's four (`bpc_*_beam_off`), with every project check passing
+(40 steps, exit status 0, 4 h 16 min on 15 cores). Release 1.1 (commit
+cdfa00e, runs C10 and T9) added the 125 MHz grade, and release 1.0
+(5bd7072) was signed off at 117.5 MHz alone. Releases 1.0 to 1.2 are
+rebuilt from their own commits. They were signed off against the testbench
+of their time, which has no `beam_off` case, so their sign-off fails `lock`
+on the present bench.
 
-Closed:
+Closed on main:
 
 - specification, interface, integration notes, release notes and the design
-  review table (`doc/`), with every serious finding of four reviews covered
-  by a bench run, a script or a sign-off check
+  review table (`doc/`), with every serious finding of the reviews up to
+  release 1.2 covered by a bench run, a script or a sign-off check
 - cycle-exact reference model and a self-checking testbench that compares
-  every output bit in every cycle; `signoff` passes bench, mutants and
-  coverage at both levels, in CI, on 1.1's RTL and on the ECO's patched RTL
-- RTL at TAPS 3; frozen at 89dca3f, with three changes since for reports of
-  runs C4, C5 and G1 (specification, section RTL freeze), and the ECO's
-  patch on a copy
+  every output bit in every cycle, with the `beam_off` case in the run of
+  `loop_gain`; `signoff` passes lock, bench, mutants and coverage at both
+  levels in CI on revision B's RTL
+- RTL at TAPS 3; frozen at 89dca3f, with three changes for reports of runs
+  C4, C5 and G1 and the `BEAM_OFF` register (specification, section RTL
+  freeze)
 - the restricted library, the census, the reset-gate check, the floorplan
-  checks of both levels, the views check, the layout checks and the ECO's
-  endpoint comparison, each with a test that fails on bad inputs, in CI
+  checks of both levels, the views check and the layout checks, each with a
+  test that fails on bad inputs, in CI
 - both levels from synthesis to GDS, with the partition's three ECO rounds
   (`flow/bpc_quad/eco.tcl`) and the top's (`flow/bpc_top/eco.tcl`) routing
-  only the nets they change, and the beam_off ECO on the routed partition
-  (`eco/beam_off/eco.tcl`); `make signoff` and `make handoff` run from a
+  only the nets they change; `make signoff` and `make handoff` run from a
   clean checkout
-- the worst flat paths at both grades, before and after the ECO, with the
-  top's side of each partition pin against its budget (runs F1 and E5)
-- layout pictures coloured by unit (`runs/*.png`)
+- layout pictures of release 1.2 coloured by unit (`runs/*.png`)
 
-Open:
+Open for revision B:
 
-- the flat timing of release 1.1 (run F1, `runs/f1_flat_paths.rst`) found
-  the top's side of `rst_n`, `stripe_seg` and `phase_in` past the budgets
-  that the partition was signed off against. The ECO'd partition takes
-  corrected budgets, and 1.1's files stay as they were
-- flat timing at 8.0 ns passes with +0.056 ns of setup after the ECO
-  (+0.020 ns in 1.1), on the reset's recovery into `u_quad3`. The ECO's
-  gain there comes from a neighbouring net that its router moved, not from
-  the change (`runs/e1_e5_beam_off.rst`)
-- the layouts hold no spare cells, so a change after masks needs new base
-  layers, as this ECO does
-- mutant survivors in signoff: 93 in the partition, 14 and 98 at the top in
-  1.1's draw, and 93 in the partition and 14, 18 and 98 at the top in the ECO's, where 18 is the delay table's read enable that 1.0's draw numbered 17 in the ECO's. Each was traced to no change at
-  any output in functional use and is caught by the project's internal
-  checks (runs M2 and M3), which signoff cannot count (`runs/misses.rst`)
+- no layout of revision B is built or signed off yet, and no figure below
+  is revision B's
+- spare cells at both levels, with their placement stage and check
+- the partition's outline held at 1.2's, and its starting utilization with
+  and without spares
+- the partition's port budgets set from the top's latest side with 0.15 ns
+  of room, minimum budgets no higher than either corner's earliest side, and
+  the late reset release into the partitions fixed at its cause
+  (release 1.2: flat setup at 8.0 ns +0.056 ns on the reset's recovery into
+  `u_quad3`, room to the budget 0.001 ns on `rst_n`, 0.029 on `stripe_seg`
+  and 0.013 on `phase_in`, run F1 and E5)
+- paths inside a partition read about 0.15 ns worse in flat timing than in
+  the partition's own sign-off at 8.0 ns, so far unexplained
+- mutant survivors in signoff at release 1.2: 93 in the partition and 14,
+  18 and 98 at the top. Each was traced to no change at any output in
+  functional use and is caught by the project's internal checks (runs M2
+  and M3), which signoff cannot count (`runs/misses.rst`)
 - signoff checks neither DRC and LVS inside the kit's SRAMs nor the density
   rules, and its power leaves out glitch power
 
 ## Targets and results
 
-Figures are release 1.2's, from the clean-checkout build of runs C11, T10
-and E6. The ECO'd levels' figures come from E6 and those of the layouts
-that the ECO leaves as they are from C11 and T10, which equal release 1.1's
-(C10, T9). Release 1.1's own figures are in the release notes.
+Figures are release 1.2's (commit 691a5c4), from the clean-checkout build of
+runs C11, T10 and E6, until revision B is built. The ECO'd levels' figures
+come from E6 and those of the layouts that the ECO leaves as they are from
+C11 and T10, which equal release 1.1's (C10, T9). Release 1.1's own figures
+are in the release notes.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -138,22 +137,18 @@ The test command, which CI runs from a clean checkout through `.ci/run`:
 It builds the restricted library and tests it and the census, runs `signoff`
 on the function checks (lock, design, bench, mutants, coverage), takes `bpc_quad`
 through placement with the flow's own checks, runs the floorplan and scan
-checks, the top's synthesis and floorplan check, runs `signoff --early` on both levels at both grades, counts both synthesized
-netlists against the approved list, checks the reset synchronizers' use,
-makes the ECO's patched copy and runs `signoff`'s function checks and the
-partition's early check on it, and ends with every bench run on the RTL
-outside `signoff`.
+checks, the top's synthesis and floorplan check, runs `signoff --early` on
+both levels at both grades, counts both synthesized netlists against the
+approved list, checks the reset synchronizers' use, and ends with every
+bench run on the RTL outside `signoff`.
 
 Other targets: `make bench` (all bench runs on the RTL), `make cases`
 (regenerate the test cases from the model), `make quad-place`, `make
 top-place`, `make top-final` (both levels to GDS), `make handoff` (both
-levels' hand-off sets with a checksum manifest, and the ECO'd levels' sets in
-`build/handoff/beam_off`), `make beam-off` (the ECO's levels from 1.1's
-databases), `make layout-checks` and
+levels' hand-off sets with a checksum manifest), `make layout-checks` and
 `make census-final` (the project's checks on the routed levels), `make
 power-sources` (the top's feed points from its final DEF), and `make signoff`
-(both levels from the checkout to GDS and the ECO's levels from them,
-`signoff` at both levels and both grades for 1.1 and the ECO, and every
-project check, with each step's verdict in
-`build/signoff/summary.txt`; release 1.2's run took 4 h 16 min on 15
-cores).
+(both levels from the checkout to GDS, `signoff` at both levels and both
+grades, and every project check, with each step's verdict in
+`build/signoff/summary.txt`; release 1.2's run, which also built and signed
+off the ECO, took 4 h 16 min on 15 cores).
