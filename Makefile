@@ -47,13 +47,54 @@ ci-function:
 	signoff run signoff/bpc_top.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_function
 	signoff run signoff/bpc_quad.toml -j 4 --only lock,design,bench,coverage --out build/signoff/ci_quad_function
 
-ci-flow: quad-check quad-early quad-early-125
+ci-flow: quad-check quad-early quad-early-125 quad-spares-check quad-outline-check
 
-ci-top: top-synth top-check
+ci-top: top-synth top-check top-outline-check
 	signoff run signoff/bpc_top.toml --early build/bpc_top/synth.v --out build/signoff/bpc_top.early_synth
 	signoff run signoff/bpc_top_125.toml --early build/bpc_top/synth.v --out build/signoff/bpc_top_125.early_synth
 
-ci-checks: census reset-gate four-state layout-checks-test views-check-test top-check-test
+ci-checks: census reset-gate four-state layout-checks-test views-check-test top-check-test spares-check-test outline-record-test
+
+# spare cells against their level's plan, with the tables for the integration
+# notes; CI checks the stitched partition from a DEF of its scan stage
+.PHONY: spares-check spares-check-test quad-spares-check
+spares_check = $(PYTHON) scripts/check_spares.py $(1) $(2) flow/$(1)/spares.cfg \
+  --chains build/$(1)/reports/scan_chains.rpt --table build/$(1)/reports/spares_table.rst \
+  -o build/$(1)/reports/check_spares.rpt
+SPARES_QUAD = $(call spares_check,bpc_quad,build/bpc_quad/final.def)
+SPARES_TOP = $(call spares_check,bpc_top,build/bpc_top/final.def)
+
+spares-check: build/bpc_quad/final.def build/bpc_top/final.def
+	$(SPARES_QUAD)
+	$(SPARES_TOP)
+
+quad-spares-check: build/bpc_quad/scan.def
+	$(call spares_check,bpc_quad,build/bpc_quad/scan.def)
+
+build/bpc_quad/scan.def build/bpc_top/floorplan.def: %.def: %.odb
+	DB=$< DEF=$@ openroad -no_splash -no_init -exit flow/lib/write_def.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+
+# outline, pins and pin order of each level against release 1.2's, which the
+# chip's floorplan rests on; CI compares the stitched partition and the top's
+# floorplan
+.PHONY: quad-outline-check top-outline-check
+outline_check = $(PYTHON) scripts/outline_record.py compare $(2) flow/$(1)/outline_1.2.txt \
+  -o build/$(1)/reports/outline_$(3).rpt
+OUTLINE_QUAD = $(call outline_check,bpc_quad,build/bpc_quad/final.def,final)
+OUTLINE_TOP = $(call outline_check,bpc_top,build/bpc_top/final.def,final)
+
+quad-outline-check: build/bpc_quad/scan.def
+	$(call outline_check,bpc_quad,build/bpc_quad/scan.def,scan)
+
+top-outline-check: build/bpc_top/floorplan.def
+	$(call outline_check,bpc_top,build/bpc_top/floorplan.def,floorplan)
+
+.PHONY: outline-record-test
+outline-record-test:
+	bash tests/test_outline_record.sh
+
+spares-check-test:
+	bash tests/test_spares_check.sh
 
 # the layout scripts, each on a small good input and on bad ones
 layout-checks-test:
@@ -116,7 +157,7 @@ four-state:
 SIGNOFF_INPUTS := $(FLOW_LIB) build/bpc_quad/synth.v build/bpc_quad/final.odb build/bpc_quad/final.gds \
   $(QUAD_VIEW_DIR)/check.rpt build/bpc_top/synth.v build/bpc_top/final.odb build/bpc_top/final.gds \
   $(foreach level,bpc_quad bpc_top,build/$(level)/final.v build/$(level)/final_pg.v build/$(level)/final.def) \
-  build/bpc_quad/floorplan.odb build/bpc_quad/place.odb
+  build/bpc_quad/spares.odb build/bpc_quad/place.odb
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 SIGNOFF_CONFIGURATIONS := bpc_quad bpc_top bpc_quad_125 bpc_top_125
@@ -137,7 +178,7 @@ FLAT_TIMING_SHIFT = $(call flat_timing,8.51,flat_timing_shift,,--sdc constraints
 FLAT_TIMING_125 = $(call flat_timing,8.0,flat_timing_125,_125,)
 FLAT_TIMING_SHIFT_125 = $(call flat_timing,8.0,flat_timing_shift_125,_125,--sdc constraints/bpc_top.shift.sdc)
 
-# The floorplan check reads floorplan.odb for utilization and place.odb for
+# The floorplan check reads spares.odb for utilization and place.odb for
 # the rest. It cannot take final.odb, where it stops on the routed wires and
 # would count the fillers in the north fence as strangers.
 FLOORPLAN_QUAD = LEVEL=bpc_quad openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
@@ -200,6 +241,10 @@ $(SIGNOFF_LOGS)/steps.txt: $(SIGNOFF_INPUTS) FORCE
 	$(call signoff_step,hold_share_bpc_top,$(call hold_share,bpc_top))
 	$(call signoff_step,top_layout,$(TOP_LAYOUT_CHECK))
 	$(call signoff_step,floorplan_bpc_quad,$(FLOORPLAN_QUAD))
+	$(call signoff_step,spares_bpc_quad,$(SPARES_QUAD))
+	$(call signoff_step,spares_bpc_top,$(SPARES_TOP))
+	$(call signoff_step,outline_bpc_quad,$(OUTLINE_QUAD))
+	$(call signoff_step,outline_bpc_top,$(OUTLINE_TOP))
 	@mv $@.new $@
 
 clean:

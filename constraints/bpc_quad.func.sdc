@@ -30,22 +30,23 @@ set_load 0.020 [all_outputs]
 # port budgets from the mean clock arrival at the registers
 set outside [at_mean_arrival clk]
 
-# The budgets below are what the top's floorplan leaves the partition, the
-# same at both grades. The top's side was measured in the flat timing of
-# release 1.1 (run F1), from the partition's mean register arrival to its
-# pins: the latest arrival at the slow corner and the earliest at the fast
-# one, over the four partitions. On phase_in, stripe_seg and rst_n the top
-# takes longer than 1.1's budgets, which release 1.2 corrected to the
-# measured side, rounded up to 0.05 ns. The others are left as they were,
-# since they hold the partition to more than the top needs.
+# The budgets below are what the top leaves the partition, the same at both
+# grades. Each maximum stands at least 0.15 ns above the latest top's side
+# that flat timing measures at the slow corner, because sign-off counts a
+# budget from its reference register's late arrival, about 0.12 ns after the
+# mean that flat timing counts from. Each minimum stands at or below the
+# earliest side at both corners. The sides below are release 1.2's (run E6,
+# 8.0 ns). Revision B's top clocks its reset synchronizer and the stripe
+# segment's registers early and holds every side to its budget less that
+# room, so that phase_in, stripe_seg and rst_n keep 1.2's budgets or less.
 #
-#   port group      latest   budget   earliest   budget
-#   phase_in        1.537    1.55     +0.099     -0.1
-#   stripe_seg      3.221    3.25     +0.262      0.0
-#   rst_n           2.848    2.85     +0.511      0.2
-#   pix_in_*        1.457    4.0      +0.039     -0.2
-#   cfg_*           2.194    3.0      +0.061     -0.2
-#   pix_out_*       3.361    4.0
+#                   latest   max      earliest slow / fast   min
+#   phase_in        1.610    1.55     0.290 / 0.098          -0.1
+#   stripe_seg      3.261    3.25     0.644 / 0.263           0.0
+#   rst_n           2.849    2.5      1.493 / 0.511           0.0
+#   pix_in_*        1.458    4.0      0.045 / 0.039          -0.2
+#   cfg_*           2.194    3.0      0.122 / 0.061          -0.2
+#   pix_out_*       3.361    4.0      0.425 / 0.096           0.0
 
 # pixel and configuration inputs from the top's south strip
 # The pixels are registered at the pins. The configuration bus runs up the
@@ -75,8 +76,8 @@ set_input_delay {*}$outside -max 3.25 [get_ports {stripe_seg[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {stripe_seg[*]}]
 
 # synchronized reset from the top's north strip
-set_input_delay {*}$outside -max 2.85 [get_ports rst_n]
-set_input_delay {*}$outside -min 0.2 [get_ports rst_n]
+set_input_delay {*}$outside -max 2.5 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # scan data, idle in functional use but still wired to the chains
 set_input_delay {*}$outside -max 4.0 [get_ports {scan_in[*]}]

@@ -508,6 +508,57 @@ functional SDC assumes by case analysis. The shift simulation of the final
 netlists passed through the partition's 5 chains on their own (run C6) and
 through all 26 chains of the top with the partitions linked in (run T6).
 
+Spare cells
+-----------
+
+From revision B both levels hold spare cells for a later change in the metal
+layers alone. Each level's groups stand where its plan puts them
+(``flow/bpc_quad/spares.cfg``, ``flow/bpc_top/spares.cfg``), fixed before
+global placement. Every input of a spare is tied low through a ``tielo`` of
+its group and every output is open, so a spare flop is held in reset, off the
+clock tree and off the scan chains. Every spare is named
+``spare_<group>_<cell>_<n>`` and its ties ``spare_<group>_tielo_<n>``.
+The tables below are written by ``scripts/check_spares.py`` from the plan and
+each level's final DEF (``make spares-check``), which also checks the counts,
+places, ties and open outputs against the plan.
+
+.. include:: spares_bpc_quad.rst
+
+.. include:: spares_bpc_top.rst
+
+The partition's three ``pins`` groups, with all 30 of its spare taps, stand in
+the south band right beside the configuration pins, because a tap must stand
+next to the driver of the net it taps (run E1). Every partition holds the same
+spares, so the chip holds four times the partition's list and the top's once.
+
+Metal-only changes on revision B
+--------------------------------
+
+A change that the spares can build keeps the base layers (every cell, fill
+and diode in its place) and alters only the routing layers and vias. It is
+made on the final database of the level that it changes:
+
+1. Write the change as edits of the netlist: which spare of which group takes
+   which function, and the nets that each of its pins joins. A spare input
+   that the change uses leaves its tie net. A spare output that it uses joins
+   the new net.
+2. In an OpenROAD session on the level's final database, reconnect those pins
+   (``odb::dbITerm`` disconnect and connect), destroy the wires of every net
+   whose pins changed (``odb::dbWire_destroy``), and route them again with
+   ``global_route -start_incremental``, ``-end_incremental`` and
+   ``detailed_route``. Repeat the antenna repair and the route where the new
+   wires need it, with the spare diodes.
+3. Extract in a session of its own, then write the views of each corner in a
+   session of its own, as the flow does.
+4. Sign off with the level's configuration and a ``[frozen]`` table against the
+   release's final database: ``keep`` holds ``ports``, ``pins``, ``pin_order``,
+   ``outline`` and ``base_layers``, and ``except`` lists the spares used, with
+   a reason. ``base_layers`` then proves that no cell or fill moved.
+
+A change in a partition changes all four copies. The top's GDS is then merged
+again with the new partition, and the top is timed on the new views, as
+release 1.2 was.
+
 Approved cells
 --------------
 

@@ -444,6 +444,59 @@ pins. The top's TopMetal1 straps are aligned with the partitions' straps.
 Static IR drop is at most 3% per rail in all, shared as 1.5% in the top and
 1.5% in a partition.
 
+Spare cells
+-----------
+
+From revision B every level carries spare cells, so that a later fix can be
+made in the metal layers alone. The groups and their mix are planned in
+``flow/bpc_quad/spares.cfg`` and ``flow/bpc_top/spares.cfg``, which the flow
+stage ``flow/lib/spares.tcl`` and the check ``scripts/check_spares.py`` both
+read. The mix follows the whole cell list of release 1.2's functional ECO (run
+E5), since a metal-only change can add none of these cells:
+
+==================  ========================  ===========  ===========
+Cell                Use in E5                 per change   partition
+==================  ========================  ===========  ===========
+``sdfrbpq_1``       register bits             4            8
+two-input gates     decode, gating            10           30
+``inv_1``                                                  5
+``mux2_1``          load multiplexers         4            11
+``buf_1``           taps of the pins' nets    15           30
+``buf_2``           reset, scan enable        2            8
+``buf_8``           clock leaf                1            3
+``dlygate4sd3_1``   hold repair               3            8
+``antennanp``       antenna repair            8            16
+==================  ========================  ===========  ===========
+
+The partition holds that change twice over, and the top once (6 groups of
+the same kinds, 6 flops and 18 taps). A tap must stand beside the driver of
+the net it taps, because a tap reached by wire cost 0.11 ns in run E1, so
+three of the partition's groups, with all 30 taps, stand in the south band
+beside the configuration pins. The others are spread so that every unit has
+a group near it: one by the row buffers and output registers, two in the
+interpolator band and two in the north fence, whose members they are. No
+group stands in an SRAM's halo, the gap beside the coefficient table or a
+channel.
+
+The spares are placed and fixed after the floorplan's buffer removal and
+before global placement. Every input is tied low through a ``tielo`` of the
+group, at most eight inputs to a tie, and every output is left open. A spare
+flop is therefore held in reset with its clock tied, off the clock tree and
+off the scan chains. The scan stitching, its shift timing and the chain
+counts leave every ``spare_*`` instance out. Gates, buffers, diodes and ties
+are ``dont_touch``, so no repair resizes or removes them. Flops are not,
+because the tree builder stops on a ``dont_touch`` flop. Each name says what
+the cell is: ``spare_<group>_<cell>_<n>``, for example
+``spare_pins0_buf_1_3``.
+
+The spares add 1,764 um2 to the partition's 320,177 um2 of standard cells at
+the floorplan. The partition's new synthesis, with ``BEAM_OFF``, came out
+4,113 um2 larger than release 1.1's, far more than the change itself (ABC
+maps the changed netlist differently), so its starting utilization is 53.6%
+without the spares and 53.9% with them, just inside the band of 52 +- 2%,
+on release 1.2's outline. The mix is therefore no larger than twice the
+change.
+
 Verification and sign-off
 -------------------------
 

@@ -21,7 +21,7 @@ build/stamps/%.sha256: FORCE
 TIME_FORMAT := elapsed %e s, peak memory %M kB
 
 .DELETE_ON_ERROR:
-.PHONY: quad-synth quad-floorplan quad-place quad-check quad-congestion quad-early quad-early-125 quad-faults ci-flow \
+.PHONY: quad-synth quad-floorplan quad-spares quad-place quad-check quad-congestion quad-early quad-early-125 quad-faults ci-flow \
   quad-cts quad-groute quad-route quad-eco quad-final quad-handoff
 
 # One stage of a level: $(1) level, $(2) stage, $(3) command.
@@ -44,6 +44,7 @@ CLOCK_CHECKS := $(call content,flow/lib/clock_checks.tcl)
 
 quad-synth: build/bpc_quad/synth.v
 quad-floorplan: build/bpc_quad/floorplan.odb
+quad-spares: build/bpc_quad/spares.odb
 quad-place: build/bpc_quad/place.odb
 
 build/bpc_quad/synth.v: $(QUAD_RTL) $(call content,flow/lib/synth.tcl) $(QUAD_SETUP) $(FLOW_LIB)
@@ -53,7 +54,12 @@ build/bpc_quad/synth.v: $(QUAD_RTL) $(call content,flow/lib/synth.tcl) $(QUAD_SE
 build/bpc_quad/floorplan.odb: build/bpc_quad/synth.v $(call content,flow/lib/floorplan.tcl) $(call content,flow/bpc_quad/floorplan.tcl) $(QUAD_SETUP) $(QUAD_SDC)
 	$(call run_stage,bpc_quad,floorplan,$(OPENROAD_RUN) flow/lib/floorplan.tcl)
 
-build/bpc_quad/place.odb: build/bpc_quad/floorplan.odb $(call content,flow/lib/place.tcl) $(QUAD_SETUP) $(QUAD_SDC)
+# spare cells, placed and fixed before global placement
+build/bpc_quad/spares.odb: build/bpc_quad/floorplan.odb $(call content,flow/lib/spares.tcl flow/bpc_quad/spares.cfg) $(QUAD_SETUP) $(QUAD_SDC)
+	$(call run_stage,bpc_quad,spares,$(OPENROAD_RUN) flow/lib/spares.tcl)
+	@cat build/bpc_quad/reports/spares_summary.rpt
+
+build/bpc_quad/place.odb: build/bpc_quad/spares.odb $(call content,flow/lib/place.tcl) $(QUAD_SETUP) $(QUAD_SDC)
 	$(call run_stage,bpc_quad,place,$(OPENROAD_RUN) flow/lib/place.tcl)
 	@cat build/bpc_quad/reports/place_summary.rpt
 

@@ -51,6 +51,7 @@ $(QUAD_LEF_STAMP) $(QUAD_LIB_STAMPS): $(QUAD_VIEW_DIR)/check.rpt
 
 top-synth: build/bpc_top/synth.v
 top-floorplan: build/bpc_top/floorplan.odb
+top-spares: build/bpc_top/spares.odb
 top-place: build/bpc_top/place.odb
 
 build/bpc_top/synth.v: $(TOP_RTL) $(call content,flow/lib/synth.tcl) $(TOP_SETUP) $(FLOW_LIB) $(QUAD_VIEW_STAMPS)
@@ -61,7 +62,13 @@ build/bpc_top/floorplan.odb: build/bpc_top/synth.v $(call content,flow/lib/floor
     flow/bpc_top/pin_order.cfg) $(TOP_SETUP) $(TOP_SDC) $(QUAD_VIEW_STAMPS)
 	$(call run_stage,bpc_top,floorplan,$(OPENROAD_RUN) flow/lib/floorplan.tcl)
 
-build/bpc_top/place.odb: build/bpc_top/floorplan.odb $(call content,flow/lib/place.tcl) $(TOP_SETUP) $(TOP_SDC) $(QUAD_VIEW_STAMPS)
+# spare cells, placed and fixed before global placement
+build/bpc_top/spares.odb: build/bpc_top/floorplan.odb $(call content,flow/lib/spares.tcl flow/bpc_top/spares.cfg) $(TOP_SETUP) $(TOP_SDC) \
+    $(QUAD_VIEW_STAMPS)
+	$(call run_stage,bpc_top,spares,$(OPENROAD_RUN) flow/lib/spares.tcl)
+	@cat build/bpc_top/reports/spares_summary.rpt
+
+build/bpc_top/place.odb: build/bpc_top/spares.odb $(call content,flow/lib/place.tcl) $(TOP_SETUP) $(TOP_SDC) $(QUAD_VIEW_STAMPS)
 	$(call run_stage,bpc_top,place,$(OPENROAD_RUN) flow/lib/place.tcl)
 	@cat build/bpc_top/reports/place_summary.rpt
 

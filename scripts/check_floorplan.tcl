@@ -3,7 +3,7 @@
 
 set level $::env(LEVEL)
 set build_dir build/$level
-set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build_dir/floorplan.odb"}]
+set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build_dir/spares.odb"}]
 set place_db [expr {[info exists ::env(PLACE_DB)] ? $::env(PLACE_DB) : "$build_dir/place.odb"}]
 source flow/$level/setup.tcl
 source flow/lib/views.tcl
@@ -62,7 +62,9 @@ foreach file [list $floorplan_db $place_db] {
 }
 
 # utilization at the floorplan
-# The project counts standard-cell area over the core less the macros' footprints.
+# The project counts standard-cell area over the core less the macros'
+# footprints, with the spare cells and without them. The plan's band holds
+# for the first.
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $floorplan_db
 set block [[$floorplan getChip] getBlock]
@@ -71,6 +73,7 @@ set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set macro_area 0.0
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -78,12 +81,17 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master isCore]} {
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
+set without_spares [expr {($cell_area - $spare_area) / ($core_area - $macro_area)}]
 result "utilization at floorplan" [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-  [format "%.1f%% (%.0f um2 of cells over %.0f - %.0f um2), plan %.0f%% +- %.0f" [expr {100 * $utilization}] \
-    $cell_area $core_area $macro_area [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+  [format "%.1f%% with spares (%.0f um2 of cells over %.0f - %.0f um2), %.1f%% without (%.0f um2 of spares), plan %.0f%% +- %.0f" \
+    [expr {100 * $utilization}] $cell_area $core_area $macro_area [expr {100 * $without_spares}] $spare_area \
+    [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
 
 # the placed design from here on
 read_db $place_db
@@ -224,6 +232,9 @@ set plain {}
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[regexp {^sg13g2_sdf} $master]} {
     lappend scan_flops $inst
   } elseif {[regexp {^sg13g2_df} $master]} {

@@ -600,7 +600,7 @@ result "chains of the top's own flops" [expr {$own_inputs == $planned_chains}] \
 
 set flops_on [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
+  if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]

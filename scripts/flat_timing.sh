@@ -3,9 +3,10 @@
 set -uo pipefail
 
 usage() {
-  echo "usage: $0 [--sdc FILE] [--out DIR] [--corner NAME]... [--ideal-clocks] TOP_RUN PARTITION_RUN" >&2
+  echo "usage: $0 [--sdc FILE] [--out DIR] [--corner NAME]... [--ideal-clocks] [--signoff-liberty] TOP_RUN PARTITION_RUN" >&2
   echo "  TOP_RUN and PARTITION_RUN are signoff output folders, each with layout/final.v" >&2
-  echo "  and parasitics/CORNER.spef" >&2
+  echo "  and parasitics/CORNER.spef; --signoff-liberty reads the Liberty files of the" >&2
+  echo "  partition run's sign-off instead of the kit's" >&2
   exit 2
 }
 
@@ -13,6 +14,7 @@ sdc=constraints/bpc_top.func.sdc
 out=build/layout_checks/flat_timing
 corners=()
 clocks=propagated
+liberty_run=
 runs=()
 while [ $# -gt 0 ]; do
   case $1 in
@@ -20,6 +22,7 @@ while [ $# -gt 0 ]; do
     --out) out=$2; shift 2 ;;
     --corner) corners+=("$2"); shift 2 ;;
     --ideal-clocks) clocks=ideal; shift ;;
+    --signoff-liberty) liberty_run=yes; shift ;;
     -h|--help) usage ;;
     -*) echo "unknown option $1" >&2; usage ;;
     *) runs+=("$1"); shift ;;
@@ -65,7 +68,7 @@ for corner in "${corners[@]}"; do
     status=1
     continue
   fi
-  FLAT_CORNER=$corner FLAT_SDC=$sdc FLAT_CLOCKS=$clocks FLAT_REPORT=$report \
+  FLAT_LIBERTY_RUN=${liberty_run:+$partition_run} FLAT_CORNER=$corner FLAT_SDC=$sdc FLAT_CLOCKS=$clocks FLAT_REPORT=$report \
   FLAT_TOP_NETLIST=$top_run/layout/final.v FLAT_PARTITION_NETLIST=$partition_run/layout/final.v \
   FLAT_TOP_SPEF=$out/top_$corner.spef FLAT_PARTITION_SPEF=$out/partition_$corner.spef \
     timeout 1800 sta -no_splash -exit scripts/flat_timing.tcl > "$out/$corner.log" 2>&1

@@ -64,6 +64,9 @@ foreach file [list $top_netlist $partition_netlist $top_spef $partition_spef $sd
 }
 
 # libraries of the corner
+# The kit's own Liberty by default. With FLAT_LIBERTY_RUN, the files that the
+# partition's sign-off run read at this corner instead, to compare like with
+# like.
 set libraries [list $lib_dir/sg13g2_bpc_$corner.lib]
 set sram_masters {}
 foreach line [manifest_entries $lib_dir] {
@@ -72,6 +75,20 @@ foreach line [manifest_entries $lib_dir] {
     lappend sram_masters [lindex $line 1]
   }
 }
+if {[info exists ::env(FLAT_LIBERTY_RUN)] && $::env(FLAT_LIBERTY_RUN) ne ""} {
+  set script $::env(FLAT_LIBERTY_RUN)/timing/func/$corner/sta.tcl
+  if {![file readable $script]} {
+    stop "$script is missing"
+  }
+  set handle [open $script]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^set ::so::libs \[list (.*)\]$} $text -> listed]} {
+    stop "$script names no Liberty files"
+  }
+  set libraries [lmap library $listed {string trim $library \"}]
+}
+note "liberty: [join $libraries {, }]"
 foreach library $libraries {
   if {![file readable $library]} {
     stop "$library is missing"

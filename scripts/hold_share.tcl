@@ -46,7 +46,8 @@ if {[$block getName] ne $design} {
 
 # Cell area is that of the plain core cells, as in the flow's own report, so
 # fill, antenna diodes, SRAMs and partitions stay out. Hold repair names its
-# cells holdN, so a hold buffer of another master counts too.
+# cells holdN, so a hold buffer of another master counts too. Spare delay
+# cells count as cell area, not as hold buffers.
 set units [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set hold_area 0.0
@@ -59,7 +60,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
   set cell_area [expr {$cell_area + $area}]
-  set delay [expr {[$master getName] eq $hold_cell}]
+  set delay [expr {[$master getName] eq $hold_cell && ![string match spare_* [$inst getName]]}]
   set named [regexp {(^|/)hold\d+$} [$inst getName]]
   if {$delay || $named} {
     set hold_area [expr {$hold_area + $area}]

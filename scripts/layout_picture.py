@@ -36,6 +36,7 @@ GENERIC_UNITS = (Unit("logic", "#1f6fc5", None),)
 CLOCK_TREE = Unit("clock tree", "#e0301e", None)
 REPAIR_BUFFERS = Unit("repair buffers", "#8a8a8a", None)
 PARTITION = Unit("partitions", "#f3ead8", None)
+SPARES = Unit("spare cells", "#111111", None)
 INNER_BUFFERS = Unit("clock tree, buffers", "#8a8a8a", None)
 STRAPS = "#efc8c8"
 
@@ -160,6 +161,8 @@ def assign_units(components, nets, masters, units):
             style[name] = unit_by_name(name, units) or PARTITION
             if style[name] is not PARTITION:
                 known[name] = style[name]
+        elif name.startswith("spare_"):
+            style[name] = SPARES
         elif CLOCK_NAME.search(name):
             style[name] = CLOCK_TREE
         elif BUFFER_NAME.search(name) or BUFFER_NAME.search(re.split(r"[./]", name)[-1]):
@@ -326,6 +329,8 @@ def draw(path, inside, lefs, png, width, strap_layers, title, scratch):
             for _, _, inner, inner_box, _ in shapes:
                 if inner in (CLOCK_TREE, REPAIR_BUFFERS):
                     inner = INNER_BUFFERS
+                if inner is SPARES:
+                    continue
                 if inner not in inner_units:
                     inner_units.append(inner)
                 placed = inner_box.transformed(scale).transformed(trans)
@@ -340,8 +345,28 @@ def draw(path, inside, lefs, png, width, strap_layers, title, scratch):
 
     counts = collections.Counter()
     for name, master, unit, box, trans in level.cells:
-        picture.box(picture.layer(unit.colour), box.left, box.bottom, box.right, box.top)
+        if unit is not SPARES:
+            picture.box(picture.layer(unit.colour), box.left, box.bottom, box.right, box.top)
         counts[unit] += 1
+
+    # Spare cells are too small to see, so each is marked by a hollow square
+    # a few pixels wide, the partitions' spares as well as the level's own.
+    spare_layer = picture.layer(SPARES.colour, hollow=True)
+    marks = [box for _, _, unit, box, _ in level.cells if unit is SPARES]
+    for name, master, unit, box, trans in level.blocks:
+        partition = partitions.get(master)
+        if partition is None:
+            continue
+        scale = db.ICplxTrans(level.dbu / partition.dbu)
+        for _, _, inner, inner_box, _ in partition.cells:
+            if inner is SPARES:
+                marks.append(inner_box.transformed(scale).transformed(trans))
+                counts[SPARES] += 1
+    half = 3 * pixel
+    for box in marks:
+        x = (box.left + box.right) / 2
+        y = (box.bottom + box.top) / 2
+        picture.box(spare_layer, x - half, y - half, x + half, y + half)
 
     ink = picture.layer("#202020")
     for name, box in labels:
@@ -351,6 +376,8 @@ def draw(path, inside, lefs, png, width, strap_layers, title, scratch):
     # legend under the die, in as many columns as fit
     entries = [(picture.layer(unit.colour), f"{unit.label} ({counts[unit]})")
                for unit in (*level.units, CLOCK_TREE, REPAIR_BUFFERS) if counts[unit]]
+    if counts[SPARES]:
+        entries.append((spare_layer, f"{SPARES.label} ({counts[SPARES]})"))
     for unit in inner_units:
         entries.append((picture.layer(blend(unit.colour, 0.4)), f"quad {unit.label}"))
     if partitions:

@@ -6,6 +6,24 @@ synth = "build/bpc_quad/synth.v"
 odb = "build/bpc_quad/final.odb"
 gds = "build/bpc_quad/final.gds"
 
+
+# standard cells from the kit's own Liberty (revision 0.1.4), which the flow
+# and the flat timing read too. signoff's default for this kit is the copy in
+# the ORFS platform (revision 0.1.3), whose single pin capacitances and
+# tables read about 0.17 ns kinder on a 7 ns path at the slow corner, so the
+# partition's own sign-off was kinder than flat timing (run F2).
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -15,8 +33,8 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# port budgets of the partition, from the top's side measured in the flat
-# timing of runs T4 and C4 (see constraints/bpc_quad.func.sdc)
+# port budgets of the partition, from the top's side measured in flat timing
+# (see constraints/bpc_quad.func.sdc)
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_2"
@@ -36,15 +54,15 @@ output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["phase_in*"]
-input_ns = [-0.1, 1.5]
+input_ns = [-0.1, 1.55]
 
 [[timing.port]]
 name = ["stripe_seg*"]
-input_ns = [0.0, 2.5]
+input_ns = [0.0, 3.25]
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.2, 2.5]
+input_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = ["scan_in*"]

@@ -7,6 +7,24 @@ synth = "build/bpc_top/synth.v"
 odb = "build/bpc_top/final.odb"
 gds = "build/bpc_top/final.gds"
 
+
+# standard cells from the kit's own Liberty (revision 0.1.4), which the flow
+# and the flat timing read too. signoff's default for this kit is the copy in
+# the ORFS platform (revision 0.1.3), whose single pin capacitances and
+# tables read about 0.17 ns kinder on a 7 ns path at the slow corner, so the
+# partition's own sign-off was kinder than flat timing (run F2).
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

@@ -45,15 +45,11 @@ set macro_area [expr {2 * $row_buffer_width * $row_buffer_height + $coefficient_
   + $delay_width * $delay_height}]
 
 # outline
-# The interpolator band takes whatever height brings the standard cells to the
-# planned utilization of the core less the macros.
-set core_height [expr {($cell_area / $utilization_target + $macro_area) / $core_width}]
-set fixed_height [expr {$south_band + 2 * $row_buffer_height + $back_to_back_gap
-  + $coefficient_height + $phase_band + $delay_height}]
-set interpolator_band [expr {$core_height - $fixed_height}]
-utl::info FLW 120 [format "cell area %.0f um2, core %.2f x %.2f um, interpolator band %.2f um" \
-  $cell_area $core_width $core_height $interpolator_band]
-set core_height [snap_up $core_height $row_height]
+# The core keeps the height of release 1.2 and the coefficient table its row,
+# since the die-area goal, the top's floorplan and the partition's pins rest
+# on them. The estimate above is reported as the utilization it gives.
+utl::info FLW 120 [format "cell area %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $core_width $core_height [expr {100 * $cell_area / ($core_width * $core_height - $macro_area)}]]
 set core_left [lindex $core_margin 0]
 set core_bottom [lindex $core_margin 1]
 set core_right [expr {$core_left + $core_width}]
@@ -77,7 +73,7 @@ place_macro -macro_name [$row_buffer_1 getName] -location [list $core_left $y] -
 set row_buffer_1_top [expr {$y + $row_buffer_height}]
 set interpolator_bottom $row_buffer_1_top
 
-set y [expr {$core_bottom + [snap_up [expr {$row_buffer_1_top + $interpolator_band - $core_bottom}] $row_height]}]
+set y [expr {$core_bottom + $coefficient_table_row * $row_height}]
 place_macro -macro_name [$coefficient_table getName] -location [list $core_left $y] -orientation R0 -exact
 set interpolator_top $y
 set coefficient_bottom $y

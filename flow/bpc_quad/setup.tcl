@@ -32,11 +32,12 @@ set macros {
 
 # floorplan
 set core_width 860.16
+# release 1.2's outline: 307 rows, the coefficient table on row 245
+set core_height 1160.46
+set coefficient_table_row 245
 set core_margin {4.80 7.56}
 set south_band 90
 set back_to_back_gap 7.56
-set utilization_target 0.52
-set phase_band 55
 set macro_halo {10.08 11.34}
 set pin_edge_clearance 10
 set vertical_pin_layer Metal4

@@ -76,6 +76,11 @@ set hang_tolerance 0.03
 set hang_reach 400
 set hang_attempts 3
 
+# registers clocked early, and by how much (ns, late, slow corner). Sign-off
+# holds registers on paths to a partition within 0.5 ns of the mean.
+set early_launch_registers {u_reset_sync.stages* u_predictor.stripe_seg*}
+set early_launch_advance 0.35
+
 # The top has no walls of macros. Its rows stop three rows short of a
 # partition, where a buffer that feeds a partition pin stands.
 set walls {}

@@ -29,6 +29,10 @@ set macro_masters {}
 set partition bpc_quad
 set partition_instances {u_quad0 u_quad1 u_quad2 u_quad3}
 set partition_lef build/bpc_quad/views/bpc_quad.lef
+# the partition's input budgets (constraints/bpc_quad.func.sdc), and the room
+# below each that the top's flow keeps
+set partition_input_budgets {phase_in* 1.55 stripe_seg* 3.25 rst_n 2.5 cfg_* 3.0 pix_in_* 4.0}
+set partition_budget_room 0.15
 set partition_libs {
   slow_1p08V_125C build/bpc_quad/views/bpc_quad_slow_1p08V_125C.lib
   typ_1p20V_25C   build/bpc_quad/views/bpc_quad_typ_1p20V_25C.lib

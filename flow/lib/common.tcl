@@ -56,6 +56,9 @@ proc read_constraints {sdc} {
   if {[llength $warnings]} {
     utl::error FLW 101 "$sdc: [llength $warnings] warning(s) while reading:\n[join $warnings \n]"
   }
+  if {[info exists ::partition_input_budgets] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    hold_partition_inputs
+  }
 }
 
 proc check_constraints {stage} {
@@ -64,12 +67,40 @@ proc check_constraints {stage} {
   if {[info exists ::partition]} {
     set messages [drop_untimed_partition_outputs $messages]
   }
+  set messages [drop_spare_clock_pins $messages]
   set handle [open $report_dir/${stage}_check_setup.rpt w]
   puts -nonewline $handle $messages
   close $handle
   if {[string trim $messages] ne ""} {
     utl::error FLW 102 "check_setup found problems (see $report_dir/${stage}_check_setup.rpt):\n[string range $messages 0 2000]"
   }
+}
+
+# Spare flops have their clock pins tied off, so check_setup lists them as
+# unclocked. Those lines go, and the warning stays for any other pin.
+proc drop_spare_clock_pins {messages} {
+  set kept {}
+  set pins {}
+  set listing 0
+  foreach line [split $messages "\n"] {
+    if {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.} $line]} {
+      set listing 1
+      continue
+    }
+    if {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+      if {![string match spare_*/CLK $name]} {
+        lappend pins $name
+      }
+      continue
+    }
+    set listing 0
+    lappend kept $line
+  }
+  if {[llength $pins]} {
+    set kept [linsert $kept 0 "Warning: There are [llength $pins] unclocked register/latch pins." \
+      {*}[lmap name $pins {string cat "  " $name}]]
+  }
+  return [join $kept "\n"]
 }
 
 # The cells' pins sit on a 0.48 by 0.42 um grid on Metal1 to Metal5, which

@@ -56,3 +56,25 @@ proc drop_untimed_partition_outputs {messages} {
   }
   return [string trim [join $kept "\n"]]
 }
+
+# In the top's own timing a partition's input is held only to the partition's
+# model, which asks no more than its present paths need. Once the tree is
+# built, each input group is also held to its budget less the room that the
+# partition's sign-off needs (partition_input_budgets), so that repair keeps
+# the top's side there. The SDC itself carries no such bound.
+proc hold_partition_inputs {} {
+  global partition_input_budgets partition_budget_room partition_instances partition_libs slow_corner
+  set handle [open [dict get $partition_libs $slow_corner]]
+  set liberty [read $handle]
+  close $handle
+  if {![regexp {/\* mean_register_clock_arrival : ([\d.]+) ns} $liberty -> insertion]} {
+    utl::error FLW 342 "[dict get $partition_libs $slow_corner] gives no mean register clock arrival"
+  }
+  foreach instance $partition_instances {
+    set mean [expr {[get_property [get_pins $instance/clk] arrival_max_rise] + $insertion}]
+    dict for {pattern budget} $partition_input_budgets {
+      set_max_delay [expr {$mean + $budget - $partition_budget_room}] -to [get_pins $instance/$pattern]
+    }
+  }
+  utl::info FLW 343 "partition inputs held to their budgets less $partition_budget_room ns"
+}

@@ -1,7 +1,7 @@
 # Placement: global placement, electrical repair and legalization
 source flow/lib/common.tcl
 
-read_db $build_dir/floorplan.odb
+read_db $build_dir/spares.odb
 read_timing_views
 read_constraints $sdc_func
 set_parasitics

@@ -6,6 +6,12 @@ set_thread_count 4
 
 set chain_length_max 600
 set scan_flop_pattern {^sg13g2_sdf}
+
+# Spare flops have their inputs tied and no clock, so they join no chain and
+# the shift timing leaves them out.
+proc chain_flop {inst} {
+  expr {[regexp $::scan_flop_pattern [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}
+}
 set scan_out_buffer sg13g2_buf_2
 
 # Synchronizer stages never start or end a chain. A stage at the end would
@@ -83,7 +89,7 @@ if {[info exists ::env(SCAN_CHECK)] && $::env(SCAN_CHECK) eq "shift"} {
   set worst_hold 1e9
   set links 0
   foreach inst [$block getInsts] {
-    if {![regexp $scan_flop_pattern [[$inst getMaster] getName]]} {
+    if {![chain_flop $inst]} {
       continue
     }
     set pin [get_pins [$inst getName]/SCD]
@@ -159,7 +165,7 @@ proc clock_root {net} {
 
 set flops {}
 foreach inst [$block getInsts] {
-  if {[regexp $scan_flop_pattern [[$inst getMaster] getName]]} {
+  if {[chain_flop $inst]} {
     dict lappend flops [clock_root [[$inst findITerm CLK] getNet]] $inst
   }
 }
@@ -203,27 +209,44 @@ proc shortest_serpentine {insts} {
   return [lindex $best 2]
 }
 
+# Whether no synchronizer stage lies within the clearance of either end.
+proc clear_ends {chain} {
+  global end_clearance
+  foreach inst [concat [lrange $chain 0 [expr {$end_clearance - 1}]] [lrange $chain end-[expr {$end_clearance - 1}] end]] {
+    if {[is_synchronizer $inst]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Synchronizer stages near either end move to the interior position where
 # they add the least wire.
 proc clear_chain_ends {chain} {
   global end_clearance
+  # Taking a stage off the end can bring the next one into it, so stages go
+  # until both ends are clear.
   set moved {}
-  set count [llength $chain]
-  set kept {}
-  set index 0
-  foreach inst $chain {
-    if {[is_synchronizer $inst] && ($index < $end_clearance || $index >= $count - $end_clearance)} {
-      lappend moved $inst
-    } else {
-      lappend kept $inst
+  set kept $chain
+  while {![clear_ends $kept]} {
+    set count [llength $kept]
+    foreach index [concat [lsearch -all [lrepeat $end_clearance x] x] \
+        [lmap offset [lsearch -all [lrepeat $end_clearance x] x] {expr {$count - 1 - $offset}}]] {
+      if {[is_synchronizer [lindex $kept $index]]} {
+        lappend moved [lindex $kept $index]
+        set kept [lreplace $kept $index $index]
+        break
+      }
     }
-    incr index
   }
   foreach inst $moved {
     set here [inst_center $inst]
     set best -1
     set best_cost 0
     for {set position $end_clearance} {$position <= [llength $kept] - $end_clearance} {incr position} {
+      if {![clear_ends [linsert $kept $position $inst]]} {
+        continue
+      }
       set before [inst_center [lindex $kept [expr {$position - 1}]]]
       set after [inst_center [lindex $kept $position]]
       set cost [expr {[distance $before $here] + [distance $here $after] - [distance $before $after]}]

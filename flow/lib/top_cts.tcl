@@ -417,6 +417,29 @@ dict for {inst pins} $partition_pins {
   incr index
 }
 
+# early launch into the partitions
+# The core reset synchronizer and the stripe segment's registers stand in the
+# north strip and drive all four partitions across the die. Their clock pins
+# hang on the trunk early_launch_advance ahead of the mean of the top's flops,
+# which gives that much more of the cycle to the wires and the partitions.
+set index 0
+foreach pattern $early_launch_registers {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend pins [$inst findITerm CLK]
+    }
+  }
+  if {![llength $pins]} {
+    utl::error FLW 340 "no register matches $pattern for an early launch"
+  }
+  set target [expr {[mean_arrival $clock_pins] - $early_launch_advance}]
+  hang_clock_pins $pins $target early_launch_$index $hang_reach $partition_hang_chain
+  utl::info FLW 341 [format "%d clock pins of %s at %.3f ns, target %.3f ns" \
+    [llength $pins] $pattern [mean_arrival $pins] $target]
+  incr index
+}
+
 # The feed's buffers beyond the last pin that hangs on it, and the trunk
 # buffers that balancing left without loads, go.
 utl::info FLW 325 "[remove_idle_clock_buffers] idle clock buffers removed"

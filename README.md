@@ -136,11 +136,13 @@ The test command, which CI runs from a clean checkout through `.ci/run`:
 
 It builds the restricted library and tests it and the census, runs `signoff`
 on the function checks (lock, design, bench, mutants, coverage), takes `bpc_quad`
-through placement with the flow's own checks, runs the floorplan and scan
-checks, the top's synthesis and floorplan check, runs `signoff --early` on
-both levels at both grades, counts both synthesized netlists against the
-approved list, checks the reset synchronizers' use, and ends with every
-bench run on the RTL outside `signoff`.
+through placement and scan stitching with its spare cells and the flow's own
+checks, runs the floorplan check, the spare-cell check and the comparison of
+outline and pins with release 1.2, the top's synthesis, floorplan check and
+outline comparison, runs `signoff --early` on both levels at both grades,
+counts both synthesized netlists against the approved list, checks the reset
+synchronizers' use, tests each project check on good and bad inputs, and
+ends with every bench run on the RTL outside `signoff`.
 
 Other targets: `make bench` (all bench runs on the RTL), `make cases`
 (regenerate the test cases from the model), `make quad-place`, `make
