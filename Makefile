@@ -49,29 +49,34 @@ ci-function:
 
 ci-flow: quad-check quad-early quad-early-125 quad-spares-check quad-outline-check
 
-ci-top: top-synth top-check top-outline-check
+ci-top: top-synth top-check top-outline-check top-spares-check
 	signoff run signoff/bpc_top.toml --early build/bpc_top/synth.v --out build/signoff/bpc_top.early_synth
 	signoff run signoff/bpc_top_125.toml --early build/bpc_top/synth.v --out build/signoff/bpc_top_125.early_synth
 
 ci-checks: census reset-gate four-state layout-checks-test views-check-test top-check-test spares-check-test outline-record-test
 
-# spare cells against their level's plan, with the tables for the integration
-# notes; CI checks the stitched partition from a DEF of its scan stage
-.PHONY: spares-check spares-check-test quad-spares-check
+# spare cells against their level's plan, with the tables that the integration
+# notes include, written from the final DEFs; CI checks the stitched
+# partition and the top's spares stage
+.PHONY: spares-check spares-check-test quad-spares-check top-spares-check
 spares_check = $(PYTHON) scripts/check_spares.py $(1) $(2) flow/$(1)/spares.cfg \
-  --chains build/$(1)/reports/scan_chains.rpt --table build/$(1)/reports/spares_table.rst \
-  -o build/$(1)/reports/check_spares.rpt
-SPARES_QUAD = $(call spares_check,bpc_quad,build/bpc_quad/final.def)
-SPARES_TOP = $(call spares_check,bpc_top,build/bpc_top/final.def)
+  --lef $(TECH_LEF) --lef build/lib/sg13g2_bpc_stdcell.lef $(3) -o build/$(1)/reports/check_spares.rpt
+SPARES_QUAD = $(call spares_check,bpc_quad,build/bpc_quad/final.def,\
+  --chains build/bpc_quad/reports/scan_chains.rpt --table doc/spares_bpc_quad.rst)
+SPARES_TOP = $(call spares_check,bpc_top,build/bpc_top/final.def,\
+  --chains build/bpc_top/reports/scan_chains.rpt --table doc/spares_bpc_top.rst)
 
 spares-check: build/bpc_quad/final.def build/bpc_top/final.def
 	$(SPARES_QUAD)
 	$(SPARES_TOP)
 
 quad-spares-check: build/bpc_quad/scan.def
-	$(call spares_check,bpc_quad,build/bpc_quad/scan.def)
+	$(call spares_check,bpc_quad,build/bpc_quad/scan.def,--chains build/bpc_quad/reports/scan_chains.rpt)
 
-build/bpc_quad/scan.def build/bpc_top/floorplan.def: %.def: %.odb
+top-spares-check: build/bpc_top/spares.def
+	$(call spares_check,bpc_top,build/bpc_top/spares.def,)
+
+build/bpc_quad/scan.def build/bpc_top/floorplan.def build/bpc_top/spares.def: %.def: %.odb
 	DB=$< DEF=$@ openroad -no_splash -no_init -exit flow/lib/write_def.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 
 # outline, pins and pin order of each level against release 1.2's, which the

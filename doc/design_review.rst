@@ -16,8 +16,11 @@ specification, section BEAM_OFF). Rows 22 to 25 were found in
 the ECO's plan before it was written, and rows 26 to 30 by a fresh review
 from the requirements, the changed specification and the ECO's plan and
 scripts. Rows 31 to 35 were found in the plan of revision B (release 2.0)
-before it was written. Of these, only row 35 is covered so far. Rows 31 to
-34 name the check that will cover them once revision B's layouts are built.
+before it was written, and rows 36 to 45 by a fresh review of revision B's
+changes (the fold of ``BEAM_OFF``, the spare stage and its check, the
+budgets, the reset's early launch and run F2), made from the requirements,
+the plan and the changed files before any layout of revision B was finished.
+Where a row's check has not yet run on revision B's layouts, it says so.
 
 .. list-table::
    :header-rows: 1
@@ -364,3 +367,104 @@ before it was written. Of these, only row 35 is covered so far. Rows 31 to
      - CI on the landing that folds ``BEAM_OFF`` into the sources
        (``lock``, ``design``, ``bench``, ``mutants`` and ``coverage`` of both
        levels in ``make ci``)
+   * - 36
+     - The spare flops' clock pins are tied, so their arrival is minus
+       infinity, and they entered the partition's list of register clock
+       pins. The tree's balance target became minus infinity, no branch was
+       moved, 287 of 2,379 registers ended more than 0.5 ns from the mean,
+       and hold repair took 986 buffers against 398 in release 1.2.
+     - serious
+     - The tree's register lists leave ``spare_*`` out, and a mean arrival
+       over any pin without a finite arrival stops the stage (FLW 344).
+     - the partition's cts stage and sign-off ``clocks`` (run on revision
+       B's working build)
+   * - 37
+     - Against release 1.2's top the maximum budgets of ``phase_in``,
+       ``stripe_seg`` and ``rst_n`` have no room, and flat timing printed the
+       room but failed only on negative slack, so a layout with no room
+       passed.
+     - serious
+     - Flat timing compares every partition pin group with the budgets of
+       the partition's SDC of the same mode and fails in functional mode on
+       less than 0.15 ns of room on a maximum, a negative room on a minimum
+       at either corner, or a group without a timed pin. Seen to fail on
+       release 1.2's layouts against revision B's budgets.
+     - ``flat_timing`` and ``flat_timing_125`` in ``make signoff``
+   * - 38
+     - The top's flow bound each partition input by ``set_max_delay`` to an
+       absolute time, but OpenSTA adds the arrival at the partition's clock
+       pin and takes off the uncertainty and the model's setup, so the bound
+       was loose by several nanoseconds and differed from pin to pin.
+     - serious
+     - Each pin's bound is set, its required time measured, and the bound
+       set again less the difference, so that the required time equals the
+       partition's mean plus the budget less 0.15 ns (checked on a placed
+       top: 74.536 ns required for a target of 74.536 ns).
+     - the top's cts, global route and ECO stages (FLW 343), and the flat
+       room check of row 37
+   * - 39
+     - The partition's spares could not repeat release 1.2's change twice
+       where it is needed. E5's decode used three-input gates beside the
+       configuration pins and its gating four ``nor2b`` beside the output
+       registers, while the plan held two-input gates spread over the
+       partition.
+     - medium
+     - The partition's ``pins`` groups hold two ``nor3`` and two ``and3``
+       each with both changes' flops and taps, and two ``outputs`` groups
+       beside the output registers hold four ``nor2b`` each.
+     - the spare check and the plan's ``near`` lines
+   * - 40
+     - The top's six groups each held one flop and three taps, 900 to 1,200
+       um apart, so no place on the top could build one change of E5's size,
+       and CI never placed the top's spares.
+     - medium
+     - Two ``change`` groups, each one E5 change whole (4 flops, 15 taps,
+       the decode, gating and repair cells), stand beside the front end and
+       the predictor, with four smaller groups along the strips.
+     - the spare check on the top's final DEF (not yet run on revision B)
+   * - 41
+     - The spare check compared the layout only with the plan that placed
+       it, so a group in a halo, in the coefficient table's gap, in a channel
+       or far from the pins it serves passed.
+     - medium
+     - The check also holds every spare to a row of the DEF, outside every
+       placement blockage, region it does not belong to and keep-out of the
+       plan, and each group named by a ``near`` line to its pins, with bad
+       cases for each in its test.
+     - ``tests/test_spares_check.sh`` in CI, and the spare check in ``make
+       signoff``
+   * - 42
+     - The early launch of the reset synchronizer and the stripe segment's
+       registers was not checked against its target, although sign-off's
+       ``clocks`` allows 0.5 ns beside macros.
+     - minor
+     - The top's tree stage stops when the reached arrival lies more than
+       twice the hang tolerance from its target (FLW 345).
+     - the top's cts stage and sign-off ``clocks``
+   * - 43
+     - The tree's hold-buffer count took the spare delay cells as hold
+       buffers, while the hold-share script left out every spare, so a later
+       change that uses a spare delay cell for hold would never be counted.
+     - minor
+     - Both count a spare delay cell as a hold buffer once a change has
+       taken its input off the group's tie.
+     - ``hold_share`` in ``make signoff``
+   * - 44
+     - The integration notes included spare tables that no rule wrote, the
+       specification's timing table still gave release 1.2's ``rst_n``
+       budget, and the metal-only procedure called for antenna repair, which
+       adds diodes and fails ``base_layers``.
+     - minor
+     - make writes the tables into ``doc/`` from the final DEFs, the timing
+       table gives revision B's budgets, and the procedure uses the spare
+       diodes by hand.
+     - the documents of this revision
+   * - 45
+     - With the spares the partition's starting utilization is 53.97%,
+       within 0.03 points of the band's edge, because the new synthesis is
+       4,113 um2 larger than 1.1's.
+     - minor
+     - The figure and its cause are stated in the specification. If a later
+       synthesis leaves the band, the partition grows by whole rows within
+       its die-area goal (two rows at most) and the top follows.
+     - the partition's floorplan check

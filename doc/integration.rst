@@ -546,8 +546,9 @@ made on the final database of the level that it changes:
    (``odb::dbITerm`` disconnect and connect), destroy the wires of every net
    whose pins changed (``odb::dbWire_destroy``), and route them again with
    ``global_route -start_incremental``, ``-end_incremental`` and
-   ``detailed_route``. Repeat the antenna repair and the route where the new
-   wires need it, with the spare diodes.
+   ``detailed_route``. A new wire that breaks an antenna rule takes a spare
+   ``antennanp`` by hand, joined to the net like any other spare, because
+   ``repair_antennas`` adds new diodes and would change the base layers.
 3. Extract in a session of its own, then write the views of each corner in a
    session of its own, as the flow does.
 4. Sign off with the level's configuration and a ``[frozen]`` table against the

@@ -297,31 +297,36 @@ strips. Port budgets count from the mean clock arrival. Hold buffers stay under
 The partition's port budgets follow from the top's floorplan and are the
 project's own, the same at both speed grades. They count from the mean clock
 arrival at the partition's registers. The top's side of each is the latest
-arrival at the partition's pins at the slow corner and the earliest at the
-fast one, over the four partitions. It was first measured in the flat timing
-of runs T4 and C4, and again on release 1.1's layouts in run F1:
+arrival at the partition's pins at the slow corner and the earliest at each
+corner, over the four partitions, as flat timing measures them. From
+revision B on, each maximum budget stands at least 0.15 ns above the top's
+latest side, because the partition's sign-off counts a budget from its
+reference register's late arrival, about 0.12 ns after the mean that flat
+timing counts from (run F1). A minimum budget is never raised above the
+earlier of the two corners' earliest sides, so that hold repair in the
+partition still sees the top's strip registers, which lead by 0.3 to 0.4 ns
+at the slow corner. Flat timing fails when either rule is broken.
 
-==============  ==========  ==========  ==========  ==========  ==========  ==========
-Ports           latest,     latest,     max budget  max budget  earliest,   min budget
-                slow (T4)   slow (F1)   (1.1)       (1.2)       fast (F1)
-==============  ==========  ==========  ==========  ==========  ==========  ==========
-phase_in        1.39 ns     1.537 ns    1.5 ns      1.55 ns     +0.099 ns   -0.1 ns
-stripe_seg      1.94 ns     3.221 ns    2.5 ns      3.25 ns     +0.262 ns   0.0 ns
-rst_n           1.80 ns     2.848 ns    2.5 ns      2.85 ns     +0.511 ns   0.2 ns
-pix_in_*        1.32 ns     1.457 ns    4.0 ns      4.0 ns      +0.039 ns   -0.2 ns
-cfg_*           2.45 ns     2.194 ns    3.0 ns      3.0 ns      +0.061 ns   -0.2 ns
-pix_out_*       2.95 ns     3.361 ns    4.0 ns      4.0 ns      +0.096 ns
-==============  ==========  ==========  ==========  ==========  ==========  ==========
+==============  ==========  ==========  ==========  ==========  ===============  ==========  ==========
+Ports           latest,     latest,     max budget  max budget  earliest, slow   min budget  min budget
+                slow (F1)   slow (E6)   (1.2)       (2.0)       / fast (E6)      (1.2)       (2.0)
+==============  ==========  ==========  ==========  ==========  ===============  ==========  ==========
+phase_in        1.537 ns    1.610 ns    1.55 ns     1.55 ns     0.290 / 0.098    -0.1 ns     -0.1 ns
+stripe_seg      3.221 ns    3.261 ns    3.25 ns     3.25 ns     0.644 / 0.263    0.0 ns      0.0 ns
+rst_n           2.848 ns    2.849 ns    2.85 ns     2.5 ns      1.493 / 0.511    0.2 ns      0.0 ns
+pix_in_*        1.457 ns    1.458 ns    4.0 ns      4.0 ns      0.045 / 0.039    -0.2 ns     -0.2 ns
+cfg_*           2.194 ns    2.194 ns    3.0 ns      3.0 ns      0.122 / 0.061    -0.2 ns     -0.2 ns
+pix_out_*       3.361 ns    3.361 ns    4.0 ns      4.0 ns      0.425 / 0.096    0.0 ns      0.0 ns
+==============  ==========  ==========  ==========  ==========  ===============  ==========  ==========
 
-On release 1.1's layouts the top's side of ``phase_in``, ``stripe_seg`` and
-``rst_n`` is later than the budget that the partition was signed off against,
-so those three budgets were kinder than the top. The flat timing across both
-levels, which has no budget, still passes, and its worst path at 8.0 ns is the
-reset's recovery into ``u_quad3`` (+0.020 ns, run F1). The ECO of release 1.2
-corrects the three maximum budgets to the measured side, rounded up to
-0.05 ns, in the partition's patched SDC and its sign-off settings. The other
-budgets stay, since they hold the partition to more than the top needs, and
-every earliest arrival is later than its minimum budget.
+Revision B keeps 1.2's maxima on ``phase_in`` and ``stripe_seg`` and gives
+``rst_n`` back 1.1's 2.5 ns, and takes the room from the top. The top's
+flow clocks the core reset's synchronizer and the stripe segment's registers
+0.35 ns ahead of the mean of its own flops, and holds every partition input
+to its budget less 0.15 ns while it repairs (``hold_partition_inputs`` in
+``flow/lib/partition.tcl``). The early clock lowers the reset's minimum side
+too, so its minimum budget comes down to 0.0 ns. The top's side on revision
+B's layouts is given in its run record.
 
 ``phase_in`` comes from the accumulator groups just north of the partition and
 goes straight to the coefficient table's address, so its budget is the

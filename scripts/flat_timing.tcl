@@ -10,6 +10,11 @@ set top_spef $::env(FLAT_TOP_SPEF)
 set partition_spef $::env(FLAT_PARTITION_SPEF)
 set lib_dir build/lib
 set annotated_least 0.995
+# The partition's SDC of the same mode holds its budgets. In functional mode
+# each maximum must keep budget_room above the top's latest side, because the
+# partition's sign-off counts it from its reference register's late arrival.
+set partition_sdc [string map {bpc_top bpc_quad} $sdc]
+set budget_room [expr {[string match *.func.sdc $sdc] ? 0.15 : 0.0}]
 
 source flow/lib/views.tcl
 source flow/bpc_top/setup.tcl
@@ -264,6 +269,36 @@ foreach instance $partition_instances {
   dict set partition_clock $instance [lindex $key 1]
   dict set partition_mean $instance [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   dict set partition_registers $instance [llength $times]
+}
+
+# Port budgets of the partition's SDC by port pattern: maximum and minimum of
+# each set_input_delay and set_output_delay against the mean arrival, with
+# the port collections that the SDC names by variable.
+proc partition_budgets {sdc} {
+  if {![file readable $sdc]} {
+    stop "$sdc is missing"
+  }
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  set collections [dict create]
+  set budgets [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^set (\w+) \[get_ports \{([^\}]*)\}\]$} $line -> name ports]} {
+      dict set collections $name $ports
+    } elseif {[regexp {^set_(input|output)_delay \{\*\}\$outside -(max|min) ([-\d.]+) (.*)$} $line -> - side value target]} {
+      if {[regexp {^\$(\w+)$} $target -> name] && [dict exists $collections $name]} {
+        set ports [dict get $collections $name]
+      } elseif {![regexp {^\[get_ports \{([^\}]*)\}\]$} $target -> ports] &&
+                ![regexp {^\[get_ports (\S+)\]$} $target -> ports]} {
+        stop "$sdc: cannot read the ports of '$line'"
+      }
+      foreach port $ports {
+        dict set budgets $port $side $value
+      }
+    }
+  }
+  return $budgets
 }
 
 # Elmore delay of each partition port's own wire, from its driver (the pin for
@@ -615,11 +650,58 @@ foreach {label pattern} $port_groups {
   }
   lappend worst [string trimright $row]
 }
+
+# The partition's budgets beside the top's side: the room from the latest side
+# up to the maximum budget, and from the minimum budget up to the earliest.
+set budgets [partition_budgets $partition_sdc]
+set short {}
+lappend worst "" "partition budgets ($partition_sdc) against the top's side, room at least $budget_room ns on a maximum" \
+  [format "%-10s %8s %8s %8s  %8s %8s %8s" group latest max room earliest min room]
+foreach {label pattern} $port_groups {
+  if {![dict exists $timed $label]} {
+    lappend worst [format "%-10s  no timed pin" $label]
+    if {$budget_room > 0} {
+      lappend short "$label has no timed pin"
+    }
+    continue
+  }
+  set budget ""
+  dict for {port sides} $budgets {
+    if {[string match $pattern $port]} {
+      set budget $sides
+      break
+    }
+  }
+  if {$budget eq "" || ![dict exists $budget max] || ![dict exists $budget min]} {
+    stop "$partition_sdc gives no maximum and minimum budget for $label"
+  }
+  set row [format "%-10s" $label]
+  foreach found [list $latest $earliest] side {max min} {
+    set limit [dict get $budget $side]
+    if {[dict exists $found $label]} {
+      set top [lindex [dict get $found $label] 0]
+      set room [expr {$side eq "max" ? $limit - $top : $top - $limit}]
+      append row [format " %8.3f %8.3f %8.3f " $top $limit $room]
+      set least [expr {$side eq "max" ? $budget_room : 0.0}]
+      if {$room < $least - 1e-6} {
+        lappend short [format "%s %s room %.3f ns, less than %.2f ns" $label $side $room $least]
+      }
+    } else {
+      append row [format " %8s %8.3f %8s " untimed $limit ""]
+      lappend short "$label untimed on the $side side"
+    }
+  }
+  lappend worst [string trimright $row]
+}
+
 set handle [open $worst_file w]
 puts $handle [join $worst \n]
 close $handle
 if {[llength $negative]} {
   stop "negative [join $negative { and }] slack at $corner"
+}
+if {[llength $short]} {
+  stop "budgets without their room at $corner: [join $short {; }]"
 }
 note "PASS: flat timing at $corner"
 set handle [open $report_file w]

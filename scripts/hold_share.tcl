@@ -46,8 +46,22 @@ if {[$block getName] ne $design} {
 
 # Cell area is that of the plain core cells, as in the flow's own report, so
 # fill, antenna diodes, SRAMs and partitions stay out. Hold repair names its
-# cells holdN, so a hold buffer of another master counts too. Spare delay
-# cells count as cell area, not as hold buffers.
+# cells holdN, so a hold buffer of another master counts too. A spare delay
+# cell counts as a hold buffer once a change has taken its input off the
+# group's tie, and as plain cell area until then.
+proc idle_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_low_* [$net getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set units [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set hold_area 0.0
@@ -60,7 +74,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
   set cell_area [expr {$cell_area + $area}]
-  set delay [expr {[$master getName] eq $hold_cell && ![string match spare_* [$inst getName]]}]
+  set delay [expr {[$master getName] eq $hold_cell && ![idle_spare $inst]}]
   set named [regexp {(^|/)hold\d+$} [$inst getName]]
   if {$delay || $named} {
     set hold_area [expr {$hold_area + $area}]

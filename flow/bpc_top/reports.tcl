@@ -95,14 +95,16 @@ proc report_top_clock {stage} {
 # The top's own cells, by kind.
 proc report_top_cells {stage} {
   global report_dir hold_buffer_cell antenna_diode
-  set counts [dict create logic 0 flops 0 "clock buffers" 0 "hold buffers" 0 "antenna diodes" 0 ties 0 fill 0]
+  set counts [dict create logic 0 flops 0 "clock buffers" 0 "hold buffers" 0 "antenna diodes" 0 ties 0 spares 0 fill 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master isBlock]} {
       continue
     }
-    if {[string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} {
+    if {[string match spare_* [$inst getName]]} {
+      dict incr counts spares
+    } elseif {[string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} {
       dict incr counts fill
     } elseif {$name eq $antenna_diode} {
       dict incr counts "antenna diodes"

@@ -118,11 +118,12 @@ proc gate_above {iterm} {
 }
 
 # Clock pins of the flops, by the gate above them ("" for the free tree).
+# Spare flops have their clocks tied and stay out.
 proc register_clock_pins {} {
   set groups [dict create "" {}]
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock==1"] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    if {[[[$iterm getInst] getMaster] isBlock] || [string match spare_* [[$iterm getInst] getName]]} {
       continue
     }
     dict lappend groups [gate_above $iterm] $iterm
@@ -133,7 +134,11 @@ proc register_clock_pins {} {
 proc mean_arrival {iterms {side late}} {
   set sum 0.0
   foreach iterm $iterms {
-    set sum [expr {$sum + [clock_arrival $iterm $side]}]
+    set arrival [clock_arrival $iterm $side]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      utl::error FLW 344 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock arrival"
+    }
+    set sum [expr {$sum + $arrival}]
   }
   return [expr {$sum / [llength $iterms]}]
 }
@@ -525,7 +530,22 @@ proc report_scan_hold {stage} {
   set_case_analysis 0 [get_ports $scan_control_ports]
 }
 
-# Cells that hold repair added, by count and by share of the cell area.
+# A spare cell whose inputs all still hang on its group's ties.
+proc idle_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_low_* [$net getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Cells that hold repair added, by count and by share of the cell area. An
+# idle spare delay cell is no hold buffer.
 proc report_hold_buffers {stage} {
   global report_dir hold_buffer_cell hold_area_limit
   set count 0
@@ -538,7 +558,7 @@ proc report_hold_buffers {stage} {
     }
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
     set cell_area [expr {$cell_area + $area}]
-    if {[$master getName] eq $hold_buffer_cell} {
+    if {[$master getName] eq $hold_buffer_cell && ![idle_spare $inst]} {
       incr count
       set hold_area [expr {$hold_area + $area}]
     }

@@ -59,9 +59,13 @@ proc drop_untimed_partition_outputs {messages} {
 
 # In the top's own timing a partition's input is held only to the partition's
 # model, which asks no more than its present paths need. Once the tree is
-# built, each input group is also held to its budget less the room that the
-# partition's sign-off needs (partition_input_budgets), so that repair keeps
-# the top's side there. The SDC itself carries no such bound.
+# built, each input is also held to its budget less the room that the
+# partition's sign-off needs (partition_input_budgets), counted from the
+# partition's mean register arrival, so that repair keeps the top's side
+# there. The SDC itself carries no such bound. OpenSTA adds the clock's
+# arrival at the partition's clk pin and takes off the uncertainty and the
+# model's setup at the pin to a path delay's required time, so each pin's
+# bound is first set, then measured, and set again less the difference.
 proc hold_partition_inputs {} {
   global partition_input_budgets partition_budget_room partition_instances partition_libs slow_corner
   set handle [open [dict get $partition_libs $slow_corner]]
@@ -70,11 +74,23 @@ proc hold_partition_inputs {} {
   if {![regexp {/\* mean_register_clock_arrival : ([\d.]+) ns} $liberty -> insertion]} {
     utl::error FLW 342 "[dict get $partition_libs $slow_corner] gives no mean register clock arrival"
   }
+  set count 0
   foreach instance $partition_instances {
     set mean [expr {[get_property [get_pins $instance/clk] arrival_max_rise] + $insertion}]
     dict for {pattern budget} $partition_input_budgets {
-      set_max_delay [expr {$mean + $budget - $partition_budget_room}] -to [get_pins $instance/$pattern]
+      set pins [get_pins $instance/$pattern]
+      set target [expr {$mean + $budget - $partition_budget_room}]
+      set_max_delay $target -to $pins
+      # A new exception frees the path ends, so the times are read first.
+      set bounds {}
+      foreach end [find_timing_paths -to $pins -path_delay max -group_path_count [llength $pins] -endpoint_path_count 1] {
+        lappend bounds [get_full_name [[$end vertex] pin]] [expr {2 * $target - [$end data_required_time] * 1e9}]
+      }
+      foreach {name bound} $bounds {
+        set_max_delay $bound -to [get_pins $name]
+        incr count
+      }
     }
   }
-  utl::info FLW 343 "partition inputs held to their budgets less $partition_budget_room ns"
+  utl::info FLW 343 "$count partition inputs held to their budgets less $partition_budget_room ns"
 }

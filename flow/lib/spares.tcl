@@ -17,6 +17,7 @@ set core [$block getCoreArea]
 set plan_file flow/$level/spares.cfg
 set mixes [dict create]
 set groups {}
+set keepouts {}
 set group_width 24.0
 set handle [open $plan_file]
 foreach line [split [read $handle] \n] {
@@ -26,9 +27,9 @@ foreach line [split [read $handle] \n] {
   }
   set words [regexp -all -inline {\S+} $line]
   switch -- [lindex $words 0] {
-    radius {}
-    width {
-      set group_width [lindex $words 1]
+    radius - near {}
+    keepout {
+      lappend keepouts [lrange $words 1 end]
     }
     mix {
       dict set mixes [lindex $words 1] [lrange $words 2 end]
@@ -169,6 +170,12 @@ foreach group $groups {
     foreach blockage [$block getBlockages] {
       if {[overlaps $box [$blockage getBBox]]} {
         utl::error FLW 606 "[$inst getName] stands in a placement blockage"
+      }
+    }
+    foreach keepout $keepouts {
+      lassign $keepout keepout_name x1 y1 x2 y2
+      if {[$box xMin] < [dbu $x2] && [dbu $x1] < [$box xMax] && [$box yMin] < [dbu $y2] && [dbu $y1] < [$box yMax]} {
+        utl::error FLW 611 "[$inst getName] stands in $keepout_name"
       }
     }
     foreach other $placed {

@@ -435,8 +435,12 @@ foreach pattern $early_launch_registers {
   }
   set target [expr {[mean_arrival $clock_pins] - $early_launch_advance}]
   hang_clock_pins $pins $target early_launch_$index $hang_reach $partition_hang_chain
-  utl::info FLW 341 [format "%d clock pins of %s at %.3f ns, target %.3f ns" \
-    [llength $pins] $pattern [mean_arrival $pins] $target]
+  set reached [mean_arrival $pins]
+  utl::info FLW 341 [format "%d clock pins of %s at %.3f ns, target %.3f ns" [llength $pins] $pattern $reached $target]
+  if {abs($reached - $target) > 2 * $hang_tolerance} {
+    utl::error FLW 345 [format "%s clocked at %.3f ns, not within %.3f ns of %.3f ns" \
+      $pattern $reached [expr {2 * $hang_tolerance}] $target]
+  }
   incr index
 }
 
