@@ -47,6 +47,8 @@ set outside [at_mean_arrival clk]
 #   pix_in_*        1.458    4.0      0.045 / 0.039          -0.2
 #   cfg_*           2.194    3.0      0.122 / 0.061          -0.2
 #   pix_out_*       3.361    4.0      0.425 / 0.096           0.0
+#   scan_in         3.485    4.0      0.309 / 0.155           0.0
+#   scan_out        3.949    4.2      0.645 / 0.319           0.0
 
 # pixel and configuration inputs from the top's south strip
 # The pixels are registered at the pins. The configuration bus runs up the
@@ -82,5 +84,5 @@ set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 # scan data, idle in functional use but still wired to the chains
 set_input_delay {*}$outside -max 4.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 4.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 4.2 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
