@@ -4,13 +4,27 @@ Jessamine-BPC release notes
 Revision B (release 2.0), not yet released
 ------------------------------------------
 
-Main holds revision B as it is built. ``BEAM_OFF`` is now part of the RTL,
-the model, the test-case generator and the testbench, which plays the
-``beam_off`` case after ``loop_gain`` in one run, so the bench keeps twelve
-runs. The ECO's patches, make rules and its four ``bpc_*_beam_off``
-configurations have left main. Releases 1.0 to 1.2 are rebuilt from their
-own commits and were signed off against the bench of their time, which has
-no ``beam_off`` case.
+Main holds revision B as it is built. Its changes since release 1.2:
+
+* ``BEAM_OFF`` is part of the RTL, the model, the test-case generator and
+  the testbench, which plays the ``beam_off`` case after ``loop_gain`` in one
+  run, so the bench keeps twelve runs. The ECO's patches, make rules and its
+  four ``bpc_*_beam_off`` configurations have left main.
+* Spare cells at both levels, placed and fixed by a flow stage
+  (``flow/lib/spares.tcl``) from each level's plan, and checked by
+  ``scripts/check_spares.py`` (specification, section Spare cells;
+  integration notes, sections Spare cells and Metal-only changes).
+* The partition keeps release 1.2's outline, pins and pin order, which
+  ``scripts/outline_record.py`` compares with a record of 1.2's layouts.
+* Sign-off reads the kit's own Liberty files, which the flow and flat timing
+  read too (run F2).
+* Port budgets with 0.15 ns of room over the top's side, which flat timing
+  now enforces. The top clocks its reset synchronizer and the stripe
+  segment's registers early and holds the partition's inputs to their
+  budgets while it repairs.
+
+Releases 1.0 to 1.2 are rebuilt from their own commits and were signed off
+against the bench of their time, which has no ``beam_off`` case.
 
 Release 1.2
 -----------
