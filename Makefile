@@ -220,9 +220,8 @@ define signoff_step_final
 	  echo "$$verdict $(1) $(SIGNOFF_LOGS)/$(1).log" | tee -a $(SIGNOFF_SUMMARY)
 endef
 
-# Both grades' runs of a level judge one GDS, and a top's levels check takes
-# the latest passing partition run, so each top runs right after its own
-# grade's partition.
+# Both grades' runs of a level judge one GDS. A top's levels check reads its
+# own grade's partition run, which its configuration names.
 $(SIGNOFF_LOGS)/steps.txt: $(SIGNOFF_INPUTS) FORCE
 	@[ "$(QUAD_VIEW_SOURCE)" = build/bpc_quad/final.odb ] || \
 	  { echo "sign-off: the partition's views come from $(QUAD_VIEW_SOURCE), not build/bpc_quad/final.odb"; exit 1; }

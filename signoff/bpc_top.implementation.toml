@@ -39,6 +39,8 @@ name = "bpc_quad"
 lef = "build/bpc_quad/views/bpc_quad.lef"
 gds = "build/bpc_quad/final.gds"
 lib = { slow = "build/bpc_quad/views/bpc_quad_slow_1p08V_125C.lib", typical = "build/bpc_quad/views/bpc_quad_typ_1p20V_25C.lib", fast = "build/bpc_quad/views/bpc_quad_fast_1p32V_m40C.lib" }
+# the partition's own sign-off at the same grade, whose power the top takes
+report = "build/signoff/$partition_run/report.json"
 
 # port budgets the specification leaves to the project: scan ports, and every port in shift
 [[timing.port]]

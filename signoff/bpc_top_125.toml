@@ -1,6 +1,9 @@
 # bpc_top at 125 MHz
 include = ["signoff/bpc_top_125.limits.toml", "signoff/bpc_top.power.toml", "signoff/bpc_top.implementation.toml"]
 
+[vars]
+partition_run = "bpc_quad_125"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bpc_top.func.sdc"]
