@@ -12,9 +12,14 @@ set lib_dir build/lib
 set annotated_least 0.995
 # The partition's SDC of the same mode holds its budgets. In functional mode
 # each maximum must keep budget_room above the top's latest side, because the
-# partition's sign-off counts it from its reference register's late arrival.
+# partition's sign-off counts it from its reference register's late arrival,
+# and no minimum may lie above the top's earliest side. In shift mode the
+# table is printed for reference only, since the shift SDCs keep the
+# functional budgets while the top's scan and reset paths there run through
+# its test multiplexers.
 set partition_sdc [string map {bpc_top bpc_quad} $sdc]
-set budget_room [expr {[string match *.func.sdc $sdc] ? 0.15 : 0.0}]
+set enforce_budgets [string match *.func.sdc $sdc]
+set budget_room [expr {$enforce_budgets ? 0.15 : 0.0}]
 
 source flow/lib/views.tcl
 source flow/bpc_top/setup.tcl
@@ -655,12 +660,12 @@ foreach {label pattern} $port_groups {
 # up to the maximum budget, and from the minimum budget up to the earliest.
 set budgets [partition_budgets $partition_sdc]
 set short {}
-lappend worst "" "partition budgets ($partition_sdc) against the top's side, room at least $budget_room ns on a maximum" \
+lappend worst "" [expr {$enforce_budgets ? "partition budgets ($partition_sdc) against the top's side, room at least $budget_room ns on a maximum" : "partition budgets ($partition_sdc) against the top's side, for reference"}] \
   [format "%-10s %8s %8s %8s  %8s %8s %8s" group latest max room earliest min room]
 foreach {label pattern} $port_groups {
   if {![dict exists $timed $label]} {
     lappend worst [format "%-10s  no timed pin" $label]
-    if {$budget_room > 0} {
+    if {$enforce_budgets} {
       lappend short "$label has no timed pin"
     }
     continue
@@ -683,12 +688,14 @@ foreach {label pattern} $port_groups {
       set room [expr {$side eq "max" ? $limit - $top : $top - $limit}]
       append row [format " %8.3f %8.3f %8.3f " $top $limit $room]
       set least [expr {$side eq "max" ? $budget_room : 0.0}]
-      if {$room < $least - 1e-6} {
+      if {$enforce_budgets && $room < $least - 1e-6} {
         lappend short [format "%s %s room %.3f ns, less than %.2f ns" $label $side $room $least]
       }
     } else {
       append row [format " %8s %8.3f %8s " untimed $limit ""]
-      lappend short "$label untimed on the $side side"
+      if {$enforce_budgets} {
+        lappend short "$label untimed on the $side side"
+      }
     }
   }
   lappend worst [string trimright $row]
