@@ -20,7 +20,8 @@ before it was written, and rows 36 to 45 by a fresh review of revision B's
 changes (the fold of ``BEAM_OFF``, the spare stage and its check, the
 budgets, the reset's early launch and run F2), made from the requirements,
 the plan and the changed files before any layout of revision B was finished.
-Where a row's check has not yet run on revision B's layouts, it says so.
+The checks named for rows 31 to 45 ran on revision B's working build (runs
+C12 and T11).
 
 .. list-table::
    :header-rows: 1
@@ -318,8 +319,8 @@ Where a row's check has not yet run on revision B's layouts, it says so.
        with the spares counted and without them, inside the check's band of
        52 +- 2%. If a synthesis leaves the band, the partition grows by whole
        rows within its goal and the top follows.
-     - the partition's floorplan check and ``goals`` (die area) at both
-       grades (not yet run on revision B)
+     - the partition's floorplan check (53.97% with spares, C12) and
+       ``goals`` (die area) at both grades (C12)
    * - 32
      - Spares placed before the scan stage stop it, since a spare flop with
        a tied clock has no clock root (FLW-151), and its untimed scan input
@@ -330,9 +331,9 @@ Where a row's check has not yet run on revision B's layouts, it says so.
      - Scan stitching, shift timing and chain counts leave ``spare_*`` out.
        Spares go in after the buffer removal, with ``dont_touch`` on gates
        and buffers only, and a group in a fence is a member of it.
-     - CI's flow through placement with the scan stage, the floorplan check
-       and the scan shift simulation on the final netlists (not yet run on
-       revision B)
+     - CI's flow through placement and scan stitching with the spare check,
+       the floorplan check, and the scan shift simulation on the final
+       netlists (C12, T11)
    * - 33
      - A spare mix counted from E5's flops, gates, taps and clock leaf misses
        the 2 reset and scan-enable buffers, 3 hold buffers and 8 antenna
@@ -343,9 +344,9 @@ Where a row's check has not yet run on revision B's layouts, it says so.
      - The mix is sized from E5's whole cell list, with ``dlygate4sd3_1``
        and ``antennanp`` spares, and a share of the groups stands beside the
        configuration pins.
-     - a script that counts each level's spares by kind and place against
-       the plan, seen to fail on a bad layout, and the integration notes'
-       spare list (not yet written)
+     - ``scripts/check_spares.py`` with its test of bad layouts, on both
+       final DEFs (C12, T11), and the integration notes' generated spare
+       tables
    * - 34
      - F1's corrected minimum budgets are fast-corner figures. The top's
        strip registers lead by about 0.39 ns and 0.31 ns at the slow corner,
@@ -354,8 +355,9 @@ Where a row's check has not yet run on revision B's layouts, it says so.
      - serious
      - A minimum budget is never raised above the earlier of the slow and
        fast corners' earliest arrivals.
-     - flat hold at both corners at both grades, with each pin's earliest
-       top's side in the boundary table (not yet run on revision B)
+     - flat timing at both corners at both grades, which fails on a
+       minimum above the earliest side (C12, T11: every minimum room at or
+       above 0)
    * - 35
      - The relocked bench holds the ``beam_off`` case, so a sign-off run of
        1.0, 1.1 or 1.2 from its own commit fails ``lock``, and main fails
@@ -376,8 +378,8 @@ Where a row's check has not yet run on revision B's layouts, it says so.
      - serious
      - The tree's register lists leave ``spare_*`` out, and a mean arrival
        over any pin without a finite arrival stops the stage (FLW 344).
-     - the partition's cts stage and sign-off ``clocks`` (run on revision
-       B's working build)
+     - the partition's cts stage and sign-off ``clocks`` (C12: 0 of 2,379
+       registers over 0.5 ns at global route, 460 hold buffers at the tree)
    * - 37
      - Against release 1.2's top the maximum budgets of ``phase_in``,
        ``stripe_seg`` and ``rst_n`` have no room, and flat timing printed the
@@ -421,7 +423,8 @@ Where a row's check has not yet run on revision B's layouts, it says so.
      - Two ``change`` groups, each one E5 change whole (4 flops, 15 taps,
        the decode, gating and repair cells), stand beside the front end and
        the predictor, with four smaller groups along the strips.
-     - the spare check on the top's final DEF (not yet run on revision B)
+     - the spare check on the top's final DEF (T11) and CI's check of the
+       top's spares stage
    * - 41
      - The spare check compared the layout only with the plan that placed
        it, so a group in a halo, in the coefficient table's gap, in a channel

@@ -473,32 +473,37 @@ chain reports (``build/bpc_quad/reports/scan_chains.rpt`` and
      - Clock
      - Flops per chain, 1.1
      - Flops per chain, 1.2
+     - Flops per chain, 2.0
      - Run
    * - 5q to 5q+4 (0 to 19)
      - partition ``u_quadq``, its chains 0 to 4
      - clk
      - 475, 475, 475, 475, 475
      - 479, 475, 475, 475, 475
-     - C10, E6
+     - 476, 476, 476, 476, 475
+     - C10, E6, C12
    * - 20 to 24
      - the top's own
      - clk
      - 525
      - 525
-     - T9
+     - 525
+     - T9, T11
    * - 25
      - the top's own
      - pos_clk
      - 69
      - 69
-     - T9
+     - 69
+     - T9, T11
 
 That is 12,194 scan flops in release 1.1 (4 x 2,375 + 2,694) and 12,210 in
-release 1.2, whose ECO puts the four ``BEAM_OFF`` flops of each partition at
-the head of its chain 0, ahead of ``g_pair[0].u_row_buffer.returned_empty``.
-Top chains 0, 5, 10 and 15 therefore grow from 475 to 479 flops. A load
-still takes 525 shift cycles, 21.0 us at 25 MHz. Release 1.0 had 475 and
-474 flops in the partition's chains (run C6).
+release 1.2 and revision B (4 x 2,379 + 2,694). Release 1.2's ECO put the
+four ``BEAM_OFF`` flops of each partition at the head of its chain 0, so top
+chains 0, 5, 10 and 15 grew from 475 to 479 flops. Revision B stitches the
+partition's 2,379 flops afresh into chains of 476 and 475. A load still
+takes 525 shift cycles, 21.0 us at 25 MHz. The spare flops are on no chain.
+Release 1.0 had 475 and 474 flops in the partition's chains (run C6).
 
 Shift runs both clocks at 25 MHz with ``scan_en`` and ``scan_mode`` at 1.
 ``scan_en`` selects every flop's scan input and opens every clock gate through
@@ -826,8 +831,13 @@ base layers, as this ECO does, which adds 39 cells to each partition
 Status
 ------
 
-Revision B (release 2.0) is being built on main and is not signed off. The
-latest signed-off release is 1.2, at both grades (runs C11, T10 and E6, one
+Revision B (release 2.0) is signed off in the working build (runs C12 and
+T11): ``bpc_quad``, ``bpc_quad_125``, ``bpc_top`` and ``bpc_top_125`` give
+SIGNOFF PASS, and flat timing reads +0.583 ns of setup at 8.51 ns, +0.073 ns
+at 8.0 ns and +0.045 ns of hold at the fast corner, with every partition
+budget at least 0.15 ns above the top's side (``runs/c12_t11_revision_b.rst``).
+Its clean-checkout build and hand-off are still to come. The latest released
+build is release 1.2, at both grades (runs C11, T10 and E6, one
 ``make signoff`` from a clean checkout of 691a5c4). The ECO's four configurations,
 ``bpc_quad_beam_off`` and ``bpc_top_beam_off`` at 117.5 MHz and
 ``bpc_quad_125_beam_off`` and ``bpc_top_125_beam_off`` at 125 MHz, give

@@ -23,6 +23,12 @@ Main holds revision B as it is built. Its changes since release 1.2:
   segment's registers early and holds the partition's inputs to their
   budgets while it repairs.
 
+In the working build (runs C12 and T11) all four configurations give SIGNOFF
+PASS. Flat setup at 8.0 ns is +0.073 ns, short of the target of +0.10 ns on
+paths inside the partition, and flat hold at the fast corner +0.045 ns, short
+of +0.05 ns on the top's own scan links. Both are open. The clean-checkout
+build of revision B is still to come.
+
 Releases 1.0 to 1.2 are rebuilt from their own commits and were signed off
 against the bench of their time, which has no ``beam_off`` case.
 

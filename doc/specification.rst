@@ -459,48 +459,55 @@ stage ``flow/lib/spares.tcl`` and the check ``scripts/check_spares.py`` both
 read. The mix follows the whole cell list of release 1.2's functional ECO (run
 E5), since a metal-only change can add none of these cells:
 
-==================  ========================  ===========  ===========
-Cell                Use in E5                 per change   partition
-==================  ========================  ===========  ===========
-``sdfrbpq_1``       register bits             4            8
-two-input gates     decode, gating            10           30
-``inv_1``                                                  5
-``mux2_1``          load multiplexers         4            11
-``buf_1``           taps of the pins' nets    15           30
-``buf_2``           reset, scan enable        2            8
-``buf_8``           clock leaf                1            3
-``dlygate4sd3_1``   hold repair               3            8
-``antennanp``       antenna repair            8            16
-==================  ========================  ===========  ===========
+==================  =========================  ====  ===========  =====
+Cell                Use in E5                  E5    partition    top
+==================  =========================  ====  ===========  =====
+``sdfrbpq_1``       register bits              4     8            12
+``nor3_1``          decode                     2     6            4
+``and3_1``          decode                     2     6            4
+two-input gates     decode, gating             6     30           24
+``inv_1``                                            6            4
+``mux2_1``          load multiplexers          4     11           12
+``buf_1``           taps of the pins' nets     15    30           38
+``buf_2``           reset, scan enable         2     9            8
+``buf_8``           clock leaf                 1     3            2
+``dlygate4sd3_1``   hold repair                3     7            10
+``antennanp``       antenna repair             8     18           24
+==================  =========================  ====  ===========  =====
 
-The partition holds that change twice over, and the top once (6 groups of
-the same kinds, 6 flops and 18 taps). A tap must stand beside the driver of
-the net it taps, because a tap reached by wire cost 0.11 ns in run E1, so
-three of the partition's groups, with all 30 taps, stand in the south band
-beside the configuration pins. The others are spread so that every unit has
-a group near it: one by the row buffers and output registers, two in the
-interpolator band and two in the north fence, whose members they are. No
-group stands in an SRAM's halo, the gap beside the coefficient table or a
-channel.
+The partition holds that change twice over. Its three ``pins`` groups stand
+in the south band beside the configuration pins with both changes' flops,
+decode, load multiplexers and all 30 taps, because a tap must stand beside
+the driver of the net it taps (a tap reached by wire cost 0.11 ns in run
+E1). Its two ``outputs`` groups stand beside the output registers with four
+``nor2b`` each for the gating. Four small groups in the interpolator band and
+the north fence, whose members they are, give every unit a group near it.
+The top holds one change whole beside the front end and again beside the
+predictor, and four small groups along the strips. No group stands in an
+SRAM's halo, the gap beside the coefficient table, the partition's side
+channel or a channel between partitions, and the check holds the layout to
+that.
 
 The spares are placed and fixed after the floorplan's buffer removal and
 before global placement. Every input is tied low through a ``tielo`` of the
 group, at most eight inputs to a tie, and every output is left open. A spare
 flop is therefore held in reset with its clock tied, off the clock tree and
-off the scan chains. The scan stitching, its shift timing and the chain
-counts leave every ``spare_*`` instance out. Gates, buffers, diodes and ties
-are ``dont_touch``, so no repair resizes or removes them. Flops are not,
-because the tree builder stops on a ``dont_touch`` flop. Each name says what
-the cell is: ``spare_<group>_<cell>_<n>``, for example
+off the scan chains. The scan stitching, its shift timing, the chain counts
+and the tree's register lists leave every ``spare_*`` instance out. Gates,
+buffers, diodes and ties are ``dont_touch``, so no repair resizes or removes
+them. Flops are not, because the tree builder stops on a ``dont_touch`` flop.
+Each name says what the cell is: ``spare_<group>_<cell>_<n>``, for example
 ``spare_pins0_buf_1_3``.
 
-The spares add 1,764 um2 to the partition's 320,177 um2 of standard cells at
-the floorplan. The partition's new synthesis, with ``BEAM_OFF``, came out
-4,113 um2 larger than release 1.1's, far more than the change itself (ABC
-maps the changed netlist differently), so its starting utilization is 53.6%
-without the spares and 53.9% with them, just inside the band of 52 +- 2%,
-on release 1.2's outline. The mix is therefore no larger than twice the
-change.
+The spares, ties included, add 1,989 um2 to the partition's 320,177 um2 of
+standard cells at the floorplan and 2,254 um2 to the top. The partition's
+new synthesis, with ``BEAM_OFF``, came out 4,113 um2 larger than release
+1.1's, far more than the change itself (ABC maps the changed netlist
+differently), so its starting utilization on release 1.2's outline is 53.64%
+without the spares and 53.97% with them, inside the band of 52 +- 2% by 0.03
+points. The partition's mix is therefore no larger than twice the change.
+If a later synthesis leaves the band, the partition grows by whole rows
+within its die-area goal (two rows at most) and the top follows.
 
 Verification and sign-off
 -------------------------

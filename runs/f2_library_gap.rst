@@ -55,5 +55,7 @@ each path's delay at the slow corner in sign-off, which the flow already
 saw, since it closed on the kit's files. The SRAMs keep the views that
 signoff gives them.
 
-The remaining difference on the same path in revision B's build is given in
-the release record.
+On revision B's working build (runs C12 and T11) the worst path inside the
+partition, ``u_timebase.lookup_time[16]`` to
+``g_beam[0].u_window.tap_pixel[22]``, reads +0.073 ns flat and +0.0729 ns in
+the partition's sign-off at 8.0 ns, a difference below 1 ps.

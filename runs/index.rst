@@ -469,3 +469,43 @@ ideal clocks, so hold there is not a sign-off figure.
      - DRC pass, LVS clean, antenna 0
      - 370,657
      - ``c11_t10_e6_release.rst``
+   * - F2
+     - 3016e8c (E6's layouts)
+     - flat timing, 8.0 ns, slow corner, with sign-off's Liberty
+     - the inside path ``whole_delay[11]`` to ``tap_pixel[12]`` +0.260 ns, as in the partition's sign-off (+0.057 ns on the kit's Liberty); the gap is the library
+     - +0.150 / 0 (flat)
+     - not run
+     - not routed here
+     - not run
+     - not measured
+     - ``f2_library_gap.rst``
+   * - M4
+     - 5c7a42e
+     - RTL, both levels, mutants by hand
+     - survivors 93, 14, 18 and 98 pass every case alone and are caught by the internal checks
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
+     - ``m4_mutants.rst``
+   * - C12 (revision B)
+     - working build, flow inputs of 190652d
+     - bpc_quad with spares, both grades
+     - sign-off: SIGNOFF PASS for bpc_quad and bpc_quad_125 on the kit's Liberty; spares, outline, floorplan, scan and census checks pass
+     - +0.583 / 0 at 8.51 ns, +0.073 / 0 at 8.0 ns (signoff)
+     - +0.230 / +0.066 (signoff)
+     - 0
+     - DRC pass, LVS clean, antenna 0
+     - 375,525 (hold buffers 3.27%)
+     - ``c12_t11_revision_b.rst``
+   * - T11 (revision B)
+     - working build, flow inputs of 190652d
+     - bpc_top with spares, both grades
+     - sign-off: SIGNOFF PASS for bpc_top and bpc_top_125; flat +0.583 ns at 8.51 ns, +0.073 ns at 8.0 ns, hold +0.045 ns fast; every budget keeps 0.15 ns of room
+     - +0.884 / 0 at 8.51 ns, +0.374 / 0 at 8.0 ns (signoff)
+     - +0.126 / +0.045 (signoff)
+     - 0
+     - DRC pass, LVS clean, antenna 0
+     - 448,915 (hold buffers 2.37%)
+     - ``c12_t11_revision_b.rst``

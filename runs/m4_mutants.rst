@@ -1,13 +1,15 @@
 M4: mutant survivors on revision B's RTL
 ========================================
 
-Signoff's mutant check on revision B's RTL left three survivors, the same
+Signoff's mutant checks on revision B's RTL left four survivors, the same
 mutations that survived on earlier releases. The partition draw of
-``bpc_quad`` left one and the top draw of ``bpc_top`` left two::
+``bpc_quad`` left one. The top's draw in CI left 14 and 98, and the top's
+draw in the working build's sign-off (run T11) left 14, 18 and 98::
 
    survivor 93 (control): rtl/bpc_row_buffer.sv:77: g_pair[1].u_row_buffer.write_enable is never reset
    survivor 14 (all): rtl/bpc_sync.sv:11: u_sample_sync.u_toggle_sync.data_out is never reset
    survivor 98 (control): rtl/bpc_row_buffer.sv:83: 'settled || !edge_count[11]' stuck at 1, in the logic of u_quad3.g_pair[0].u_row_buffer.write_enable
+   survivor 18 (all): rtl/bpc_sram_1p_256x32.sv:15: u_quad2.u_fetch.u_delay_table.write stuck at 0 in '!write', in the logic of u_quad2.u_fetch.u_delay_table.read_data
 
 We checked them again by hand, as in M2 and M3, against the bench's 15 cases
 including the new ``beam_off`` case.
@@ -21,11 +23,15 @@ the copy's ``rtl/`` file and limited to the named instance by comparing
 ``%m`` with the full instance path. For 93 that is
 ``g_pair[1].u_row_buffer`` in each of ``u_quad0`` to ``u_quad3``, because the
 partition draw names it in every partition. For 98 it is
-``u_quad3.g_pair[0].u_row_buffer`` alone and for 14 it is
-``u_sample_sync.u_toggle_sync``. In the named instances of 93 and 14 the
+``u_quad3.g_pair[0].u_row_buffer`` alone, for 14 it is
+``u_sample_sync.u_toggle_sync`` and for 18 ``u_quad2.u_fetch.u_delay_table``. In the named instances of 93 and 14 the
 flop was replaced by one clocked on ``clk`` alone, which loads its input at
 every edge, also under the core reset. For 98 the term
-``settled || !edge_count[11]`` was replaced by 1 in the instance named. Every
+``settled || !edge_count[11]`` was replaced by 1 in the instance named, and
+for 18 the delay table's read enable ``!write`` by 1, so that the macro is
+asked to read in its write slots too (it is release 1.0's survivor 17 in
+M2). Mutant 18 was run after the others, in a copy of commit 5c7a42e made
+the same way. Every
 mutant copy prints one line per mutated instance at time 0, and every case
 log showed four such lines for 93 and one each for 14 and 98.
 
@@ -48,6 +54,8 @@ Mutant   Instance                                   Bench alone   With the check
          partitions                                               12 pass
 14       ``u_sample_sync.u_toggle_sync``            15 pass       core_reset and restart fail, 13 pass     synchronizer stages 01 1 ps after the core reset fell
 98       ``u_quad3.g_pair[0].u_row_buffer``         15 pass       15 of 15 fail                            row buffer writes at edge 1, before its first word
+18       ``u_quad2.u_fetch.u_delay_table``          15 pass       12 fail, core_reset, latency and         table read enabled in its write slot
+                                                                  pos_reset pass
 none                                                              15 pass
 =======  =========================================  ============  =======================================  =====================================================
 

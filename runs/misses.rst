@@ -2,12 +2,25 @@ Misses by class
 ===============
 
 Every miss of the latest sign-off run of each level and of the project's own
-checks, by class. The latest full sign-off runs are C11 (``bpc_quad``), T10
-(``bpc_top``) and E6 (the beam_off ECO on both), the release 1.2 build from
-a clean checkout (``c11_t10_e6_release.rst``), at both grades. All eight
-configurations give ``SIGNOFF PASS``, all 40 steps of ``make signoff``
-pass, and ``signoff/pending`` is
-empty. The misses that the grade's earlier runs found, and the run that
+checks, by class. The latest full sign-off runs are revision B's working
+build, C12 (``bpc_quad``) and T11 (``bpc_top``), at both grades
+(``c12_t11_revision_b.rst``). All four configurations give ``SIGNOFF PASS``
+and ``signoff/pending`` is empty, but two targets of revision B are missed:
+
+=============================  ==================================================  ==========
+Target                         Miss                                                Found in
+=============================  ==================================================  ==========
+flat setup at 8.0 ns, at       +0.073 ns, inside the partition, from               C12, T11
+least +0.10 ns                 ``u_timebase.lookup_time[16]`` to
+                               ``g_beam[0].u_window.tap_pixel[22]``
+flat hold, at least +0.05 ns   +0.045 ns at the fast corner, the top's scan link   T11
+                               ``skew[16]`` to ``rate[18]``'s scan input
+=============================  ==================================================  ==========
+
+Both are first attempts and stay open. The last clean-checkout build is
+still release 1.2's, C11, T10 and E6 (``c11_t10_e6_release.rst``), whose
+eight configurations gave ``SIGNOFF PASS`` and whose 40 steps of ``make
+signoff`` passed. The misses that the earlier runs found, and the run that
 closed each:
 
 =============================  ==================================================  ==========  ==========
@@ -63,6 +76,13 @@ was removed with the script because sign-off is the antenna check.
 
 Mutant survivors
 ----------------
+
+On revision B's RTL the partition's draw (C12) leaves 93 and the top's (T11)
+14, 18 and 98, the mutations of the earlier draws. Run M4
+(``m4_mutants.rst``) applied each by hand to a copy of revision B's RTL: all
+15 bench cases pass with each mutant when the bench is built without the
+internal checks, and the internal checks of M2 and M3 fail on every one of
+them. Signoff cannot count those checks, so the four stay survivors there.
 
 In C10 and T9 signoff's mutant runs pass their thresholds (partition 30 of
 30 and 19 of 20 caught, top 29 of 30 and 19 of 20), and three survive: 93 in

@@ -11,20 +11,26 @@ four copies of the partition `bpc_quad` each hold two row buffers, a
 coefficient table, a delay table and four polyphase interpolators. The block
 is built for IHP SG13G2 with a yield-restricted cell list.
 
-![bpc_top after routing, cells coloured by unit: the north strip with the predictor and accumulator groups, four partitions with their interpolators, fetch and row buffers, the south strip with the front end](runs/bpc_top_route.png)
+![bpc_top of revision B after routing, cells coloured by unit and spare cells marked: the north strip with the predictor and accumulator groups, four partitions with their interpolators, fetch and row buffers, the south strip with the front end](runs/bpc_top_route.png)
+
+![bpc_quad of revision B after routing, with its spare groups marked](runs/bpc_quad_route.png)
 
 ## Status
 
-Revision B (release 2.0) is under way on main and has not been signed off.
-It takes `BEAM_OFF`, a register in each partition that switches single
-beams off (doc/interface.rst, Table writes), into the RTL, model, test cases
-and testbench, where release 1.2 carried it as a functional ECO on release
-1.1's layouts. It will add spare cells at both levels and restore the
-margins across the partition boundary. `make signoff` on main signs off
-revision B alone, with `bpc_quad`, `bpc_top`, `bpc_quad_125` and
-`bpc_top_125`.
+Revision B (release 2.0) is built and signed off in the working build, and
+its clean-checkout build is still to come. It takes `BEAM_OFF`, a register
+in each partition that switches single beams off (doc/interface.rst, Table
+writes), into the RTL, model, test cases and testbench, where release 1.2
+carried it as a functional ECO. It adds spare cells at both levels, keeps
+release 1.2's outline, pins and pin order, signs off on the kit's own
+Liberty and restores the margins across the partition boundary. Runs C12
+and T11 (`runs/c12_t11_revision_b.rst`, flow inputs of commit 190652d) give
+**SIGNOFF PASS** for `bpc_quad`, `bpc_quad_125`, `bpc_top` and
+`bpc_top_125`, and every project check passes. Two of revision B's targets
+are missed in this first attempt (see Open). `make signoff` on main signs
+off revision B alone.
 
-The latest signed-off release is 1.2, built from commit 691a5c4 (runs C11,
+The latest released build is release 1.2, from commit 691a5c4 (runs C11,
 T10 and E6, `runs/c11_t10_e6_release.rst`): one `make signoff` from a clean
 checkout of that commit gave **SIGNOFF PASS** for 1.1's four configurations
 and the ECO's four (`bpc_*_beam_off`), with every project check passing
@@ -38,8 +44,8 @@ on the present bench.
 Closed on main:
 
 - specification, interface, integration notes, release notes and the design
-  review table (`doc/`), with every serious finding of the reviews up to
-  release 1.2 covered by a bench run, a script or a sign-off check
+  review table (`doc/`), with every finding of the reviews, revision B's
+  included, covered by a bench run, a script or a sign-off check
 - cycle-exact reference model and a self-checking testbench that compares
   every output bit in every cycle, with the `beam_off` case in the run of
   `loop_gain`; `signoff` passes lock, bench, mutants and coverage at both
@@ -47,44 +53,58 @@ Closed on main:
 - RTL at TAPS 3; frozen at 89dca3f, with three changes for reports of runs
   C4, C5 and G1 and the `BEAM_OFF` register (specification, section RTL
   freeze)
-- the restricted library, the census, the reset-gate check, the floorplan
-  checks of both levels, the views check and the layout checks, each with a
-  test that fails on bad inputs, in CI
-- both levels from synthesis to GDS, with the partition's three ECO rounds
-  (`flow/bpc_quad/eco.tcl`) and the top's (`flow/bpc_top/eco.tcl`) routing
-  only the nets they change; `make signoff` and `make handoff` run from a
-  clean checkout
-- layout pictures of release 1.2 coloured by unit (`runs/*.png`)
+- spare cells at both levels from each level's plan, placed and fixed by a
+  flow stage and held to the plan by `scripts/check_spares.py`, with the
+  integration notes' tables and a metal-only procedure
+- both levels from synthesis to GDS on release 1.2's outline, compared pin
+  by pin with its record; `make signoff` and `make handoff` run from a clean
+  checkout
+- the flat-versus-partition gap traced to the Liberty revision (run F2) and
+  removed; every partition budget keeps at least 0.15 ns over the top's side,
+  which flat timing enforces; the reset's recovery into the partitions has
+  +1.021 ns flat at 8.0 ns (+0.056 ns in 1.2)
+- the project's checks, each with a test that fails on bad inputs, in CI
+- layout pictures of revision B coloured by unit, with the spares marked
+  (`runs/*_route.png`)
 
-Open for revision B:
+Open:
 
-- no layout of revision B is built or signed off yet, and no figure below
-  is revision B's
-- spare cells at both levels, with their placement stage and check
-- the partition's outline held at 1.2's, and its starting utilization with
-  and without spares
-- the partition's port budgets set from the top's latest side with 0.15 ns
-  of room, minimum budgets no higher than either corner's earliest side, and
-  the late reset release into the partitions fixed at its cause
-  (release 1.2: flat setup at 8.0 ns +0.056 ns on the reset's recovery into
-  `u_quad3`, room to the budget 0.001 ns on `rst_n`, 0.029 on `stripe_seg`
-  and 0.013 on `phase_in`, run F1 and E5)
-- paths inside a partition read about 0.15 ns worse in flat timing than in
-  the partition's own sign-off at 8.0 ns, so far unexplained
-- mutant survivors in signoff at release 1.2: 93 in the partition and 14,
-  18 and 98 at the top. Each was traced to no change at any output in
-  functional use and is caught by the project's internal checks (runs M2
-  and M3), which signoff cannot count (`runs/misses.rst`)
+- revision B's clean-checkout `make signoff`, its hand-off and release notes
+- flat setup at 8.0 ns is +0.073 ns against the target of +0.10 ns, on paths
+  inside the partition (`lookup_time` to `tap_pixel`), first attempt (C12)
+- flat hold is +0.045 ns at the fast corner against +0.05 ns, on the top's
+  own scan links between accumulator registers, first attempt (T11)
+- mutant survivors in signoff: 93 in the partition and 14, 18 and 98 at the
+  top. Each was traced to no change at any output in functional use and is
+  caught by the project's internal checks (runs M2, M3 and M4), which
+  signoff cannot count (`runs/misses.rst`)
 - signoff checks neither DRC and LVS inside the kit's SRAMs nor the density
   rules, and its power leaves out glitch power
 
 ## Targets and results
 
-Figures are release 1.2's (commit 691a5c4), from the clean-checkout build of
-runs C11, T10 and E6, until revision B is built. The ECO'd levels' figures
-come from E6 and those of the layouts that the ECO leaves as they are from
-C11 and T10, which equal release 1.1's (C10, T9). Release 1.1's own figures
-are in the release notes.
+Revision B's figures come from the working build's runs C12 and T11 (flow
+inputs of commit 190652d), on the kit's Liberty:
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Core clock, 117.5 MHz, slow corner with OCV | 8.51 ns | `bpc_quad` setup +0.583 ns slow, +2.127 typ, +2.881 fast; hold +0.230 / +0.139 / +0.066 ns. `bpc_top` setup +0.884 / +2.836 / +3.556 ns; hold +0.126 / +0.092 / +0.045 ns (signoff, TNS 0). Flat: setup +0.583 ns slow; hold +0.126 / +0.045 ns | C12, T11 |
+| Core clock, 125 MHz grade | 8.0 ns | `bpc_quad_125` setup +0.073 ns slow, +1.617 typ, +2.371 fast; `bpc_top_125` setup +0.374 / +2.326 / +3.046 ns (signoff, TNS 0). Flat: setup +0.073 ns slow (target +0.10, missed); hold +0.126 / +0.045 ns (target +0.05, missed at fast) | C12, T11 |
+| Room over the top's side, every partition pin group | at least 0.15 ns | least 0.251 ns (`scan_out`); `phase_in` 0.275, `stripe_seg` 0.797, `rst_n` 0.518 ns; every minimum at or below both corners' earliest side | C12, T11 flat |
+| Shift mode | 40 ns | `bpc_quad` setup +27.81 ns, `bpc_top` +7.671 ns; hold +0.066 / +0.045 ns; flat setup +7.671 ns (+7.161 ns with the 8.0 ns SDC) | C12, T11 |
+| Spare cells | E5's change twice per partition, once at the top | 134 spares in 9 groups per partition, 142 in 6 groups at the top, checked against the plan | C12, T11 spare check |
+| Partition utilization at start | 52 +- 2% | 53.97% with spares, 53.64% without | C12 floorplan check |
+| Outline and pins | as in release 1.2 | equal to 1.2's record at both levels (291 and 337 pins) | C12, T11 |
+| Size | about 85,000 placed cells | 25,867 per partition and 30,749 at the top, 134,217 in all (signoff's `placed_cells`) | C12, T11 |
+| Hold buffers | at most 10% of cell area per level | `bpc_quad` 3.27%, `bpc_top` 2.37% | C12, T11 |
+| Static IR drop | 3% per rail, 1.5% per level | `bpc_quad` 0.289% VDD, 0.294% VSS at 117.5 MHz and 0.306% / 0.312% at 125 MHz; `bpc_top` 0.099% / 0.094% and 0.105% / 0.100% | C12, T11 |
+| Power, slow corner | | `bpc_quad` 35.40 mW at 8.51 ns and 37.58 mW at 8.0 ns; `bpc_top` 159.1 mW and 168.8 mW with its partitions | C12, T11 |
+| Sign-off | `SIGNOFF PASS` at every level and the project's checks | `SIGNOFF PASS` for all four configurations; every project check passes, flat timing with the two misses above | C12, T11 |
+
+Release 1.2's figures (commit 691a5c4), from the clean-checkout build of
+runs C11, T10 and E6. The ECO'd levels' figures come from E6 and those of
+the layouts that the ECO leaves as they are from C11 and T10, which equal
+release 1.1's (C10, T9). Release 1.1's own figures are in the release notes.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
