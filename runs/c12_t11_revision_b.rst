@@ -175,5 +175,17 @@ Misses
   the top's own scan links between accumulator registers (``skew`` to
   ``rate``'s scan input). 1.2 had +0.057 ns there.
 
-Both are first attempts. The partition's last repair round and the top's hold
-margin are the places to take them up.
+A second attempt at the setup miss was started from C12's routed partition
+in a separate working build. The first ECO round held every data net to a
+slew of 0.4 ns (``set_max_transition`` before its ``repair_design``),
+because the worst path spends 1.7 of its 8.0 ns on three nets with slews of
+0.40 to 0.83 ns: two ``xnor2_1``, the only size of that gate on the list,
+driving 53 and 58 fF, and a chain of ``buf_1``. The repair found 2,442 slew
+violations, resized 1,843 cells and inserted 1,625 buffers, after which its
+setup repair found no violation. The detailed router's repair of the touched
+nets then stalled, with 17,062, 14,361, 11,065 and 10,828 violations after
+its first four iterations, and the run was stopped. The slew target belongs
+before routing, in placement's repair, where the router lays the buffers
+from the start, and that is the next attempt. The top's hold miss is to be
+taken up by a hold margin of 0.08 ns in its tree and ECO repair, as the
+partition has, in place of 0.05 ns, the target itself.
