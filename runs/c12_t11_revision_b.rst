@@ -186,6 +186,16 @@ setup repair found no violation. The detailed router's repair of the touched
 nets then stalled, with 17,062, 14,361, 11,065 and 10,828 violations after
 its first four iterations, and the run was stopped. The slew target belongs
 before routing, in placement's repair, where the router lays the buffers
-from the start, and that is the next attempt. The top's hold miss is to be
-taken up by a hold margin of 0.08 ns in its tree and ECO repair, as the
-partition has, in place of 0.05 ns, the target itself.
+from the start.
+
+A third attempt, also in a separate working build, did that: placement's
+``repair_design`` held every data net of the partition to 0.5 ns
+(``place_max_slew``), and the top's tree and ECO repair took a hold margin
+of 0.08 ns in place of 0.05 ns, the target itself. The placement repair
+fixed 434 slews with 338 resized cells and 937 buffers, 6,850 um2 more cell
+area than C12's placement, and the partition's tree stage ended at +0.099 ns
+of setup against C12's -0.253 ns. Global route then stopped, because the
+detailed placement after its repair could not legalize two flops of
+``g_pair[0].u_row_buffer`` (``packed_a[9]`` and ``packed_a[16]``, DPL-0036)
+in the crowded south band. No layout came of it, so the top's hold margin is
+untried too.

@@ -17,10 +17,14 @@ flat hold, at least +0.05 ns   +0.045 ns at the fast corner, the top's scan link
                                ``skew[16]`` to ``rate[18]``'s scan input
 =============================  ==================================================  ==========
 
-Both stay open. A second attempt at the setup miss, a slew limit of 0.4 ns
-in the partition's first ECO round, inserted 1,625 buffers into the routed
-partition and was stopped when the router's repair stalled at 10,828
-violations (``c12_t11_revision_b.rst``). The last clean-checkout build is
+Both stay open, with C12 and T11 the best figures. A second attempt at the
+setup miss, a slew limit of 0.4 ns in the partition's first ECO round,
+inserted 1,625 buffers into the routed partition and was stopped when the
+router's repair stalled at 10,828 violations. A third, a slew limit of
+0.5 ns in the partition's placement repair with the top's hold margin raised
+to 0.08 ns, stopped at the partition's global route, where two row-buffer
+flops could not be legalized (``c12_t11_revision_b.rst``). Neither finished
+a layout, so neither counts as a measured miss. The last clean-checkout build is
 still release 1.2's, C11, T10 and E6 (``c11_t10_e6_release.rst``), whose
 eight configurations gave ``SIGNOFF PASS`` and whose 40 steps of ``make
 signoff`` passed. The misses that the earlier runs found, and the run that

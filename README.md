@@ -72,12 +72,13 @@ Open:
 - revision B's clean-checkout `make signoff`, its hand-off and release notes
 - flat setup at 8.0 ns is +0.073 ns against the target of +0.10 ns, on paths
   inside the partition (`lookup_time` to `tap_pixel`), whose time goes to
-  three slow nets. Of two attempts, C12 is the best; a slew limit in the
-  routed partition's ECO stalled the router and was stopped, and the next
-  attempt puts it into placement's repair
+  three slow nets. C12 is the best figure. A slew limit in the routed
+  partition's ECO stalled the router, and one in placement's repair could
+  not legalize two row-buffer flops at global route; neither gave a layout
 - flat hold is +0.045 ns at the fast corner against +0.05 ns, on the top's
-  own scan links between accumulator registers (T11, first attempt; the top
-  repairs hold to a margin of only 0.05 ns)
+  own scan links between accumulator registers (T11). The top repairs hold to
+  a margin of only 0.05 ns; a margin of 0.08 ns was set up with the third
+  setup attempt and never reached the top
 - mutant survivors in signoff: 93 in the partition and 14, 18 and 98 at the
   top. Each was traced to no change at any output in functional use and is
   caught by the project's internal checks (runs M2, M3 and M4), which
