@@ -84,8 +84,23 @@ if {$round == 1} {
 } else {
   # The third round sizes gates alone and adds no net whose wire the estimate
   # could miss. Its margin covers the nets that the resized cells' pins make
-  # the router lay again.
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  # the router lay again. The resizer still estimates every net that it
+  # touches from placement, which reads kinder than the routed wire: in C12 a
+  # pin swap on the worst path read as +0.08 ns and routed as nothing. So
+  # pins are not swapped, and each pass is judged again on the extraction,
+  # which a resized cell leaves valid, until the margin is met or a pass
+  # gains nothing.
+  set slack [worst_slack -max]
+  for {set pass 1} {$pass <= 4 && $slack < $eco_setup_margin} {incr pass} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+    read_extracted_parasitics $build_dir/${stage}_before
+    set previous $slack
+    set slack [worst_slack -max]
+    utl::info FLW 346 [format "sizing pass %d: worst setup slack %.3f ns on the extraction" $pass $slack]
+    if {$slack < $previous + 0.002} {
+      break
+    }
+  }
 }
 repair_hold_with_scan $eco_hold_margin
 utl::info FLW 169 "[pull_new_cells_off_walls $snapshot] new cells moved to their driver's side of a wall"

@@ -150,7 +150,12 @@ unset_case_analysis [get_ports $scan_control_ports]
 repair_design -cap_margin 30 -slew_margin 30
 set_case_analysis 0 [get_ports $scan_control_ports]
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_hold_with_scan $hold_margin
+
+# Hold gets 0.08 ns here, as in the partition's rounds, because routing the
+# repaired nets again costs a few ps: in T11 the scan link into
+# rate[18] read 0.050 ns before the reroute and 0.045 ns after it.
+set eco_hold_margin 0.08
+repair_hold_with_scan $eco_hold_margin
 place_changed_cells $snapshot $report_dir/eco_violations.rpt
 report_hold_buffers eco
 report_stage_timing eco_placed
