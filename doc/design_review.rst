@@ -21,7 +21,8 @@ changes (the fold of ``BEAM_OFF``, the spare stage and its check, the
 budgets, the reset's early launch and run F2), made from the requirements,
 the plan and the changed files before any layout of revision B was finished.
 The checks named for rows 31 to 45 ran on revision B's working build (runs
-C12 and T11).
+C12 and T11) and again on release 2.0's clean-checkout build (runs C13 and
+T12).
 
 .. list-table::
    :header-rows: 1

@@ -481,21 +481,21 @@ chain reports (``build/bpc_quad/reports/scan_chains.rpt`` and
      - 475, 475, 475, 475, 475
      - 479, 475, 475, 475, 475
      - 476, 476, 476, 476, 475
-     - C10, E6, C12
+     - C10, E6, C13
    * - 20 to 24
      - the top's own
      - clk
      - 525
      - 525
      - 525
-     - T9, T11
+     - T9, T12
    * - 25
      - the top's own
      - pos_clk
      - 69
      - 69
      - 69
-     - T9, T11
+     - T9, T12
 
 That is 12,194 scan flops in release 1.1 (4 x 2,375 + 2,694) and 12,210 in
 release 1.2 and revision B (4 x 2,379 + 2,694). Release 1.2's ECO put the
@@ -831,23 +831,17 @@ base layers, as this ECO does, which adds 39 cells to each partition
 Status
 ------
 
-Revision B (release 2.0) is signed off in the working build (runs C12 and
-T11): ``bpc_quad``, ``bpc_quad_125``, ``bpc_top`` and ``bpc_top_125`` give
-SIGNOFF PASS, and flat timing reads +0.583 ns of setup at 8.51 ns, +0.073 ns
-at 8.0 ns and +0.045 ns of hold at the fast corner, with every partition
-budget at least 0.15 ns above the top's side (``runs/c12_t11_revision_b.rst``).
-Its clean-checkout build and hand-off are still to come. The latest released
-build is release 1.2, at both grades (runs C11, T10 and E6, one
-``make signoff`` from a clean checkout of 691a5c4). The ECO's four configurations,
-``bpc_quad_beam_off`` and ``bpc_top_beam_off`` at 117.5 MHz and
-``bpc_quad_125_beam_off`` and ``bpc_top_125_beam_off`` at 125 MHz, give
-SIGNOFF PASS with 30 checks at the partition and 32 at the top, and
-release 1.1's four configurations pass again on the rebuilt layouts. All
-40 steps of ``make signoff`` passed and it exited 0. Flat timing
-across both ECO'd levels reads setup +0.566 ns at 8.51 ns and +0.056 ns at
-8.0 ns, hold +0.057 ns at the fast corner. The figures are in the release
-notes and ``runs/c11_t10_e6_release.rst``. The hand-off sets of both
-releases carry the SDCs of both grades (``<level>.func.sdc`` and
-``<level>.func_125.sdc``, and the shift mode's ``bpc_top.shift.sdc`` and
-``bpc_top.shift_125.sdc``). Release 1.2's set is
-``build/handoff/beam_off``, and its manifests are in ``runs/``.
+Release 2.0 (revision B) is signed off from commit f63b450 (runs C13 and
+T12, one ``make signoff`` from a clean checkout): ``bpc_quad``,
+``bpc_quad_125``, ``bpc_top`` and ``bpc_top_125`` give SIGNOFF PASS, and
+every project check passes. Flat timing across both levels reads +0.661 ns
+of setup at 8.51 ns and +0.151 ns at 8.0 ns, and +0.070 ns of hold at the
+fast corner, with every partition budget at least 0.339 ns above the top's
+side. The figures are in the release notes and
+``runs/c13_t12_release.rst``. Its hand-off set is ``build/handoff``, with
+the SDCs of both grades (``<level>.func.sdc`` and ``<level>.func_125.sdc``,
+and the shift mode's ``bpc_top.shift.sdc`` and ``bpc_top.shift_125.sdc``),
+and its manifests are ``runs/c13_handoff_manifest.txt`` and
+``runs/t12_handoff_manifest.txt``. Release 2.0's views replace release
+1.2's. Outline, pins and pin order are release 1.2's, so the chip's
+floorplan does not change.

@@ -1,10 +1,17 @@
 Jessamine-BPC release notes
 ===========================
 
-Revision B (release 2.0), not yet released
-------------------------------------------
+Release 2.0
+-----------
 
-Main holds revision B as it is built. Its changes since release 1.2:
+Release 2.0 of ``bpc_top`` is revision B, built and signed off from commit
+f63b450. Its build is runs C13 (``bpc_quad``) and T12 (``bpc_top``): one
+``make signoff`` from a clean checkout of f63b450 with an empty ``build/``,
+which took 3 h 42 min (13,310 s) on 15 cores, passed all 24 steps
+and exited 0 (``runs/c13_t12_release.rst``). The commits after f63b450
+change records and documents only.
+
+Changes since release 1.2:
 
 * ``BEAM_OFF`` is part of the RTL, the model, the test-case generator and
   the testbench, which plays the ``beam_off`` case after ``loop_gain`` in one
@@ -22,12 +29,46 @@ Main holds revision B as it is built. Its changes since release 1.2:
   now enforces. The top clocks its reset synchronizer and the stripe
   segment's registers early and holds the partition's inputs to their
   budgets while it repairs.
+* The partition's last ECO round judges its sizing on the extraction and
+  swaps no pins, and the top's ECO repairs hold to 0.08 ns.
 
-In the working build (runs C12 and T11) all four configurations give SIGNOFF
-PASS. Flat setup at 8.0 ns is +0.073 ns, short of the target of +0.10 ns on
-paths inside the partition, and flat hold at the fast corner +0.045 ns, short
-of +0.05 ns on the top's own scan links. Both are open. The clean-checkout
-build of revision B is still to come.
+All four configurations pass:
+
+=====================  ==================  ===============================================
+Configuration          Verdict             Main figures (slow corner unless stated)
+=====================  ==================  ===============================================
+bpc_quad               SIGNOFF PASS, 29    setup +0.618 ns, hold +0.068 ns fast, IR drop
+                                           0.295%, 35.40 mW
+bpc_top                SIGNOFF PASS, 31    setup +0.752 ns, hold +0.070 ns fast, IR drop
+                                           0.104%, 158.75 mW
+bpc_quad_125           SIGNOFF PASS, 29    setup +0.108 ns, hold +0.068 ns fast, IR drop
+                                           0.313%, 37.58 mW
+bpc_top_125            SIGNOFF PASS, 31    setup +0.242 ns, hold +0.070 ns fast, IR drop
+                                           0.110%, 168.45 mW
+=====================  ==================  ===============================================
+
+==================  ===================  ===================  ==================
+Flat timing         setup, slow (ns)     hold, fast (ns)      shift setup, slow
+==================  ===================  ===================  ==================
+8.51 ns (1.2)       +0.661 (+0.566)      +0.070 (+0.057)      +7.496 ns
+8.0 ns (1.2)        +0.151 (+0.056)      +0.070 (+0.057)      +6.986 ns
+==================  ===================  ===================  ==================
+
+The worst flat path at 8.0 ns lies inside each partition
+(``u_timebase.lookup_time[14]`` to ``g_beam[0].u_window.tap_pixel[22]``),
+and the partition's own extraction reads it the same. Every partition
+budget keeps at least 0.339 ns over the top's side, and the reset's flat
+recovery into the partitions is +0.889 ns at 8.0 ns, against +0.056 ns in
+1.2. Each partition carries 134 spare cells in 9 groups and the top 142 in
+6, listed in the integration notes. The partition's starting utilization is
+53.97% with the spares and 53.64% without. Placed cells are 25,867 per
+partition and 30,872 at the top, and hold buffers take 3.27% and 2.82%
+of their cell area.
+
+Still open: signoff counts mutant survivors 93 in the partition and 14, 18
+and 98 at the top, which the project's internal checks catch (run M4). It
+checks neither DRC and LVS inside the kit's SRAMs nor the density rules,
+and its power leaves out glitch power.
 
 Releases 1.0 to 1.2 are rebuilt from their own commits and were signed off
 against the bench of their time, which has no ``beam_off`` case.

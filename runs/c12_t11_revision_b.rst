@@ -133,7 +133,7 @@ each partition and 2,254 um2 at the top.
 =============================  ======================  ======================
 Figure                         1.2 (C11, T10, E6)      revision B (C12, T11)
 =============================  ======================  ======================
-partition utilization at start 52.9%                   53.64%, 53.97% with spares
+utilization at start           52.9%                   53.64%, 53.97% with spares
 placed cells, partition / top  25,159 / 30,579         25,867 / 30,749
 hold-buffer share, partition   3.00% (E6)              3.27%
 hold-buffer share, top         3.05%                   2.37%
@@ -199,3 +199,46 @@ detailed placement after its repair could not legalize two flops of
 ``g_pair[0].u_row_buffer`` (``packed_a[9]`` and ``packed_a[16]``, DPL-0036)
 in the crowded south band. No layout came of it, so the top's hold margin is
 untried too.
+
+A fourth attempt went back to C12's own ECO rounds. The third round sizes
+gates alone, with a margin of 0.15 ns. In C12 its repair read the worst
+path, ``lookup_time[16]`` to ``g_beam[0].u_window.tap_pixel[22]``, as met
+after it swapped the inputs of ``_25103_`` (an ``xnor2_1``). The path's
+cells, places and sizes were the same before and after the round, and it
+routed at +0.0729 ns both times. The resizer estimates every net that it
+touches from placement, so the swapped nets were timed on the estimate
+after the swap and on the extraction before it. The estimate is the
+platform's 0.173 fF/um, while the routed partition's extraction gives
+0.183 fF/um nominal over all 26,022 routed nets and 0.205 fF/um at the slow
+corner, where sign-off scales it by 1.12. The output net of ``_25103_`` is
+233 um long and reads 0.212 fF/um nominal.
+
+The round now swaps no pins, and after each sizing pass it reads the
+extraction again, which a resized cell leaves valid since its wires stay,
+and repeats while a pass gains. Run alone on C12's second round in a
+working build, its first pass resized 10 cells and read +0.146 ns on the
+extraction, and the second gained nothing. After the router laid the 33
+touched nets again, the extraction read:
+
+=================================  ===============  ========================
+Partition after the third round    C12              attempt 4
+=================================  ===============  ========================
+setup, slow corner, 8.0 ns         +0.070 ns        +0.111 ns
+worst setup endpoint               whole_delay[5]   coefficient_address[5]
+``tap_pixel[22]`` of beam 0        +0.073 ns        +0.151 ns
+hold, fast corner                  +0.068 ns        +0.067 ns
+route violations, antennas         0, 0             0, 0
+=================================  ===============  ========================
+
+Both worst endpoints are reached from ``phase_in``, whose budget leaves
+0.275 ns over the top's side, so neither is the worst flat path.
+
+The same commit raised the top's ECO hold margin from 0.05 to 0.08 ns, as
+in the partition's rounds, because T11's scan link into ``rate[18]`` read
++0.050 ns before the ECO's reroute and +0.045 ns after it. In the working
+build, built again from synthesis on the new partition's views, the top's
+ECO ended with 762 hold buffers (2.82% of its cell area by the flow's
+count), and its extraction read +0.070 ns of hold at the fast corner and
++0.242 ns of setup at 8.0 ns, with no route violation and no antenna
+violation. The clean build of that commit (runs C13 and T12,
+``c13_t12_release.rst``) gives the sign-off figures.

@@ -509,3 +509,23 @@ ideal clocks, so hold there is not a sign-off figure.
      - DRC pass, LVS clean, antenna 0
      - 448,915 (hold buffers 2.37%)
      - ``c12_t11_revision_b.rst``
+   * - C13 (release 2.0)
+     - f63b450, clean checkout
+     - bpc_quad with spares, both grades
+     - sign-off: SIGNOFF PASS for bpc_quad and bpc_quad_125; the third ECO round sized on the extraction (+0.111 ns against C12's +0.070 ns); spares, outline, floorplan, scan and census checks pass
+     - +0.618 / 0 at 8.51 ns, +0.108 / 0 at 8.0 ns (signoff)
+     - +0.236 / +0.068 (signoff)
+     - 0
+     - DRC pass, LVS clean, antenna 0
+     - 375,546 (hold buffers 3.27%)
+     - ``c13_t12_release.rst``
+   * - T12 (release 2.0)
+     - f63b450, clean checkout
+     - bpc_top with spares, both grades
+     - sign-off: SIGNOFF PASS for bpc_top and bpc_top_125; ECO hold margin 0.08 ns; flat +0.661 ns at 8.51 ns, +0.151 ns at 8.0 ns, hold +0.070 ns fast; every budget keeps at least 0.339 ns of room
+     - +0.752 / 0 at 8.51 ns, +0.242 / 0 at 8.0 ns (signoff)
+     - +0.185 / +0.070 (signoff)
+     - 0
+     - DRC pass, LVS clean, antenna 0
+     - 449,478 (hold buffers 2.82%)
+     - ``c13_t12_release.rst``

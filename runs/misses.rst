@@ -2,37 +2,30 @@ Misses by class
 ===============
 
 Every miss of the latest sign-off run of each level and of the project's own
-checks, by class. The latest full sign-off runs are revision B's working
-build, C12 (``bpc_quad``) and T11 (``bpc_top``), at both grades
-(``c12_t11_revision_b.rst``). All four configurations give ``SIGNOFF PASS``
-and ``signoff/pending`` is empty, but two targets of revision B are missed:
+checks, by class. The latest full sign-off runs are release 2.0's
+clean-checkout build, C13 (``bpc_quad``) and T12 (``bpc_top``), at both
+grades (``c13_t12_release.rst``). All four configurations give ``SIGNOFF
+PASS``, every project check passes, and ``signoff/pending`` is empty.
 
-=============================  ==================================================  ==========
-Target                         Miss                                                Found in
-=============================  ==================================================  ==========
-flat setup at 8.0 ns, at       +0.073 ns, inside the partition, from               C12, T11
-least +0.10 ns                 ``u_timebase.lookup_time[16]`` to
-                               ``g_beam[0].u_window.tap_pixel[22]``
-flat hold, at least +0.05 ns   +0.045 ns at the fast corner, the top's scan link   T11
-                               ``skew[16]`` to ``rate[18]``'s scan input
-=============================  ==================================================  ==========
+The two targets of revision B that its first build, C12 and T11, missed are
+met in C13 and T12. Flat setup at 8.0 ns needed four attempts: a slew limit
+of 0.4 ns in the routed partition's first ECO round stalled the router, and
+one of 0.5 ns in placement's repair left two row-buffer flops that could not
+be legalized, so neither gave a layout (``c12_t11_revision_b.rst``). The
+fourth judged the last ECO round's sizing on the extraction instead of the
+resizer's estimate. Flat hold was met by the top's ECO hold margin of
+0.08 ns.
 
-Both stay open, with C12 and T11 the best figures. A second attempt at the
-setup miss, a slew limit of 0.4 ns in the partition's first ECO round,
-inserted 1,625 buffers into the routed partition and was stopped when the
-router's repair stalled at 10,828 violations. A third, a slew limit of
-0.5 ns in the partition's placement repair with the top's hold margin raised
-to 0.08 ns, stopped at the partition's global route, where two row-buffer
-flops could not be legalized (``c12_t11_revision_b.rst``). Neither finished
-a layout, so neither counts as a measured miss. The last clean-checkout build is
-still release 1.2's, C11, T10 and E6 (``c11_t10_e6_release.rst``), whose
-eight configurations gave ``SIGNOFF PASS`` and whose 40 steps of ``make
-signoff`` passed. The misses that the earlier runs found, and the run that
+The misses that the earlier runs found, and the run that
 closed each:
 
 =============================  ==================================================  ==========  ==========
 Item                           Miss                                                Found in    Closed in
 =============================  ==================================================  ==========  ==========
+flat setup at 8.0 ns,          +0.073 ns inside the partition, from                C12, T11    C13, T12
+at least +0.10 ns              ``lookup_time[16]`` to beam 0's ``tap_pixel[22]``
+flat hold, at least +0.05 ns   +0.045 ns at the fast corner, the top's scan link    T11         T12
+                               ``skew[16]`` to ``rate[18]``'s scan input
 ``bpc_quad`` electrical        slew 2.901 ns (limit 2.507) at the coefficient      C7          C10
                                table's address, ``scan_in[1]`` without a buffer
 ``bpc_top``, ``bpc_top_125``   the top stopped at global route, setup -0.349 ns    T7          T9

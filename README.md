@@ -17,29 +17,25 @@ is built for IHP SG13G2 with a yield-restricted cell list.
 
 ## Status
 
-Revision B (release 2.0) is built and signed off in the working build, and
-its clean-checkout build is still to come. It takes `BEAM_OFF`, a register
-in each partition that switches single beams off (doc/interface.rst, Table
-writes), into the RTL, model, test cases and testbench, where release 1.2
-carried it as a functional ECO. It adds spare cells at both levels, keeps
-release 1.2's outline, pins and pin order, signs off on the kit's own
-Liberty and restores the margins across the partition boundary. Runs C12
-and T11 (`runs/c12_t11_revision_b.rst`, flow inputs of commit 190652d) give
-**SIGNOFF PASS** for `bpc_quad`, `bpc_quad_125`, `bpc_top` and
-`bpc_top_125`, and every project check passes. Two of revision B's targets
-are missed in this first attempt (see Open). `make signoff` on main signs
-off revision B alone.
+Release 2.0 (revision B) is built and signed off from commit f63b450. One
+`make signoff` from a clean checkout of that commit, with an empty `build/`,
+gave **SIGNOFF PASS** for `bpc_quad`, `bpc_quad_125`, `bpc_top` and
+`bpc_top_125`, and every project check passed (24 steps, exit status
+0, 3 h 42 min on 15 cores; runs C13 and T12, `runs/c13_t12_release.rst`).
+Revision B takes `BEAM_OFF`, a register in each partition that switches
+single beams off (doc/interface.rst, Table writes), into the RTL, model,
+test cases and testbench, where release 1.2 carried it as a functional ECO.
+It adds spare cells at both levels, keeps release 1.2's outline, pins and
+pin order, signs off on the kit's own Liberty and restores the margins
+across the partition boundary. The commits after f63b450 change records and
+documents only.
 
-The latest released build is release 1.2, from commit 691a5c4 (runs C11,
-T10 and E6, `runs/c11_t10_e6_release.rst`): one `make signoff` from a clean
-checkout of that commit gave **SIGNOFF PASS** for 1.1's four configurations
-and the ECO's four (`bpc_*_beam_off`), with every project check passing
-(40 steps, exit status 0, 4 h 16 min on 15 cores). Release 1.1 (commit
-cdfa00e, runs C10 and T9) added the 125 MHz grade, and release 1.0
-(5bd7072) was signed off at 117.5 MHz alone. Releases 1.0 to 1.2 are
-rebuilt from their own commits. They were signed off against the testbench
-of their time, which has no `beam_off` case, so their sign-off fails `lock`
-on the present bench.
+Release 1.2 came from commit 691a5c4 (runs C11, T10 and E6,
+`runs/c11_t10_e6_release.rst`), release 1.1 from cdfa00e (runs C10 and T9),
+which added the 125 MHz grade, and release 1.0 from 5bd7072, signed off at
+117.5 MHz alone. Releases 1.0 to 1.2 are rebuilt from their own commits.
+They were signed off against the testbench of their time, which has no
+`beam_off` case, so their sign-off fails `lock` on the present bench.
 
 Closed on main:
 
@@ -59,26 +55,20 @@ Closed on main:
 - both levels from synthesis to GDS on release 1.2's outline, compared pin
   by pin with its record; `make signoff` and `make handoff` run from a clean
   checkout
+- flat timing at both grades with at least +0.10 ns of setup at 8.0 ns and
+  +0.05 ns of hold, after the partition's last ECO round was judged on the
+  extraction and the top's ECO hold margin was raised (runs C12 and T11,
+  fourth attempt; C13 and T12)
 - the flat-versus-partition gap traced to the Liberty revision (run F2) and
   removed; every partition budget keeps at least 0.15 ns over the top's side,
   which flat timing enforces; the reset's recovery into the partitions has
-  +1.021 ns flat at 8.0 ns (+0.056 ns in 1.2)
+  +0.889 ns flat at 8.0 ns (+0.056 ns in 1.2)
 - the project's checks, each with a test that fails on bad inputs, in CI
-- layout pictures of revision B coloured by unit, with the spares marked
+- layout pictures of release 2.0 coloured by unit, with the spares marked
   (`runs/*_route.png`)
 
 Open:
 
-- revision B's clean-checkout `make signoff`, its hand-off and release notes
-- flat setup at 8.0 ns is +0.073 ns against the target of +0.10 ns, on paths
-  inside the partition (`lookup_time` to `tap_pixel`), whose time goes to
-  three slow nets. C12 is the best figure. A slew limit in the routed
-  partition's ECO stalled the router, and one in placement's repair could
-  not legalize two row-buffer flops at global route; neither gave a layout
-- flat hold is +0.045 ns at the fast corner against +0.05 ns, on the top's
-  own scan links between accumulator registers (T11). The top repairs hold to
-  a margin of only 0.05 ns; a margin of 0.08 ns was set up with the third
-  setup attempt and never reached the top
 - mutant survivors in signoff: 93 in the partition and 14, 18 and 98 at the
   top. Each was traced to no change at any output in functional use and is
   caught by the project's internal checks (runs M2, M3 and M4), which
@@ -88,23 +78,30 @@ Open:
 
 ## Targets and results
 
-Revision B's figures come from the working build's runs C12 and T11 (flow
-inputs of commit 190652d), on the kit's Liberty:
+Release 2.0's figures come from the clean-checkout build of runs C13 and
+T12 (commit f63b450), on the kit's Liberty:
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, 117.5 MHz, slow corner with OCV | 8.51 ns | `bpc_quad` setup +0.583 ns slow, +2.127 typ, +2.881 fast; hold +0.230 / +0.139 / +0.066 ns. `bpc_top` setup +0.884 / +2.836 / +3.556 ns; hold +0.126 / +0.092 / +0.045 ns (signoff, TNS 0). Flat: setup +0.583 ns slow; hold +0.126 / +0.045 ns | C12, T11 |
-| Core clock, 125 MHz grade | 8.0 ns | `bpc_quad_125` setup +0.073 ns slow, +1.617 typ, +2.371 fast; `bpc_top_125` setup +0.374 / +2.326 / +3.046 ns (signoff, TNS 0). Flat: setup +0.073 ns slow (target +0.10, missed); hold +0.126 / +0.045 ns (target +0.05, missed at fast) | C12, T11 |
-| Room over the top's side, every partition pin group | at least 0.15 ns | least 0.251 ns (`scan_out`); `phase_in` 0.275, `stripe_seg` 0.797, `rst_n` 0.518 ns; every minimum at or below both corners' earliest side | C12, T11 flat |
-| Shift mode | 40 ns | `bpc_quad` setup +27.81 ns, `bpc_top` +7.671 ns; hold +0.066 / +0.045 ns; flat setup +7.671 ns (+7.161 ns with the 8.0 ns SDC) | C12, T11 |
-| Spare cells | E5's change twice per partition, once at the top | 134 spares in 9 groups per partition, 142 in 6 groups at the top, checked against the plan | C12, T11 spare check |
-| Partition utilization at start | 52 +- 2% | 53.97% with spares, 53.64% without | C12 floorplan check |
-| Outline and pins | as in release 1.2 | equal to 1.2's record at both levels (291 and 337 pins) | C12, T11 |
-| Size | about 85,000 placed cells | 25,867 per partition and 30,749 at the top, 134,217 in all (signoff's `placed_cells`) | C12, T11 |
-| Hold buffers | at most 10% of cell area per level | `bpc_quad` 3.27%, `bpc_top` 2.37% | C12, T11 |
-| Static IR drop | 3% per rail, 1.5% per level | `bpc_quad` 0.289% VDD, 0.294% VSS at 117.5 MHz and 0.306% / 0.312% at 125 MHz; `bpc_top` 0.099% / 0.094% and 0.105% / 0.100% | C12, T11 |
-| Power, slow corner | | `bpc_quad` 35.40 mW at 8.51 ns and 37.58 mW at 8.0 ns; `bpc_top` 159.1 mW and 168.8 mW with its partitions | C12, T11 |
-| Sign-off | `SIGNOFF PASS` at every level and the project's checks | `SIGNOFF PASS` for all four configurations; every project check passes, flat timing with the two misses above | C12, T11 |
+| Core clock, 117.5 MHz, slow corner with OCV | 8.51 ns | `bpc_quad` setup +0.618 ns slow, +2.127 typ, +2.884 fast; hold +0.236 / +0.139 / +0.068 ns. `bpc_top` setup +0.752 / +3.131 / +3.762 ns; hold +0.185 / +0.123 / +0.070 ns (signoff, TNS 0). Flat across both levels: setup +0.661 ns slow; hold +0.185 / +0.070 ns | C13, T12 |
+| Core clock, 125 MHz grade | 8.0 ns | `bpc_quad_125` setup +0.108 ns slow, +1.617 typ, +2.374 fast; `bpc_top_125` setup +0.242 / +2.621 / +3.252 ns (signoff, TNS 0). Flat: setup +0.151 ns slow (target at least +0.10); hold +0.185 / +0.070 ns (target at least +0.05) | C13, T12 |
+| Position clock | 25 ns | met (`bpc_top` and `bpc_top_125` signoff, func) | T12 |
+| Room over the top's side, every partition pin group | at least 0.15 ns | least 0.339 ns (`scan_out`); `phase_in` 0.364, `stripe_seg` 0.927, `rst_n` 0.558 ns; every minimum at or below both corners' earliest side | C13, T12 flat |
+| Shift mode | 40 ns | `bpc_quad` setup +27.80 ns, `bpc_top` +7.496 ns; hold +0.068 / +0.070 ns; flat setup +7.496 ns (+6.986 ns with the 8.0 ns SDC) | C13, T12 |
+| Pixels per cycle | 16 | 16 at both grades | signoff bench, `workload`, `workload_125` |
+| Pixel latency at zero delay | at most 20 cycles, equal for every beam | 17 for every beam | signoff bench, `workload` |
+| Position sample to coefficients | within 17 core cycles | 16 in simulation, 17 with a missed synchronizer cycle | bench `latency` |
+| Spare cells | E5's change twice per partition, once at the top | 134 spares in 9 groups per partition, 142 in 6 groups at the top, checked against the plan | C13, T12 spare check |
+| Partition utilization at start | 52 +- 2% | 53.97% with spares, 53.64% without | C13 floorplan check |
+| Outline and pins | as in release 1.2 | equal to 1.2's record at both levels (291 and 337 pins); top 3,623.04 x 1,810.62 um, partition 869.76 x 1,175.58 um | C13, T12 |
+| Channels between partitions | at most 30 um | 28.80 um | T12 layout check |
+| Size | about 85,000 placed cells | 25,867 per partition and 30,872 at the top, 134,340 in all (signoff's `placed_cells`) | C13, T12 |
+| Cells outside the approved list | zero in every netlist and the GDS | zero in both final netlists, with and without supplies, and in both GDS | C13, T12 census |
+| Hold buffers | at most 10% of cell area per level | `bpc_quad` 3.27%, `bpc_top` 2.82% | C13, T12 |
+| Static IR drop | 3% per rail, 1.5% per level | `bpc_quad` 0.290% VDD, 0.295% VSS at 117.5 MHz and 0.307% / 0.313% at 125 MHz; `bpc_top` 0.096% / 0.104% and 0.102% / 0.110% | C13, T12 |
+| Slew, capacitance, DRC, LVS, antenna | none over, clean | none over; DRC pass, LVS clean, antenna 0 at both levels | C13, T12 |
+| Power, slow corner | | `bpc_quad` 35.40 mW at 8.51 ns and 37.58 mW at 8.0 ns; `bpc_top` 158.75 mW and 168.45 mW with its partitions | C13, T12 |
+| Sign-off | `SIGNOFF PASS` at every level and the project's checks | `SIGNOFF PASS` for all four configurations; every project check passes | C13, T12 |
 
 Release 1.2's figures (commit 691a5c4), from the clean-checkout build of
 runs C11, T10 and E6. The ECO'd levels' figures come from E6 and those of
@@ -177,5 +174,5 @@ levels' hand-off sets with a checksum manifest), `make layout-checks` and
 power-sources` (the top's feed points from its final DEF), and `make signoff`
 (both levels from the checkout to GDS, `signoff` at both levels and both
 grades, and every project check, with each step's verdict in
-`build/signoff/summary.txt`; release 1.2's run, which also built and signed
-off the ECO, took 4 h 16 min on 15 cores).
+`build/signoff/summary.txt`; release 2.0's run took 3 h 42 min on 15
+cores).
