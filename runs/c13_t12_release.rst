@@ -113,8 +113,8 @@ path through the partitions' ``rst_n`` pins, the reset's recovery, reads
 Flat timing and the partition's own sign-off agree on the worst inside
 path: ``bpc_quad_125`` gives ``lookup_time[14]`` to ``tap_pixel[22]`` of
 beam 0 +0.1512 ns, its second worst after the ``phase_in`` path, and flat
-timing gives it +0.151 ns in every copy, so no gap of the kind that run F2
-traced remains on it.
+timing gives it +0.151 ns in every copy. The difference on that path is
+below 1 ps, against 203 ps on 1.2's worst inside path before run F2.
 
 Spares, area, power and IR drop
 -------------------------------
