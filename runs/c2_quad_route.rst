@@ -131,16 +131,16 @@ Slow corner is slow_1p08V_125C, fast is fast_1p32V_m40C. Global route uses
 the router's parasitics, detailed route the extraction with the platform's
 rules.
 
-==============================  ==============  ==============  ========  ============
-Stage                           setup WNS (ns)  hold WNS (ns)   overflow  hold buffers
+==============================  ==============  ================  ========  ============
+Stage                           setup WNS (ns)  hold WNS (ns)     overflow  hold buffers
                                 slow / fast     slow / fast
-==============================  ==============  ==============  ========  ============
-global route, after repair      0.177 / 2.477   0.119 / 0.069   0         540 (2.41%)
-detailed route, extracted       0.775 / 3.304   -0.650 / -0.280 (routed)  540 (2.41%)
-ECO, in its own session         -0.087 / 2.307  -0.017 / -0.177 (routed)  744 (3.29%)
-hand-off stage, fresh session   1.080 / 3.211   0.093 / 0.051   (routed)  744 (3.29%)
-signoff --only timing           -1.185          0.00045         (routed)
-==============================  ==============  ==============  ========  ============
+==============================  ==============  ================  ========  ============
+global route, after repair      0.177 / 2.477   0.119 / 0.069     0         540 (2.41%)
+detailed route, extracted       0.775 / 3.304   -0.650 / -0.280   (routed)  540 (2.41%)
+ECO, in its own session         -0.087 / 2.307  -0.017 / -0.177   (routed)  744 (3.29%)
+hand-off stage, fresh session   1.080 / 3.211   0.093 / 0.051     (routed)  744 (3.29%)
+signoff --only timing           -1.185          0.00045           (routed)
+==============================  ==============  ================  ========  ============
 
 The ECO's full reroute (1,289 s) left no router violations and no antenna
 violations after two rounds. Its SRAM offsets at the slow corner came out at

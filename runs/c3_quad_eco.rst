@@ -163,7 +163,7 @@ setup slow (ns), endpoints, TNS             -0.271, 3, -0.385  -0.665, 8, -1.632
 hold slow / typ / fast (ns)                 +0.189 / +0.088    +0.136 / +0.078
                                             / +0.028           / +0.026
 port skew (ns, at most 0.5)                 0.627              0.395
-clock-pin slew at typical (ps, at most 150) 222                87
+clock-pin slew, typical (ps, at most 150)   222                87
 slew misses                                 2 SRAM address     5 pins, worst 2.887
                                             pins               ns against 2.507
 DRC, LVS, antenna, routing                  clean              clean

@@ -39,17 +39,17 @@ Fixes
    -hold`` left (RSZ-0064). Global route now puts a delay cell beside each
    such pin when its setup slack is at least 1 ns (two cells here).
 
-==========================================  ===================  ====================  ====================
-Stage                                       T1                   T2a (fixes 1, 2)      T2 (fixes 1 to 4)
-==========================================  ===================  ====================  ====================
-tree: register mean slow / fast (ns)        3.519 / 1.361        3.781 / 1.543         3.416 / 1.395
-tree: port registers from the mean (ns)     -0.072 / +0.221      -0.148 / +0.231       -0.083 / +0.084
-tree: setup, hold slow / fast (ns)          +0.107, +0.182/0.048 -0.251, +0.220/0.043  +0.101, +0.186/0.043
-global route: setup (ns)                    +0.166               +0.100                +0.129
-global route: hold slow / fast (ns)         -0.575 / -0.488      +0.258 / -0.121       +0.265 / +0.100
-global route: overflow                      0                    0                     0
-global route: hold buffers                  885, 3.36%           611, 2.34%            613, 2.33%
-==========================================  ===================  ====================  ====================
+==========================================  =====================  ====================  ====================
+Stage                                       T1                     T2a (fixes 1, 2)      T2 (fixes 1 to 4)
+==========================================  =====================  ====================  ====================
+tree: register mean slow / fast (ns)        3.519 / 1.361          3.781 / 1.543         3.416 / 1.395
+tree: port registers from the mean (ns)     -0.072 / +0.221        -0.148 / +0.231       -0.083 / +0.084
+tree: setup, hold slow / fast (ns)          +0.107, +0.182/0.048   -0.251, +0.220/0.043  +0.101, +0.186/0.043
+global route: setup (ns)                    +0.166                 +0.100                +0.129
+global route: hold slow / fast (ns)         -0.575 / -0.488        +0.258 / -0.121       +0.265 / +0.100
+global route: overflow                      0                      0                     0
+global route: hold buffers                  885, 3.36%             611, 2.34%            613, 2.33%
+==========================================  =====================  ====================  ====================
 
 T2a's setup miss after the tree was a ``scan_in`` feed-through in the
 functional mode, which global route repaired. Its one hold miss was the same

@@ -54,23 +54,23 @@ with the scan controls held at 0 by the SDC, which leaves their nets alone,
 so the reroute lengthened them unrepaired. T4 frees the scan controls for
 that repair, as placement does, and is otherwise T4a.
 
-==========================================  ====================  ====================  ====================
-Figure                                      T3                    T4a                   T4
-==========================================  ====================  ====================  ====================
-tree: setup, hold slow / fast (ns)                                +0.095, +0.167/+0.045  as T4a
-global route: setup (ns), overflow                                +0.048, 0             as T4a
-global route: clock-pin slew, slow          0.227 ns (T2)         0.079 ns              as T4a
-ECO, before repair (scaled extraction)      -0.249 (T2)           -0.452, TNS -5.95     -0.452, TNS -5.95
-ECO, after repair, before reroute           +0.326                +0.402                +0.402
-flow after reroute: setup, hold slow/fast   -0.338, +0.133/+0.047 +0.217, +0.088/+0.027 +0.070, +0.090/+0.032
-router violations, flow antennas            0, 1                  0, 0                  0, 0
-sign-off setup, slow                        -0.118 (18 endpoints) +0.400                +0.256
-sign-off hold, fast                         -0.001 (shift)        +0.024                +0.025
-sign-off electrical                         1 cap. pin, 3 ports   slew on 9 SCE pins    pass
-sign-off DRC, LVS                           not finished, clean   pass (1,985 s), clean pass (1,785 s), clean
-hold buffers (scripts/hold_share.tcl)       2.39%                 2.45%                 2.45%
-cells without fill                          30,927                                      30,822
-==========================================  ====================  ====================  ====================
+==========================================  ======================  ======================  ====================
+Figure                                      T3                      T4a                     T4
+==========================================  ======================  ======================  ====================
+tree: setup, hold slow / fast (ns)                                  +0.095, +0.167/+0.045    as T4a
+global route: setup (ns), overflow                                  +0.048, 0               as T4a
+global route: clock-pin slew, slow          0.227 ns (T2)           0.079 ns                as T4a
+ECO, before repair (scaled extraction)      -0.249 (T2)             -0.452, TNS -5.95       -0.452, TNS -5.95
+ECO, after repair, before reroute           +0.326                  +0.402                  +0.402
+flow after reroute: setup, hold slow/fast   -0.338, +0.133/+0.047   +0.217, +0.088/+0.027   +0.070, +0.090/+0.032
+router violations, flow antennas            0, 1                    0, 0                    0, 0
+sign-off setup, slow                        -0.118 (18 endpoints)   +0.400                  +0.256
+sign-off hold, fast                         -0.001 (shift)          +0.024                  +0.025
+sign-off electrical                         1 cap. pin, 3 ports     slew on 9 SCE pins      pass
+sign-off DRC, LVS                           not finished, clean     pass (1,985 s), clean   pass (1,785 s), clean
+hold buffers (scripts/hold_share.tcl)       2.39%                   2.45%                   2.45%
+cells without fill                          30,927                                          30,822
+==========================================  ======================  ======================  ====================
 
 Sign-off of T4
 --------------
