@@ -69,7 +69,7 @@
       "+test=writes",
       "+test=latency",
       "+test=core_reset",
-      "+test=pos_reset",
+      "+test=pos_reset +then=tests/cases/lost_sample",
       "+test=loop_gain +then=tests/cases/beam_off"
     ]
   },

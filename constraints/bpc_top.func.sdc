@@ -61,8 +61,10 @@ set_output_delay {*}$position_arrival -min 0.0 [get_ports {scan_out[25]}]
 # resets
 # rst_n and pos_rst_n are asynchronous and reach only their synchronizers,
 # which take care of the release, so there is no hold check. One clk period
-# bounds the assertion, and for pos_rst_n it also turns the sample gate on
-# before the cleared toggle can reach the edge detect.
+# bounds each pin's path to the reset pins of its synchronizers, in both clock
+# domains. The paths end there, so this bound says nothing about the race
+# between the sample gate and the toggle's clear, which runs on through the
+# flops' clear arcs. Flat timing measures that race at both corners.
 set crossing_bound $core_period
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n pos_rst_n}]
 set_false_path -hold -from [get_ports {rst_n pos_rst_n}]
@@ -89,3 +91,13 @@ set_max_delay -ignore_clock_latency $crossing_bound \
 set_false_path -hold \
   -from [get_cells u_position_capture.position_held*] \
   -to [get_cells u_sample_sync.sample_position*]
+
+# The held sample period changes with the position, and its register takes
+# it one clk edge earlier, two edges after the toggle's first stage. One clk
+# period on both leaves one period for the skew between the trees.
+set_max_delay -ignore_clock_latency $crossing_bound \
+  -from [get_cells u_position_capture.period_held*] \
+  -to [get_cells u_sample_sync.sample_period*]
+set_false_path -hold \
+  -from [get_cells u_position_capture.period_held*] \
+  -to [get_cells u_sample_sync.sample_period*]

@@ -24,7 +24,8 @@ hub_in_cfg         1      in   clk       the word is a configuration packet
 hub_in_data        128    in   clk       byte b is beam b's gray level
 hub_out_valid      1      out  clk       corrected pixels are present
 hub_out_data       128    out  clk       byte b is beam b's corrected pixel
-pos_clk            1      in             position clock, 40 MHz, asynchronous to clk
+pos_clk            1      in             position clock, 40 MHz, asynchronous to clk,
+                                         may stop between words and may start late
 pos_rst_n          1      in             position-domain reset, low active
 pos_in_valid       1      in   pos_clk   a position word is present
 pos_in_first       1      in   pos_clk   the word is the first of a sample
@@ -37,9 +38,10 @@ scan_out           26     out            scan chain outputs
 
 Scan chains 5q to 5q+4 run through partition ``u_quadq``. Chains 20 to 24
 hold the top's own ``clk`` registers and chain 25 its ``pos_clk`` registers.
-Every input is sampled on the rising edge of its clock, and every output
-changes on the rising edge of ``clk``. All ports of ``bpc_top`` are registered
-at the pins.
+Every input is sampled on the rising edge of its clock. Every output but
+``scan_out`` changes on the rising edge of ``clk``. ``scan_out`` carries the
+last flop of each chain and has no function while ``scan_en`` is 0. All ports
+of ``bpc_top`` are registered at the pins.
 
 Ports of bpc_quad
 -----------------
@@ -241,7 +243,8 @@ Bits        Field                                       Kind
 31:0        register value or load value                2, 3
 ==========  ==========================================  ===========================
 
-Bits not listed for a kind are ignored.
+Bits not listed for a kind are ignored. Bits of the data or value outside
+the field that a table or register uses are ignored.
 
 Table writes (kind 1)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -302,8 +305,9 @@ Address    Register        Use
 =========  ==============  ===================================================
 0x00-0x0F  SKEW[b]         beam b's skew rate, signed, pixels per cycle with
                            22 fraction bits
-0x10       POS_REF         reference position, 32 bits
-0x11       POS_STEP        added to POS_REF at each accepted sample, signed
+0x10       POS_REF         reference position one sample period after the
+                           last sample taken, 32 bits
+0x11       POS_STEP        the stage's motion per sample period, signed
 0x12       GAIN            bits 15:0 GP, bits 31:16 GV, both signed
 0x13       LOOP_K          bits 15:0, unsigned, the loop gain K
 0x14       STRIPE_ORIGIN   position of segment 0, 32 bits
@@ -327,7 +331,7 @@ every edge e that does not load it,
     RATE[b] at edge e  = sat32(INC + SKEW[b]), INC and SKEW after edge e-1
     ACC[b] at edge e   = sat32(ACC[b] + RATE[b]), both after edge e-1
     REF_RATE at edge e = INC after edge e-1
-    REF_ACC at edge e  = sat32(REF_ACC + REF_RATE)
+    REF_ACC at edge e  = sat32(REF_ACC + REF_RATE), both after edge e-1
 
 sat32 limits to -2^31 to 2^31-1, so an accumulator stops at either end instead
 of wrapping. ``phase_in`` of partition q carries ACC[4q] to ACC[4q+3].
@@ -343,13 +347,23 @@ Y high, Y low, the first with ``pos_in_first``. Words may have idle cycles
   any unfinished sample is dropped;
 * a valid word with ``pos_in_first`` 0 is word 2, 3 or 4 of the sample that is
   being framed, and is ignored when no sample is being framed;
-* the edge that captures word 4 completes the sample, copies X to the holding
-  register and flips the sample toggle.
+* the edge that captures word 4 completes the sample, copies X and the sample
+  period T to the holding register and flips the sample toggle.
 
 X is the unsigned 32-bit value of words 1 and 2. The Y words complete the frame,
 but the block does not use their value. A sample with fewer than four words
 before the next ``pos_in_first`` is dropped, and so is anything after word 4
 until the next ``pos_in_first``.
+
+The receiver takes one sample every four ``pos_clk`` cycles (100 ns), and the
+capture counts these sample periods. A counter of ``pos_clk`` edges, 12 bits
+wide and wrapping, advances at every edge, and T is its value before the edge
+that captures word 4, divided by four (bits 11:2, so T counts periods modulo
+1,024). Only the core reset clears the counter: ``rst_n`` reaches it through
+a reset synchronizer of its own in the ``pos_clk`` domain, so the counter holds
+0 until the second ``pos_clk`` edge after ``rst_n`` rises and advances from
+the third. A position reset does not stop it, and neither does a dropped
+sample. When ``pos_clk`` stops, the count stops with it.
 
 The core sees the toggle through a two-flop synchronizer and a third flop.
 The edge-detect reference flop copies the third flop at every core edge. The
@@ -357,7 +371,10 @@ sample register loads X from the holding register at edge e when, after edge
 e-1, the third flop differs from the reference flop and the sample gate is
 off. In simulation, with no metastability, this is the fourth core edge after
 the ``pos_clk`` edge that captured word 4 (counting the first core edge after
-it as one). We call that edge s. On silicon it can be edge five.
+it as one). We call that edge s. On silicon it can be edge five. The sample
+period register loads T from the holding register one edge earlier, at edge e
+when, after edge e-1, the second synchronizer flop differs from the third, and
+it does so whether the gate is on or not.
 
 The sample gate is on after edges -1 to 2, so no sample is taken at edges 0
 to 3 after a core reset. It is also on while the position reset, seen in the
@@ -370,27 +387,49 @@ reset. So when ``pos_rst_n``
 falls, the gate is on from the second core edge after the fall, and when it
 rises, the gate goes off at the fourth core edge after the rise.
 
-The predictor then computes, with all registers as they stand after edge s
-unless stated:
+The reference that X is measured against follows the stage's motion in
+time, not the count of samples taken. POS_REF holds the reference one sample
+period after the last sample taken, T_LAST holds that sample's period, and
+TRACKED tells whether POS_REF follows a sample. TRACKED is 0 after a core
+reset and after every register write to POS_REF, so the next sample taken is
+the anchor, measured against POS_REF as written. The predictor then computes,
+with all registers as they stand after edge s unless stated:
 
 =======  ==================================================================
 Edge     Step
 =======  ==================================================================
-s+1      ERR = sat16(X - POS_REF), DIF = sat16((X - POS_REF) - ERR),
-         POS_REF = POS_REF + POS_STEP,
+s        A = POS_STEP * ((T - T_LAST - 1) mod 1024), modulo 2^32, with
+         POS_STEP, T and T_LAST after edge s-1
+s+1      R = POS_REF + A if TRACKED is 1, POS_REF if it is 0,
+         ERR = sat16(X - R), DIF = sat16((X - R) - ERR),
+         POS_REF = R + POS_STEP modulo 2^32, T_LAST = T, TRACKED = 1,
          RS = sat32(REF_ACC + 5 * INC)
 s+2      first product stage, with GP, GV and LOOP_K after edge s+1
 s+3      products GP * ERR, GV * DIF and LOOP_K * RS
 s+4      INC = sat32(GP * ERR + GV * DIF - ((LOOP_K * RS) >> 16))
 =======  ==================================================================
 
-X - POS_REF is the 32-bit difference read as a signed number. In DIF, ERR is
-the previous sample's error (the register before this edge), and the
-subtraction is exact before sat16. sat16 limits to -32768 to 32767. ``>>`` is
-an arithmetic shift, and the sum in the last row is exact before sat32. A
-register write to POS_REF at edge s+1 replaces that edge's step. ERR, POS_REF
-(unless written) and INC are 0 after a
-core reset.
+R is taken modulo 2^32, and X - R is the 32-bit difference read as a signed
+number. In DIF, ERR is the previous sample's error (the register before this
+edge), and the subtraction is exact before sat16. sat16 limits to -32768 to
+32767. ``>>`` is an arithmetic shift, and the sum in the last row is exact
+before sat32. A register write to POS_REF at edge s+1 replaces that edge's
+POS_REF and leaves TRACKED at 0. ERR, POS_REF (unless written), T_LAST, A,
+TRACKED and INC are 0 after a core reset.
+
+A sample that never reaches the predictor therefore leaves no error behind,
+whatever lost it: a frame cut short or ended by an early ``pos_in_first``,
+words dropped during a position reset and at the two ``pos_clk`` edges after
+it, or a toggle lost in the sample gate. The next sample taken carries a T
+that counts the periods in between, and A adds POS_STEP for each period beyond
+the first. For example, with POS_STEP 442 and samples back to back, a frame
+cut short makes T - T_LAST 2 at the next sample, so A is 442 and R is that
+sample's own reference. A position reset of 2 us while the stage moves on
+loses about 21 samples, and A is then 21 * 442 at the first sample after it.
+T counts modulo 1,024, so a gap of 1,024 periods (102.4 us) or more between
+two samples taken is short of a multiple of 1,024 * POS_STEP, and so is any
+time that ``pos_clk`` was stopped. The hub writes POS_REF again after such a
+gap, as at the start of a stripe.
 
 RS is the value that REF_ACC will have just before the new INC reaches it, so
 each sample steers REF_ACC towards the predicted delay (GP * ERR + GV * DIF)
@@ -421,7 +460,9 @@ At every edge the top registers
 with the difference read as a signed 32-bit number, POS_REF, STRIPE_ORIGIN
 and STRIPE_SHIFT after the edge before, and ``>>`` arithmetic. The segment
 therefore advances with the reference position, not with the measured one, and
-does not flicker on position noise.
+does not flicker on position noise. After a lost sample, POS_REF takes the
+missed periods' steps at edge s+1 of the next sample taken, and the segment
+follows at the edge after.
 
 Resets
 ------
@@ -436,9 +477,12 @@ A core reset (``rst_n``) alone:
   the reset read as background;
 * drives ``hub_out_valid`` and ``hub_out_data`` to 0 until edge 17;
 * ignores hub words sampled before edge 0;
-* leaves the position domain alone. A sample already held is not taken again,
-  because the sample gate is on for edges 0 to 3 while the synchronizer
-  refills. A sample whose toggle reaches the third flop then is lost.
+* leaves the position domain's word count, toggle and holding register alone,
+  and restarts its sample period count, which only the predictor reads. The
+  next sample taken is the anchor (Position samples). A sample already held
+  is not taken again, because the sample gate is on for edges 0 to 3 while
+  the synchronizer refills. A sample whose toggle reaches the third flop at
+  edges 0 to 2 is lost.
 
 A position reset (``pos_rst_n``) alone:
 
@@ -451,6 +495,8 @@ A position reset (``pos_rst_n``) alone:
 * turns the sample gate on (see Position samples) before the toggle's clear
   reaches the third synchronizer flop, so the clear never makes a false sample.
   A sample whose toggle reaches the core while the gate is on is lost;
+* leaves the sample period count running, so the next sample taken makes good
+  every period that the reset lost (Position samples);
 * leaves the pixel path, the registers and the accumulators alone. INC keeps
   its last value.
 
@@ -469,6 +515,11 @@ write
 position sample with a missing word or a       dropped
 late ``pos_in_first``
 words after word 4 before ``pos_in_first``     ignored
+position sample lost (dropped, or lost to a    the next sample taken adds
+reset or the sample gate)                      POS_STEP for each missed period
+1,024 periods or more between two samples      the missed periods are counted
+taken, or ``pos_clk`` stopped, with no         modulo 1,024, and the hub must
+POS_REF write                                  write POS_REF again
 configuration kind 0 or 4 to 15, unknown       ignored, and the slot is a
 address                                        background slot
 =============================================  =================================

@@ -81,20 +81,26 @@ Every cycle of the interface is the same at both grades. At 125 MHz a
 position sample arrives every 12.5 core cycles instead of 11.75.
 
 Only the position capture runs on ``pos_clk``. The edge that captures a
-sample's fourth word from the pins also loads the holding register and flips a
-toggle. The core takes the toggle through a two-flop synchronizer and a third
-flop, detects its edge, and only then loads the sample register from the
-holding register, so the 32 data bits are qualified by one synchronized
-control. The third flop is there because the position reset's gate (below)
-needs two core flops after its own synchronizer, and the gate must reach the
-edge detect no later than the toggle's clear does.
+sample's fourth word from the pins also loads the holding register with X and
+the sample's period number, and flips a toggle. The core takes the toggle
+through a two-flop synchronizer and a third flop, loads the period number
+when the second and third flops differ, and loads the sample register from
+the holding register when the edge detect sees the change one edge later, so
+all 42 data bits are qualified by one synchronized control. The third flop is
+there because the position reset's gate (below) needs two core flops after
+its own synchronizer, and the gate must reach the edge detect no later than
+the toggle's clear does. Flat timing measures that race at both corners and
+both grades, through the clear arcs of the two legs.
 
 Each domain has its own reset synchronizer, asynchronous in assertion and
 synchronized in release. ``pos_rst_n`` also reaches the core through a reset
 synchronizer and two more core flops, and while that signal is asserted, and
 for the first four core edges after the core's own reset, the edge detect
-follows the toggle without raising a sample. So a reset of one domain alone
-creates no false sample and leaves the other domain's state alone. In
+follows the toggle without raising a sample. The sample period counter in the
+``pos_clk`` domain is cleared by the core reset alone, through a synchronizer
+of its own, because it must run on through a position reset. So a reset of one
+domain alone creates no false sample and leaves the other domain's state
+alone, apart from that counter, which only the predictor reads. In
 ``scan_mode`` each synchronized reset follows its pin, so test can control it.
 
 Clock gating uses the kit's integrated clock gate with a test enable
@@ -198,6 +204,23 @@ The budget is met with no cycle to spare. The offset lookup does not depend on
 the sample, so it stays off this path. The accumulator update is a one-cycle
 32-bit add with a load select, and INC reaches all sixteen rate adders from one
 register.
+
+The error is measured against a reference that follows the stage's nominal
+motion in time. The receiver takes a sample every four ``pos_clk`` cycles,
+and the capture counts these periods on a counter that only the core reset
+clears. Each sample carries its period number, so the predictor adds
+POS_STEP once for every period since the last sample it took, however many
+samples were lost in between. A reference that counted the samples taken
+would fall one POS_STEP behind the stage for good with each lost sample. With
+the customer's example (POS_STEP 442, GP 4080, LOOP_K 5578) one cut-short
+frame shifts every beam by about 5 pixels, and a 2 us position reset by 70 to
+175 pixels. Counting periods keeps the rule the same at both grades (11.75
+and 12.5 core cycles per sample), whereas a reference advanced in core
+cycles would need the grade's ratio and would see each sample with a core
+cycle of jitter. The advance for the missed periods, POS_STEP times a 10-bit
+count, is registered at the sample's edge s from the period number that the
+core took one edge earlier, so the error is still formed at s+1 and the
+17-cycle budget above is unchanged.
 
 The predictor closes a loop around the skew-free reference accumulator.
 Integrating the position error itself would ramp the delay without bound, and
@@ -562,6 +585,13 @@ none changing any cycle of the interface:
 Revision B adds the ``BEAM_OFF`` register (section BEAM_OFF), the functional
 change of release 1.2, whose reason is the customer's request for a
 per-beam switch-off after the hub's layout was frozen.
+
+Release 2.1 changes the top's position capture, sample crossing and
+predictor so that the reference follows the stage in time (section Position
+pipeline and latency). The reason is a failing test: in the case
+``lost_sample``, one cut-short frame left every beam's delay at 205 pixels
+instead of 200 for good, and a 2 us position reset at 311 (run P1).
+The partition's RTL is unchanged.
 
 A later RTL change needs a reason from a report, a review or a failing test,
 and it is recorded with the run that gave it. Coverage of both levels (at least 90% of lines and of branches) runs in

@@ -13,6 +13,8 @@ PARTITIONS = 4
 MAX_DELAY = (1 << 32) - 1
 FIRST_VALID_EDGE = 17
 ROW_WORDS = 256
+# sample periods (four pos_clk cycles) are counted modulo this
+PERIODS = 1024
 
 
 def signed(value, bits):
@@ -138,6 +140,14 @@ class Core:
         self.inc_tag = None
         self.sample_x = 0
         self.sample_loaded = None
+        # reference advance: the held sample period, taken one edge before
+        # the sample, the period of the last sample taken, the advance
+        # registered at s, and whether POS_REF follows a sample (0 until the
+        # anchor sample after a core reset or a POS_REF write)
+        self.sample_period = 0
+        self.last_period = 0
+        self.advance = 0
+        self.tracked = 0
         self.stage1 = None
         self.stage2 = None
         self.stage3 = None
@@ -191,6 +201,10 @@ class Core:
         old_ref_rate = self.ref_rate
         old_pos_ref = self.pos_ref
         old_pos_step = self.pos_step
+        old_sample_period = self.sample_period
+        old_last_period = self.last_period
+        old_advance = self.advance
+        old_tracked = self.tracked
         old_gp, old_gv, old_loop_k = self.gp, self.gv, self.loop_k
         old_origin, old_shift = self.stripe_origin, self.stripe_shift
         old_seg = self.stripe_seg
@@ -311,14 +325,19 @@ class Core:
         old_stage1, old_stage2, old_stage3 = self.stage1, self.stage2, self.stage3
         self.stage1 = self.stage2 = self.stage3 = None
         if self.sample_loaded is not None:
-            difference = signed(self.sample_x - old_pos_ref, 32)
+            applied = old_advance if old_tracked else 0
+            difference = signed(self.sample_x - old_pos_ref - applied, 32)
             err = saturate(difference, 16)
             dif = saturate(difference - self.err, 16)
             self.err = err
             if not pos_ref_written:
-                self.pos_ref = (old_pos_ref + old_pos_step) & MASK32
+                self.pos_ref = (old_pos_ref + applied + old_pos_step) & MASK32
+            self.last_period = old_sample_period
+            self.tracked = 1
             rs = saturate(old_ref_acc + 5 * old_inc, 32)
             self.stage1 = (err, dif, rs, self.sample_loaded)
+        if pos_ref_written:
+            self.tracked = 0
         if old_stage1 is not None:
             self.stage2 = (old_gp, old_gv, old_loop_k) + old_stage1
         if old_stage2 is not None:
@@ -331,10 +350,14 @@ class Core:
             self.samples[tag]["inc_edge"] = e
 
         # sample register, with the gate as it stands after the previous edge
-        third, reference = self.sync[2], self.sync[3]
+        second, third, reference = self.sync[1], self.sync[2], self.sync[3]
         self.sample_loaded = None
         if third[0] != reference[0] and self.gate_flops[1]:
             self.take_sample(e, third[1], holding)
+            missed = (old_sample_period - old_last_period - 1) % PERIODS
+            self.advance = (missed * old_pos_step) & MASK32
+        if second[0] != third[0] and holding is not None:
+            self.sample_period = holding[2]
         self.sync = [toggle, self.sync[0], self.sync[1], self.sync[2]]
         self.gate_flops = [self.pos_reset_sync[1], self.gate_flops[0]]
         if pos_rst_n:
@@ -486,10 +509,13 @@ class Core:
 
 
 class PositionCapture:
-    """The pos_clk side: reset synchronizer, word count, holding register, toggle."""
+    """The pos_clk side: reset synchronizer, word count, holding register, toggle,
+    and the sample period count, which only the core reset clears."""
 
     def __init__(self):
         self.reset_sync = [0, 0]
+        self.time_sync = [0, 0]
+        self.time = 0
         self.count = 0
         self.x_high = 0
         self.x_low = 0
@@ -504,7 +530,16 @@ class PositionCapture:
         if self.toggle[0]:
             self.toggle = (0, ("clear", None))
 
-    def clock(self, time, pos_rst_n, valid, first, data):
+    def assert_time_reset(self):
+        self.time_sync = [0, 0]
+        self.time = 0
+
+    def clock(self, time, pos_rst_n, rst_n, valid, first, data):
+        period = self.time >> 2
+        if self.time_sync[1]:
+            self.time = (self.time + 1) % (4 * PERIODS)
+        if rst_n:
+            self.time_sync = [1, self.time_sync[0]]
         in_reset = self.reset_sync[1] == 0
         if pos_rst_n:
             self.reset_sync = [1, self.reset_sync[0]]
@@ -522,7 +557,7 @@ class PositionCapture:
             self.count = 0
             self.captures += 1
             sample_id = self.captures
-            self.holding = ((self.x_high << 16) | self.x_low, sample_id)
+            self.holding = ((self.x_high << 16) | self.x_low, sample_id, period)
             self.toggle = (self.toggle[0] ^ 1, ("capture", sample_id))
             self.capture_times[sample_id] = time
             return sample_id
@@ -598,6 +633,7 @@ class BpcModel:
                 line = hub_lines[index]
                 if not line[0]:
                     core.assert_reset()
+                    position.assert_time_reset()
                     reset_seen = True
                 rst_n, pins = line[0], tuple(line[1:4])
             elif kind == POS_DRIVE:
@@ -616,7 +652,7 @@ class BpcModel:
                 results.append(None)
             elif kind == POS_EDGE:
                 self.pos_edges.append(time)
-                position.clock(time, pos_rst_n, *pos_word)
+                position.clock(time, pos_rst_n, rst_n, *pos_word)
             else:
                 results[index] = (1 if reset_seen else 0, core.out_valid, core.out_data,
                                   core.edge)

@@ -1,17 +1,21 @@
 // Position receiver in the pos_clk domain. Words are framed straight from the pins: a word
 // with pos_in_first starts a sample, and the count then takes words 2 to 4. The X words are
-// kept as they arrive, and the edge that takes word 4 copies X to the holding register and
-// flips the toggle that the core domain watches.
+// kept as they arrive, and the edge that takes word 4 copies X and the current sample period
+// to the holding register and flips the toggle that the core domain watches. Sample periods
+// are counted in fours of pos_clk cycles, through position resets, so the core can tell how
+// many periods passed between two samples that it takes.
 module bpc_position_capture (
   input  logic        pos_clk,
   input  logic        pos_rst_n,
+  input  logic        rst_n,
   input  logic        scan_mode,
   input  logic        scan_en,
   input  logic        pos_in_valid,
   input  logic        pos_in_first,
   input  logic [15:0] pos_in_data,
   output logic        position_toggle,
-  output logic [31:0] position_held
+  output logic [31:0] position_held,
+  output logic [9:0]  period_held
 );
 
   logic reset_n;
@@ -22,6 +26,27 @@ module bpc_position_capture (
     .scan_mode   (scan_mode),
     .reset_out_n (reset_n)
   );
+
+  // sample period count
+  // Only the core reset clears it. The core anchors its reference at the first sample after
+  // a core reset, so the count's start does not matter, and a position reset must not stop it.
+  logic        time_reset_n;
+  logic [11:0] position_time;
+
+  bpc_reset_sync u_time_reset_sync (
+    .clk         (pos_clk),
+    .reset_in_n  (rst_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (time_reset_n)
+  );
+
+  always_ff @(posedge pos_clk or negedge time_reset_n) begin
+    if (!time_reset_n) begin
+      position_time <= '0;
+    end else begin
+      position_time <= position_time + 12'd1;
+    end
+  end
 
   // word framing
   logic [1:0] word_count;
@@ -95,6 +120,7 @@ module bpc_position_capture (
   // The holding register has no reset, so a position reset keeps the last sample.
   always_ff @(posedge held_clock) begin
     position_held <= {x_high, x_low};
+    period_held <= position_time[11:2];
   end
 
   always_ff @(posedge pos_clk or negedge reset_n) begin

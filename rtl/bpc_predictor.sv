@@ -1,7 +1,9 @@
-// Position predictor and loop registers. A sample taken at edge s is compared with POS_REF at
-// s+1, which gives ERR, DIF and the reference sum RS. Each product is held as two carry-save
-// rows at s+2 and added up at s+3, and INC is registered at s+4. The stripe segment is
-// derived from POS_REF at every edge.
+// Position predictor and loop registers. A sample taken at edge s is compared with the
+// reference at s+1, which gives ERR, DIF and the reference sum RS. Each product is held as two
+// carry-save rows at s+2 and added up at s+3, and INC is registered at s+4. POS_REF is the
+// reference one sample period after the last sample taken, and at s the advance for any
+// further periods that passed is registered, so a lost sample leaves no error behind. The
+// stripe segment is derived from POS_REF at every edge.
 module bpc_predictor (
   input  logic        clk,
   input  logic        reset_n,
@@ -9,7 +11,9 @@ module bpc_predictor (
   input  logic        settings_write,
   input  logic [7:0]  settings_address,
   input  logic [31:0] settings_value,
+  input  logic        sample_load,
   input  logic        sample_taken,
+  input  logic [9:0]  sample_period,
   input  logic [31:0] sample_position,
   input  logic [31:0] ref_acc,
   output logic [31:0] inc,
@@ -57,6 +61,7 @@ module bpc_predictor (
   logic        pos_ref_clock;
   logic [31:0] pos_ref;
   logic [31:0] pos_step;
+  logic [31:0] reference_advance_applied;
 
   assign pos_ref_enable = pos_ref_write || sample_taken;
 
@@ -74,7 +79,7 @@ module bpc_predictor (
     end else if (pos_ref_write) begin
       pos_ref <= settings_value;
     end else begin
-      pos_ref <= pos_ref + pos_step;
+      pos_ref <= pos_ref + reference_advance_applied + pos_step;
     end
   end
 
@@ -164,6 +169,59 @@ module bpc_predictor (
     end
   end
 
+  // reference advance at s
+  // The sample period came in one edge before s. Every period beyond the first since the last
+  // sample taken adds POS_STEP, modulo 2^32. After a core reset or a POS_REF write the next
+  // sample is the anchor and gets no advance.
+  logic [9:0]  last_period;
+  logic [9:0]  periods_missed;
+  logic [31:0] advance_sum_row;
+  logic [31:0] advance_carry_row;
+  logic        advance_clock;
+  logic [31:0] reference_advance;
+  logic        reference_tracked;
+
+  assign periods_missed = sample_period - last_period - 10'd1;
+
+  bpc_booth_rows #(
+    .MULTIPLICAND_WIDTH (32),
+    .MULTIPLIER_WIDTH   (12),
+    .PRODUCT_WIDTH      (32)
+  ) u_advance_rows (
+    .multiplicand (pos_step),
+    .multiplier   ({2'b00, periods_missed}),
+    .sum_row      (advance_sum_row),
+    .carry_row    (advance_carry_row)
+  );
+
+  bpc_clock_gate u_advance_gate (
+    .clk         (clk),
+    .enable      (sample_load),
+    .test_enable (scan_en),
+    .gated_clk   (advance_clock)
+  );
+
+  always_ff @(posedge advance_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      reference_advance <= '0;
+    end else begin
+      reference_advance <= advance_sum_row + advance_carry_row;
+    end
+  end
+
+  // A POS_REF write at s+1 wins over the sample, so the next sample is the anchor.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      reference_tracked <= 1'b0;
+    end else if (pos_ref_write) begin
+      reference_tracked <= 1'b0;
+    end else if (sample_taken) begin
+      reference_tracked <= 1'b1;
+    end
+  end
+
+  assign reference_advance_applied = reference_tracked ? reference_advance : '0;
+
   // pipeline strobes for s+2 to s+4
   logic [2:0] stage_valid;
 
@@ -199,11 +257,11 @@ module bpc_predictor (
   logic signed [15:0] dif;
   logic signed [31:0] rs;
 
-  assign position_error = $signed(sample_position - pos_ref);
+  assign position_error = $signed(sample_position - pos_ref - reference_advance_applied);
 
   // DIF avoids a second 32-bit carry chain. An error of 2^16 or more saturates DIF whatever
   // the previous ERR is, and a smaller one gives the exact change in 18 bits.
-  assign error_change_low = 18'(sample_position) - 18'(pos_ref) - 18'(err);
+  assign error_change_low = 18'(sample_position) - 18'(pos_ref) - 18'(reference_advance_applied) - 18'(err);
   assign error_small = position_error[31:16] == {16{position_error[31]}};
   assign dif_next = error_small ? saturate_16(33'(error_change_low)) : (position_error[31] ? 16'h8000 : 16'h7FFF);
 
@@ -222,10 +280,12 @@ module bpc_predictor (
       err <= '0;
       dif <= '0;
       rs <= '0;
+      last_period <= '0;
     end else begin
       err <= saturate_16(33'(position_error));
       dif <= dif_next;
       rs <= saturate_32(ref_acc_ahead);
+      last_period <= sample_period;
     end
   end
 

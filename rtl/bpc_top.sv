@@ -63,19 +63,24 @@ module bpc_top (
   // position samples
   logic        position_toggle;
   logic [31:0] position_held;
+  logic [9:0]  period_held;
+  logic        sample_load;
   logic        sample_taken;
+  logic [9:0]  sample_period;
   logic [31:0] sample_position;
 
   bpc_position_capture u_position_capture (
     .pos_clk         (pos_clk),
     .pos_rst_n       (pos_rst_n),
+    .rst_n           (rst_n),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .pos_in_valid    (pos_in_valid),
     .pos_in_first    (pos_in_first),
     .pos_in_data     (pos_in_data),
     .position_toggle (position_toggle),
-    .position_held   (position_held)
+    .position_held   (position_held),
+    .period_held     (period_held)
   );
 
   bpc_sample_sync u_sample_sync (
@@ -86,7 +91,10 @@ module bpc_top (
     .pos_rst_n       (pos_rst_n),
     .position_toggle (position_toggle),
     .position_held   (position_held),
+    .period_held     (period_held),
+    .sample_load     (sample_load),
     .sample_taken    (sample_taken),
+    .sample_period   (sample_period),
     .sample_position (sample_position)
   );
 
@@ -103,7 +111,9 @@ module bpc_top (
     .settings_write   (settings_write),
     .settings_address (settings_select[7:0]),
     .settings_value   (settings_value),
+    .sample_load      (sample_load),
     .sample_taken     (sample_taken),
+    .sample_period    (sample_period),
     .sample_position  (sample_position),
     .ref_acc          (ref_acc),
     .inc              (inc),

@@ -89,7 +89,7 @@ reason = "scan flops replace the plain ones after synthesis and the chains are s
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset pin, asserted at once and released through a two-flop synchronizer"
+reason = "core reset pin, asserted at once and released through a two-flop synchronizer in each clock domain that it resets"
 
 [[crossing]]
 scheme = "reset"
@@ -110,8 +110,8 @@ reason = "the sample toggle flips once per position sample and enters the core t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_position_capture.position_held"]
-reason = "the holding register changes only with the toggle, and the sample register loads it on the synchronized toggle's edge, at least three core cycles later"
+from = ["u_position_capture.position_held", "u_position_capture.period_held"]
+reason = "the holding register changes only with the toggle; the sample period register loads its period on the synchronized toggle's edge, at least two core cycles later, and the sample register its position one cycle after that"
 
 # the project's own checks, each planted with a fault it must catch
 [[fault]]

@@ -122,6 +122,7 @@ class Plan:
         self.pos_rst_n = [1] * pos_cycles
         self.probes = set()
         self.notes = []
+        self.checks = []
 
     # hub side
 
@@ -334,6 +335,8 @@ def write_case(plan, expect_figures=None):
     model = BpcModel(TAPS, timing)
     results = model.run(hub, pos)
     found = figures(plan, hub, results)
+    for verify in plan.checks:
+        verify(results)
     for name, value in (expect_figures or {}).items():
         assert found.get(name) == value, f"{plan.name}: {name} is {found.get(name)}, {value} expected"
 
@@ -1475,9 +1478,102 @@ def case_beam_off():
     return plan
 
 
+def case_lost_sample():
+    plan = Plan("lost_sample", 4200, seed=1616)
+    rng = plan.rng
+    writer = Writer(plan)
+    zero = plan.start()
+    reference, step, whole = 0x20000000, 442, 200
+
+    # identity at every phase and 200 pixels for every beam
+    writer.writes(zero, [coefficient(0xF, p, identity()) for p in range(64)])
+    writer.writes(zero + 1, [delay_entry(0xF, 0, j, whole * ONE) for j in range(4)])
+    line = zero + 2
+    for word in (register_write(STRIPE_SHIFT, 31), register_write(LOOP_K, 5578),
+                 register_write(GAIN, gain(4080, 0)), register_write(POS_REF, reference),
+                 register_write(POS_STEP, step)):
+        line = plan.put_free(line, word) + 1
+    last_packet = max(k for k, word in enumerate(plan.words) if word and word[0] == "cfg")
+
+    # slot n carries n + 1 on every beam
+    def slot_pixels(line):
+        return int.from_bytes(bytes([(line - zero + 1) & 255]) * BEAMS, "little")
+
+    plan.pixels(0, plan.cycles, slot_pixels)
+
+    # Samples come back to back, period k from position line first + 4k, and
+    # X follows the stage's motion in periods, lost samples included. The
+    # receiver keeps sending while pos_rst_n is low, and the reset drops those
+    # words, from word 3 of period 201 to word 4 of period 221.
+    first = plan.pos_line_after(last_packet + 20)
+    cut, reset_period, periods = 100, 201, 322
+    reset_length = 80
+
+    def start_of(k):
+        return first + 4 * k
+
+    def x_of(k):
+        return (reference + step * k) & MASK32
+
+    for k in range(periods):
+        if k == cut:
+            x = x_of(k)
+            for i, word in enumerate((x >> 16, x & 0xFFFF, rng.getrandbits(16))):
+                plan.pos_word(start_of(k) + i, i == 0, word)
+        else:
+            plan.sample(start_of(k), x_of(k))
+    reset_start = start_of(reset_period) + 2
+    plan.pos_reset(reset_start, reset_length)
+    release = reset_start + reset_length
+    resumed = next(k for k in range(periods) if start_of(k) >= release + 2)
+    assert start_of(periods) < len(plan.pos) - 2, start_of(periods)
+
+    # end-to-end check
+    # Output at edge u is slot u - L - 200 through the centre tap (L = 17 at
+    # TAPS 3), so each beam's byte must be u - L - 199. Windows close where a
+    # sample is lost and reopen four samples after the next one is taken.
+    latency = 15 + math.ceil(TAPS / 2)
+    settle = 4
+
+    def capture_line(k):
+        return plan.timing_line_after_pos(start_of(k) + 3)
+
+    reset_line = plan.timing_line_after_pos(reset_start)
+    windows = [
+        ("before the cut-short sample", last_packet + latency + whole + 1, capture_line(cut)),
+        ("after the cut-short sample", capture_line(cut + 1 + settle), reset_line),
+        ("after the position reset", capture_line(resumed + settle), plan.cycles),
+    ]
+    for _, begin, end in windows:
+        assert zero < begin < end - 500, (begin, end)
+
+    def whole_delay_held(results):
+        for name, begin, end in windows:
+            for k in range(begin, end):
+                u = k - zero
+                slot = u - latency - whole
+                assert plan.words[zero + slot][0] == "px", f"{plan.name}: slot {slot} holds no pixels"
+                expected = (slot + 1) & 255
+                _, valid, data, _ = results[k]
+                assert valid == 1, f"{plan.name}: hub_out_valid 0 at edge {u} ({name})"
+                for b in range(BEAMS):
+                    seen = (data >> (8 * b)) & 255
+                    if seen != expected:
+                        shown = whole + (expected - seen + 128) % 256 - 128
+                        raise AssertionError(
+                            f"{plan.name}: beam {b} at edge {u} (line {k}) shows {seen:#04x}, "
+                            f"{expected:#04x} expected: a whole delay of {shown}, not {whole} ({name})")
+
+    plan.checks.append(whole_delay_held)
+    plan.notes.append(("periods", periods))
+    plan.notes.append(("lost_periods", (cut, (reset_period, resumed - 1))))
+    plan.notes.append(("checked_lines", [(begin, end) for _, begin, end in windows]))
+    return plan
+
+
 CASES = [case_workload, case_tables, case_sweep, case_segments, case_limits, case_gaps,
          case_position, case_writes, case_latency, case_core_reset, case_pos_reset,
-         case_loop_gain, case_restart, case_workload_125, case_beam_off]
+         case_loop_gain, case_restart, case_workload_125, case_beam_off, case_lost_sample]
 EXPECTED_FIGURES = {
     "workload": {"pixels_per_cycle": 16.0, "pixel_latency_cycles": 17},
     "workload_125": {"pixels_per_cycle": 16.0, "pixel_latency_cycles": 17},
