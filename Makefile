@@ -45,7 +45,7 @@ ci-all: lib lib-test ci-function ci-flow ci-top ci-checks
 
 ci-function:
 	signoff run signoff/bpc_top.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_function
-	signoff run signoff/bpc_quad.toml -j 4 --only lock,design,bench,coverage --out build/signoff/ci_quad_function
+	signoff run signoff/bpc_quad.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/ci_quad_function
 
 ci-flow: quad-check quad-early quad-early-125 quad-spares-check quad-outline-check
 

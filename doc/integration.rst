@@ -207,12 +207,19 @@ Clocks
 
 ``clk`` and ``pos_clk`` are asynchronous to each other, and the chip may run
 them with any phase relation. The position sample's toggle and holding
-register are the only paths from ``pos_clk`` to ``clk``, and ``pos_rst_n``
-also enters the ``clk`` domain through a synchronizer of its own (see the
-specification, section Clocks, resets and modes). Both SDCs bound the two
-paths at one core period without clock latency and leave them without a hold
-check. Setup is timed at the slow corner with 5% OCV, and hold at the slow and
-the fast corner.
+register (position and sample period) are the only paths from ``pos_clk`` to
+``clk``. ``pos_rst_n`` also enters the ``clk`` domain through a synchronizer
+of its own, and ``rst_n`` enters the ``pos_clk`` domain through one that
+clears the sample period counter (see the specification, section Clocks,
+resets and modes). Both SDCs bound the crossing paths at one core period
+without clock latency and leave them without a hold check. Setup is timed at
+the slow corner with 5% OCV, and hold at the slow and the fast corner.
+
+``pos_clk`` may stop between words and may start late. No word is taken while
+it is stopped, and the release of ``pos_rst_n`` waits for its edges. The
+sample period count stops with it, so after a stop within a stripe the hub
+writes POS_REF again before the reference is used (interface, Position
+samples).
 
 The block has two speed grades on the same layout, 117.5 MHz and 125 MHz.
 Only ``clk``'s functional period differs. The committed SDCs read it from the
@@ -422,8 +429,10 @@ Resets
 Both resets are low active and may come from any source, asynchronous to
 either clock. Each asserts its registers at once and is released through a
 two-flop synchronizer, so its clock must run for the release to take effect.
-A reset of one domain alone leaves the other domain's state alone. What each
-reset clears is listed in the interface document, section Resets.
+A reset of one domain alone leaves the other domain's state alone, apart from
+the sample period counter on ``pos_clk``, which the core reset clears and only
+the core reads. What each reset clears is listed in the interface document,
+section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +442,8 @@ reset clears is listed in the interface document, section Resets.
      - Release
    * - ``rst_n``
      - every ``clk`` register of the top, and each partition's ``rst_n`` pin
-       from the top's synchronizer
+       from the top's synchronizer; through a synchronizer of its own on
+       ``pos_clk``, the sample period counter
      - The core leaves reset at the second rising ``clk`` edge after ``rst_n``
        rises. Core edges are numbered from the third, edge 0, which is the
        first at which a core register can change. Hub words sampled before

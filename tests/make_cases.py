@@ -1479,7 +1479,7 @@ def case_beam_off():
 
 
 def case_lost_sample():
-    plan = Plan("lost_sample", 4200, seed=1616)
+    plan = Plan("lost_sample", 18600, seed=1616)
     rng = plan.rng
     writer = Writer(plan)
     zero = plan.start()
@@ -1506,8 +1506,21 @@ def case_lost_sample():
     # receiver keeps sending while pos_rst_n is low, and the reset drops those
     # words, from word 3 of period 201 to word 4 of period 221.
     first = plan.pos_line_after(last_packet + 20)
-    cut, reset_period, periods = 100, 201, 322
+    cut, reset_period = 100, 201
     reset_length = 80
+
+    # After the reset's stretch the receiver falls silent twice while the
+    # stage moves on, and each gap is followed by 100 periods of samples. The
+    # gaps miss 330 (0b0101001010) and 693 (0b1010110101) periods, complements
+    # in ten bits, so every bit of T - T_LAST - 1 is 1 at one gap and 0 at the
+    # other. The cut and the reset miss only 1 and 21 periods.
+    stretch = 100
+    gaps = []
+    periods = 322
+    for length in (330, 693):
+        gaps.append((periods, length))
+        periods += length + stretch
+    silent = {k for start, length in gaps for k in range(start, start + length)}
 
     def start_of(k):
         return first + 4 * k
@@ -1516,6 +1529,8 @@ def case_lost_sample():
         return (reference + step * k) & MASK32
 
     for k in range(periods):
+        if k in silent:
+            continue
         if k == cut:
             x = x_of(k)
             for i, word in enumerate((x >> 16, x & 0xFFFF, rng.getrandbits(16))):
@@ -1527,6 +1542,11 @@ def case_lost_sample():
     release = reset_start + reset_length
     resumed = next(k for k in range(periods) if start_of(k) >= release + 2)
     assert start_of(periods) < len(plan.pos) - 2, start_of(periods)
+
+    # missed periods at each loss
+    missed = [1, resumed - reset_period] + [length for _, length in gaps]
+    for bit in range(10):
+        assert {(count >> bit) & 1 for count in missed} == {0, 1}, (bit, missed)
 
     # end-to-end check
     # Output at edge u is slot u - L - 200 through the centre tap (L = 17 at
@@ -1542,8 +1562,11 @@ def case_lost_sample():
     windows = [
         ("before the cut-short sample", last_packet + latency + whole + 1, capture_line(cut)),
         ("after the cut-short sample", capture_line(cut + 1 + settle), reset_line),
-        ("after the position reset", capture_line(resumed + settle), plan.cycles),
+        ("after the position reset", capture_line(resumed + settle), capture_line(gaps[0][0])),
     ]
+    ends = [capture_line(start) for start, _ in gaps[1:]] + [plan.cycles]
+    for (start, length), end in zip(gaps, ends):
+        windows.append((f"after the gap of {length} periods", capture_line(start + length + settle), end))
     for _, begin, end in windows:
         assert zero < begin < end - 500, (begin, end)
 
@@ -1566,7 +1589,9 @@ def case_lost_sample():
 
     plan.checks.append(whole_delay_held)
     plan.notes.append(("periods", periods))
-    plan.notes.append(("lost_periods", (cut, (reset_period, resumed - 1))))
+    plan.notes.append(("lost_periods", (cut, (reset_period, resumed - 1))
+                       + tuple((start, start + length - 1) for start, length in gaps)))
+    plan.notes.append(("missed", [f"{count:010b}" for count in missed]))
     plan.notes.append(("checked_lines", [(begin, end) for _, begin, end in windows]))
     return plan
 
