@@ -92,12 +92,12 @@ set_false_path -hold \
   -from [get_cells u_position_capture.position_held*] \
   -to [get_cells u_sample_sync.sample_position*]
 
-# The held sample period changes with the position, and its register takes
+# The held time stamp changes with the position, and its register takes
 # it one clk edge earlier, two edges after the toggle's first stage. One clk
 # period on both leaves one period for the skew between the trees.
 set_max_delay -ignore_clock_latency $crossing_bound \
-  -from [get_cells u_position_capture.period_held*] \
-  -to [get_cells u_sample_sync.sample_period*]
+  -from [get_cells u_position_capture.time_held*] \
+  -to [get_cells u_sample_sync.sample_time*]
 set_false_path -hold \
-  -from [get_cells u_position_capture.period_held*] \
-  -to [get_cells u_sample_sync.sample_period*]
+  -from [get_cells u_position_capture.time_held*] \
+  -to [get_cells u_sample_sync.sample_time*]

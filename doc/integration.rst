@@ -207,17 +207,17 @@ Clocks
 
 ``clk`` and ``pos_clk`` are asynchronous to each other, and the chip may run
 them with any phase relation. The position sample's toggle and holding
-register (position and sample period) are the only paths from ``pos_clk`` to
+register (position and time stamp) are the only paths from ``pos_clk`` to
 ``clk``. ``pos_rst_n`` also enters the ``clk`` domain through a synchronizer
 of its own, and ``rst_n`` enters the ``pos_clk`` domain through one that
-clears the sample period counter (see the specification, section Clocks,
+clears the ``pos_clk`` time counter (see the specification, section Clocks,
 resets and modes). Both SDCs bound the crossing paths at one core period
 without clock latency and leave them without a hold check. Setup is timed at
 the slow corner with 5% OCV, and hold at the slow and the fast corner.
 
 ``pos_clk`` may stop between words and may start late. No word is taken while
 it is stopped, and the release of ``pos_rst_n`` waits for its edges. The
-sample period count stops with it, so after a stop within a stripe the hub
+time counter stops with it, so after a stop within a stripe the hub
 writes POS_REF again before the reference is used (interface, Position
 samples).
 
@@ -430,7 +430,7 @@ Both resets are low active and may come from any source, asynchronous to
 either clock. Each asserts its registers at once and is released through a
 two-flop synchronizer, so its clock must run for the release to take effect.
 A reset of one domain alone leaves the other domain's state alone, apart from
-the sample period counter on ``pos_clk``, which the core reset clears and only
+the time counter on ``pos_clk``, which the core reset clears and only
 the core reads. What each reset clears is listed in the interface document,
 section Resets.
 
@@ -443,7 +443,7 @@ section Resets.
    * - ``rst_n``
      - every ``clk`` register of the top, and each partition's ``rst_n`` pin
        from the top's synchronizer; through a synchronizer of its own on
-       ``pos_clk``, the sample period counter
+       ``pos_clk``, the time counter
      - The core leaves reset at the second rising ``clk`` edge after ``rst_n``
        rises. Core edges are numbered from the third, edge 0, which is the
        first at which a core register can change. Hub words sampled before

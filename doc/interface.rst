@@ -307,7 +307,8 @@ Address    Register        Use
                            22 fraction bits
 0x10       POS_REF         reference position one sample period after the
                            last sample taken, 32 bits
-0x11       POS_STEP        the stage's motion per sample period, signed
+0x11       POS_STEP        the stage's motion per sample period (four
+                           ``pos_clk`` cycles), signed
 0x12       GAIN            bits 15:0 GP, bits 31:16 GV, both signed
 0x13       LOOP_K          bits 15:0, unsigned, the loop gain K
 0x14       STRIPE_ORIGIN   position of segment 0, 32 bits
@@ -347,23 +348,24 @@ Y high, Y low, the first with ``pos_in_first``. Words may have idle cycles
   any unfinished sample is dropped;
 * a valid word with ``pos_in_first`` 0 is word 2, 3 or 4 of the sample that is
   being framed, and is ignored when no sample is being framed;
-* the edge that captures word 4 completes the sample, copies X and the sample
-  period T to the holding register and flips the sample toggle.
+* the edge that captures word 4 completes the sample, copies X and the time
+  stamp C to the holding register and flips the sample toggle.
 
 X is the unsigned 32-bit value of words 1 and 2. The Y words complete the frame,
 but the block does not use their value. A sample with fewer than four words
 before the next ``pos_in_first`` is dropped, and so is anything after word 4
 until the next ``pos_in_first``.
 
-The receiver takes one sample every four ``pos_clk`` cycles (100 ns), and the
-capture counts these sample periods. A counter of ``pos_clk`` edges, 12 bits
-wide and wrapping, advances at every edge, and T is its value before the edge
-that captures word 4, divided by four (bits 11:2, so T counts periods modulo
-1,024). Only the core reset clears the counter: ``rst_n`` reaches it through
-a reset synchronizer of its own in the ``pos_clk`` domain, so the counter holds
-0 until the second ``pos_clk`` edge after ``rst_n`` rises and advances from
-the third. A position reset does not stop it, and neither does a dropped
-sample. When ``pos_clk`` stops, the count stops with it.
+The receiver takes one sample every four ``pos_clk`` cycles (100 ns), its
+sample period, and the capture keeps time in ``pos_clk`` cycles. A counter of
+``pos_clk`` edges, 12 bits wide and wrapping, advances at every edge, and C is
+its value before the edge that captures word 4. Only the core reset clears the
+counter: ``rst_n`` reaches it through a reset synchronizer of its own in the
+``pos_clk`` domain, so the counter stands at 0 up to the second ``pos_clk``
+edge after ``rst_n`` rises and advances from the third. A stamp taken while
+it stands is marked not valid. A position reset does not stop the counter,
+and neither does a dropped sample. When ``pos_clk`` stops, the count stops
+with it.
 
 The core sees the toggle through a two-flop synchronizer and a third flop.
 The edge-detect reference flop copies the third flop at every core edge. The
@@ -372,9 +374,9 @@ e-1, the third flop differs from the reference flop and the sample gate is
 off. In simulation, with no metastability, this is the fourth core edge after
 the ``pos_clk`` edge that captured word 4 (counting the first core edge after
 it as one). We call that edge s. On silicon it can be edge five. The sample
-period register loads T from the holding register one edge earlier, at edge e
-when, after edge e-1, the second synchronizer flop differs from the third, and
-it does so whether the gate is on or not.
+time register loads the stamp from the holding register one edge earlier, at
+edge e when, after edge e-1, the second synchronizer flop differs from the
+third, and it does so whether the gate is on or not.
 
 The sample gate is on after edges -1 to 2, so no sample is taken at edges 0
 to 3 after a core reset. It is also on while the position reset, seen in the
@@ -388,48 +390,54 @@ falls, the gate is on from the second core edge after the fall, and when it
 rises, the gate goes off at the fourth core edge after the rise.
 
 The reference that X is measured against follows the stage's motion in
-time, not the count of samples taken. POS_REF holds the reference one sample
-period after the last sample taken, T_LAST holds that sample's period, and
-TRACKED tells whether POS_REF follows a sample. TRACKED is 0 after a core
-reset and after every register write to POS_REF, so the next sample taken is
-the anchor, measured against POS_REF as written. The predictor then computes,
-with all registers as they stand after edge s unless stated:
+time, not the count of samples taken. POS_STEP is the stage's motion per
+sample period. POS_REF holds the reference one sample period after the last
+sample taken, in quarter counts (a register write sets its whole counts and
+clears the two fraction bits), C_LAST holds that sample's stamp, and TRACKED
+tells whether POS_REF follows a sample with a valid stamp. TRACKED is 0 after
+a core reset and after every register write to POS_REF, so the next sample
+taken is the anchor, measured against POS_REF as written. The predictor then
+computes, with all registers as they stand after edge s unless stated:
 
 =======  ==================================================================
 Edge     Step
 =======  ==================================================================
-s        A = POS_STEP * ((T - T_LAST - 1) mod 1024), modulo 2^32, with
-         POS_STEP, T and T_LAST after edge s-1
-s+1      R = POS_REF + A if TRACKED is 1, POS_REF if it is 0,
-         ERR = sat16(X - R), DIF = sat16((X - R) - ERR),
-         POS_REF = R + POS_STEP modulo 2^32, T_LAST = T, TRACKED = 1,
-         RS = sat32(REF_ACC + 5 * INC)
+s        A = POS_STEP * ((C - C_LAST - 4) mod 4096) quarter counts,
+         modulo 2^34, with POS_STEP, C and C_LAST after edge s-1
+s+1      R = POS_REF + A if TRACKED is 1, POS_REF if it is 0, modulo 2^34,
+         ERR = sat16(X - floor(R / 4)), DIF = sat16((X - floor(R / 4)) -
+         ERR), POS_REF = R + 4 * POS_STEP modulo 2^34, C_LAST = C,
+         TRACKED = the stamp's valid bit, RS = sat32(REF_ACC + 5 * INC)
 s+2      first product stage, with GP, GV and LOOP_K after edge s+1
 s+3      products GP * ERR, GV * DIF and LOOP_K * RS
 s+4      INC = sat32(GP * ERR + GV * DIF - ((LOOP_K * RS) >> 16))
 =======  ==================================================================
 
-R is taken modulo 2^32, and X - R is the 32-bit difference read as a signed
-number. In DIF, ERR is the previous sample's error (the register before this
-edge), and the subtraction is exact before sat16. sat16 limits to -32768 to
-32767. ``>>`` is an arithmetic shift, and the sum in the last row is exact
-before sat32. A register write to POS_REF at edge s+1 replaces that edge's
-POS_REF and leaves TRACKED at 0. ERR, POS_REF (unless written), T_LAST, A,
-TRACKED and INC are 0 after a core reset.
+X - floor(R / 4) is the 32-bit difference read as a signed number. In DIF,
+ERR is the previous sample's error (the register before this edge), and the
+subtraction is exact before sat16. sat16 limits to -32768 to 32767. ``>>``
+is an arithmetic shift, and the sum in the last row is exact before sat32. A
+register write to POS_REF at edge s+1 replaces that edge's POS_REF and leaves
+TRACKED at 0. ERR, POS_REF (unless written), C_LAST, A, TRACKED and INC are 0
+after a core reset.
 
 A sample that never reaches the predictor therefore leaves no error behind,
 whatever lost it: a frame cut short or ended by an early ``pos_in_first``,
 words dropped during a position reset and at the two ``pos_clk`` edges after
-it, or a toggle lost in the sample gate. The next sample taken carries a T
-that counts the periods in between, and A adds POS_STEP for each period beyond
-the first. For example, with POS_STEP 442 and samples back to back, a frame
-cut short makes T - T_LAST 2 at the next sample, so A is 442 and R is that
-sample's own reference. A position reset of 2 us while the stage moves on
-loses about 21 samples, and A is then 21 * 442 at the first sample after it.
-T counts modulo 1,024, so a gap of 1,024 periods (102.4 us) or more between
-two samples taken is short of a multiple of 1,024 * POS_STEP, and so is any
-time that ``pos_clk`` was stopped. The hub writes POS_REF again after such a
-gap, as at the start of a stripe.
+it, or a toggle lost in the sample gate. The next sample taken carries a
+stamp that counts the cycles in between, and A adds a quarter of POS_STEP for
+each cycle beyond four. For example, with POS_STEP 442 and samples back to
+back, a frame cut short makes C - C_LAST 8 at the next sample, so A is 442
+whole counts and R is that sample's own reference. A position reset of 2 us
+while the stage moves on loses about 21 samples, and A is then 21 * 442. A
+frame that starts two cycles early after an early ``pos_in_first`` moves the
+reference by half a POS_STEP, as the stage does in that time. An anchor
+whose stamp is not valid (a sample captured in the first ``pos_clk`` edges
+after a core reset) makes the next sample an anchor too, taken as one sample
+period later. C counts modulo 4,096, so two samples taken more than 4,099
+cycles (about 102 us) apart alias, and so does any time that ``pos_clk`` was
+stopped. The hub writes POS_REF again after such a gap, as at the start of a
+stripe.
 
 RS is the value that REF_ACC will have just before the new INC reaches it, so
 each sample steers REF_ACC towards the predicted delay (GP * ERR + GV * DIF)
@@ -460,9 +468,9 @@ At every edge the top registers
 with the difference read as a signed 32-bit number, POS_REF, STRIPE_ORIGIN
 and STRIPE_SHIFT after the edge before, and ``>>`` arithmetic. The segment
 therefore advances with the reference position, not with the measured one, and
-does not flicker on position noise. After a lost sample, POS_REF takes the
-missed periods' steps at edge s+1 of the next sample taken, and the segment
-follows at the edge after.
+does not flicker on position noise. POS_REF here is its whole counts. After
+a lost sample, POS_REF takes the missed time's advance at edge s+1 of the
+next sample taken, and the segment follows at the edge after.
 
 Resets
 ------
@@ -478,8 +486,8 @@ A core reset (``rst_n``) alone:
 * drives ``hub_out_valid`` and ``hub_out_data`` to 0 until edge 17;
 * ignores hub words sampled before edge 0;
 * leaves the position domain's word count, toggle and holding register alone,
-  and restarts its sample period count, which only the predictor reads. The
-  next sample taken is the anchor (Position samples). A sample already held
+  and restarts its ``pos_clk`` time counter, which only the predictor reads.
+  The next sample taken is the anchor (Position samples). A sample already held
   is not taken again, because the sample gate is on for edges 0 to 3 while
   the synchronizer refills. A sample whose toggle reaches the third flop at
   edges 0 to 2 is lost.
@@ -495,8 +503,8 @@ A position reset (``pos_rst_n``) alone:
 * turns the sample gate on (see Position samples) before the toggle's clear
   reaches the third synchronizer flop, so the clear never makes a false sample.
   A sample whose toggle reaches the core while the gate is on is lost;
-* leaves the sample period count running, so the next sample taken makes good
-  every period that the reset lost (Position samples);
+* leaves the ``pos_clk`` time counter running, so the next sample taken makes
+  good the time that the reset lost (Position samples);
 * leaves the pixel path, the registers and the accumulators alone. INC keeps
   its last value.
 
@@ -515,10 +523,10 @@ write
 position sample with a missing word or a       dropped
 late ``pos_in_first``
 words after word 4 before ``pos_in_first``     ignored
-position sample lost (dropped, or lost to a    the next sample taken adds
-reset or the sample gate)                      POS_STEP for each missed period
-1,024 periods or more between two samples      the missed periods are counted
-taken, or ``pos_clk`` stopped, with no         modulo 1,024, and the hub must
+position sample lost (dropped, or lost to a    the next sample taken adds the
+reset or the sample gate)                      advance of the time in between
+two samples taken more than 4,099 ``pos_clk``  the time is counted modulo
+cycles apart, or ``pos_clk`` stopped, with no  4,096 cycles, and the hub must
 POS_REF write                                  write POS_REF again
 configuration kind 0 or 4 to 15, unknown       ignored, and the slot is a
 address                                        background slot

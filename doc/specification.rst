@@ -82,11 +82,11 @@ position sample arrives every 12.5 core cycles instead of 11.75.
 
 Only the position capture runs on ``pos_clk``. The edge that captures a
 sample's fourth word from the pins also loads the holding register with X and
-the sample's period number, and flips a toggle. The core takes the toggle
-through a two-flop synchronizer and a third flop, loads the period number
-when the second and third flops differ, and loads the sample register from
-the holding register when the edge detect sees the change one edge later, so
-all 42 data bits are qualified by one synchronized control. The third flop is
+the sample's time stamp, and flips a toggle. The core takes the toggle
+through a two-flop synchronizer and a third flop, loads the stamp when the
+second and third flops differ, and loads the sample register from the
+holding register when the edge detect sees the change one edge later, so all
+45 data bits are qualified by one synchronized control. The third flop is
 there because the position reset's gate (below) needs two core flops after
 its own synchronizer, and the gate must reach the edge detect no later than
 the toggle's clear does. Flat timing measures that race at both corners and
@@ -96,7 +96,7 @@ Each domain has its own reset synchronizer, asynchronous in assertion and
 synchronized in release. ``pos_rst_n`` also reaches the core through a reset
 synchronizer and two more core flops, and while that signal is asserted, and
 for the first four core edges after the core's own reset, the edge detect
-follows the toggle without raising a sample. The sample period counter in the
+follows the toggle without raising a sample. The time counter in the
 ``pos_clk`` domain is cleared by the core reset alone, through a synchronizer
 of its own, because it must run on through a position reset. So a reset of one
 domain alone creates no false sample and leaves the other domain's state
@@ -207,20 +207,25 @@ register.
 
 The error is measured against a reference that follows the stage's nominal
 motion in time. The receiver takes a sample every four ``pos_clk`` cycles,
-and the capture counts these periods on a counter that only the core reset
-clears. Each sample carries its period number, so the predictor adds
-POS_STEP once for every period since the last sample it took, however many
-samples were lost in between. A reference that counted the samples taken
-would fall one POS_STEP behind the stage for good with each lost sample. With
-the customer's example (POS_STEP 442, GP 4080, LOOP_K 5578) one cut-short
-frame shifts every beam by about 5 pixels, and a 2 us position reset by 70 to
-175 pixels. Counting periods keeps the rule the same at both grades (11.75
-and 12.5 core cycles per sample), whereas a reference advanced in core
-cycles would need the grade's ratio and would see each sample with a core
-cycle of jitter. The advance for the missed periods, POS_STEP times a 10-bit
-count, is registered at the sample's edge s from the period number that the
-core took one edge earlier, so the error is still formed at s+1 and the
-17-cycle budget above is unchanged.
+and the capture counts ``pos_clk`` cycles on a counter that only the core
+reset clears. Each sample carries its time stamp, so the predictor advances
+the reference by a quarter of POS_STEP for every cycle since the last sample
+it took, however many samples were lost in between. A reference that counted
+the samples taken would fall one POS_STEP behind the stage for good with
+each lost sample. With the customer's example (POS_STEP 442, GP 4080,
+LOOP_K 5578) one cut-short frame shifts every beam by about 5 pixels, and a
+2 us position reset by 70 to 175 pixels. Counting whole periods instead of
+cycles would leave up to three quarters of a step for good when frames
+restart off the receiver's four-cycle grid after an early ``pos_in_first``,
+so POS_REF keeps two fraction bits. Counting ``pos_clk`` keeps the rule the
+same at both grades (11.75 and 12.5 core cycles per sample), whereas a
+reference advanced in core cycles would need the grade's ratio and would see
+each sample with a core cycle of jitter. The advance, POS_STEP times a
+12-bit cycle count, is registered at the sample's edge s from the stamp that
+the core took one edge earlier, so the error is still formed at s+1 and the
+17-cycle budget above is unchanged. The counter stands still until its reset
+synchronizer releases after a core reset, so a stamp taken then carries a
+valid bit of 0 and the predictor anchors again at the next sample.
 
 The predictor closes a loop around the skew-free reference accumulator.
 Integrating the position error itself would ramp the delay without bound, and

@@ -8,13 +8,14 @@ from collections import deque
 
 MASK32 = (1 << 32) - 1
 MASK64 = (1 << 64) - 1
+MASK34 = (1 << 34) - 1
 BEAMS = 16
 PARTITIONS = 4
 MAX_DELAY = (1 << 32) - 1
 FIRST_VALID_EDGE = 17
 ROW_WORDS = 256
-# sample periods (four pos_clk cycles) are counted modulo this
-PERIODS = 1024
+# pos_clk cycles are counted modulo this, and a sample period is four of them
+TIME_CYCLES = 4096
 
 
 def signed(value, bits):
@@ -140,12 +141,13 @@ class Core:
         self.inc_tag = None
         self.sample_x = 0
         self.sample_loaded = None
-        # reference advance: the held sample period, taken one edge before
-        # the sample, the period of the last sample taken, the advance
-        # registered at s, and whether POS_REF follows a sample (0 until the
-        # anchor sample after a core reset or a POS_REF write)
-        self.sample_period = 0
-        self.last_period = 0
+        # reference advance: the held time and its valid bit, taken one edge
+        # before the sample, the time of the last sample taken, the advance
+        # registered at s in quarter counts, and whether POS_REF follows a
+        # sample (0 until the anchor after a core reset or a POS_REF write).
+        # POS_REF itself is kept in quarter counts.
+        self.sample_time = (0, 0)
+        self.last_time = 0
         self.advance = 0
         self.tracked = 0
         self.stage1 = None
@@ -201,8 +203,8 @@ class Core:
         old_ref_rate = self.ref_rate
         old_pos_ref = self.pos_ref
         old_pos_step = self.pos_step
-        old_sample_period = self.sample_period
-        old_last_period = self.last_period
+        old_sample_time = self.sample_time
+        old_last_time = self.last_time
         old_advance = self.advance
         old_tracked = self.tracked
         old_gp, old_gv, old_loop_k = self.gp, self.gv, self.loop_k
@@ -290,7 +292,7 @@ class Core:
             if addr < 16:
                 self.skew[addr] = signed(value, 32)
             elif addr == 0x10:
-                self.pos_ref = value
+                self.pos_ref = value << 2
                 pos_ref_written = True
             elif addr == 0x11:
                 self.pos_step = signed(value, 32)
@@ -326,14 +328,16 @@ class Core:
         self.stage1 = self.stage2 = self.stage3 = None
         if self.sample_loaded is not None:
             applied = old_advance if old_tracked else 0
-            difference = signed(self.sample_x - old_pos_ref - applied, 32)
+            reference = (old_pos_ref + applied) & MASK34
+            difference = signed(self.sample_x - (reference >> 2), 32)
             err = saturate(difference, 16)
             dif = saturate(difference - self.err, 16)
             self.err = err
             if not pos_ref_written:
-                self.pos_ref = (old_pos_ref + applied + old_pos_step) & MASK32
-            self.last_period = old_sample_period
-            self.tracked = 1
+                self.pos_ref = (reference + (old_pos_step << 2)) & MASK34
+            valid, stamp = old_sample_time
+            self.last_time = stamp
+            self.tracked = valid
             rs = saturate(old_ref_acc + 5 * old_inc, 32)
             self.stage1 = (err, dif, rs, self.sample_loaded)
         if pos_ref_written:
@@ -354,17 +358,17 @@ class Core:
         self.sample_loaded = None
         if third[0] != reference[0] and self.gate_flops[1]:
             self.take_sample(e, third[1], holding)
-            missed = (old_sample_period - old_last_period - 1) % PERIODS
-            self.advance = (missed * old_pos_step) & MASK32
+            missed = (old_sample_time[1] - old_last_time - 4) % TIME_CYCLES
+            self.advance = (missed * old_pos_step) & MASK34
         if second[0] != third[0] and holding is not None:
-            self.sample_period = holding[2]
+            self.sample_time = holding[2]
         self.sync = [toggle, self.sync[0], self.sync[1], self.sync[2]]
         self.gate_flops = [self.pos_reset_sync[1], self.gate_flops[0]]
         if pos_rst_n:
             self.pos_reset_sync = [1, self.pos_reset_sync[0]]
 
         # stripe segment
-        segment = signed(old_pos_ref - old_origin, 32) >> old_shift
+        segment = signed((old_pos_ref >> 2) - old_origin, 32) >> old_shift
         self.stripe_seg = min(max(segment, 0), 63)
 
         # slot e-1 pixels, with the background after this edge
@@ -535,9 +539,9 @@ class PositionCapture:
         self.time = 0
 
     def clock(self, time, pos_rst_n, rst_n, valid, first, data):
-        period = self.time >> 2
+        stamp = (self.time_sync[1], self.time)
         if self.time_sync[1]:
-            self.time = (self.time + 1) % (4 * PERIODS)
+            self.time = (self.time + 1) % TIME_CYCLES
         if rst_n:
             self.time_sync = [1, self.time_sync[0]]
         in_reset = self.reset_sync[1] == 0
@@ -557,7 +561,7 @@ class PositionCapture:
             self.count = 0
             self.captures += 1
             sample_id = self.captures
-            self.holding = ((self.x_high << 16) | self.x_low, sample_id, period)
+            self.holding = ((self.x_high << 16) | self.x_low, sample_id, stamp)
             self.toggle = (self.toggle[0] ^ 1, ("capture", sample_id))
             self.capture_times[sample_id] = time
             return sample_id

@@ -1,9 +1,9 @@
 // Position receiver in the pos_clk domain. Words are framed straight from the pins: a word
 // with pos_in_first starts a sample, and the count then takes words 2 to 4. The X words are
-// kept as they arrive, and the edge that takes word 4 copies X and the current sample period
-// to the holding register and flips the toggle that the core domain watches. Sample periods
-// are counted in fours of pos_clk cycles, through position resets, so the core can tell how
-// many periods passed between two samples that it takes.
+// kept as they arrive, and the edge that takes word 4 copies X and the pos_clk time to the
+// holding register and flips the toggle that the core domain watches. The time counts pos_clk
+// edges through position resets, so the core can tell how long passed between two samples
+// that it takes, whatever was lost in between.
 module bpc_position_capture (
   input  logic        pos_clk,
   input  logic        pos_rst_n,
@@ -15,7 +15,7 @@ module bpc_position_capture (
   input  logic [15:0] pos_in_data,
   output logic        position_toggle,
   output logic [31:0] position_held,
-  output logic [9:0]  period_held
+  output logic [12:0] time_held
 );
 
   logic reset_n;
@@ -27,9 +27,10 @@ module bpc_position_capture (
     .reset_out_n (reset_n)
   );
 
-  // sample period count
-  // Only the core reset clears it. The core anchors its reference at the first sample after
-  // a core reset, so the count's start does not matter, and a position reset must not stop it.
+  // pos_clk time
+  // Only the core reset clears it, since a position reset must not stop it. It stands still
+  // until its synchronizer releases, so a sample captured before then is marked, and the core
+  // takes the next one as its anchor.
   logic        time_reset_n;
   logic [11:0] position_time;
 
@@ -120,7 +121,7 @@ module bpc_position_capture (
   // The holding register has no reset, so a position reset keeps the last sample.
   always_ff @(posedge held_clock) begin
     position_held <= {x_high, x_low};
-    period_held <= position_time[11:2];
+    time_held <= {time_reset_n, position_time};
   end
 
   always_ff @(posedge pos_clk or negedge reset_n) begin

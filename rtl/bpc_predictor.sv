@@ -1,8 +1,8 @@
 // Position predictor and loop registers. A sample taken at edge s is compared with the
 // reference at s+1, which gives ERR, DIF and the reference sum RS. Each product is held as two
 // carry-save rows at s+2 and added up at s+3, and INC is registered at s+4. POS_REF is the
-// reference one sample period after the last sample taken, and at s the advance for any
-// further periods that passed is registered, so a lost sample leaves no error behind. The
+// reference one sample period after the last sample taken, and at s the advance for the rest
+// of the pos_clk time since then is registered, so a lost sample leaves no error behind. The
 // stripe segment is derived from POS_REF at every edge.
 module bpc_predictor (
   input  logic        clk,
@@ -13,7 +13,7 @@ module bpc_predictor (
   input  logic [31:0] settings_value,
   input  logic        sample_load,
   input  logic        sample_taken,
-  input  logic [9:0]  sample_period,
+  input  logic [12:0] sample_time,
   input  logic [31:0] sample_position,
   input  logic [31:0] ref_acc,
   output logic [31:0] inc,
@@ -57,11 +57,14 @@ module bpc_predictor (
   assign stripe_shift_write = settings_write && settings_address == STRIPE_SHIFT_ADDRESS;
 
   // reference position
+  // It is kept in quarter counts, two bits below the written value, because a gap advances
+  // it by a quarter of POS_STEP for each pos_clk cycle.
   logic        pos_ref_enable;
   logic        pos_ref_clock;
+  logic [33:0] pos_ref_quarters;
   logic [31:0] pos_ref;
   logic [31:0] pos_step;
-  logic [31:0] reference_advance_applied;
+  logic [33:0] reference_advance_applied;
 
   assign pos_ref_enable = pos_ref_write || sample_taken;
 
@@ -75,13 +78,15 @@ module bpc_predictor (
   // A write at the step edge wins, so the step of that sample is lost.
   always_ff @(posedge pos_ref_clock or negedge reset_n) begin
     if (!reset_n) begin
-      pos_ref <= '0;
+      pos_ref_quarters <= '0;
     end else if (pos_ref_write) begin
-      pos_ref <= settings_value;
+      pos_ref_quarters <= {settings_value, 2'b00};
     end else begin
-      pos_ref <= pos_ref + reference_advance_applied + pos_step;
+      pos_ref_quarters <= pos_ref_quarters + reference_advance_applied + {pos_step, 2'b00};
     end
   end
+
+  assign pos_ref = pos_ref_quarters[33:2];
 
   // loop registers
   logic        pos_step_clock;
@@ -170,26 +175,27 @@ module bpc_predictor (
   end
 
   // reference advance at s
-  // The sample period came in one edge before s. Every period beyond the first since the last
-  // sample taken adds POS_STEP, modulo 2^32. After a core reset or a POS_REF write the next
-  // sample is the anchor and gets no advance.
-  logic [9:0]  last_period;
-  logic [9:0]  periods_missed;
-  logic [31:0] advance_sum_row;
-  logic [31:0] advance_carry_row;
+  // The sample's time came in one edge before s. Each pos_clk cycle beyond the four of one
+  // sample period since the last sample taken adds a quarter of POS_STEP, in quarter counts
+  // modulo 2^34. After a core reset or a POS_REF write, and after a sample whose time was taken
+  // before the counter ran, the next sample is the anchor and gets no advance.
+  logic [11:0] last_time;
+  logic [11:0] cycles_missed;
+  logic [33:0] advance_sum_row;
+  logic [33:0] advance_carry_row;
   logic        advance_clock;
-  logic [31:0] reference_advance;
+  logic [33:0] reference_advance;
   logic        reference_tracked;
 
-  assign periods_missed = sample_period - last_period - 10'd1;
+  assign cycles_missed = sample_time[11:0] - last_time - 12'd4;
 
   bpc_booth_rows #(
     .MULTIPLICAND_WIDTH (32),
-    .MULTIPLIER_WIDTH   (12),
-    .PRODUCT_WIDTH      (32)
+    .MULTIPLIER_WIDTH   (14),
+    .PRODUCT_WIDTH      (34)
   ) u_advance_rows (
     .multiplicand (pos_step),
-    .multiplier   ({2'b00, periods_missed}),
+    .multiplier   ({2'b00, cycles_missed}),
     .sum_row      (advance_sum_row),
     .carry_row    (advance_carry_row)
   );
@@ -216,7 +222,7 @@ module bpc_predictor (
     end else if (pos_ref_write) begin
       reference_tracked <= 1'b0;
     end else if (sample_taken) begin
-      reference_tracked <= 1'b1;
+      reference_tracked <= sample_time[12];
     end
   end
 
@@ -257,11 +263,17 @@ module bpc_predictor (
   logic signed [15:0] dif;
   logic signed [31:0] rs;
 
-  assign position_error = $signed(sample_position - pos_ref - reference_advance_applied);
+  // The reference's whole counts are POS_REF plus the advance plus the carry out of their
+  // quarters, so the three go into one sum.
+  logic reference_carry;
+
+  assign reference_carry = 3'(pos_ref_quarters[1:0]) + 3'(reference_advance_applied[1:0]) > 3'd3;
+  assign position_error = $signed(sample_position - pos_ref - reference_advance_applied[33:2] - 32'(reference_carry));
 
   // DIF avoids a second 32-bit carry chain. An error of 2^16 or more saturates DIF whatever
   // the previous ERR is, and a smaller one gives the exact change in 18 bits.
-  assign error_change_low = 18'(sample_position) - 18'(pos_ref) - 18'(reference_advance_applied) - 18'(err);
+  assign error_change_low = 18'(sample_position) - 18'(pos_ref) - 18'(reference_advance_applied[33:2])
+    - 18'(reference_carry) - 18'(err);
   assign error_small = position_error[31:16] == {16{position_error[31]}};
   assign dif_next = error_small ? saturate_16(33'(error_change_low)) : (position_error[31] ? 16'h8000 : 16'h7FFF);
 
@@ -280,12 +292,12 @@ module bpc_predictor (
       err <= '0;
       dif <= '0;
       rs <= '0;
-      last_period <= '0;
+      last_time <= '0;
     end else begin
       err <= saturate_16(33'(position_error));
       dif <= dif_next;
       rs <= saturate_32(ref_acc_ahead);
-      last_period <= sample_period;
+      last_time <= sample_time[11:0];
     end
   end
 

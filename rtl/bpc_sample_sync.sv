@@ -1,7 +1,7 @@
 // Core side of the position crossing. The sample toggle passes a two-flop synchronizer and a
 // third flop, and a change against the reference flop loads the held position into the sample
-// register unless the sample gate is on. The held sample period is taken one edge earlier, on
-// a change between the second and third flops, so that the predictor has a cycle for it. The
+// register unless the sample gate is on. The held time is taken one edge earlier, on a change
+// between the second and third flops, so that the predictor has a cycle for it. The
 // gate follows the position reset through its own synchronizer and two more flops, so it is
 // on before a cleared toggle can look like a sample.
 module bpc_sample_sync (
@@ -12,10 +12,10 @@ module bpc_sample_sync (
   input  logic        pos_rst_n,
   input  logic        position_toggle,
   input  logic [31:0] position_held,
-  input  logic [9:0]  period_held,
+  input  logic [12:0] time_held,
   output logic        sample_load,
   output logic        sample_taken,
-  output logic [9:0]  sample_period,
+  output logic [12:0] sample_time,
   output logic [31:0] sample_position
 );
 
@@ -68,24 +68,24 @@ module bpc_sample_sync (
 
   assign gate_on = !gate_released[1];
 
-  // sample period, one edge ahead of the sample register
-  logic period_load;
-  logic period_clock;
+  // sample time, one edge ahead of the sample register
+  logic time_load;
+  logic time_clock;
 
-  assign period_load = toggle_synced != toggle_delayed;
+  assign time_load = toggle_synced != toggle_delayed;
 
-  bpc_clock_gate u_period_gate (
+  bpc_clock_gate u_time_gate (
     .clk         (clk),
-    .enable      (period_load),
+    .enable      (time_load),
     .test_enable (scan_en),
-    .gated_clk   (period_clock)
+    .gated_clk   (time_clock)
   );
 
-  always_ff @(posedge period_clock or negedge reset_n) begin
+  always_ff @(posedge time_clock or negedge reset_n) begin
     if (!reset_n) begin
-      sample_period <= '0;
+      sample_time <= '0;
     end else begin
-      sample_period <= period_held;
+      sample_time <= time_held;
     end
   end
 

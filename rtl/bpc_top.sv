@@ -63,10 +63,10 @@ module bpc_top (
   // position samples
   logic        position_toggle;
   logic [31:0] position_held;
-  logic [9:0]  period_held;
+  logic [12:0] time_held;
   logic        sample_load;
   logic        sample_taken;
-  logic [9:0]  sample_period;
+  logic [12:0] sample_time;
   logic [31:0] sample_position;
 
   bpc_position_capture u_position_capture (
@@ -80,7 +80,7 @@ module bpc_top (
     .pos_in_data     (pos_in_data),
     .position_toggle (position_toggle),
     .position_held   (position_held),
-    .period_held     (period_held)
+    .time_held       (time_held)
   );
 
   bpc_sample_sync u_sample_sync (
@@ -91,10 +91,10 @@ module bpc_top (
     .pos_rst_n       (pos_rst_n),
     .position_toggle (position_toggle),
     .position_held   (position_held),
-    .period_held     (period_held),
+    .time_held       (time_held),
     .sample_load     (sample_load),
     .sample_taken    (sample_taken),
-    .sample_period   (sample_period),
+    .sample_time     (sample_time),
     .sample_position (sample_position)
   );
 
@@ -113,7 +113,7 @@ module bpc_top (
     .settings_value   (settings_value),
     .sample_load      (sample_load),
     .sample_taken     (sample_taken),
-    .sample_period    (sample_period),
+    .sample_time      (sample_time),
     .sample_position  (sample_position),
     .ref_acc          (ref_acc),
     .inc              (inc),

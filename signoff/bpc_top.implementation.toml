@@ -110,8 +110,8 @@ reason = "the sample toggle flips once per position sample and enters the core t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_position_capture.position_held", "u_position_capture.period_held"]
-reason = "the holding register changes only with the toggle; the sample period register loads its period on the synchronized toggle's edge, at least two core cycles later, and the sample register its position one cycle after that"
+from = ["u_position_capture.position_held", "u_position_capture.time_held"]
+reason = "the holding register changes only with the toggle; the sample time register loads its stamp on the synchronized toggle's edge, at least two core cycles later, and the sample register its position one cycle after that"
 
 # the project's own checks, each planted with a fault it must catch
 [[fault]]

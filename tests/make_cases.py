@@ -419,11 +419,14 @@ def case_workload(name="workload", timing=None, loop_k=5578):
             entries.append(delay_entry(1 << (b // 4), segment, b % 4, offset))
     writer.writes(after_mark, entries)
 
+    # POS_STEP is the motion per sample period of four pos_clk cycles. The
+    # stream below moves 16 per sample at one sample per 6.5 cycles on
+    # average, about 9.9 per period.
     registers = [register_write(SKEW + b, rng.choice((-1, 1)) * rng.randint(ONE >> 12, ONE >> 9))
                  for b in range(BEAMS)]
     registers += [register_write(GAIN, gain(3000, 1500)), register_write(LOOP_K, loop_k),
                   register_write(STRIPE_ORIGIN, 0x40000 - 300), register_write(STRIPE_SHIFT, 10),
-                  register_write(POS_REF, 0x40000), register_write(POS_STEP, 16),
+                  register_write(POS_REF, 0x40000), register_write(POS_STEP, 10),
                   accumulator_load(0x1FFFF, rng.randint(0, ONE))]
     for i, word in enumerate(registers):
         plan.put_free(after_mark + 2 + 3 * i, word)
@@ -1098,7 +1101,9 @@ def case_pos_reset():
     zero = plan.start()
     reference = 0x50000
     line = loop_setup(plan, writer, zero, reference)
-    plan.put_free(line, register_write(POS_STEP, 5))
+    # 5 per sample at one sample per 7.7 pos_clk cycles on average is about
+    # 2.6 per period of four cycles
+    plan.put_free(line, register_write(POS_STEP, 3))
     ref = [reference]
 
     def x_of(j):
