@@ -1484,19 +1484,23 @@ def case_beam_off():
 
 
 def case_lost_sample():
-    plan = Plan("lost_sample", 18600, seed=1616)
+    plan = Plan("lost_sample", 21000, seed=1616)
     rng = plan.rng
+    timing = plan.timing
     writer = Writer(plan)
     zero = plan.start()
     reference, step, whole = 0x20000000, 442, 200
 
     # identity at every phase and 200 pixels for every beam
-    writer.writes(zero, [coefficient(0xF, p, identity()) for p in range(64)])
-    writer.writes(zero + 1, [delay_entry(0xF, 0, j, whole * ONE) for j in range(4)])
+    def write_tables(line):
+        writer.writes(line, [coefficient(0xF, p, identity()) for p in range(64)])
+        writer.writes(line + 1, [delay_entry(0xF, 0, j, whole * ONE) for j in range(4)])
+
+    write_tables(zero)
+    settings = (register_write(STRIPE_SHIFT, 31), register_write(LOOP_K, 5578),
+                register_write(GAIN, gain(4080, 0)))
     line = zero + 2
-    for word in (register_write(STRIPE_SHIFT, 31), register_write(LOOP_K, 5578),
-                 register_write(GAIN, gain(4080, 0)), register_write(POS_REF, reference),
-                 register_write(POS_STEP, step)):
+    for word in settings + (register_write(POS_REF, reference), register_write(POS_STEP, step)):
         line = plan.put_free(line, word) + 1
     last_packet = max(k for k, word in enumerate(plan.words) if word and word[0] == "cfg")
 
@@ -1553,6 +1557,87 @@ def case_lost_sample():
     for bit in range(10):
         assert {(count >> bit) & 1 for count in missed} == {0, 1}, (bit, missed)
 
+    def capture_line(k):
+        return plan.timing_line_after_pos(start_of(k) + 3)
+
+    # core reset
+    # Samples run on to the end of the case, and a core reset alone comes 50
+    # periods after the second gap's stretch. Its release is placed so that
+    # the first sample taken after it was captured at the first or second
+    # pos_clk edge after rst_n rises, with the time counter still standing.
+    # That stamp is not valid, so the next sample, four edges later, is an
+    # anchor too. Y comes from a generator of its own here, so that the words
+    # and idle noise before this part stay as they were.
+    stream_end = (len(plan.pos) - 2 - first) // 4
+    y_random = random.Random(1617)
+    for k in range(periods, stream_end):
+        plan.sample(start_of(k), x_of(k), y=y_random.getrandbits(32))
+    core_reset_length = 4
+
+    def first_after_rise(start):
+        """First pos_clk line whose edge follows the rise of rst_n."""
+        rise = timing.edge(start + core_reset_length) - timing.period + timing.drive
+        return -(-(rise - timing.pos_first_edge + 1) // timing.pos_period)
+
+    def samples_taken(start):
+        """Last period taken before the core reset, and (period, pos_clk edge
+        of the capture counted from the rise of rst_n, core edge) of each
+        sample taken after it."""
+        state = rng.getstate()
+        model = BpcModel(TAPS, timing)
+        model.run(plan.hub_lines(), plan.pos_lines())
+        rng.setstate(state)
+        rise_line = first_after_rise(start)
+        before, after = [], []
+        for sample in model.core.samples:
+            capture = (sample["capture_time"] - timing.pos_first_edge) // timing.pos_period
+            period = (capture - 3 - first) // 4
+            if sample["edge_time"] < timing.edge(start):
+                before.append(period)
+            elif sample["edge_time"] > timing.edge(start + core_reset_length):
+                after.append((period, capture - rise_line + 1, sample["edge"]))
+        return before[-1], after
+
+    def standing_anchor(taken):
+        """The first sample was captured at pos_clk edge 1 or 2 and taken no
+        earlier than edge 2, where the POS_REF write acts, and the next one
+        was captured four edges later."""
+        (period, count, edge), following = taken[0], taken[1]
+        return 1 <= count <= 2 and edge >= 2 and following[:2] == (period + 1, count + 4)
+
+    # Only a release that puts a capture at edge 1 or 2 after it can serve,
+    # and the model tells whether the core takes that sample or loses it to
+    # the sample gate.
+    target = capture_line(periods + 50)
+    for core_reset_start in range(target, target + 24):
+        rise_line = first_after_rise(core_reset_start)
+        if not any(0 <= start_of(k) + 3 - rise_line < 2 for k in range(periods, stream_end)):
+            continue
+        plan.reset(core_reset_start, core_reset_length)
+        _, taken = samples_taken(core_reset_start)
+        if standing_anchor(taken):
+            break
+        plan.rst_n[core_reset_start:core_reset_start + core_reset_length] = [1] * core_reset_length
+    else:
+        raise AssertionError(f"{plan.name}: no core reset from line {target} meets a standing counter")
+    anchor = taken[0][0]
+    restart = core_reset_start + core_reset_length + 2
+
+    # Tables and registers again. POS_REF and POS_STEP come first, so that
+    # they act at edges 2 and 3, before the sample gate opens at edge 4, and
+    # the anchor is measured against its own X.
+    plan.put(restart, register_write(POS_REF, x_of(anchor)))
+    plan.put(restart + 1, register_write(POS_STEP, step))
+    write_tables(restart + 2)
+    line = restart + 4
+    for word in settings:
+        line = plan.put_free(line, word) + 1
+    restart_packet = max(k for k, word in enumerate(plan.words) if word and word[0] == "cfg")
+
+    # anchor stamps in the final stimulus
+    last_before, taken = samples_taken(core_reset_start)
+    assert taken[0][0] == anchor and standing_anchor(taken), taken[:2]
+
     # end-to-end check
     # Output at edge u is slot u - L - 200 through the centre tap (L = 17 at
     # TAPS 3), so each beam's byte must be u - L - 199. Windows close where a
@@ -1560,28 +1645,28 @@ def case_lost_sample():
     latency = 15 + math.ceil(TAPS / 2)
     settle = 4
 
-    def capture_line(k):
-        return plan.timing_line_after_pos(start_of(k) + 3)
-
     reset_line = plan.timing_line_after_pos(reset_start)
     windows = [
         ("before the cut-short sample", last_packet + latency + whole + 1, capture_line(cut)),
         ("after the cut-short sample", capture_line(cut + 1 + settle), reset_line),
         ("after the position reset", capture_line(resumed + settle), capture_line(gaps[0][0])),
     ]
-    ends = [capture_line(start) for start, _ in gaps[1:]] + [plan.cycles]
+    # rst_n of a line is driven before the check of the line ahead of it
+    ends = [capture_line(start) for start, _ in gaps[1:]] + [core_reset_start - 1]
     for (start, length), end in zip(gaps, ends):
         windows.append((f"after the gap of {length} periods", capture_line(start + length + settle), end))
+    windows.append(("after the core reset", max(capture_line(anchor + settle),
+                                                restart_packet + latency + whole + 1), plan.cycles))
     for _, begin, end in windows:
         assert zero < begin < end - 500, (begin, end)
 
     def whole_delay_held(results):
         for name, begin, end in windows:
             for k in range(begin, end):
-                u = k - zero
-                slot = u - latency - whole
+                slot = k - zero - latency - whole
                 assert plan.words[zero + slot][0] == "px", f"{plan.name}: slot {slot} holds no pixels"
                 expected = (slot + 1) & 255
+                u = k - (restart if k >= restart else zero)
                 _, valid, data, _ = results[k]
                 assert valid == 1, f"{plan.name}: hub_out_valid 0 at edge {u} ({name})"
                 for b in range(BEAMS):
@@ -1595,9 +1680,14 @@ def case_lost_sample():
     plan.checks.append(whole_delay_held)
     plan.notes.append(("periods", periods))
     plan.notes.append(("lost_periods", (cut, (reset_period, resumed - 1))
-                       + tuple((start, start + length - 1) for start, length in gaps)))
+                       + tuple((start, start + length - 1) for start, length in gaps)
+                       + ((last_before + 1, anchor - 1),)))
     plan.notes.append(("missed", [f"{count:010b}" for count in missed]))
     plan.notes.append(("checked_lines", [(begin, end) for _, begin, end in windows]))
+    plan.notes.append(("core_reset_lines", (core_reset_start, core_reset_start + core_reset_length - 1)))
+    plan.notes.append(("edge0_line", restart))
+    plan.notes.append(("anchor_captures", [(k, f"pos_clk edge {n}", "valid" if n >= 3 else "not valid")
+                                           for k, n, _ in taken[:2]]))
     return plan
 
 
