@@ -1484,7 +1484,7 @@ def case_beam_off():
 
 
 def case_lost_sample():
-    plan = Plan("lost_sample", 21000, seed=1616)
+    plan = Plan("lost_sample", 23400, seed=1616)
     rng = plan.rng
     timing = plan.timing
     writer = Writer(plan)
@@ -1557,20 +1557,45 @@ def case_lost_sample():
     for bit in range(10):
         assert {(count >> bit) & 1 for count in missed} == {0, 1}, (bit, missed)
 
-    def capture_line(k):
-        return plan.timing_line_after_pos(start_of(k) + 3)
+    def capture_line(k, lead=0):
+        return plan.timing_line_after_pos(start_of(k) - lead + 3)
+
+    # early pos_in_first
+    # Period `shifted` ends after its two X words with a new first word, and
+    # the receiver frames every later sample from there, two pos_clk cycles
+    # ahead of the old grid, back to back. After 100 samples it leaves two
+    # idle cycles and returns to the old grid. X is the stage at the edge of
+    # the frame's first word, a quarter of POS_STEP per pos_clk cycle, so a
+    # frame on the early grid carries half a POS_STEP less than its period's
+    # X. A reference that counted whole periods would stay half a step off
+    # for as long as the early grid lasts. Y comes from a generator of its
+    # own from here on, so that the words and idle noise before this part
+    # stay as they were.
+    def x_at(line):
+        travel = step * (line - first)
+        assert travel % 4 == 0, line
+        return (reference + travel // 4) & MASK32
+
+    y_random = random.Random(1617)
+    shifted, lead = periods, 2
+    early = range(shifted + 1, shifted + 101)
+    x = x_of(shifted)
+    plan.pos_word(start_of(shifted), 1, x >> 16)
+    plan.pos_word(start_of(shifted) + 1, 0, x & 0xFFFF)
+    for k in early:
+        plan.sample(start_of(k) - lead, x_at(start_of(k) - lead), y=y_random.getrandbits(32))
+    regained = early.stop
+    periods = regained + stretch
 
     # core reset
     # Samples run on to the end of the case, and a core reset alone comes 50
-    # periods after the second gap's stretch. Its release is placed so that
-    # the first sample taken after it was captured at the first or second
-    # pos_clk edge after rst_n rises, with the time counter still standing.
-    # That stamp is not valid, so the next sample, four edges later, is an
-    # anchor too. Y comes from a generator of its own here, so that the words
-    # and idle noise before this part stay as they were.
+    # periods after the stretch that follows the return to the grid. Its
+    # release is placed so that the first sample taken after it was captured
+    # at the first or second pos_clk edge after rst_n rises, with the time
+    # counter still standing. That stamp is not valid, so the next sample,
+    # four edges later, is an anchor too.
     stream_end = (len(plan.pos) - 2 - first) // 4
-    y_random = random.Random(1617)
-    for k in range(periods, stream_end):
+    for k in range(regained, stream_end):
         plan.sample(start_of(k), x_of(k), y=y_random.getrandbits(32))
     core_reset_length = 4
 
@@ -1651,10 +1676,13 @@ def case_lost_sample():
         ("after the cut-short sample", capture_line(cut + 1 + settle), reset_line),
         ("after the position reset", capture_line(resumed + settle), capture_line(gaps[0][0])),
     ]
-    # rst_n of a line is driven before the check of the line ahead of it
-    ends = [capture_line(start) for start, _ in gaps[1:]] + [core_reset_start - 1]
+    ends = [capture_line(start) for start, _ in gaps[1:]] + [capture_line(shifted)]
     for (start, length), end in zip(gaps, ends):
         windows.append((f"after the gap of {length} periods", capture_line(start + length + settle), end))
+    windows.append(("after the early pos_in_first", capture_line(early.start + settle, lead),
+                    capture_line(regained)))
+    # rst_n of a line is driven before the check of the line ahead of it
+    windows.append(("after the return to the grid", capture_line(regained + settle), core_reset_start - 1))
     windows.append(("after the core reset", max(capture_line(anchor + settle),
                                                 restart_packet + latency + whole + 1), plan.cycles))
     for _, begin, end in windows:
@@ -1681,7 +1709,9 @@ def case_lost_sample():
     plan.notes.append(("periods", periods))
     plan.notes.append(("lost_periods", (cut, (reset_period, resumed - 1))
                        + tuple((start, start + length - 1) for start, length in gaps)
-                       + ((last_before + 1, anchor - 1),)))
+                       + (shifted, (last_before + 1, anchor - 1))))
+    plan.notes.append(("early_grid", ((early.start, early.stop - 1),
+                                      (start_of(early.start) - lead, start_of(regained) - lead - 1))))
     plan.notes.append(("missed", [f"{count:010b}" for count in missed]))
     plan.notes.append(("checked_lines", [(begin, end) for _, begin, end in windows]))
     plan.notes.append(("core_reset_lines", (core_reset_start, core_reset_start + core_reset_length - 1)))
