@@ -23,6 +23,11 @@ the plan and the changed files before any layout of revision B was finished.
 The checks named for rows 31 to 45 ran on revision B's working build (runs
 C12 and T11) and again on release 2.0's clean-checkout build (runs C13 and
 T12).
+Rows 46 to 48 are faults found in release 2.0 (a lost position sample, the
+untimed race of the sample gate, and CI without the partition's mutants).
+Rows 49 to 52 come from a review of their fix by a reviewer who had no part
+in it, made from the changed documents, RTL, model and constraints before
+the top was laid out again (release 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +163,8 @@ T12).
        increment from the predicted delay less that accumulator's forecast
        value, so every sample corrects what is left.
      - runs ``position`` (the arithmetic against the model, a constant error
-       settling to a constant delay, and a dropped sample)
+       settling to a constant delay, and a dropped sample), and ``pos_reset``
+       with ``lost_sample`` for the reference after lost samples (row 46)
    * - 15
      - The position reset's synchronizer asserts at once and gated the sample
        capture directly, so its edge could fall in the setup window of the
@@ -169,7 +175,8 @@ T12).
        latency becomes 17 cycles, still within the limit.
      - ``scripts/check_reset_gate.py`` on the synthesized top netlist (it
        fails on the unfixed RTL), and run ``pos_reset``; RTL simulation alone
-       cannot show a partial load
+       cannot show a partial load. The race between the gate and the
+       toggle's clear in the layout is row 47's check
    * - 16
      - The census counted cell names only, so a ``buf_16`` placed by timing
        repair on the shared increment would pass although the yield list
@@ -472,3 +479,79 @@ T12).
        synthesis leaves the band, the partition grows by whole rows within
        its die-area goal (two rows at most) and the top follows.
      - the partition's floorplan check
+   * - 46
+     - POS_REF advanced only at accepted samples, so it counted samples, not
+       time. With POS_STEP 442, GP 4080 and LOOP_K 5578 and a stage moving
+       with zero error, one cut-short frame left every beam's delay at 205
+       pixels instead of 200 for good, and a 2 us position reset at 311. The
+       hub cannot mend it by writing POS_REF, since it cannot tell which
+       sample its write meets.
+     - serious
+     - The capture counts ``pos_clk`` cycles on a counter that only the
+       core reset clears, each sample carries its time stamp, and the
+       predictor advances the reference by a quarter of POS_STEP for every
+       cycle since the last sample taken (run P1). The first sample after a
+       core reset or a POS_REF write is the anchor.
+     - run ``pos_reset`` with ``lost_sample`` (a cut-short frame, a 2 us
+       position reset and gaps of 330 and 693 periods, each checked against
+       a whole delay of 200 pixels), which fails on the previous RTL
+   * - 47
+     - Nothing timed the race between the sample gate and the toggle's
+       clear. The SDC's bound on ``pos_rst_n`` ends at the first reset pins,
+       OpenSTA does not time through clear arcs, and the top's ECO had put
+       ten delay cells for the shift mode's removal in series on the gate's
+       functional leg (about 8 ns at the slow corner against about 2 ns for
+       the toggle's leg).
+     - serious
+     - Flat timing times both legs through the clear arcs at both corners
+       and grades and fails unless the gate's leg arrives a setup time and
+       1.0 ns before one core period after the toggle's leg. The ECO's delay
+       for the gate register goes on the scan multiplexer's reset input,
+       off the functional leg.
+     - ``flat_timing`` and ``flat_timing_125`` in ``make signoff``
+   * - 48
+     - CI ran signoff's mutants for ``bpc_top`` alone, while the README and
+       row 35 said both levels ran them.
+     - minor
+     - ``make ci`` runs the mutants of both levels.
+     - CI
+   * - 49
+     - After a core reset the time counter stands at 0 until its
+       synchronizer releases. A sample captured at ``pos_clk`` edge 1 or 2
+       and the next one four edges later carried stamps less than a period
+       apart, so the second got an advance of nearly the whole count and
+       ERR stayed at -32768 (50 of 180 reset timings in the model).
+     - serious
+     - Each stamp carries a valid bit, 0 while the counter stands, and a
+       sample with an invalid stamp leaves TRACKED at 0, so the next sample
+       is an anchor too.
+     - run ``pos_reset`` with ``lost_sample`` (a core reset whose first
+       sample is stamped before the counter runs)
+   * - 50
+     - Rounding each stamp to whole sample periods left up to three
+       quarters of POS_STEP for good when frames restart off the
+       receiver's four-cycle grid after an early ``pos_in_first`` (+-222
+       with POS_STEP 444 and a two-cycle shift).
+     - serious
+     - The advance counts ``pos_clk`` cycles, and POS_REF keeps two fraction
+       bits, so a shift of any number of cycles is followed exactly.
+     - run ``pos_reset`` with ``lost_sample`` (frames restarted two cycles
+       early)
+   * - 51
+     - The cases whose streams send a sample every 5 to 15 cycles and move
+       POS_STEP per sample no longer described a locked loop under the new
+       meaning of POS_STEP, and ``workload_125`` gives the 125 MHz grade's
+       power activity.
+     - minor
+     - ``workload``, ``workload_125`` and ``pos_reset`` write POS_STEP as
+       their streams' motion per sample period (10 and 3). Their positions
+       are locked and unchanged.
+     - runs ``workload`` and ``pos_reset``, sign-off ``power``
+   * - 52
+     - The SDC and the specification named a flat timing check of the sample
+       gate's race that was not yet in the tree, the aliasing limit was off
+       by one, and the run record was cited before it was committed.
+     - minor
+     - The race check lands with the layout that it judged (row 47), the
+       limit reads more than 4,099 cycles, and run P1 is recorded.
+     - the documents of this change

@@ -54,15 +54,31 @@ Fix
 
 The reference now follows the stage in time (specification, section
 Position pipeline and latency; interface, section Position samples). The
-capture counts sample periods of four ``pos_clk`` cycles on a counter that
-only the core reset clears, and copies the period number T into the holding
-register with X. The core takes T one edge before the sample, registers
-A = POS_STEP * ((T - T_LAST - 1) mod 1024) at s, and at s+1 measures X
-against POS_REF + A. The first sample after a core reset or a POS_REF write
-is the anchor, with A = 0. ERR stays at s+1 and INC at s+4, so the 17-cycle
-budget holds and every locked case with POS_STEP 0 passes unchanged
-(``signoff lock`` passes with the regenerated cases, and the files of ten of
-the fourteen locked cases are byte-identical).
+first version (commit 4b8fa49) counted sample periods of four ``pos_clk``
+cycles and advanced POS_REF by POS_STEP for each period missed. A review of
+that version by a reviewer who had no part in it (design review rows 49 to
+52) showed two lasting errors in it:
+
+* after a core reset the counter stands at 0 until its synchronizer
+  releases, so a sample captured at ``pos_clk`` edge 1 or 2 and the next one
+  four edges later could carry the same period. The second then got an
+  advance of 1,023 periods and ERR stayed at -32768 (50 of 180 reset
+  timings in the model);
+* rounding to whole periods left up to three quarters of a step for good
+  when frames restart off the receiver's four-cycle grid after an early
+  ``pos_in_first`` (+-222 with POS_STEP 444 and a two-cycle shift).
+
+The rule that was laid out stamps each sample with the ``pos_clk`` count
+itself and a valid bit that is 0 while the counter stands. The core takes
+the stamp one edge before the sample, registers
+A = POS_STEP * ((C - C_LAST - 4) mod 4096) quarter counts at s, keeps
+POS_REF in quarter counts, and at s+1 measures X against the whole counts
+of POS_REF + A. The first sample after a core reset or a POS_REF write is
+the anchor, and so is the sample after one with an invalid stamp. ERR stays
+at s+1 and INC at s+4, so the 17-cycle budget holds and every locked case
+with POS_STEP 0 passes unchanged (``signoff lock`` passes with the
+regenerated cases, and the files of ten of the fourteen locked cases are
+byte-identical).
 
 ======================================  ==============  ==============
 Whole delay of every beam (pixels)      before the fix  after the fix
@@ -88,9 +104,21 @@ another. The case grew to 18,600 core cycles. With that mutation made by
 hand in a scratch copy, the run fails (168,984 mismatches, the first at edge
 8027, right after the 330-period gap); the unchanged copy passes.
 
+Two more parts came with the review: a core reset in mid-traffic whose
+first sample is captured at ``pos_clk`` edge 2, before the counter runs,
+with the tables and registers written again (the RTL with TRACKED forced to
+1 fails it with 28,600 mismatches, and the model without the valid bit
+shows a whole delay of 256), and a frame ended by an early ``pos_in_first``
+after which 100 frames start two cycles early (the period-counting model
+shows a whole delay of 202 there). The case is now 23,400 core cycles with
+eight windows.
+
 The cases ``position``, ``pos_reset``, ``segments`` and ``workload`` (and
 the project's ``workload_125``) write a POS_STEP other than 0 and send
 samples at irregular spacing, so their expected outputs were made again from
-the new model with their stimulus unchanged. Their saturation points are
+the new model. ``workload``, ``workload_125`` and ``pos_reset`` now write
+POS_STEP as their streams' motion per sample period (10 and 3, for 16 and 5
+per sample at one sample per 6.5 and 7.7 ``pos_clk`` cycles on average), so
+their loops stay locked; their positions are locked and unchanged. Their saturation points are
 kept: ``position`` saturates ERR or DIF in 6 samples before and after, and
 ``workload`` in 3.
