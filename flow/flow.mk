@@ -37,9 +37,9 @@ OPENROAD_RUN = $(OPENROAD) -no_splash -no_init -exit
 # bpc_quad
 QUAD_SDC_FILES := constraints/bpc_quad.func.sdc constraints/bpc_quad.shift.sdc
 # Synthesis reads the whole RTL folder but elaborates bpc_quad alone, so the
-# partition's stages depend on its own files only and a change to the top's
-# units leaves its layout alone.
-QUAD_RTL := $(call content,$(shell grep -o 'rtl/[a-z0-9_]*\.sv' designs/bpc_quad.json))
+# partition's stages depend on its own files only (the design's file list,
+# not its bench's) and a change to the top's units leaves its layout alone.
+QUAD_RTL := $(call content,$(shell $(PYTHON) -c "import json; print(*json.load(open('designs/bpc_quad.json'))['files'])"))
 QUAD_SETUP := $(call content,flow/bpc_quad/setup.tcl flow/lib/common.tcl flow/lib/views.tcl)
 QUAD_SDC := $(call content,$(QUAD_SDC_FILES))
 QUAD_CLOCK := $(call content,flow/bpc_quad/clock.tcl flow/lib/clock_tree.tcl)
