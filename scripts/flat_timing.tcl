@@ -701,6 +701,95 @@ foreach {label pattern} $port_groups {
   lappend worst [string trimright $row]
 }
 
+# sample gate against the toggle's clear
+# A position reset clears the capture's toggle and turns the sample gate on.
+# The gate's leg runs from pos_rst_n through the clear arc of its reset
+# synchronizer's second flop and the scan multiplexer to the gate's first
+# register. The toggle's leg runs through the capture's reset synchronizer
+# and the toggle's clear arc to the toggle's first synchronizer flop. The
+# gate wins with one core cycle to spare only if its leg, at its latest, and
+# the gate register's setup time and race_margin come before its next clock
+# edge after the toggle's leg at its earliest has been taken. That edge is
+# one core period after the toggle's, moved by the difference between the
+# gate register's early clock and the first flop's late clock. The SDC's
+# bounds stop at the reset pins and cut the minimum paths, so the clear arcs
+# are enabled and those exceptions dropped here, after every other figure.
+set race_failure ""
+if {$enforce_budgets} {
+  # FLAT_RACE_MARGIN raises the margin, to see the check fail.
+  set race_margin 1.0
+  if {[info exists ::env(FLAT_RACE_MARGIN)]} {
+    set race_margin $::env(FLAT_RACE_MARGIN)
+  }
+  set gate_flop [get_cells u_sample_sync.gate_released\[0\]*]
+  set gate_sync [get_cells u_sample_sync.u_position_reset_sync.stages\[1\]*]
+  set first_flop [get_cells u_sample_sync.u_toggle_sync.first_stage*]
+  set toggle_flop [get_cells u_position_capture.position_toggle*]
+  foreach {name cells} [list "gate register" $gate_flop "gate synchronizer" $gate_sync \
+                          "first flop" $first_flop toggle $toggle_flop] {
+    if {[llength $cells] != 1} {
+      stop "race check: [llength $cells] cells for the $name"
+    }
+  }
+  set gate_d [get_pins -of_objects $gate_flop -filter "direction == input && name == D"]
+  set first_d [get_pins -of_objects $first_flop -filter "direction == input && name == D"]
+  set sta_preset_clear_arcs_enabled 1
+  unset_path_exceptions -hold -from [get_ports pos_rst_n]
+
+  # A path end lives only until the next search, so its figures are read at
+  # once, in ns.
+  proc path_figures {name args} {
+    set path [lindex [find_timing_paths {*}$args] 0]
+    if {$path eq ""} {
+      stop "race check: no path for the $name"
+    }
+    return [dict create arrival [expr {[$path data_arrival_time] * 1e9}] margin [expr {[$path margin] * 1e9}]]
+  }
+
+  # The clock's arrival at a register's clock pin, early or late, from the
+  # launch side of the worst path that starts there.
+  proc clock_arrival {flop check} {
+    set clock_pin [get_pins -of_objects $flop -filter "direction == input && name == CLK"]
+    set report [captured [list report_checks -from $clock_pin -path_delay $check -format full_clock_expanded -digits 4]]
+    set name [get_full_name $clock_pin]
+    foreach line [split $report \n] {
+      if {[llength $line] >= 4 && [lindex $line 3] eq $name && [string is double [lindex $line 1]]} {
+        return [lindex $line 1]
+      }
+    }
+    stop "race check: no clock arrival at $name"
+  }
+  set gate_leg [path_figures "gate leg" -from [get_ports pos_rst_n] \
+    -through [get_pins -of_objects $gate_sync -filter "direction == output"] -to $gate_d \
+    -path_delay max -unconstrained]
+  set toggle_leg [path_figures "toggle leg" -from [get_ports pos_rst_n] \
+    -through [get_pins -of_objects $toggle_flop -filter "direction == output"] -to $first_d \
+    -path_delay min -unconstrained]
+  set gate_check [path_figures "gate register setup" \
+    -from [get_pins -of_objects $gate_sync -filter "direction == input && name == CLK"] -to $gate_d -path_delay max]
+  set period [expr {[get_property [get_clocks clk] period]}]
+  set gate_arrival [dict get $gate_leg arrival]
+  set toggle_arrival [dict get $toggle_leg arrival]
+  set gate_setup [dict get $gate_check margin]
+  set gate_clock [clock_arrival $gate_flop min]
+  set first_clock [clock_arrival $first_flop max]
+  set race_slack [expr {$toggle_arrival + $period + $gate_clock - $first_clock - $gate_arrival - $gate_setup - $race_margin}]
+  set race [list "" "sample gate against the toggle's clear (pos_rst_n through the clear arcs), margin $race_margin ns" \
+    [format "  gate leg, latest, at [get_full_name $gate_d]   %8.3f ns" $gate_arrival] \
+    [format "  toggle leg, earliest, at [get_full_name $first_d]   %8.3f ns" $toggle_arrival] \
+    [format "  core period %.3f, gate register clock early %.3f, first flop clock late %.3f, setup %.3f ns" \
+       $period $gate_clock $first_clock $gate_setup] \
+    [format "  slack %.3f ns" $race_slack]]
+  lappend worst {*}$race
+  foreach line $race {
+    note $line
+  }
+  if {$race_slack < 0} {
+    set race_failure [format "the sample gate's leg is %.3f ns late against the toggle's clear, after a margin of %.2f ns, at %s" \
+      [expr {-$race_slack}] $race_margin $corner]
+  }
+}
+
 set handle [open $worst_file w]
 puts $handle [join $worst \n]
 close $handle
@@ -709,6 +798,9 @@ if {[llength $negative]} {
 }
 if {[llength $short]} {
   stop "budgets without their room at $corner: [join $short {; }]"
+}
+if {$race_failure ne ""} {
+  stop $race_failure
 }
 note "PASS: flat timing at $corner"
 set handle [open $report_file w]

@@ -19,6 +19,36 @@ read_extracted_parasitics $build_dir/eco_before
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set clock_parasitics extracted
+
+# partition inputs on the flat measure
+# The earlier stages hold each partition input to its budget less the room
+# from the late clock arrival at the partition's clk pin. Flat timing counts
+# the room from the midpoint of early and late arrival, the partition's own
+# reference, which lies earlier, so the last repair holds the inputs there
+# (T13's first ECO: u_quad2/phase_in[20] at +0.094 ns against the late
+# reference and 0.082 ns of room flat, against 0.15 ns). As in
+# hold_partition_inputs, each bound is set, its required time measured and
+# the bound set again less the difference.
+set handle [open [dict get $partition_libs $slow_corner]]
+regexp {/\* mean_register_clock_arrival : ([\d.]+) ns} [read $handle] -> insertion
+close $handle
+foreach instance $partition_instances {
+  set clock_pin [get_pins $instance/clk]
+  set mean [expr {([get_property $clock_pin arrival_max_rise] + [get_property $clock_pin arrival_min_rise]) / 2.0 + $insertion}]
+  dict for {pattern budget} $partition_input_budgets {
+    set pins [get_pins $instance/$pattern]
+    set target [expr {$mean + $budget - $partition_budget_room}]
+    set_max_delay $target -to $pins
+    set bounds {}
+    foreach end [find_timing_paths -to $pins -path_delay max -group_path_count [llength $pins] -endpoint_path_count 1] {
+      lappend bounds [get_full_name [[$end vertex] pin]] [expr {2 * $target - [$end data_required_time] * 1e9}]
+    }
+    foreach {name bound} $bounds {
+      set_max_delay $bound -to [get_pins $name]
+    }
+  }
+  utl::info FLW 192 "$instance inputs held from [format %.3f $mean] ns, the midpoint of its clock arrival"
+}
 report_stage_timing eco_before
 # The partition's clock mending is not used here, because it takes one mean
 # over every register and the top has a second clock.
@@ -101,16 +131,41 @@ foreach net [$block getNets] {
 # each such pin gets five. The core reset's own synchronizer, right beside
 # the rst_n pin, read -0.025 ns of removal at the slow corner in T3, and
 # each of its stages gets one.
+# The gate's register takes the reset in the shift mode through the
+# synchronizer's scan multiplexer, which synthesis merges into the gate
+# that drives the register's D. The five go on each input of that gate that
+# the synchronizer's last flop does not reach, the scan side. On the D pin
+# they would also delay the functional assertion, which must turn the gate
+# on before the toggle's clear is seen (flat timing's race check).
+set gate_d [get_pins {u_sample_sync.gate_released\[0\]$_DFF_PN0_/D}]
+set sync_clock [get_pins {u_sample_sync.u_position_reset_sync.stages\[1\]$_DFF_PN0_/CLK}]
+if {[llength $gate_d] != 1 || [llength $sync_clock] != 1} {
+  utl::error FLW 188 "no sample gate register or position reset synchronizer"
+}
+set gate_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $gate_d] -filter "direction == output"]]
+set sync_clock_name [get_full_name $sync_clock]
+set scan_inputs {}
+foreach pin [get_pins -of_objects $gate_driver -filter "direction == input"] {
+  set sources [lmap source [get_fanin -to $pin -startpoints_only -flat] {get_full_name $source}]
+  if {$sync_clock_name ni $sources} {
+    lappend scan_inputs [get_full_name $pin]
+  }
+}
+if {![llength $scan_inputs] || [llength $scan_inputs] == [llength [get_pins -of_objects $gate_driver -filter "direction == input"]]} {
+  utl::error FLW 188 "[get_full_name $gate_driver] has [llength $scan_inputs] inputs off the synchronizer's leg"
+}
+utl::info FLW 189 "sample gate register's scan-side inputs: $scan_inputs"
 set index 0
 set reset_delays [list \
   {u_sample_sync.u_position_reset_sync.stages\[0\]$_DFF_PN0_/RESET_B} 5 \
-  {u_sample_sync.u_position_reset_sync.stages\[1\]$_DFF_PN0_/RESET_B} 5 \
-  {u_sample_sync.gate_released\[0\]$_DFF_PN0_/D} 5 \
-  {u_reset_sync.stages\[0\]$_DFF_PN0_/RESET_B} 1 \
-  {u_reset_sync.stages\[1\]$_DFF_PN0_/RESET_B} 1]
+  {u_sample_sync.u_position_reset_sync.stages\[1\]$_DFF_PN0_/RESET_B} 5]
+foreach pin $scan_inputs {
+  lappend reset_delays $pin 5
+}
+lappend reset_delays {u_reset_sync.stages\[0\]$_DFF_PN0_/RESET_B} 1 {u_reset_sync.stages\[1\]$_DFF_PN0_/RESET_B} 1
 foreach {name count} $reset_delays {
   set pin [get_pins $name]
-  if {![llength $pin]} {
+  if {[llength $pin] != 1} {
     utl::error FLW 187 "no pin $name for the reset's delay"
   }
   lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
@@ -168,6 +223,32 @@ save_stage eco
 
 load_extracted_parasitics $build_dir/eco_after
 read_constraints $sdc_func
+
+# capacitance after the reroute
+# A net that the reroute takes a long way round can pass its driver's limit,
+# which repair before the reroute cannot see (T13: the settings clock gate's
+# enable, 1.57 mm across the south strip, went from 0.178 pF on the routed
+# extraction to 0.305 pF at the slow corner). Repair then runs once more on
+# this extraction, and the nets it changes are routed and extracted again.
+if {[sta::max_capacitance_violation_count] > 0} {
+  utl::info FLW 190 "[sta::max_capacitance_violation_count] capacitance violations after the reroute"
+  remove_fillers
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  estimate_parasitics -placement
+  read_extracted_parasitics $build_dir/eco_after
+  unset_case_analysis [get_ports $scan_control_ports]
+  repair_design -cap_margin 10 -slew_margin 10
+  set_case_analysis 0 [get_ports $scan_control_ports]
+  place_changed_cells $snapshot $report_dir/eco_capacitance_violations.rpt
+  route_changed_nets eco_capacitance $snapshot
+  save_stage eco
+  load_extracted_parasitics $build_dir/eco_after
+  read_constraints $sdc_func
+  if {[sta::max_capacitance_violation_count] > 0} {
+    utl::error FLW 191 "[sta::max_capacitance_violation_count] capacitance violations after the second reroute"
+  }
+}
 report_stage_timing eco
 report_scan_hold eco
 report_clock_tree eco
