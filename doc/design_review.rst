@@ -506,9 +506,11 @@ the top was laid out again (release 2.1).
      - Flat timing times both legs through the clear arcs at both corners
        and grades and fails unless the gate's leg arrives a setup time and
        1.0 ns before one core period after the toggle's leg. The ECO's delay
-       for the gate register goes on the scan multiplexer's reset input,
-       off the functional leg.
-     - ``flat_timing`` and ``flat_timing_125`` in ``make signoff``
+       for the gate register goes on the scan side of the gate that drives
+       its D, off the functional leg.
+     - ``flat_timing`` and ``flat_timing_125`` in ``make signoff`` (T13:
+       +3.858 ns at 8.0 ns and +4.368 ns at 8.51 ns, slow corner, after the
+       margin; seen to fail with the margin raised to 7 ns)
    * - 48
      - CI ran signoff's mutants for ``bpc_top`` alone, while the README and
        row 35 said both levels ran them.

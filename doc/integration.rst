@@ -841,6 +841,15 @@ base layers, as this ECO does, which adds 39 cells to each partition
 Status
 ------
 
+Release 2.1 changes the top's position reference (interface, Position
+samples), with the partition unchanged. Its layouts (runs C14 and T13, a
+working build of commit b808c6e) give ``SIGNOFF PASS`` at both levels and
+grades, but flat timing leaves 0.082 ns of room on ``phase_in`` against its
+rule of 0.15 ns, so release 2.1 is not signed off and has no hand-off set
+yet. Outline, pins, pin order and the partition's views are release 2.0's.
+Release 2.0's hand-off set below is the last signed-off one, and it has the
+fault of the position reference that release 2.1 mends.
+
 Release 2.0 (revision B) is signed off from commit f63b450 (runs C13 and
 T12, one ``make signoff`` from a clean checkout): ``bpc_quad``,
 ``bpc_quad_125``, ``bpc_top`` and ``bpc_top_125`` give SIGNOFF PASS, and

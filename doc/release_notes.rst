@@ -1,6 +1,76 @@
 Jessamine-BPC release notes
 ===========================
 
+Release 2.1
+-----------
+
+Release 2.1 of ``bpc_top`` changes the top's position capture, sample
+crossing and predictor so that the reference position follows the stage in
+time. A position sample that never reached the predictor (a frame cut short
+or ended by an early ``pos_in_first``, words dropped by a position reset, a
+toggle lost in the sample gate) used to leave the reference one POS_STEP
+behind the stage for good, and every beam's delay with it: five pixels for
+one cut-short frame with the customer's gains, 111 for a 2 us position
+reset (run P1). Each sample now carries a ``pos_clk`` time stamp, and the
+predictor advances the reference by a quarter of POS_STEP for every cycle
+since the last sample taken (interface, section Position samples). The
+partition is release 2.0's.
+
+It was laid out and judged on a working build of commit b808c6e, runs C14
+(``bpc_quad``, equal to C13) and T13 (``bpc_top``, laid out again). It is
+not signed off: flat timing misses the project's rule of 0.15 ns of room on
+``phase_in`` by 0.068 ns at both grades (``runs/c14_t13_release.rst``), and
+no clean-checkout ``make signoff`` or hand-off set was made.
+
+=====================  ==================  ===============================================
+Configuration          Verdict             Main figures (slow corner unless stated)
+=====================  ==================  ===============================================
+bpc_quad               SIGNOFF PASS, 29    as release 2.0: setup +0.618 ns, hold +0.068 ns
+                                           fast, 35.42 mW
+bpc_top                SIGNOFF PASS, 31    setup +0.925 ns, hold +0.057 ns fast, IR drop
+                                           0.122%, 159.73 mW
+bpc_quad_125           SIGNOFF PASS, 29    as release 2.0: setup +0.108 ns, 37.57 mW
+bpc_top_125            SIGNOFF PASS, 31    setup +0.415 ns, hold +0.057 ns fast, IR drop
+                                           0.134%, 169.37 mW
+=====================  ==================  ===============================================
+
+==================  ===================  ===================  ==================
+Flat timing         setup, slow (ns)     hold, fast (ns)      room on phase_in
+==================  ===================  ===================  ==================
+8.51 ns (2.0)       +0.661 (+0.661)      +0.057 (+0.070)      0.082 (0.364) ns
+8.0 ns (2.0)        +0.151 (+0.151)      +0.057 (+0.070)      0.082 (0.364) ns
+==================  ===================  ===================  ==================
+
+The race between the sample gate and the toggle's clear has +3.858 ns at
+8.0 ns at the slow corner after a margin of 1.0 ns. The top holds 33,520
+placed cells (2,648 more than 2.0) and 2.98% hold buffers. Every project
+check but flat timing's room rule passes.
+
+Changes since release 2.0:
+
+* The capture stamps each sample with a 12-bit ``pos_clk`` count and a
+  valid bit. Only the core reset clears the count, through a synchronizer
+  of its own on ``pos_clk``. The core takes the stamp one edge before the
+  sample, and the predictor registers the advance at s, so ERR stays at s+1
+  and the 17-cycle budget holds. POS_REF is kept in quarter counts.
+* POS_STEP is the stage's motion per sample period (four ``pos_clk``
+  cycles), no longer per accepted sample. A hub that wrote POS_STEP per
+  sample with samples back to back writes the same value.
+* The test case ``lost_sample`` plays after ``pos_reset``, so the bench keeps
+  twelve runs. The cases ``position``, ``pos_reset``, ``segments``,
+  ``workload`` and ``workload_125`` have new expected outputs, and the
+  stimulus of ``workload``, ``workload_125`` and ``pos_reset`` writes
+  POS_STEP per sample period.
+* Flat timing times the race between the sample gate and the toggle's clear
+  through the clear arcs, at both corners and grades. The top's ECO keeps
+  the shift mode's reset delay off the gate's functional leg, repairs
+  capacitance again after its reroute, and holds the partition inputs on
+  flat timing's clock reference.
+* CI runs signoff's mutants on both levels.
+* The interface states the wrap of POS_REF, the unused bits of written
+  values, the edge of REF_ACC's sum, ``pos_clk`` that stops or starts late,
+  the samples that a core reset loses and what ``scan_out`` shows.
+
 Release 2.0
 -----------
 

@@ -529,3 +529,33 @@ ideal clocks, so hold there is not a sign-off figure.
      - DRC pass, LVS clean, antenna 0
      - 449,478 (hold buffers 2.82%)
      - ``c13_t12_release.rst``
+   * - P1
+     - 990182a and 4b8fa49 to 1fd2610
+     - RTL, model and bench, both levels
+     - the case ``lost_sample`` fails on 990182a (42,164 mismatches; whole delay 205 after one cut-short frame, 311 after a 2 us position reset); passes on the reference in time, with the review's two lasting errors mended
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``p1_lost_sample.rst``
+   * - C14 (release 2.1)
+     - b808c6e, working build
+     - bpc_quad with spares, both grades
+     - sign-off: SIGNOFF PASS for bpc_quad and bpc_quad_125, every stage and figure equal to C13
+     - +0.618 / 0 at 8.51 ns, +0.108 / 0 at 8.0 ns (signoff)
+     - +0.236 / +0.068 (signoff)
+     - 0
+     - DRC pass, LVS clean, antenna 0
+     - 375,546 (hold buffers 3.27%)
+     - ``c14_t13_release.rst``
+   * - T13 (release 2.1)
+     - b808c6e, working build
+     - bpc_top with the position reference in time, both grades
+     - sign-off: SIGNOFF PASS for bpc_top and bpc_top_125; the ECO repairs capacitance after its reroute; flat +0.661 ns at 8.51 ns, +0.151 ns at 8.0 ns, hold +0.057 ns fast; race of the sample gate +3.858 ns at 8.0 ns; misses 0.15 ns of room on ``phase_in`` (0.082 ns)
+     - +0.925 / 0 at 8.51 ns, +0.415 / 0 at 8.0 ns (signoff)
+     - +0.158 / +0.057 (signoff)
+     - 0
+     - DRC pass, LVS clean, antenna 0
+     - 487,990 (hold buffers 2.98%)
+     - ``c14_t13_release.rst``

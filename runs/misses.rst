@@ -2,10 +2,16 @@ Misses by class
 ===============
 
 Every miss of the latest sign-off run of each level and of the project's own
-checks, by class. The latest full sign-off runs are release 2.0's
-clean-checkout build, C13 (``bpc_quad``) and T12 (``bpc_top``), at both
-grades (``c13_t12_release.rst``). All four configurations give ``SIGNOFF
-PASS``, every project check passes, and ``signoff/pending`` is empty.
+checks, by class. The latest sign-off runs are release 2.1's working build,
+C14 (``bpc_quad``, equal to release 2.0's C13) and T13 (``bpc_top``), at
+both grades (``c14_t13_release.rst``). All four configurations give
+``SIGNOFF PASS``, and every project check passes but flat timing, which
+misses its rule of 0.15 ns of room on ``phase_in`` at both grades (0.082 ns
+at ``u_quad2/phase_in[20]``, 0.364 ns in release 2.0's T12). That miss
+stands in ``signoff/pending``, after one attempt: the top's ECO held the
+partition inputs on flat timing's clock reference and repaired again, and
+the path did not move. Release 2.0's clean-checkout build, C13 and T12, had
+no miss.
 
 The two targets of revision B that its first build, C12 and T11, missed are
 met in C13 and T12. Flat setup at 8.0 ns needed four attempts: a slew limit
@@ -40,6 +46,10 @@ flat timing, 8.0 ns            -0.404 ns on release 1.0's layout                
 ECO partition at 8.0 ns        -0.347 ns from ``stripe_seg[4]`` with the           E3          E5
                                corrected budget
 ECO top's power, 8.51 ns       166.8 mW, the 8.0 ns partition run's figure          E5          E6
+``bpc_top`` electrical         capacitance 304.9 fF (limit 300) on the settings    T13, first  T13
+                               clock gate's enable after the ECO's reroute         ECO
+lost position sample           every beam's delay wrong for good after one lost    P1          P1, T13
+                               sample (205 pixels for 200)
 =============================  ==================================================  ==========  ==========
 
 The table below is release 1.0's, whose classes read the same in C10 and T9.
@@ -77,8 +87,15 @@ was removed with the script because sign-off is the antenna check.
 Mutant survivors
 ----------------
 
-On revision B's RTL the partition's draw (C12) leaves 93 and the top's (T11)
-14, 18 and 98, the mutations of the earlier draws. Run M4
+On release 2.1's RTL the partition's draw leaves 93 (C14 and CI) and the
+top's 14 and 98 (``bpc_top`` in T13, and CI) or 14, 18 and 98
+(``bpc_top_125`` in T13). The first draw on
+the new position reference left one more, in the Booth digit of the
+advance's multiplier for bits 9:7 of the missed cycles, which no loss
+longer than 21 periods exercised; the ``lost_sample`` case's gaps of 330
+and 693 periods now kill it (run P1). On revision B's RTL the partition's
+draw (C12) left 93 and the top's (T11) 14, 18 and 98, the mutations of the
+earlier draws. Run M4
 (``m4_mutants.rst``) applied each by hand to a copy of revision B's RTL: all
 15 bench cases pass with each mutant when the bench is built without the
 internal checks, and the internal checks of M2 and M3 fail on every one of
