@@ -514,7 +514,7 @@ class Core:
 
 class PositionCapture:
     """The pos_clk side: reset synchronizer, word count, holding register, toggle,
-    and the sample period count, which only the core reset clears."""
+    and the pos_clk time counter, which only the core reset clears."""
 
     def __init__(self):
         self.reset_sync = [0, 0]

@@ -117,8 +117,8 @@ Flat timing now times both legs of a position reset through the clear arcs
 in functional mode, at both corners and both grades. The gate's leg runs
 through the five delay cells on the synchronizer's ``RESET_B`` that the ECO
 keeps for the shift mode's removal, and no longer through the five that
-stood on ``gate_released[0]/D`` (issue's estimate for release 2.0: about
-8 ns at the slow corner):
+stood on ``gate_released[0]/D`` in release 2.0 (ten cells in series there,
+about 8 ns at the slow corner by T12's 3.72 ns for five):
 
 ==============  ===========  ===========  ==================  ============
 Corner, grade   gate leg,    toggle leg,  clocks, gate early  slack after

@@ -1521,8 +1521,9 @@ def case_lost_sample():
     # After the reset's stretch the receiver falls silent twice while the
     # stage moves on, and each gap is followed by 100 periods of samples. The
     # gaps miss 330 (0b0101001010) and 693 (0b1010110101) periods, complements
-    # in ten bits, so every bit of T - T_LAST - 1 is 1 at one gap and 0 at the
-    # other. The cut and the reset miss only 1 and 21 periods.
+    # in ten bits, so every bit of the missed periods (bits 11:2 of
+    # C - C_LAST - 4) is 1 at one gap and 0 at the other. The cut and the
+    # reset miss only 1 and 21 periods.
     stretch = 100
     gaps = []
     periods = 322
