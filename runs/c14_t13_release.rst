@@ -198,11 +198,15 @@ flat timing uses, so the top's flow read +0.094 ns on this path while flat
 timing read 0.068 ns short. The ECO's first attempt at the cause held the
 inputs on the flat reference (FLW 192) and repaired again: 183 buffers and
 179 resized cells later the flow read -0.218 ns against -0.221 ns on that
-reference, and the path did not move. The next attempts are to hold the
-inputs on the flat reference from the clock tree on, where placement and
-the tree can still move the accumulator group or its leaf, and to launch the
-accumulator groups' leaves early, as the reset's synchronizer already is.
-The miss stands in ``signoff/pending``.
+reference, and the path did not move. The second attempt holds the inputs on the flat
+reference from the clock tree on (``flow/lib/partition.tcl``, committed after
+b808c6e). It was run on a copy of T13's build from the tree to global route
+only (run T14a): the worst partition input there read +0.046 ns on that
+reference (``u_quad3/phase_in[20]``), and ``u_quad2/phase_in[20]`` arrived
+at 4.412 ns against 4.640 ns in T13, at the slow corner. Its routed layout,
+ECO and sign-off are not made yet, so the miss stands in
+``signoff/pending``. A further attempt would launch the accumulator groups'
+leaves early, as the reset's synchronizer already is.
 
 What was not run
 ----------------

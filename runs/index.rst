@@ -559,3 +559,13 @@ ideal clocks, so hold there is not a sign-off figure.
      - DRC pass, LVS clean, antenna 0
      - 487,990 (hold buffers 2.98%)
      - ``c14_t13_release.rst``
+   * - T14a
+     - b808c6e with the partition inputs' midpoint reference, copy of T13's build
+     - bpc_top from the clock tree, both grades
+     - global route: every partition input holds its bound on flat timing's reference (worst +0.046 ns, ``u_quad3/phase_in[20]``); ``u_quad2/phase_in[20]`` arrives at 4.412 ns against 4.640 ns in T13; not routed further
+     - +0.046 / 0 at 8.0 ns (global route, estimate)
+     - +0.181 / +0.003 (global route, before repair at the ECO)
+     - 0
+     - not run
+     - 475,175 (hold buffers 2.63%)
+     - ``c14_t13_release.rst``

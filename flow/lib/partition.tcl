@@ -62,7 +62,10 @@ proc drop_untimed_partition_outputs {messages} {
 # built, each input is also held to its budget less the room that the
 # partition's sign-off needs (partition_input_budgets), counted from the
 # partition's mean register arrival, so that repair keeps the top's side
-# there. The SDC itself carries no such bound. OpenSTA adds the clock's
+# there. The clock's arrival at the partition's clk pin is taken midway
+# between early and late, as flat timing takes it: from the late arrival
+# the bound was about 0.16 ns kinder than flat timing's room (run T13). The
+# SDC itself carries no such bound. OpenSTA adds the clock's
 # arrival at the partition's clk pin and takes off the uncertainty and the
 # model's setup at the pin to a path delay's required time, so each pin's
 # bound is first set, then measured, and set again less the difference.
@@ -76,7 +79,8 @@ proc hold_partition_inputs {} {
   }
   set count 0
   foreach instance $partition_instances {
-    set mean [expr {[get_property [get_pins $instance/clk] arrival_max_rise] + $insertion}]
+    set clock_pin [get_pins $instance/clk]
+    set mean [expr {([get_property $clock_pin arrival_max_rise] + [get_property $clock_pin arrival_min_rise]) / 2.0 + $insertion}]
     dict for {pattern budget} $partition_input_budgets {
       set pins [get_pins $instance/$pattern]
       set target [expr {$mean + $budget - $partition_budget_room}]

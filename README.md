@@ -94,7 +94,9 @@ Open:
 - flat timing's room rule on `phase_in` in release 2.1: 0.082 ns against
   0.15 ns at both grades (`signoff/pending`, `runs/c14_t13_release.rst`).
   One attempt, the ECO's repair on flat timing's clock reference, did not
-  move the path; release 2.0 had 0.364 ns
+  move the path; a second, that reference from the clock tree on (committed
+  after the layout), has been run to global route only (run T14a, worst
+  input +0.046 ns on it). Release 2.0 had 0.364 ns
 
 - mutant survivors in signoff: 93 in the partition and 14, 18 and 98 at the
   top. Each was traced to no change at any output in functional use and is
