@@ -19,36 +19,6 @@ read_extracted_parasitics $build_dir/eco_before
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set clock_parasitics extracted
-
-# partition inputs on the flat measure
-# The earlier stages hold each partition input to its budget less the room
-# from the late clock arrival at the partition's clk pin. Flat timing counts
-# the room from the midpoint of early and late arrival, the partition's own
-# reference, which lies earlier, so the last repair holds the inputs there
-# (T13's first ECO: u_quad2/phase_in[20] at +0.094 ns against the late
-# reference and 0.082 ns of room flat, against 0.15 ns). As in
-# hold_partition_inputs, each bound is set, its required time measured and
-# the bound set again less the difference.
-set handle [open [dict get $partition_libs $slow_corner]]
-regexp {/\* mean_register_clock_arrival : ([\d.]+) ns} [read $handle] -> insertion
-close $handle
-foreach instance $partition_instances {
-  set clock_pin [get_pins $instance/clk]
-  set mean [expr {([get_property $clock_pin arrival_max_rise] + [get_property $clock_pin arrival_min_rise]) / 2.0 + $insertion}]
-  dict for {pattern budget} $partition_input_budgets {
-    set pins [get_pins $instance/$pattern]
-    set target [expr {$mean + $budget - $partition_budget_room}]
-    set_max_delay $target -to $pins
-    set bounds {}
-    foreach end [find_timing_paths -to $pins -path_delay max -group_path_count [llength $pins] -endpoint_path_count 1] {
-      lappend bounds [get_full_name [[$end vertex] pin]] [expr {2 * $target - [$end data_required_time] * 1e9}]
-    }
-    foreach {name bound} $bounds {
-      set_max_delay $bound -to [get_pins $name]
-    }
-  }
-  utl::info FLW 192 "$instance inputs held from [format %.3f $mean] ns, the midpoint of its clock arrival"
-}
 report_stage_timing eco_before
 # The partition's clock mending is not used here, because it takes one mean
 # over every register and the top has a second clock.
