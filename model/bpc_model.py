@@ -14,8 +14,9 @@ PARTITIONS = 4
 MAX_DELAY = (1 << 32) - 1
 FIRST_VALID_EDGE = 17
 ROW_WORDS = 256
-# pos_clk cycles are counted modulo this, and a sample period is four of them
-TIME_CYCLES = 4096
+# pos_clk cycles are counted modulo this, the reference's own modulus, so a gap of any length
+# while pos_clk runs gives the exact advance; a sample period is four of them
+TIME_CYCLES = 1 << 34
 
 
 def signed(value, bits):

@@ -1,20 +1,23 @@
 // Signed multiplication reduced to two carry-save rows, so that a pipeline register can sit
 // before the final adder. The multiplier is recoded in radix-4 Booth digits, each selecting a
 // partial product of the multiplicand, and a tree of 3:2 compressors adds the partial products.
-// The rows add up to the product modulo 2^PRODUCT_WIDTH.
+// The rows add up to the product modulo 2^PRODUCT_WIDTH, plus the addend where ADDEND is set,
+// which enters the tree as one more row.
 module bpc_booth_rows #(
   parameter int MULTIPLICAND_WIDTH = 16,
   parameter int MULTIPLIER_WIDTH = 16,
-  parameter int PRODUCT_WIDTH = 32
+  parameter int PRODUCT_WIDTH = 32,
+  parameter bit ADDEND = 1'b0
 ) (
   input  logic [MULTIPLICAND_WIDTH-1:0] multiplicand,
   input  logic [MULTIPLIER_WIDTH-1:0]   multiplier,
+  input  logic [PRODUCT_WIDTH-1:0]      addend,
   output logic [PRODUCT_WIDTH-1:0]      sum_row,
   output logic [PRODUCT_WIDTH-1:0]      carry_row
 );
 
   localparam int DIGITS = MULTIPLIER_WIDTH / 2;
-  localparam int ROWS = DIGITS + 1;
+  localparam int ROWS = DIGITS + 1 + int'(ADDEND);
   localparam int PARTIAL_WIDTH = MULTIPLICAND_WIDTH + 1;
 
   function automatic int rows_after(input int levels);
@@ -88,6 +91,10 @@ module bpc_booth_rows #(
   end
 
   assign partial_rows[DIGITS] = correction;
+
+  if (ADDEND) begin : g_addend
+    assign partial_rows[DIGITS+1] = addend;
+  end
 
   // carry-save tree, one array per level
   for (genvar level = 0; level <= LEVELS; level++) begin : g_level

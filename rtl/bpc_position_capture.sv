@@ -15,7 +15,7 @@ module bpc_position_capture (
   input  logic [15:0] pos_in_data,
   output logic        position_toggle,
   output logic [31:0] position_held,
-  output logic [12:0] time_held
+  output logic [34:0] time_held
 );
 
   logic reset_n;
@@ -32,7 +32,7 @@ module bpc_position_capture (
   // until its synchronizer releases, so a sample captured before then is marked, and the core
   // takes the next one as its anchor.
   logic        time_reset_n;
-  logic [11:0] position_time;
+  logic [33:0] position_time;
 
   bpc_reset_sync u_time_reset_sync (
     .clk         (pos_clk),
@@ -45,7 +45,7 @@ module bpc_position_capture (
     if (!time_reset_n) begin
       position_time <= '0;
     end else begin
-      position_time <= position_time + 12'd1;
+      position_time <= position_time + 34'd1;
     end
   end
 

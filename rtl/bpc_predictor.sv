@@ -13,7 +13,7 @@ module bpc_predictor (
   input  logic [31:0] settings_value,
   input  logic        sample_load,
   input  logic        sample_taken,
-  input  logic [12:0] sample_time,
+  input  logic [34:0] sample_time,
   input  logic [31:0] sample_position,
   input  logic [31:0] ref_acc,
   output logic [31:0] inc,
@@ -179,23 +179,53 @@ module bpc_predictor (
   // sample period since the last sample taken adds a quarter of POS_STEP, in quarter counts
   // modulo 2^34. After a core reset or a POS_REF write, and after a sample whose time was taken
   // before the counter ran, the next sample is the anchor and gets no advance.
-  logic [11:0] last_time;
-  logic [11:0] cycles_missed;
+  //
+  // A 34-bit difference ahead of a 34-bit product does not fit in one cycle, so the advance is
+  // POS_STEP * C plus a base of POS_STEP * -(C_LAST + 4). The base is registered at every edge
+  // from the POS_STEP that this edge writes, so at s it always matches the POS_STEP of the
+  // product, and C_LAST settles at s+1, at least ten edges before the next sample's time.
+  logic [33:0] expected_time_negated;
+  logic [31:0] pos_step_next;
+  logic [33:0] base_sum_row;
+  logic [33:0] base_carry_row;
+  logic [33:0] advance_base;
   logic [33:0] advance_sum_row;
   logic [33:0] advance_carry_row;
   logic        advance_clock;
   logic [33:0] reference_advance;
   logic        reference_tracked;
 
-  assign cycles_missed = sample_time[11:0] - last_time - 12'd4;
+  assign pos_step_next = pos_step_write ? settings_value : pos_step;
 
   bpc_booth_rows #(
-    .MULTIPLICAND_WIDTH (32),
-    .MULTIPLIER_WIDTH   (14),
+    .MULTIPLICAND_WIDTH (34),
+    .MULTIPLIER_WIDTH   (34),
     .PRODUCT_WIDTH      (34)
+  ) u_base_rows (
+    .multiplicand ({{2{pos_step_next[31]}}, pos_step_next}),
+    .multiplier   (expected_time_negated),
+    .addend       ('0),
+    .sum_row      (base_sum_row),
+    .carry_row    (base_carry_row)
+  );
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      advance_base <= '0;
+    end else begin
+      advance_base <= base_sum_row + base_carry_row;
+    end
+  end
+
+  bpc_booth_rows #(
+    .MULTIPLICAND_WIDTH (34),
+    .MULTIPLIER_WIDTH   (34),
+    .PRODUCT_WIDTH      (34),
+    .ADDEND             (1'b1)
   ) u_advance_rows (
-    .multiplicand (pos_step),
-    .multiplier   ({2'b00, cycles_missed}),
+    .multiplicand ({{2{pos_step[31]}}, pos_step}),
+    .multiplier   (sample_time[33:0]),
+    .addend       (advance_base),
     .sum_row      (advance_sum_row),
     .carry_row    (advance_carry_row)
   );
@@ -222,7 +252,7 @@ module bpc_predictor (
     end else if (pos_ref_write) begin
       reference_tracked <= 1'b0;
     end else if (sample_taken) begin
-      reference_tracked <= sample_time[12];
+      reference_tracked <= sample_time[34];
     end
   end
 
@@ -292,12 +322,12 @@ module bpc_predictor (
       err <= '0;
       dif <= '0;
       rs <= '0;
-      last_time <= '0;
+      expected_time_negated <= '0;
     end else begin
       err <= saturate_16(33'(position_error));
       dif <= dif_next;
       rs <= saturate_32(ref_acc_ahead);
-      last_time <= sample_time[11:0];
+      expected_time_negated <= 34'd0 - sample_time[33:0] - 34'd4;
     end
   end
 
@@ -321,6 +351,7 @@ module bpc_predictor (
     .MULTIPLIER_WIDTH   (16),
     .PRODUCT_WIDTH      (32)
   ) u_gp_err_rows (
+    .addend       ('0),
     .multiplicand (gain[15:0]),
     .multiplier   (err),
     .sum_row      (gp_err_sum_next),
@@ -332,6 +363,7 @@ module bpc_predictor (
     .MULTIPLIER_WIDTH   (16),
     .PRODUCT_WIDTH      (32)
   ) u_gv_dif_rows (
+    .addend       ('0),
     .multiplicand (gain[31:16]),
     .multiplier   (dif),
     .sum_row      (gv_dif_sum_next),
@@ -344,6 +376,7 @@ module bpc_predictor (
     .MULTIPLIER_WIDTH   (18),
     .PRODUCT_WIDTH      (48)
   ) u_loop_rs_rows (
+    .addend       ('0),
     .multiplicand (rs),
     .multiplier   ({2'b00, loop_k}),
     .sum_row      (loop_rs_sum_next),

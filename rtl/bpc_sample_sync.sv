@@ -12,10 +12,10 @@ module bpc_sample_sync (
   input  logic        pos_rst_n,
   input  logic        position_toggle,
   input  logic [31:0] position_held,
-  input  logic [12:0] time_held,
+  input  logic [34:0] time_held,
   output logic        sample_load,
   output logic        sample_taken,
-  output logic [12:0] sample_time,
+  output logic [34:0] sample_time,
   output logic [31:0] sample_position
 );
 

@@ -63,10 +63,10 @@ module bpc_top (
   // position samples
   logic        position_toggle;
   logic [31:0] position_held;
-  logic [12:0] time_held;
+  logic [34:0] time_held;
   logic        sample_load;
   logic        sample_taken;
-  logic [12:0] sample_time;
+  logic [34:0] sample_time;
   logic [31:0] sample_position;
 
   bpc_position_capture u_position_capture (
