@@ -358,7 +358,7 @@ until the next ``pos_in_first``.
 
 The receiver takes one sample every four ``pos_clk`` cycles (100 ns), its
 sample period, and the capture keeps time in ``pos_clk`` cycles. A counter of
-``pos_clk`` edges, 12 bits wide and wrapping, advances at every edge, and C is
+``pos_clk`` edges, 34 bits wide and wrapping, advances at every edge, and C is
 its value before the edge that captures word 4. Only the core reset clears the
 counter: ``rst_n`` reaches it through a reset synchronizer of its own in the
 ``pos_clk`` domain, so the counter stands at 0 up to the second ``pos_clk``
@@ -402,8 +402,8 @@ computes, with all registers as they stand after edge s unless stated:
 =======  ==================================================================
 Edge     Step
 =======  ==================================================================
-s        A = POS_STEP * ((C - C_LAST - 4) mod 4096) quarter counts,
-         modulo 2^34, with POS_STEP, C and C_LAST after edge s-1
+s        A = POS_STEP * (C - C_LAST - 4) quarter counts, modulo 2^34,
+         with POS_STEP after edge s-2, C and C_LAST after edge s-1
 s+1      R = POS_REF + A if TRACKED is 1, POS_REF if it is 0, modulo 2^34,
          ERR = sat16(X - floor(R / 4)), DIF = sat16((X - floor(R / 4)) -
          ERR), POS_REF = R + 4 * POS_STEP modulo 2^34, C_LAST = C,
@@ -418,8 +418,8 @@ ERR is the previous sample's error (the register before this edge), and the
 subtraction is exact before sat16. sat16 limits to -32768 to 32767. ``>>``
 is an arithmetic shift, and the sum in the last row is exact before sat32. A
 register write to POS_REF at edge s+1 replaces that edge's POS_REF and leaves
-TRACKED at 0. ERR, POS_REF (unless written), C_LAST, A, TRACKED and INC are 0
-after a core reset.
+TRACKED at 0. ERR, POS_REF (unless written), A, TRACKED and INC are 0 after a
+core reset, and C_LAST is not used until a sample sets it.
 
 A sample that never reaches the predictor therefore leaves no error behind,
 whatever lost it: a frame cut short or ended by an early ``pos_in_first``,
@@ -434,9 +434,11 @@ frame that starts two cycles early after an early ``pos_in_first`` moves the
 reference by half a POS_STEP, as the stage does in that time. An anchor
 whose stamp is not valid (a sample captured in the first ``pos_clk`` edges
 after a core reset) makes the next sample an anchor too, taken as one sample
-period later. C counts modulo 4,096, so two samples taken more than 4,099
-cycles (about 102 us) apart alias, and so does any time that ``pos_clk`` was
-stopped. The hub writes POS_REF again after such a gap, as at the start of a
+period later. C and the reference both wrap at 2^34, so A is exact for a gap
+of any length while ``pos_clk`` runs. For example, two samples taken 4,116
+cycles apart with POS_STEP 533 give A = 4,112 * 533 quarter counts (547,924
+whole counts), the stage's motion over the cycles beyond one sample period. Only a stop of ``pos_clk`` is not
+counted, and the hub writes POS_REF again after one, as at the start of a
 stripe.
 
 RS is the value that REF_ACC will have just before the new INC reaches it, so
@@ -525,9 +527,9 @@ late ``pos_in_first``
 words after word 4 before ``pos_in_first``     ignored
 position sample lost (dropped, or lost to a    the next sample taken adds the
 reset or the sample gate)                      advance of the time in between
-two samples taken more than 4,099 ``pos_clk``  the time is counted modulo
-cycles apart, or ``pos_clk`` stopped, with no  4,096 cycles, and the hub must
-POS_REF write                                  write POS_REF again
+``pos_clk`` stopped between two samples, with  the stopped time is not counted,
+no POS_REF write                               and the hub must write POS_REF
+                                               again
 configuration kind 0 or 4 to 15, unknown       ignored, and the slot is a
 address                                        background slot
 =============================================  =================================

@@ -220,10 +220,22 @@ restart off the receiver's four-cycle grid after an early ``pos_in_first``,
 so POS_REF keeps two fraction bits. Counting ``pos_clk`` keeps the rule the
 same at both grades (11.75 and 12.5 core cycles per sample), whereas a
 reference advanced in core cycles would need the grade's ratio and would see
-each sample with a core cycle of jitter. The advance, POS_STEP times a
-12-bit cycle count, is registered at the sample's edge s from the stamp that
-the core took one edge earlier, so the error is still formed at s+1 and the
-17-cycle budget above is unchanged. The counter stands still until its reset
+each sample with a core cycle of jitter. The count is 34 bits wide, the width of the
+reference in quarter counts, so a gap of any length while ``pos_clk`` runs
+(a long position reset, or a receiver that sends nothing) gives the exact
+advance. A narrower count would alias. A 12-bit one leaves the reference
+POS_STEP * 1,024 counts short for every 4,096 cycles of a longer gap, and the
+loop then holds every beam's delay hundreds of pixels off for good. The advance is
+registered at the sample's edge s from the stamp that the core took one edge
+earlier, so the error is still formed at s+1 and the 17-cycle budget above is
+unchanged. A 34-bit difference ahead of a 34-bit product does not fit in that
+cycle (0.98 ns longer than the form below after synthesis, run P2), so the predictor forms
+POS_STEP * C and adds a base, POS_STEP * -(C_LAST + 4), as one more row of the
+product's adder tree. The base is registered at every edge, and both terms
+take POS_STEP one edge late so that they always use the same value. A
+POS_STEP write therefore reaches the advance of samples whose edge s is at
+least two edges later. C_LAST changes only at s+1, at least ten edges before
+the next sample's stamp is used. The counter stands still until its reset
 synchronizer releases after a core reset, so a stamp taken then carries a
 valid bit of 0 and the predictor anchors again at the next sample.
 

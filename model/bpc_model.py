@@ -149,6 +149,7 @@ class Core:
         # POS_REF itself is kept in quarter counts.
         self.sample_time = (0, 0)
         self.last_time = 0
+        self.pos_step_delayed = 0
         self.advance = 0
         self.tracked = 0
         self.stage1 = None
@@ -204,6 +205,8 @@ class Core:
         old_ref_rate = self.ref_rate
         old_pos_ref = self.pos_ref
         old_pos_step = self.pos_step
+        old_pos_step_delayed = self.pos_step_delayed
+        self.pos_step_delayed = self.pos_step
         old_sample_time = self.sample_time
         old_last_time = self.last_time
         old_advance = self.advance
@@ -360,7 +363,7 @@ class Core:
         if third[0] != reference[0] and self.gate_flops[1]:
             self.take_sample(e, third[1], holding)
             missed = (old_sample_time[1] - old_last_time - 4) % TIME_CYCLES
-            self.advance = (missed * old_pos_step) & MASK34
+            self.advance = (missed * old_pos_step_delayed) & MASK34
         if second[0] != third[0] and holding is not None:
             self.sample_time = holding[2]
         self.sync = [toggle, self.sync[0], self.sync[1], self.sync[2]]

@@ -181,11 +181,11 @@ module bpc_predictor (
   // before the counter ran, the next sample is the anchor and gets no advance.
   //
   // A 34-bit difference ahead of a 34-bit product does not fit in one cycle, so the advance is
-  // POS_STEP * C plus a base of POS_STEP * -(C_LAST + 4). The base is registered at every edge
-  // from the POS_STEP that this edge writes, so at s it always matches the POS_STEP of the
-  // product, and C_LAST settles at s+1, at least ten edges before the next sample's time.
+  // POS_STEP * C plus a base of POS_STEP * -(C_LAST + 4), registered at every edge. Both take
+  // POS_STEP one edge late, so that they always use the same value, and C_LAST settles at s+1,
+  // at least ten edges before the next sample's time.
+  logic [31:0] pos_step_delayed;
   logic [33:0] expected_time_negated;
-  logic [31:0] pos_step_next;
   logic [33:0] base_sum_row;
   logic [33:0] base_carry_row;
   logic [33:0] advance_base;
@@ -195,14 +195,12 @@ module bpc_predictor (
   logic [33:0] reference_advance;
   logic        reference_tracked;
 
-  assign pos_step_next = pos_step_write ? settings_value : pos_step;
-
   bpc_booth_rows #(
     .MULTIPLICAND_WIDTH (34),
     .MULTIPLIER_WIDTH   (34),
     .PRODUCT_WIDTH      (34)
   ) u_base_rows (
-    .multiplicand ({{2{pos_step_next[31]}}, pos_step_next}),
+    .multiplicand ({{2{pos_step[31]}}, pos_step}),
     .multiplier   (expected_time_negated),
     .addend       ('0),
     .sum_row      (base_sum_row),
@@ -211,8 +209,10 @@ module bpc_predictor (
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      pos_step_delayed <= '0;
       advance_base <= '0;
     end else begin
+      pos_step_delayed <= pos_step;
       advance_base <= base_sum_row + base_carry_row;
     end
   end
@@ -223,7 +223,7 @@ module bpc_predictor (
     .PRODUCT_WIDTH      (34),
     .ADDEND             (1'b1)
   ) u_advance_rows (
-    .multiplicand ({{2{pos_step[31]}}, pos_step}),
+    .multiplicand ({{2{pos_step_delayed[31]}}, pos_step_delayed}),
     .multiplier   (sample_time[33:0]),
     .addend       (advance_base),
     .sum_row      (advance_sum_row),

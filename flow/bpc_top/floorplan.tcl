@@ -286,7 +286,7 @@ dict for {name registers} $unit_registers {
   # buffers of the configuration bus and the tree. The accumulator groups
   # take the half of the north strip next to the partitions, each over its
   # own partition. Position capture and the predictor take the outer half at
-  # the middle.
+  # the middle, as wide as their area needs, up to the whole strip.
   if {$name eq "front_end"} {
     set left $core_left
     set right $core_right
@@ -306,7 +306,7 @@ dict for {name registers} $unit_registers {
       set middle $centre
       set bottom $north_middle
       set top $core_top
-      set widest [expr {3 * $partition_pitch}]
+      set widest $core_width
     }
     set width [snap_up [expr {$area / $region_density / ($top - $bottom)}] $site_width]
     if {$width > $widest} {
