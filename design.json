@@ -68,7 +68,7 @@
       "+test=position",
       "+test=writes",
       "+test=latency",
-      "+test=core_reset",
+      "+test=core_reset +then=tests/cases/long_gap",
       "+test=pos_reset +then=tests/cases/lost_sample",
       "+test=loop_gain +then=tests/cases/beam_off"
     ]

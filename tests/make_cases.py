@@ -1722,9 +1722,129 @@ def case_lost_sample():
     return plan
 
 
+def case_long_gap():
+    plan = Plan("long_gap", 31600, seed=1717)
+    writer = Writer(plan)
+    zero = plan.start()
+    reference, step, whole = 0x20000000, 533, 200
+
+    # identity at every phase and 200 pixels for every beam
+    writer.writes(zero, [coefficient(0xF, p, identity()) for p in range(64)])
+    writer.writes(zero + 1, [delay_entry(0xF, 0, j, whole * ONE) for j in range(4)])
+    line = zero + 2
+    for word in (register_write(STRIPE_SHIFT, 31), register_write(LOOP_K, 5578),
+                 register_write(GAIN, gain(3280, 0)), register_write(POS_REF, reference),
+                 register_write(POS_STEP, step)):
+        line = plan.put_free(line, word) + 1
+    last_packet = max(k for k, word in enumerate(plan.words) if word and word[0] == "cfg")
+
+    # Slot n carries n + 1 in 16 bits, the low byte on beams 0 to 7 and the
+    # high byte on beams 8 to 15. Beams b and b + 8 together then tell a whole
+    # delay of 200 from one of 200 + 256k, which a single byte cannot.
+    def slot_count(line):
+        return (line - zero + 1) & 0xFFFF
+
+    def slot_pixels(line):
+        count = slot_count(line)
+        return int.from_bytes(bytes([count & 255]) * 8 + bytes([count >> 8]) * 8, "little")
+
+    plan.pixels(0, plan.cycles, slot_pixels)
+
+    # Samples come back to back, period k from position line first + 4k, and
+    # X follows the stage's motion in periods. A position reset of 4,450
+    # pos_clk cycles from word 3 of period 100 drops the receiver's words
+    # until period 1214, and 150 periods later the receiver falls silent for
+    # 1,189 periods. Both gaps are longer than the 4,096 cycles at which a
+    # 12-bit count wraps. Their missed periods, 1,114 (0b10001011010) and
+    # 1,189 (0b10010100101), have bit 10 set at both and bits 7:0
+    # complementary, which are bits 12 and 9:2 of C - C_LAST - 4. Bit 13
+    # would need a gap of 8,192 cycles, and two gaps beyond 4,099 then no
+    # longer fit in the bench's 32,768 core cycles.
+    first = plan.pos_line_after(last_packet + 20)
+    reset_period, reset_length = 100, 4450
+    stretch, silence = 100, 1189
+
+    def start_of(k):
+        return first + 4 * k
+
+    def x_of(k):
+        return (reference + step * k) & MASK32
+
+    def capture_line(k):
+        return plan.timing_line_after_pos(start_of(k) + 3)
+
+    reset_start = start_of(reset_period) + 2
+    plan.pos_reset(reset_start, reset_length)
+    release = reset_start + reset_length
+    resumed = -(-(release + 2 - first) // 4)
+    anchor = resumed + 50
+    silent = range(anchor + stretch, anchor + stretch + silence)
+    stream_end = (len(plan.pos) - 2 - first) // 4
+    assert stream_end - silent.stop > stretch, stream_end - silent.stop
+    for k in range(stream_end):
+        if k not in silent:
+            plan.sample(start_of(k), x_of(k))
+
+    missed = [resumed - reset_period, silence]
+    assert all(count >> 10 == 1 for count in missed), missed
+    assert (missed[0] ^ missed[1]) & 0xFF == 0xFF, missed
+
+    # POS_REF is written again between the gaps, with the X of the sample
+    # that follows, so that an error left by the first gap cannot hide one
+    # from the second. The write acts at edge s-1 of that sample, which is
+    # then the anchor.
+    rewrite_line = plan.put(capture_line(anchor), register_write(POS_REF, x_of(anchor)))
+
+    # end-to-end check
+    # Output at edge u is slot u - L - 200 through the centre tap (L = 17 at
+    # TAPS 3). Windows close where a gap starts and reopen four samples after
+    # it, and they leave out the output of the POS_REF write's slot.
+    latency = 15 + math.ceil(TAPS / 2)
+    settle = 4
+    rewrite_output = rewrite_line + latency + whole
+    windows = [
+        ("before the position reset", last_packet + latency + whole + 1,
+         plan.timing_line_after_pos(reset_start)),
+        ("after the position reset", capture_line(resumed + settle), rewrite_output),
+        ("after the POS_REF write", rewrite_output + 1, capture_line(silent.start)),
+        ("after the silence", capture_line(silent.stop + settle), plan.cycles),
+    ]
+    for _, begin, end in windows:
+        assert zero < begin < end - 500, (begin, end)
+
+    def whole_delay_held(results):
+        for name, begin, end in windows:
+            for k in range(begin, end):
+                slot = k - zero - latency - whole
+                assert plan.words[zero + slot][0] == "px", f"{plan.name}: slot {slot} holds no pixels"
+                expected = slot_count(zero + slot)
+                _, valid, data, _ = results[k]
+                assert valid == 1, f"{plan.name}: hub_out_valid 0 at edge {k - zero} ({name})"
+                for b in range(8):
+                    low = (data >> (8 * b)) & 255
+                    high = (data >> (8 * b + 64)) & 255
+                    seen = low | high << 8
+                    if seen != expected:
+                        shown = whole + (expected - seen + 0x8000) % 0x10000 - 0x8000
+                        raise AssertionError(
+                            f"{plan.name}: beams {b} and {b + 8} at edge {k - zero} (line {k}) show "
+                            f"{seen:#06x}, {expected:#06x} expected: a whole delay of {shown}, "
+                            f"not {whole} ({name})")
+
+    plan.checks.append(whole_delay_held)
+    plan.notes.append(("periods", stream_end))
+    plan.notes.append(("lost_periods", ((reset_period, resumed - 1), (silent.start, silent.stop - 1))))
+    plan.notes.append(("pos_ref_write", (anchor, rewrite_line)))
+    plan.notes.append(("gap_cycles", (reset_length, 4 * silence)))
+    plan.notes.append(("missed_cycles", [f"{4 * count:014b}" for count in missed]))
+    plan.notes.append(("checked_lines", [(begin, end) for _, begin, end in windows]))
+    return plan
+
+
 CASES = [case_workload, case_tables, case_sweep, case_segments, case_limits, case_gaps,
          case_position, case_writes, case_latency, case_core_reset, case_pos_reset,
-         case_loop_gain, case_restart, case_workload_125, case_beam_off, case_lost_sample]
+         case_loop_gain, case_restart, case_workload_125, case_beam_off, case_lost_sample,
+         case_long_gap]
 EXPECTED_FIGURES = {
     "workload": {"pixels_per_cycle": 16.0, "pixel_latency_cycles": 17},
     "workload_125": {"pixels_per_cycle": 16.0, "pixel_latency_cycles": 17},
