@@ -65,7 +65,7 @@
       "+test=segments",
       "+test=limits",
       "+test=gaps",
-      "+test=position",
+      "+test=position +then=tests/cases/long_silence",
       "+test=writes",
       "+test=latency",
       "+test=core_reset +then=tests/cases/long_gap",

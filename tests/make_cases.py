@@ -1841,10 +1841,179 @@ def case_long_gap():
     return plan
 
 
+def case_long_silence():
+    plan = Plan("long_silence", 30000, seed=1818)
+    timing = plan.timing
+    writer = Writer(plan)
+    zero = plan.start()
+    reference, step, whole = 0x20000000, 533, 200
+
+    # identity at every phase and 200 pixels for every beam
+    writer.writes(zero, [coefficient(0xF, p, identity()) for p in range(64)])
+    writer.writes(zero + 1, [delay_entry(0xF, 0, j, whole * ONE) for j in range(4)])
+    line = zero + 2
+    for word in (register_write(STRIPE_SHIFT, 31), register_write(LOOP_K, 5578),
+                 register_write(GAIN, gain(3280, 0)), register_write(POS_REF, reference),
+                 register_write(POS_STEP, step)):
+        line = plan.put_free(line, word) + 1
+    last_packet = max(k for k, word in enumerate(plan.words) if word and word[0] == "cfg")
+
+    # Slot n carries n + 1 in 16 bits, the low byte on beams 0 to 7 and the
+    # high byte on beams 8 to 15, so that 200 is told from 200 + 256k.
+    def slot_count(line):
+        return (line - zero + 1) & 0xFFFF
+
+    def slot_pixels(line):
+        count = slot_count(line)
+        return int.from_bytes(bytes([count & 255]) * 8 + bytes([count >> 8]) * 8, "little")
+
+    plan.pixels(0, plan.cycles, slot_pixels)
+
+    # sample periods, back to back from position line first
+    first = plan.pos_line_after(last_packet + 20)
+
+    def start_of(k):
+        return first + 4 * k
+
+    def capture_line(k):
+        return plan.timing_line_after_pos(start_of(k) + 3)
+
+    def sample_edge(k):
+        return capture_line(k) + 3 - zero
+
+    # POS_STEP writes at the edges of a predictor step
+    # Each write comes just before or after edge s of the sample that follows
+    # a frame cut short, where C - C_LAST - 4 is 4. A write at s-2 must reach
+    # that sample's advance and one at s-1 must not, so a product that took
+    # POS_STEP after s-1 or after s-3 puts one of them in the wrong sample.
+    # The write at s+1 restores the stage's 533.
+    cuts = [110 + 10 * i for i in range(5)]
+    changes = [(-3, 733), (-2, 233), (-1, 633), (0, 433), (1, step)]
+    step_writes = []
+    for cut, (offset, value) in zip(cuts, changes):
+        target = sample_edge(cut + 1) + offset
+        used = plan.put_free(zero + target - 2, register_write(POS_STEP, value))
+        assert used == zero + target - 2, (cut, offset, used)
+        step_writes.append((target, value))
+
+    def step_after(edge):
+        value = step
+        for write_edge, written in step_writes:
+            if write_edge <= edge:
+                value = written
+        return value
+
+    # After 50 more periods the receiver falls silent for 2,075 periods, so
+    # the next sample has C - C_LAST - 4 = 8,300 (0b10000001101100), with bit
+    # 13 set and bit 12 clear. Any 8,192 cycles hold one wrap of a 13-bit
+    # count.
+    silence = 2075
+    silent = range(cuts[-1] + 50, cuts[-1] + 50 + silence)
+    stream_end = (len(plan.pos) - 2 - first) // 4
+    assert stream_end - silent.stop > 150, stream_end - silent.stop
+
+    # X follows the reference as the interface defines it, with POS_REF's own
+    # step taken after s of the last sample and the advance after s-2 of the
+    # new one, so that ERR stays 0 while POS_STEP changes. The whole-delay
+    # check below then also holds the model to that rule.
+    x = reference
+    previous = None
+    for k in range(stream_end):
+        if k in silent:
+            continue
+        if k in cuts:
+            # three words, then the next period's first word
+            for i, word in enumerate((x >> 16, x & 0xFFFF, plan.rng.getrandbits(16))):
+                plan.pos_word(start_of(k) + i, i == 0, word)
+            continue
+        if previous is not None:
+            x += step_after(sample_edge(previous)) + step_after(sample_edge(k) - 2) * (k - previous - 1)
+        plan.sample(start_of(k), x & MASK32)
+        previous = k
+
+    # The model must take each sample at the edge computed above and each
+    # POS_STEP write at its target edge.
+    model = BpcModel(TAPS, timing)
+    core = model.core
+    step_log, advance_log = [], {}
+    core_step = core.step
+
+    def traced_step(*args):
+        before, stamp, last = core.pos_step, core.sample_time[1], core.last_time
+        core_step(*args)
+        if core.pos_step != before:
+            step_log.append((core.edge, core.pos_step))
+        if core.sample_loaded is not None:
+            advance_log[core.edge] = stamp - last - 4
+
+    core.step = traced_step
+    state = plan.rng.getstate()
+    model.run(plan.hub_lines(), plan.pos_lines())
+    plan.rng.setstate(state)
+    taken = {}
+    for sample in core.samples:
+        capture = (sample["capture_time"] - timing.pos_first_edge) // timing.pos_period
+        taken[(capture - 3 - first) // 4] = sample["edge"]
+    assert all(taken[k] == sample_edge(k) for k in taken), "sample edges differ from the model"
+    assert step_log[-len(step_writes):] == step_writes, step_log
+    landed = []
+    for cut, (edge, value) in zip(cuts, step_writes):
+        s = taken[cut + 1]
+        assert advance_log[s] == 4, (cut, advance_log[s])
+        landed.append((edge - s, value))
+    assert [offset for offset, _ in landed] == [offset for offset, _ in changes], landed
+    missed = advance_log[taken[silent.stop]]
+    assert missed == 4 * silence and missed >> 12 == 2, missed
+
+    # end-to-end check
+    # Output at edge u is slot u - L - 200 through the centre tap (L = 17 at
+    # TAPS 3). The outputs of the POS_STEP writes' slots are left out, and the
+    # window after the silence opens four samples after it.
+    latency = 15 + math.ceil(TAPS / 2)
+    settle = 4
+    skipped = {zero + edge - 2 + latency + whole for edge, _ in step_writes}
+    windows = [
+        ("before the silence", last_packet + latency + whole + 1, capture_line(silent.start)),
+        ("after the silence", capture_line(silent.stop + settle), plan.cycles),
+    ]
+    for _, begin, end in windows:
+        assert zero < begin < end - 500, (begin, end)
+
+    def whole_delay_held(results):
+        for name, begin, end in windows:
+            for k in range(begin, end):
+                if k in skipped:
+                    continue
+                slot = k - zero - latency - whole
+                assert plan.words[zero + slot][0] == "px", f"{plan.name}: slot {slot} holds no pixels"
+                expected = slot_count(zero + slot)
+                _, valid, data, _ = results[k]
+                assert valid == 1, f"{plan.name}: hub_out_valid 0 at edge {k - zero} ({name})"
+                for b in range(8):
+                    low = (data >> (8 * b)) & 255
+                    high = (data >> (8 * b + 64)) & 255
+                    seen = low | high << 8
+                    if seen != expected:
+                        shown = whole + (expected - seen + 0x8000) % 0x10000 - 0x8000
+                        raise AssertionError(
+                            f"{plan.name}: beams {b} and {b + 8} at edge {k - zero} (line {k}) show "
+                            f"{seen:#06x}, {expected:#06x} expected: a whole delay of {shown}, "
+                            f"not {whole} ({name})")
+
+    plan.checks.append(whole_delay_held)
+    plan.notes.append(("periods", stream_end))
+    plan.notes.append(("cut_periods", cuts))
+    plan.notes.append(("pos_step_writes", [(f"s{offset:+d}", value) for offset, value in landed]))
+    plan.notes.append(("lost_periods", (silent.start, silent.stop - 1)))
+    plan.notes.append(("missed_cycles", f"{missed:014b}"))
+    plan.notes.append(("checked_lines", [(begin, end) for _, begin, end in windows]))
+    return plan
+
+
 CASES = [case_workload, case_tables, case_sweep, case_segments, case_limits, case_gaps,
          case_position, case_writes, case_latency, case_core_reset, case_pos_reset,
          case_loop_gain, case_restart, case_workload_125, case_beam_off, case_lost_sample,
-         case_long_gap]
+         case_long_gap, case_long_silence]
 EXPECTED_FIGURES = {
     "workload": {"pixels_per_cycle": 16.0, "pixel_latency_cycles": 17},
     "workload_125": {"pixels_per_cycle": 16.0, "pixel_latency_cycles": 17},
