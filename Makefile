@@ -4,7 +4,7 @@ export PDK_ROOT ?= /opt/pdk
 export TMPDIR ?= /tmp
 PYTHON ?= python3
 
-.PHONY: all lib lib-test bench cases ci signoff clean
+.PHONY: all lib lib-test bench predictor-test cases ci signoff clean
 
 all: lib
 
@@ -20,6 +20,11 @@ lib-test:
 # testbench on the RTL, outside signoff
 bench:
 	bash tests/run_bench.sh
+
+# the predictor's reference advance over every bit of the time count, which
+# no case of the bench can reach
+predictor-test:
+	bash tests/run_predictor_tb.sh
 
 # test cases from the reference model
 cases:
@@ -53,7 +58,7 @@ ci-top: top-synth top-check top-outline-check top-spares-check
 	signoff run signoff/bpc_top.toml --early build/bpc_top/synth.v --out build/signoff/bpc_top.early_synth
 	signoff run signoff/bpc_top_125.toml --early build/bpc_top/synth.v --out build/signoff/bpc_top_125.early_synth
 
-ci-checks: census reset-gate four-state layout-checks-test views-check-test top-check-test spares-check-test outline-record-test
+ci-checks: predictor-test census reset-gate four-state layout-checks-test views-check-test top-check-test spares-check-test outline-record-test
 
 # spare cells against their level's plan, with the tables that the integration
 # notes include, written from the final DEFs; CI checks the stitched

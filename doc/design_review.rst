@@ -28,6 +28,16 @@ untimed race of the sample gate, and CI without the partition's mutants).
 Rows 49 to 52 come from a review of their fix by a reviewer who had no part
 in it, made from the changed documents, RTL, model and constraints before
 the top was laid out again (release 2.1).
+Row 53 is a fault found in release 2.1 (the ``pos_clk`` time count wrapped
+after 4,096 cycles). Rows 54 and 55 come from a review of its fix at commit
+1eb8f17 by a reviewer who had no part in it, made from the requirements, the
+documents, RTL and model before the top was laid out again (release 2.2).
+That review also counted 41,003 synthesized cells at the top against the
+size check's 39,000, but the check counts cells without buffers and ties
+(31,711 at commit dac41f1, run P2), so no fault was shown. The fix changed
+once more after the review, when both terms of the advance came to take
+POS_STEP one edge late (run P2). The unit testbench of the predictor and the
+case ``long_silence`` check that change, and no second review was made.
 
 .. list-table::
    :header-rows: 1
@@ -556,4 +566,43 @@ the top was laid out again (release 2.1).
      - minor
      - The race check lands with the layout that it judged (row 47), the
        limit reads more than 4,099 cycles, and run P1 is recorded.
+     - the documents of this change
+   * - 53
+     - The ``pos_clk`` time count was 12 bits wide. A position reset alone
+       of 4,115 cycles, or a receiver silent for 4,100 cycles or more,
+       while ``pos_clk`` runs left the reference POS_STEP * 1,024 counts
+       short for every 4,096 cycles, and every beam's whole delay at 501
+       pixels instead of 200 for good (POS_STEP 533, GP 3280). The hub
+       cannot tell that such a gap happened.
+     - serious
+     - The count is 34 bits wide, the reference's own modulus, so the
+       advance is exact for a gap of any length while ``pos_clk`` runs. The
+       predictor adds POS_STEP * C and a registered base POS_STEP *
+       -(C_LAST + 4) in one adder tree to meet the cycle (run P2). Only a
+       stop of ``pos_clk`` stays a limit.
+     - runs ``core_reset`` with ``long_gap`` (a position reset of 4,450
+       cycles and a silence of 4,756, each checked against a whole delay of
+       200 pixels), which fail on the previous RTL
+   * - 54
+     - No case could see the new mechanism. A base that ignored a POS_STEP
+       write at s-1 and a count cut to 13 bits both passed every case, and
+       signoff's mutant in the Booth digit of stamp bits 31:29 survived,
+       since no case lasts 2^29 cycles.
+     - minor
+     - The case ``long_silence`` writes POS_STEP at s-3 to s+1 of samples
+       with an advance and leaves a silence of 8,300 cycles. A unit
+       testbench of the predictor drives stamps over all 34 bits and writes
+       at every edge from s-4 to s+3. The bits that no case can reach stay
+       listed as survivors.
+     - runs ``position`` with ``long_silence`` and ``core_reset`` with
+       ``long_gap`` (run P2); ``tests/run_predictor_tb.sh`` in CI
+   * - 55
+     - The specification still called the advance a 12-bit cycle count, the
+       README's size row and the integration notes' scan figures were
+       release 2.0's (the ``pos_clk`` chain grows to 140 flops), and the
+       interface gave C_LAST a reset value that the RTL does not hold.
+     - minor
+     - The documents state the 34-bit count and the release's chains, and
+       the interface says that C_LAST is not used until a sample sets it,
+       since TRACKED is 0 until then.
      - the documents of this change

@@ -484,6 +484,7 @@ chain reports (``build/bpc_quad/reports/scan_chains.rpt`` and
      - Flops per chain, 1.1
      - Flops per chain, 1.2
      - Flops per chain, 2.0
+     - Flops per chain, 2.2
      - Run
    * - 5q to 5q+4 (0 to 19)
      - partition ``u_quadq``, its chains 0 to 4
@@ -491,28 +492,32 @@ chain reports (``build/bpc_quad/reports/scan_chains.rpt`` and
      - 475, 475, 475, 475, 475
      - 479, 475, 475, 475, 475
      - 476, 476, 476, 476, 475
-     - C10, E6, C13
+     - 476, 476, 476, 476, 475
+     - C10, E6, C13, C15
    * - 20 to 24
      - the top's own
      - clk
      - 525
      - 525
      - 525
-     - T9, T12
+     - 560, 560, 559, 559, 559
+     - T9, T12, T15
    * - 25
      - the top's own
      - pos_clk
      - 69
      - 69
      - 69
-     - T9, T12
+     - 140
+     - T9, T12, T15
 
-That is 12,194 scan flops in release 1.1 (4 x 2,375 + 2,694) and 12,210 in
-release 1.2 and revision B (4 x 2,379 + 2,694). Release 1.2's ECO put the
+That is 12,194 scan flops in release 1.1 (4 x 2,375 + 2,694), 12,210 in
+release 1.2 and revision B (4 x 2,379 + 2,694) and 12,453 in release 2.2
+(4 x 2,379 + 2,937). Release 1.2's ECO put the
 four ``BEAM_OFF`` flops of each partition at the head of its chain 0, so top
 chains 0, 5, 10 and 15 grew from 475 to 479 flops. Revision B stitches the
-partition's 2,379 flops afresh into chains of 476 and 475. A load still
-takes 525 shift cycles, 21.0 us at 25 MHz. The spare flops are on no chain.
+partition's 2,379 flops afresh into chains of 476 and 475. The position
+reference in time (releases 2.1 and 2.2) adds 243 flops to the top. A load takes 560 shift cycles, 22.4 us at 25 MHz. The spare flops are on no chain.
 Release 1.0 had 475 and 474 flops in the partition's chains (run C6).
 
 Shift runs both clocks at 25 MHz with ``scan_en`` and ``scan_mode`` at 1.
