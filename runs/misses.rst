@@ -87,6 +87,14 @@ was removed with the script because sign-off is the antenna check.
 Mutant survivors
 ----------------
 
+On release 2.2's RTL (commit 5eebba9, signoff's function checks on
+``bpc_top``) the top's draw leaves 14, 18 and 98, as before, and 36. Survivor
+36 inverts bit 1 of the doubled multiplicand in the advance's Booth digit for
+stamp bits 31:29. No case can reach those bits within the bench's 32,767
+cycles, and the predictor's unit testbench (``make predictor-test``) fails on
+that mutant with 7,798 mismatches (run P2). Signoff cannot count that bench,
+so 36 stays a survivor there.
+
 On release 2.1's RTL the partition's draw leaves 93 (C14 and CI) and the
 top's 14 and 98 (``bpc_top`` in T13, and CI) or 14, 18 and 98
 (``bpc_top_125`` in T13). The first draw on

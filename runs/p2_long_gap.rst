@@ -136,7 +136,8 @@ Not checked here
 
 Bits 14 to 33 of the count cannot be reached within the bench's 32,767
 cycles, so signoff's mutants in those bits of the advance rows survive
-(survivor 36 of the top's draw at commit 1eb8f17, the Booth digit of stamp
-bits 31:29). The unit testbench catches that fault, but signoff cannot count
-it. The unit testbench checks neither INC, DIF, RS nor the stripe segment,
+(survivor 36 of the top's draw at commits 1eb8f17 and 5eebba9, bit 1 of the
+doubled multiplicand inverted in the Booth digit of stamp bits 31:29). The
+unit testbench fails on that mutant with 7,798 mismatches, but signoff cannot
+count it. The unit testbench checks neither INC, DIF, RS nor the stripe segment,
 and it never moves a sample's edge s by the synchronizer's missed cycle.

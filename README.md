@@ -191,6 +191,7 @@ release 1.1's (C10, T9). Release 1.1's own figures are in the release notes.
 | `flow/` | Tcl flow library and per-level setup, floorplan, clock and ECO files |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | runs table, run records, layout pictures and report excerpts |
+| `eco/` | release 1.2's functional ECO `beam_off` as it ran at commit 691a5c4: make rules, patches, ECO script, and the sign-off configurations and test that the commit keeps in `signoff/` and `tests/`; outside main's build and CI, since revision B carries `BEAM_OFF` in its base layers |
 
 ## Tools
 
