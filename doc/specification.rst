@@ -610,6 +610,12 @@ pipeline and latency). The reason is a failing test: in the case
 instead of 200 for good, and a 2 us position reset at 311 (run P1).
 The partition's RTL is unchanged.
 
+Release 2.2 widens the top's ``pos_clk`` time count from 12 to 34 bits and
+forms the advance as a product with a registered base (section Position
+pipeline and latency). The reason is a failing test: in the case
+``long_gap``, a position reset of 4,450 cycles left every beam's delay at
+501 pixels instead of 200 for good (run P2).
+
 A later RTL change needs a reason from a report, a review or a failing test,
 and it is recorded with the run that gave it. Coverage of both levels (at least 90% of lines and of branches) runs in
 CI from the freeze on.

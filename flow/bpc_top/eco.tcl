@@ -219,6 +219,30 @@ if {[sta::max_capacitance_violation_count] > 0} {
     utl::error FLW 191 "[sta::max_capacitance_violation_count] capacitance violations after the second reroute"
   }
 }
+# setup after the reroute
+# The reroute can also take a repaired net longer than the estimate that the
+# repair saw. In T15 the advance's last XNOR drove 43 fF at 0.57 ns of slew
+# after it, and the path went from +0.136 ns placed to -0.103 ns at 8.0 ns.
+# Repair then runs on the extraction, at most twice, and the nets it changes
+# are routed and extracted again.
+set slow_scene [sta::find_scene $slow_corner]
+for {set round 1} {$round <= 2 && [sta::worst_slack_scene $slow_scene max] < 0} {incr round} {
+  utl::info FLW 195 [format "setup %.3f ns after the reroute, repair round %d" \
+    [expr {[sta::worst_slack_scene $slow_scene max] * 1e9}] $round]
+  remove_fillers
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  estimate_parasitics -placement
+  read_extracted_parasitics $build_dir/eco_after
+  repair_timing -setup -setup_margin 0.1
+  repair_hold_with_scan $eco_hold_margin
+  place_changed_cells $snapshot $report_dir/eco_setup_violations.rpt
+  route_changed_nets eco_setup_$round $snapshot
+  save_stage eco
+  load_extracted_parasitics $build_dir/eco_after
+  read_constraints $sdc_func
+  set slow_scene [sta::find_scene $slow_corner]
+}
 report_stage_timing eco
 report_scan_hold eco
 report_clock_tree eco
