@@ -223,25 +223,38 @@ if {[sta::max_capacitance_violation_count] > 0} {
 # The reroute can also take a repaired net longer than the estimate that the
 # repair saw. In T15 the advance's last XNOR drove 43 fF at 0.57 ns of slew
 # after it, and the path went from +0.136 ns placed to -0.103 ns at 8.0 ns.
-# Repair then runs on the extraction, at most twice, and the nets it changes
-# are routed and extracted again.
+# A second full repair on the extraction read +0.131 ns and routed at -0.000
+# ns, and a third +0.112 ns and -0.027 ns, because it swapped pins whose new
+# wires it estimated from placement. So this round sizes gates alone, as the
+# partition's last round does, and judges each pass on the extraction, which
+# a resized cell leaves valid, until the margin is met or a pass gains
+# nothing. Only the resized cells' nets and the hold buffers are routed again.
 set slow_scene [sta::find_scene $slow_corner]
-for {set round 1} {$round <= 2 && [sta::worst_slack_scene $slow_scene max] < 0} {incr round} {
-  utl::info FLW 195 [format "setup %.3f ns after the reroute, repair round %d" \
-    [expr {[sta::worst_slack_scene $slow_scene max] * 1e9}] $round]
+set slack [expr {[sta::worst_slack_scene $slow_scene max] * 1e9}]
+if {$slack < 0} {
+  set sizing_margin 0.15
+  utl::info FLW 195 [format "setup %.3f ns after the reroute, sizing on the extraction" $slack]
   remove_fillers
   set snapshot [layout_snapshot]
   global_route -start_incremental
   estimate_parasitics -placement
   read_extracted_parasitics $build_dir/eco_after
-  repair_timing -setup -setup_margin 0.1
+  for {set pass 1} {$pass <= 4 && $slack < $sizing_margin} {incr pass} {
+    repair_timing -setup -setup_margin $sizing_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+    read_extracted_parasitics $build_dir/eco_after
+    set previous $slack
+    set slack [expr {[sta::worst_slack_scene $slow_scene max] * 1e9}]
+    utl::info FLW 196 [format "sizing pass %d: worst setup slack %.3f ns on the extraction" $pass $slack]
+    if {$slack < $previous + 0.002} {
+      break
+    }
+  }
   repair_hold_with_scan $eco_hold_margin
   place_changed_cells $snapshot $report_dir/eco_setup_violations.rpt
-  route_changed_nets eco_setup_$round $snapshot
+  route_changed_nets eco_setup $snapshot
   save_stage eco
   load_extracted_parasitics $build_dir/eco_after
   read_constraints $sdc_func
-  set slow_scene [sta::find_scene $slow_corner]
 }
 report_stage_timing eco
 report_scan_hold eco
