@@ -846,14 +846,18 @@ base layers, as this ECO does, which adds 39 cells to each partition
 Status
 ------
 
-Release 2.1 changes the top's position reference (interface, Position
-samples), with the partition unchanged. Its layouts (runs C14 and T13, a
-working build of commit b808c6e) give ``SIGNOFF PASS`` at both levels and
-grades, but flat timing leaves 0.082 ns of room on ``phase_in`` against its
-rule of 0.15 ns, so release 2.1 is not signed off and has no hand-off set
-yet. Outline, pins, pin order and the partition's views are release 2.0's.
-Release 2.0's hand-off set below is the last signed-off one, and it has the
-fault of the position reference that release 2.1 mends.
+Release 2.2 widens the top's ``pos_clk`` time count to 34 bits (interface,
+Position samples), with the partition unchanged. The chip sees the longer
+top scan chains (section Scan), and a POS_STEP write counts in a sample's
+advance only when it is performed at least two edges before the sample's
+edge s. Its top layout on a
+working build (run T15c) passes signoff's checks and the project's, with
+0.463 ns of room on ``phase_in``, but its clean-checkout ``make signoff``
+had not finished at this writing, so it has no hand-off set yet. Outline,
+pins, pin order and the partition's views are release 2.0's. Release 2.1
+(runs C14 and T13) was not signed off. Release 2.0's hand-off set below is
+the last signed-off one, and it has the faults of the position reference
+that releases 2.1 and 2.2 mend.
 
 Release 2.0 (revision B) is signed off from commit f63b450 (runs C13 and
 T12, one ``make signoff`` from a clean checkout): ``bpc_quad``,

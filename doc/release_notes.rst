@@ -1,6 +1,65 @@
 Jessamine-BPC release notes
 ===========================
 
+Release 2.2
+-----------
+
+Release 2.2 of ``bpc_top`` widens the ``pos_clk`` time count from 12 to 34
+bits. In release 2.1 a gap of more than 4,099 cycles while ``pos_clk`` runs,
+a position reset alone held that long or a receiver that sends nothing,
+left the reference POS_STEP * 1,024 counts short for every 4,096 cycles,
+and every beam's delay hundreds of pixels off for good (501 pixels instead
+of 200 in the case ``long_gap``, run P2). The count now wraps with the
+reference, so the advance is exact for a gap of any length. Only a stop of
+``pos_clk`` stays a limit (interface, Errors and limits). The partition is
+release 2.0's.
+
+The top was laid out again on a working build, run T15c (flow of commit
+051e18d on C14's partition). Every signoff check of ``bpc_top`` and
+``bpc_top_125`` passes there but ``levels`` and ``record``, which only a
+full run reads afresh, and every project check passes. The clean-checkout
+``make signoff`` of the release had not finished when these notes were
+written, so release 2.2 is not yet signed off and has no hand-off set.
+
+=====================  =================================================
+Configuration          Main figures of T15c (slow corner unless stated)
+=====================  =================================================
+bpc_top                setup +0.558 ns, hold +0.079 ns fast, IR drop
+                       0.095%, 160.37 mW
+bpc_top_125            setup +0.048 ns, hold +0.079 ns fast, IR drop
+                       0.100%, 170.05 mW
+=====================  =================================================
+
+==================  ===================  ===================  ===================
+Flat timing         setup, slow (ns)     hold, fast (ns)      room on phase_in
+==================  ===================  ===================  ===================
+8.51 ns (2.0)       +0.558 (+0.661)      +0.079 (+0.070)      0.463 (0.364) ns
+8.0 ns (2.0)        +0.048 (+0.151)      +0.079 (+0.070)      0.463 (0.364) ns
+==================  ===================  ===================  ===================
+
+Flat setup at 8.0 ns is below the project's target of +0.10 ns. The path is
+the top's new advance, 34 x 34 bits with its base row in one cycle, and
+three ECO versions took it from -0.103 ns to +0.048 ns
+(``runs/t15_top_layout.rst``). The top holds 41,529 placed cells (8,009 more than
+2.1) and 2.83% hold buffers, and its scan chains are 560 flops long on
+``clk`` and 140 on ``pos_clk``.
+
+Changes since release 2.1:
+
+* The capture stamps each sample with a 34-bit ``pos_clk`` count. The
+  predictor forms the advance as POS_STEP * C plus a base, POS_STEP *
+  -(C_LAST + 4), registered at every edge, so that no 34-bit difference
+  stands ahead of the product. Both terms take POS_STEP one edge late, so a
+  POS_STEP write reaches the advance of a sample whose edge s is at least
+  two edges later (interface, Position samples).
+* The bench plays ``long_gap`` after ``core_reset`` and ``long_silence``
+  after ``position``, so it keeps twelve runs. ``make predictor-test`` runs
+  a unit testbench of the predictor over all 34 bits of the count, in CI.
+* The top's position region may take the whole north strip, and the top's
+  ECO sizes gates on the extraction after its reroute when setup is short.
+* Release 1.2's ECO ``beam_off`` is back in the tree under ``eco/``, as it
+  ran at commit 691a5c4, outside main's build and CI.
+
 Release 2.1
 -----------
 

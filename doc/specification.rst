@@ -558,7 +558,11 @@ compares every output bit in every cycle with test cases that the model
 generates. One run is a sustained workload that prints ``FIGURE
 pixels_per_cycle`` and ``FIGURE pixel_latency_cycles`` and gives the activity
 for power. Each serious finding of the design review has a run or a script that
-covers it (see the design review table).
+covers it (see the design review table). The bench stops a case at 32,767
+core cycles, so no case reaches bit 14 of the ``pos_clk`` time count or
+above. A unit testbench of the predictor (``tests/predictor_tb.sv``, in CI)
+drives stamps over all 34 bits and checks ERR and the reference against the
+rule at every edge.
 
 ``signoff`` judges each level. Project scripts cover the rest: the restricted
 library, the cell census, a scan shift simulation through every chain, a

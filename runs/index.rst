@@ -569,3 +569,43 @@ ideal clocks, so hold there is not a sign-off figure.
      - not run
      - 475,175 (hold buffers 2.63%)
      - ``c14_t13_release.rst``
+   * - P2
+     - 12bb2e3 and 1eb8f17 to 5eebba9
+     - RTL, model and bench, both levels; the predictor alone in synthesis
+     - the cases ``long_gap`` and ``long_silence`` fail on 12bb2e3 (29,442 mismatches; whole delay 501 after a 4,450-cycle position reset) and on five faulty copies; the advance after synthesis at 8.0 ns: 5.08 ns (12-bit), 6.01 ns (34-bit difference), 4.82 ns (product with a base); the unit bench passes 19,931 samples
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``p2_long_gap.rst``
+   * - T15
+     - 8bc553f flow on a working build of the 34-bit advance (dac41f1 RTL)
+     - bpc_top to GDS, on C14's partition
+     - final; signoff's timing of bpc_top_125 failed: setup -0.103 ns at 8.0 ns, the ECO's reroute lengthened the advance's last net
+     - -0.103 / -0.295 at 8.0 ns (flow and signoff)
+     - +0.141 / +0.067 (flow)
+     - 0
+     - DRC 0 (router), antenna 0
+     - 
+     - ``t15_top_layout.rst``
+   * - T15b
+     - T15's routed database, 8bc553f's ECO
+     - bpc_top ECO, a full repair on the extraction after the reroute, twice
+     - final; setup -0.000 ns and then -0.027 ns at 8.0 ns after each reroute, the pin swaps' new wires estimated too kindly
+     - -0.027 / -0.027 at 8.0 ns (flow)
+     - +0.148 / +0.081 (flow)
+     - 0
+     - DRC 0 (router), antenna 0
+     - 
+     - ``t15_top_layout.rst``
+   * - T15c
+     - T15's routed database, 051e18d's ECO
+     - bpc_top ECO, sizing alone on the extraction after the reroute
+     - sign-off: every check of bpc_top and bpc_top_125 passes but ``levels`` and ``record`` (a working build's); 9 cells resized by the ECO's last round; flat +0.558 ns at 8.51 ns and +0.048 ns at 8.0 ns, hold +0.079 ns fast, 0.463 ns of room on ``phase_in``
+     - +0.558 / 0 at 8.51 ns, +0.048 / 0 at 8.0 ns (signoff)
+     - +0.145 / +0.079 (signoff)
+     - 0
+     - DRC pass, LVS clean, antenna 0 (signoff)
+     - 576,674 (hold buffers 2.83%)
+     - ``t15_top_layout.rst``

@@ -2,16 +2,22 @@ Misses by class
 ===============
 
 Every miss of the latest sign-off run of each level and of the project's own
-checks, by class. The latest sign-off runs are release 2.1's working build,
-C14 (``bpc_quad``, equal to release 2.0's C13) and T13 (``bpc_top``), at
-both grades (``c14_t13_release.rst``). All four configurations give
-``SIGNOFF PASS``, and every project check passes but flat timing, which
-misses its rule of 0.15 ns of room on ``phase_in`` at both grades (0.082 ns
-at ``u_quad2/phase_in[20]``, 0.364 ns in release 2.0's T12). That miss
-stands in ``signoff/pending``, after one attempt: the top's ECO held the
-partition inputs on flat timing's clock reference and repaired again, and
-the path did not move. Release 2.0's clean-checkout build, C13 and T12, had
-no miss.
+checks, by class. The latest runs are release 2.2's working build, C14
+(``bpc_quad``, equal to release 2.0's C13) and T15c (``bpc_top``), at both
+grades (``t15_top_layout.rst``). Every signoff check of the top passes but
+``levels`` and ``record``, which a working build cannot pass (its partition
+report predates the top's RTL change, and it compared figures instead of
+writing them), and every project check passes, flat timing with 0.463 ns of
+room on ``phase_in``. One project target is missed: flat setup at 8.0 ns is
++0.048 ns against +0.10 ns, on the top's advance path, after three ECO
+versions (T15, T15b and T15c); flat timing itself passes, so no check fails
+and ``signoff/pending`` holds no row for it. The clean-checkout run of
+release 2.2 had not finished at this writing.
+
+Release 2.1's working build, C14 and T13, missed the rule of 0.15 ns of room
+on ``phase_in`` (0.082 ns at ``u_quad2/phase_in[20]``), which T15c meets by
+holding the partition inputs on flat timing's midpoint reference from the
+clock tree on. Release 2.0's clean-checkout build, C13 and T12, had no miss.
 
 The two targets of revision B that its first build, C12 and T11, missed are
 met in C13 and T12. Flat setup at 8.0 ns needed four attempts: a slew limit

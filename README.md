@@ -11,28 +11,36 @@ four copies of the partition `bpc_quad` each hold two row buffers, a
 coefficient table, a delay table and four polyphase interpolators. The block
 is built for IHP SG13G2 with a yield-restricted cell list.
 
-![bpc_top of release 2.1 after routing (run T13), cells coloured by unit and spare cells marked: the north strip with the predictor and accumulator groups, four partitions with their interpolators, fetch and row buffers, the south strip with the front end](runs/bpc_top_route.png)
+![bpc_top of release 2.2 after routing (run T15c), cells coloured by unit and spare cells marked: the north strip with the predictor and accumulator groups, four partitions with their interpolators, fetch and row buffers, the south strip with the front end](runs/bpc_top_route.png)
 
 ![bpc_quad of revision B after routing (runs C13 and C14), with its spare groups marked](runs/bpc_quad_route.png)
 
 ## Status
 
-Release 2.1 mends the position reference: it now follows the stage in time,
-counted in `pos_clk` cycles, so a lost position sample (a frame cut short,
-words dropped by a position reset, a toggle lost in the sample gate) no
-longer leaves every beam's delay wrong for good (run P1,
-`runs/p1_lost_sample.rst`; doc/interface.rst, Position samples). The
-partition is unchanged. The top was laid out again on a working build of
-commit b808c6e (runs C14 and T13, `runs/c14_t13_release.rst`): `signoff`
-gives **SIGNOFF PASS** for `bpc_quad`, `bpc_quad_125`, `bpc_top` and
-`bpc_top_125`, and every project check passes but flat timing, which at
-both grades misses its own rule of 0.15 ns of room over the top's side on
-`phase_in` (0.082 ns at `u_quad2/phase_in[20]`; setup and hold through the
-boundary pass). Release 2.1 is therefore not signed off, the miss stands in
-`signoff/pending`, and no clean-checkout `make signoff` or hand-off set of
-it was made. Flat timing now also times the race between the sample gate
-and the toggle's clear (+3.858 ns after a 1.0 ns margin at 8.0 ns), and CI
-runs the partition's mutants.
+Release 2.2 widens the top's `pos_clk` time count from 12 to 34 bits, the
+reference position's own modulus, so a gap of any length while `pos_clk`
+runs (a long position reset alone, or a receiver that sends nothing) no
+longer leaves every beam's delay wrong for good, as gaps of more than 4,099
+cycles did in release 2.1 (run P2, `runs/p2_long_gap.rst`; doc/interface.rst,
+Position samples). The advance is a product of POS_STEP and the stamp plus a
+registered base, which meets the cycle that a 34-bit difference would not.
+The partition is unchanged. New bench cases (`long_gap`, `long_silence`) and
+a unit testbench of the predictor (`make predictor-test`) fail on the
+release 2.1 RTL and on faulty copies.
+
+The top was laid out again on a working build (run T15c,
+`runs/t15_top_layout.rst`, flow of commit 051e18d on C14's partition):
+signoff passes every check of `bpc_top` and `bpc_top_125` that a working
+build can pass, and every project check passes, flat timing included, with
+0.463 ns of room on `phase_in` (release 2.1: 0.082 ns; 2.0: 0.364 ns). Flat
+setup at 8.0 ns is +0.048 ns, which passes flat timing but misses the
+project's own target of +0.10 ns (release 2.0: +0.151 ns). One `make
+signoff` from a clean checkout of 051e18d was started for the release and
+has not finished at this commit, so release 2.2 is not yet signed off and
+has no hand-off set.
+
+Release 2.1 (runs C14 and T13) was not signed off: flat timing left 0.082
+ns of room on `phase_in`, and its time count aliased after 4,096 cycles.
 
 Release 2.0 (revision B) is built and signed off from commit f63b450. One
 `make signoff` from a clean checkout of that commit, with an empty `build/`,
@@ -61,71 +69,78 @@ Closed on main:
   included, covered by a bench run, a script or a sign-off check
 - cycle-exact reference model and a self-checking testbench that compares
   every output bit in every cycle, with the `beam_off` case in the run of
-  `loop_gain` and the `lost_sample` case (lost samples, a core reset, frames
+  `loop_gain`, the `lost_sample` case (lost samples, a core reset, frames
   off the receiver's grid, each checked against the delay that the stage
-  calls for) in the run of `pos_reset`; `signoff` passes lock, bench,
-  mutants and coverage at both levels in CI
+  calls for) in the run of `pos_reset`, `long_gap` (a position reset and a
+  silence of more than 4,096 cycles) in the run of `core_reset` and
+  `long_silence` (a silence of 8,300 cycles and POS_STEP writes around a
+  sample) in the run of `position`; a unit testbench of the predictor for
+  the bits of the time count that no case reaches; `signoff` passes lock,
+  bench, mutants and coverage at both levels in CI
 - RTL at TAPS 3; frozen at 89dca3f, with three changes for reports of runs
   C4, C5 and G1, the `BEAM_OFF` register and the position reference of
-  release 2.1 (specification, section RTL freeze)
+  releases 2.1 and 2.2 (specification, section RTL freeze)
 - spare cells at both levels from each level's plan, placed and fixed by a
   flow stage and held to the plan by `scripts/check_spares.py`, with the
   integration notes' tables and a metal-only procedure
 - both levels from synthesis to GDS on release 1.2's outline, compared pin
   by pin with its record; `make signoff` and `make handoff` run from a clean
   checkout
-- flat timing at both grades with at least +0.10 ns of setup at 8.0 ns and
-  +0.05 ns of hold, after the partition's last ECO round was judged on the
-  extraction and the top's ECO hold margin was raised (runs C12 and T11,
-  fourth attempt; C13 and T12; again in C14 and T13, +0.151 ns and
-  +0.057 ns)
+- flat timing at both grades with at least +0.05 ns of hold and 0.15 ns of
+  room over the top's side at every partition pin group (T15c: +0.079 ns,
+  least room 0.296 ns, `phase_in` 0.463 ns); at least +0.10 ns of setup at
+  8.0 ns in releases 2.0 and 2.1 (C13 and T12, C14 and T13: +0.151 ns), but
+  not in 2.2 (open, above)
 - the race between the sample gate and the toggle's clear, timed through the
   clear arcs by flat timing at both corners and grades, with the top's
-  shift-mode reset delay off the gate's functional leg (T13)
+  shift-mode reset delay off the gate's functional leg (T13; +3.817 ns at
+  8.0 ns in T15c)
 - the flat-versus-partition gap traced to the Liberty revision (run F2) and
   removed; the reset's recovery into the partitions has +0.889 ns flat at
   8.0 ns in release 2.0 (+0.056 ns in 1.2)
 - the project's checks, each with a test that fails on bad inputs, in CI
 - layout pictures coloured by unit, with the spares marked
-  (`runs/*_route.png`, T13's top and C13's partition)
+  (`runs/*_route.png`, T15c's top and C13's partition)
 
 Open:
 
-- flat timing's room rule on `phase_in` in release 2.1: 0.082 ns against
-  0.15 ns at both grades (`signoff/pending`, `runs/c14_t13_release.rst`).
-  One attempt, the ECO's repair on flat timing's clock reference, did not
-  move the path; a second, that reference from the clock tree on (committed
-  after the layout), has been run to global route only (run T14a, worst
-  input +0.046 ns on it). Release 2.0 had 0.364 ns
-
+- the clean-checkout `make signoff` of release 2.2 (commit 051e18d) and its
+  hand-off set
+- flat setup at 8.0 ns: +0.048 ns against the project's target of +0.10 ns,
+  on the top's advance path (`sample_time` to `reference_advance`), after
+  three ECO versions (run T15c); the path is a 34 x 34 product with its
+  base row across a 2.9 mm region, and a better figure needs a new placement
 - mutant survivors in signoff: 93 in the partition and 14, 18 and 98 at the
   top. Each was traced to no change at any output in functional use and is
   caught by the project's internal checks (runs M2, M3 and M4), which
-  signoff cannot count (`runs/misses.rst`)
+  signoff cannot count. Survivor 36 at the top, in the advance's Booth digit
+  for stamp bits 31:29, is out of every case's reach and is caught by the
+  predictor's unit testbench (run P2, `runs/misses.rst`)
 - signoff checks neither DRC and LVS inside the kit's SRAMs nor the density
   rules, and its power leaves out glitch power
 
 ## Targets and results
 
-Release 2.1's figures come from the working build of runs C14 and T13
-(flow files and RTL of commit b808c6e; the partition equals C13):
+Release 2.2's figures come from the working build of run T15c (flow files
+and RTL of commit 051e18d; the partition's figures are C14's, equal to
+C13's):
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, 117.5 MHz, slow corner with OCV | 8.51 ns | `bpc_quad` setup +0.618 ns slow, +2.127 typ, +2.884 fast; hold +0.236 / +0.139 / +0.068 ns. `bpc_top` setup +0.925 / +3.100 / +3.715 ns; hold +0.158 / +0.108 / +0.057 ns (signoff, TNS 0). Flat across both levels: setup +0.661 ns slow; hold +0.158 / +0.057 ns | C14, T13 |
-| Core clock, 125 MHz grade | 8.0 ns | `bpc_quad_125` setup +0.108 ns slow; `bpc_top_125` setup +0.415 / +2.590 / +3.205 ns (signoff, TNS 0). Flat: setup +0.151 ns slow (target at least +0.10); hold +0.158 / +0.057 ns (target at least +0.05) | C14, T13 |
-| Room over the top's side, every partition pin group | at least 0.15 ns | **missed on `phase_in`: 0.082 ns** at `u_quad2/phase_in[20]` (T12: 0.364); every other group at least 0.259 ns (`scan_out`); every minimum at or below both corners' earliest side | C14, T13 flat |
-| Sample gate before the toggle's clear | a setup time and 1.0 ns within one core period | +3.858 ns at 8.0 ns and +4.368 ns at 8.51 ns (slow), +5.639 / +6.149 ns (fast) | T13 flat |
-| Lost position sample | no lasting error | whole delay back at 200 pixels within four samples after a cut-short frame, a 2 us position reset, gaps of 330 and 693 periods, frames off the grid and a core reset | bench `lost_sample` |
-| Shift mode | 40 ns | `bpc_top` setup +7.515 ns, hold +0.052 ns; flat setup +7.515 ns (+7.005 ns with the 8.0 ns SDC) | T13 |
+| Core clock, 117.5 MHz, slow corner with OCV | 8.51 ns | `bpc_quad` setup +0.618 ns slow, +2.127 typ, +2.884 fast; hold +0.236 / +0.139 / +0.068 ns. `bpc_top` setup +0.558 / +3.175 / +3.765 ns; hold +0.145 / +0.105 / +0.079 ns (signoff, TNS 0). Flat across both levels: setup +0.558 ns slow; hold +0.145 / +0.079 ns | C14, T15c |
+| Core clock, 125 MHz grade | 8.0 ns | `bpc_quad_125` setup +0.108 ns slow; `bpc_top_125` setup +0.048 / +2.665 / +3.255 ns (signoff, TNS 0). Flat: setup **+0.048 ns** slow (project target at least +0.10, missed); hold +0.145 / +0.079 ns (target at least +0.05) | C14, T15c |
+| Room over the top's side, every partition pin group | at least 0.15 ns | least 0.296 ns (`scan_out`); `phase_in` 0.463 ns (T13: 0.082, T12: 0.364); every minimum at or below both corners' earliest side | T15c flat |
+| Sample gate before the toggle's clear | a setup time and 1.0 ns within one core period | +3.817 ns at 8.0 ns (slow), +5.644 ns (fast) | T15c flat |
+| Lost position sample, long gap | no lasting error | whole delay back at 200 pixels within four samples after a cut-short frame, a 2 us position reset, gaps of 330 and 693 periods, frames off the grid, a core reset, a position reset of 4,450 cycles and silences of 4,756 and 8,300 cycles | bench `lost_sample`, `long_gap`, `long_silence` |
+| Shift mode | 40 ns | `bpc_top` setup +7.360 ns, hold +0.051 ns fast | T15c |
 | Pixels per cycle, latency, position to coefficients | 16, at most 20, within 17 | 16 at both grades, 17 for every beam, 16 in simulation and 17 with a missed synchronizer cycle | signoff bench |
-| Size | about 85,000 placed cells | 25,867 per partition and 33,520 at the top, 136,988 in all | C14, T13 |
-| Cells outside the approved list | zero | zero in both final netlists, with and without supplies, and in both GDS | C14, T13 census |
-| Hold buffers | at most 10% of cell area per level | `bpc_quad` 3.27%, `bpc_top` 2.98% | C14, T13 |
-| Static IR drop | 1.5% per level | `bpc_quad` as release 2.0; `bpc_top` 0.122% VDD, 0.088% VSS at 117.5 MHz and 0.134% / 0.093% at 125 MHz | T13 |
-| Slew, capacitance, DRC, LVS, antenna | none over, clean | none over; DRC pass, LVS clean, antenna 0 at both levels | C14, T13 |
-| Power, slow corner | | `bpc_quad` 35.42 mW at 8.51 ns and 37.57 mW at 8.0 ns; `bpc_top` 159.73 mW and 169.37 mW with its partitions | C14, T13 |
-| Sign-off | `SIGNOFF PASS` at every level and the project's checks | `SIGNOFF PASS` for all four configurations; every project check passes but flat timing's room rule | C14, T13 |
+| Size | about 85,000 placed cells | 25,867 per partition and 41,529 at the top, 144,997 in all | C14, T15c |
+| Cells outside the approved list | zero | zero in both final netlists, with and without supplies, and in both GDS | C14, T15c census |
+| Hold buffers | at most 10% of cell area per level | `bpc_quad` 3.27%, `bpc_top` 2.83% | C14, T15c |
+| Static IR drop | 1.5% per level | `bpc_quad` as release 2.0; `bpc_top` 0.095% VDD, 0.088% VSS at 117.5 MHz and 0.100% at 125 MHz | T15c |
+| Slew, capacitance, DRC, LVS, antenna | none over, clean | none over; DRC pass, LVS clean, antenna 0 at both levels | C14, T15c |
+| Power, slow corner | | `bpc_quad` 35.42 mW at 8.51 ns and 37.57 mW at 8.0 ns; `bpc_top` 160.37 mW and 170.05 mW with its partitions | C14, T15c |
+| Sign-off | `SIGNOFF PASS` at every level and the project's checks, from a clean checkout | working build: every signoff check passes but `levels` and `record`, which only a full run can pass; every project check passes; the clean-checkout run is open | C14, T15c |
 
 Release 2.0's figures come from the clean-checkout build of runs C13 and
 T12 (commit f63b450), on the kit's Liberty:
