@@ -609,3 +609,13 @@ ideal clocks, so hold there is not a sign-off figure.
      - DRC pass, LVS clean, antenna 0 (signoff)
      - 576,674 (hold buffers 2.83%)
      - ``t15_top_layout.rst``
+   * - T15d
+     - T15's routed database, 051e18d's ECO with a buffer before the advance register's gate clock (not committed)
+     - bpc_top ECO, useful skew for the advance path
+     - final; +0.061 ns at 8.0 ns after the sizing round (+0.14 ns on T15c's extraction before the ECO's repair); not kept
+     - +0.061 / 0 at 8.0 ns (flow)
+     - +0.150 / +0.079 (flow)
+     - 0
+     - not run
+     - 
+     - ``t15_top_layout.rst``

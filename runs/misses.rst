@@ -9,9 +9,9 @@ grades (``t15_top_layout.rst``). Every signoff check of the top passes but
 report predates the top's RTL change, and it compared figures instead of
 writing them), and every project check passes, flat timing with 0.463 ns of
 room on ``phase_in``. One project target is missed: flat setup at 8.0 ns is
-+0.048 ns against +0.10 ns, on the top's advance path, after three ECO
-versions (T15, T15b and T15c); flat timing itself passes, so no check fails
-and ``signoff/pending`` holds no row for it. The clean-checkout run of
++0.048 ns against +0.10 ns, on the top's advance path, after four ECO
+attempts (T15 to T15d). Flat timing's own checks pass, and the miss stands
+in ``signoff/pending`` under ``flat_timing_125`` with its figure and cause. The clean-checkout run of
 release 2.2 had not finished at this writing.
 
 Release 2.1's working build, C14 and T13, missed the rule of 0.15 ns of room

@@ -124,7 +124,12 @@ so flat timing reads exactly what the top's sign-off reads. Three ECO
 versions (above) moved it from -0.103 ns to +0.048 ns, and what limits it
 is the path itself: a 34 x 34 product with its base row, about 32 gates
 deep, spread over the 2.9 mm of the position region, with the advance
-register's gated clock 0.4 ns ahead of its launch flops. A shorter path
-needs a new placement, for example a denser position region, or a clock
-tree that does not put the advance register's clock ahead of its launch
-flops, and so a new layout run.
+register's gated clock 0.4 ns ahead of its launch flops. A fourth
+attempt, T15d, put a ``sg13g2_buf_2`` before the clock pin of the advance
+register's gate, to take the capture about 0.09 ns later where the outputs
+had 0.76 ns to spare. On T15c's extraction it read +0.14 ns, but through
+the ECO's repair, reroute and sizing round the routed top read +0.061 ns at
+8.0 ns (``reference_advance[21]``), 0.013 ns better than T15c. It was not
+kept, because the gain is within the reroute's noise and the release build
+had already started on commit 051e18d. A shorter path needs a new
+placement, for example a denser position region, and so a new layout run.

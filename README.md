@@ -108,8 +108,9 @@ Open:
   hand-off set
 - flat setup at 8.0 ns: +0.048 ns against the project's target of +0.10 ns,
   on the top's advance path (`sample_time` to `reference_advance`), after
-  three ECO versions (run T15c); the path is a 34 x 34 product with its
-  base row across a 2.9 mm region, and a better figure needs a new placement
+  four ECO attempts (runs T15 to T15d, `signoff/pending`); the path is a
+  34 x 34 product with its base row across a 2.9 mm region, and a better
+  figure needs a new placement
 - mutant survivors in signoff: 93 in the partition and 14, 18 and 98 at the
   top. Each was traced to no change at any output in functional use and is
   caught by the project's internal checks (runs M2, M3 and M4), which
