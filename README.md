@@ -229,10 +229,12 @@ checks, runs the floorplan check, the spare-cell check and the comparison of
 outline and pins with release 1.2, the top's synthesis, floorplan check and
 outline comparison, runs `signoff --early` on both levels at both grades,
 counts both synthesized netlists against the approved list, checks the reset
-synchronizers' use, tests each project check on good and bad inputs, and
-ends with every bench run on the RTL outside `signoff`.
+synchronizers' use, runs the predictor's unit testbench, tests each project
+check on good and bad inputs, and ends with every bench run on the RTL
+outside `signoff`.
 
-Other targets: `make bench` (all bench runs on the RTL), `make cases`
+Other targets: `make bench` (all bench runs on the RTL), `make
+predictor-test` (the predictor's unit testbench), `make cases`
 (regenerate the test cases from the model), `make quad-place`, `make
 top-place`, `make top-final` (both levels to GDS), `make handoff` (both
 levels' hand-off sets with a checksum manifest), `make layout-checks` and
