@@ -852,8 +852,8 @@ top scan chains (section Scan), and a POS_STEP write counts in a sample's
 advance only when it is performed at least two edges before the sample's
 edge s. Its top layout on a
 working build (run T15c) passes signoff's checks and the project's, with
-0.463 ns of room on ``phase_in``, but its clean-checkout ``make signoff``
-had not finished at this writing, so it has no hand-off set yet. Outline,
+0.463 ns of room on ``phase_in``, but no clean-checkout ``make signoff``
+of it has finished, so it has no hand-off set yet. Outline,
 pins, pin order and the partition's views are release 2.0's. Release 2.1
 (runs C14 and T13) was not signed off. Release 2.0's hand-off set below is
 the last signed-off one, and it has the faults of the position reference

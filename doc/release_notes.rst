@@ -17,9 +17,10 @@ release 2.0's.
 The top was laid out again on a working build, run T15c (flow of commit
 051e18d on C14's partition). Every signoff check of ``bpc_top`` and
 ``bpc_top_125`` passes there but ``levels`` and ``record``, which only a
-full run reads afresh, and every project check passes. The clean-checkout
-``make signoff`` of the release had not finished when these notes were
-written, so release 2.2 is not yet signed off and has no hand-off set.
+full run reads afresh, and every project check passes. A clean-checkout
+``make signoff`` of 051e18d rebuilt the partition byte for byte as C14 and
+the top as T15 up to placement, but it did not finish, so release 2.2 is
+not yet signed off and has no hand-off set.
 
 =====================  =================================================
 Configuration          Main figures of T15c (slow corner unless stated)

@@ -619,3 +619,13 @@ ideal clocks, so hold there is not a sign-off figure.
      - not run
      - 
      - ``t15_top_layout.rst``
+   * - C15 / T16 (partial)
+     - clean checkout of 051e18d
+     - both levels, ``make signoff`` for release 2.2
+     - stopped in the top's clock tree stage with the work: the partition's final DEF and netlists are C14's byte for byte, the top's synthesis and placement T15's; no verdict
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - ``t15_top_layout.rst``

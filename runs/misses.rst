@@ -11,8 +11,10 @@ writing them), and every project check passes, flat timing with 0.463 ns of
 room on ``phase_in``. One project target is missed: flat setup at 8.0 ns is
 +0.048 ns against +0.10 ns, on the top's advance path, after four ECO
 attempts (T15 to T15d). Flat timing's own checks pass, and the miss stands
-in ``signoff/pending`` under ``flat_timing_125`` with its figure and cause. The clean-checkout run of
-release 2.2 had not finished at this writing.
+in ``signoff/pending`` under ``flat_timing_125`` with its figure and cause. No clean-checkout run of
+release 2.2 has finished: the one made for it reached the top's clock tree,
+with the partition byte for byte as C14 and the top as T15 up to
+placement.
 
 Release 2.1's working build, C14 and T13, missed the rule of 0.15 ns of room
 on ``phase_in`` (0.082 ns at ``u_quad2/phase_in[20]``), which T15c meets by

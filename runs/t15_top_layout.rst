@@ -3,9 +3,9 @@ T15: the top laid out again with the 34-bit advance
 
 T15 is the top's flow from synthesis to GDS on a working build of the
 position reference with the 34-bit ``pos_clk`` count (run P2), on the
-partition views of C14 (equal to C13). It ran three times from the same
-routed database, once for each version of the ECO stage, while the
-clean-checkout release run waited for a good one.
+partition views of C14 (equal to C13). Its ECO stage ran four times from
+the same routed database, once for each version of the round after the
+reroute.
 
 The flow
 --------
@@ -133,3 +133,16 @@ the ECO's repair, reroute and sizing round the routed top read +0.061 ns at
 kept, because the gain is within the reroute's noise and the release build
 had already started on commit 051e18d. A shorter path needs a new
 placement, for example a denser position region, and so a new layout run.
+
+The release build
+-----------------
+
+A ``make signoff`` from a clean checkout of commit 051e18d, with an empty
+``build/``, started at 10:11 UTC. By 12:35 it had built the partition to
+GDS, whose final DEF and netlists are byte for byte those of the working
+build (C14), and the top through synthesis and placement, whose netlist and
+placed database are byte for byte T15's. Its top was in the clock tree
+stage (51 minutes in T15) when work stopped, with the top's routing, ECO and
+the sign-off steps still ahead, so it gave no verdict. The stages before it
+took 1 h 29 min for the partition and 14 min for the top's synthesis to
+placement.

@@ -34,10 +34,12 @@ signoff passes every check of `bpc_top` and `bpc_top_125` that a working
 build can pass, and every project check passes, flat timing included, with
 0.463 ns of room on `phase_in` (release 2.1: 0.082 ns; 2.0: 0.364 ns). Flat
 setup at 8.0 ns is +0.048 ns, which passes flat timing but misses the
-project's own target of +0.10 ns (release 2.0: +0.151 ns). One `make
-signoff` from a clean checkout of 051e18d was started for the release and
-has not finished at this commit, so release 2.2 is not yet signed off and
-has no hand-off set.
+project's own target of +0.10 ns (release 2.0: +0.151 ns). A `make
+signoff` from a clean checkout of 051e18d rebuilt the partition byte for
+byte as C14 (final DEF and netlists) and the top as T15 up to placement,
+but it needs about five hours on this machine and did not reach the top's
+routing before this commit, so release 2.2 is not yet signed off and has no
+hand-off set.
 
 Release 2.1 (runs C14 and T13) was not signed off: flat timing left 0.082
 ns of room on `phase_in`, and its time count aliased after 4,096 cycles.
@@ -104,8 +106,8 @@ Closed on main:
 
 Open:
 
-- the clean-checkout `make signoff` of release 2.2 (commit 051e18d) and its
-  hand-off set
+- one complete clean-checkout `make signoff` of release 2.2 (commit 051e18d)
+  and its hand-off set; the run made for it reached the top's clock tree
 - flat setup at 8.0 ns: +0.048 ns against the project's target of +0.10 ns,
   on the top's advance path (`sample_time` to `reference_advance`), after
   four ECO attempts (runs T15 to T15d, `signoff/pending`); the path is a
