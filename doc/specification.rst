@@ -229,7 +229,7 @@ loop then holds every beam's delay hundreds of pixels off for good. The advance 
 registered at the sample's edge s from the stamp that the core took one edge
 earlier, so the error is still formed at s+1 and the 17-cycle budget above is
 unchanged. A 34-bit difference ahead of a 34-bit product does not fit in that
-cycle (0.98 ns longer than the form below after synthesis, run P2), so the predictor forms
+cycle (1.19 ns longer than the form below after synthesis, run P2), so the predictor forms
 POS_STEP * C and adds a base, POS_STEP * -(C_LAST + 4), as one more row of the
 product's adder tree. The base is registered at every edge, and both terms
 take POS_STEP one edge late so that they always use the same value. A
