@@ -365,7 +365,11 @@ flow clocks the core reset's synchronizer and the stripe segment's registers
 0.35 ns ahead of the mean of its own flops, and holds every partition input
 to its budget less 0.15 ns while it repairs (``hold_partition_inputs`` in
 ``flow/lib/partition.tcl``). The early clock lowers the reset's minimum side
-too, so its minimum budget comes down to 0.0 ns. The top's side on revision
+too, so its minimum budget comes down to 0.0 ns. The other way round, the
+position reference's advance register is clocked 0.25 ns after that mean,
+by buffers ahead of its clock gate, because its input is a 34 x 34-bit
+product spread over the position region, while the paths from it keep
+about 0.5 ns (run T17). The top's side on revision
 B's layouts is given in its run record.
 
 ``phase_in`` comes from the accumulator groups just north of the partition and

@@ -629,3 +629,13 @@ ideal clocks, so hold there is not a sign-off figure.
      - not run
      - 
      - ``t15_top_layout.rst``
+   * - T17
+     - working build of the late capture on T15's placed database, C14's partition
+     - bpc_top from the clock tree to GDS, the advance register clocked 0.25 ns after the mean and the ECO's sizing round under 0.15 ns
+     - sign-off: every check of bpc_top_125 passes but ``levels`` and ``record`` (a working build's), and bpc_top's timing, electrical, power and IR checks; flat +0.661 ns at 8.51 ns and +0.151 ns at 8.0 ns (the partition's own path), hold +0.081 ns fast, 0.467 ns of room on ``phase_in``, least room 0.165 ns (``scan_out``)
+     - +0.737 / 0 at 8.51 ns, +0.227 / 0 at 8.0 ns (signoff)
+     - +0.177 / +0.081 (signoff)
+     - 0
+     - DRC pass, LVS clean, antenna 0 (signoff)
+     - 577,230 (hold buffers 2.87%)
+     - ``t17_late_capture.rst``

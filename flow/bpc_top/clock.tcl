@@ -81,6 +81,13 @@ set hang_attempts 3
 set early_launch_registers {u_reset_sync.stages* u_predictor.stripe_seg*}
 set early_launch_advance 0.35
 
+# gates whose registers are clocked late, and by how much (ns, late, slow
+# corner). The advance register takes a 34 x 34-bit product across the
+# position region and had 0.05 ns at 8.0 ns with its gate on the mean (run
+# T15c), while its outputs had 0.76 ns to spare.
+set late_capture_gates {u_predictor.u_advance_gate*}
+set late_capture_delay 0.25
+
 # The top has no walls of macros. Its rows stop three rows short of a
 # partition, where a buffer that feeds a partition pin stands.
 set walls {}

@@ -229,10 +229,14 @@ if {[sta::max_capacitance_violation_count] > 0} {
 # partition's last round does, and judges each pass on the extraction, which
 # a resized cell leaves valid, until the margin is met or a pass gains
 # nothing. Only the resized cells' nets and the hold buffers are routed again.
+# The round runs whenever setup is below its margin, not only when it fails:
+# with the advance clocked late, the reroute left the reset's recovery into
+# the position reset synchronizer at +0.053 ns at 8.0 ns, behind a buf_1
+# that drove 198 fF at 1.25 ns of slew (run T17).
+set sizing_margin 0.15
 set slow_scene [sta::find_scene $slow_corner]
 set slack [expr {[sta::worst_slack_scene $slow_scene max] * 1e9}]
-if {$slack < 0} {
-  set sizing_margin 0.15
+if {$slack < $sizing_margin} {
   utl::info FLW 195 [format "setup %.3f ns after the reroute, sizing on the extraction" $slack]
   remove_fillers
   set snapshot [layout_snapshot]

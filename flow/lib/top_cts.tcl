@@ -444,6 +444,34 @@ foreach pattern $early_launch_registers {
   incr index
 }
 
+# late capture
+# Buffers in series ahead of each gate's clock pin bring its registers
+# late_capture_delay after the mean of the top's flops.
+set index 0
+foreach pattern $late_capture_gates {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [is_clock_gate $inst]} {
+      lappend gates $inst
+    }
+  }
+  if {[llength $gates] != 1} {
+    utl::error FLW 350 "[llength $gates] clock gates match $pattern for a late capture"
+  }
+  set pin [[lindex $gates 0] findITerm CLK]
+  set flops [flops_below $pin]
+  set target [expr {[mean_arrival $clock_pins] + $late_capture_delay}]
+  delay_clock_pin $pin [expr {$target - [mean_arrival $flops]}] late_capture_$index
+  set reached [mean_arrival $flops]
+  utl::info FLW 351 [format "%d registers below %s at %.3f ns, target %.3f ns" [llength $flops] \
+    [[lindex $gates 0] getName] $reached $target]
+  if {abs($reached - $target) > 2 * $hang_tolerance} {
+    utl::error FLW 352 [format "registers below %s clocked at %.3f ns, not within %.3f ns of %.3f ns" \
+      [[lindex $gates 0] getName] $reached [expr {2 * $hang_tolerance}] $target]
+  }
+  incr index
+}
+
 # The feed's buffers beyond the last pin that hangs on it, and the trunk
 # buffers that balancing left without loads, go.
 utl::info FLW 325 "[remove_idle_clock_buffers] idle clock buffers removed"

@@ -108,11 +108,16 @@ Open:
 
 - one complete clean-checkout `make signoff` of release 2.2 (commit 051e18d)
   and its hand-off set; the run made for it reached the top's clock tree
-- flat setup at 8.0 ns: +0.048 ns against the project's target of +0.10 ns,
-  on the top's advance path (`sample_time` to `reference_advance`), after
-  four ECO attempts (runs T15 to T15d, `signoff/pending`); the path is a
-  34 x 34 product with its base row across a 2.9 mm region, and a better
-  figure needs a new placement
+- flat setup at 8.0 ns: +0.048 ns in release 2.2's layout against the
+  project's target of +0.10 ns, on the top's advance path (`sample_time` to
+  `reference_advance`), after four ECO attempts (runs T15 to T15d,
+  `signoff/pending`). The flow now clocks the advance register 0.25 ns
+  after the mean in the clock tree stage and runs the ECO's sizing round
+  below 0.15 ns of setup; on a working build (run T17,
+  `runs/t17_late_capture.rst`) flat setup is +0.151 ns at 8.0 ns and
+  +0.661 ns at 8.51 ns, as in release 2.0, and every signoff check of
+  `bpc_top_125` passes but the two that a working build fails. A `make
+  signoff` from a clean checkout with this flow has not run
 - mutant survivors in signoff: 93 in the partition and 14, 18 and 98 at the
   top. Each was traced to no change at any output in functional use and is
   caught by the project's internal checks (runs M2, M3 and M4), which
