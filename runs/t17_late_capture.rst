@@ -115,8 +115,12 @@ The worst flat setup path at both grades is now the partition's own,
 +0.24 ns, the base +0.23 ns and the paths from the advance to ``dif``
 +0.50 ns, on the top's own extraction at 8.0 ns. The room on ``scan_out``
 (``u_quad0/scan_out[1]``, latest top's side 4.035 ns against the 4.2 ns
-budget) is 0.131 ns less than in T15c. It passes the 0.15 ns rule by
-0.015 ns and is below release 2.0's 0.339 ns. The cause was not traced.
+budget) is 0.131 ns less than in T15c. That pin feeds the top's
+``scan_out[1]`` port across the die. In T15c it drove the 0.58 pF wire
+alone, at 1.82 ns of slew, and in T17 the ECO's repair put a ``buf_8``
+(``wire21624``) beside it, so the top's side of the pin now carries that
+buffer and its 0.48 pF. It passes the 0.15 ns rule by 0.015 ns and is
+below release 2.0's 0.339 ns.
 
 What was not run
 ----------------
