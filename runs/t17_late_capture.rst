@@ -122,10 +122,17 @@ alone, at 1.82 ns of slew, and in T17 the ECO's repair put a ``buf_8``
 buffer and its 0.48 pF. It passes the 0.15 ns rule by 0.015 ns and is
 below release 2.0's 0.339 ns.
 
+The project's own checks of the top pass on T17: the scan shift through
+all 26 chains, the four-state simulation (1,201 checks), the census of both
+final netlists and the GDS, the hold-buffer share (999 buffers, 2.87% of
+the top's cell area), the top's layout check (0 of 7 failed), the spares
+(142 in 6 groups) and the outline and pins against release 1.2's record.
+
 What was not run
 ----------------
 
 T17 is a working build: it started from T15's placed database rather than
-a clean checkout. A ``make signoff`` from a clean checkout of the commit
-that carries it has not run, nor have the project's layout, census and
-four-state checks on it.
+a clean checkout, and its ``bpc_top`` run at 8.51 ns left out the function,
+layout, DRC and LVS checks, which the 8.0 ns run made on the same GDS. A
+``make signoff`` from a clean checkout of the commit that carries it has
+not run.
