@@ -36,8 +36,14 @@ That review also counted 41,003 synthesized cells at the top against the
 size check's 39,000, but the check counts cells without buffers and ties
 (31,711 at commit dac41f1, run P2), so no fault was shown. The fix changed
 once more after the review, when both terms of the advance came to take
-POS_STEP one edge late (run P2). The unit testbench of the predictor and the
-case ``long_silence`` check that change, and no second review was made.
+POS_STEP one edge late (run P2). Rows 56 to 59 come from a second review by
+a reviewer who had no part in either change, of that change (commit
+dac41f1) and of the late capture of the advance register in the top's flow
+(commit 5c4639f, run T17), made from the requirements, the documents, RTL,
+model and the working build's reports. It traced the POS_STEP that each
+sample uses for writes at s-4 to s+1 in the RTL and the model, ran the
+predictor's unit testbench, and read hold, removal and the clock gate's
+enable around the late register in T17's sign-off, with no fault there.
 
 .. list-table::
    :header-rows: 1
@@ -606,3 +612,36 @@ case ``long_silence`` check that change, and no second review was made.
        the interface says that C_LAST is not used until a sample sets it,
        since TRACKED is 0 until then.
      - the documents of this change
+   * - 56
+     - The specification and a comment of the predictor said that C_LAST
+       settles at least ten edges before the next sample's stamp is used.
+       With a sample that takes the synchronizer's extra cycle followed by
+       one that does not, at 117.5 MHz, the next edge s' is s+10, so the
+       stamp is used nine edges later, and the base reads C_LAST at s'-1.
+       The comment on 5 * INC gave eleven edges between samples.
+     - minor
+     - The specification and the comments give the spacing of ten edges
+       and the base's read at s'-1, which leaves seven edges to spare.
+     - ``tests/run_predictor_tb.sh`` (samples 10 to 12 edges apart)
+   * - 57
+     - Run T17's record chose the late register's delay from a bound of
+       0.5 ns on every register, which sign-off applies only to port
+       registers in functional mode (1.2 ns on every register in shift
+       mode), and it gave no routed offset, which reached 0.332 ns on
+       average and 0.387 ns at most at the slow corner.
+     - minor
+     - The record states both bounds and the routed offset.
+     - sign-off ``clocks`` of ``bpc_top`` and ``bpc_top_125``
+   * - 58
+     - Run T17's record said that flat timing passes at both grades while
+       the 8.0 ns shift-mode run had not been made on T17.
+     - minor
+     - The shift-mode run at 8.0 ns was made on T17 and is in the record.
+     - ``make signoff`` step ``flat_timing_shift_125``
+   * - 59
+     - Run T17's record named ``rs`` among the loads of the advance
+       register. ``rs`` does not read it, but ``pos_ref_quarters`` does, with
+       +0.686 ns at 8.0 ns on its worst path.
+     - minor
+     - The record names ``err``, ``dif`` and ``pos_ref_quarters``.
+     - the run record

@@ -234,8 +234,10 @@ POS_STEP * C and adds a base, POS_STEP * -(C_LAST + 4), as one more row of the
 product's adder tree. The base is registered at every edge, and both terms
 take POS_STEP one edge late so that they always use the same value. A
 POS_STEP write therefore reaches the advance of samples whose edge s is at
-least two edges later. C_LAST changes only at s+1, at least ten edges before
-the next sample's stamp is used. The counter stands still until its reset
+least two edges later. C_LAST changes only at s+1, and the base of the next
+sample s' reads it at s'-1. Samples come at least ten edges apart at 117.5
+MHz (a sample's four ``pos_clk`` cycles are 11.75 core periods, and the
+synchronizer can take one more), so the base has seven edges to spare. The counter stands still until its reset
 synchronizer releases after a core reset, so a stamp taken then carries a
 valid bit of 0 and the predictor anchors again at the next sample.
 

@@ -182,8 +182,8 @@ module bpc_predictor (
   //
   // A 34-bit difference ahead of a 34-bit product does not fit in one cycle, so the advance is
   // POS_STEP * C plus a base of POS_STEP * -(C_LAST + 4), registered at every edge. Both take
-  // POS_STEP one edge late, so that they always use the same value, and C_LAST settles at s+1,
-  // at least ten edges before the next sample's time.
+  // POS_STEP one edge late, so that they always use the same value. C_LAST settles at s+1, and
+  // the next sample s', at least ten edges later, reads it into the base at s'-1.
   logic [31:0] pos_step_delayed;
   logic [33:0] expected_time_negated;
   logic [33:0] base_sum_row;
@@ -279,7 +279,7 @@ module bpc_predictor (
   logic signed [34:0] inc_times_five;
 
   // 5 * INC, one edge behind INC
-  // INC changes only at s+4 of a sample and samples come at least eleven
+  // INC changes only at s+4 of a sample and samples come at least ten
   // edges apart, so at every edge s this register already holds 5 * INC. It
   // keeps INC's wide fan-out tree off the RS sum.
   always_ff @(posedge clk or negedge reset_n) begin

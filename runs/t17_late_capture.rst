@@ -20,15 +20,16 @@ Cause
 In T15c the advance register's clock, through ``u_advance_gate``, reached
 its flops at 3.186 ns and the launch at ``sample_time[9]`` at 3.584 ns, so
 the 32-gate product lost 0.4 ns of a cycle that it could not spare. The
-paths from ``reference_advance`` to ``err``, ``dif`` and ``rs`` had 0.76 ns
-left (T15d). The tree stage already clocks the reset synchronizer and the
+paths from ``reference_advance`` to ``err``, ``dif`` and ``pos_ref_quarters``
+had 0.76 ns left (T15d). The tree stage already clocks the reset synchronizer and the
 stripe segment's registers 0.35 ns early, so it gained the other direction:
 ``late_capture_gates`` in ``flow/bpc_top/clock.tcl`` names the advance's
 gate, and after the balance the stage puts buffers in series ahead of the
 gate's clock pin until its 34 flops lie ``late_capture_delay`` (0.25 ns)
-after the mean of the top's flops. Sign-off holds every register within
-0.5 ns of that mean, so 0.25 ns leaves room for the tree's drift through
-routing::
+after the mean of the top's flops, which leaves most of the 0.76 ns of the
+paths from the register. Sign-off bounds the skew of port registers at 0.5 ns in functional
+mode and that of every register at 1.2 ns (3% of 40 ns) in shift mode. The
+advance register is no port register, so only the second bound applies::
 
    [INFO FLW-0321] late_capture_0: 2.717 ns to 3.015 ns (target 2.997) through 3 buffers
    [INFO FLW-0351] 34 registers below u_predictor.u_advance_gate/u_cell at 3.723 ns, target 3.706 ns
@@ -95,7 +96,7 @@ change, and the run compares its figures with T13's recorded rows. DRC,
 LVS, antenna, gate-level simulation and mutants pass at 8.0 ns, with the
 same survivors as T15c (14, 18, 36 and 98).
 
-Flat timing on T17 passes at both grades:
+Flat timing on T17 passes at both grades, in functional and shift mode:
 
 ==========================  ====================  ====================  ====================
 Flat timing                 T15c                  T17                   release 2.0 (T12)
@@ -103,11 +104,19 @@ Flat timing                 T15c                  T17                   release 
 setup, 8.51 ns              +0.558                +0.661                +0.661
 setup, 8.0 ns               +0.048                +0.151                +0.151
 hold, slow / fast           +0.145 / +0.079       +0.177 / +0.081       +0.185 / +0.070
+shift setup, 8.0 ns SDC     not run               +6.782                +6.986
 shift hold, fast            +0.051                +0.053                +0.070
 room on ``phase_in``        0.463                 0.467                 0.364
 least room                  0.296 (``scan_out``)  0.165 (``scan_out``)  0.339 (``scan_out``)
 sample gate, 8.0 ns         +3.817                +3.865                
 ==========================  ====================  ====================  ====================
+
+After routing, the advance register's clock lies further out than the
+stage's target. Sign-off's timing of ``bpc_top_125`` puts the 34 flops at a
+mean of 3.635 ns and at most 3.690 ns at the slow corner, 0.332 and 0.387 ns
+after the mean of the top's ``clk`` registers (3.303 ns), and 0.155 and
+0.177 ns after it at the fast corner. The flow's own clock report does not
+show the group's offset.
 
 The worst flat setup path at both grades is now the partition's own,
 ``u_timebase.lookup_time[14]`` to ``g_beam[0].u_window.tap_pixel[22]`` at
