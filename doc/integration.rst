@@ -850,16 +850,21 @@ Release 2.2 widens the top's ``pos_clk`` time count to 34 bits (interface,
 Position samples), with the partition unchanged. The chip sees the longer
 top scan chains (section Scan), and a POS_STEP write counts in a sample's
 advance only when it is performed at least two edges before the sample's
-edge s. Its top layout on a
-working build (run T15c) passes signoff's checks and the project's, with
-0.463 ns of room on ``phase_in``, but no clean-checkout ``make signoff``
-of it has finished, so it has no hand-off set yet. Outline,
-pins, pin order and the partition's views are release 2.0's. Release 2.1
-(runs C14 and T13) was not signed off. Release 2.0's hand-off set below is
-the last signed-off one, and it has the faults of the position reference
-that releases 2.1 and 2.2 mend.
+edge s. It is signed off from commit c5e37b2 (runs C15 and T16, one
+``make signoff`` from a clean checkout): all four configurations give
+SIGNOFF PASS and every project check passes, with 0.463 ns of room on
+``phase_in``. Its hand-off set is ``build/handoff``, with the SDCs of both
+grades as in release 2.0, and its manifests are
+``runs/c15_handoff_manifest.txt`` and ``runs/t16_handoff_manifest.txt``.
+Release 2.2's views replace release 2.0's. Outline, pins, pin order and the
+partition's views are release 2.0's, so the chip's floorplan does not
+change. Main's flow after release 2.2 lays the top out again with the
+advance register clocked late (run T17). That layout is not signed off and
+its views are not released. Release 2.1 (runs C14 and T13) was not signed
+off.
 
-Release 2.0 (revision B) is signed off from commit f63b450 (runs C13 and
+Release 2.0 (revision B), which has the faults of the position reference
+that releases 2.1 and 2.2 mend, is signed off from commit f63b450 (runs C13 and
 T12, one ``make signoff`` from a clean checkout): ``bpc_quad``,
 ``bpc_quad_125``, ``bpc_top`` and ``bpc_top_125`` give SIGNOFF PASS, and
 every project check passes. Flat timing across both levels reads +0.661 ns

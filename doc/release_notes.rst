@@ -14,16 +14,15 @@ reference, so the advance is exact for a gap of any length. Only a stop of
 ``pos_clk`` stays a limit (interface, Errors and limits). The partition is
 release 2.0's.
 
-The top was laid out again on a working build, run T15c (flow of commit
-051e18d on C14's partition). Every signoff check of ``bpc_top`` and
-``bpc_top_125`` passes there but ``levels`` and ``record``, which only a
-full run reads afresh, and every project check passes. A clean-checkout
-``make signoff`` of 051e18d rebuilt the partition byte for byte as C14 and
-the top as T15 up to placement, but it did not finish, so release 2.2 is
-not yet signed off and has no hand-off set.
+Release 2.2 is signed off from commit c5e37b2: one ``make signoff`` from a
+clean checkout, runs C15 and T16, gave SIGNOFF PASS for ``bpc_quad``,
+``bpc_quad_125``, ``bpc_top`` and ``bpc_top_125``, and every project check
+passed (``runs/c15_t16_release.rst``). The partition is release 2.0's byte
+for byte, and the top's layout is that of the working build T15c
+(``runs/t15_top_layout.rst``).
 
 =====================  =================================================
-Configuration          Main figures of T15c (slow corner unless stated)
+Configuration          Main figures of T16 (slow corner unless stated)
 =====================  =================================================
 bpc_top                setup +0.558 ns, hold +0.079 ns fast, IR drop
                        0.095%, 160.37 mW
@@ -43,7 +42,9 @@ the top's new advance, 34 x 34 bits with its base row in one cycle, and
 three ECO versions took it from -0.103 ns to +0.048 ns
 (``runs/t15_top_layout.rst``). The top holds 41,529 placed cells (8,009 more than
 2.1) and 2.83% hold buffers, and its scan chains are 560 flops long on
-``clk`` and 140 on ``pos_clk``.
+``clk`` and 140 on ``pos_clk``. Main's flow after release 2.2 clocks the
+advance register late and meets the target on a working build (run T17),
+but that layout is not signed off.
 
 Changes since release 2.1:
 

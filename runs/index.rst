@@ -619,9 +619,9 @@ ideal clocks, so hold there is not a sign-off figure.
      - not run
      - 
      - ``t15_top_layout.rst``
-   * - C15 / T16 (partial)
+   * - (partial)
      - clean checkout of 051e18d
-     - both levels, ``make signoff`` for release 2.2
+     - both levels, ``make signoff`` for release 2.2, first attempt
      - stopped in the top's clock tree stage with the work: the partition's final DEF and netlists are C14's byte for byte, the top's synthesis and placement T15's; no verdict
      - 
      - 
@@ -629,6 +629,16 @@ ideal clocks, so hold there is not a sign-off figure.
      - not run
      - 
      - ``t15_top_layout.rst``
+   * - C15 / T16
+     - clean checkout of c5e37b2
+     - both levels, ``make signoff`` and ``make handoff`` of release 2.2
+     - SIGNOFF PASS for all four configurations, all 24 steps pass (5 h 30 min); final DEFs equal C14's and T15c's byte for byte; flat +0.558 ns at 8.51 ns and +0.048 ns at 8.0 ns (project target +0.10 missed), hold +0.079 ns fast, ``phase_in`` room 0.463 ns
+     - +0.558 / 0 at 8.51 ns, +0.048 / 0 at 8.0 ns (bpc_top signoff); bpc_quad +0.618 / +0.108
+     - +0.145 / +0.079 (bpc_top), +0.236 / +0.068 (bpc_quad)
+     - 0
+     - DRC pass, LVS clean, antenna 0 (signoff)
+     - 576,674 top, 375,546 partition
+     - ``c15_t16_release.rst``
    * - T17
      - working build of the late capture on T15's placed database, C14's partition
      - bpc_top from the clock tree to GDS, the advance register clocked 0.25 ns after the mean and the ECO's sizing round under 0.15 ns

@@ -2,19 +2,19 @@ Misses by class
 ===============
 
 Every miss of the latest sign-off run of each level and of the project's own
-checks, by class. The latest runs are release 2.2's working build, C14
-(``bpc_quad``, equal to release 2.0's C13) and T15c (``bpc_top``), at both
-grades (``t15_top_layout.rst``). Every signoff check of the top passes but
-``levels`` and ``record``, which a working build cannot pass (its partition
-report predates the top's RTL change, and it compared figures instead of
-writing them), and every project check passes, flat timing with 0.463 ns of
-room on ``phase_in``. One project target is missed: flat setup at 8.0 ns is
-+0.048 ns against +0.10 ns, on the top's advance path, after four ECO
-attempts (T15 to T15d). Flat timing's own checks pass, and the miss stands
-in ``signoff/pending`` under ``flat_timing_125`` with its figure and cause. No clean-checkout run of
-release 2.2 has finished: the one made for it reached the top's clock tree,
-with the partition byte for byte as C14 and the top as T15 up to
-placement.
+checks, by class. The latest runs are release 2.2's clean-checkout build,
+C15 (``bpc_quad``, equal to release 2.0's C13) and T16 (``bpc_top``, equal
+to the working build T15c), at both grades (``c15_t16_release.rst``).
+Signoff passes at every level and every project check passes, flat timing
+with 0.463 ns of room on ``phase_in``. One project target is missed: flat
+setup at 8.0 ns is +0.048 ns against +0.10 ns, on the top's advance path,
+after four ECO attempts (T15 to T15d). Flat timing's own checks pass, and
+the miss stands in ``signoff/pending`` under ``flat_timing_125`` with its
+figure and cause. A fifth attempt in main's flow, the advance register
+clocked late in the clock tree stage, gives +0.151 ns on a working build
+(T17, ``t17_late_capture.rst``), which no clean-checkout run has confirmed
+yet. On T17 the least room over the top's side is 0.165 ns, on
+``scan_out``, against release 2.0's 0.339 ns.
 
 Release 2.1's working build, C14 and T13, missed the rule of 0.15 ns of room
 on ``phase_in`` (0.082 ns at ``u_quad2/phase_in[20]``), which T15c meets by

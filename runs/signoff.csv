@@ -62,35 +62,35 @@ bpc_quad_beam_off,wire_length_um,1.38083e+06
 bpc_top,bench_pixel_latency_cycles,17
 bpc_top,bench_pixels_per_cycle,16
 bpc_top,bench_pos_to_coef_cycles_max,16
-bpc_top,cell_area_um2,487990
+bpc_top,cell_area_um2,576674
 bpc_top,core_area_um2,6.40175e+06
 bpc_top,die_area_um2,6.55995e+06
-bpc_top,excepted_endpoints,204
+bpc_top,excepted_endpoints,292
 bpc_top,exceptions,16
-bpc_top,hold_slack_ns,0.052405
+bpc_top,hold_slack_ns,0.051206
 bpc_top,max_delays_ns,8.51
 bpc_top,period_ns,8.51
-bpc_top,power_mw,159.734
-bpc_top,setup_slack_ns,0.924638
-bpc_top,synth_cells,34043
-bpc_top,timed_endpoints,18836
-bpc_top,wire_length_um,2.4814e+06
+bpc_top,power_mw,160.373
+bpc_top,setup_slack_ns,0.558443
+bpc_top,synth_cells,42937
+bpc_top,timed_endpoints,19716
+bpc_top,wire_length_um,2.89588e+06
 bpc_top_125,bench_pixel_latency_cycles,17
 bpc_top_125,bench_pixels_per_cycle,16
 bpc_top_125,bench_pos_to_coef_cycles_max,16
-bpc_top_125,cell_area_um2,487990
+bpc_top_125,cell_area_um2,576674
 bpc_top_125,core_area_um2,6.40175e+06
 bpc_top_125,die_area_um2,6.55995e+06
-bpc_top_125,excepted_endpoints,204
+bpc_top_125,excepted_endpoints,292
 bpc_top_125,exceptions,16
-bpc_top_125,hold_slack_ns,0.052405
+bpc_top_125,hold_slack_ns,0.051206
 bpc_top_125,max_delays_ns,8
 bpc_top_125,period_ns,8
-bpc_top_125,power_mw,169.371
-bpc_top_125,setup_slack_ns,0.414638
-bpc_top_125,synth_cells,34043
-bpc_top_125,timed_endpoints,18836
-bpc_top_125,wire_length_um,2.4814e+06
+bpc_top_125,power_mw,170.051
+bpc_top_125,setup_slack_ns,0.048443
+bpc_top_125,synth_cells,42937
+bpc_top_125,timed_endpoints,19716
+bpc_top_125,wire_length_um,2.89588e+06
 bpc_top_125_beam_off,bench_pixel_latency_cycles,17
 bpc_top_125_beam_off,bench_pixels_per_cycle,16
 bpc_top_125_beam_off,bench_pos_to_coef_cycles_max,16

@@ -104,7 +104,7 @@ Flat timing                 T15c                  T17                   release 
 setup, 8.51 ns              +0.558                +0.661                +0.661
 setup, 8.0 ns               +0.048                +0.151                +0.151
 hold, slow / fast           +0.145 / +0.079       +0.177 / +0.081       +0.185 / +0.070
-shift setup, 8.0 ns SDC     not run               +6.782                +6.986
+shift setup, 8.0 ns SDC     +6.850 (T16)          +6.782                +6.986
 shift hold, fast            +0.051                +0.053                +0.070
 room on ``phase_in``        0.463                 0.467                 0.364
 least room                  0.296 (``scan_out``)  0.165 (``scan_out``)  0.339 (``scan_out``)

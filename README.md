@@ -11,7 +11,7 @@ four copies of the partition `bpc_quad` each hold two row buffers, a
 coefficient table, a delay table and four polyphase interpolators. The block
 is built for IHP SG13G2 with a yield-restricted cell list.
 
-![bpc_top of release 2.2 after routing (run T15c), cells coloured by unit and spare cells marked: the north strip with the predictor and accumulator groups, four partitions with their interpolators, fetch and row buffers, the south strip with the front end](runs/bpc_top_route.png)
+![bpc_top of release 2.2 after routing (runs T15c and T16), cells coloured by unit and spare cells marked: the north strip with the predictor and accumulator groups, four partitions with their interpolators, fetch and row buffers, the south strip with the front end](runs/bpc_top_route.png)
 
 ![bpc_quad of revision B after routing (runs C13 and C14), with its spare groups marked](runs/bpc_quad_route.png)
 
@@ -28,18 +28,29 @@ The partition is unchanged. New bench cases (`long_gap`, `long_silence`) and
 a unit testbench of the predictor (`make predictor-test`) fail on the
 release 2.1 RTL and on faulty copies.
 
-The top was laid out again on a working build (run T15c,
-`runs/t15_top_layout.rst`, flow of commit 051e18d on C14's partition):
-signoff passes every check of `bpc_top` and `bpc_top_125` that a working
-build can pass, and every project check passes, flat timing included, with
-0.463 ns of room on `phase_in` (release 2.1: 0.082 ns; 2.0: 0.364 ns). Flat
-setup at 8.0 ns is +0.048 ns, which passes flat timing but misses the
-project's own target of +0.10 ns (release 2.0: +0.151 ns). A `make
-signoff` from a clean checkout of 051e18d rebuilt the partition byte for
-byte as C14 (final DEF and netlists) and the top as T15 up to placement,
-but it needs about five hours on this machine and did not reach the top's
-routing before this commit, so release 2.2 is not yet signed off and has no
-hand-off set.
+Release 2.2 is built and signed off from commit c5e37b2. One `make
+signoff` from a clean checkout of that commit, with an empty `build/`, gave
+**SIGNOFF PASS** for `bpc_quad`, `bpc_quad_125`, `bpc_top` and
+`bpc_top_125`, and every project check passed, flat timing included (24
+steps, exit status 0, 5 h 30 min on 15 cores; runs C15 and T16,
+`runs/c15_t16_release.rst`). Its partition is release 2.0's, byte for byte,
+and its top is the layout of the working build T15c
+(`runs/t15_top_layout.rst`), with 0.463 ns of room on `phase_in` (release
+2.1: 0.082 ns; 2.0: 0.364 ns). Its hand-off set is `build/handoff` (`make
+handoff`), with the manifests `runs/c15_handoff_manifest.txt` and
+`runs/t16_handoff_manifest.txt`. Flat setup at 8.0 ns is +0.048 ns, which
+passes flat timing but misses the project's own target of +0.10 ns
+(release 2.0: +0.151 ns); the miss stands in `signoff/pending`.
+
+Main's flow has changed since release 2.2 for that miss (run T17,
+`runs/t17_late_capture.rst`): the top's clock tree stage clocks the
+advance register 0.25 ns after the mean of the top's flops, and the top's
+ECO sizes gates whenever setup after its reroute is under 0.15 ns. On a
+working build from T15's placement, flat setup is +0.151 ns at 8.0 ns and
++0.661 ns at 8.51 ns, release 2.0's figures, and every signoff check of
+`bpc_top_125` passes but `levels` and `record`, which a working build
+cannot pass. No clean-checkout `make signoff` of main's flow has run yet,
+so the release and its hand-off set remain release 2.2's.
 
 Release 2.1 (runs C14 and T13) was not signed off: flat timing left 0.082
 ns of room on `phase_in`, and its time count aliased after 4,096 cycles.
@@ -89,35 +100,29 @@ Closed on main:
   by pin with its record; `make signoff` and `make handoff` run from a clean
   checkout
 - flat timing at both grades with at least +0.05 ns of hold and 0.15 ns of
-  room over the top's side at every partition pin group (T15c: +0.079 ns,
-  least room 0.296 ns, `phase_in` 0.463 ns); at least +0.10 ns of setup at
-  8.0 ns in releases 2.0 and 2.1 (C13 and T12, C14 and T13: +0.151 ns), but
-  not in 2.2 (open, above)
+  room over the top's side at every partition pin group (release 2.2,
+  T16: +0.079 ns, least room 0.296 ns, `phase_in` 0.463 ns); at least
+  +0.10 ns of setup at 8.0 ns in releases 2.0 and 2.1 (C13 and T12, C14 and
+  T13: +0.151 ns) and in main's flow on a working build (T17: +0.151 ns),
+  but not in release 2.2 (open, below)
 - the race between the sample gate and the toggle's clear, timed through the
   clear arcs by flat timing at both corners and grades, with the top's
   shift-mode reset delay off the gate's functional leg (T13; +3.817 ns at
-  8.0 ns in T15c)
+  8.0 ns in T16)
 - the flat-versus-partition gap traced to the Liberty revision (run F2) and
   removed; the reset's recovery into the partitions has +0.889 ns flat at
   8.0 ns in release 2.0 (+0.056 ns in 1.2)
 - the project's checks, each with a test that fails on bad inputs, in CI
 - layout pictures coloured by unit, with the spares marked
-  (`runs/*_route.png`, T15c's top and C13's partition)
+  (`runs/*_route.png`, release 2.2's top and C13's partition)
 
 Open:
 
-- one complete clean-checkout `make signoff` of release 2.2 (commit 051e18d)
-  and its hand-off set; the run made for it reached the top's clock tree
-- flat setup at 8.0 ns: +0.048 ns in release 2.2's layout against the
-  project's target of +0.10 ns, on the top's advance path (`sample_time` to
+- flat setup at 8.0 ns: +0.048 ns in release 2.2 against the project's
+  target of +0.10 ns, on the top's advance path (`sample_time` to
   `reference_advance`), after four ECO attempts (runs T15 to T15d,
-  `signoff/pending`). The flow now clocks the advance register 0.25 ns
-  after the mean in the clock tree stage and runs the ECO's sizing round
-  below 0.15 ns of setup; on a working build (run T17,
-  `runs/t17_late_capture.rst`) flat setup is +0.151 ns at 8.0 ns and
-  +0.661 ns at 8.51 ns, as in release 2.0, and every signoff check of
-  `bpc_top_125` passes but the two that a working build fails. A `make
-  signoff` from a clean checkout with this flow has not run
+  `signoff/pending`). Main's flow meets it on a working build (run T17,
+  +0.151 ns), and a `make signoff` from a clean checkout of main is open
 - mutant survivors in signoff: 93 in the partition and 14, 18 and 98 at the
   top. Each was traced to no change at any output in functional use and is
   caught by the project's internal checks (runs M2, M3 and M4), which
@@ -129,26 +134,37 @@ Open:
 
 ## Targets and results
 
-Release 2.2's figures come from the working build of run T15c (flow files
-and RTL of commit 051e18d; the partition's figures are C14's, equal to
-C13's):
+Release 2.2's figures come from the clean-checkout build of runs C15 and
+T16 (commit c5e37b2). The partition's figures equal C13's and C14's, and
+the top's T15c's:
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, 117.5 MHz, slow corner with OCV | 8.51 ns | `bpc_quad` setup +0.618 ns slow, +2.127 typ, +2.884 fast; hold +0.236 / +0.139 / +0.068 ns. `bpc_top` setup +0.558 / +3.175 / +3.765 ns; hold +0.145 / +0.105 / +0.079 ns (signoff, TNS 0). Flat across both levels: setup +0.558 ns slow; hold +0.145 / +0.079 ns | C14, T15c |
-| Core clock, 125 MHz grade | 8.0 ns | `bpc_quad_125` setup +0.108 ns slow; `bpc_top_125` setup +0.048 / +2.665 / +3.255 ns (signoff, TNS 0). Flat: setup **+0.048 ns** slow (project target at least +0.10, missed); hold +0.145 / +0.079 ns (target at least +0.05) | C14, T15c |
-| Room over the top's side, every partition pin group | at least 0.15 ns | least 0.296 ns (`scan_out`); `phase_in` 0.463 ns (T13: 0.082, T12: 0.364); every minimum at or below both corners' earliest side | T15c flat |
-| Sample gate before the toggle's clear | a setup time and 1.0 ns within one core period | +3.817 ns at 8.0 ns (slow), +5.644 ns (fast) | T15c flat |
+| Core clock, 117.5 MHz, slow corner with OCV | 8.51 ns | `bpc_quad` setup +0.618 ns slow, +2.127 typ, +2.884 fast; hold +0.236 / +0.139 / +0.068 ns. `bpc_top` setup +0.558 / +3.175 / +3.765 ns; hold +0.145 / +0.105 / +0.079 ns (signoff, TNS 0). Flat across both levels: setup +0.558 ns slow; hold +0.145 / +0.079 ns | C15, T16 |
+| Core clock, 125 MHz grade | 8.0 ns | `bpc_quad_125` setup +0.108 ns slow; `bpc_top_125` setup +0.048 / +2.665 / +3.255 ns (signoff, TNS 0). Flat: setup **+0.048 ns** slow (project target at least +0.10, missed); hold +0.145 / +0.079 ns (target at least +0.05) | C15, T16 |
+| Room over the top's side, every partition pin group | at least 0.15 ns | least 0.296 ns (`scan_out`); `phase_in` 0.463 ns (T13: 0.082, T12: 0.364); every minimum at or below both corners' earliest side | T16 flat |
+| Sample gate before the toggle's clear | a setup time and 1.0 ns within one core period | +3.817 ns at 8.0 ns (slow), +5.644 ns (fast) | T16 flat |
 | Lost position sample, long gap | no lasting error | whole delay back at 200 pixels within four samples after a cut-short frame, a 2 us position reset, gaps of 330 and 693 periods, frames off the grid, a core reset, a position reset of 4,450 cycles and silences of 4,756 and 8,300 cycles | bench `lost_sample`, `long_gap`, `long_silence` |
-| Shift mode | 40 ns | `bpc_top` setup +7.360 ns, hold +0.051 ns fast | T15c |
+| Shift mode | 40 ns | `bpc_top` setup +7.360 ns, hold +0.051 ns fast | T16 |
 | Pixels per cycle, latency, position to coefficients | 16, at most 20, within 17 | 16 at both grades, 17 for every beam, 16 in simulation and 17 with a missed synchronizer cycle | signoff bench |
-| Size | about 85,000 placed cells | 25,867 per partition and 41,529 at the top, 144,997 in all | C14, T15c |
-| Cells outside the approved list | zero | zero in both final netlists, with and without supplies, and in both GDS | C14, T15c census |
-| Hold buffers | at most 10% of cell area per level | `bpc_quad` 3.27%, `bpc_top` 2.83% | C14, T15c |
-| Static IR drop | 1.5% per level | `bpc_quad` as release 2.0; `bpc_top` 0.095% VDD, 0.088% VSS at 117.5 MHz and 0.100% at 125 MHz | T15c |
-| Slew, capacitance, DRC, LVS, antenna | none over, clean | none over; DRC pass, LVS clean, antenna 0 at both levels | C14, T15c |
-| Power, slow corner | | `bpc_quad` 35.42 mW at 8.51 ns and 37.57 mW at 8.0 ns; `bpc_top` 160.37 mW and 170.05 mW with its partitions | C14, T15c |
-| Sign-off | `SIGNOFF PASS` at every level and the project's checks, from a clean checkout | working build: every signoff check passes but `levels` and `record`, which only a full run can pass; every project check passes; the clean-checkout run is open | C14, T15c |
+| Size | about 85,000 placed cells | 25,867 per partition and 41,529 at the top, 144,997 in all | C15, T16 |
+| Cells outside the approved list | zero | zero in both final netlists, with and without supplies, and in both GDS | C15, T16 census |
+| Hold buffers | at most 10% of cell area per level | `bpc_quad` 3.27%, `bpc_top` 2.83% | C15, T16 |
+| Static IR drop | 1.5% per level | `bpc_quad` as release 2.0; `bpc_top` 0.095% VDD, 0.088% VSS at 117.5 MHz and 0.100% at 125 MHz | T16 |
+| Slew, capacitance, DRC, LVS, antenna | none over, clean | none over; DRC pass, LVS clean, antenna 0 at both levels | C15, T16 |
+| Power, slow corner | | `bpc_quad` 35.42 mW at 8.51 ns and 37.57 mW at 8.0 ns; `bpc_top` 160.37 mW and 170.05 mW with its partitions | C15, T16 |
+| Sign-off | `SIGNOFF PASS` at every level and the project's checks, from a clean checkout | `SIGNOFF PASS` for all four configurations; every project check passes | C15, T16 |
+
+Main's flow after release 2.2, on the working build of run T17 (top only,
+from T15's placement, on C14's partition; not signed off):
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Core clock, 117.5 MHz | 8.51 ns | `bpc_top` setup +0.737 / +3.172 / +3.773 ns; hold +0.177 / +0.117 / +0.081 ns (signoff timing checks). Flat: setup +0.661 ns, hold +0.177 / +0.081 ns | T17 |
+| Core clock, 125 MHz grade | 8.0 ns | `bpc_top_125` setup +0.227 / +2.662 / +3.263 ns (signoff, every check passes but `levels` and `record`). Flat: setup +0.151 ns (target at least +0.10, met) | T17 |
+| Room over the top's side | at least 0.15 ns | least 0.165 ns (`scan_out`); `phase_in` 0.467 ns | T17 flat |
+| Shift mode | 40 ns | flat setup +7.292 ns (+6.782 ns with the 8.0 ns SDC), hold +0.053 ns fast | T17 |
+| Hold buffers, IR drop, power | | 2.87%; 0.095% / 0.088% at 117.5 MHz, 0.101% / 0.093% at 125 MHz; 160.44 and 170.12 mW | T17 |
 
 Release 2.0's figures come from the clean-checkout build of runs C13 and
 T12 (commit f63b450), on the kit's Liberty:
