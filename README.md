@@ -265,5 +265,5 @@ levels' hand-off sets with a checksum manifest), `make layout-checks` and
 power-sources` (the top's feed points from its final DEF), and `make signoff`
 (both levels from the checkout to GDS, `signoff` at both levels and both
 grades, and every project check, with each step's verdict in
-`build/signoff/summary.txt`; release 2.0's run took 3 h 42 min on 15
-cores).
+`build/signoff/summary.txt`; release 2.2's run took 5 h 30 min on 15
+cores, release 2.0's 3 h 42 min).
