@@ -80,8 +80,10 @@ build/bpc_quad/cts.odb: build/bpc_quad/scan.odb $(call content,flow/lib/cts.tcl)
 
 # Global route stops before saving when it overflows or misses timing by more
 # than the level allows, so that detailed routing never starts from it.
-build/bpc_quad/groute.odb: build/bpc_quad/cts.odb $(call content,flow/lib/global_route.tcl) $(QUAD_CLOCK) $(CLOCK_CHECKS) $(QUAD_SETUP) $(QUAD_SDC)
+build/bpc_quad/groute.odb: build/bpc_quad/cts.odb $(call content,flow/lib/global_route.tcl flow/lib/diodes.tcl flow/lib/macro_diodes.tcl) \
+    $(QUAD_CLOCK) $(CLOCK_CHECKS) $(QUAD_SETUP) $(QUAD_SDC)
 	$(call run_stage,bpc_quad,groute,$(OPENROAD_RUN) flow/lib/global_route.tcl)
+	$(call run_stage,bpc_quad,groute_diodes,$(OPENROAD_RUN) flow/lib/diodes.tcl)
 	@head -n 2 build/bpc_quad/reports/groute_summary.rpt
 	@cat build/bpc_quad/reports/groute_overflow.rpt build/bpc_quad/reports/groute_hold_buffers.rpt
 
@@ -93,7 +95,7 @@ build/bpc_quad/route.odb: build/bpc_quad/groute.odb $(call content,flow/lib/rout
 # The ECO starts from the routed partition and the extraction that a session
 # of its own writes, since extraction rewrites the wires that the ECO's
 # router reads back.
-build/bpc_quad/eco.odb: build/bpc_quad/route.odb $(call content,flow/bpc_quad/eco.tcl flow/lib/extract.tcl flow/lib/reroute.tcl \
+build/bpc_quad/eco.odb: build/bpc_quad/route.odb $(call content,flow/bpc_quad/eco.tcl flow/lib/extract.tcl flow/lib/reroute.tcl flow/lib/macro_diodes.tcl \
     flow/lib/parasitics.tcl) $(QUAD_CLOCK) $(CLOCK_CHECKS) $(QUAD_SETUP) $(QUAD_SDC)
 	$(call run_stage,bpc_quad,eco_round1_extract,env EXTRACT_SOURCE=route EXTRACT_BASE=eco_round1_before \
 	  $(OPENROAD_RUN) flow/lib/extract.tcl)

@@ -84,10 +84,10 @@ build/bpc_top/cts.odb: build/bpc_top/scan.odb $(call content,flow/lib/top_cts.tc
 	$(call run_stage,bpc_top,cts,$(OPENROAD_RUN) flow/lib/top_cts.tcl)
 	@cat build/bpc_top/reports/cts_top_clock.rpt build/bpc_top/reports/cts_hold_buffers.rpt
 
-build/bpc_top/groute.odb: build/bpc_top/cts.odb $(call content,flow/lib/global_route.tcl flow/bpc_top/diodes.tcl) $(TOP_CLOCK) \
+build/bpc_top/groute.odb: build/bpc_top/cts.odb $(call content,flow/lib/global_route.tcl flow/lib/diodes.tcl flow/lib/macro_diodes.tcl) $(TOP_CLOCK) \
     $(CLOCK_CHECKS) $(TOP_SETUP) $(TOP_SDC)
 	$(call run_stage,bpc_top,groute,$(OPENROAD_RUN) flow/lib/global_route.tcl)
-	$(call run_stage,bpc_top,groute_diodes,$(OPENROAD_RUN) flow/bpc_top/diodes.tcl)
+	$(call run_stage,bpc_top,groute_diodes,$(OPENROAD_RUN) flow/lib/diodes.tcl)
 	@head -n 2 build/bpc_top/reports/groute_summary.rpt
 	@cat build/bpc_top/reports/groute_overflow.rpt build/bpc_top/reports/groute_hold_buffers.rpt
 
@@ -106,7 +106,7 @@ top-route-check: build/bpc_top/route.odb
 # session of its own writes, and routes the changed nets.
 .PHONY: top-eco
 top-eco: build/bpc_top/eco.odb
-build/bpc_top/eco.odb: build/bpc_top/route.odb $(call content,flow/bpc_top/eco.tcl flow/lib/reroute.tcl \
+build/bpc_top/eco.odb: build/bpc_top/route.odb $(call content,flow/bpc_top/eco.tcl flow/lib/reroute.tcl flow/lib/macro_diodes.tcl \
     flow/lib/parasitics.tcl flow/lib/extract.tcl) $(TOP_CLOCK) $(CLOCK_CHECKS) $(TOP_SETUP) $(TOP_SDC)
 	$(call run_stage,bpc_top,eco_extract,env EXTRACT_SOURCE=route EXTRACT_BASE=eco_before $(OPENROAD_RUN) flow/lib/extract.tcl)
 	$(call run_stage,bpc_top,eco,$(OPENROAD_RUN) flow/bpc_top/eco.tcl)

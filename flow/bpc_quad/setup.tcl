@@ -80,6 +80,9 @@ set route_start_hold -0.01
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 3
 set antenna_ratio_margin 10
+# Each SRAM input has a diode this near (um; flow/lib/macro_diodes.tcl).
+set macro_diode_reach 50
+set macro_diode_outputs 0
 
 # detailed route
 set antenna_route_rounds 3

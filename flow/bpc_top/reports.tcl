@@ -1,4 +1,4 @@
-# bpc_top reports: arrivals by clock, partition and port, own cells, partition diodes
+# bpc_top reports: arrivals by clock, partition and port, own cells
 
 # Clock pins of the flops of one clock.
 proc clock_flops {clock} {
@@ -131,74 +131,4 @@ proc report_top_cells {stage} {
   puts $handle [format "%-16s %6d" "cells, no fill" $total]
   close $handle
   puts [exec cat $report_dir/${stage}_cells.rpt]
-}
-
-# Every partition input pin shares its net with a diode, and every gate that
-# a partition output drives has one on its net within reach.
-proc check_partition_diodes {stage} {
-  global report_dir antenna_diode diode_gate_reach
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set pins 0
-  set gates 0
-  set farthest 0.0
-  set missing {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set diodes {}
-      foreach other [$net getITerms] {
-        if {[[[$other getInst] getMaster] getName] eq $antenna_diode} {
-          lappend diodes $other
-        }
-      }
-      set checked {}
-      if {[$iterm isInputSignal]} {
-        lappend checked $iterm
-        incr pins
-      } elseif {[$iterm isOutputSignal]} {
-        foreach load [$net getITerms] {
-          set master [[$load getInst] getMaster]
-          if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne $antenna_diode} {
-            lappend checked $load
-            incr gates
-          }
-        }
-      }
-      foreach pin $checked {
-        lassign [$pin getAvgXY] - x y
-        set nearest inf
-        foreach diode $diodes {
-          lassign [$diode getAvgXY] - diode_x diode_y
-          set nearest [expr {min($nearest, (abs($diode_x - $x) + abs($diode_y - $y)) / double($units))}]
-        }
-        set name [$inst getName]/[[$iterm getMTerm] getName]
-        if {$nearest == inf} {
-          lappend missing "$name: no diode on [$net getName]"
-        } elseif {$pin ne $iterm && $nearest > $diode_gate_reach} {
-          lappend missing [format "%s: diode %.1f um from %s" $name $nearest [[$pin getInst] getName]]
-        } elseif {$pin eq $iterm} {
-          set farthest [expr {max($farthest, $nearest)}]
-        }
-      }
-    }
-  }
-  set handle [open $report_dir/${stage}_diodes.rpt w]
-  puts $handle [format "partition input pins %d, farthest diode %.1f um" $pins $farthest]
-  puts $handle "gates driven by partition outputs $gates, diode within $diode_gate_reach um"
-  puts $handle "missing [llength $missing]"
-  foreach line $missing {
-    puts $handle "  $line"
-  }
-  close $handle
-  puts [exec cat $report_dir/${stage}_diodes.rpt]
-  if {[llength $missing]} {
-    utl::error FLW 326 "[llength $missing] partition pins or gates without their diode, see $report_dir/${stage}_diodes.rpt"
-  }
 }

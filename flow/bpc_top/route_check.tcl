@@ -2,6 +2,7 @@
 source flow/lib/common.tcl
 source flow/lib/clock_tree.tcl
 source flow/bpc_top/reports.tcl
+source flow/lib/macro_diodes.tcl
 
 read_db $build_dir/route.odb
 read_timing_views
@@ -16,4 +17,4 @@ read_constraints $sdc_func
 
 report_top_clock route
 report_top_cells route
-check_partition_diodes route
+check_macro_diodes route

@@ -76,8 +76,10 @@ set antenna_diode sg13g2_antennanp
 set antenna_iterations 3
 set antenna_ratio_margin 10
 
-# A gate that a partition output drives has its diode this near (um).
-set diode_gate_reach 50
+# Each partition input and each gate that a partition output drives has a
+# diode this near (um; flow/lib/macro_diodes.tcl).
+set macro_diode_reach 50
+set macro_diode_outputs 1
 
 # detailed route
 set antenna_route_rounds 3

@@ -6,6 +6,8 @@
 # cannot read back (DRT-1010). Its parasitics come from a SPEF that another
 # session wrote.
 
+source flow/lib/macro_diodes.tcl
+
 # Cell places, masters and net pins before the edits.
 proc layout_snapshot {} {
   set block [ord::get_db_block]
@@ -119,9 +121,12 @@ proc pull_cells_to_drivers {cells halo_y} {
   return $moved
 }
 
-# Legalizes the cells that the edits added or resized, with every other cell
-# held where it stands.
+# Gives the edits' cells their diodes at the hardened blocks
+# (flow/lib/macro_diodes.tcl), then legalizes the cells that the edits
+# added or resized, with every other cell held where it stands.
 proc place_changed_cells {snapshot violations_report} {
+  set added [add_macro_diodes macro_diode]
+  utl::info FLW 331 "$added diodes added at block inputs and at gates that block outputs drive"
   set masters [dict get $snapshot masters]
   set locked {}
   set held_groups [dict create]
@@ -155,7 +160,8 @@ proc place_changed_cells {snapshot violations_report} {
 
 # Routes the nets whose pins changed or whose cells moved or changed size,
 # inside a global_route -start_incremental that the caller opened before the
-# edits, then the antenna rounds, fill and the check report STAGE_check.rpt.
+# edits, then the antenna rounds, fill, the check report STAGE_check.rpt and
+# the diodes' check STAGE_diodes.rpt.
 proc route_changed_nets {stage snapshot} {
   global report_dir antenna_diode antenna_route_rounds fill_cells
   set block [ord::get_db_block]
@@ -226,4 +232,5 @@ proc route_changed_nets {stage snapshot} {
   puts $handle "nets routed again [dict size $changed]"
   close $handle
   puts [exec cat $report_dir/${stage}_check.rpt]
+  check_macro_diodes $stage
 }
