@@ -58,7 +58,7 @@ ci-top: top-synth top-check top-outline-check top-spares-check
 	signoff run signoff/bpc_top.toml --early build/bpc_top/synth.v --out build/signoff/bpc_top.early_synth
 	signoff run signoff/bpc_top_125.toml --early build/bpc_top/synth.v --out build/signoff/bpc_top_125.early_synth
 
-ci-checks: predictor-test census reset-gate four-state layout-checks-test views-check-test top-check-test spares-check-test outline-record-test
+ci-checks: predictor-test census reset-gate four-state layout-checks-test views-check-test top-check-test spares-check-test outline-record-test antenna-gds-test
 
 # spare cells against their level's plan, with the tables that the integration
 # notes include, written from the final DEFs; CI checks the stitched
@@ -109,6 +109,21 @@ spares-check-test:
 # the layout scripts, each on a small good input and on bad ones
 layout-checks-test:
 	bash tests/test_layout_checks.sh
+
+# the antenna rule on each level's GDS, macros included, with a driver or
+# diode counted only from the metal that joins the gate
+ANTENNA_THREADS ?= 2
+antenna_gds = bash scripts/antenna_gds.sh -j $(ANTENNA_THREADS) -o build/$(1)/antenna build/$(1)/final.gds $(1)
+ANTENNA_QUAD = $(call antenna_gds,bpc_quad)
+ANTENNA_TOP = $(call antenna_gds,bpc_top)
+
+.PHONY: antenna-gds antenna-gds-test
+antenna-gds: build/bpc_quad/final.gds build/bpc_top/final.gds
+	$(ANTENNA_QUAD)
+	$(ANTENNA_TOP)
+
+antenna-gds-test:
+	bash tests/test_antenna_gds.sh
 
 # the hand-off views check, on a small good set and on bad ones
 .PHONY: views-check-test
@@ -193,6 +208,22 @@ FLAT_TIMING_SHIFT_125 = $(call flat_timing,8.0,flat_timing_shift_125,_125,--sdc 
 # would count the fillers in the north fence as strangers.
 FLOORPLAN_QUAD = LEVEL=bpc_quad openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
 
+# A step that runs beside the others: $(1) name, $(2) command. Its verdict
+# is read at the end by signoff_step_wait, which fails the step if no
+# verdict comes within six hours.
+define signoff_step_start
+	@rm -f $(SIGNOFF_LOGS)/$(1).status
+	@( ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status ) &
+
+endef
+
+define signoff_step_wait
+	@waited=0; while [ ! -s $(SIGNOFF_LOGS)/$(1).status ] && [ $$waited -lt 21600 ]; do sleep 20; waited=$$((waited + 20)); done; \
+	  if [ "$$(cat $(SIGNOFF_LOGS)/$(1).status 2>/dev/null)" = 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict $(1) $(SIGNOFF_LOGS)/$(1).log" | tee -a $@.new
+
+endef
+
 # One step: $(1) name, $(2) command.
 define signoff_step
 	@if ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
@@ -231,6 +262,8 @@ $(SIGNOFF_LOGS)/steps.txt: $(SIGNOFF_INPUTS) FORCE
 	@[ "$(QUAD_VIEW_SOURCE)" = build/bpc_quad/final.odb ] || \
 	  { echo "sign-off: the partition's views come from $(QUAD_VIEW_SOURCE), not build/bpc_quad/final.odb"; exit 1; }
 	@rm -f $@.new
+	$(call signoff_step_start,antenna_bpc_quad,$(ANTENNA_QUAD))
+	$(call signoff_step_start,antenna_bpc_top,$(ANTENNA_TOP))
 	$(call signoff_step,signoff_bpc_quad,$(call signoff_run,bpc_quad))
 	$(call signoff_step,signoff_bpc_top,$(call signoff_run,bpc_top))
 	$(call signoff_step,signoff_bpc_quad_125,$(call signoff_run,bpc_quad_125))
@@ -254,6 +287,8 @@ $(SIGNOFF_LOGS)/steps.txt: $(SIGNOFF_INPUTS) FORCE
 	$(call signoff_step,spares_bpc_top,$(SPARES_TOP))
 	$(call signoff_step,outline_bpc_quad,$(OUTLINE_QUAD))
 	$(call signoff_step,outline_bpc_top,$(OUTLINE_TOP))
+	$(call signoff_step_wait,antenna_bpc_quad)
+	$(call signoff_step_wait,antenna_bpc_top)
 	@mv $@.new $@
 
 clean:

@@ -44,6 +44,8 @@ model and the working build's reports. It traced the POS_STEP that each
 sample uses for writes at s-4 to s+1 in the RTL and the model, ran the
 predictor's unit testbench, and read hold, removal and the clock gate's
 enable around the late register in T17's sign-off, with no fault there.
+Row 60 is a fault found in the layout of main at commit b4e022c: the
+antenna rule on the top's GDS, which the router's check does not see.
 
 .. list-table::
    :header-rows: 1
@@ -645,3 +647,20 @@ enable around the late register in T17's sign-off, with no fault there.
      - minor
      - The record names ``err``, ``dif`` and ``pos_ref_quarters``.
      - the run record
+   * - 60
+     - The top's ECO put wire buffers on two partition outputs
+       (``u_quad0/scan_out``) after the diode stage, so their gates had no
+       diode. The kit's antenna rule on the top's GDS, with the partition's
+       metal and gates and with a driver counted only from the metal that
+       joins the gate, read 233 on Metal3 against 200 for both. The router's
+       check sees neither the partition's nor an SRAM's own metal, and an
+       SRAM's own wire takes up to 41% of the limit.
+     - serious
+     - Every SRAM input, every partition input and every gate that a
+       partition output drives has a diode within 50 um, added by the diode
+       stage after global route and again by each ECO round for the cells it
+       adds, and checked after every reroute. Both levels' GDS are checked
+       against the rule.
+     - ``make signoff`` steps ``antenna_bpc_quad`` and ``antenna_bpc_top``
+       (``scripts/antenna_gds.sh``, ``tests/test_antenna_gds.sh``), and
+       FLW-0326 in the flow

@@ -568,7 +568,9 @@ made on the final database of the level that it changes:
    ``global_route -start_incremental``, ``-end_incremental`` and
    ``detailed_route``. A new wire that breaks an antenna rule takes a spare
    ``antennanp`` by hand, joined to the net like any other spare, because
-   ``repair_antennas`` adds new diodes and would change the base layers.
+   ``repair_antennas`` adds new diodes and would change the base layers. So
+   does a spare gate that the change puts on an SRAM input's net or, at the
+   top, on a partition's pin (see Antennas).
 3. Extract in a session of its own, then write the views of each corner in a
    session of its own, as the flow does.
 4. Sign off with the level's configuration and a ``[frozen]`` table against the
@@ -678,6 +680,31 @@ for a -40 C corner, and so does every fast Liberty view of both levels. The
 top's sign-off figures for paths that enter or leave a partition rest on the
 partition's Liberty view, an abstract model. Flat timing times those paths
 on the partitions' netlists, but it still reads the SRAMs' own Liberty views.
+
+Antennas
+--------
+
+The router's antenna check sees a hardened block only through its LEF, so it
+misses the metal and gates inside the block. On the GDS, a gate behind a
+block's input pin collects the block's own wire as well as the level's (an
+SRAM's own wire takes up to 41% of the limit), and a gate driven by a
+block's output is protected by the block's driver only on the metals that
+join it to that driver. We therefore place a diode within 50 um of every
+SRAM input in the partition, and of every partition input and every gate
+that a partition output drives at the top. The flow adds them after global
+route and again for each cell that an ECO round adds, and it stops when one
+is missing (FLW-0326).
+
+Each level's GDS is then checked with the kit's antenna deck, changed so
+that a driver or diode counts only from the metal that joins it to the gate
+(``scripts/antenna_gds.sh``, ``make antenna-gds``). The kit's deck as
+shipped counts a diode anywhere on the net and passes such gates.
+
+The chip should treat ``bpc_top`` the same way. Its LEF gives every signal
+pin its antenna gate and diffusion areas, but the chip's router will not see
+the wire inside the block. A diode beside each input pin of ``bpc_top`` and
+beside each gate that an output of ``bpc_top`` drives, placed before
+detailed routing, keeps a later reroute from moving a fault to another net.
 
 Not checked
 -----------

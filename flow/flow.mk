@@ -22,7 +22,7 @@ TIME_FORMAT := elapsed %e s, peak memory %M kB
 
 .DELETE_ON_ERROR:
 .PHONY: quad-synth quad-floorplan quad-spares quad-place quad-check quad-congestion quad-early quad-early-125 quad-faults ci-flow \
-  quad-cts quad-groute quad-route quad-eco quad-final quad-handoff
+  quad-cts quad-groute quad-diodes quad-route quad-eco quad-final quad-handoff
 
 # One stage of a level: $(1) level, $(2) stage, $(3) command.
 define run_stage
@@ -68,6 +68,7 @@ build/bpc_quad/place.odb: build/bpc_quad/spares.odb $(call content,flow/lib/plac
 
 quad-cts: build/bpc_quad/cts.odb
 quad-groute: build/bpc_quad/groute.odb
+quad-diodes: build/bpc_quad/diodes.odb
 quad-route: build/bpc_quad/route.odb
 quad-eco: build/bpc_quad/eco.odb
 quad-final: build/bpc_quad/final.gds
@@ -80,14 +81,16 @@ build/bpc_quad/cts.odb: build/bpc_quad/scan.odb $(call content,flow/lib/cts.tcl)
 
 # Global route stops before saving when it overflows or misses timing by more
 # than the level allows, so that detailed routing never starts from it.
-build/bpc_quad/groute.odb: build/bpc_quad/cts.odb $(call content,flow/lib/global_route.tcl flow/lib/diodes.tcl flow/lib/macro_diodes.tcl) \
-    $(QUAD_CLOCK) $(CLOCK_CHECKS) $(QUAD_SETUP) $(QUAD_SDC)
+build/bpc_quad/groute.odb: build/bpc_quad/cts.odb $(call content,flow/lib/global_route.tcl) $(QUAD_CLOCK) $(CLOCK_CHECKS) $(QUAD_SETUP) $(QUAD_SDC)
 	$(call run_stage,bpc_quad,groute,$(OPENROAD_RUN) flow/lib/global_route.tcl)
-	$(call run_stage,bpc_quad,groute_diodes,$(OPENROAD_RUN) flow/lib/diodes.tcl)
 	@head -n 2 build/bpc_quad/reports/groute_summary.rpt
 	@cat build/bpc_quad/reports/groute_overflow.rpt build/bpc_quad/reports/groute_hold_buffers.rpt
 
-build/bpc_quad/route.odb: build/bpc_quad/groute.odb $(call content,flow/lib/route.tcl) $(QUAD_CLOCK) $(CLOCK_CHECKS) $(QUAD_SETUP) $(QUAD_SDC)
+# a diode beside every SRAM input, on the repaired netlist
+build/bpc_quad/diodes.odb: build/bpc_quad/groute.odb $(call content,flow/lib/diodes.tcl flow/lib/macro_diodes.tcl) $(QUAD_SETUP)
+	$(call run_stage,bpc_quad,diodes,$(OPENROAD_RUN) flow/lib/diodes.tcl)
+
+build/bpc_quad/route.odb: build/bpc_quad/diodes.odb $(call content,flow/lib/route.tcl) $(QUAD_CLOCK) $(CLOCK_CHECKS) $(QUAD_SETUP) $(QUAD_SDC)
 	$(call run_stage,bpc_quad,route,$(OPENROAD_RUN) flow/lib/route.tcl)
 	@head -n 2 build/bpc_quad/reports/route_summary.rpt
 	@cat build/bpc_quad/reports/route_check.rpt

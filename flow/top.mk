@@ -73,9 +73,10 @@ build/bpc_top/place.odb: build/bpc_top/spares.odb $(call content,flow/lib/place.
 	@cat build/bpc_top/reports/place_summary.rpt
 
 # clock trees, routing and hand-off of the top, on the routed partition's views
-.PHONY: top-cts top-groute top-route top-route-check top-final
+.PHONY: top-cts top-groute top-diodes top-route top-route-check top-final
 top-cts: build/bpc_top/cts.odb
 top-groute: build/bpc_top/groute.odb
+top-diodes: build/bpc_top/diodes.odb
 top-route: build/bpc_top/route.odb
 top-final: build/bpc_top/final.gds
 
@@ -84,14 +85,18 @@ build/bpc_top/cts.odb: build/bpc_top/scan.odb $(call content,flow/lib/top_cts.tc
 	$(call run_stage,bpc_top,cts,$(OPENROAD_RUN) flow/lib/top_cts.tcl)
 	@cat build/bpc_top/reports/cts_top_clock.rpt build/bpc_top/reports/cts_hold_buffers.rpt
 
-build/bpc_top/groute.odb: build/bpc_top/cts.odb $(call content,flow/lib/global_route.tcl flow/lib/diodes.tcl flow/lib/macro_diodes.tcl) $(TOP_CLOCK) \
+build/bpc_top/groute.odb: build/bpc_top/cts.odb $(call content,flow/lib/global_route.tcl) $(TOP_CLOCK) \
     $(CLOCK_CHECKS) $(TOP_SETUP) $(TOP_SDC)
 	$(call run_stage,bpc_top,groute,$(OPENROAD_RUN) flow/lib/global_route.tcl)
-	$(call run_stage,bpc_top,groute_diodes,$(OPENROAD_RUN) flow/lib/diodes.tcl)
 	@head -n 2 build/bpc_top/reports/groute_summary.rpt
 	@cat build/bpc_top/reports/groute_overflow.rpt build/bpc_top/reports/groute_hold_buffers.rpt
 
-build/bpc_top/route.odb: build/bpc_top/groute.odb $(call content,flow/lib/route.tcl) $(TOP_CLOCK) $(CLOCK_CHECKS) \
+# a diode beside every partition input and every gate that a partition
+# output drives, on the repaired netlist
+build/bpc_top/diodes.odb: build/bpc_top/groute.odb $(call content,flow/lib/diodes.tcl flow/lib/macro_diodes.tcl) $(TOP_SETUP)
+	$(call run_stage,bpc_top,diodes,$(OPENROAD_RUN) flow/lib/diodes.tcl)
+
+build/bpc_top/route.odb: build/bpc_top/diodes.odb $(call content,flow/lib/route.tcl) $(TOP_CLOCK) $(CLOCK_CHECKS) \
     $(TOP_SETUP) $(TOP_SDC)
 	$(call run_stage,bpc_top,route,$(OPENROAD_RUN) flow/lib/route.tcl)
 	@head -n 2 build/bpc_top/reports/route_summary.rpt

@@ -17,14 +17,25 @@ foreach {layer adjustment} $route_layer_adjustments {
 set block [ord::get_db_block]
 global_route -start_incremental
 set added [add_macro_diodes macro_diode]
-utl::info FLW 330 "$added diodes added at block inputs and at gates that block outputs drive"
+utl::info FLW 330 "[llength $added] diodes added at block inputs and at gates that block outputs drive"
+set held {}
+foreach entry $added {
+  lassign $entry diode on_site
+  if {$on_site} {
+    $diode setPlacementStatus LOCKED
+    lappend held $diode
+  }
+}
 if {[llength [$block getRegions]]} {
   adopt_into_fences
 }
 detailed_placement
+foreach diode $held {
+  $diode setPlacementStatus PLACED
+}
 check_placement -verbose -report_file_name $report_dir/groute_violations.rpt
 global_connect
 check_supply_pins
 global_route -end_incremental -congestion_report_file $report_dir/groute_diodes_congestion.rpt -allow_congestion
 check_macro_diodes groute
-save_stage groute
+save_stage diodes

@@ -59,14 +59,83 @@ proc nearest_diode {pin net} {
   return $nearest
 }
 
-# Adds a diode, placed but not legalized, for each pin of macro_diode_pins
-# without one in reach: outside the block's edge nearest a block input,
-# past the halo, or on a gate's own place. Returns the number added.
+# Free row sites for diodes: each row's spans by origin y, and the spans
+# that fixed cells and the diodes already placed hold.
+proc diode_rows {} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    set box [$row getBBox]
+    dict lappend rows $y [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+  }
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y [[[lindex [$block getRows] 0] getSite] getHeight]} {
+      dict lappend taken $y [list [$box xMin] [$box xMax]]
+    }
+  }
+  return [list $rows $taken]
+}
+
+# The free site in row y nearest x for a cell of the given width, within
+# reach (dbu), as {x y}, or {} where there is none.
+proc free_diode_site {rows_var taken_var x y width reach} {
+  upvar $rows_var rows $taken_var taken
+  if {![dict exists $rows $y]} {
+    return {}
+  }
+  set best {}
+  foreach span [dict get $rows $y] {
+    lassign $span low high site
+    set start [expr {$low + round(double($x - $width / 2 - $low) / $site) * $site}]
+    for {set step 0} {$step * $site <= $reach} {incr step} {
+      foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+        if {$candidate < $low || $candidate + $width > $high} {
+          continue
+        }
+        set free 1
+        foreach held [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+          if {$candidate < [lindex $held 1] && $candidate + $width > [lindex $held 0]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          if {$best eq "" || abs($candidate - $x) < abs([lindex $best 0] - $x)} {
+            set best [list $candidate $y]
+          }
+          break
+        }
+      }
+      if {$best ne ""} {
+        break
+      }
+    }
+  }
+  return $best
+}
+
+# Adds a diode for each pin of macro_diode_pins without one in reach, and
+# returns each new diode with 1 where it stands on a free site, else 0. A block input's diode goes on a free site outside
+# the block's edge nearest the pin, past the halo, and a gate's on the
+# gate's own place. An SRAM edge has up to 312 inputs, about 450 um of
+# diodes, and legalization moved a third of them beyond reach when all
+# stood in one row. So each edge's diodes take six rows in turn, each on
+# the free site nearest its pin, and the caller holds them there while the
+# cells around them are legalized. A diode that stands in a
+# fence joins it, or legalization puts it outside (the delay table's pins
+# face the north fence, and its diodes went 160 um away).
 proc add_macro_diodes {prefix} {
   global antenna_diode macro_diode_reach macro_diode_outputs macro_halo
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set diode_master [[ord::get_db] findMaster $antenna_diode]
+  set width [$diode_master getWidth]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set halo_x 0
   set halo_y 0
@@ -74,46 +143,80 @@ proc add_macro_diodes {prefix} {
     set halo_x [expr {round([lindex $macro_halo 0] * $units)}]
     set halo_y [expr {round([lindex $macro_halo 1] * $units)}]
   }
+  lassign [diode_rows] rows taken
+  set core [$block getCoreArea]
+  set side_reach [expr {round($macro_diode_reach * $units / 2)}]
   set index 0
   while {[$block findInst ${prefix}_$index] ne "NULL"} {
     incr index
   }
-  set added 0
+  set added {}
+  set turns [dict create]
   foreach entry [macro_diode_pins $macro_diode_outputs] {
     lassign $entry pin net
     if {[nearest_diode $pin $net] <= $macro_diode_reach} {
       continue
     }
     set inst [$pin getInst]
+    lassign [$pin getAvgXY] - pin_x pin_y
+    set site {}
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lassign [$pin getAvgXY] - x y
-      set to_west [expr {$x - [$box xMin]}]
-      set to_east [expr {[$box xMax] - $x}]
-      set to_south [expr {$y - [$box yMin]}]
-      set to_north [expr {[$box yMax] - $y}]
+      set to_west [expr {$pin_x - [$box xMin]}]
+      set to_east [expr {[$box xMax] - $pin_x}]
+      set to_south [expr {$pin_y - [$box yMin]}]
+      set to_north [expr {[$box yMax] - $pin_y}]
       set least [expr {min($to_west, $to_east, $to_south, $to_north)}]
-      if {$least == $to_south} {
-        set y [expr {[$box yMin] - $halo_y - 2 * $row_height}]
-      } elseif {$least == $to_north} {
-        set y [expr {[$box yMax] + $halo_y + $row_height}]
-      } elseif {$least == $to_west} {
-        set x [expr {[$box xMin] - $halo_x - [$diode_master getWidth]}]
-      } else {
-        set x [expr {[$box xMax] + $halo_x}]
+      set edge [expr {$least == $to_south ? "south" : $least == $to_north ? "north" : $least == $to_west ? "west" : "east"}]
+      set key "[$inst getName] $edge"
+      dict incr turns $key
+      set first [dict get $turns $key]
+      set base_y [expr {[$core yMin] + (($edge eq "south" ? [$box yMin] - $halo_y - $row_height : [$box yMax] + $halo_y + $row_height - 1) - [$core yMin]) / $row_height * $row_height}]
+      set x $pin_x
+      set y [expr {$edge eq "south" ? $base_y - ($first % 6) * $row_height : $base_y + ($first % 6) * $row_height}]
+      if {$edge in {west east}} {
+        set x [expr {$edge eq "west" ? [$box xMin] - $halo_x - $width : [$box xMax] + $halo_x}]
+        set y [expr {[$core yMin] + ($pin_y - [$core yMin]) / $row_height * $row_height}]
+      }
+      for {set turn 0} {$turn < 6 && $site eq ""} {incr turn} {
+        set row_y $y
+        if {$edge eq "south"} {
+          set row_y [expr {$base_y - (($first + $turn) % 6) * $row_height}]
+        } elseif {$edge eq "north"} {
+          set row_y [expr {$base_y + (($first + $turn) % 6) * $row_height}]
+        } elseif {$turn} {
+          set row_y [expr {$y + (($turn + 1) / 2) * ($turn % 2 ? 1 : -1) * $row_height}]
+        }
+        set site [free_diode_site rows taken $x $row_y $width $side_reach]
       }
     } else {
       lassign [$inst getLocation] x y
     }
-    set core [$block getCoreArea]
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
+    if {$site ne ""} {
+      lassign $site x y
+    } else {
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
+    }
     set diode [odb::dbInst_create $block $diode_master ${prefix}_$index]
     $diode setLocation [expr {round($x)}] [expr {round($y)}]
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
+    if {$site ne ""} {
+      dict lappend taken $y [list $x [expr {$x + $width}]]
+    }
+    lappend added [list $diode [expr {$site ne ""}]]
+    foreach group [$block getGroups] {
+      if {[$group getRegion] eq "NULL"} {
+        continue
+      }
+      set region [lindex [[$group getRegion] getBoundaries] 0]
+      if {$x >= [$region xMin] && $x < [$region xMax] && $y >= [$region yMin] && $y < [$region yMax]} {
+        $group addInst $diode
+        break
+      }
+    }
     incr index
-    incr added
   }
   return $added
 }

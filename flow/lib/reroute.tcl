@@ -121,12 +121,10 @@ proc pull_cells_to_drivers {cells halo_y} {
   return $moved
 }
 
-# Gives the edits' cells their diodes at the hardened blocks
-# (flow/lib/macro_diodes.tcl), then legalizes the cells that the edits
-# added or resized, with every other cell held where it stands.
+# Legalizes the cells that the edits added or resized, with every other cell
+# held where it stands, and with the diodes that the edits' cells need at
+# the hardened blocks (flow/lib/macro_diodes.tcl) on free sites.
 proc place_changed_cells {snapshot violations_report} {
-  set added [add_macro_diodes macro_diode]
-  utl::info FLW 331 "$added diodes added at block inputs and at gates that block outputs drive"
   set masters [dict get $snapshot masters]
   set locked {}
   set held_groups [dict create]
@@ -139,6 +137,8 @@ proc place_changed_cells {snapshot violations_report} {
       dict set held_groups $name [$inst getGroup]
     }
   }
+  set added [add_macro_diodes macro_diode]
+  utl::info FLW 331 "[llength $added] diodes added at block inputs and at gates that block outputs drive"
   # A held cell stays out of the fences, even where the edits give its nets
   # a majority inside one. Adopted where it stands, outside the region, it
   # failed legalization's region check (C8, DPL-0033).

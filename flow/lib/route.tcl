@@ -3,7 +3,7 @@ source flow/lib/common.tcl
 source flow/lib/clock_tree.tcl
 source flow/lib/clock_checks.tcl
 
-read_db $build_dir/groute.odb
+read_db $build_dir/diodes.odb
 read_timing_views
 set_parasitics
 set_dont_use $repair_dont_use
