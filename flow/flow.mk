@@ -62,7 +62,7 @@ build/bpc_quad/spares.odb: build/bpc_quad/floorplan.odb $(call content,flow/lib/
 	$(call run_stage,bpc_quad,spares,$(OPENROAD_RUN) flow/lib/spares.tcl)
 	@cat build/bpc_quad/reports/spares_summary.rpt
 
-build/bpc_quad/place.odb: build/bpc_quad/spares.odb $(call content,flow/lib/place.tcl) $(QUAD_SETUP) $(QUAD_SDC)
+build/bpc_quad/place.odb: build/bpc_quad/spares.odb $(call content,flow/lib/place.tcl flow/lib/macro_diodes.tcl) $(QUAD_SETUP) $(QUAD_SDC)
 	$(call run_stage,bpc_quad,place,$(OPENROAD_RUN) flow/lib/place.tcl)
 	@cat build/bpc_quad/reports/place_summary.rpt
 

@@ -68,7 +68,7 @@ build/bpc_top/spares.odb: build/bpc_top/floorplan.odb $(call content,flow/lib/sp
 	$(call run_stage,bpc_top,spares,$(OPENROAD_RUN) flow/lib/spares.tcl)
 	@cat build/bpc_top/reports/spares_summary.rpt
 
-build/bpc_top/place.odb: build/bpc_top/spares.odb $(call content,flow/lib/place.tcl) $(TOP_SETUP) $(TOP_SDC) $(QUAD_VIEW_STAMPS)
+build/bpc_top/place.odb: build/bpc_top/spares.odb $(call content,flow/lib/place.tcl flow/lib/macro_diodes.tcl) $(TOP_SETUP) $(TOP_SDC) $(QUAD_VIEW_STAMPS)
 	$(call run_stage,bpc_top,place,$(OPENROAD_RUN) flow/lib/place.tcl)
 	@cat build/bpc_top/reports/place_summary.rpt
 

@@ -80,9 +80,11 @@ set route_start_hold -0.01
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 3
 set antenna_ratio_margin 10
-# Each SRAM input has a diode this near (um; flow/lib/macro_diodes.tcl).
+# Each SRAM input has a diode this near (um; flow/lib/macro_diodes.tcl),
+# placed before the cells.
 set macro_diode_reach 50
 set macro_diode_outputs 0
+set macro_diodes_at_placement 1
 
 # detailed route
 set antenna_route_rounds 3

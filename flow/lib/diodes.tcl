@@ -18,21 +18,11 @@ set block [ord::get_db_block]
 global_route -start_incremental
 set added [add_macro_diodes macro_diode]
 utl::info FLW 330 "[llength $added] diodes added at block inputs and at gates that block outputs drive"
-set held {}
-foreach entry $added {
-  lassign $entry diode on_site
-  if {$on_site} {
-    $diode setPlacementStatus LOCKED
-    lappend held $diode
-  }
-}
 if {[llength [$block getRegions]]} {
   adopt_into_fences
 }
 detailed_placement
-foreach diode $held {
-  $diode setPlacementStatus PLACED
-}
+utl::info FLW 333 "[pull_diodes_in] diodes moved back within reach after legalization"
 check_placement -verbose -report_file_name $report_dir/groute_violations.rpt
 global_connect
 check_supply_pins

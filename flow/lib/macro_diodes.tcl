@@ -59,31 +59,48 @@ proc nearest_diode {pin net} {
   return $nearest
 }
 
-# Free row sites for diodes: each row's spans by origin y, and the spans
-# that fixed cells and the diodes already placed hold.
+# Free row sites for diodes: each row's spans by origin y, the spans that
+# placed cells hold, and the spans that fixed and locked cells and cells
+# wider than 4 um hold. A diode held over a flop left that flop with no
+# place in legalization (C16, a 16.8 um scan flop at the core's west edge).
 proc diode_rows {} {
   set block [ord::get_db_block]
   set rows [dict create]
   foreach row [$block getRows] {
     lassign [$row getOrigin] x y
     set box [$row getBBox]
-    dict lappend rows $y [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+    dict lappend rows $y [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
   }
   set taken [dict create]
+  set held [dict create]
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
       continue
     }
     set box [$inst getBBox]
+    set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER} || [$box getDX] > 4 * [$block getDbUnitsPerMicron]}]
     for {set y [$box yMin]} {$y < [$box yMax]} {incr y [[[lindex [$block getRows] 0] getSite] getHeight]} {
       dict lappend taken $y [list [$box xMin] [$box xMax]]
+      if {$fixed} {
+        dict lappend held $y [list [$box xMin] [$box xMax]]
+      }
     }
   }
-  return [list $rows $taken]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach y [dict keys $rows] {
+      if {$y + $row_height > [$box yMin] && $y < [$box yMax]} {
+        dict lappend taken $y [list [$box xMin] [$box xMax]]
+        dict lappend held $y [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  return [list $rows $taken $held]
 }
 
 # The free site in row y nearest x for a cell of the given width, within
-# reach (dbu), as {x y}, or {} where there is none.
+# reach (dbu), as {x y orientation}, or {} where there is none.
 proc free_diode_site {rows_var taken_var x y width reach} {
   upvar $rows_var rows $taken_var taken
   if {![dict exists $rows $y]} {
@@ -91,7 +108,7 @@ proc free_diode_site {rows_var taken_var x y width reach} {
   }
   set best {}
   foreach span [dict get $rows $y] {
-    lassign $span low high site
+    lassign $span low high site orientation
     set start [expr {$low + round(double($x - $width / 2 - $low) / $site) * $site}]
     for {set step 0} {$step * $site <= $reach} {incr step} {
       foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
@@ -107,7 +124,7 @@ proc free_diode_site {rows_var taken_var x y width reach} {
         }
         if {$free} {
           if {$best eq "" || abs($candidate - $x) < abs([lindex $best 0] - $x)} {
-            set best [list $candidate $y]
+            set best [list $candidate $y $orientation]
           }
           break
         }
@@ -125,9 +142,10 @@ proc free_diode_site {rows_var taken_var x y width reach} {
 # the block's edge nearest the pin, past the halo, and a gate's on the
 # gate's own place. An SRAM edge has up to 312 inputs, about 450 um of
 # diodes, and legalization moved a third of them beyond reach when all
-# stood in one row. So each edge's diodes take six rows in turn, each on
-# the free site nearest its pin, and the caller holds them there while the
-# cells around them are legalized. A diode that stands in a
+# stood in one row, while diodes held on their places over other cells
+# left a flop that legalization could not place. So each edge's diodes take
+# six rows in turn, each on the free site nearest its pin, and no cell
+# moves for them. A diode that stands in a
 # fence joins it, or legalization puts it outside (the delay table's pins
 # face the north fence, and its diodes went 160 um away).
 proc add_macro_diodes {prefix} {
@@ -143,9 +161,8 @@ proc add_macro_diodes {prefix} {
     set halo_x [expr {round([lindex $macro_halo 0] * $units)}]
     set halo_y [expr {round([lindex $macro_halo 1] * $units)}]
   }
-  lassign [diode_rows] rows taken
+  lassign [diode_rows] rows taken held
   set core [$block getCoreArea]
-  set side_reach [expr {round($macro_diode_reach * $units / 2)}]
   set index 0
   while {[$block findInst ${prefix}_$index] ne "NULL"} {
     incr index
@@ -171,39 +188,61 @@ proc add_macro_diodes {prefix} {
       set key "[$inst getName] $edge"
       dict incr turns $key
       set first [dict get $turns $key]
-      set base_y [expr {[$core yMin] + (($edge eq "south" ? [$box yMin] - $halo_y - $row_height : [$box yMax] + $halo_y + $row_height - 1) - [$core yMin]) / $row_height * $row_height}]
+
+      # the six nearest rows past the halo that reach the pin
       set x $pin_x
-      set y [expr {$edge eq "south" ? $base_y - ($first % 6) * $row_height : $base_y + ($first % 6) * $row_height}]
-      if {$edge in {west east}} {
-        set x [expr {$edge eq "west" ? [$box xMin] - $halo_x - $width : [$box xMax] + $halo_x}]
-        set y [expr {[$core yMin] + ($pin_y - [$core yMin]) / $row_height * $row_height}]
-      }
-      for {set turn 0} {$turn < 6 && $site eq ""} {incr turn} {
-        set row_y $y
-        if {$edge eq "south"} {
-          set row_y [expr {$base_y - (($first + $turn) % 6) * $row_height}]
-        } elseif {$edge eq "north"} {
-          set row_y [expr {$base_y + (($first + $turn) % 6) * $row_height}]
-        } elseif {$turn} {
-          set row_y [expr {$y + (($turn + 1) / 2) * ($turn % 2 ? 1 : -1) * $row_height}]
+      set candidates {}
+      foreach row_y [dict keys $rows] {
+        if {$edge eq "south" && $row_y + $row_height > [$box yMin] - $halo_y} {
+          continue
+        } elseif {$edge eq "north" && $row_y < [$box yMax] + $halo_y} {
+          continue
+        } elseif {$edge in {west east} && abs($row_y - $pin_y) > 3 * $row_height} {
+          continue
         }
-        set site [free_diode_site rows taken $x $row_y $width $side_reach]
+        if {$edge in {west east}} {
+          set x [expr {$edge eq "west" ? [$box xMin] - $halo_x - $width : [$box xMax] + $halo_x}]
+        }
+        foreach span [dict get $rows $row_y] {
+          if {$x >= [lindex $span 0] && $x + $width <= [lindex $span 1]} {
+            lappend candidates [list [expr {abs($row_y - $pin_y)}] $row_y]
+            break
+          }
+        }
       }
+      set candidates [lmap entry [lrange [lsort -integer -index 0 $candidates] 0 5] {lindex $entry 1}]
+
+      # a site that no cell holds, else one that no fixed cell, diode or
+      # wide cell holds
+      foreach occupied {taken held} {
+        for {set turn 0} {$turn < [llength $candidates] && $site eq ""} {incr turn} {
+          set row_y [lindex $candidates [expr {($first + $turn) % [llength $candidates]}]]
+          set side_reach [expr {round($macro_diode_reach * $units) - abs($row_y - $pin_y) - abs($x - $pin_x) - 2 * $row_height}]
+          if {$side_reach >= 0} {
+            set site [free_diode_site rows $occupied $x $row_y $width $side_reach]
+          }
+        }
+      }
+      set y [expr {[llength $candidates] ? [lindex $candidates 0] : $pin_y}]
     } else {
       lassign [$inst getLocation] x y
     }
     if {$site ne ""} {
-      lassign $site x y
+      lassign $site x y orientation
     } else {
       set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
       set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
     }
     set diode [odb::dbInst_create $block $diode_master ${prefix}_$index]
+    if {$site ne ""} {
+      $diode setOrient $orientation
+    }
     $diode setLocation [expr {round($x)}] [expr {round($y)}]
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
     if {$site ne ""} {
       dict lappend taken $y [list $x [expr {$x + $width}]]
+      dict lappend held $y [list $x [expr {$x + $width}]]
     }
     lappend added [list $diode [expr {$site ne ""}]]
     foreach group [$block getGroups] {
@@ -219,6 +258,71 @@ proc add_macro_diodes {prefix} {
     incr index
   }
   return $added
+}
+
+# After legalization: each pin of macro_diode_pins whose diodes all lie
+# beyond reach gets its nearest diode moved to the free site nearest the
+# pin, in any row within reach. Legalization of a crowded band moved a few
+# diodes up to 240 um from the places that they were given. Returns the
+# number moved.
+proc pull_diodes_in {} {
+  global antenna_diode macro_diode_reach macro_diode_outputs
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {round($macro_diode_reach * $units)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  lassign [diode_rows] rows taken held
+  set moved 0
+  foreach entry [macro_diode_pins $macro_diode_outputs] {
+    lassign $entry pin net
+    if {[nearest_diode $pin $net] <= $macro_diode_reach} {
+      continue
+    }
+    set diodes [lmap other [$net getITerms] {
+      expr {[[[$other getInst] getMaster] getName] eq $antenna_diode ? [$other getInst] : [continue]}
+    }]
+    if {![llength $diodes]} {
+      continue
+    }
+    lassign [$pin getAvgXY] - pin_x pin_y
+    set diode [lindex $diodes 0]
+    set width [[$diode getMaster] getWidth]
+    set best {}
+    foreach row_y [lsort -command {apply {{a b} {upvar pin_y pin_y; expr {abs($a - $pin_y) < abs($b - $pin_y) ? -1 : 1}}}} [dict keys $rows]] {
+      set side_reach [expr {$reach - abs($row_y + $row_height / 2 - $pin_y) - $width}]
+      if {$side_reach < 0} {
+        continue
+      }
+      set site [free_diode_site rows taken [expr {$pin_x - $width / 2}] $row_y $width $side_reach]
+      if {$site ne ""} {
+        set best $site
+        break
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best x y orientation
+    $diode setOrient $orientation
+    $diode setLocation $x $y
+    dict lappend taken $y [list $x [expr {$x + $width}]]
+    set group [$diode getGroup]
+    if {$group ne "NULL"} {
+      $group removeInst $diode
+    }
+    foreach group [$block getGroups] {
+      if {[$group getRegion] eq "NULL"} {
+        continue
+      }
+      set region [lindex [[$group getRegion] getBoundaries] 0]
+      if {$x >= [$region xMin] && $x < [$region xMax] && $y >= [$region yMin] && $y < [$region yMax]} {
+        $group addInst $diode
+        break
+      }
+    }
+    incr moved
+  }
+  return $moved
 }
 
 # Writes STAGE_diodes.rpt and stops the run if a pin of macro_diode_pins has

@@ -69,6 +69,19 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 174 "[llength $port_buffers] port buffers held beside their pins"
 
+# SRAM diodes
+# The diodes beside the SRAMs' inputs are placed and fixed ahead of the
+# cells, because after placement the band below the first row buffer had
+# no free site within reach for 81 of them (C16).
+if {[info exists macro_diodes_at_placement] && $macro_diodes_at_placement} {
+  source flow/lib/macro_diodes.tcl
+  set diodes [add_macro_diodes macro_diode]
+  foreach entry $diodes {
+    [lindex $entry 0] setPlacementStatus FIRM
+  }
+  utl::info FLW 332 "[llength $diodes] diodes fixed beside the SRAM inputs"
+}
+
 # global placement
 # At the top, gpl keeps none of the buffers of its timing-driven repair. They
 # would join no group, so gpl would push them out of every region, away from

@@ -152,6 +152,7 @@ proc place_changed_cells {snapshot violations_report} {
     }
   }
   detailed_placement
+  utl::info FLW 333 "[pull_diodes_in] diodes moved back within reach after legalization"
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
