@@ -81,9 +81,13 @@ set antenna_diode sg13g2_antennanp
 set antenna_iterations 3
 set antenna_ratio_margin 10
 # Each SRAM input has a diode this near (um; flow/lib/macro_diodes.tcl),
-# placed before the cells.
+# placed before the cells. The clock pins have none: the tree builder's
+# latency balancing crashed on a diode on an SRAM's clock net (ODB-0047,
+# then signal 11), and each SRAM clock pin is driven by a buffer hung
+# beside it.
 set macro_diode_reach 50
 set macro_diode_outputs 0
+set macro_diode_clocks 0
 set macro_diodes_at_placement 1
 
 # detailed route

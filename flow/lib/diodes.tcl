@@ -9,6 +9,7 @@ source flow/lib/common.tcl
 source flow/lib/macro_diodes.tcl
 
 read_db $build_dir/groute.odb
+read_timing_views
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

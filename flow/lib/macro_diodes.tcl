@@ -16,9 +16,9 @@
 
 # The pins that need a diode: a list of {pin net} with each signal input of
 # a block and, with outputs set, each gate input that a block's output
-# drives.
+# drives. With macro_diode_clocks 0 a block's clock pins are left out.
 proc macro_diode_pins {outputs} {
-  global antenna_diode
+  global antenna_diode macro_diode_clocks
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -30,6 +30,10 @@ proc macro_diode_pins {outputs} {
         continue
       }
       if {[$iterm isInputSignal]} {
+        if {[info exists macro_diode_clocks] && !$macro_diode_clocks &&
+            [[$iterm getMTerm] getName] in [block_clock_pins [[$inst getMaster] getName]]} {
+          continue
+        }
         lappend found [list $iterm $net]
       } elseif {$outputs && [$iterm isOutputSignal]} {
         foreach load [$net getITerms] {
@@ -42,6 +46,21 @@ proc macro_diode_pins {outputs} {
     }
   }
   return $found
+}
+
+# The clock pins of a block master, from its timing view.
+proc block_clock_pins {master} {
+  set cells [get_lib_cells -quiet */$master]
+  if {![llength $cells]} {
+    utl::error FLW 327 "no timing view of $master"
+  }
+  set clocks {}
+  foreach port [get_lib_pins -of_objects [lindex $cells 0]] {
+    if {[get_property $port is_register_clock]} {
+      lappend clocks [get_name $port]
+    }
+  }
+  return $clocks
 }
 
 # Distance in um from a pin to the nearest diode on its net, inf for none.
