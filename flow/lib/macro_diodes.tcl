@@ -188,13 +188,54 @@ proc add_macro_diodes {prefix} {
   }
   set added {}
   set turns [dict create]
-  foreach entry [macro_diode_pins $macro_diode_outputs] {
+
+  # spare diodes
+  # Repair puts buffers ahead of block pins, and the diode placed beside a
+  # pin then stays on the buffer's input net (156 of the partition's SRAM
+  # inputs at global route). Such a diode, on a net with no pin that needs
+  # it, is moved to the pin's net before a new one is added.
+  set pins [macro_diode_pins $macro_diode_outputs]
+  set needed [dict create]
+  foreach entry $pins {
+    dict set needed [[lindex $entry 1] getName] 1
+  }
+  set spare_diodes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $antenna_diode || ![string match ${prefix}_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || ![dict exists $needed [$net getName]]} {
+      lappend spare_diodes $inst
+    }
+  }
+
+  foreach entry $pins {
     lassign $entry pin net
     if {[nearest_diode $pin $net] <= $macro_diode_reach} {
       continue
     }
     set inst [$pin getInst]
     lassign [$pin getAvgXY] - pin_x pin_y
+    set nearest {}
+    set distance inf
+    foreach diode $spare_diodes {
+      lassign [[$diode findITerm A] getAvgXY] - x y
+      set span [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
+      if {$span <= $macro_diode_reach && $span < $distance} {
+        set nearest $diode
+        set distance $span
+      }
+    }
+    if {$nearest ne ""} {
+      set iterm [$nearest findITerm A]
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+      set spare_diodes [lsearch -all -inline -not -exact $spare_diodes $nearest]
+      continue
+    }
     set site {}
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
@@ -282,16 +323,36 @@ proc add_macro_diodes {prefix} {
 # After legalization: each pin of macro_diode_pins whose diodes all lie
 # beyond reach gets its nearest diode moved to the free site nearest the
 # pin, in any row within reach. Legalization of a crowded band moved a few
-# diodes up to 240 um from the places that they were given. Returns the
-# number moved.
+# diodes up to 240 um from the places that they were given. Where no site
+# is free, the diode goes over small cells and is held there while they are
+# legalized around it. Returns the number moved.
 proc pull_diodes_in {} {
+  set moved [pull_diodes_to free]
+  set held [pull_diodes_to held]
+  if {[llength $held]} {
+    foreach diode $held {
+      $diode setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach diode $held {
+      $diode setPlacementStatus PLACED
+    }
+  }
+  return [expr {$moved + [llength $held]}]
+}
+
+# One pass of pull_diodes_in on free sites (free) or on sites that no fixed
+# cell, diode or wide cell holds (held). Returns the number moved on free
+# sites, or the diodes moved onto held ones.
+proc pull_diodes_to {kind} {
   global antenna_diode macro_diode_reach macro_diode_outputs
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set reach [expr {round($macro_diode_reach * $units)}]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   lassign [diode_rows] rows taken held
-  set moved 0
+  set occupied [expr {$kind eq "free" ? $taken : $held}]
+  set moved {}
   foreach entry [macro_diode_pins $macro_diode_outputs] {
     lassign $entry pin net
     if {[nearest_diode $pin $net] <= $macro_diode_reach} {
@@ -312,7 +373,7 @@ proc pull_diodes_in {} {
       if {$side_reach < 0} {
         continue
       }
-      set site [free_diode_site rows taken [expr {$pin_x - $width / 2}] $row_y $width $side_reach]
+      set site [free_diode_site rows occupied [expr {$pin_x - $width / 2}] $row_y $width $side_reach]
       if {$site ne ""} {
         set best $site
         break
@@ -324,7 +385,7 @@ proc pull_diodes_in {} {
     lassign $best x y orientation
     $diode setOrient $orientation
     $diode setLocation $x $y
-    dict lappend taken $y [list $x [expr {$x + $width}]]
+    dict lappend occupied $y [list $x [expr {$x + $width}]]
     set group [$diode getGroup]
     if {$group ne "NULL"} {
       $group removeInst $diode
@@ -339,9 +400,9 @@ proc pull_diodes_in {} {
         break
       }
     }
-    incr moved
+    lappend moved $diode
   }
-  return $moved
+  return [expr {$kind eq "free" ? [llength $moved] : $moved}]
 }
 
 # Writes STAGE_diodes.rpt and stops the run if a pin of macro_diode_pins has
