@@ -5,6 +5,7 @@ source flow/lib/macro_diodes.tcl
 set report_dir $::env(REPORT_DIR)
 
 read_db $::env(LAYOUT)
+read_timing_views
 check_macro_diodes intact
 
 set removed {}
