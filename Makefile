@@ -183,6 +183,10 @@ SIGNOFF_INPUTS := $(FLOW_LIB) build/bpc_quad/synth.v build/bpc_quad/final.odb bu
   $(QUAD_VIEW_DIR)/check.rpt build/bpc_top/synth.v build/bpc_top/final.odb build/bpc_top/final.gds \
   $(foreach level,bpc_quad bpc_top,build/$(level)/final.v build/$(level)/final_pg.v build/$(level)/final.def) \
   build/bpc_quad/spares.odb build/bpc_quad/place.odb
+# both levels to GDS with every file that sign-off reads, without judging them
+.PHONY: signoff-inputs
+signoff-inputs: $(SIGNOFF_INPUTS)
+
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 SIGNOFF_CONFIGURATIONS := bpc_quad bpc_top bpc_quad_125 bpc_top_125
