@@ -116,6 +116,49 @@ save_stage $stage
 # timing on the new extraction
 load_extracted_parasitics $build_dir/${stage}_after
 read_constraints $sdc_func
+
+# capacitance after the last reroute
+# The reroute can take an SRAM output past its 64 fF limit, which repair
+# before it cannot see (C16: the delay table's A_DOUT[20] at 67.9 fF on
+# the extraction). repair_design judges its own estimate and left that net
+# alone, so each driver over its limit on the extraction gets a buf_4
+# beside it that takes all its loads, and the changed nets are routed again.
+if {$round == 3 && [sta::max_capacitance_violation_count] > 0} {
+  utl::info FLW 190 "[sta::max_capacitance_violation_count] capacitance violations after the reroute"
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set violators [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} [sta::redirect_string_end]]
+  remove_fillers
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set index 0
+  if {![llength $violators]} {
+    utl::error FLW 197 "no capacitance violator read from the report"
+  }
+  foreach {- name} $violators {
+    set driver [get_pins -quiet $name]
+    if {[llength $driver] != 1} {
+      utl::error FLW 193 "no pin $name for the capacitance buffer"
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] - x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name capacitance_buffer_$index -net_name capacitance_net_$index
+    utl::info FLW 192 "$name: [llength $loads] loads moved to capacitance_buffer_$index"
+    incr index
+  }
+  utl::info FLW 169 "[pull_new_cells_off_walls $snapshot] new cells moved to their driver's side of a wall"
+  place_changed_cells $snapshot $report_dir/${stage}_capacitance_violations.rpt
+  route_changed_nets ${stage}_capacitance $snapshot
+  save_stage $stage
+  load_extracted_parasitics $build_dir/${stage}_after
+  read_constraints $sdc_func
+  if {[sta::max_capacitance_violation_count] > 0} {
+    utl::error FLW 191 "[sta::max_capacitance_violation_count] capacitance violations after the second reroute"
+  }
+}
 report_stage_timing $stage
 report_scan_hold $stage
 report_clock_tree $stage
