@@ -123,24 +123,41 @@ read_constraints $sdc_func
 # the extraction). repair_design judges its own estimate and left that net
 # alone, so each driver over its limit on the extraction gets a buf_4
 # beside it that takes all its loads, and the changed nets are routed again.
-if {$round == 3 && [sta::max_capacitance_violation_count] > 0} {
-  utl::info FLW 190 "[sta::max_capacitance_violation_count] capacitance violations after the reroute"
-  sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
-  set violators [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} [sta::redirect_string_end]]
+# Sign-off's extraction read a row buffer's B_DOUT[18] at 64.04 fF where
+# this one read it under 64, so an SRAM output counts from 95% of its limit.
+proc capacitance_violators {sram_limit} {
+  set violators {}
+  foreach {limit blocks_only} [list $sram_limit 1 10.0 0] {
+    set_max_capacitance $limit [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    foreach {- name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+      set pin [get_pins -quiet $name]
+      if {$blocks_only && [llength [get_ports -quiet $name]]} {
+        continue
+      } elseif {[llength $pin] != 1} {
+        utl::error FLW 193 "no pin $name for the capacitance buffer"
+      }
+      set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+      if {$name ni $violators && (!$blocks_only || [$master isBlock])} {
+        lappend violators $name
+      }
+    }
+  }
+  return $violators
+}
+set sram_cap_limit [expr {0.95 * 0.064}]
+set violators [capacitance_violators $sram_cap_limit]
+if {$round == 3 && [llength $violators]} {
+  utl::info FLW 190 "[llength $violators] capacitance violations after the reroute, SRAM outputs from 95% of their limit"
   remove_fillers
   set snapshot [layout_snapshot]
   global_route -start_incremental
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set index 0
-  if {![llength $violators]} {
-    utl::error FLW 197 "no capacitance violator read from the report"
-  }
-  foreach {- name} $violators {
-    set driver [get_pins -quiet $name]
-    if {[llength $driver] != 1} {
-      utl::error FLW 193 "no pin $name for the capacitance buffer"
-    }
+  foreach name $violators {
+    set driver [get_pins $name]
     set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
     lassign [[sta::sta_to_db_pin $driver] getAvgXY] - x y
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
@@ -155,8 +172,8 @@ if {$round == 3 && [sta::max_capacitance_violation_count] > 0} {
   save_stage $stage
   load_extracted_parasitics $build_dir/${stage}_after
   read_constraints $sdc_func
-  if {[sta::max_capacitance_violation_count] > 0} {
-    utl::error FLW 191 "[sta::max_capacitance_violation_count] capacitance violations after the second reroute"
+  if {[llength [capacitance_violators $sram_cap_limit]]} {
+    utl::error FLW 191 "capacitance violations after the second reroute"
   }
 }
 report_stage_timing $stage
