@@ -699,6 +699,9 @@ Each level's GDS is then checked with the kit's antenna deck, changed so
 that a driver or diode counts only from the metal that joins it to the gate
 (``scripts/antenna_gds.sh``, ``make antenna-gds``). The kit's deck as
 shipped counts a diode anywhere on the net and passes such gates.
+In run C16 no gate of the partition, its SRAMs included, is over a limit.
+The top has not been routed with these diodes yet (run T18 stopped at
+global route), and release 2.2's layouts were not checked against the rule.
 
 The chip should treat ``bpc_top`` the same way. Its LEF gives every signal
 pin its antenna gate and diffusion areas, but the chip's router will not see

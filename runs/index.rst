@@ -649,3 +649,23 @@ ideal clocks, so hold there is not a sign-off figure.
      - DRC pass, LVS clean, antenna 0 (signoff)
      - 577,230 (hold buffers 2.87%)
      - ``t17_late_capture.rst``
+   * - C16
+     - working build of main's flow at 3746d97 (the ECO's last round run again for its capacitance buffers)
+     - bpc_quad from synthesis to GDS, with a diode beside every SRAM input
+     - sign-off at both grades: every check passes but ``record`` (wire length 2.9% over release 2.2's); the kit's antenna rule on the GDS with a driver counted only from the metal that joins the gate: 0 gates over a limit
+     - +0.624 / 0 at 8.51 ns, +0.114 / 0 at 8.0 ns (signoff)
+     - +0.163 / +0.071 (signoff)
+     - 0
+     - DRC pass, LVS clean, antenna 0 (signoff and the rule on the GDS)
+     - 382,443
+     - ``c16_t18_antennas.rst``
+   * - T18
+     - working build of main's flow on C16's views from before its capacitance buffers
+     - bpc_top from synthesis to global route
+     - stopped by the flow's check before detailed routing: setup -0.100 ns at 8.0 ns on the advance's base row (``expected_time_negated[13]`` to ``advance_base[28]``)
+     - -0.100 / -0.419 at 8.0 ns (flow, global route)
+     - +0.198 / +0.100 (flow, global route)
+     - 0
+     - not routed
+     - 555,998
+     - ``c16_t18_antennas.rst``

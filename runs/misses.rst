@@ -16,6 +16,18 @@ clocked late in the clock tree stage, gives +0.151 ns on a working build
 yet. On T17 the least room over the top's side is 0.165 ns, on
 ``scan_out``, against release 2.0's 0.339 ns.
 
+A clean-checkout build of main at commit b4e022c, from T17's flow, broke
+the kit's antenna rule on the top's GDS at two nets, ``wire21624/A`` and
+``wire21627/A``, 233 on Metal3 against 200, where the top's ECO had put wire
+buffers on ``u_quad0/scan_out`` after the diode stage. Sign-off's antenna
+check, which sees the partition through its LEF, passed. Main's flow now
+puts diodes at every hardened block's inputs and at the gates that a
+partition's outputs drive, and checks both GDS against the rule
+(``c16_t18_antennas.rst``). The partition of the working build C16 passes
+it; the top built on it (T18) stopped at global route with setup at -0.100
+ns at 8.0 ns on the advance's base row, so the top's rule is not measured
+yet. Release 2.2's layouts were not checked against the rule.
+
 Release 2.1's working build, C14 and T13, missed the rule of 0.15 ns of room
 on ``phase_in`` (0.082 ns at ``u_quad2/phase_in[20]``), which T15c meets by
 holding the partition inputs on flat timing's midpoint reference from the

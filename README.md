@@ -49,8 +49,25 @@ ECO sizes gates whenever setup after its reroute is under 0.15 ns. On a
 working build from T15's placement, flat setup is +0.151 ns at 8.0 ns and
 +0.661 ns at 8.51 ns, release 2.0's figures, and every signoff check of
 `bpc_top_125` passes but `levels` and `record`, which a working build
-cannot pass. No clean-checkout `make signoff` of main's flow has run yet,
-so the release and its hand-off set remain release 2.2's.
+cannot pass.
+
+A clean-checkout build of main at commit b4e022c broke the kit's antenna
+rule on the top's GDS at two nets, 233 against 200 on Metal3. The top's ECO
+had put wire buffers on two partition outputs after the diode stage, and
+the router's check, which sees a hardened block only through its LEF,
+could not see the fault. Main's flow now gives every SRAM input, every
+partition input and every gate that a partition output drives a diode
+within 50 um, at every stage that adds cells, and stops when one is
+missing. `make signoff` checks both levels' GDS against the rule with a
+driver or diode counted only from the metal that joins it to the gate
+(`scripts/antenna_gds.sh`). Release 2.2's layouts have not been checked
+against that rule. On the working build C16 (`runs/c16_t18_antennas.rst`)
+the partition has no gate over the rule, and `signoff` passes at both
+grades but for `record`. The top built on it from synthesis (T18) stopped
+at global route, 0.100 ns short at 8.0 ns on the advance's base row, so the
+top's fix is not yet shown on a routed layout. No clean-checkout `make
+signoff` of main's flow has run yet, so the release and its hand-off set
+remain release 2.2's.
 
 Release 2.1 (runs C14 and T13) was not signed off: flat timing left 0.082
 ns of room on `phase_in`, and its time count aliased after 4,096 cycles.
@@ -118,6 +135,14 @@ Closed on main:
 
 Open:
 
+- the top on main's flow: built from synthesis on C16's partition (run
+  T18), it stops at global route with setup at -0.100 ns at 8.0 ns, from
+  `expected_time_negated` to `advance_base`, whose launch sees the clock
+  0.42 ns after its capture. Its diodes, routing, ECO, sign-off and the
+  antenna rule on its GDS have not run, nor has a `make signoff` from a
+  clean checkout of main
+- the antenna rule on the GDS for release 2.2's layouts, which were not
+  checked against it
 - flat setup at 8.0 ns: +0.048 ns in release 2.2 against the project's
   target of +0.10 ns, on the top's advance path (`sample_time` to
   `reference_advance`), after four ECO attempts (runs T15 to T15d,
@@ -151,9 +176,22 @@ the top's T15c's:
 | Cells outside the approved list | zero | zero in both final netlists, with and without supplies, and in both GDS | C15, T16 census |
 | Hold buffers | at most 10% of cell area per level | `bpc_quad` 3.27%, `bpc_top` 2.83% | C15, T16 |
 | Static IR drop | 1.5% per level | `bpc_quad` as release 2.0; `bpc_top` 0.095% VDD, 0.088% VSS at 117.5 MHz and 0.100% at 125 MHz | T16 |
-| Slew, capacitance, DRC, LVS, antenna | none over, clean | none over; DRC pass, LVS clean, antenna 0 at both levels | C15, T16 |
+| Slew, capacitance, DRC, LVS, antenna | none over, clean | none over; DRC pass, LVS clean, antenna 0 at both levels in signoff's router check; the kit's rule on the GDS with a driver counted only from the metal that joins it was not run | C15, T16 |
 | Power, slow corner | | `bpc_quad` 35.42 mW at 8.51 ns and 37.57 mW at 8.0 ns; `bpc_top` 160.37 mW and 170.05 mW with its partitions | C15, T16 |
 | Sign-off | `SIGNOFF PASS` at every level and the project's checks, from a clean checkout | `SIGNOFF PASS` for all four configurations; every project check passes | C15, T16 |
+
+Main's flow with the diodes at the hardened blocks, on the working build of
+run C16 with the flow of commit 3746d97 (partition only; the top, T18,
+stopped at global route; not signed off):
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Core clock, 117.5 MHz and 125 MHz | 8.51 and 8.0 ns | `bpc_quad` setup +0.624 / +2.490 / +3.118 ns; `bpc_quad_125` +0.114 ns slow; hold +0.163 / +0.114 / +0.071 ns (signoff) | C16 |
+| Antenna | clean | signoff's router check 0 nets; the kit's rule on the GDS, macros included, with a driver or diode counted only from the metal that joins the gate: 0 gates over a limit | C16 |
+| Slew, capacitance, DRC, LVS | none over, clean | none over (the SRAM outputs after the ECO's capacitance buffers); DRC pass, LVS clean | C16 |
+| IR drop, power | 1.5% per level | 0.486% VDD, 0.215% VSS at 117.5 MHz, 0.516% / 0.228% at 125 MHz; 35.62 and 37.79 mW | C16 |
+| Size | | 27,033 placed cells, 1,052 of them SRAM diodes | C16 |
+| Sign-off | `SIGNOFF PASS` | every check of `bpc_quad` and `bpc_quad_125` passes but `record`, which finds the wire length 2.9% over release 2.2's | C16 |
 
 Main's flow after release 2.2, on the working build of run T17 (top only,
 from T15's placement, on C14's partition; not signed off):
