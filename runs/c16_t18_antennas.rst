@@ -141,6 +141,15 @@ top's ECO with its diodes, and the rule on the top's GDS have not run on
 T18, so the fault of commit b4e022c is fixed in the flow but not yet shown
 on a routed top.
 
+On T18's rejected global-route database, with placement estimates, the
+paths from the error registers (``err``, ``dif``, ``rs``,
+``expected_time_negated``, 98 flops below ``u_error_gate``) to
+``advance_base`` read +0.37 ns, and the worst path into them, to ``dif``,
++0.51 ns. The error registers are clocked 0.42 ns after ``advance_base``
+by their gate's own subtree, so bringing that subtree onto the mean of the
+top's flops, as the tree stage does for ``u_advance_gate`` in the other
+direction, looks like the next step. It has not been tried.
+
 The worst VDD drop moved to a cell beside the coefficient table's east end
 (``coefficient_table_clock_crossing_86765``), still a third of the limit.
 This was not looked into further.
