@@ -9,8 +9,10 @@ PYTHON ?= python3
 all: lib
 
 # restricted library
+# The library follows its sources' content (stamps of flow/flow.mk), so
+# that a new checkout does not rebuild every level.
 lib: build/lib/.done
-build/lib/.done: scripts/restricted_lib.py lib/approved_cells.txt
+build/lib/.done: build/stamps/scripts/restricted_lib.py.sha256 build/stamps/lib/approved_cells.txt.sha256
 	$(PYTHON) scripts/restricted_lib.py build/lib
 	touch $@
 
