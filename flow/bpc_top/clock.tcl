@@ -88,6 +88,13 @@ set early_launch_advance 0.35
 set late_capture_gates {u_predictor.u_advance_gate*}
 set late_capture_delay 0.25
 
+# Registers on clk itself that are clocked late by the same amount. The
+# advance's base row takes a product of the same size from the error
+# registers and pos_step, and read -0.100 ns at 8.0 ns on global route in run T18, where
+# its flops sat on a leaf 0.36 ns ahead of the mean. Its only loads are the
+# advance's addend, whose register is clocked late as well.
+set late_capture_registers {u_predictor.advance_base*}
+
 # The top has no walls of macros. Its rows stop three rows short of a
 # partition, where a buffer that feeds a partition pin stands.
 set walls {}

@@ -472,6 +472,39 @@ foreach pattern $late_capture_gates {
   incr index
 }
 
+# late capture on the clock itself
+# Registers without a gate of their own leave their leaves and hang on the
+# trunk late_capture_delay after the mean of the top's flops, in groups of
+# at most the clock fanout limit, taken in order along x.
+set index 0
+foreach pattern $late_capture_registers {
+  set located {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend located [list [lindex [$inst getLocation] 0] [$inst findITerm CLK]]
+    }
+  }
+  if {![llength $located]} {
+    utl::error FLW 353 "no register matches $pattern for a late capture"
+  }
+  set pins [lmap entry [lsort -integer -index 0 $located] {lindex $entry 1}]
+  set groups [expr {([llength $pins] + $clock_max_fanout - 1) / $clock_max_fanout}]
+  set size [expr {([llength $pins] + $groups - 1) / $groups}]
+  set target [expr {[mean_arrival $clock_pins] + $late_capture_delay}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $pins [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    hang_clock_pins $members $target late_register_${index}_$group $hang_reach $partition_hang_chain
+  }
+  set reached [mean_arrival $pins]
+  utl::info FLW 354 [format "%d registers of %s in %d groups at %.3f ns, target %.3f ns" \
+    [llength $pins] $pattern $groups $reached $target]
+  if {abs($reached - $target) > 2 * $hang_tolerance} {
+    utl::error FLW 355 [format "%s clocked at %.3f ns, not within %.3f ns of %.3f ns" \
+      $pattern $reached [expr {2 * $hang_tolerance}] $target]
+  }
+  incr index
+}
+
 # The feed's buffers beyond the last pin that hangs on it, and the trunk
 # buffers that balancing left without loads, go.
 utl::info FLW 325 "[remove_idle_clock_buffers] idle clock buffers removed"
