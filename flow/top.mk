@@ -80,7 +80,7 @@ top-diodes: build/bpc_top/diodes.odb
 top-route: build/bpc_top/route.odb
 top-final: build/bpc_top/final.gds
 
-build/bpc_top/cts.odb: build/bpc_top/scan.odb $(call content,flow/lib/top_cts.tcl) $(TOP_CLOCK) $(TOP_SETUP) $(TOP_SDC) \
+build/bpc_top/cts.odb: build/bpc_top/scan.odb $(call content,flow/lib/top_cts.tcl flow/lib/macro_diodes.tcl) $(TOP_CLOCK) $(TOP_SETUP) $(TOP_SDC) \
     $(QUAD_LEF_STAMP) $(QUAD_LIB_STAMPS)
 	$(call run_stage,bpc_top,cts,$(OPENROAD_RUN) flow/lib/top_cts.tcl)
 	@cat build/bpc_top/reports/cts_top_clock.rpt build/bpc_top/reports/cts_hold_buffers.rpt

@@ -89,6 +89,10 @@ set macro_diode_reach 50
 set macro_diode_outputs 0
 set macro_diode_clocks 0
 set macro_diodes_at_placement 1
+# The top has no rows beside a partition, so its diodes stood 436 to 600 um
+# from the scan inputs on the west edge (T19). Inputs on the side edges get
+# their diodes here, in the partition's own rows.
+set port_diode_edges {west east}
 
 # detailed route
 set antenna_route_rounds 3

@@ -10,17 +10,33 @@
 # each signal input of a block has a diode beside it, and, where the level
 # asks for it (macro_diode_outputs), so has each gate that a block's output
 # drives. A diode within macro_diode_reach um of the pin or gate counts.
+# The top has no rows beside a partition, so a partition gives the inputs
+# on its side edges (port_diode_edges) a diode of its own. Its abstract
+# then gives such a pin a diffusion area, and the top leaves the pin out.
 # Every stage that adds cells after the diodes (hold repair at global
 # route, the ECO rounds) adds the diodes that its cells need, through
 # add_macro_diodes.
 
 # The pins that need a diode: a list of {pin net} with each signal input of
 # a block and, with outputs set, each gate input that a block's output
-# drives. With macro_diode_clocks 0 a block's clock pins are left out.
+# drives, and each input port of the level on an edge of port_diode_edges.
+# With macro_diode_clocks 0 a block's clock pins are left out.
 proc macro_diode_pins {outputs} {
-  global antenna_diode macro_diode_clocks
+  global antenna_diode macro_diode_clocks port_diode_edges
   set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  set block [ord::get_db_block]
+  if {[info exists port_diode_edges]} {
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[port_edge $bterm] in $port_diode_edges} {
+        lappend found [list $bterm $net]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
@@ -32,6 +48,9 @@ proc macro_diode_pins {outputs} {
       if {[$iterm isInputSignal]} {
         if {[info exists macro_diode_clocks] && !$macro_diode_clocks &&
             [[$iterm getMTerm] getName] in [block_clock_pins [[$inst getMaster] getName]]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] in [block_diode_pins [[$inst getMaster] getName]]} {
           continue
         }
         lappend found [list $iterm $net]
@@ -63,11 +82,73 @@ proc block_clock_pins {master} {
   return $clocks
 }
 
+# The input pins of a partition that carry a diode of their own, from the
+# diffusion area that the partition's abstract gives them. The abstract
+# counts a diode there only where the pin's net stays on the pin's layer
+# and below (flow/lib/abstract.tcl). The SRAMs' LEFs are not read this way.
+proc block_diode_pins {master} {
+  global partition_lef block_diode_pin_cache
+  if {![info exists partition_lef] || $master ne [file rootname [file tail $partition_lef]]} {
+    return {}
+  }
+  if {![info exists block_diode_pin_cache]} {
+    set block_diode_pin_cache {}
+    set handle [open $partition_lef]
+    foreach line [split [read $handle] "\n"] {
+      regexp {^\s*PIN\s+(\S+)} $line -> pin
+      if {[regexp {^\s*DIRECTION\s+(\S+)} $line -> direction]} {
+        set pin_direction $direction
+      }
+      if {[regexp {^\s*ANTENNADIFFAREA\s+([0-9.eE+-]+)} $line -> area] && $area > 0 && $pin_direction eq "INPUT"} {
+        lappend block_diode_pin_cache $pin
+      }
+    }
+    close $handle
+  }
+  return $block_diode_pin_cache
+}
+
+# The die edge that a port's pin lies on: west, east, south, north, or
+# inside.
+proc port_edge {bterm} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box xMin] <= [$die xMin]} {
+    return west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    return east
+  } elseif {[$box yMin] <= [$die yMin]} {
+    return south
+  } elseif {[$box yMax] >= [$die yMax]} {
+    return north
+  }
+  return inside
+}
+
+# Location (dbu) and name of a pin of macro_diode_pins: an instance's pin or
+# a port of the level.
+proc diode_pin_location {pin} {
+  if {[string match *dbBTerm* $pin]} {
+    set box [[lindex [$pin getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [$pin getAvgXY] - x y
+  return [list $x $y]
+}
+
+proc diode_pin_name {pin} {
+  if {[string match *dbBTerm* $pin]} {
+    return "port [$pin getName]"
+  }
+  return [[$pin getInst] getName]/[[$pin getMTerm] getName]
+}
+
 # Distance in um from a pin to the nearest diode on its net, inf for none.
 proc nearest_diode {pin net} {
   global antenna_diode
   set units [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$pin getAvgXY] - x y
+  lassign [diode_pin_location $pin] x y
   set nearest inf
   foreach other [$net getITerms] {
     if {[[[$other getInst] getMaster] getName] eq $antenna_diode} {
@@ -215,8 +296,9 @@ proc add_macro_diodes {prefix} {
     if {[nearest_diode $pin $net] <= $macro_diode_reach} {
       continue
     }
-    set inst [$pin getInst]
-    lassign [$pin getAvgXY] - pin_x pin_y
+    set port [string match *dbBTerm* $pin]
+    set inst [expr {$port ? "" : [$pin getInst]}]
+    lassign [diode_pin_location $pin] pin_x pin_y
     set nearest {}
     set distance inf
     foreach diode $spare_diodes {
@@ -237,15 +319,47 @@ proc add_macro_diodes {prefix} {
       continue
     }
     set site {}
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      set to_west [expr {$pin_x - [$box xMin]}]
-      set to_east [expr {[$box xMax] - $pin_x}]
-      set to_south [expr {$pin_y - [$box yMin]}]
-      set to_north [expr {[$box yMax] - $pin_y}]
-      set least [expr {min($to_west, $to_east, $to_south, $to_north)}]
-      set edge [expr {$least == $to_south ? "south" : $least == $to_north ? "north" : $least == $to_west ? "west" : "east"}]
-      set key "[$inst getName] $edge"
+    if {$port || [[$inst getMaster] isBlock]} {
+      # A port is taken as a pin on the edge of a block that fills the
+      # space between the die and the core, with no halo.
+      if {$port} {
+        set die [$block getDieArea]
+        switch [port_edge $pin] {
+          west {
+            set box [list [$die xMin] $pin_y [$core xMin] $pin_y]
+            set edge east
+          }
+          east {
+            set box [list [$core xMax] $pin_y [$die xMax] $pin_y]
+            set edge west
+          }
+          south {
+            set box [list $pin_x [$die yMin] $pin_x [$core yMin]]
+            set edge north
+          }
+          default {
+            set box [list $pin_x [$core yMax] $pin_x [$die yMax]]
+            set edge south
+          }
+        }
+        set key "port $edge"
+        set side_halo_x 0
+        set side_halo_y 0
+      } else {
+        set rect [$inst getBBox]
+        set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        lassign $box box_west box_south box_east box_north
+        set to_west [expr {$pin_x - $box_west}]
+        set to_east [expr {$box_east - $pin_x}]
+        set to_south [expr {$pin_y - $box_south}]
+        set to_north [expr {$box_north - $pin_y}]
+        set least [expr {min($to_west, $to_east, $to_south, $to_north)}]
+        set edge [expr {$least == $to_south ? "south" : $least == $to_north ? "north" : $least == $to_west ? "west" : "east"}]
+        set key "[$inst getName] $edge"
+        set side_halo_x $halo_x
+        set side_halo_y $halo_y
+      }
+      lassign $box box_west box_south box_east box_north
       dict incr turns $key
       set first [dict get $turns $key]
 
@@ -253,15 +367,15 @@ proc add_macro_diodes {prefix} {
       set x $pin_x
       set candidates {}
       foreach row_y [dict keys $rows] {
-        if {$edge eq "south" && $row_y + $row_height > [$box yMin] - $halo_y} {
+        if {$edge eq "south" && $row_y + $row_height > $box_south - $side_halo_y} {
           continue
-        } elseif {$edge eq "north" && $row_y < [$box yMax] + $halo_y} {
+        } elseif {$edge eq "north" && $row_y < $box_north + $side_halo_y} {
           continue
         } elseif {$edge in {west east} && abs($row_y - $pin_y) > 3 * $row_height} {
           continue
         }
         if {$edge in {west east}} {
-          set x [expr {$edge eq "west" ? [$box xMin] - $halo_x - $width : [$box xMax] + $halo_x}]
+          set x [expr {$edge eq "west" ? $box_west - $side_halo_x - $width : $box_east + $side_halo_x}]
         }
         foreach span [dict get $rows $row_y] {
           if {$x >= [lindex $span 0] && $x + $width <= [lindex $span 1]} {
@@ -364,7 +478,7 @@ proc pull_diodes_to {kind} {
     if {![llength $diodes]} {
       continue
     }
-    lassign [$pin getAvgXY] - pin_x pin_y
+    lassign [diode_pin_location $pin] pin_x pin_y
     set diode [lindex $diodes 0]
     set width [[$diode getMaster] getWidth]
     set best {}
@@ -411,17 +525,20 @@ proc check_macro_diodes {stage} {
   global report_dir macro_diode_reach macro_diode_outputs
   set inputs 0
   set gates 0
+  set ports 0
   set farthest 0.0
   set missing {}
   foreach entry [macro_diode_pins $macro_diode_outputs] {
     lassign $entry pin net
-    if {[[[$pin getInst] getMaster] isBlock]} {
+    if {[string match *dbBTerm* $pin]} {
+      incr ports
+    } elseif {[[[$pin getInst] getMaster] isBlock]} {
       incr inputs
     } else {
       incr gates
     }
     set nearest [nearest_diode $pin $net]
-    set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    set name [diode_pin_name $pin]
     if {$nearest == inf} {
       lappend missing "$name: no diode on [$net getName]"
     } elseif {$nearest > $macro_diode_reach} {
@@ -431,8 +548,8 @@ proc check_macro_diodes {stage} {
     }
   }
   set handle [open $report_dir/${stage}_diodes.rpt w]
-  puts $handle [format "block input pins %d, gates driven by block outputs %d, farthest diode %.1f um (reach %s um)" \
-    $inputs $gates $farthest $macro_diode_reach]
+  puts $handle [format "block input pins %d, gates driven by block outputs %d, side-edge input ports %d, farthest diode %.1f um (reach %s um)" \
+    $inputs $gates $ports $farthest $macro_diode_reach]
   puts $handle "missing [llength $missing]"
   foreach line $missing {
     puts $handle "  $line"

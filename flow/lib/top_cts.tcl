@@ -2,6 +2,7 @@
 source flow/lib/common.tcl
 source flow/lib/clock_tree.tcl
 source flow/bpc_top/reports.tcl
+source flow/lib/macro_diodes.tcl
 
 read_db $build_dir/scan.odb
 read_timing_views
@@ -534,7 +535,8 @@ detailed_placement
 
 # antenna diodes at the partitions
 # Each input pin gets a diode in the row nearest it, and so does each gate
-# that a partition output drives. The abstract's antenna areas let the
+# that a partition output drives. Side-edge pins carry their own diode
+# inside the partition. The abstract's antenna areas let the
 # router's check see these nets, but a diode that it adds after detailed
 # routing costs another route at the top.
 set diode_master [[ord::get_db] findMaster $antenna_diode]
@@ -547,6 +549,9 @@ foreach inst $partitions {
       continue
     }
     if {[$iterm isInputSignal]} {
+      if {[[$iterm getMTerm] getName] in [block_diode_pins [[$inst getMaster] getName]]} {
+        continue
+      }
       lassign [$iterm getAvgXY] - x y
       set y [expr {$y - [$box yMin] < [$box yMax] - $y ? $south_row_y : $north_row_y}]
       lappend spots [list $net $x $y]
