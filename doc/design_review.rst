@@ -659,8 +659,9 @@ antenna rule on the top's GDS, which the router's check does not see.
      - Every SRAM input, every partition input and every gate that a
        partition output drives has a diode within 50 um, added by the diode
        stage after global route and again by each ECO round for the cells it
-       adds, and checked after every reroute. Both levels' GDS are checked
-       against the rule.
+       adds, and checked after every reroute. The partition's side-edge
+       inputs, beside which the top has no rows, carry their diodes inside
+       the partition. Both levels' GDS are checked against the rule.
      - ``make signoff`` steps ``antenna_bpc_quad`` and ``antenna_bpc_top``
        (``scripts/antenna_gds.sh``, ``tests/test_antenna_gds.sh``), and
        FLW-0326 in the flow

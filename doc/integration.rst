@@ -693,7 +693,11 @@ join it to that driver. We therefore place a diode within 50 um of every
 SRAM input in the partition, and of every partition input and every gate
 that a partition output drives at the top. The flow adds them after global
 route and again for each cell that an ECO round adds, and it stops when one
-is missing (FLW-0326).
+is missing (FLW-0326). The top keeps no rows beside a partition, so the
+partition's inputs on its west and east edges (the scan inputs) have their
+diodes inside the partition, in the rows beside the pin. The partition's
+LEF gives such a pin the diode's diffusion area, and a parent that reads
+it there can count the pin as protected.
 
 Each level's GDS is then checked with the kit's antenna deck, changed so
 that a driver or diode counts only from the metal that joins it to the gate
@@ -701,7 +705,8 @@ that a driver or diode counts only from the metal that joins it to the gate
 shipped counts a diode anywhere on the net and passes such gates.
 In run C16 no gate of the partition, its SRAMs included, is over a limit.
 The top has not been routed with these diodes yet (run T18 stopped at
-global route), and release 2.2's layouts were not checked against the rule.
+global route, run T19 in its diode stage), and release 2.2's layouts were
+not checked against the rule.
 
 The chip should treat ``bpc_top`` the same way. Its LEF gives every signal
 pin its antenna gate and diffusion areas, but the chip's router will not see

@@ -146,9 +146,9 @@ paths from the error registers (``err``, ``dif``, ``rs``,
 ``expected_time_negated``, 98 flops below ``u_error_gate``) to
 ``advance_base`` read +0.37 ns, and the worst path into them, to ``dif``,
 +0.51 ns. The error registers are clocked 0.42 ns after ``advance_base``
-by their gate's own subtree, so bringing that subtree onto the mean of the
-top's flops, as the tree stage does for ``u_advance_gate`` in the other
-direction, looks like the next step. It has not been tried.
+by their gate's own subtree. The next top, T19, clocked ``advance_base``
+late instead, like its consumer, and passed global route
+(``t19_c17_diodes.rst``).
 
 The worst VDD drop moved to a cell beside the coefficient table's east end
 (``coefficient_table_clock_crossing_86765``), still a third of the limit.

@@ -669,3 +669,13 @@ ideal clocks, so hold there is not a sign-off figure.
      - not routed
      - 555,998
      - ``c16_t18_antennas.rst``
+   * - T19
+     - working build of 4cb8322 on C16's final views
+     - bpc_top from synthesis to the diode stage, the base row clocked 0.25 ns after the mean
+     - global route passed; the diode stage stopped (``FLW-0326``) on 28 partition scan inputs on the west edges, 436 to 600 um from the nearest site in the top's rows
+     - +0.038 / 0 at 8.0 ns (flow, global route)
+     - +0.201 / +0.100 (flow, global route)
+     - 0
+     - not routed
+     - 554,490
+     - ``t19_c17_diodes.rst``

@@ -1,0 +1,83 @@
+T19 and C17: the base row's clock and the partition's side-edge diodes
+======================================================================
+
+T19 is the top built again from synthesis on C16's final views, with the
+advance's base row clocked late. It passed global route and stopped in the
+diode stage, on the partitions' scan inputs. C17 is the partition built
+again from synthesis with diodes of its own at those inputs. Both are
+working builds in this checkout's ``build/`` on 15 cores.
+
+The base row, T19
+-----------------
+
+T18 stopped at global route at -0.100 ns at 8.0 ns, from the error
+registers (``expected_time_negated``) through the 34 x 34-bit Booth rows to
+``advance_base``. On T18's database the base row's flops sat on a leaf of
+the free tree 0.36 ns ahead of the mean of the top's flops, and the error
+registers 0.13 ns after it. The base row's only loads are the addend of the
+advance's own rows, whose register is already clocked 0.25 ns late. So the
+tree stage now hangs the base row's flops on the trunk at the same 0.25 ns
+after the mean (``late_capture_registers`` in ``flow/bpc_top/clock.tcl``),
+in groups of at most eight, the clock fanout limit::
+
+   [INFO FLW-0161] late_register_0_0: target 3.938 ns, reached 3.896 ns from clknet_leaf_35_clock_north_tap_net_regs through 2 buffers
+   [INFO FLW-0354] 34 registers of u_predictor.advance_base* in 5 groups at 3.931 ns, target 3.938 ns
+
+Placement is T18's to the picosecond (+0.008 ns), since the change acts in
+the tree stage.
+
+===============================  ======================  ======================
+Stage, 8.0 ns, setup / hold      T18                     T19
+===============================  ======================  ======================
+placement (ideal clocks)         +0.008 / --             +0.008 / --
+clock tree, after repair         +0.092 / +0.053         +0.097 / +0.046
+global route, after repair       -0.100 / +0.100         +0.038 / +0.100
+worst base-row path, groute      -0.100                  +0.118
+hold buffers at global route     828 (2.43%)             863 (2.54%)
+global-route overflow            0                       0
+===============================  ======================  ======================
+
+Hold is the flow's figure at the fast corner. T19's worst path at global
+route is ``settings_write`` to ``pos_ref_quarters[33]`` (12 levels, +0.038
+ns), above the flow's start limit of -0.05 ns for detailed routing.
+
+The diode stage, T19
+--------------------
+
+The diode stage added 116 diodes and then stopped::
+
+   [INFO FLW-0330] 116 diodes added at block inputs and at gates that block outputs drive
+   block input pins 1004, gates driven by block outputs 152, farthest diode 39.2 um (reach 50 um)
+   missing 28
+     u_quad0/scan_en: diode 599.8 um away on net17635
+   [ERROR FLW-0326] 28 block pins or gates without their diode, see build/bpc_top/reports/groute_diodes.rpt
+
+The 28 pins are the seven inputs on each partition's west edge:
+``scan_en``, ``scan_mode`` and ``scan_in[0]`` to ``scan_in[4]``, 570 to 757
+um above the partition's south edge. The top keeps no rows beside a
+partition, so the nearest sites lie in the strips, 436 to 600 um away.
+
+The fix is in the partition. Its inputs on the west and east edges
+(``port_diode_edges`` in ``flow/bpc_quad/setup.tcl``) get a diode each in
+the partition's own rows beside the pin, placed and fixed before global
+placement with the SRAM diodes. The partition's abstract already gives a
+pin the diffusion area of a diode that joins it on the pin's layer or
+below, and the top now leaves out a partition input that the abstract gives
+a diode (``block_diode_pins`` in ``flow/lib/macro_diodes.tcl``), in its
+diode stage, its ECO and its checks as well as in the tree stage's diodes.
+C16's abstract already gave two north-edge inputs such an area, from
+diodes that the partition's router had added (``phase_in[49]`` and
+``stripe_seg[4]``), so those two are left out too.
+
+On C16's database before placement, the partition's placement code put the
+seven port diodes on free sites at the core's west edge, each within three
+rows of its pin::
+
+   block input pins 1050, gates driven by block outputs 0, side-edge input ports 7, farthest diode 36.2 um (reach 50 um)
+   missing 0
+
+Not run
+-------
+
+At the time of this record, C17 and the top on its views are being built,
+so the rule on the top's GDS has not been measured.

@@ -64,10 +64,15 @@ driver or diode counted only from the metal that joins it to the gate
 against that rule. On the working build C16 (`runs/c16_t18_antennas.rst`)
 the partition has no gate over the rule, and `signoff` passes at both
 grades but for `record`. The top built on it from synthesis (T18) stopped
-at global route, 0.100 ns short at 8.0 ns on the advance's base row, so the
-top's fix is not yet shown on a routed layout. No clean-checkout `make
-signoff` of main's flow has run yet, so the release and its hand-off set
-remain release 2.2's.
+at global route, 0.100 ns short at 8.0 ns on the advance's base row. With
+that row clocked late like its consumer (T19, `runs/t19_c17_diodes.rst`)
+global route reads +0.038 ns, and the top then stopped in its diode stage:
+it keeps no rows beside a partition, so the partitions' west-edge scan
+inputs had their nearest diodes 436 to 600 um away. The partition now
+gives its side-edge inputs diodes of its own (C17), which the top reads
+from its abstract. So the top's fix is not yet shown on a routed layout.
+No clean-checkout `make signoff` of main's flow has run yet, so the release
+and its hand-off set remain release 2.2's.
 
 Release 2.1 (runs C14 and T13) was not signed off: flat timing left 0.082
 ns of room on `phase_in`, and its time count aliased after 4,096 cycles.
@@ -135,12 +140,13 @@ Closed on main:
 
 Open:
 
-- the top on main's flow: built from synthesis on C16's partition (run
-  T18), it stops at global route with setup at -0.100 ns at 8.0 ns, from
-  `expected_time_negated` to `advance_base`, whose launch sees the clock
-  0.42 ns after its capture. Its diodes, routing, ECO, sign-off and the
-  antenna rule on its GDS have not run, nor has a `make signoff` from a
-  clean checkout of main
+- the top on main's flow: built from synthesis on C16's partition with the
+  base row clocked late (run T19), it passes global route at +0.038 ns at
+  8.0 ns and stops in its diode stage on the partitions' west-edge scan
+  inputs, for which the partition now carries its own diodes (C17). The
+  top's routing, ECO, sign-off and the antenna rule on its GDS have not
+  run on main's flow, nor has a `make signoff` from a clean checkout of
+  main
 - the antenna rule on the GDS for release 2.2's layouts, which were not
   checked against it
 - flat setup at 8.0 ns: +0.048 ns in release 2.2 against the project's
