@@ -19,5 +19,5 @@ foreach entry [macro_diode_pins $macro_diode_outputs] {
   }
   break
 }
-puts "removed the diodes [join $removed {, }] of [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+puts "removed the diodes [join $removed {, }] of [diode_pin_name $pin]"
 check_macro_diodes removed
