@@ -19,13 +19,14 @@
 
 # The pins that need a diode: a list of {pin net} with each signal input of
 # a block and, with outputs set, each gate input that a block's output
-# drives, and each input port of the level on an edge of port_diode_edges.
-# With macro_diode_clocks 0 a block's clock pins are left out.
-proc macro_diode_pins {outputs} {
+# drives, and, with ports set, each input port of the level on an edge of
+# port_diode_edges. With macro_diode_clocks 0 a block's clock pins are left
+# out.
+proc macro_diode_pins {outputs {ports 1}} {
   global antenna_diode macro_diode_clocks port_diode_edges
   set found {}
   set block [ord::get_db_block]
-  if {[info exists port_diode_edges]} {
+  if {$ports && [info exists port_diode_edges]} {
     foreach bterm [$block getBTerms] {
       set net [$bterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getIoType] ne "INPUT"} {
@@ -248,7 +249,7 @@ proc free_diode_site {rows_var taken_var x y width reach} {
 # moves for them. A diode that stands in a
 # fence joins it, or legalization puts it outside (the delay table's pins
 # face the north fence, and its diodes went 160 um away).
-proc add_macro_diodes {prefix} {
+proc add_macro_diodes {prefix {ports 1}} {
   global antenna_diode macro_diode_reach macro_diode_outputs macro_halo
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -275,7 +276,7 @@ proc add_macro_diodes {prefix} {
   # pin then stays on the buffer's input net (156 of the partition's SRAM
   # inputs at global route). Such a diode, on a net with no pin that needs
   # it, is moved to the pin's net before a new one is added.
-  set pins [macro_diode_pins $macro_diode_outputs]
+  set pins [macro_diode_pins $macro_diode_outputs $ports]
   set needed [dict create]
   foreach entry $pins {
     dict set needed [[lindex $entry 1] getName] 1

@@ -69,18 +69,20 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 174 "[llength $port_buffers] port buffers held beside their pins"
 
-# SRAM and port diodes
-# The diodes beside the SRAMs' inputs, and beside the ports that ask for
-# one, are placed and fixed ahead of the cells, because after placement the
-# band below the first row buffer had no free site within reach for 81 of
-# them (C16).
+# SRAM diodes
+# The diodes beside the SRAMs' inputs are placed and fixed ahead of the
+# cells, because after placement the band below the first row buffer had
+# no free site within reach for 81 of them (C16). The ports' diodes wait
+# for the diode stage: placed here as well, they moved the placement enough
+# that hold repair at global route left five scan flops in that band with
+# no site (C17).
 if {[info exists macro_diodes_at_placement] && $macro_diodes_at_placement} {
   source flow/lib/macro_diodes.tcl
-  set diodes [add_macro_diodes macro_diode]
+  set diodes [add_macro_diodes macro_diode 0]
   foreach entry $diodes {
     [lindex $entry 0] setPlacementStatus FIRM
   }
-  utl::info FLW 332 "[llength $diodes] diodes fixed beside the SRAM inputs and side-edge ports"
+  utl::info FLW 332 "[llength $diodes] diodes fixed beside the SRAM inputs"
 }
 
 # global placement
