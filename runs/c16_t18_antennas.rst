@@ -148,7 +148,7 @@ paths from the error registers (``err``, ``dif``, ``rs``,
 +0.51 ns. The error registers are clocked 0.42 ns after ``advance_base``
 by their gate's own subtree. The next top, T19, clocked ``advance_base``
 late instead, like its consumer, and passed global route
-(``t19_c17_diodes.rst``).
+(``t19_c18_diodes.rst``).
 
 The worst VDD drop moved to a cell beside the coefficient table's east end
 (``coefficient_table_clock_crossing_86765``), still a third of the limit.

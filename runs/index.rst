@@ -678,4 +678,4 @@ ideal clocks, so hold there is not a sign-off figure.
      - 0
      - not routed
      - 554,490
-     - ``t19_c17_diodes.rst``
+     - ``t19_c18_diodes.rst``

@@ -25,8 +25,18 @@ puts diodes at every hardened block's inputs and at the gates that a
 partition's outputs drive, and checks both GDS against the rule
 (``c16_t18_antennas.rst``). The partition of the working build C16 passes
 it; the top built on it (T18) stopped at global route with setup at -0.100
-ns at 8.0 ns on the advance's base row, so the top's rule is not measured
+ns at 8.0 ns on the advance's base row. With the base row clocked late
+(T19) the top passed global route and stopped in its diode stage on the
+partitions' west-edge scan inputs, which the partition now gives diodes of
+its own (C18, ``t19_c18_diodes.rst``). So the top's rule is not measured
 yet. Release 2.2's layouts were not checked against the rule.
+
+The band below the partition's first row buffer has little room. Its rows
+are 81 to 96% full after the clock tree, and when C17's port diodes moved
+the placement, hold repair at global route left five of its scan flops and
+two hold buffers with no site (``DPL-0036``). The flow now leaves placement
+as it was in C16, which passes, but nothing in the flow keeps that band
+below a given fill.
 
 Release 2.1's working build, C14 and T13, missed the rule of 0.15 ns of room
 on ``phase_in`` (0.082 ns at ``u_quad2/phase_in[20]``), which T15c meets by

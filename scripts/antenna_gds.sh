@@ -38,6 +38,10 @@ decks=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.tech/klayout/tech/drc/rul
 kit_deck=$decks/antenna.drc
 [ -f "$kit_deck" ] || { echo "antenna: no deck $kit_deck" >&2; exit 1; }
 mkdir -p "$out"
+# KLayout takes a relative report path from the layout's folder, so both
+# paths are made absolute.
+out=$(cd "$out" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 rm -f "$out/antenna.lyrdb" "$out/antenna.log" "$out/antenna.rpt"
 deck=$out/antenna_strict.drc
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \

@@ -2,7 +2,8 @@
 # The antenna check on a level's GDS (scripts/antenna_gds.sh) on three small
 # layouts: a gate under a large Metal3 plate fails without a diode and
 # passes with one that Metal1 joins, and fails with one that only Metal4
-# joins, which the kit's own deck lets pass. A missing GDS fails too.
+# joins, which the kit's own deck lets pass. A missing GDS fails too, and
+# relative paths from another folder work.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 work=$(mktemp -d)
@@ -28,5 +29,10 @@ expect fail no_diode bash scripts/antenna_gds.sh -j 1 -o "$work/bare" "$work/bar
 expect pass low_diode bash scripts/antenna_gds.sh -j 1 -o "$work/low" "$work/low.gds" antenna_test
 expect fail high_diode bash scripts/antenna_gds.sh -j 1 -o "$work/high" "$work/high.gds" antenna_test
 expect fail missing_gds bash scripts/antenna_gds.sh -j 1 -o "$work/missing" "$work/missing.gds" antenna_test
+
+# relative paths from another folder, as make signoff gives them
+mkdir -p "$work/layouts"
+cp "$work/low.gds" "$work/layouts/low.gds"
+expect pass relative_paths bash -c "cd '$work' && bash '$PWD/scripts/antenna_gds.sh' -j 1 -o reports/low layouts/low.gds antenna_test"
 grep -q "Ant.b_Metal3 ratio 514" "$work/no_diode.log" || { echo "FAIL: no_diode did not report its Metal3 ratio"; status=1; }
 exit $status

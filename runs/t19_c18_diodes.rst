@@ -1,11 +1,12 @@
-T19 and C17: the base row's clock and the partition's side-edge diodes
-======================================================================
+T19 to C18: the base row's clock and the partition's side-edge diodes
+=====================================================================
 
 T19 is the top built again from synthesis on C16's final views, with the
 advance's base row clocked late. It passed global route and stopped in the
-diode stage, on the partitions' scan inputs. C17 is the partition built
-again from synthesis with diodes of its own at those inputs. Both are
-working builds in this checkout's ``build/`` on 15 cores.
+diode stage, on the partitions' scan inputs. C17 and C18 give the
+partition diodes of its own at those inputs: C17 placed them before global
+placement and stopped at global route, C18 adds them in the diode stage.
+All are working builds in this checkout's ``build/`` on 15 cores.
 
 The base row, T19
 -----------------
@@ -59,8 +60,7 @@ partition, so the nearest sites lie in the strips, 436 to 600 um away.
 
 The fix is in the partition. Its inputs on the west and east edges
 (``port_diode_edges`` in ``flow/bpc_quad/setup.tcl``) get a diode each in
-the partition's own rows beside the pin, placed and fixed before global
-placement with the SRAM diodes. The partition's abstract already gives a
+the partition's own rows beside the pin. The partition's abstract already gives a
 pin the diffusion area of a diode that joins it on the pin's layer or
 below, and the top now leaves out a partition input that the abstract gives
 a diode (``block_diode_pins`` in ``flow/lib/macro_diodes.tcl``), in its
@@ -69,15 +69,37 @@ C16's abstract already gave two north-edge inputs such an area, from
 diodes that the partition's router had added (``phase_in[49]`` and
 ``stripe_seg[4]``), so those two are left out too.
 
-On C16's database before placement, the partition's placement code put the
-seven port diodes on free sites at the core's west edge, each within three
-rows of its pin::
+The partition, C17 and C18
+--------------------------
 
-   block input pins 1050, gates driven by block outputs 0, side-edge input ports 7, farthest diode 36.2 um (reach 50 um)
+C17 placed the seven port diodes before global placement, with the SRAM
+diodes (``FLW-0332``: 1,055 diodes). That moved the placement, and global
+route's first hold repair (111 buffers) left seven cells with no site, two
+hold buffers and five scan flops of the first row buffer's packing
+registers, all at the core's west edge in the band below that row buffer::
+
+   [INFO DPL-0034] Detailed placement failed on the following 7 instances:
+   [INFO DPL-0035]  g_pair\[0\].u_row_buffer.packed_a\[0\]$_DFF_PN0_
+   [ERROR DPL-0036] Detailed placement failed.
+
+That band's 21 rows were 81 to 96% full after the tree. In the failing
+state no row of it had a gap as wide as a scan flop (16.8 um) within the
+legalizer's reach of 500 sites (240 um) from the west edge, and the nearest
+such gaps lay 276 to 419 um east. C16 passed the same stage with the same
+flow but for the port diodes, so the band has little room to spare. This
+is listed in ``misses.rst``.
+
+C18 adds the port diodes in the diode stage instead, after global route,
+where the interpolator band beside the scan pins has free sites. Placement
+then adds exactly C16's diodes, so C18's placement, tree and global route
+are C16's. The working build took C16's ``groute.odb`` for them (``make -o
+build/bpc_quad/groute.odb``). A separate build of commit 51a915e from
+synthesis to global route, in a build folder of its own, checks that
+claim: its ``groute.odb`` written out as DEF is identical to C16's, and
+its global route reads C16's +0.069 ns at 8.0 ns and +0.075 ns of fast
+hold. The diode stage::
+
+   [INFO FLW-0330] 11 diodes added at block inputs and at gates that block outputs drive
+   [INFO FLW-0333] 1 diodes moved back within reach after legalization
+   block input pins 1050, gates driven by block outputs 0, side-edge input ports 7, farthest diode 45.9 um (reach 50 um)
    missing 0
-
-Not run
--------
-
-At the time of this record, C17 and the top on its views are being built,
-so the rule on the top's GDS has not been measured.

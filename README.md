@@ -65,7 +65,7 @@ against that rule. On the working build C16 (`runs/c16_t18_antennas.rst`)
 the partition has no gate over the rule, and `signoff` passes at both
 grades but for `record`. The top built on it from synthesis (T18) stopped
 at global route, 0.100 ns short at 8.0 ns on the advance's base row. With
-that row clocked late like its consumer (T19, `runs/t19_c17_diodes.rst`)
+that row clocked late like its consumer (T19, `runs/t19_c18_diodes.rst`)
 global route reads +0.038 ns, and the top then stopped in its diode stage:
 it keeps no rows beside a partition, so the partitions' west-edge scan
 inputs had their nearest diodes 436 to 600 um away. The partition now
