@@ -679,3 +679,23 @@ ideal clocks, so hold there is not a sign-off figure.
      - not routed
      - 554,490
      - ``t19_c18_diodes.rst``
+   * - C17
+     - working build of 3ed1d6f
+     - bpc_quad from synthesis to global route, with diodes at the west-edge scan inputs placed before global placement
+     - stopped in global route's legalization (``DPL-0036``): five scan flops and two hold buffers below the first row buffer had no site
+     - +0.063 / 0 at 8.0 ns (flow, clock tree)
+     - +0.034 / +0.038 (flow, clock tree)
+     - not reached
+     - not routed
+     - 370,009 at the clock tree
+     - ``t19_c18_diodes.rst``
+   * - C18
+     - working build of 51a915e from C16's global route (a separate build of 51a915e gives the same global-route DEF)
+     - bpc_quad from the diode stage to GDS, with diodes at the west-edge scan inputs added in the diode stage
+     - sign-off at both grades: every check passes but ``record`` (wire length 2.8% over release 2.2's); the kit's antenna rule on the GDS with a driver counted only from the metal that joins the gate: 0 gates over a limit
+     - +0.579 / 0 at 8.51 ns, +0.069 / 0 at 8.0 ns (signoff)
+     - +0.190 / +0.058 (signoff)
+     - 0
+     - DRC pass, LVS clean, antenna 0 (signoff and the rule on the GDS)
+     - 382,390
+     - ``t19_c18_diodes.rst``

@@ -72,6 +72,9 @@ diodes that the partition's router had added (``phase_in[49]`` and
 The partition, C17 and C18
 --------------------------
 
+C17 is commit 3ed1d6f built from synthesis, C18 commit 51a915e from C16's
+global route.
+
 C17 placed the seven port diodes before global placement, with the SRAM
 diodes (``FLW-0332``: 1,055 diodes). That moved the placement, and global
 route's first hold repair (111 buffers) left seven cells with no site, two
@@ -103,3 +106,50 @@ hold. The diode stage::
    [INFO FLW-0333] 1 diodes moved back within reach after legalization
    block input pins 1050, gates driven by block outputs 0, side-edge input ports 7, farthest diode 45.9 um (reach 50 um)
    missing 0
+
+The rule on the GDS
+-------------------
+
+The partition's rule, run as ``make signoff`` gives it (``-o
+build/bpc_quad/antenna``), first failed with no report: KLayout took the
+relative report path from the layout's folder, behind ``build``'s link::
+
+   ERROR: RuntimeError: Unable to open file: /var/cache/bpc/w31build/bpc_quad//build/bpc_quad/antenna/antenna.lyrdb (errno=2)
+
+C16's run had been given an absolute folder. ``scripts/antenna_gds.sh`` now
+makes both paths absolute, and ``tests/test_antenna_gds.sh`` runs it with
+relative paths from another folder, a case that fails on the script before
+the fix.
+
+C18's sign-off
+--------------
+
+``signoff run`` of ``bpc_quad_125`` and ``bpc_quad`` (``-j 4``, without
+``--record``) on C18 passed every check but ``record``, which compares the
+wire length with release 2.2's recorded figure::
+
+   fail wire_length_um: 1.4372e+06, recorded as 1.3987e+06 (within 2.8e+04)
+   SIGNOFF FAIL bpc_quad_125 (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+=====================================  ===============  ===============
+Figure (signoff)                       C16              C18
+=====================================  ===============  ===============
+diodes at the scan inputs              none             7
+setup at 8.51 ns, slow                 +0.624 ns        +0.579 ns
+setup at 8.0 ns, slow                  +0.114 ns        +0.069 ns
+hold, fast                             +0.071 ns        +0.058 ns
+IR drop at 117.5 MHz, VDD / VSS        0.486 / 0.215%   0.495 / 0.262%
+IR drop at 125 MHz, VDD / VSS          0.516 / 0.228%   0.526 / 0.279%
+power at 8.51 / 8.0 ns                 35.62 / 37.79    35.52 / 37.68
+                                       mW               mW
+placed cells                           27,033           27,043
+antenna rule on the GDS                0 gates over     0 gates over
+                                       a limit          a limit
+=====================================  ===============  ===============
+
+C18's worst setup path at 8.0 ns lies inside an interpolator
+(``carry_row[16]`` to ``clamped[6]``), 0.045 ns below C16's. The two
+builds are the same up to global route, so the difference comes from the
+diode stage onward, through detailed routing and the ECO rounds. It was not
+looked into further.
+

@@ -187,17 +187,18 @@ the top's T15c's:
 | Sign-off | `SIGNOFF PASS` at every level and the project's checks, from a clean checkout | `SIGNOFF PASS` for all four configurations; every project check passes | C15, T16 |
 
 Main's flow with the diodes at the hardened blocks, on the working build of
-run C16 with the flow of commit 3746d97 (partition only; the top, T18,
-stopped at global route; not signed off):
+run C18 with the flow of commit 51a915e (partition only, from C16's global
+route, which a build of that commit from synthesis reproduces; not signed
+off):
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, 117.5 MHz and 125 MHz | 8.51 and 8.0 ns | `bpc_quad` setup +0.624 / +2.490 / +3.118 ns; `bpc_quad_125` +0.114 ns slow; hold +0.163 / +0.114 / +0.071 ns (signoff) | C16 |
-| Antenna | clean | signoff's router check 0 nets; the kit's rule on the GDS, macros included, with a driver or diode counted only from the metal that joins the gate: 0 gates over a limit | C16 |
-| Slew, capacitance, DRC, LVS | none over, clean | none over (the SRAM outputs after the ECO's capacitance buffers); DRC pass, LVS clean | C16 |
-| IR drop, power | 1.5% per level | 0.486% VDD, 0.215% VSS at 117.5 MHz, 0.516% / 0.228% at 125 MHz; 35.62 and 37.79 mW | C16 |
-| Size | | 27,033 placed cells, 1,052 of them SRAM diodes | C16 |
-| Sign-off | `SIGNOFF PASS` | every check of `bpc_quad` and `bpc_quad_125` passes but `record`, which finds the wire length 2.9% over release 2.2's | C16 |
+| Core clock, 117.5 MHz and 125 MHz | 8.51 and 8.0 ns | `bpc_quad` setup +0.579 / +2.527 / +3.135 ns; `bpc_quad_125` +0.069 ns slow; hold +0.190 / +0.121 / +0.058 ns (signoff) | C18 |
+| Antenna | clean | signoff's router check 0 nets; the kit's rule on the GDS, macros included, with a driver or diode counted only from the metal that joins the gate: 0 gates over a limit | C18 |
+| Slew, capacitance, DRC, LVS | none over, clean | none over; DRC pass, LVS clean | C18 |
+| IR drop, power | 1.5% per level | 0.495% VDD, 0.262% VSS at 117.5 MHz, 0.526% / 0.279% at 125 MHz; 35.52 and 37.68 mW | C18 |
+| Size | | 27,043 placed cells, 1,059 of them diodes at the SRAM inputs and the scan inputs | C18 |
+| Sign-off | `SIGNOFF PASS` | every check of `bpc_quad` and `bpc_quad_125` passes but `record`, which finds the wire length 2.8% over release 2.2's | C18 |
 
 Main's flow after release 2.2, on the working build of run T17 (top only,
 from T15's placement, on C14's partition; not signed off):
