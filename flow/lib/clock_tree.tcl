@@ -434,14 +434,37 @@ proc balance_tree {target tolerance} {
 }
 
 # Tree buffers left without loads once their sinks hang elsewhere.
+# A buffer is idle when its net drives nothing but antenna diodes. A slew
+# edit of the partition's ECO moved the only flop off a crossing buffer
+# that the router had given a diode, and the buffer stayed, a buf_16 on a
+# net with no clock pin (C18).
 proc remove_idle_clock_buffers {} {
+  global antenna_diode
   set removed 0
   set found 1
   while {$found} {
     set found 0
     foreach net [tree_nets [clock_root_net] 1] {
       set driver [net_driver $net]
-      if {$driver ne "" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      if {$driver eq "" || [llength [$net getBTerms]]} {
+        continue
+      }
+      set diodes {}
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} {
+          continue
+        }
+        if {[info exists antenna_diode] && [[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
+          lappend diodes [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {!$loads} {
+        foreach diode $diodes {
+          odb::dbInst_destroy $diode
+        }
         odb::dbInst_destroy [$driver getInst]
         odb::dbNet_destroy $net
         incr removed
