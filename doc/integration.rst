@@ -703,10 +703,12 @@ Each level's GDS is then checked with the kit's antenna deck, changed so
 that a driver or diode counts only from the metal that joins it to the gate
 (``scripts/antenna_gds.sh``, ``make antenna-gds``). The kit's deck as
 shipped counts a diode anywhere on the net and passes such gates.
-In run C16 no gate of the partition, its SRAMs included, is over a limit.
-The top has not been routed with these diodes yet (run T18 stopped at
-global route, run T19 in its diode stage), and release 2.2's layouts were
-not checked against the rule.
+In runs C16 and C18 no gate of the partition, its SRAMs included, is over
+a limit. On the top of run T20 the rule finds two gates at 200.5 against
+200 on one net of the top's own logic, whose driver joins the gate only
+through a higher metal. The router's check counts that driver and passes
+the net, and the flow does not yet put diodes beside such gates from the
+rule's findings. Release 2.2's layouts were not checked against the rule.
 
 The chip should treat ``bpc_top`` the same way. Its LEF gives every signal
 pin its antenna gate and diffusion areas, but the chip's router will not see

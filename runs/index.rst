@@ -699,3 +699,13 @@ ideal clocks, so hold there is not a sign-off figure.
      - DRC pass, LVS clean, antenna 0 (signoff and the rule on the GDS)
      - 382,390
      - ``t19_c18_diodes.rst``
+   * - T20
+     - working build of 51a915e on C18's views
+     - bpc_top from synthesis to GDS, with the partitions' scan inputs carrying their own diodes
+     - routed and through its ECO; the kit's antenna rule on the GDS with a driver counted only from the metal that joins the gate: 2 gates at 200.5 against 200 on one net of the top's own logic; the census finds C18's idle ``buf_16`` in each partition copy
+     - +0.074 / 0 at 8.0 ns (flow, ECO on the extraction)
+     - +0.190 / +0.075 (flow, ECO on the extraction)
+     - 0
+     - route 0 violations, router's antenna check 0
+     - 562,402 (hold buffers 2.84%)
+     - ``t19_c18_diodes.rst``

@@ -1,4 +1,4 @@
-T19 to C18: the base row's clock and the partition's side-edge diodes
+T19 to T20: the base row's clock and the partition's side-edge diodes
 =====================================================================
 
 T19 is the top built again from synthesis on C16's final views, with the
@@ -6,7 +6,8 @@ advance's base row clocked late. It passed global route and stopped in the
 diode stage, on the partitions' scan inputs. C17 and C18 give the
 partition diodes of its own at those inputs: C17 placed them before global
 placement and stopped at global route, C18 adds them in the diode stage.
-All are working builds in this checkout's ``build/`` on 15 cores.
+T20 is the top from synthesis on C18's views, routed to GDS. All are
+working builds in this checkout's ``build/`` on 15 cores.
 
 The base row, T19
 -----------------
@@ -152,4 +153,65 @@ C18's worst setup path at 8.0 ns lies inside an interpolator
 builds are the same up to global route, so the difference comes from the
 diode stage onward, through detailed routing and the ECO rounds. It was not
 looked into further.
+
+The top, T20
+------------
+
+T20 is commit 51a915e's top from synthesis on C18's views, through the
+ECO to GDS. The diode stage now leaves out the nine partition inputs whose
+diodes the abstract shows (the seven scan inputs, ``phase_in[49]`` and
+``stripe_seg[4]``), and no pin is missing a diode at any stage::
+
+   [INFO FLW-0354] 34 registers of u_predictor.advance_base* in 5 groups at 4.046 ns, target 4.069 ns
+   [INFO FLW-0330] 78 diodes added at block inputs and at gates that block outputs drive
+   block input pins 968, gates driven by block outputs 152, side-edge input ports 0, farthest diode 44.0 um (reach 50 um)
+   missing 0
+
+===============================  =======================
+Stage, 8.0 ns, setup / hold      T20 (flow)
+===============================  =======================
+clock tree, after repair         +0.045 / +0.025
+global route (overflow 0)        +0.033 / +0.100
+ECO, on the extraction           +0.074 / +0.075
+===============================  =======================
+
+Detailed routing ended with no violation and no antenna violation, the
+ECO's reroute likewise, and the ECO left 977 hold buffers (2.84% of the
+cell area). The worst setup path at 8.0 ns is the port budget of
+``phase_in[48]`` of ``u_quad0``, +0.074 ns.
+
+The rule on the top's GDS, with the partitions' and SRAMs' own metal and
+gates, finds two gates over the limit, where the clean-checkout build of
+b4e022c had two at 233::
+
+   gates over an antenna limit 2, report items 10
+     bpc_top gate at (2371.70, 1417.98): Ant.b_Metal3 ratio 200.5, then 4 more rules
+     bpc_top gate at (2373.06, 1420.06): Ant.b_Metal3 ratio 200.5, then 4 more rules
+
+Both are the cumulative ratio up to Metal3 (194.3 of it on Metal3 itself)
+against 200, with no driver or diode joined at or below Metal3. They lie
+in the footprint of ``_64070_`` (``sg13g2_a22oi_1``) in the north strip,
+in the second accumulator group, on nets of the top's own logic and not
+at a partition pin. The router's check passed them, because it counts the
+driver wherever the net reaches it. So the diodes at the hardened blocks
+cleared the faults of the kind reported, and the rule now finds the same
+kind of fault on the top's own nets. Closing it needs the flow to read the
+rule's findings back and put a diode beside each gate it names before the
+last reroute. That has not been written. The step ``antenna_bpc_top``
+fails, and the item stays in ``signoff/pending``.
+
+The census of the final netlists found one fault in the partition, seen
+four times at the top::
+
+   census: VIOLATION: netlist: u_quad0/coefficient_table_clock_crossing_126769 (sg13g2_buf_16, clock-only) drives net u_quad0/coefficient_table_clock_crossing_net_126769, which is not a clock net: it feeds no pin but antenna diodes
+
+In C18's first ECO round the slew mend sized that crossing buffer up to
+``buf_16`` and the router gave its clock net a diode (``ANTENNA_111``). In
+the second round the flop's pin was still over the slew limit and was hung
+on a buffer of its own, which left the crossing buffer driving only the
+diode. The idle-buffer removal counted the diode as a load. It now treats
+a clock net with nothing but diodes as idle and removes the buffer with
+its diodes (commit d7b4348). On C18's ECO database it removes that buffer
+and the three upstream buffers that fed only it. C18 and T20 were built
+before the fix, so their census fails.
 

@@ -66,13 +66,16 @@ the partition has no gate over the rule, and `signoff` passes at both
 grades but for `record`. The top built on it from synthesis (T18) stopped
 at global route, 0.100 ns short at 8.0 ns on the advance's base row. With
 that row clocked late like its consumer (T19, `runs/t19_c18_diodes.rst`)
-global route reads +0.038 ns, and the top then stopped in its diode stage:
-it keeps no rows beside a partition, so the partitions' west-edge scan
-inputs had their nearest diodes 436 to 600 um away. The partition now
-gives its side-edge inputs diodes of its own (C17), which the top reads
-from its abstract. So the top's fix is not yet shown on a routed layout.
-No clean-checkout `make signoff` of main's flow has run yet, so the release
-and its hand-off set remain release 2.2's.
+global route reads +0.038 ns. The top keeps no rows beside a partition, so
+the partition now gives the scan inputs on its west edge diodes of its own
+(C18), which the top reads from its abstract. The top built on C18 (T20)
+is routed to GDS with a diode within 50 um of every partition pin and of
+every gate that a partition output drives. The rule on its GDS finds two
+gates at 200.5 against 200 on one net of the top's own logic in the north
+strip, which the flow does not yet mend, and the census finds a `buf_16`
+left by the partition's ECO driving only a diode, which the flow now
+removes. No clean-checkout `make signoff` of main's flow has run yet, so
+the release and its hand-off set remain release 2.2's.
 
 Release 2.1 (runs C14 and T13) was not signed off: flat timing left 0.082
 ns of room on `phase_in`, and its time count aliased after 4,096 cycles.
@@ -140,13 +143,14 @@ Closed on main:
 
 Open:
 
-- the top on main's flow: built from synthesis on C16's partition with the
-  base row clocked late (run T19), it passes global route at +0.038 ns at
-  8.0 ns and stops in its diode stage on the partitions' west-edge scan
-  inputs, for which the partition now carries its own diodes (C17). The
-  top's routing, ECO, sign-off and the antenna rule on its GDS have not
-  run on main's flow, nor has a `make signoff` from a clean checkout of
-  main
+- the antenna rule on the top's GDS: two gates at 200.5 against 200
+  (cumulative up to Metal3) on one net of the top's own logic in run T20.
+  The flow would have to read the rule's findings back and put a diode
+  beside each gate before the last reroute, which has not been written
+- the census of T20's netlists: a `buf_16` crossing buffer in the
+  partition that the ECO left driving only a diode. The flow removes it
+  since commit d7b4348, which no full build has run yet
+- a `make signoff` from a clean checkout of main
 - the antenna rule on the GDS for release 2.2's layouts, which were not
   checked against it
 - flat setup at 8.0 ns: +0.048 ns in release 2.2 against the project's
