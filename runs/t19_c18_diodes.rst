@@ -180,6 +180,52 @@ ECO's reroute likewise, and the ECO left 977 hold buffers (2.84% of the
 cell area). The worst setup path at 8.0 ns is the port budget of
 ``phase_in[48]`` of ``u_quad0``, +0.074 ns.
 
+``signoff run`` of ``bpc_top`` and ``bpc_top_125`` (``-j 4``, without
+``--record``, with C18's partition runs) passed every check but
+``levels``, which fails because C18's own runs fail ``record``, and, at
+8.0 ns, ``record``, which finds setup +0.213 ns against release 2.2's
+recorded +0.048 ns. DRC, LVS, the router's antenna check, ``electrical``
+and ``clocks`` pass::
+
+   SIGNOFF FAIL bpc_top (not signed off): 31 passed; failed: levels; not applicable: frozen, rebuilt
+   SIGNOFF FAIL bpc_top_125 (not signed off): 30 passed; failed: levels, record; not applicable: frozen, rebuilt
+
+=====================================  ==================  ==================
+Figure (signoff)                       T16 (release 2.2)   T20
+=====================================  ==================  ==================
+setup at 8.51 ns, slow                 +0.558 ns           +0.723 ns
+setup at 8.0 ns, slow                  +0.048 ns           +0.213 ns
+hold, slow / fast                      +0.145 / +0.079 ns  +0.214 / +0.075 ns
+IR drop at 117.5 MHz, VDD / VSS        0.095 / 0.088%      0.095 / 0.094%
+power at 8.51 / 8.0 ns                 160.37 / 170.05 mW  161.07 / 170.80 mW
+placed cells                           41,529              40,879
+=====================================  ==================  ==================
+
+The worst setup path at 8.0 ns is still the base row
+(``expected_time_negated[15]`` to ``advance_base[32]``), now 0.213 ns
+clear.
+
+Flat timing across both levels (``scripts/flat_timing.sh`` on these runs)
+passes in both modes at both grades. At 8.0 ns its worst path is C18's
+interpolator path at +0.069 ns, below the project's target of +0.10 ns,
+which stays in ``signoff/pending`` (``flat_timing_125``). The least room
+over the top's side is 0.177 ns (the minimum of ``pix_in_*``), and
+``phase_in`` has 0.437 ns. Shift-mode hold at the fast corner reads +0.023
+ns (T17: +0.053 ns).
+
+=========================  ==================  ==================
+Flat timing                8.51 ns             8.0 ns
+=========================  ==================  ==================
+setup, slow                +0.579 ns           +0.069 ns
+hold, slow / fast          +0.184 / +0.058 ns  +0.184 / +0.058 ns
+shift hold, fast           +0.023 ns           +0.023 ns
+sample gate, slack         +3.724 ns           +3.214 ns
+=========================  ==================  ==================
+
+The project's other checks on T20: scan shift simulation, four-state
+simulation, hold-buffer share, the top's layout check, spares and outline
+pass. The census fails, as below.
+
 The rule on the top's GDS, with the partitions' and SRAMs' own metal and
 gates, finds two gates over the limit, where the clean-checkout build of
 b4e022c had two at 233::

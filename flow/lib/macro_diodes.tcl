@@ -348,8 +348,8 @@ proc add_macro_diodes {prefix {ports 1}} {
         set side_halo_y 0
       } else {
         set rect [$inst getBBox]
-        set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-        lassign $box box_west box_south box_east box_north
+        lassign [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] box_west box_south box_east box_north
+        set box [list $box_west $box_south $box_east $box_north]
         set to_west [expr {$pin_x - $box_west}]
         set to_east [expr {$box_east - $pin_x}]
         set to_south [expr {$pin_y - $box_south}]

@@ -128,8 +128,8 @@ Closed on main:
   room over the top's side at every partition pin group (release 2.2,
   T16: +0.079 ns, least room 0.296 ns, `phase_in` 0.463 ns); at least
   +0.10 ns of setup at 8.0 ns in releases 2.0 and 2.1 (C13 and T12, C14 and
-  T13: +0.151 ns) and in main's flow on a working build (T17: +0.151 ns),
-  but not in release 2.2 (open, below)
+  T13: +0.151 ns), but not in release 2.2 nor in main's latest working
+  build (open, below)
 - the race between the sample gate and the toggle's clear, timed through the
   clear arcs by flat timing at both corners and grades, with the top's
   shift-mode reset delay off the gate's functional leg (T13; +3.817 ns at
@@ -156,8 +156,10 @@ Open:
 - flat setup at 8.0 ns: +0.048 ns in release 2.2 against the project's
   target of +0.10 ns, on the top's advance path (`sample_time` to
   `reference_advance`), after four ECO attempts (runs T15 to T15d,
-  `signoff/pending`). Main's flow meets it on a working build (run T17,
-  +0.151 ns), and a `make signoff` from a clean checkout of main is open
+  `signoff/pending`). Main's flow met it on the working build T17 (+0.151
+  ns). Its latest working build T20 clears the top's advance path by
+  0.213 ns, and reads +0.069 ns on a path inside the partition C18, 0.045
+  ns below C16's
 - mutant survivors in signoff: 93 in the partition and 14, 18 and 98 at the
   top. Each was traced to no change at any output in functional use and is
   caught by the project's internal checks (runs M2, M3 and M4), which
@@ -204,16 +206,19 @@ off):
 | Size | | 27,043 placed cells, 1,059 of them diodes at the SRAM inputs and the scan inputs | C18 |
 | Sign-off | `SIGNOFF PASS` | every check of `bpc_quad` and `bpc_quad_125` passes but `record`, which finds the wire length 2.8% over release 2.2's | C18 |
 
-Main's flow after release 2.2, on the working build of run T17 (top only,
-from T15's placement, on C14's partition; not signed off):
+Main's flow on the working build of run T20 (top from synthesis with the
+flow of commit 51a915e, on C18's partition; not signed off). T17's figures,
+on T15's placement and C14's partition, are in `runs/t17_late_capture.rst`:
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, 117.5 MHz | 8.51 ns | `bpc_top` setup +0.737 / +3.172 / +3.773 ns; hold +0.177 / +0.117 / +0.081 ns (signoff timing checks). Flat: setup +0.661 ns, hold +0.177 / +0.081 ns | T17 |
-| Core clock, 125 MHz grade | 8.0 ns | `bpc_top_125` setup +0.227 / +2.662 / +3.263 ns (signoff, every check passes but `levels` and `record`). Flat: setup +0.151 ns (target at least +0.10, met) | T17 |
-| Room over the top's side | at least 0.15 ns | least 0.165 ns (`scan_out`); `phase_in` 0.467 ns | T17 flat |
-| Shift mode | 40 ns | flat setup +7.292 ns (+6.782 ns with the 8.0 ns SDC), hold +0.053 ns fast | T17 |
-| Hold buffers, IR drop, power | | 2.87%; 0.095% / 0.088% at 117.5 MHz, 0.101% / 0.093% at 125 MHz; 160.44 and 170.12 mW | T17 |
+| Core clock, 117.5 MHz | 8.51 ns | `bpc_top` setup +0.723 / +3.213 / +3.792 ns; hold +0.214 / +0.120 / +0.075 ns (signoff). Flat: setup +0.579 ns (inside the partition), hold +0.184 / +0.058 ns | T20 |
+| Core clock, 125 MHz grade | 8.0 ns | `bpc_top_125` setup +0.213 ns slow on the base row (signoff, every check passes but `levels` and `record`). Flat: setup **+0.069 ns** on C18's interpolator path (target at least +0.10, missed) | T20 |
+| Room over the top's side | at least 0.15 ns | least 0.177 ns (minimum of `pix_in_*`); `phase_in` 0.437 ns | T20 flat |
+| Shift mode | 40 ns | flat setup +7.403 ns (+6.893 ns with the 8.0 ns SDC), hold +0.023 ns fast | T20 |
+| Antenna | clean | signoff's router check 0 nets; the kit's rule on the GDS with a driver or diode counted only from the metal that joins the gate: **2 gates at 200.5 against 200**, on one net of the top's own logic | T20 |
+| Cells outside the approved list | zero | **one `buf_16` per partition copy on a net with only a diode** (census), removed by the flow since commit d7b4348 | T20 census |
+| Hold buffers, IR drop, power | | 2.88%; 0.095% / 0.094% at 117.5 MHz, 0.100% / 0.100% at 125 MHz; 161.07 and 170.80 mW | T20 |
 
 Release 2.0's figures come from the clean-checkout build of runs C13 and
 T12 (commit f63b450), on the kit's Liberty:
