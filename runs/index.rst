@@ -709,3 +709,13 @@ ideal clocks, so hold there is not a sign-off figure.
      - route 0 violations, router's antenna check 0
      - 562,402 (hold buffers 2.84%)
      - ``t19_c18_diodes.rst``
+   * - C19
+     - working build of d7b4348 from C18's scan database, in a build folder of its own
+     - bpc_quad from the clock tree to GDS and views, with clock buffers that drive only diodes removed
+     - census of the final netlist and GDS passes; the kit's antenna rule on the GDS: 0 gates over a limit; signoff not run
+     - +0.059 / 0 at 8.0 ns (flow, final)
+     - +0.190 / +0.058 (flow, final)
+     - 0
+     - not run in signoff
+     - not read
+     - ``t19_c18_diodes.rst``

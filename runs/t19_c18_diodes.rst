@@ -6,8 +6,9 @@ advance's base row clocked late. It passed global route and stopped in the
 diode stage, on the partitions' scan inputs. C17 and C18 give the
 partition diodes of its own at those inputs: C17 placed them before global
 placement and stopped at global route, C18 adds them in the diode stage.
-T20 is the top from synthesis on C18's views, routed to GDS. All are
-working builds in this checkout's ``build/`` on 15 cores.
+T20 is the top from synthesis on C18's views, routed to GDS. C19 is the
+partition again with the fix for a fault that T20's census found. All are
+working builds on 15 cores, C19 in a build folder of its own.
 
 The base row, T19
 -----------------
@@ -260,4 +261,25 @@ a clock net with nothing but diodes as idle and removes the buffer with
 its diodes (commit d7b4348). On C18's ECO database it removes that buffer
 and the three upstream buffers that fed only it. C18 and T20 were built
 before the fix, so their census fails.
+
+The partition with the fix, C19
+-------------------------------
+
+C19 is commit d7b4348's partition from C18's scan database, through the
+ECO to GDS and views, in a build folder of its own, so that T20's files
+stayed as they were. Its clock tree and global route read as C18's (+0.147
+and +0.069 ns at 8.0 ns). The ECO's second round removed eight idle clock
+buffers where C18's removed four, and the census of C19's final netlist
+and GDS passes::
+
+   [INFO FLW-0168] 8 clock buffers left idle removed
+   census: PASS, report in build/bpc_quad/reports/census_final.rpt
+
+The rule on C19's GDS finds no gate over a limit::
+
+   gates over an antenna limit 0, report items 0
+
+The flow's own figures after C19's ECO are +0.059 ns of setup at 8.0 ns
+and +0.058 ns of fast hold (C18: +0.069 and +0.058 ns). Signoff and the
+top were not run on C19.
 

@@ -74,7 +74,7 @@ every gate that a partition output drives. The rule on its GDS finds two
 gates at 200.5 against 200 on one net of the top's own logic in the north
 strip, which the flow does not yet mend, and the census finds a `buf_16`
 left by the partition's ECO driving only a diode, which the flow now
-removes. No clean-checkout `make signoff` of main's flow has run yet, so
+removes (C19). No clean-checkout `make signoff` of main's flow has run yet, so
 the release and its hand-off set remain release 2.2's.
 
 Release 2.1 (runs C14 and T13) was not signed off: flat timing left 0.082
@@ -149,7 +149,8 @@ Open:
   beside each gate before the last reroute, which has not been written
 - the census of T20's netlists: a `buf_16` crossing buffer in the
   partition that the ECO left driving only a diode. The flow removes it
-  since commit d7b4348, which no full build has run yet
+  since commit d7b4348, and the partition rebuilt with it (C19) passes the
+  census and the antenna rule, but no top has been built on it
 - a `make signoff` from a clean checkout of main
 - the antenna rule on the GDS for release 2.2's layouts, which were not
   checked against it
